@@ -1,0 +1,113 @@
+# Fluorspar-TRE engine: the specification's limits for sign-off
+kind = "block"
+kit = "asap7"
+
+# Planned size: twice the estimate of about 50,000 cells, since synthesis settings alone move the count by half
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeregfile_128x64 = 3.0 }
+
+[timing]
+max_delay_ns = 1.2412
+
+# Core clock 805.66 MHz (25.78125 Gb/s / 32); 37 ps setup and 8 ps hold uncertainty
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.2412
+uncertainty_ns = [0.008, 0.037]
+
+# Register ring clock, asynchronous to the core clock
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.037]
+
+# Scan shift at 100 MHz on every clock
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.037]
+
+# West edge: ack inputs and ready, 65% of the period outside
+[[timing.port]]
+name = ["ack*"]
+modes = ["func"]
+input_ns = [0.0, 0.807]
+output_ns = [0.0, 0.807]
+
+# East edge: release descriptors
+[[timing.port]]
+name = ["rel_*"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
+
+# East edge: time base
+[[timing.port]]
+name = ["timebase*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+# North edge: flow open and close commands
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# North edge: register ring
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Test ports in functional mode, held to the north edge's budget
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads outside the block
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Ten 128x64 macros of 8.36 x 33.6 um
+[[goal]]
+figure = "macro_area_um2"
+min = 2808.0
+
+# Sustained ack rate of the slower lane, M acks/s
+[[goal]]
+figure = "bench_ack_rate_mps"
+min = 805.66
+
+# Releases while due flows wait, M/s
+[[goal]]
+figure = "bench_release_rate_mps"
+min = 805.66
+
+# Ack-to-release latency of a due flow without contention
+[[goal]]
+figure = "bench_latency_cycles"
+max = 16
