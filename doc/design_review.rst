@@ -1,0 +1,167 @@
+Design review
+=============
+
+The architecture plan was read against the requirements and broken with worked
+cases before design work started, and the changed architecture was read again
+in the same way. Every fault below was shown with a concrete case. The fixes
+are part of the specification (tre_engine specification and tre_engine
+interface), and each row names the testbench run or flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two acks of one flow arrive in consecutive cycles and both have window room. The second read the pending flag before the first had granted, so both granted, one grant size was kept, send end moved by five segments while two were released, and the flow stalled for good.
+     - high
+     - Pending is tested and set in the cycle-6 grant loop, which forwards pending and send end from the ack one place ahead.
+     - test=spacing, test=model
+   * - R2
+     - A grant was inserted into a slot one cycle after the pop side had prefetched it. The prefetched copy lacked the entry, so the flow stayed pending for good. An insert on the prefetch edge read X.
+     - high
+     - Inserts go into every copy of their slot on the pop side, a same-word read takes the write data, and the prefetch restarts when an insert lands in a slot it skipped.
+     - test=calendar
+   * - R3
+     - With both lanes making due grants every cycle the drain slot filled, due grants spilled into later slots and waited up to a slot width. A long interval clamped at the horizon wrapped into the drain slot on the seventh grant and went out at once.
+     - high
+     - Due grants go to a per-lane due set. A forward spill stops at the horizon and then spills backward. Clamps and backward spills are counted and their pacing error is specified.
+     - test=calendar, test=workload
+   * - R4
+     - A ring reset alone with both toggles at 1 made the core execute a write of reset data, and a core reset alone made the ring see a lost write as done.
+     - high
+     - Each reset is synchronized into the other domain, both ends of the handshake are held clear while either is in reset, an outstanding access is dropped and flagged, and both resets last at least 6 ``ring_clk`` cycles.
+     - test=resets, test=ring
+   * - R5
+     - A flow idle for 3 s on a 1 ns time base compared its old next send as 1.29 s in the future, and a recovery point left in the next-send field was read as a time.
+     - high
+     - A 2-bit age per flow advances on bit 30 of the time base, and an aged or stale next send is replaced by now.
+     - test=timebase, test=newreno
+   * - R6
+     - The cycle-5 window loop held the congestion-avoidance increment and, at recovery entry, the previous ack's grant: 915 ps and 1,765 ps against 850 ps.
+     - high
+     - Only compare, select and one 20-bit add stay in the loop. The increment is prepared in cycle 4 with a lookahead of the ack ahead, and the window rules use the flight of released data.
+     - the placement run's timing report, test=newreno, test=spacing
+   * - R7
+     - The cycle-12 insert (slot number, find-first with wrap, count, mask decode) came to about 1,040 ps against 1,015 ps before wire and hold padding.
+     - high
+     - Slot numbers are formed in cycle 11, the count and full-bit loop closes in cycle 12 and the masked write is made from registers in cycle 13.
+     - the placement run's timing report
+   * - R8
+     - Every command took an ack slot, so a workload of 10-ack connections gave 671 M acks/s against 805.66 M.
+     - medium
+     - Commands never take an ack slot and ``cmd_ready`` holds a command that must wait.
+     - test=commands, test=workload
+   * - R9
+     - The RTT word lands in cycle 12, so a read in cycle 2 missed up to ten earlier acks, and window-style forwarding lost an RTT sample and an interval.
+     - medium
+     - Each lane keeps a history of the last ten RTT results and forwards from it.
+     - test=spacing
+   * - R10
+     - Each macro input needs about 85 ps of hold padding at the fast corner, which the cycle-6 write path could not afford.
+     - medium
+     - Write data is registered beside each macro pair and written one cycle later. Paths into macros are budgeted at 750 ps.
+     - the placement run's timing report
+   * - R11
+     - A row of four macros with 12 um gaps, starting from a 20 um strip, ended 31 um past the centre, and its gaps were too narrow for tap rows.
+     - medium
+     - The row starts at the west core corner with 14 um channels, and ack capture sits in the band between the row and the centre line.
+     - the floorplan check in CI
+   * - R12
+     - A flow closed while its grant waited and was reopened. The old entry was released as the new connection's grant and the flight wrapped to about 2^20 bytes.
+     - medium
+     - First fixed with a generation bit per flow. The generation bit was replaced by the queued and dead flags of C4.
+     - test=commands
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A flow with cwnd = 64 segments, all in flight, gets one ack per 8 segments. Each ack frees 8 segments and grants at most 4, and nothing else grants, so after a few round trips 4 segments are in flight and 60 segments of window stay unused.
+     - high
+     - A released grant sets the flow's regrant flag, and an idle ack cycle runs a grant-only regrant pass for it.
+     - test=regrant, test=model
+   * - C2
+     - A lost segment stops a flow for good. The third duplicate sets cwnd below the flight, later duplicates grant only new data, and no descriptor asks for a retransmission.
+     - high
+     - The third duplicate and each partial ack make a retransmit request, which the descriptor carries in bit 12. A retransmit timer is not built, so a flow whose lost segment is followed by no ack still stops. That case stays open.
+     - test=newreno, test=model; timeout open
+   * - C3
+     - An ack already in the pipeline when its flow is closed and reopened writes the old cwnd, send end, srtt and next send over the new connection's state.
+     - high
+     - An open waits until no ack of the flow is past lookup, and every effect stage checks that the flow is open.
+     - test=commands
+   * - C4
+     - With a one-bit generation, close, open, close, open lets a dead calendar entry match the latest connection.
+     - high
+     - Queued and dead flags replace the generation. A flow has at most one calendar entry, and the grants of a flow whose old entry is dead go to the due set.
+     - test=commands
+   * - C5
+     - Pacing stops for a whole round trip after every ECN mark or loss, because the next-send field holds the recovery point.
+     - medium
+     - The field holds a 20-bit recovery point and a 12-bit next-send slot in RECOVERY and CWR, and pacing continues in slots.
+     - test=newreno, test=model
+   * - C6
+     - Sustained acks to one bank block an open, and with it the whole command port, for as long as they last.
+     - medium
+     - An open writes no macro. It sets ``new`` and a one-segment due grant, and the first ack initializes the flow.
+     - test=commands, test=workload
+
+Cases found while writing the specification
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - In the C1 case, the regrant pass must compute the flight, but the flight is send end minus the ack sequence and a pass has no ack. The per-flow words hold no acknowledged sequence.
+     - high
+     - The flow flags keep una, the sequence of the flow's last ack, and a pass uses it as its ack sequence.
+     - test=regrant, test=model
+   * - S2
+     - An open gets a one-segment grant, its release sets regrant, and the pass reads window words that no ack has written (X after reset, or the previous connection's cwnd and send end) and may grant from them.
+     - high
+     - A pass for a flow with ``new`` = 1 makes no grant.
+     - test=commands, test=model
+   * - S3
+     - The due and clamp decision on a 16-bit slot difference wraps for a grant more than 2^15 slots ahead. With W = 0 and a 40,000-tick interval the grant reads as in the past and is released at once instead of clamped.
+     - medium
+     - The difference is formed on the full slot numbers in cycle 11 and passed on saturated at 128.
+     - test=calendar
+   * - S4
+     - The drain slot has no defined start. After a core reset with the time base near 2^31 and W = 8, it would need 2^23 cycles to catch up, and meanwhile every grant is clamped and its slot time is wrong.
+     - medium
+     - While the calendar holds no entry, the drain slot follows the time base directly.
+     - test=resets, test=timebase
+   * - S5
+     - An open waits only for acks. A regrant pass of the old connection that is past lookup when the flow is closed and reopened grants from the old window at its grant step, because the flow is open again by then.
+     - medium
+     - Regrant passes count as acks of the flow for the open's wait.
+     - test=commands
+   * - S6
+     - ``status[0]`` was to be set in the core when a core reset drops an access, but the same core reset clears the register, so the bit could never be read as 1.
+     - low
+     - The ring node remembers the drop and carries it into the core with its next request.
+     - test=resets, test=ring

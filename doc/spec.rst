@@ -1,0 +1,401 @@
+tre_engine specification
+========================
+
+``tre_engine`` is one TCP replay engine of the Fluorspar-TRE appliance. It
+turns live acknowledgments into paced send grants for 512 replayed flows. Each
+of its two ack lanes owns 256 flows (flow bit 8 is the lane), runs NewReno and
+RTT estimation on every ack, converts window room into a grant of one to four
+segments, paces that grant from the smoothed RTT and the window, and schedules
+it on the lane's calendar. A merge picks one grant per cycle from the two lanes
+and sends it to the trace transmitter as a 96-bit descriptor. The block runs at
+805.66 MHz (1.2412 ns) on ASAP7 with LVT and RVT cells only and ten
+``fakeregfile_128x64`` macros, and is built flat.
+
+What is seen at the ports and registers, including every rule of the
+arithmetic, is in the tre_engine interface document. This document describes
+how the block is built to meet it, and derives the main sizes and margins.
+The figures below are derived from the limits and, where marked as estimates,
+from the kit's Liberty tables and the macro's typical-only view. No measured
+figure is given here; those come from the flow runs.
+
+Units and sizes
+---------------
+
+Sequences are bytes modulo 2^20, times are time-base ticks modulo 2^32, the
+RTT unit is 2^S ticks (S = ``rtt_shift``, 10 at reset) and a calendar slot is
+2^W ticks (W = ``slot_shift``, 8 at reset). With a 1 ns tick, the reset values
+give srtt in units of 1.024 us and slots of 256 ns, so the 127-slot horizon is
+32.5 us. The parameter ``LANES`` (1 or 2, default 2) sets the number of ack
+lanes. The trial synthesis decides it against the cell estimate below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Unit
+     - One per
+     - Work
+   * - ack input
+     - lane
+     - West-edge port register, registered ``ready``, lane check
+   * - flow flags
+     - lane
+     - open, new, pending, gsize, retx, stale, age, regrant and una for 256 flows, in flip-flops
+   * - state banks
+     - lane
+     - Two window and two RTT macros banked by flow bit 0, with write-back registers beside each pair
+   * - window update
+     - lane
+     - Same-flow forwarding and the NewReno loop
+   * - RTT update
+     - lane
+     - RTT sample, srtt and rttvar, history forwarding
+   * - grant
+     - lane
+     - Pending test and set, room against M to 4M, send end
+   * - pacing
+     - lane
+     - Reciprocal tables, two 16 x 16 multiplies, next-send loop, slot numbers
+   * - calendar
+     - lane
+     - One macro, slot counts, full vector, insert with clamp and spill, prefetch and bypass, drain slot
+   * - due set
+     - lane
+     - Due, queued and dead bits and the round-robin pick
+   * - pop
+     - lane
+     - Alternation between due set and drain slot, pop register
+   * - merge
+     - engine
+     - Lane merge, descriptor format, release sequence, east-edge register
+   * - command unit
+     - engine
+     - Open and close, north edge
+   * - time base
+     - engine
+     - East-edge register and the lane copies
+   * - registers
+     - engine
+     - Configuration and counters, clock-gated
+   * - ring node and bridge
+     - engine
+     - Ring frames on ``ring_clk`` and the core side of the crossing
+
+Macros, clock gates and synchronizers are reached only through the wrappers
+``tre_mem_128x64``, ``tre_clock_gate``, ``tre_sync`` and ``tre_reset_sync``.
+
+Lane pipeline
+-------------
+
+Cycle n of an ack is the cycle whose result is registered at edge k + n - 1,
+where k is the edge at which the port accepts the ack. The ack-to-release
+latency limit is 16 cycles for a due flow without contention, and the pipeline
+uses all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - capture
+     - Port register at edge k
+   * - 2
+     - lookup
+     - Lane check, open and new flags, read address to the window and RTT banks, RTT sample subtract
+   * - 3
+     - read
+     - Macro read (218 ps clock to data, 240 ps with the 10% derate of a typical-only view)
+   * - 4
+     - align
+     - Read data to the update logic, forwarding compares, congestion-avoidance increment and its lookahead
+   * - 5
+     - update
+     - Window loop (9-bit compare, six-way select, 20-bit add), srtt and rttvar
+   * - 6
+     - grant
+     - Pending test and set, room against M to 4M, send end, reciprocal lookup
+   * - 7, 8
+     - multiply 1
+     - srtt x R6; window write-back from the registers beside the banks
+   * - 9, 10
+     - multiply 2
+     - m1 x gb, shift by S + 1 - e
+   * - 11
+     - pace
+     - Next-send loop, slot number and the full-width slot difference, clamped to 128
+   * - 12
+     - schedule
+     - Due bit or count and full-bit loop that picks the slot; RTT write-back
+   * - 13
+     - pop
+     - Round-robin due pick or next drain entry; masked calendar write from registers
+   * - 14
+     - merge
+     - Earlier slot time wins, ties alternate
+   * - 15
+     - format
+     - Descriptor built, release sequence
+   * - 16
+     - out
+     - East-edge register; the receiver captures it at edge k + 16
+
+Each per-flow loop closes in one cycle and forwards from every update in
+flight between its own read and the landing of its write. The window loop only
+selects and adds. The congestion-avoidance increment enters it ready-made from
+cycle 4, which keeps a lookahead copy of the update of the ack one place ahead
+on the same flow so that the result still equals the sequential rule. The
+grant loop in cycle 6 forwards pending and send end from the ack one place
+ahead. The RTT word lands in cycle 12, so the lane keeps a history of the last
+ten (flow, srtt, rttvar, ns) results to cover the distance. The macro model
+returns X for a read of the word written in the same cycle, so a missed forward
+shows in the testbench.
+
+A regrant pass enters the pipeline in cycle 1 of an edge at which the port
+accepts no ack. It reads the same words and uses una from the flag array as
+its ack sequence, so it needs no port of its own.
+
+The slot difference is formed on the full slot numbers in cycle 11 and handed
+to cycle 12 saturated at 128 together with the due decision. A 16-bit
+difference would wrap for a grant more than 2^15 slots ahead (for example
+W = 0 and a 40,000-tick interval) and release it at once instead of clamping it.
+
+Per-flow state
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Store
+     - Bits
+     - Fields
+   * - window word
+     - 64
+     - cwnd 20, ssthresh 20, send_end 20, phase 2, dupcnt 2
+   * - RTT word
+     - 64
+     - srtt 16, rttvar 16, ns 32 (recover 20 and next-send slot 12 in RECOVERY and CWR)
+   * - flags
+     - 36
+     - open, new, pending, gsize 3, retx, due, queued, dead, stale, age 2, regrant, una 20
+
+The flags take 256 x 36 = 9,216 flip-flops per lane. The una field is
+5,120 of them. It is needed because a regrant pass has no ack sequence of its
+own, and it is cheaper than a third macro per lane, which the macro count does
+not allow. A narrower form that gives the same grants is a count of whole
+segments of room left after the last grant, which is exact while that room is
+below its saturation value.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 22 50
+
+   * - Macro
+     - Per lane
+     - Words
+     - Content
+   * - window
+     - 2
+     - 128 x 64 each
+     - Window word, bank = flow bit 0, address = flow bits 7:1
+   * - RTT
+     - 2
+     - 128 x 64 each
+     - RTT word, same banking
+   * - calendar
+     - 1
+     - 128 x 64
+     - Slot s holds six 8-bit flow indices in bits 47:0
+
+An insert writes one entry by mask and never reads the macro, because the
+counts and full vector are flip-flops. The read port belongs to the pop side,
+which prefetches the next non-empty slot. An insert into a slot that is being
+read, held in the prefetch register or held in the pop register also goes into
+that copy, a read of a word written in the same cycle takes the write data, and
+an insert into a slot that the prefetch has already skipped as empty restarts
+the prefetch. An open writes no macro. The first ack of a connection ignores
+the words that it reads and starts from the initial values.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - core clock
+     - 1.2412 ns in ``func``, 10 ns in ``shift``
+   * - ``ring_clk``
+     - ring clock
+     - 10 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - core reset
+     - Asserted asynchronously, released through ``tre_reset_sync``; logic resets synchronously
+   * - ``ring_rst_n``
+     - ring reset
+     - The same on ``ring_clk``
+   * - ``func``
+     - mode
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - mode
+     - ``scan_en`` = 1, ``test_mode`` = 1, both clocks 10 ns
+
+The only crossing carries ring accesses into the core domain: a request toggle
+with held index and data, synchronized by ``tre_sync`` and qualified, and an
+acknowledge toggle back with held read data. Each reset is synchronized into
+the other domain, and while either domain is in reset both ends of the
+handshake are held clear. The minimum reset length is 6 ``ring_clk`` cycles
+for both resets. The core reset must reach the ring side through a two-flop
+synchronizer, which takes up to 3 ``ring_clk`` cycles counting the phase, and
+the ring node then needs 3 cycles to answer the outstanding access and clear
+its toggle, so 3 + 3 = 6. The ring reset needs the core side's synchronizer
+(3 ``clk`` cycles, 3.7 ns) and the ring node's own release, well inside the
+same 60 ns. The 49 ``clk`` cycles of that length also clear every pipeline
+stage, since the core resets synchronously in one edge.
+
+In ``shift`` mode both clocks run at 10 ns, ``test_mode`` opens every clock
+gate through its test enable, and the scan chains are stitched by the flow into
+8 chains balanced by flip-flop count.
+
+Floorplan
+---------
+
+The outline is 1.5 wide by 1 high. At first synthesis the core is sized from
+the cell and macro area at 54% utilization and it is then fixed at RTL freeze.
+With the estimate below (5,500 um2 of cells and 10 x 8.36 x 33.6 = 2,809 um2
+of macros), the core is (5,500 + 2,809) / 0.54 = 15,390 um2, which at 1.5:1
+is about 152 x 101 um.
+
+Data flows west to east. Lane 0 takes the south half and lane 1 the north half.
+Each lane's four state macros stand in a row along its die edge, starting at
+the west core corner, in pairs with their pin edges (west in R0, east in MY)
+facing each other across a 14 um channel that holds the pair's write-back and
+read-data registers. On the south edge the row is window bank 0 at x = 0 to
+8.36 um, bank 1 at 22.36 to 30.72, RTT bank 0 at 44.72 to 53.08 and bank 1 at
+67.08 to 75.44, and the lane's update logic starts 14 um further east. The
+calendar macro stands near x = 100 to 108 um, beside the pop logic. Lane 1
+mirrors this on the north edge. Every macro touches the core edge or leaves at
+least 14 um of rows for taps.
+
+The macros are 33.6 um tall, so each half keeps a band of about 16.8 um
+between its macro row and the centre line. Ack capture and ``ready`` sit in
+that band within 20 um of the west edge, and the release register within 20 um
+of the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Pins
+     - Count
+   * - west
+     - ``ack0_*`` in the south half, ``ack1_*`` in the north half
+     - 196
+   * - east
+     - ``rel_valid``, ``rel_data``, ``timebase``
+     - 129
+   * - north
+     - ``cmd_*``, ``ring_*``, clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 188
+   * - south
+     - none
+     - 0
+
+Power grid and clock
+--------------------
+
+M1 and M2 carry the standard-cell rails. Straps on M5 and M6 cross the whole
+core and every macro, whose supply pins are on M4. M8 and M9 form the top
+mesh, and the block's supply pins are on M9. Signals route on M1 to M7 only.
+
+The static IR limit is 3% per rail, 21 mV at the 0.70 V supply. It is the
+block's own share, measured from its M9 pins, so the chip grid above has its own
+budget. Each macro counts 3 mW, 4.3 mA at 0.70 V, which is 43 mA for the ten.
+The logic current comes from the workload run's activity, so the grid's
+margin is known only after that run.
+
+The clock enters at the north edge centre. One balanced tree serves every
+flip-flop, port registers included, and the macros' ``rclk`` and ``wclk`` pins
+are hung on it after the tree is built. No useful skew is applied to port
+registers, which must sit within 5% of the period or 30 ps of the mean clock
+arrival.
+
+Sizes and margins
+-----------------
+
+The setup figures use the SS corner at 0.63 V and 100 C. Cell delays are
+estimates from the LVT Liberty tables (``SDFHx1`` clock to Q 69 ps at 20 ps
+input slew and 2.9 fF, setup 40 ps; 29 ps clock to Q at the FF corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Derivation
+   * - Register-to-register ceiling
+     - 1,241 - 37 (uncertainty) = 1,204 ps. Less 72 ps clock to Q with the 5% derate, 40 ps setup and about 15 ps of clock OCV on the uncommon tree leaves 1,077 ps, which is 1,026 ps at Liberty delay. The placement budget of 850 ps keeps 176 ps for routing, repair buffers and skew.
+   * - Into a macro input
+     - Macro setup 50 ps, 55 ps with the 10% derate: 1,204 - 72 - 55 - 15 = 1,062 ps, 1,011 ps at Liberty delay, less 85 ps of hold padding, leaves 926 ps. The budget is 750 ps.
+   * - Macro hold padding
+     - 55 ps macro hold + 8 ps uncertainty + 30 ps allowed skew of the macro clock pins, less 27 ps minimum clock to Q at the FF corner with the early derate, is 66 ps, or 70 ps of delay cells under the 5% early derate. 85 ps is budgeted.
+   * - Macro read
+     - 218 ps, 240 ps derated. 1,204 - 240 - 40 - 15 = 909 ps, 866 ps at Liberty delay, to reach the data register beside the pair.
+   * - West-edge inputs
+     - 1,241 - 807 - 37 = 397 ps. Less 40 ps setup and the 5% derate leaves 340 ps for the input buffer and the wire to a capture register within 20 um of the pin.
+   * - ``ack*_ready`` output
+     - 397 ps, less 72 ps clock to Q, leaves 310 ps at Liberty delay for the wire to the pin.
+   * - ``rel_*`` outputs
+     - 1,241 - 560 - 37 = 644 ps from the register clock pin to the east-edge pins.
+   * - ``timebase`` and ``cmd_*``
+     - 1,241 - 500 - 37 = 704 ps.
+   * - Ring ports
+     - 10,000 - 4,000 - 37 = 5,963 ps.
+   * - Ack-to-release latency
+     - 16 cycles, the limit, for a due flow without contention.
+   * - Calendar capacity
+     - At most 256 waiting grants per lane (one per flow, dead entries included) against 127 x 6 = 762 places outside the drain slot. An insert never fails.
+   * - Spill distance
+     - Passing a slot needs its six places full, and 255 other entries fill at most 42 slots, so a forward or backward spill moves a grant by at most 42 slots.
+   * - Reset length
+     - 6 ``ring_clk`` cycles, 60 ns, 49 ``clk`` cycles (see Clocks, resets and modes).
+
+The cell estimate is about 34,000 logic cells for the plan's units and about
+15,000 more for the una fields and their read path (two 256-to-1 multiplexers
+of 20 bits), about 49,000 in all against the requirements' 45,000 to 55,000.
+With clock, hold and repair buffers, about 56,000 placed instances are
+expected, taps excluded. Trial synthesis replaces these estimates.
+
+Throughput
+----------
+
+A lane accepts one ack per cycle, 805.66 M acks/s, and never stalls, since
+every ack takes exactly one slot in each stage and no command, regrant pass or
+pop takes an ack slot. The merge releases one descriptor per cycle while any
+lane head waits, so the release rate is 805.66 M/s while due flows wait. A
+regrant pass needs a cycle in which the lane's port delivers no ack, so under
+an ack in every cycle the regrant passes wait. This is a known weakness.
+
+Known weaknesses
+----------------
+
+* The engine has no retransmit timer. A flow whose lost segment is followed by
+  no ack stops until it is closed.
+* A retransmit request that finds a grant waiting in the calendar is sent with
+  that grant, so the retransmission waits for the grant's slot, up to the
+  horizon. A partial-ack retransmission carries one new segment and is paced.
+* Regrant passes wait under an ack in every cycle.
+* A change of ``mss``, the initial values or ``rtt_shift`` while flows are
+  open can mix old and new values within one ack.
