@@ -1,0 +1,26 @@
+// 128 x 64 register file macro, one read and one write port on one clock
+
+module tre_mem_128x64 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic [63:0] wr_mask
+);
+
+  fakeregfile_128x64 macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (rd_en),
+    .raddr_in  (rd_addr),
+    .rdata_out (rd_data),
+    .wen_in    (wr_en),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  (wr_mask)
+  );
+
+endmodule

@@ -1,0 +1,21 @@
+// Simulation model of the integrated clock gate cell
+// The latch is open while CLK is low and holds ENA | SE; GCLK = CLK & latch.
+
+module ICGx1_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
