@@ -1,0 +1,473 @@
+// Calendar of one lane: 128 time slots of six flow entries in one macro
+//
+// Slot counts live in flip-flops, so an insert picks its slot from the counts
+// alone and writes one entry by byte mask a cycle later. A slot count is the
+// number of places handed out since the drain slot last passed that slot; it
+// is cleared when the drain slot moves on. The pop side keeps copies of whole
+// slots (a read in flight, the prefetched slot and the drain slot), and every
+// write to a slot also goes into each copy of it, so a copy never misses an
+// entry written after its read.
+
+module tre_calendar (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [31:0] now,
+  input  logic [4:0]  cfg_slot_shift,
+
+  // schedule request, registered at the end of cycle 11
+  input  logic        sch_valid,
+  input  logic [7:0]  sch_flow,
+  input  logic [15:0] sch_slot,
+  input  logic        sch_due_now,
+  input  logic        sch_open,
+  input  logic        sch_dead,
+  output logic        sch_to_due,
+  output logic        sch_to_calendar,
+
+  // drain slot entries for the pop side
+  output logic        cal_valid,
+  output logic [7:0]  cal_flow,
+  input  logic        cal_take,
+  output logic [31:0] drain_time,
+
+  // events
+  output logic        ev_clamp,
+  output logic        ev_back_spill
+);
+
+  localparam int SLOTS = 128;
+  localparam int ENTRIES = 6;
+
+  // drain slot and counts
+  logic [31:0] drain_slot;
+  logic [6:0]  drain_index;
+  logic [6:0]  horizon_index;
+  logic [6:0]  after_index;
+  logic [2:0]  count [SLOTS];
+  logic [SLOTS-1:0] not_full;
+  logic [SLOTS-1:0] occupied;
+
+  assign drain_index = drain_slot[6:0];
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      not_full[slot] = !(count[slot][2] && count[slot][1]);
+      occupied[slot] = count[slot] != 3'd0;
+    end
+  end
+
+  // due or calendar
+  logic [15:0] distance;
+  logic        reached;
+  logic        beyond;
+  logic        accept;
+  logic        insert;
+
+  assign distance = sch_slot - drain_slot[15:0];
+  assign reached = distance[15] || (distance == 16'd0);
+  assign beyond = !distance[15] && (distance[14:7] != 8'd0);
+  assign accept = sch_valid && sch_open;
+  assign sch_to_due = accept && (sch_due_now || sch_dead || reached);
+  assign insert = accept && !(sch_due_now || sch_dead || reached);
+  assign sch_to_calendar = insert;
+
+  // forward spill from the requested slot to the horizon
+  logic [6:0] request_index;
+  logic       forward_found;
+  logic [6:0] forward_index;
+  logic       forward_in_range;
+
+  assign request_index = sch_slot[6:0];
+
+  tre_find_next #(
+    .WIDTH (SLOTS),
+    .GROUP (8)
+  ) forward_search (
+    .bits  (not_full),
+    .start (request_index),
+    .found (forward_found),
+    .index (forward_index)
+  );
+
+  // The search wraps, so a hit past the horizon means the span is full.
+  always_comb begin
+    if (request_index <= horizon_index) begin
+      forward_in_range = (forward_index >= request_index) && (forward_index <= horizon_index);
+    end else begin
+      forward_in_range = (forward_index >= request_index) || (forward_index <= horizon_index);
+    end
+  end
+
+  // backward spill
+  // When the forward span is full, every slot from the request up to the
+  // horizon is full, so the nearest free slot below the request is the latest
+  // free slot of the whole window. Searching the reversed vector from the
+  // horizon finds it without waiting for the request.
+  logic [SLOTS-1:0] not_full_reversed;
+  logic             backward_found;
+  logic [6:0]       backward_reversed;
+  logic [6:0]       backward_index;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_reverse
+    assign not_full_reversed[slot] = not_full[SLOTS-1-slot];
+  end
+
+  tre_find_next #(
+    .WIDTH (SLOTS),
+    .GROUP (8)
+  ) backward_search (
+    .bits  (not_full_reversed),
+    .start (~horizon_index),
+    .found (backward_found),
+    .index (backward_reversed)
+  );
+
+  assign backward_index = ~backward_reversed;
+
+  // slot choice
+  logic       use_horizon;
+  logic       use_forward;
+  logic [6:0] target_index;
+  logic [2:0] target_position;
+
+  assign use_horizon = beyond && not_full[horizon_index];
+  assign use_forward = !beyond && forward_found && forward_in_range;
+
+  always_comb begin
+    if (use_horizon) begin
+      target_index = horizon_index;
+    end else if (use_forward) begin
+      target_index = forward_index;
+    end else begin
+      target_index = backward_index;
+    end
+  end
+
+  assign target_position = count[target_index];
+
+  // At most 256 entries wait against 762 places, so a free slot always exists.
+  always_ff @(posedge clk) begin
+    if (!rst && insert) begin
+      free_slot_exists: assert (use_horizon || use_forward || backward_found);
+    end
+  end
+
+  // entry write, one cycle after the choice
+  logic       write_valid;
+  logic [6:0] write_index;
+  logic [2:0] write_position;
+  logic [7:0] write_flow;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      ev_clamp <= 1'b0;
+      ev_back_spill <= 1'b0;
+    end else begin
+      write_valid <= insert;
+      ev_clamp <= insert && beyond;
+      ev_back_spill <= insert && !use_horizon && !use_forward;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_index <= target_index;
+    write_position <= target_position;
+    write_flow <= sch_flow;
+  end
+
+  // drain slot
+  logic [31:0] slot_now;
+  logic [31:0] lag;
+  logic        calendar_empty;
+  logic        drain_done;
+  logic        jump;
+  logic        advance;
+
+  logic       drain_valid;
+  logic [5:0] drain_live;
+  logic [7:0] drain_entry [ENTRIES];
+
+  assign slot_now = now >> cfg_slot_shift;
+  assign lag = slot_now - drain_slot;
+  assign calendar_empty = !(|occupied);
+
+  always_comb begin
+    if (drain_valid) begin
+      drain_done = drain_live == 6'd0;
+    end else begin
+      drain_done = !occupied[drain_index];
+    end
+  end
+
+  // An empty calendar follows the time base directly, so the drain slot never
+  // has to walk up from a stale value after reset or a slot width change.
+  assign jump = calendar_empty && !insert;
+  assign advance = !jump && drain_done && !lag[31] && (lag != 32'd0);
+
+  // The slots just below and just above the drain slot are kept in their own
+  // registers, because the insert and prefetch searches start from them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_slot <= 32'd0;
+      horizon_index <= 7'd127;
+      after_index <= 7'd1;
+    end else if (jump) begin
+      drain_slot <= slot_now;
+      horizon_index <= slot_now[6:0] - 7'd1;
+      after_index <= slot_now[6:0] + 7'd1;
+    end else if (advance) begin
+      drain_slot <= drain_slot + 32'd1;
+      horizon_index <= drain_index;
+      after_index <= after_index + 7'd1;
+    end
+  end
+
+  assign drain_time = drain_slot << cfg_slot_shift;
+
+  // counts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        count[slot] <= 3'd0;
+      end
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (advance && (drain_index == 7'(slot))) begin
+          count[slot] <= 3'd0;
+        end else if (insert && (target_index == 7'(slot))) begin
+          count[slot] <= count[slot] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // macro
+  logic        request_valid;
+  logic [6:0]  request_slot;
+  logic [63:0] read_word;
+  logic [63:0] write_word;
+  logic [63:0] write_mask;
+
+  assign write_word = {16'd0, {ENTRIES{write_flow}}};
+
+  always_comb begin
+    write_mask = 64'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      write_mask[entry*8 +: 8] = {8{write_position == 3'(entry)}};
+    end
+  end
+
+  tre_mem_128x64 slots (
+    .clk     (clk),
+    .rd_en   (request_valid),
+    .rd_addr (request_slot),
+    .rd_data (read_word),
+    .wr_en   (write_valid),
+    .wr_addr (write_index),
+    .wr_data (write_word),
+    .wr_mask (write_mask)
+  );
+
+  // The write port applies to every copy of the written slot in the same cycle.
+  logic [5:0] write_live;
+
+  always_comb begin
+    write_live = 6'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      write_live[entry] = write_valid && (write_position == 3'(entry));
+    end
+  end
+
+  // read in flight
+  // A read of the word being written returns nothing usable, so it is dropped
+  // and issued again. A slot takes at most six writes before the drain slot
+  // reaches it, which bounds the retries.
+  logic       collision;
+  logic       read_valid;
+  logic [6:0] read_slot;
+  logic [5:0] read_live;
+  logic [2:0] request_count;
+  logic [5:0] request_live;
+
+  assign collision = write_valid && (write_index == request_slot);
+  assign request_count = count[request_slot];
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      request_live[entry] = request_count > 3'(entry);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= request_valid && !collision;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_slot <= request_slot;
+    read_live <= request_live;
+  end
+
+  logic       read_hit;
+  logic [5:0] landed_live;
+  logic [7:0] landed_entry [ENTRIES];
+
+  assign read_hit = write_index == read_slot;
+  assign landed_live = read_live | (read_hit ? write_live : 6'd0);
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (read_hit && write_live[entry]) begin
+        landed_entry[entry] = write_flow;
+      end else begin
+        landed_entry[entry] = read_word[entry*8 +: 8];
+      end
+    end
+  end
+
+  // prefetched slot
+  logic       prefetch_valid;
+  logic [6:0] prefetch_slot;
+  logic [5:0] prefetch_live;
+  logic [7:0] prefetch_entry [ENTRIES];
+  logic       prefetch_hit;
+  logic [5:0] prefetch_live_now;
+  logic [7:0] prefetch_entry_now [ENTRIES];
+
+  assign prefetch_hit = write_index == prefetch_slot;
+  assign prefetch_live_now = prefetch_live | (prefetch_hit ? write_live : 6'd0);
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (prefetch_hit && write_live[entry]) begin
+        prefetch_entry_now[entry] = write_flow;
+      end else begin
+        prefetch_entry_now[entry] = prefetch_entry[entry];
+      end
+    end
+  end
+
+  // drain slot copy
+  logic       drain_hit;
+  logic       fill_at_advance;
+  logic       fill_in_place;
+  logic       drain_fill;
+  logic [5:0] take_live;
+  logic [2:0] take_position;
+
+  assign drain_hit = write_index == drain_index;
+  assign fill_at_advance = advance && prefetch_valid && (prefetch_slot == after_index);
+  assign fill_in_place = !drain_valid && prefetch_valid && (prefetch_slot == drain_index);
+  assign drain_fill = fill_at_advance || fill_in_place;
+
+  // oldest entry first
+  always_comb begin
+    take_position = 3'd0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (drain_live[entry]) begin
+        take_position = 3'(entry);
+      end
+    end
+  end
+
+  always_comb begin
+    take_live = 6'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      take_live[entry] = cal_take && (take_position == 3'(entry));
+    end
+  end
+
+  assign cal_valid = drain_valid && (drain_live != 6'd0);
+  assign cal_flow = drain_entry[take_position];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_valid <= 1'b0;
+    end else if (drain_fill) begin
+      drain_valid <= 1'b1;
+    end else if (advance) begin
+      drain_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_fill) begin
+      drain_live <= prefetch_live_now;
+      drain_entry <= prefetch_entry_now;
+    end else begin
+      drain_live <= (drain_live | (drain_hit ? write_live : 6'd0)) & ~take_live;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (drain_hit && write_live[entry]) begin
+          drain_entry[entry] <= write_flow;
+        end
+      end
+    end
+  end
+
+  // prefetch register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefetch_valid <= 1'b0;
+    end else if (read_valid) begin
+      prefetch_valid <= 1'b1;
+    end else if (drain_fill) begin
+      prefetch_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      prefetch_slot <= read_slot;
+      prefetch_live <= landed_live;
+      prefetch_entry <= landed_entry;
+    end else begin
+      prefetch_live <= prefetch_live_now;
+      prefetch_entry <= prefetch_entry_now;
+    end
+  end
+
+  // read request
+  // The drain slot itself is read when it has entries and no copy; otherwise
+  // the next occupied slot after it is prefetched. A slot already held by a
+  // copy or a read in flight is not read again.
+  logic       next_found;
+  logic [6:0] next_index;
+  logic       need_drain;
+  logic       want_valid;
+  logic [6:0] want_slot;
+  logic       held;
+
+  tre_find_next #(
+    .WIDTH (SLOTS),
+    .GROUP (8)
+  ) next_search (
+    .bits  (occupied),
+    .start (after_index),
+    .found (next_found),
+    .index (next_index)
+  );
+
+  assign need_drain = !drain_valid && occupied[drain_index];
+  assign want_slot = need_drain ? drain_index : next_index;
+  assign want_valid = need_drain || (next_found && (next_index != drain_index));
+  assign held = (prefetch_valid && (prefetch_slot == want_slot))
+             || (read_valid && (read_slot == want_slot))
+             || (request_valid && (request_slot == want_slot));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= want_valid && !held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_slot <= want_slot;
+  end
+
+endmodule
