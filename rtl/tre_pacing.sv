@@ -1,0 +1,214 @@
+// Pacing interval and next-send time
+//
+// The interval is srtt times a table reciprocal of the window, times the
+// granted bytes, shifted by the window's leading-one position and the RTT
+// unit. Both 16x16 multiplies are split into two 16x8 halves over two
+// cycles. The cycle-11 loop takes the next-send time left by the previous
+// ack of the flow, moves it up to now if it is stale or past, and adds the
+// interval; outside OPEN it runs on slot numbers below the recover point.
+
+module tre_pacing
+  import tre_pkg::*;
+(
+  input  logic        clk,
+
+  // cycle 6
+  input  logic [19:0] window,
+  input  logic [15:0] srtt,
+
+  // cycle 8
+  input  logic [2:0]  segs,
+  input  logic [19:0] mss1,
+  input  logic [19:0] mss2,
+  input  logic [19:0] mss3,
+  input  logic [19:0] mss4,
+
+  // cycle 10
+  input  logic [3:0]  rtt_shift,
+
+  // cycle 11
+  input  logic        follow,
+  input  logic [31:0] view_next_send,
+  input  logic [1:0]  view_phase,
+  input  logic        view_stale,
+  input  logic [1:0]  view_age,
+  input  logic [1:0]  phase,
+  input  logic [19:0] recover,
+  input  logic        leave,
+  input  logic        paced,
+  input  logic [31:0] now,
+  input  logic [4:0]  slot_shift,
+  output logic        stale_next,
+  output logic [31:0] next_send,
+  output logic        next_send_stale,
+  output logic [15:0] slot
+);
+
+  // reciprocal table, 2^21 / (64 + index)
+  function automatic logic [15:0] reciprocal_entry(int index);
+    return 16'((32'd1 << 21) / (32'd64 + 32'(index)));
+  endfunction
+
+  logic [15:0] reciprocal_table [64];
+
+  always_comb begin
+    for (int index = 0; index < 64; index++) begin
+      reciprocal_table[index] = reciprocal_entry(index);
+    end
+  end
+
+  // cycle 6: leading one and reciprocal lookup
+  logic [4:0]  lead;
+  logic [25:0] aligned;
+  logic [5:0]  fraction;
+
+  always_comb begin
+    lead = 5'd0;
+    for (int bit_index = 0; bit_index < 20; bit_index++) begin
+      if (window[bit_index]) begin
+        lead = bit_index[4:0];
+      end
+    end
+  end
+
+  assign aligned = {window, 6'd0} >> lead;
+  assign fraction = aligned[5:0];
+
+  logic [15:0] reciprocal_held;
+  logic [15:0] srtt_held;
+  logic [4:0]  lead_held [4];
+
+  always_ff @(posedge clk) begin
+    reciprocal_held <= reciprocal_table[fraction];
+    srtt_held <= srtt;
+    lead_held[0] <= lead;
+    for (int stage = 1; stage < 4; stage++) begin
+      lead_held[stage] <= lead_held[stage - 1];
+    end
+  end
+
+  // cycles 7 and 8: srtt times reciprocal
+  logic [23:0] first_low;
+  logic [23:0] first_high;
+  logic [31:0] first_product;
+  logic [15:0] first_scaled;
+  logic [15:0] granted_bytes;
+
+  always_ff @(posedge clk) begin
+    first_low <= srtt_held * reciprocal_held[7:0];
+    first_high <= srtt_held * reciprocal_held[15:8];
+  end
+
+  assign first_product = {8'd0, first_low} + {first_high, 8'd0};
+
+  always_comb begin
+    case (segs)
+      3'd1: granted_bytes = mss1[15:0];
+      3'd2: granted_bytes = mss2[15:0];
+      3'd3: granted_bytes = mss3[15:0];
+      3'd4: granted_bytes = mss4[15:0];
+      default: granted_bytes = 16'd0;
+    endcase
+  end
+
+  logic [15:0] bytes_held;
+
+  always_ff @(posedge clk) begin
+    first_scaled <= first_product[31:16];
+    bytes_held <= granted_bytes;
+  end
+
+  // cycles 9 and 10: times granted bytes, then scaled
+  logic [23:0] second_low;
+  logic [23:0] second_high;
+  logic [31:0] second_product;
+  logic signed [6:0] scale;
+  logic [47:0] widened;
+  logic [31:0] interval;
+  logic [31:0] interval_held;
+
+  always_ff @(posedge clk) begin
+    second_low <= first_scaled * bytes_held[7:0];
+    second_high <= first_scaled * bytes_held[15:8];
+  end
+
+  assign second_product = {8'd0, second_low} + {second_high, 8'd0};
+  assign scale = $signed({3'd0, rtt_shift}) + 7'sd1 - $signed({2'd0, lead_held[3]});
+  assign widened = {16'd0, second_product} << scale[4:0];
+
+  always_comb begin
+    if (scale >= 0) begin
+      interval = (widened[47:32] != '0) ? 32'hFFFF_FFFF : widened[31:0];
+    end else begin
+      interval = second_product >> (-scale);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    interval_held <= interval;
+  end
+
+  // cycle 11: next-send loop
+  logic [1:0]  next_send_phase;
+  logic        next_send_paced;
+  logic [31:0] base_time;
+  logic [1:0]  base_phase;
+  logic        base_stale;
+  logic [1:0]  base_age;
+  logic        too_old;
+  logic [31:0] time_ahead;
+  logic [31:0] send_time;
+  logic [31:0] open_next;
+  logic [31:0] now_next;
+  logic [31:0] base_next;
+  logic [31:0] now_slot;
+  logic [31:0] base_shifted;
+  logic [11:0] base_slot;
+  logic [11:0] slot_ahead;
+  logic [11:0] send_slot;
+  logic [32:0] interval_round;
+  logic [32:0] interval_slots;
+  logic [11:0] slot_next;
+  logic [11:0] slot_offset;
+  logic [31:0] time_slot;
+
+  assign base_time = follow ? next_send : view_next_send;
+  assign base_phase = follow ? next_send_phase : view_phase;
+  assign base_stale = follow ? next_send_stale : view_stale;
+  assign base_age = (follow && next_send_paced) ? 2'd0 : view_age;
+  assign stale_next = paced ? 1'b0 : (base_stale || leave);
+  assign too_old = base_stale || leave || base_age[1];
+
+  // open phase, in ticks
+  assign time_ahead = base_time - now;
+  assign send_time = (too_old || time_ahead[31]) ? now : base_time;
+  assign now_next = now + interval_held;
+  assign base_next = base_time + interval_held;
+  assign open_next = (too_old || time_ahead[31]) ? now_next : base_next;
+  assign time_slot = send_time >> slot_shift;
+
+  // recovery and ECN reduction, in slot units
+  assign now_slot = now >> slot_shift;
+  assign base_shifted = base_time >> slot_shift;
+  assign base_slot = (base_phase == PHASE_OPEN) ? base_shifted[11:0] : base_time[11:0];
+  assign slot_ahead = base_slot - now_slot[11:0];
+  assign send_slot = (too_old || slot_ahead[11]) ? now_slot[11:0] : base_slot;
+  assign interval_round = {1'b0, interval_held} + ((33'd1 << slot_shift) - 33'd1);
+  assign interval_slots = interval_round >> slot_shift;
+  assign slot_next = send_slot + interval_slots[11:0];
+  assign slot_offset = send_slot - now_slot[11:0];
+
+  always_ff @(posedge clk) begin
+    next_send_phase <= phase;
+    next_send_stale <= stale_next;
+    next_send_paced <= paced;
+    if (phase == PHASE_OPEN) begin
+      next_send <= paced ? open_next : base_time;
+      slot <= time_slot[15:0];
+    end else begin
+      next_send <= {recover, paced ? slot_next : base_slot};
+      slot <= now_slot[15:0] + {4'd0, slot_offset};
+    end
+  end
+
+endmodule
