@@ -1,0 +1,68 @@
+# tre_engine scan shift mode (ps, fF)
+
+# Core clock, slowed to the shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 37 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 37 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Shift: every scan flop takes its scan input, and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads outside the block
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register file has a typical view only, so it carries twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk]
+set ring_arrival [at_mean_arrival ring_clk]
+
+# Scan ports
+set_input_delay {*}$core_arrival -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_arrival -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
+
+# Core-clock data ports
+set core_inputs [get_ports {ack0_valid ack0_data[*] ack1_valid ack1_data[*] timebase[*] cmd_valid cmd_data[*]}]
+set core_outputs [get_ports {ack0_ready ack1_ready rel_valid rel_data[*] cmd_ready}]
+set_input_delay {*}$core_arrival -max 4000 $core_inputs
+set_input_delay {*}$core_arrival -min 0 $core_inputs
+set_output_delay {*}$core_arrival -max 4000 $core_outputs
+set_output_delay {*}$core_arrival -min 0 $core_outputs
+
+# Register ring
+set_input_delay {*}$ring_arrival -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_arrival -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# Both resets are asserted asynchronously and released through two-flop synchronizers, so their inputs
+# are bounded to one core period and have no hold check.
+set_max_delay 1241.2 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring to core: a request toggle into a two-flop synchronizer qualifies held data, and each reset is
+# synchronized into the other domain. One core period bounds the skew between toggle and data.
+set_max_delay 1241.2 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Core to ring: the acknowledge toggle and the held read data, synchronized and qualified the same way
+set_max_delay 1241.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,58 @@
+# Placement: timing-driven global placement, electrical repair, detailed placement,
+# then setup repair at the slow corner and hold repair at both corners
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count $place_threads
+
+read_db build/tre_engine/3_scan.odb
+source flow/read_libs.tcl
+read_constraints constraints/tre_engine.func.sdc
+source build/tech/platform/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+check_constrained
+check_macros
+
+# Synthesis buffers go first, so the placer and repair see the logic itself
+remove_buffers
+
+# Global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Electrical repair
+repair_design
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
+# Legal placement
+detailed_placement -max_displacement {1500 300}
+estimate_parasitics -placement
+
+# Timing repair: setup against the slow corner, hold against both
+repair_timing -setup -repair_tns 10 -max_passes 5
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement {1500 300}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+global_connect
+check_supplies 0
+check_macros
+check_constrained
+
+# Slack summary
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -scenes slow -format end -group_path_count 10
+report_checks -path_delay min -scenes fast -format end -group_path_count 10
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+report_design_area
+
+write_db build/tre_engine/4_place.odb
+write_def build/tre_engine/4_place.def
+write_verilog build/tre_engine/4_place.v

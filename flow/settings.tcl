@@ -1,0 +1,30 @@
+# Flow settings by stage, read by every stage script and by the floorplan check
+
+# Floorplan
+set utilization 0.54
+set aspect_ratio 1.5
+set core_margin 2.16
+set macro_master fakeregfile_128x64
+set macro_channel 14.0
+set calendar_gap 28.0
+set macro_halo 1.08
+set channel_density 60
+set state_orientation MY
+set calendar_orientation R0
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing, every stage
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set supply_pin_layer M9
+
+# Placement
+set place_density 0.62
+set place_threads 8
+set hold_margin 10

@@ -1,0 +1,28 @@
+# ORFS synthesis of tre_engine at the slow corner, LVT and RVT only
+TRE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export DESIGN_NAME = tre_engine
+export DESIGN_NICKNAME = tre_engine
+export PLATFORM = asap7
+export PLATFORM_DIR = $(TRE_ROOT)/build/tech/platform/asap7
+
+# Sources
+TRE_RTL ?= $(TRE_ROOT)/rtl/tre_pkg.sv $(filter-out %/tre_pkg.sv,$(sort $(wildcard $(TRE_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(TRE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TRE_ROOT)/constraints/tre_engine.func.sdc
+
+# Libraries: slow corner, LVT first so that flops and clock buffers are LVT
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDITIONAL_LEFS = $(TRE_ROOT)/build/tech/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(TRE_ROOT)/build/tech/lib/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Mapping: the stock full and half adders make slow carry chains at this size, so adders go to
+# ABC as plain logic. TRE_SYNTH_ARGS and TRE_ABC_AREA select the ABC script.
+export ADDER_MAP_FILE =
+TRE_SYNTH_ARGS ?= -noabc
+TRE_ABC_AREA ?= 0
+export SYNTH_ARGS = $(TRE_SYNTH_ARGS)
+export ABC_AREA = $(TRE_ABC_AREA)
