@@ -1,0 +1,3042 @@
+// Self-checking top-level testbench of tre_engine
+
+`timescale 1ns / 1ps
+
+module tre_tb;
+
+  localparam int FLOWS = 512;
+  localparam int HISTORY = 16384;
+  localparam int HISTORY_MASK = HISTORY - 1;
+  localparam int MERGE_WAIT_MAX = 400;
+  localparam int MAX_ERRORS_SHOWN = 30;
+
+  localparam int EV_ACK = 0;
+  localparam int EV_OPEN = 1;
+  localparam int EV_CLOSE = 2;
+
+  localparam logic [1:0] PH_OPEN = 2'd0;
+  localparam logic [1:0] PH_RECOVERY = 2'd1;
+  localparam logic [1:0] PH_CWR = 2'd2;
+
+  localparam int GEN_IDLE = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_REGRANT = 2;
+  localparam int GEN_COMMANDS = 3;
+
+  // clocks and resets
+  real period_ns;
+  real half_period_ns;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.2412;
+    end
+    half_period_ns = period_ns / 2.0;
+    forever begin
+      #(half_period_ns);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock starts at an odd phase so that its edges drift against clk.
+  initial begin
+    #3.713;
+    forever begin
+      #5.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // design under test
+  logic        ack0_valid = 1'b0;
+  logic        ack0_ready;
+  logic [95:0] ack0_data = '0;
+  logic        ack1_valid = 1'b0;
+  logic        ack1_ready;
+  logic [95:0] ack1_data = '0;
+  logic        rel_valid;
+  logic [95:0] rel_data;
+  logic [31:0] timebase = '0;
+  logic        cmd_valid = 1'b0;
+  logic        cmd_ready;
+  logic [63:0] cmd_data = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [47:0] ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [47:0] ring_out_data;
+  logic [7:0]  scan_out;
+
+  tre_engine dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out),
+    .ack0_valid     (ack0_valid),
+    .ack0_ready     (ack0_ready),
+    .ack0_data      (ack0_data),
+    .ack1_valid     (ack1_valid),
+    .ack1_ready     (ack1_ready),
+    .ack1_data      (ack1_data),
+    .rel_valid      (rel_valid),
+    .rel_data       (rel_data),
+    .timebase       (timebase),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // error reporting
+  int errors = 0;
+  string test_name;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS_SHOWN) begin
+      $display("ERROR %0.3f ns edge %0d: %s", $realtime, edge_index, message);
+    end
+  endfunction
+
+  // configuration as the bench has set it
+  int cfg_mss = 1448;
+  int cfg_init_cwnd = 14480;
+  int cfg_init_ssthresh = 20'hFFFFF;
+  int cfg_rtt_shift = 10;
+  int cfg_slot_shift = 8;
+
+  // edge bookkeeping
+  // Everything runs at the falling edge of clk. edge_index names the rising
+  // edge that follows: inputs driven now are sampled there, and outputs read
+  // now are the values that the receiver captures there.
+  int edge_index = 0;
+  logic [31:0] tb_history [HISTORY];
+  bit lane_busy_history [2][HISTORY];
+  int toggle_edges [$];
+  int tb_step = 16;
+  int tb_step_max = 16;
+  logic [31:0] tb_jump = '0;
+  bit tb_jump_pending = 1'b0;
+  int last_ack_edge = -1000;
+
+  function automatic logic [31:0] tb_at(int e);
+    return tb_history[e & HISTORY_MASK];
+  endfunction
+
+  function automatic logic [31:0] now_at(int e);
+    return tb_history[(e - 2) & HISTORY_MASK];
+  endfunction
+
+  function automatic bit lane_idle_at(int lane, int e);
+    return !lane_busy_history[lane][e & HISTORY_MASK];
+  endfunction
+
+  // arithmetic of the specification
+  function automatic logic [31:0] slot_of(logic [31:0] t);
+    return t >> cfg_slot_shift;
+  endfunction
+
+  // signed difference of two slot numbers, modulo 2^(32 - W)
+  function automatic longint slot_diff(logic [31:0] slot_a, logic [31:0] slot_b);
+    int bits;
+    longint modulus;
+    longint diff;
+    bits = 32 - cfg_slot_shift;
+    modulus = longint'(1) << bits;
+    diff = (longint'(slot_a) - longint'(slot_b)) & (modulus - 1);
+    if (diff >= modulus / 2) begin
+      diff = diff - modulus;
+    end
+    return diff;
+  endfunction
+
+  function automatic bit time_behind(logic [31:0] x, logic [31:0] now);
+    logic [31:0] diff;
+    diff = x - now;
+    return diff[31];
+  endfunction
+
+  function automatic bit seq_ahead_or_equal(logic [19:0] x, logic [19:0] y);
+    logic [19:0] diff;
+    diff = x - y;
+    return !diff[19];
+  endfunction
+
+  function automatic int leading_one(longint value);
+    for (int i = 31; i >= 0; i--) begin
+      if (value[i]) begin
+        return i;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic longint ca_increment(logic [19:0] cwnd);
+    int e;
+    int f2;
+    longint msq;
+    longint value;
+    int table_value [4] = '{16, 13, 11, 9};
+    e = leading_one(longint'(cwnd));
+    f2 = (e >= 2) ? int'((longint'(cwnd) >> (e - 2)) & 3) : 0;
+    msq = longint'(cfg_mss) * longint'(cfg_mss);
+    value = ((msq >> e) * table_value[f2]) >> 4;
+    if (value < 1) begin
+      value = 1;
+    end
+    return value;
+  endfunction
+
+  function automatic longint pacing_interval(logic [15:0] srtt, logic [19:0] cwnd, int segments);
+    int e;
+    int f6;
+    longint r6;
+    longint p1;
+    longint m1;
+    longint p2;
+    int shift;
+    longint value;
+    e = leading_one(longint'(cwnd));
+    f6 = int'(((longint'(cwnd) << 6) >> e) & 63);
+    r6 = 2097152 / (64 + f6);
+    p1 = longint'(srtt) * r6;
+    m1 = p1 >> 16;
+    p2 = m1 * longint'(segments) * longint'(cfg_mss);
+    shift = cfg_rtt_shift + 1 - e;
+    if (shift >= 0) begin
+      value = p2 << shift;
+      if (value > 64'hFFFF_FFFF) begin
+        value = 64'hFFFF_FFFF;
+      end
+    end else begin
+      value = p2 >> (-shift);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [19:0] saturate20(longint value);
+    if (value > 20'hFFFFF) begin
+      return 20'hFFFFF;
+    end
+    return value[19:0];
+  endfunction
+
+  // scoreboard state
+  typedef struct {
+    bit open;
+    bit fresh;
+    bit pending;
+    int gsize;
+    bit retx;
+    bit stale;
+    int ns_edge;
+    bit regrant;
+    int regrant_edge;
+    logic [19:0] una;
+    logic [19:0] cwnd;
+    logic [19:0] ssthresh;
+    logic [19:0] send_end;
+    logic [1:0] phase;
+    logic [1:0] dupcnt;
+    logic [15:0] srtt;
+    logic [15:0] rttvar;
+    logic [31:0] ns;
+    logic [31:0] ns_span;
+    int last_live_ack;
+    int open_edge;
+    int close_edge;
+    bit dead_maybe;
+    logic [31:0] dead_until;
+    // the grant that the flow has waiting
+    bit exp_valid;
+    int exp_segs;
+    bit exp_retx;
+    bit exp_open;
+    bit exp_loose;
+    bit exp_exact;
+    bit exp_due;
+    bit exp_calendar;
+    bit exp_clamp;
+    bit exp_clamp_maybe;
+    logic [31:0] exp_t_lo;
+    logic [31:0] exp_t_hi;
+    logic [31:0] exp_d_lo;
+    logic [31:0] exp_d_hi;
+    int exp_k_lo;
+    int exp_k_hi;
+    int exp_group;
+  } flow_t;
+
+  typedef struct {
+    int kind;
+    int edge_at;
+    logic [95:0] word;
+  } event_t;
+
+  typedef struct {
+    int capture;
+    int pop;
+    logic [95:0] word;
+  } observed_t;
+
+  flow_t flows [FLOWS];
+  event_t event_queue [FLOWS][$];
+  observed_t observed_queue [FLOWS][$];
+  bit dirty [FLOWS];
+
+  bit scoreboard_on = 1'b1;
+  bit verbose = 1'b0;
+  int drain_lag_slots = 0;
+  int late_slack = -1;
+  int lane_outstanding [2];
+  int current_group = 0;
+
+  // expected counters
+  longint exp_accepted [2];
+  longint exp_dropped [2];
+  longint exp_grants [2];
+  longint exp_retransmits [2];
+  longint exp_clamps_min [2];
+  longint exp_clamps_max [2];
+  longint exp_releases;
+  longint exp_command_errors;
+  int release_sequence;
+
+  // statistics
+  longint releases_seen = 0;
+  longint lane_releases [2];
+  int worst_latency = 0;
+  int latency_samples = 0;
+  bit latency_probe [FLOWS];
+  int latency_probe_edge [FLOWS];
+
+  // spill group checks: slot time of each release of a tagged grant
+  logic [31:0] group_slot_times [int][$];
+
+  function automatic void scoreboard_clear();
+    for (int f = 0; f < FLOWS; f++) begin
+      flows[f] = '{default: 0};
+      event_queue[f].delete();
+      observed_queue[f].delete();
+      dirty[f] = 1'b0;
+      latency_probe[f] = 1'b0;
+    end
+    for (int l = 0; l < 2; l++) begin
+      lane_outstanding[l] = 0;
+      exp_accepted[l] = 0;
+      exp_dropped[l] = 0;
+      exp_grants[l] = 0;
+      exp_retransmits[l] = 0;
+      exp_clamps_min[l] = 0;
+      exp_clamps_max[l] = 0;
+    end
+    exp_releases = 0;
+    exp_command_errors = 0;
+    release_sequence = 0;
+    cfg_mss = 1448;
+    cfg_init_cwnd = 14480;
+    cfg_init_ssthresh = 20'hFFFFF;
+    cfg_rtt_shift = 10;
+    cfg_slot_shift = 8;
+  endfunction
+
+  // age of a stored next send: toggles of bit 30 of the lane's now since it was written
+  function automatic int age_of(int written, int use_edge, output bit near);
+    int count;
+    near = 1'b0;
+    count = 0;
+    foreach (toggle_edges[i]) begin
+      if (toggle_edges[i] > written && toggle_edges[i] <= use_edge) begin
+        count++;
+      end
+      if ((toggle_edges[i] > written - 4 && toggle_edges[i] <= written + 16) ||
+          (toggle_edges[i] > use_edge - 4 && toggle_edges[i] <= use_edge + 16)) begin
+        near = 1'b1;
+      end
+    end
+    return (count > 3) ? 3 : count;
+  endfunction
+
+  bit next_send_straddles = 1'b0;
+
+  // next send valid and ahead of now (OPEN rule)
+  function automatic bit next_send_valid(int f, logic [31:0] now, int use_edge);
+    bit near;
+    int age;
+    bit valid_lo;
+    bit valid_hi;
+    if (flows[f].stale) begin
+      return 1'b0;
+    end
+    age = age_of(flows[f].ns_edge, use_edge, near);
+    valid_lo = age < 2 && !time_behind(flows[f].ns, now);
+    valid_hi = age < 2 && !time_behind(flows[f].ns + flows[f].ns_span, now);
+    // A next send known only as a range may straddle now; the caller then
+    // takes the grant time as the union of both outcomes.
+    next_send_straddles = valid_lo != valid_hi;
+    if (near && age_of(flows[f].ns_edge - 16, use_edge + 16, near) != age_of(flows[f].ns_edge + 16, use_edge - 4, near)) begin
+      if ((age_of(flows[f].ns_edge - 16, use_edge + 16, near) >= 2) != (age_of(flows[f].ns_edge + 16, use_edge - 4, near) >= 2)) begin
+        fail($sformatf("undecidable: flow %0d age changes near edge %0d", f, use_edge));
+      end
+    end
+    return valid_lo;
+  endfunction
+
+  function automatic logic [31:0] next_send_slot(int f, logic [31:0] now, int use_edge);
+    logic [31:0] n;
+    logic [11:0] s;
+    logic [11:0] ahead;
+    bit near;
+    int age;
+    n = slot_of(now);
+    s = flows[f].ns[11:0];
+    ahead = s - n[11:0];
+    age = age_of(flows[f].ns_edge, use_edge, near);
+    if (!flows[f].stale && age < 2 && ahead < 2048) begin
+      return n + 32'(ahead);
+    end
+    return n;
+  endfunction
+
+  // grant step (steps 2, 5, 6 and the schedule class of step 7)
+  function automatic void grant_step(int f, logic [19:0] a, bit retx_request, logic [1:0] old_phase,
+                                     logic [31:0] now_lo, logic [31:0] now_hi, int k_lo, int k_hi);
+    int lane;
+    int pend;
+    logic [19:0] rel;
+    logic [19:0] flight;
+    longint room;
+    int segments;
+    longint interval;
+    logic [31:0] t_lo;
+    logic [31:0] t_hi;
+    bit valid;
+    bit straddle;
+    logic [31:0] slot_lo;
+    logic [31:0] slot_hi;
+    longint interval_slots;
+    logic [31:0] d_lo;
+    logic [31:0] d_hi;
+    longint d_min;
+    longint d_max;
+    lane = f >> 8;
+    if (!flows[f].open) begin
+      return;
+    end
+    pend = flows[f].pending ? flows[f].gsize * cfg_mss : 0;
+    rel = flows[f].send_end - 20'(pend);
+    flight = rel - a;
+    if (flight[19]) begin
+      flight = '0;
+    end
+    if (retx_request) begin
+      exp_retransmits[lane]++;
+    end
+    if (flows[f].pending) begin
+      if (retx_request) begin
+        flows[f].retx = 1'b1;
+        flows[f].exp_retx = 1'b1;
+      end
+      return;
+    end
+    room = longint'(flows[f].cwnd) - longint'(flight);
+    segments = 0;
+    for (int k = 4; k >= 1; k--) begin
+      if (segments == 0 && room >= longint'(k * cfg_mss)) begin
+        segments = k;
+      end
+    end
+    if (segments == 0 && !retx_request) begin
+      return;
+    end
+    exp_grants[lane]++;
+    flows[f].pending = 1'b1;
+    flows[f].gsize = segments;
+    flows[f].retx = retx_request;
+    flows[f].send_end = flows[f].send_end + 20'(segments * cfg_mss);
+    flows[f].exp_valid = 1'b1;
+    flows[f].exp_segs = segments;
+    flows[f].exp_retx = retx_request;
+    flows[f].exp_open = 1'b0;
+    flows[f].exp_k_lo = k_lo;
+    flows[f].exp_k_hi = k_hi;
+    flows[f].exp_group = current_group;
+    flows[f].exp_clamp = 1'b0;
+    flows[f].exp_clamp_maybe = 1'b0;
+    flows[f].exp_exact = 1'b0;
+    lane_outstanding[lane]++;
+    if (segments == 0) begin
+      flows[f].exp_loose = 1'b1;
+      flows[f].exp_due = 1'b1;
+      flows[f].exp_calendar = 1'b0;
+      flows[f].exp_t_lo = now_lo;
+      flows[f].exp_t_hi = now_hi;
+      return;
+    end
+    interval = pacing_interval(flows[f].srtt, flows[f].cwnd, segments);
+    if (flows[f].phase == PH_OPEN) begin
+      valid = 1'b0;
+      straddle = 1'b0;
+      if (old_phase == PH_OPEN) begin
+        valid = next_send_valid(f, now_lo, k_lo);
+        straddle = next_send_straddles;
+        if (next_send_valid(f, now_hi, k_hi) != valid || next_send_straddles) begin
+          straddle = 1'b1;
+        end
+      end
+      if (straddle) begin
+        // t is either the stored next send or now: keep the range of both
+        t_lo = time_behind(flows[f].ns, now_lo) ? flows[f].ns : now_lo;
+        t_hi = time_behind(flows[f].ns + flows[f].ns_span, now_hi) ? now_hi : flows[f].ns + flows[f].ns_span;
+      end else if (valid) begin
+        t_lo = flows[f].ns;
+        t_hi = flows[f].ns + flows[f].ns_span;
+      end else begin
+        t_lo = now_lo;
+        t_hi = now_hi;
+      end
+      flows[f].ns = t_lo + interval[31:0];
+      flows[f].ns_span = t_hi - t_lo;
+      flows[f].ns_edge = k_lo;
+      flows[f].stale = 1'b0;
+    end else begin
+      slot_lo = next_send_slot(f, now_lo, k_lo);
+      slot_hi = next_send_slot(f, now_hi, k_hi);
+      if (slot_lo != slot_hi) begin
+        fail($sformatf("undecidable: flow %0d recovery slot over the pass window", f));
+      end
+      interval_slots = (interval + (longint'(1) << cfg_slot_shift) - 1) >> cfg_slot_shift;
+      if (interval_slots > 2047) begin
+        interval_slots = 2047;
+      end
+      flows[f].ns[11:0] = slot_lo[11:0] + interval_slots[11:0];
+      flows[f].ns_span = '0;
+      flows[f].ns_edge = k_lo;
+      flows[f].stale = 1'b0;
+      t_lo = slot_lo << cfg_slot_shift;
+      t_hi = t_lo;
+    end
+    flows[f].exp_t_lo = t_lo;
+    flows[f].exp_t_hi = t_hi;
+    if (verbose) begin
+      $display("  model: flow %0d grant %0d segments retx %0d at edge %0d..%0d, t %08h..%08h, cwnd %0d srtt %0d interval %0d",
+               f, segments, retx_request, k_lo, k_hi, t_lo, t_hi, flows[f].cwnd, flows[f].srtt, interval);
+    end
+
+    // due set or calendar, with the drain slot bounded from both sides
+    d_lo = slot_of(now_lo) - 32'(drain_lag_slots);
+    d_hi = slot_of(now_hi + 32'(16 * tb_step_max));
+    flows[f].exp_d_lo = d_lo;
+    flows[f].exp_d_hi = d_hi;
+    d_min = slot_diff(slot_of(t_lo), d_hi);
+    d_max = slot_diff(slot_of(t_hi), d_lo);
+    flows[f].exp_due = d_max <= 0;
+    flows[f].exp_calendar = d_min > 0;
+    flows[f].exp_clamp = d_min > 127;
+    flows[f].exp_clamp_maybe = d_max > 127;
+    if (flows[f].exp_clamp) begin
+      exp_clamps_min[lane]++;
+    end
+    if (flows[f].exp_clamp_maybe) begin
+      exp_clamps_max[lane]++;
+    end
+    flows[f].exp_loose = flows[f].dead_maybe && time_behind(now_lo, flows[f].dead_until);
+    flows[f].exp_exact = flows[f].exp_calendar && !flows[f].exp_clamp_maybe && !flows[f].exp_loose &&
+                         slot_of(t_lo) == slot_of(t_hi) && lane_outstanding[lane] <= 6;
+  endfunction
+
+  // one ack of flow f accepted at edge k (steps 1 to 7)
+  function automatic void ack_step(int f, int k, logic [95:0] word);
+    int lane;
+    logic [19:0] a;
+    bit dup;
+    bit ece;
+    logic [31:0] echo;
+    logic [31:0] now;
+    int pend;
+    logic [19:0] rel;
+    logic [19:0] flight;
+    logic [1:0] old_phase;
+    bit retx_request;
+    bit entered;
+    logic [19:0] recover;
+    logic [31:0] sample;
+    longint r;
+    longint d;
+    longint srtt;
+    longint rttvar;
+    logic [31:0] t0;
+    lane = f >> 8;
+    a = word[51:32];
+    dup = word[10];
+    ece = word[9];
+    echo = word[95:64];
+    now = now_at(k);
+    if (!flows[f].open) begin
+      exp_dropped[lane]++;
+      return;
+    end
+    flows[f].last_live_ack = k;
+    if (flows[f].fresh) begin
+      pend = flows[f].pending ? flows[f].gsize * cfg_mss : 0;
+      flows[f].cwnd = cfg_init_cwnd[19:0];
+      flows[f].ssthresh = cfg_init_ssthresh[19:0];
+      flows[f].send_end = a + 20'(pend);
+      flows[f].phase = PH_OPEN;
+      flows[f].dupcnt = '0;
+      flows[f].srtt = '0;
+      flows[f].rttvar = '0;
+      flows[f].ns = now;
+      flows[f].ns_span = '0;
+      flows[f].ns_edge = k;
+      flows[f].stale = 1'b1;
+      flows[f].fresh = 1'b0;
+    end
+    flows[f].una = a;
+    flows[f].regrant = 1'b0;
+
+    pend = flows[f].pending ? flows[f].gsize * cfg_mss : 0;
+    rel = flows[f].send_end - 20'(pend);
+    flight = rel - a;
+    if (flight[19]) begin
+      flight = '0;
+    end
+
+    // window rules
+    old_phase = flows[f].phase;
+    retx_request = 1'b0;
+    entered = 1'b0;
+    recover = flows[f].ns[31:12];
+    if ((flows[f].phase == PH_OPEN || flows[f].phase == PH_CWR) && dup) begin
+      if (flows[f].dupcnt != 2'd3) begin
+        flows[f].dupcnt = flows[f].dupcnt + 2'd1;
+      end
+      if (flows[f].dupcnt == 2'd3) begin
+        flows[f].ssthresh = (flight >> 1) > 20'(2 * cfg_mss) ? (flight >> 1) : 20'(2 * cfg_mss);
+        flows[f].cwnd = saturate20(longint'(flows[f].ssthresh) + 3 * cfg_mss);
+        recover = flows[f].send_end;
+        flows[f].phase = PH_RECOVERY;
+        retx_request = 1'b1;
+        entered = 1'b1;
+      end
+    end else if (flows[f].phase == PH_OPEN) begin
+      flows[f].dupcnt = '0;
+      if (ece) begin
+        flows[f].ssthresh = (flight >> 1) > 20'(2 * cfg_mss) ? (flight >> 1) : 20'(2 * cfg_mss);
+        flows[f].cwnd = flows[f].ssthresh;
+        recover = flows[f].send_end;
+        flows[f].phase = PH_CWR;
+        entered = 1'b1;
+      end else if (flows[f].cwnd < flows[f].ssthresh) begin
+        flows[f].cwnd = saturate20(longint'(flows[f].cwnd) + cfg_mss);
+      end else begin
+        flows[f].cwnd = saturate20(longint'(flows[f].cwnd) + ca_increment(flows[f].cwnd));
+      end
+    end else if (flows[f].phase == PH_RECOVERY) begin
+      if (dup) begin
+        flows[f].cwnd = saturate20(longint'(flows[f].cwnd) + cfg_mss);
+      end else if (seq_ahead_or_equal(a, recover)) begin
+        flows[f].cwnd = flows[f].ssthresh;
+        flows[f].dupcnt = '0;
+        flows[f].phase = PH_OPEN;
+        flows[f].stale = 1'b1;
+      end else begin
+        flows[f].cwnd = saturate20(longint'(flight) + cfg_mss);
+        retx_request = 1'b1;
+      end
+    end else begin
+      flows[f].dupcnt = '0;
+      if (seq_ahead_or_equal(a, recover)) begin
+        flows[f].phase = PH_OPEN;
+        flows[f].stale = 1'b1;
+      end
+    end
+
+    // RTT
+    if (!dup) begin
+      sample = now - echo;
+      if (!sample[31]) begin
+        r = longint'(sample) >> cfg_rtt_shift;
+        if (r > 65535) begin
+          r = 65535;
+        end
+        if (flows[f].srtt == 0) begin
+          flows[f].srtt = (r < 1) ? 16'd1 : 16'(r);
+          flows[f].rttvar = 16'(r >> 1);
+        end else begin
+          d = r - longint'(flows[f].srtt);
+          rttvar = longint'(flows[f].rttvar) - (longint'(flows[f].rttvar) >> 2) + ((d < 0 ? -d : d) >> 2);
+          srtt = longint'(flows[f].srtt) + (d >>> 3);
+          if (srtt < 1) srtt = 1;
+          if (srtt > 65535) srtt = 65535;
+          if (rttvar < 0) rttvar = 0;
+          if (rttvar > 65535) rttvar = 65535;
+          flows[f].srtt = 16'(srtt);
+          flows[f].rttvar = 16'(rttvar);
+        end
+      end
+    end
+
+    // recover point and next send slot on entry
+    if (entered) begin
+      if (old_phase == PH_OPEN) begin
+        t0 = next_send_valid(f, now, k) ? flows[f].ns : now;
+        if ((next_send_valid(f, now, k) || next_send_straddles) &&
+            slot_of(flows[f].ns) != slot_of(flows[f].ns + flows[f].ns_span)) begin
+          fail($sformatf("undecidable: flow %0d entry slot", f));
+        end
+        if (next_send_straddles && slot_of(flows[f].ns) != slot_of(now)) begin
+          fail($sformatf("undecidable: flow %0d entry slot against now", f));
+        end
+        flows[f].ns = {recover, 12'(slot_of(t0))};
+        flows[f].ns_span = '0;
+        flows[f].ns_edge = k;
+        flows[f].stale = 1'b0;
+      end else begin
+        flows[f].ns = {recover, flows[f].ns[11:0]};
+      end
+    end
+
+    grant_step(f, a, retx_request, old_phase, now, now, k, k);
+  endfunction
+
+  // regrant pass of flow f somewhere in edges q_lo..q_hi
+  function automatic bit pass_would_grant(int f);
+    int pend;
+    logic [19:0] rel;
+    logic [19:0] flight;
+    if (!flows[f].open || flows[f].fresh || flows[f].pending) begin
+      return 1'b0;
+    end
+    rel = flows[f].send_end;
+    flight = rel - flows[f].una;
+    if (flight[19]) begin
+      flight = '0;
+    end
+    return longint'(flows[f].cwnd) - longint'(flight) >= longint'(cfg_mss);
+  endfunction
+
+  function automatic void regrant_pass(int f, int q_lo, int q_hi);
+    flows[f].regrant = 1'b0;
+    if (!pass_would_grant(f)) begin
+      return;
+    end
+    grant_step(f, flows[f].una, 1'b0, flows[f].phase, now_at(q_lo), now_at(q_hi), q_lo, q_hi);
+  endfunction
+
+  function automatic int first_idle_edge(int lane, int from_edge, int to_edge);
+    for (int e = from_edge; e <= to_edge; e++) begin
+      if (lane_idle_at(lane, e)) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int regrant_flows_in_lane(int lane, int except_flow);
+    int count;
+    count = 0;
+    for (int i = 0; i < 256; i++) begin
+      if (lane * 256 + i != except_flow && flows[lane * 256 + i].regrant &&
+          pass_would_grant(lane * 256 + i)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A granting pass is taken as made in edges p+1..p+6 only when the port
+  // was idle in all of them and no other flow of the lane waited.
+  function automatic bit pass_certain(int f, int before_edge);
+    int lane;
+    int p;
+    lane = f >> 8;
+    p = flows[f].regrant_edge;
+    if (before_edge <= p + 6) begin
+      return 1'b0;
+    end
+    for (int e = p + 1; e <= p + 6; e++) begin
+      if (!lane_idle_at(lane, e)) begin
+        return 1'b0;
+      end
+    end
+    return regrant_flows_in_lane(lane, f) == 0;
+  endfunction
+
+  // check one released descriptor against the waiting grant
+  function automatic void match_release(int f, observed_t obs);
+    int lane;
+    logic [31:0] stamp;
+    logic [31:0] slot_time;
+    int segments;
+    bit retx;
+    lane = f >> 8;
+    stamp = obs.word[63:32];
+    slot_time = obs.word[95:64];
+    segments = int'(obs.word[11:9]);
+    retx = obs.word[12];
+    if (segments != flows[f].exp_segs || retx != flows[f].exp_retx) begin
+      fail($sformatf("flow %0d release (captured edge %0d): segments %0d retransmit %0d, expected %0d %0d",
+                     f, obs.capture, segments, retx, flows[f].exp_segs, flows[f].exp_retx));
+    end
+    if (flows[f].exp_group != 0) begin
+      group_slot_times[flows[f].exp_group].push_back(slot_time);
+    end
+    if (!flows[f].exp_open && obs.pop < flows[f].exp_k_lo + 12) begin
+      fail($sformatf("flow %0d popped at edge %0d, only %0d edges after its ack or pass", f, obs.pop,
+                     obs.pop - flows[f].exp_k_lo));
+    end
+    if (!flows[f].exp_loose && !flows[f].exp_open) begin
+      if (!flows[f].exp_clamp_maybe) begin
+        if (slot_diff(slot_of(stamp), slot_of(flows[f].exp_t_lo)) < 0 ||
+            slot_diff(slot_of(slot_time), slot_of(flows[f].exp_t_lo)) < 0) begin
+          fail($sformatf("flow %0d released before its slot: t %08h, slot time %08h, stamp %08h", f,
+                         flows[f].exp_t_lo, slot_time, stamp));
+        end
+      end
+      if (flows[f].exp_exact && slot_of(slot_time) != slot_of(flows[f].exp_t_lo)) begin
+        fail($sformatf("flow %0d released from slot %0d, expected slot %0d (t %08h, stamp %08h)", f,
+                       slot_of(slot_time), slot_of(flows[f].exp_t_lo), flows[f].exp_t_lo, stamp));
+      end
+      if (flows[f].exp_clamp && lane_outstanding[lane] <= 6 &&
+          (slot_diff(slot_of(slot_time), flows[f].exp_d_lo + 126) < 0 ||
+           slot_diff(slot_of(slot_time), flows[f].exp_d_hi + 127) > 0)) begin
+        fail($sformatf("flow %0d clamped grant released from slot %0d, expected %0d..%0d", f,
+                       slot_of(slot_time), flows[f].exp_d_lo + 126, flows[f].exp_d_hi + 127));
+      end
+      if (late_slack >= 0) begin
+        if (flows[f].exp_due && obs.pop > flows[f].exp_k_hi + 12 + late_slack) begin
+          fail($sformatf("flow %0d due grant popped at edge %0d, %0d edges after edge %0d", f, obs.pop,
+                         obs.pop - flows[f].exp_k_hi, flows[f].exp_k_hi));
+        end
+        if (flows[f].exp_calendar && !flows[f].exp_clamp_maybe &&
+            slot_diff(slot_of(stamp), slot_of(flows[f].exp_t_hi)) > 1 + late_slack / 16) begin
+          fail($sformatf("flow %0d released late: t %08h, stamp %08h", f, flows[f].exp_t_hi, stamp));
+        end
+      end
+    end
+    if (latency_probe[f]) begin
+      latency_probe[f] = 1'b0;
+      if (obs.capture - latency_probe_edge[f] > worst_latency) begin
+        worst_latency = obs.capture - latency_probe_edge[f];
+      end
+      latency_samples++;
+    end
+    flows[f].exp_valid = 1'b0;
+    lane_outstanding[lane]--;
+    flows[f].pending = 1'b0;
+    flows[f].gsize = 0;
+    flows[f].retx = 1'b0;
+    flows[f].regrant = 1'b1;
+    flows[f].regrant_edge = obs.pop;
+  endfunction
+
+  // visibility edge of an event: pops up to this edge come before it
+  function automatic int visibility(event_t ev);
+    if (ev.kind == EV_ACK) begin
+      return ev.edge_at + 4;
+    end
+    if (ev.kind == EV_CLOSE) begin
+      return ev.edge_at + 3;
+    end
+    return ev.edge_at;
+  endfunction
+
+  function automatic void process_open(int f, int o);
+    int lane;
+    lane = f >> 8;
+    if (flows[f].open) begin
+      exp_command_errors++;
+      return;
+    end
+    flows[f].open = 1'b1;
+    flows[f].fresh = 1'b1;
+    flows[f].pending = 1'b1;
+    flows[f].gsize = 1;
+    flows[f].retx = 1'b0;
+    flows[f].stale = 1'b0;
+    flows[f].regrant = 1'b0;
+    flows[f].open_edge = o;
+    flows[f].exp_valid = 1'b1;
+    flows[f].exp_segs = 1;
+    flows[f].exp_retx = 1'b0;
+    flows[f].exp_open = 1'b1;
+    flows[f].exp_loose = 1'b1;
+    flows[f].exp_due = 1'b1;
+    flows[f].exp_calendar = 1'b0;
+    flows[f].exp_exact = 1'b0;
+    flows[f].exp_clamp = 1'b0;
+    flows[f].exp_clamp_maybe = 1'b0;
+    flows[f].exp_k_lo = o;
+    flows[f].exp_k_hi = o + 3;
+    flows[f].exp_group = 0;
+    lane_outstanding[lane]++;
+  endfunction
+
+  function automatic void process_close(int f, int c);
+    int lane;
+    lane = f >> 8;
+    if (!flows[f].open) begin
+      exp_command_errors++;
+      return;
+    end
+    if (flows[f].exp_valid) begin
+      // a waiting grant is withdrawn; in the calendar it stays as a dead entry
+      if (!flows[f].exp_due) begin
+        flows[f].dead_maybe = 1'b1;
+        flows[f].dead_until = flows[f].exp_clamp_maybe ?
+                              now_at(c) + (32'd130 << cfg_slot_shift) :
+                              flows[f].exp_t_hi + (32'd3 << cfg_slot_shift);
+      end
+      flows[f].exp_valid = 1'b0;
+      lane_outstanding[lane]--;
+    end
+    flows[f].open = 1'b0;
+    flows[f].pending = 1'b0;
+    flows[f].fresh = 1'b0;
+    flows[f].regrant = 1'b0;
+    flows[f].retx = 1'b0;
+    flows[f].close_edge = c;
+  endfunction
+
+  // an event of flow f, in order, with pops before it already applied
+  function automatic void process_event(int f, event_t ev);
+    int lane;
+    int idle;
+    lane = f >> 8;
+    if (ev.kind == EV_OPEN) begin
+      process_open(f, ev.edge_at);
+      return;
+    end
+    if (ev.kind == EV_CLOSE) begin
+      process_close(f, ev.edge_at);
+      return;
+    end
+
+    // ordering of an ack against the flow's own commands
+    if (flows[f].close_edge != 0 && ev.edge_at > flows[f].close_edge && ev.edge_at < flows[f].close_edge + 3 &&
+        !flows[f].open) begin
+      fail($sformatf("undecidable: ack of flow %0d at edge %0d, %0d edges after its close", f, ev.edge_at,
+                     ev.edge_at - flows[f].close_edge));
+    end
+    if (flows[f].open && flows[f].fresh &&
+        (ev.edge_at < flows[f].open_edge + 3 || ev.edge_at < flows[f].last_live_ack + 16)) begin
+      fail($sformatf("undecidable: ack of flow %0d at edge %0d too close to its open at edge %0d", f,
+                     ev.edge_at, flows[f].open_edge));
+    end
+
+    // a pass between the pop and this ack
+    if (flows[f].open && flows[f].regrant && flows[f].regrant_edge < ev.edge_at) begin
+      idle = first_idle_edge(lane, flows[f].regrant_edge + 1, ev.edge_at - 1);
+      if (idle >= 0 && pass_would_grant(f)) begin
+        if (pass_certain(f, ev.edge_at)) begin
+          regrant_pass(f, flows[f].regrant_edge + 1, flows[f].regrant_edge + 6);
+        end else begin
+          fail($sformatf("undecidable: regrant pass of flow %0d against its ack at edge %0d", f, ev.edge_at));
+        end
+      end
+      flows[f].regrant = 1'b0;
+    end
+    ack_step(f, ev.edge_at, ev.word);
+  endfunction
+
+  // run flow f as far as the observations decide
+  function automatic void advance_flow(int f, int now_edge);
+    int guard;
+    int lane;
+    int q_lo;
+    int q_hi;
+    event_t head;
+    observed_t obs;
+    lane = f >> 8;
+    guard = 0;
+    while (guard < 10000) begin
+      guard++;
+      if (flows[f].exp_valid) begin
+        if (observed_queue[f].size() != 0) begin
+          obs = observed_queue[f][0];
+          if (event_queue[f].size() != 0 && visibility(event_queue[f][0]) < obs.pop) begin
+            head = event_queue[f].pop_front();
+            process_event(f, head);
+            continue;
+          end
+          void'(observed_queue[f].pop_front());
+          match_release(f, obs);
+          continue;
+        end
+        if (event_queue[f].size() != 0) begin
+          head = event_queue[f][0];
+          if (now_edge > visibility(head) + 4 + MERGE_WAIT_MAX) begin
+            void'(event_queue[f].pop_front());
+            process_event(f, head);
+            continue;
+          end
+        end
+        break;
+      end
+      if (observed_queue[f].size() != 0) begin
+        obs = observed_queue[f][0];
+        if (event_queue[f].size() != 0 && event_queue[f][0].edge_at < obs.pop) begin
+          head = event_queue[f].pop_front();
+          process_event(f, head);
+          continue;
+        end
+        if (flows[f].regrant && pass_would_grant(f)) begin
+          q_lo = first_idle_edge(lane, flows[f].regrant_edge + 1, obs.pop - 12);
+          q_hi = obs.pop - 12;
+          if (q_lo < 0) begin
+            fail($sformatf("flow %0d: release at edge %0d has no idle edge for its regrant pass", f, obs.capture));
+            q_lo = q_hi;
+          end
+          regrant_pass(f, q_lo, q_hi);
+          if (flows[f].exp_valid) begin
+            continue;
+          end
+        end
+        void'(observed_queue[f].pop_front());
+        fail($sformatf("unexpected release of flow %0d captured at edge %0d (%024h)", f, obs.capture, obs.word));
+        continue;
+      end
+      if (event_queue[f].size() != 0) begin
+        head = event_queue[f].pop_front();
+        process_event(f, head);
+        continue;
+      end
+      if (flows[f].regrant && flows[f].open) begin
+        if (!pass_would_grant(f)) begin
+          flows[f].regrant = 1'b0;
+        end else if (pass_certain(f, now_edge - 2)) begin
+          regrant_pass(f, flows[f].regrant_edge + 1, flows[f].regrant_edge + 6);
+          continue;
+        end
+      end
+      break;
+    end
+  endfunction
+
+  // descriptor checks common to every run
+  function automatic void capture_release(int e, logic [95:0] word);
+    int f;
+    int j;
+    int found;
+    observed_t obs;
+    logic [31:0] stamp;
+    f = int'(word[8:0]);
+    stamp = word[63:32];
+    if (word[13] != word[8]) begin
+      fail($sformatf("release lane bit %0d for flow %0d", word[13], f));
+    end
+    if (word[15:14] != 2'b00) begin
+      fail("release reserved bits set");
+    end
+    if (word[11:9] > 3'd4 || (word[11:9] == 3'd0 && !word[12])) begin
+      fail($sformatf("release of flow %0d with %0d segments, retransmit %0d", f, word[11:9], word[12]));
+    end
+    if (int'(word[31:16]) != (release_sequence & 16'hFFFF)) begin
+      fail($sformatf("release sequence %0d, expected %0d", word[31:16], release_sequence & 16'hFFFF));
+    end
+    release_sequence++;
+    if (time_behind(stamp, word[95:64])) begin
+      fail($sformatf("release of flow %0d: slot time %08h after stamp %08h", f, word[95:64], stamp));
+    end
+    // The stamp is the time base of edge r - 7 - w for a merge wait of w.
+    // A stamp from edge r - 6 breaks that rule; it is reported once, and
+    // the pop edge is then taken from the capture edge so that the other
+    // checks can go on.
+    found = -1;
+    for (j = e - 6; j >= e - 7 - MERGE_WAIT_MAX; j--) begin
+      if (tb_at(j) == stamp) begin
+        found = j;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("release of flow %0d: stamp %08h is no time base value of edges %0d..%0d", f, stamp,
+                     e - 7 - MERGE_WAIT_MAX, e - 7));
+      return;
+    end
+    if (found == e - 6 && !stamp_reported && !stamp_shift) begin
+      stamp_reported = 1'b1;
+      fail($sformatf("release of flow %0d captured at edge %0d: stamp %08h is the time base of edge %0d, not of edge %0d or earlier (reported once)",
+                     f, e, stamp, found, e - 7));
+    end
+    if (found > e - 7 + stamp_shift) begin
+      found = e - 7 + stamp_shift;
+    end
+    if (verbose) begin
+      $display("edge %0d: release flow %0d segments %0d retx %0d seq %0d stamp %08h slot time %08h pop edge %0d",
+               e, f, word[11:9], word[12], word[31:16], stamp, word[95:64], found + 3);
+    end
+    releases_seen++;
+    exp_releases++;
+    lane_releases[word[8]]++;
+    if (!scoreboard_on) begin
+      return;
+    end
+    obs.capture = e;
+    obs.pop = found + 3;
+    obs.word = word;
+    observed_queue[f].push_back(obs);
+    dirty[f] = 1'b1;
+  endfunction
+
+  // stimulus and receiver state
+  typedef struct {
+    int edge_at;
+    int flow;
+    logic [19:0] seq;
+    bit dup;
+    bit ece;
+    int rtt;
+    bit raw;
+    logic [95:0] word;
+  } ack_item_t;
+
+  ack_item_t ack_script [2][$];
+  bit filler_on [2];
+  logic [63:0] cmd_queue [$];
+  int cmd_block_until [FLOWS];
+  bit cmd_block_active [FLOWS];
+  int generator = GEN_IDLE;
+  int cmd_accept_edge [$];
+  int cmd_timed_edge [$];
+  logic [63:0] cmd_timed_word [$];
+  logic [31:0] last_slot_time [FLOWS];
+  int rx_delay_edges [FLOWS];
+  longint bytes_window [FLOWS];
+  bit count_bytes = 1'b0;
+
+  // receiver model: bytes released and acknowledged per flow
+  logic [19:0] rx_sent [FLOWS];
+  logic [19:0] rx_acked [FLOWS];
+  bit rx_started [FLOWS];
+  int rx_rtt [FLOWS];
+  int rx_last_capture [FLOWS];
+  int lane_flows [2][$];
+  int lane_pointer [2];
+  longint lane_acks_window [2];
+  longint releases_window = 0;
+  bit count_window = 1'b0;
+  bit count_release_window = 1'b0;
+  int window_edges = 0;
+  int release_window_edges = 0;
+
+  // regrant run: segments released with the edge at which the receiver may ack them
+  int rx_delivery_edge [FLOWS][$];
+  logic [19:0] rx_delivery_seq [FLOWS][$];
+  logic [19:0] rx_deliverable [FLOWS];
+  int regrant_ack_every = 8;
+
+  function automatic logic [95:0] ack_word(int f, logic [19:0] seq, bit dup, bit ece, logic [31:0] echo);
+    logic [95:0] w;
+    w = '0;
+    w[8:0] = 9'(f);
+    w[9] = ece;
+    w[10] = dup;
+    w[51:32] = seq;
+    w[95:64] = echo;
+    return w;
+  endfunction
+
+  function automatic bit flow_blocked(int f, int e);
+    return cmd_block_active[f] || e < cmd_block_until[f];
+  endfunction
+
+  // workload acks: every lane sends one ack per cycle, round robin over its flows
+  function automatic bit workload_ack(int lane, int e, output logic [95:0] w);
+    int f;
+    int tries;
+    logic [19:0] outstanding;
+    logic [19:0] a;
+    tries = 0;
+    while (tries < lane_flows[lane].size()) begin
+      f = lane_flows[lane][lane_pointer[lane]];
+      lane_pointer[lane] = (lane_pointer[lane] + 1) % lane_flows[lane].size();
+      tries++;
+      if (flow_blocked(f, e)) begin
+        continue;
+      end
+      if (!rx_started[f]) begin
+        rx_started[f] = 1'b1;
+        rx_sent[f] = 20'(f * 1537);
+        rx_acked[f] = rx_sent[f];
+      end
+      outstanding = rx_sent[f] - rx_acked[f];
+      a = (outstanding > 20'(2 * cfg_mss)) ? rx_acked[f] + 20'(2 * cfg_mss) : rx_sent[f];
+      rx_acked[f] = a;
+      w = ack_word(f, a, 1'b0, 1'b0, now_at(e) - 32'(rx_rtt[f]));
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // stretched acks: the receiver acks every eighth segment after a fixed delay
+  function automatic bit regrant_ack(int lane, int e, output logic [95:0] w);
+    int f;
+    foreach (lane_flows[lane][i]) begin
+      f = lane_flows[lane][i];
+      if (flow_blocked(f, e) || !rx_started[f]) begin
+        continue;
+      end
+      while (rx_delivery_edge[f].size() != 0 && rx_delivery_edge[f][0] <= e) begin
+        void'(rx_delivery_edge[f].pop_front());
+        rx_deliverable[f] = rx_delivery_seq[f].pop_front();
+      end
+      if (rx_deliverable[f] == rx_acked[f]) begin
+        continue;
+      end
+      // Keep acks clear of the flow's pops and passes, whose order against
+      // an ack is not fixed within a few edges.
+      if (e - rx_last_capture[f] < 12) begin
+        continue;
+      end
+      if (flows[f].regrant && pass_would_grant(f)) begin
+        continue;
+      end
+      if (flows[f].exp_valid &&
+          slot_diff(slot_of(now_at(e) + 32'(40 * tb_step)), slot_of(flows[f].exp_t_lo)) >= 0) begin
+        continue;
+      end
+      if (20'(rx_deliverable[f] - rx_acked[f]) >= 20'(regrant_ack_every * cfg_mss) ||
+          rx_delivery_edge[f].size() == 0) begin
+        rx_acked[f] = rx_deliverable[f];
+        w = ack_word(f, rx_acked[f], 1'b0, 1'b0, now_at(e) - 32'(rx_rtt[f]));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // receiver bookkeeping on every release
+  function automatic void receiver_release(int e, logic [95:0] word);
+    int f;
+    f = int'(word[8:0]);
+    rx_last_capture[f] = e;
+    last_slot_time[f] = word[95:64];
+    if (count_bytes) begin
+      bytes_window[f] += longint'(word[11:9]) * cfg_mss;
+    end
+    if (!rx_started[f]) begin
+      return;
+    end
+    rx_sent[f] = rx_sent[f] + 20'(int'(word[11:9]) * cfg_mss);
+    if (generator == GEN_REGRANT) begin
+      rx_delivery_edge[f].push_back(e + rx_delay_edges[f]);
+      rx_delivery_seq[f].push_back(rx_sent[f]);
+    end
+  endfunction
+
+  // reset tracking
+  bit reset_acted = 1'b0;
+  int reset_low_edges = 0;
+  realtime rst_rise_time = 0;
+  int first_edge_after_reset = -1;
+  bit reset_exact = 1'b1;
+  bit ready_seen_after_reset [3];
+  int reset_generation = 0;
+
+  always @(posedge rst_n) begin
+    rst_rise_time = $realtime;
+    first_edge_after_reset = -1;
+  end
+
+  bit rel_data_reported = 1'b0;
+  bit stamp_reported = 1'b0;
+  // Diagnosis only: +stamp_shift takes the stamp and the pop visibility one
+  // edge later than the interface gives, to look past that mismatch.
+  int stamp_shift = 0;
+
+  // the clk-side monitor and driver
+  logic [95:0] lane_word;
+  bit lane_valid;
+  bit next_valid [2];
+  logic [95:0] next_word [2];
+
+  always @(negedge clk) begin
+    edge_index = edge_index + 1;
+
+    // time base for this edge
+    if (tb_jump_pending) begin
+      timebase = timebase + tb_jump;
+      tb_jump_pending = 1'b0;
+      if (edge_index - last_ack_edge < 40) begin
+        fail("bench: time base jump within 40 edges of an ack");
+      end
+    end else begin
+      timebase = timebase + 32'(tb_step);
+    end
+    tb_history[edge_index & HISTORY_MASK] = timebase;
+    if (now_at(edge_index)[30] != now_at(edge_index - 1)[30]) begin
+      toggle_edges.push_back(edge_index);
+    end
+
+    // reset checks: ready and valid low once the reset has acted
+    if (!rst_n) begin
+      reset_low_edges++;
+      if (reset_low_edges >= 2) begin
+        reset_acted = 1'b1;
+      end
+      if (reset_acted) begin
+        if (ack0_ready !== 1'b0 || ack1_ready !== 1'b0 || cmd_ready !== 1'b0) begin
+          fail($sformatf("ready high during core reset (ack0 %b ack1 %b cmd %b)", ack0_ready, ack1_ready, cmd_ready));
+        end
+        if (reset_low_edges >= 2 && rel_valid !== 1'b0) begin
+          fail("rel_valid high during core reset");
+        end
+      end
+      scoreboard_clear();
+      reset_generation++;
+    end else begin
+      if (reset_low_edges > 0) begin
+        first_edge_after_reset = -1;
+      end
+      reset_low_edges = 0;
+      // e1 is the first rising edge at least 100 ps after rst_n rose
+      if (reset_acted && first_edge_after_reset < 0) begin
+        reset_exact = 1'b1;
+        if (rst_rise_time <= $realtime - half_period_ns - 0.1) begin
+          first_edge_after_reset = edge_index - 1;
+        end else begin
+          first_edge_after_reset = edge_index;
+          if (rst_rise_time <= $realtime - half_period_ns) begin
+            reset_exact = 1'b0;
+          end
+        end
+      end
+    end
+
+    // X checks on control outputs
+    if (reset_acted && rst_n) begin
+      if ($isunknown(ack0_ready) || $isunknown(ack1_ready) || $isunknown(cmd_ready) || $isunknown(rel_valid)) begin
+        fail("unknown value on a control output");
+      end
+    end
+
+    // first transfers after a reset: ready after e3, transfer at e4
+    if (reset_acted && rst_n && first_edge_after_reset > 0 && reset_exact) begin
+      if (edge_index < first_edge_after_reset + 3) begin
+        if (ack0_ready || ack1_ready || cmd_ready) begin
+          fail($sformatf("ready high at edge e%0d after reset", edge_index - first_edge_after_reset + 1));
+        end
+      end else if (edge_index == first_edge_after_reset + 3) begin
+        if (!ack0_ready || !ack1_ready || !cmd_ready) begin
+          fail($sformatf("ready low at edge e4 after reset (ack0 %b ack1 %b cmd %b)", ack0_ready, ack1_ready, cmd_ready));
+        end
+      end
+    end
+
+    // releases captured at this edge
+    if (reset_acted && rst_n) begin
+      if (rel_valid) begin
+        capture_release(edge_index, rel_data);
+        receiver_release(edge_index, rel_data);
+        if (count_release_window) begin
+          releases_window++;
+        end
+      end else if (rel_data !== '0 && !rel_data_reported) begin
+        rel_data_reported = 1'b1;
+        fail($sformatf("rel_data %024h without rel_valid (reported once)", rel_data));
+      end
+      if (count_release_window) begin
+        release_window_edges++;
+      end
+    end
+
+    // acks for this edge
+    for (int lane = 0; lane < 2; lane++) begin
+      next_valid[lane] = 1'b0;
+      next_word[lane] = '0;
+      if (ack_script[lane].size() != 0 && ack_script[lane][0].edge_at <= edge_index) begin
+        if (ack_script[lane][0].edge_at < edge_index) begin
+          fail($sformatf("bench: scripted ack for edge %0d missed", ack_script[lane][0].edge_at));
+        end
+        next_valid[lane] = 1'b1;
+        if (ack_script[lane][0].raw) begin
+          next_word[lane] = ack_script[lane][0].word;
+        end else begin
+          next_word[lane] = ack_word(ack_script[lane][0].flow, ack_script[lane][0].seq, ack_script[lane][0].dup,
+                                     ack_script[lane][0].ece, now_at(edge_index) - 32'(ack_script[lane][0].rtt));
+        end
+        void'(ack_script[lane].pop_front());
+      end else if (generator == GEN_WORKLOAD || generator == GEN_COMMANDS) begin
+        next_valid[lane] = workload_ack(lane, edge_index, next_word[lane]);
+      end else if (generator == GEN_REGRANT) begin
+        next_valid[lane] = regrant_ack(lane, edge_index, next_word[lane]);
+      end
+      if (!next_valid[lane] && filler_on[lane]) begin
+        next_valid[lane] = 1'b1;
+        next_word[lane] = ack_word(lane * 256 + 255, 20'h0, 1'b0, 1'b0, now_at(edge_index));
+      end
+    end
+    ack0_valid = next_valid[0];
+    ack0_data = next_word[0];
+    ack1_valid = next_valid[1];
+    ack1_data = next_word[1];
+
+    // command for this edge
+    if (cmd_timed_edge.size() != 0 && cmd_timed_edge[0] <= edge_index) begin
+      if (cmd_timed_edge[0] < edge_index) begin
+        fail($sformatf("bench: timed command for edge %0d missed", cmd_timed_edge[0]));
+      end
+      cmd_valid = 1'b1;
+      cmd_data = cmd_timed_word[0];
+      if (!cmd_ready) begin
+        fail($sformatf("cmd_ready low at edge %0d, where the vectors place a command", edge_index));
+      end
+      void'(cmd_timed_edge.pop_front());
+      void'(cmd_timed_word.pop_front());
+    end else if (cmd_queue.size() != 0) begin
+      cmd_valid = 1'b1;
+      cmd_data = cmd_queue[0];
+    end else begin
+      cmd_valid = 1'b0;
+      cmd_data = '0;
+    end
+
+    // transfers that take place at this edge
+    lane_busy_history[0][edge_index & HISTORY_MASK] = ack0_valid && ack0_ready;
+    lane_busy_history[1][edge_index & HISTORY_MASK] = ack1_valid && ack1_ready;
+    if (rst_n && reset_acted) begin
+      if (ack0_valid && ack0_ready) begin
+        record_ack(0, edge_index, ack0_data);
+      end
+      if (ack1_valid && ack1_ready) begin
+        record_ack(1, edge_index, ack1_data);
+      end
+      if (count_window) begin
+        window_edges++;
+        lane_acks_window[0] += (ack0_valid && ack0_ready) ? 1 : 0;
+        lane_acks_window[1] += (ack1_valid && ack1_ready) ? 1 : 0;
+      end
+      if (cmd_valid && cmd_ready) begin
+        record_command(edge_index, cmd_data);
+        if (cmd_queue.size() != 0 && cmd_queue[0] == cmd_data) begin
+          void'(cmd_queue.pop_front());
+        end
+      end
+    end
+
+    // scoreboard progress
+    if (scoreboard_on) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        if (dirty[f] || (edge_index % 32) == (f % 32)) begin
+          dirty[f] = 1'b0;
+          advance_flow(f, edge_index);
+        end
+      end
+    end
+  end
+
+  function automatic void record_ack(int lane, int e, logic [95:0] word);
+    event_t ev;
+    int f;
+    f = int'(word[8:0]);
+    exp_accepted[lane]++;
+    if (word[7:0] != 8'hFF) begin
+      last_ack_edge = e;
+    end
+    if (word[8] != lane[0]) begin
+      exp_dropped[lane]++;
+      return;
+    end
+    if (!scoreboard_on) begin
+      return;
+    end
+    if (latency_probe_edge[f] == -1) begin
+      latency_probe[f] = 1'b1;
+      latency_probe_edge[f] = e;
+    end
+    if (verbose && word[7:0] != 8'hFF) begin
+      $display("edge %0d: ack flow %0d seq %05h dup %0d ece %0d echo %08h now %08h", e, f, word[51:32], word[10],
+               word[9], word[95:64], now_at(e));
+    end
+    ev.kind = EV_ACK;
+    ev.edge_at = e;
+    ev.word = word;
+    event_queue[f].push_back(ev);
+    dirty[f] = 1'b1;
+  endfunction
+
+  function automatic void record_command(int e, logic [63:0] word);
+    event_t ev;
+    int f;
+    f = int'(word[8:0]);
+    cmd_accept_edge.push_back(e);
+    cmd_block_active[f] = 1'b0;
+    cmd_block_until[f] = e + 24;
+    if (word[13:12] != 2'd1 && word[13:12] != 2'd2) begin
+      exp_command_errors++;
+      return;
+    end
+    if (!scoreboard_on) begin
+      return;
+    end
+    ev.kind = (word[13:12] == 2'd1) ? EV_OPEN : EV_CLOSE;
+    ev.edge_at = e;
+    ev.word = {32'h0, word};
+    event_queue[f].push_back(ev);
+    dirty[f] = 1'b1;
+  endfunction
+
+  // ring side driver and monitor
+  int ring_cycle = 0;
+  logic [47:0] ring_tx [$];
+  logic [47:0] ring_rx [$];
+  int ring_rx_cycle [$];
+  int ring_sent_cycle [$];
+  bit ring_loop = 1'b0;
+  bit ring_checks = 1'b1;
+  bit ring_in_reset_seen = 1'b0;
+  bit ring_last_valid = 1'b0;
+  logic [47:0] ring_last_data = '0;
+
+  int ring_rise_cycle = 0;
+  bit ring_was_reset = 1'b0;
+
+  always @(negedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_was_reset = 1'b1;
+      // one edge is allowed for the synchronous clear to act
+      if (ring_in_reset_seen && ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid high during ring reset");
+      end
+      ring_in_reset_seen = 1'b1;
+    end else begin
+      if (ring_was_reset) begin
+        ring_rise_cycle = ring_cycle;
+      end
+      ring_was_reset = 1'b0;
+      ring_in_reset_seen = 1'b0;
+    end
+    if (ring_out_valid === 1'b1 && ring_rst_n) begin
+      ring_rx.push_back(ring_out_data);
+      ring_rx_cycle.push_back(ring_cycle);
+    end
+    // frames that are not for this node pass with one cycle of delay
+    if (ring_checks && ring_rst_n && ring_last_valid && ring_cycle > ring_rise_cycle + 4) begin
+      if (ring_last_data[47:46] == 2'd3 || ring_last_data[45:40] != 6'd0) begin
+        if (ring_out_valid !== 1'b1) begin
+          fail($sformatf("ring: frame %012h was not passed on", ring_last_data));
+        end else if (ring_last_data[47:46] == 2'd3 && ring_out_data != ring_last_data) begin
+          fail($sformatf("ring: response %012h came out as %012h", ring_last_data, ring_out_data));
+        end else if (ring_last_data[47:46] != 2'd3 &&
+                     ring_out_data != {ring_last_data[47:46], ring_last_data[45:40] - 6'd1, ring_last_data[39:0]}) begin
+          fail($sformatf("ring: request %012h came out as %012h", ring_last_data, ring_out_data));
+        end
+      end else if (ring_out_valid === 1'b1 &&
+                   (ring_out_data[47:46] != 2'd3 || ring_out_data[39:32] != ring_last_data[39:32] ||
+                    ring_out_data[45:44] < 2'd2)) begin
+        // a request for this node leaves its slot empty unless answered at once (busy or reset)
+        fail($sformatf("ring: request %012h for this node left %012h in its slot", ring_last_data, ring_out_data));
+      end
+    end
+    if (ring_loop && ring_out_valid === 1'b1 && ring_out_data[47:46] != 2'd3) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_out_data;
+    end else if (ring_tx.size() != 0) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_tx.pop_front();
+      ring_sent_cycle.push_back(ring_cycle);
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+    end
+    ring_last_valid = ring_in_valid && ring_rst_n;
+    ring_last_data = ring_in_data;
+  end
+
+  // one register access; returns the response
+  task automatic ring_access(input logic [1:0] kind, input logic [7:0] index, input logic [31:0] data,
+                             output logic [1:0] status, output logic [31:0] read_data, output bit answered);
+    int start;
+    int waited;
+    ring_rx.delete();
+    ring_rx_cycle.delete();
+    start = ring_cycle;
+    ring_tx.push_back({kind, 6'd0, index, data});
+    answered = 1'b0;
+    status = 2'd0;
+    read_data = '0;
+    waited = 0;
+    while (!answered && waited < 60) begin
+      @(posedge ring_clk);
+      waited++;
+      while (ring_rx.size() != 0) begin
+        logic [47:0] frame;
+        frame = ring_rx.pop_front();
+        void'(ring_rx_cycle.pop_front());
+        if (frame[47:46] == 2'd3 && frame[39:32] == index) begin
+          answered = 1'b1;
+          status = frame[45:44];
+          read_data = frame[31:0];
+          if (frame[43:40] != 4'd0) begin
+            fail($sformatf("ring: response %012h with bits [43:40] set", frame));
+          end
+          if (ring_cycle - start > 10) begin
+            fail($sformatf("ring: response after %0d ring cycles", ring_cycle - start));
+          end
+        end else begin
+          fail($sformatf("ring: unexpected frame %012h", frame));
+        end
+      end
+    end
+  endtask
+
+  task automatic ring_read(input logic [7:0] index, output logic [31:0] value);
+    logic [1:0] status;
+    bit answered;
+    ring_access(2'd1, index, 32'h0, status, value, answered);
+    if (!answered) begin
+      fail($sformatf("ring: no response to a read of register %02h", index));
+    end else if (status != 2'd0) begin
+      fail($sformatf("ring: read of register %02h answered with status %0d", index, status));
+    end
+  endtask
+
+  task automatic ring_write(input logic [7:0] index, input logic [31:0] value);
+    logic [1:0] status;
+    logic [31:0] echo_data;
+    bit answered;
+    ring_access(2'd2, index, value, status, echo_data, answered);
+    if (!answered) begin
+      fail($sformatf("ring: no response to a write of register %02h", index));
+    end else if (status != 2'd0) begin
+      fail($sformatf("ring: write of register %02h answered with status %0d", index, status));
+    end else if (echo_data != value) begin
+      fail($sformatf("ring: write response data %08h, expected %08h", echo_data, value));
+    end
+    case (index)
+      8'h01: cfg_mss = (value[15:0] < 64) ? 64 : (value[15:0] > 16383) ? 16383 : int'(value[15:0]);
+      8'h02: cfg_init_cwnd = int'(value[19:0]);
+      8'h03: cfg_init_ssthresh = int'(value[19:0]);
+      8'h04: cfg_rtt_shift = int'(value[3:0]);
+      8'h05: cfg_slot_shift = (value[4:0] > 20) ? 20 : int'(value[4:0]);
+      default: ;
+    endcase
+  endtask
+
+  task automatic expect_register(input logic [7:0] index, input longint lo, input longint hi, input string what);
+    logic [31:0] value;
+    ring_read(index, value);
+    if (longint'(value) < lo || longint'(value) > hi) begin
+      if (lo == hi) begin
+        fail($sformatf("register %02h (%s) reads %0d, expected %0d", index, what, value, lo));
+      end else begin
+        fail($sformatf("register %02h (%s) reads %0d, expected %0d..%0d", index, what, value, lo, hi));
+      end
+    end
+  endtask
+
+  // test helpers
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic send_command(int f, int opcode);
+    logic [63:0] w;
+    w = '0;
+    w[8:0] = 9'(f);
+    w[13:12] = 2'(opcode);
+    cmd_block_active[f] = 1'b1;
+    cmd_queue.push_back(w);
+  endtask
+
+  task automatic wait_commands();
+    int guard;
+    guard = 0;
+    while (cmd_queue.size() != 0 && guard < 20000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (cmd_queue.size() != 0) begin
+      fail("commands not accepted");
+    end
+    cycles(4);
+  endtask
+
+  task automatic open_flows(int first, int count, int stride);
+    for (int i = 0; i < count; i++) begin
+      send_command(first + i * stride, 1);
+    end
+    wait_commands();
+  endtask
+
+  function automatic void script_ack(int e, int f, logic [19:0] seq, bit dup, bit ece, int rtt);
+    ack_item_t item;
+    int lane;
+    lane = f >> 8;
+    item.edge_at = e;
+    item.flow = f;
+    item.seq = seq;
+    item.dup = dup;
+    item.ece = ece;
+    item.rtt = rtt;
+    item.raw = 1'b0;
+    item.word = '0;
+    // keep the script in edge order
+    for (int i = 0; i < ack_script[lane].size(); i++) begin
+      if (ack_script[lane][i].edge_at == e) begin
+        $display("ERROR bench: two scripted acks for lane %0d at edge %0d", lane, e);
+        errors++;
+        return;
+      end
+      if (ack_script[lane][i].edge_at > e) begin
+        ack_script[lane].insert(i, item);
+        return;
+      end
+    end
+    ack_script[lane].push_back(item);
+  endfunction
+
+  function automatic void script_raw(int e, int lane, logic [95:0] word);
+    ack_item_t item;
+    item.edge_at = e;
+    item.flow = int'(word[8:0]);
+    item.seq = '0;
+    item.dup = 1'b0;
+    item.ece = 1'b0;
+    item.rtt = 0;
+    item.raw = 1'b1;
+    item.word = word;
+    for (int i = 0; i < ack_script[lane].size(); i++) begin
+      if (ack_script[lane][i].edge_at > e) begin
+        ack_script[lane].insert(i, item);
+        return;
+      end
+    end
+    ack_script[lane].push_back(item);
+  endfunction
+
+  task automatic wait_script();
+    int guard;
+    guard = 0;
+    while ((ack_script[0].size() != 0 || ack_script[1].size() != 0) && guard < 100000) begin
+      @(posedge clk);
+      guard++;
+    end
+  endtask
+
+  function automatic bit flow_settled(int f);
+    return !flows[f].exp_valid && event_queue[f].size() == 0 && observed_queue[f].size() == 0;
+  endfunction
+
+  // wait until flow f has no waiting grant and nothing unprocessed
+  task automatic wait_flow(int f, int limit);
+    int guard;
+    guard = 0;
+    while (!flow_settled(f) && guard < limit) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (!flow_settled(f)) begin
+      fail($sformatf("flow %0d did not settle: waiting grant %0d, events %0d, releases %0d", f,
+                     flows[f].exp_valid, event_queue[f].size(), observed_queue[f].size()));
+    end
+  endtask
+
+  function automatic bit all_settled();
+    for (int f = 0; f < FLOWS; f++) begin
+      if (!flow_settled(f)) begin
+        return 1'b0;
+      end
+      if (flows[f].regrant && flows[f].open && pass_would_grant(f)) begin
+        return 1'b0;
+      end
+    end
+    return ack_script[0].size() == 0 && ack_script[1].size() == 0 && cmd_queue.size() == 0;
+  endfunction
+
+  // let every waiting grant go out, with the time base at one slot per edge
+  task automatic drain(int limit);
+    int guard;
+    int saved_step;
+    int saved_lag;
+    int quiet;
+    // regrant passes need idle ports
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    saved_step = tb_step;
+    saved_lag = drain_lag_slots;
+    // the drain slot may fall far behind a time base that moves a slot per edge
+    drain_lag_slots = 128;
+    tb_step = 1 << cfg_slot_shift;
+    if (tb_step > tb_step_max) tb_step_max = tb_step;
+    guard = 0;
+    quiet = 0;
+    while (guard < limit && quiet < 64) begin
+      @(posedge clk);
+      guard++;
+      quiet = (all_settled() && !rel_valid) ? quiet + 1 : 0;
+    end
+    tb_step = saved_step;
+    drain_lag_slots = saved_lag;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (flows[f].exp_valid) begin
+        fail($sformatf("flow %0d: grant of %0d segments (retransmit %0d) never released", f, flows[f].exp_segs,
+                       flows[f].exp_retx));
+      end else if (event_queue[f].size() != 0 || observed_queue[f].size() != 0) begin
+        fail($sformatf("flow %0d: %0d events and %0d releases left undecided", f, event_queue[f].size(),
+                       observed_queue[f].size()));
+      end else if (flows[f].regrant && flows[f].open && pass_would_grant(f)) begin
+        fail($sformatf("flow %0d: regrant pass with window room made no grant", f));
+      end
+    end
+  endtask
+
+  task automatic check_counters(bit with_clamps);
+    // counters are compared with the port idle, so that they stand still
+    generator = GEN_IDLE;
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    drain(2000);
+    for (int lane = 0; lane < 2; lane++) begin
+      expect_register(8'(8'h10 + lane * 8 + 0), exp_accepted[lane], exp_accepted[lane], "acks accepted");
+      expect_register(8'(8'h10 + lane * 8 + 1), exp_dropped[lane], exp_dropped[lane], "acks dropped");
+      expect_register(8'(8'h10 + lane * 8 + 2), exp_grants[lane], exp_grants[lane], "grants");
+      expect_register(8'(8'h10 + lane * 8 + 5), exp_retransmits[lane], exp_retransmits[lane], "retransmit requests");
+      if (with_clamps) begin
+        expect_register(8'(8'h10 + lane * 8 + 3), exp_clamps_min[lane], exp_clamps_max[lane], "horizon clamps");
+      end
+    end
+    expect_register(8'h20, exp_releases, exp_releases, "releases");
+    expect_register(8'h21, exp_command_errors, exp_command_errors, "command errors");
+  endtask
+
+  // resets
+  task automatic core_reset(real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    cycles(60);
+    @(negedge clk);
+    #(0.2);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    cycles(8);
+    // let the ring domain see both resets released
+    repeat (6) @(posedge ring_clk);
+  endtask
+
+  // helpers shared by the runs
+  task automatic wait_quiet_flow(int f, int limit);
+    int guard;
+    guard = 0;
+    while ((!flow_settled(f) || (flows[f].regrant && flows[f].open && pass_would_grant(f))) && guard < limit) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (!flow_settled(f)) begin
+      fail($sformatf("flow %0d did not settle: waiting grant %0d, events %0d, releases %0d", f,
+                     flows[f].exp_valid, event_queue[f].size(), observed_queue[f].size()));
+    end
+  endtask
+
+  function automatic logic [19:0] released_end(int f);
+    return flows[f].send_end - 20'(flows[f].pending ? flows[f].gsize * cfg_mss : 0);
+  endfunction
+
+  // one scripted ack a few edges ahead, then wait until the flow settles
+  task automatic ack_and_settle(int f, logic [19:0] seq, bit dup, bit ece, int rtt);
+    script_ack(edge_index + 3, f, seq, dup, ece, rtt);
+    wait_script();
+    cycles(2);
+    wait_flow(f, 20000);
+  endtask
+
+  function automatic real rate_mps(longint count, longint edges);
+    if (edges == 0) begin
+      return 0.0;
+    end
+    return real'(count) / real'(edges) * 1000.0 / period_ns;
+  endfunction
+
+  // sustained workload on both lanes
+  task automatic test_workload();
+    real ack_rate;
+    real release_rate;
+    int f;
+    watchdog_ns = 30000.0;
+    late_slack = -1;
+    drain_lag_slots = 16;
+    start_up();
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 64; i++) begin
+        f = lane * 256 + i * 3 + lane;
+        lane_flows[lane].push_back(f);
+        rx_rtt[f] = 3000 + (i * 7919) % 60000;
+        send_command(f, 1);
+      end
+      lane_pointer[lane] = 0;
+    end
+    wait_commands();
+    cycles(30);
+
+    // paced phase
+    generator = GEN_WORKLOAD;
+    count_window = 1'b1;
+    cycles(2200);
+
+    // due phase: short round trips, so every grant is due when it is made
+    foreach (lane_flows[lane, i]) begin
+      rx_rtt[lane_flows[lane][i]] = 0;
+    end
+    cycles(600);
+    count_release_window = 1'b1;
+    cycles(1000);
+    count_release_window = 1'b0;
+    count_window = 1'b0;
+    generator = GEN_IDLE;
+    ack_rate = rate_mps(lane_acks_window[0], window_edges);
+    release_rate = rate_mps(releases_window, release_window_edges);
+    $display("FIGURE ack_rate_mps %0.2f", ack_rate);
+    $display("FIGURE release_rate_mps %0.2f", release_rate);
+    if (ack_rate < 805.66) begin
+      fail($sformatf("lane 0 accepted %0d acks in %0d edges", lane_acks_window[0], window_edges));
+    end
+    if (release_rate < 805.66) begin
+      fail($sformatf("%0d descriptors in %0d edges while due grants waited", releases_window, release_window_edges));
+    end
+    if (lane_releases[0] == 0 || lane_releases[1] == 0) begin
+      fail("one lane released nothing");
+    end
+    drain(4000);
+    check_counters(1'b0);
+  endtask
+
+  // ack-to-release latency of a flow that is already due
+  task automatic test_latency();
+    int f;
+    int list [4] = '{5, 130, 257, 511 - 2};
+    logic [19:0] seq;
+    watchdog_ns = 20000.0;
+    late_slack = 8;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    foreach (list[i]) begin
+      send_command(list[i], 1);
+    end
+    wait_commands();
+    foreach (list[i]) begin
+      wait_flow(list[i], 200);
+    end
+    for (int round = 0; round < 6; round++) begin
+      foreach (list[i]) begin
+        f = list[i];
+        seq = (round == 0) ? 20'(f * 1000) : released_end(f);
+        latency_probe_edge[f] = -1;
+        ack_and_settle(f, seq, 1'b0, 1'b0, 100);
+        if (latency_probe[f]) begin
+          fail($sformatf("flow %0d: the probe ack made no release", f));
+          latency_probe[f] = 1'b0;
+        end
+        latency_probe_edge[f] = 0;
+        wait_quiet_flow(f, 200);
+        cycles(20);
+      end
+    end
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    if (latency_samples < 20) begin
+      fail($sformatf("only %0d latency samples", latency_samples));
+    end
+    if (worst_latency > 16) begin
+      fail($sformatf("worst ack-to-release latency %0d edges, limit 16", worst_latency));
+    end
+    if (worst_latency != 16) begin
+      fail($sformatf("ack-to-release latency %0d edges, the interface gives 16", worst_latency));
+    end
+    drain(2000);
+    check_counters(1'b1);
+  endtask
+
+  // same-flow acks at every spacing
+  task automatic run_spacing_burst(int f, int spacing, int pattern);
+    logic [19:0] base;
+    logic [19:0] seq;
+    int start;
+    bit dup;
+    bit ece;
+    wait_flow(f, 20000);
+    base = flows[f].una;
+    start = edge_index + 4;
+    seq = base;
+    for (int i = 0; i < 8; i++) begin
+      dup = 1'b0;
+      ece = 1'b0;
+      case (pattern)
+        0: seq = seq + 20'(cfg_mss / 2);
+        1: begin
+          dup = (i >= 1 && i <= 4);
+          if (i == 5) seq = seq + 20'(cfg_mss);
+          if (i >= 6) seq = seq + 20'(4 * cfg_mss);
+        end
+        default: begin
+          ece = (i == 2);
+          seq = seq + 20'(cfg_mss);
+        end
+      endcase
+      script_ack(start + i * spacing, f, seq, dup, ece, 20000 + i * 9000 + spacing * 700);
+    end
+  endtask
+
+  task automatic test_spacing();
+    watchdog_ns = 60000.0;
+    late_slack = 16;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    for (int s = 1; s <= 12; s++) begin
+      send_command(16 + s * 2, 1);
+      send_command(256 + 17 + s * 2, 1);
+    end
+    wait_commands();
+    for (int s = 1; s <= 12; s++) begin
+      wait_flow(16 + s * 2, 200);
+      wait_flow(256 + 17 + s * 2, 200);
+      ack_and_settle(16 + s * 2, 20'(s * 40000), 1'b0, 1'b0, 30000);
+      ack_and_settle(256 + 17 + s * 2, 20'(s * 40000), 1'b0, 1'b0, 30000);
+    end
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int s = 1; s <= 12; s++) begin
+        run_spacing_burst(16 + s * 2, s, pattern);
+        run_spacing_burst(256 + 17 + s * 2, 13 - s, pattern);
+        wait_script();
+        wait_flow(16 + s * 2, 20000);
+        wait_flow(256 + 17 + s * 2, 20000);
+      end
+    end
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // NewReno rules on scripted ack sequences
+  task automatic newreno_flow(int f, int variant);
+    logic [19:0] seq;
+    logic [19:0] recover;
+    int start;
+    wait_flow(f, 500);
+    seq = 20'(f * 3000 + 77);
+    ack_and_settle(f, seq, 1'b0, 1'b0, 8000 + variant * 3000);
+
+    // slow start up to ssthresh and on into congestion avoidance
+    for (int i = 0; i < 24; i++) begin
+      seq = flows[f].una + 20'(2 * cfg_mss);
+      if (seq_ahead_or_equal(seq, released_end(f))) begin
+        seq = released_end(f);
+      end
+      ack_and_settle(f, seq, 1'b0, 1'b0, 8000 + variant * 3000 + i * 200);
+    end
+    if (flows[f].cwnd < flows[f].ssthresh) begin
+      fail($sformatf("bench: flow %0d did not reach congestion avoidance", f));
+    end
+
+    // three duplicates back to back enter recovery, then a duplicate storm
+    start = edge_index + 4;
+    seq = flows[f].una;
+    for (int i = 0; i < 3 + 2 * variant; i++) begin
+      script_ack(start + i, f, seq, 1'b1, 1'b0, 0);
+    end
+    script_ack(start + 3 + 2 * variant, f, seq + 20'(cfg_mss), 1'b0, 1'b0, 9000);
+    wait_script();
+    wait_flow(f, 20000);
+    if (flows[f].phase != PH_RECOVERY) begin
+      fail($sformatf("bench: flow %0d not in recovery", f));
+    end
+    recover = flows[f].ns[31:12];
+    for (int i = 0; i < 12; i++) begin
+      script_ack(edge_index + 4 + i * (1 + variant), f, flows[f].una, 1'b1, 1'b0, 0);
+    end
+    wait_script();
+    wait_flow(f, 20000);
+
+    // partial acks, then the full ack
+    for (int i = 0; i < 3; i++) begin
+      ack_and_settle(f, flows[f].una + 20'(cfg_mss), 1'b0, 1'b0, 9000);
+    end
+    script_ack(edge_index + 4, f, recover, 1'b0, 1'b0, 9000);
+    script_ack(edge_index + 5, f, recover + 20'(cfg_mss), 1'b0, 1'b0, 9000);
+    wait_script();
+    wait_flow(f, 20000);
+    for (int i = 0; i < 4; i++) begin
+      ack_and_settle(f, released_end(f), 1'b0, 1'b0, 9000);
+    end
+
+    // ECN: reduction, a partial and a full ack, back to back and spaced
+    script_ack(edge_index + 4, f, flows[f].una + 20'(cfg_mss), 1'b0, 1'b1, 9000);
+    script_ack(edge_index + 5, f, flows[f].una + 20'(cfg_mss), 1'b0, 1'b1, 9000);
+    wait_script();
+    wait_flow(f, 20000);
+    if (flows[f].phase != PH_CWR) begin
+      fail($sformatf("bench: flow %0d not in ECN reduction", f));
+    end
+    recover = flows[f].ns[31:12];
+    ack_and_settle(f, flows[f].una + 20'(cfg_mss / 2), 1'b0, 1'b1, 9000);
+
+    // three duplicates in CWR enter recovery
+    start = edge_index + 4;
+    for (int i = 0; i < 3; i++) begin
+      script_ack(start + i * (variant + 1), f, flows[f].una, 1'b1, 1'b0, 0);
+    end
+    wait_script();
+    wait_flow(f, 20000);
+    if (flows[f].phase != PH_RECOVERY) begin
+      fail($sformatf("bench: flow %0d not in recovery after CWR", f));
+    end
+    recover = flows[f].ns[31:12];
+    ack_and_settle(f, recover + 20'(16), 1'b0, 1'b0, 9000);
+    ack_and_settle(f, released_end(f), 1'b0, 1'b1, 9000);
+    for (int i = 0; i < 3; i++) begin
+      ack_and_settle(f, flows[f].ns[31:12], 1'b0, 1'b0, 9000);
+    end
+  endtask
+
+  task automatic test_newreno();
+    watchdog_ns = 80000.0;
+    late_slack = 16;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    ring_write(8'h03, 32'd40000);
+    send_command(9, 1);
+    send_command(300, 1);
+    send_command(40, 1);
+    send_command(301, 1);
+    wait_commands();
+    fork
+      begin
+        newreno_flow(9, 0);
+        newreno_flow(40, 2);
+      end
+      begin
+        newreno_flow(300, 1);
+        newreno_flow(301, 0);
+      end
+    join
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // commands under full ack load
+  task automatic test_commands();
+    int f;
+    int big;
+    real ack_rate;
+    logic [63:0] w;
+    watchdog_ns = 60000.0;
+    late_slack = -1;
+    drain_lag_slots = 16;
+    start_up();
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 24; i++) begin
+        f = lane * 256 + 100 + i * 5;
+        lane_flows[lane].push_back(f);
+        rx_rtt[f] = (i % 4 == 0) ? 250000 : 4000 + i * 1500;
+        send_command(f, 1);
+      end
+    end
+    wait_commands();
+    cycles(30);
+    generator = GEN_COMMANDS;
+    count_window = 1'b1;
+    cycles(600);
+
+    // close and reopen, with and without a grant waiting, under full ack load
+    for (int round = 0; round < 12; round++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        f = lane_flows[lane][(round * 7 + lane) % 24];
+        send_command(f, 2);
+        if (round % 3 == 0) begin
+          send_command(f, 1);
+        end
+      end
+      // a flow whose grant waits in the calendar (C4)
+      big = lane_flows[round % 2][(round / 2) * 4 % 24];
+      if (flows[big].exp_valid && flows[big].exp_calendar) begin
+        send_command(big, 2);
+        send_command(big, 1);
+      end
+      // command errors
+      w = '0;
+      w[8:0] = 9'(lane_flows[0][0]);
+      w[13:12] = 2'(round % 4);
+      cmd_queue.push_back(w);
+      cycles(60);
+      for (int lane = 0; lane < 2; lane++) begin
+        f = lane_flows[lane][(round * 7 + lane) % 24];
+        if (round % 3 != 0) begin
+          send_command(f, 1);
+        end
+      end
+      // wrong-lane acks
+      script_raw(edge_index + 5, 0, ack_word(300, 20'd5, 1'b0, 1'b0, 32'd0));
+      script_raw(edge_index + 6, 1, ack_word(7, 20'd5, 1'b0, 1'b0, 32'd0));
+      cycles(80);
+    end
+    wait_commands();
+    cycles(300);
+    count_window = 1'b0;
+    generator = GEN_IDLE;
+    ack_rate = rate_mps(lane_acks_window[0], window_edges);
+    $display("commands: lane 0 accepted %0d acks in %0d edges (%0.2f per us)", lane_acks_window[0], window_edges,
+             ack_rate);
+    if (lane_acks_window[0] != window_edges || lane_acks_window[1] != window_edges) begin
+      fail($sformatf("ack rate not held under commands: %0d and %0d acks in %0d edges", lane_acks_window[0],
+                     lane_acks_window[1], window_edges));
+    end
+    drain(4000);
+    check_counters(1'b0);
+  endtask
+
+  // calendar inserts at every offset, full slots, spill and clamp
+  int calendar_skipped = 0;
+
+  task automatic calendar_case(int f, int resident, int delta, int offset);
+    logic [31:0] target;
+    int insert_edge;
+    int k2;
+    logic [19:0] seq;
+    seq = 20'(f * 2000);
+    // first ack: the grant is due at once and sets the next send one interval ahead
+    script_ack(edge_index + 4, f, seq, 1'b0, 1'b0, 5000);
+    script_ack(edge_index + 5, resident, 20'(resident * 2000), 1'b0, 1'b0, 5000);
+    wait_script();
+    wait_flow(f, 2000);
+    wait_flow(resident, 2000);
+
+    // the resident grant goes into the calendar early
+    target = ((slot_of(flows[resident].ns) - 32'd3) << cfg_slot_shift);
+    insert_edge = edge_index + int'((target - tb_at(edge_index)) / 32'(tb_step)) + 2;
+    k2 = insert_edge - 10;
+    if (k2 > edge_index + 3 && !time_behind(target, tb_at(edge_index))) begin
+      script_ack(k2, resident, 20'(resident * 2000), 1'b0, 1'b0, 5000);
+    end
+
+    // the probe grant lands at the given distance from the drain slot and cycle offset
+    target = ((slot_of(flows[f].ns) - 32'(delta)) << cfg_slot_shift) + 32'(offset * tb_step);
+    insert_edge = edge_index + int'((target - tb_at(edge_index)) / 32'(tb_step)) + 2;
+    k2 = insert_edge - 10;
+    if (time_behind(target, tb_at(edge_index)) || k2 <= edge_index + 3) begin
+      calendar_skipped++;
+    end else begin
+      script_ack(k2, f, seq, 1'b0, 1'b0, 5000);
+    end
+    wait_script();
+    wait_flow(f, 4000);
+    wait_flow(resident, 4000);
+  endtask
+
+  task automatic test_calendar();
+    logic [31:0] slot_list [$];
+    logic [31:0] base_slot;
+    int spill_flows [7];
+    longint interval;
+    int start;
+    int count_base;
+    int count_next;
+    logic [31:0] target;
+    watchdog_ns = 80000.0;
+    late_slack = 16;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+
+    // inserts aimed at the drain, prefetch and read slots, every cycle offset
+    for (int i = 0; i < 24; i++) begin
+      send_command(32 + i, 1);
+      send_command(256 + 32 + i, 1);
+    end
+    send_command(30, 1);
+    send_command(256 + 30, 1);
+    wait_commands();
+    cycles(40);
+    for (int i = 0; i < 24; i++) begin
+      fork
+        calendar_case(32 + i, 30, i / 8, (i * 2) % 16);
+        calendar_case(256 + 32 + i, 256 + 30, i / 8, (i * 2 + 1) % 16);
+      join
+    end
+    if (calendar_skipped > 4) begin
+      fail($sformatf("bench: %0d calendar cases could not be placed", calendar_skipped));
+    end
+
+    // seven grants for one slot: six fill it, the seventh spills to the next
+    for (int i = 0; i < 7; i++) begin
+      spill_flows[i] = 64 + i * 3;
+      send_command(spill_flows[i], 1);
+    end
+    wait_commands();
+    cycles(30);
+    // first acks in one slot phase, so that every next send falls in one slot
+    interval = pacing_interval(16'd4, 20'(cfg_init_cwnd + cfg_mss), 4);
+    target = ((slot_of(tb_at(edge_index)) + 32'd2) << cfg_slot_shift) + ((32'd264 - 32'(interval)) & 32'hFF);
+    start = edge_index + int'((target - tb_at(edge_index)) / 32'(tb_step)) + 2;
+    for (int i = 0; i < 7; i++) begin
+      script_ack(start + i, spill_flows[i], 20'(i * 5000), 1'b0, 1'b0, 5000);
+    end
+    wait_script();
+    for (int i = 0; i < 7; i++) begin
+      wait_flow(spill_flows[i], 2000);
+    end
+    base_slot = slot_of(flows[spill_flows[0]].ns);
+    for (int i = 1; i < 7; i++) begin
+      if (slot_of(flows[spill_flows[i]].ns) != base_slot) begin
+        fail("bench: spill flows do not share a slot");
+      end
+    end
+    target = ((base_slot - 32'd2) << cfg_slot_shift);
+    start = edge_index + int'((target - tb_at(edge_index)) / 32'(tb_step)) + 2 - 10;
+    if (start <= edge_index + 3) begin
+      fail("bench: spill inserts cannot be placed");
+    end
+    current_group = 1;
+    for (int i = 0; i < 7; i++) begin
+      script_ack(start + i, spill_flows[i], 20'(i * 5000), 1'b0, 1'b0, 5000);
+    end
+    wait_script();
+    current_group = 0;
+    for (int i = 0; i < 7; i++) begin
+      wait_flow(spill_flows[i], 4000);
+    end
+    for (int i = 0; i < 7; i++) begin
+      if (slot_of(last_slot_time[spill_flows[i]]) != base_slot + ((i == 6) ? 32'd1 : 32'd0)) begin
+        fail($sformatf("spill: grant %0d of one slot released from slot %0d, expected %0d", i + 1,
+                       slot_of(last_slot_time[spill_flows[i]]), base_slot + ((i == 6) ? 32'd1 : 32'd0)));
+      end
+    end
+
+    // seven intervals past the horizon: clamps and one backward spill in lane 1
+    for (int i = 0; i < 7; i++) begin
+      spill_flows[i] = 256 + 80 + i * 3;
+      send_command(spill_flows[i], 1);
+    end
+    wait_commands();
+    cycles(30);
+    for (int i = 0; i < 7; i++) begin
+      script_ack(edge_index + 4 + i, spill_flows[i], 20'(i * 5000), 1'b0, 1'b0, 2000000);
+    end
+    wait_script();
+    for (int i = 0; i < 7; i++) begin
+      wait_flow(spill_flows[i], 2000);
+    end
+    // all seven inserts inside one drain slot
+    target = ((slot_of(tb_at(edge_index)) + 32'd2) << cfg_slot_shift) + 32'(tb_step);
+    start = edge_index + int'((target - tb_at(edge_index)) / 32'(tb_step)) + 2 - 10;
+    for (int i = 0; i < 7; i++) begin
+      script_ack(start + i, spill_flows[i], 20'(i * 5000), 1'b0, 1'b0, 2000000);
+    end
+    wait_script();
+    cycles(20);
+    base_slot = slot_of(now_at(start + 10));
+    tb_step = 64;
+    tb_step_max = 256;
+    for (int i = 0; i < 7; i++) begin
+      wait_flow(spill_flows[i], 6000);
+    end
+    tb_step = 16;
+    for (int i = 0; i < 7; i++) begin
+      if (slot_of(last_slot_time[spill_flows[i]]) != base_slot + ((i == 6) ? 32'd126 : 32'd127)) begin
+        fail($sformatf("clamp: grant %0d released from slot %0d, expected %0d", i + 1,
+                       slot_of(last_slot_time[spill_flows[i]]) - base_slot,
+                       (i == 6) ? 126 : 127));
+      end
+    end
+    expect_register(8'h1B, exp_clamps_min[1], exp_clamps_max[1], "lane 1 horizon clamps");
+    expect_register(8'h1C, 1, 1, "lane 1 backward spills");
+    expect_register(8'h14, 0, 0, "lane 0 backward spills");
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // time base wrap, aged next send, recovery exit
+  task automatic test_timebase();
+    int f;
+    int g;
+    logic [19:0] recover;
+    watchdog_ns = 80000.0;
+    late_slack = 16;
+    timebase = 32'hFFFF_D000;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    f = 20;
+    g = 300;
+    send_command(f, 1);
+    send_command(g, 1);
+    wait_commands();
+    wait_flow(f, 500);
+    wait_flow(g, 500);
+
+    // paced grants across the wrap of the time base
+    ack_and_settle(f, 20'd1000, 1'b0, 1'b0, 6000);
+    ack_and_settle(g, 20'd9000, 1'b0, 1'b0, 40000);
+    for (int i = 0; i < 30; i++) begin
+      script_ack(edge_index + 4, f, released_end(f), 1'b0, 1'b0, 6000 + i * 100);
+      script_ack(edge_index + 5, g, released_end(g) - 20'(cfg_mss), 1'b0, 1'b0, 40000);
+      wait_script();
+      cycles(10 + (i % 5) * 7);
+    end
+    wait_flow(f, 4000);
+    wait_flow(g, 4000);
+
+    // pacing in recovery (slot units), then the exit and a paced grant
+    for (int i = 0; i < 3; i++) begin
+      script_ack(edge_index + 4 + i * 3, g, flows[g].una, 1'b1, 1'b0, 0);
+    end
+    wait_script();
+    wait_flow(g, 4000);
+    recover = flows[g].ns[31:12];
+    for (int i = 0; i < 10; i++) begin
+      script_ack(edge_index + 4, g, flows[g].una, 1'b1, 1'b0, 0);
+      wait_script();
+      cycles(30);
+    end
+    wait_flow(g, 8000);
+    ack_and_settle(g, flows[g].una + 20'(cfg_mss), 1'b0, 1'b0, 40000);
+    ack_and_settle(g, recover, 1'b0, 1'b0, 40000);
+    for (int i = 0; i < 4; i++) begin
+      ack_and_settle(g, released_end(g), 1'b0, 1'b0, 40000);
+    end
+    wait_quiet_flow(g, 8000);
+
+    // idle flow while bit 30 of the time base toggles three times
+    ack_and_settle(f, released_end(f), 1'b0, 1'b0, 6000);
+    ack_and_settle(f, flows[f].una, 1'b0, 1'b0, 6000);
+    wait_quiet_flow(f, 8000);
+    wait_quiet_flow(g, 8000);
+    for (int i = 0; i < 3; i++) begin
+      cycles(60);
+      tb_jump = 32'h4000_0000;
+      tb_jump_pending = 1'b1;
+    end
+    cycles(60);
+    ack_and_settle(f, released_end(f), 1'b0, 1'b0, 6000);
+    ack_and_settle(f, released_end(f), 1'b0, 1'b0, 6000);
+    ack_and_settle(g, released_end(g), 1'b0, 1'b0, 40000);
+
+    // one toggle only: the stored next send is still compared
+    wait_quiet_flow(f, 8000);
+    cycles(60);
+    tb_jump = 32'h0000_0100;
+    tb_jump_pending = 1'b1;
+    cycles(60);
+    ack_and_settle(f, released_end(f), 1'b0, 1'b0, 6000);
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // resets
+  task automatic ring_expect(input logic [1:0] kind, input logic [7:0] index, input logic [31:0] data,
+                             input int want_status, input string what);
+    logic [1:0] status;
+    logic [31:0] value;
+    bit answered;
+    ring_access(kind, index, data, status, value, answered);
+    if (!answered) begin
+      fail($sformatf("%s: no ring response", what));
+    end else if (want_status >= 0 && int'(status) != want_status) begin
+      fail($sformatf("%s: ring status %0d, expected %0d", what, status, want_status));
+    end
+  endtask
+
+  task automatic light_traffic_setup();
+    int f;
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_flows[lane].delete();
+      for (int i = 0; i < 6; i++) begin
+        f = lane * 256 + 10 + i * 9;
+        lane_flows[lane].push_back(f);
+        rx_rtt[f] = 3000 + i * 2000;
+        rx_started[f] = 1'b0;
+        send_command(f, 1);
+      end
+      lane_pointer[lane] = 0;
+    end
+  endtask
+
+  // ring access started, then a reset after the given number of ring cycles
+  task automatic reset_during_access(int delay, bit core, bit ring);
+    logic [1:0] status;
+    logic [31:0] value;
+    bit answered;
+    bit outstanding;
+    int start;
+    ring_rx.delete();
+    @(negedge ring_clk);
+    start = ring_cycle;
+    ring_tx.push_back({2'd2, 6'd0, 8'h01, 32'd1448});
+    repeat (delay) @(posedge ring_clk);
+    #(2.3);
+    answered = 1'b0;
+    foreach (ring_rx[i]) begin
+      if (ring_rx[i][47:46] == 2'd3) begin
+        answered = 1'b1;
+      end
+    end
+    outstanding = !answered && delay >= 1;
+    if (core) rst_n = 1'b0;
+    if (ring) ring_rst_n = 1'b0;
+    #(60.0);
+    if (core) rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+    repeat (12) @(posedge ring_clk);
+    // what came back for the access
+    answered = 1'b0;
+    foreach (ring_rx[i]) begin
+      if (ring_rx[i][47:46] == 2'd3) begin
+        answered = 1'b1;
+        status = ring_rx[i][45:44];
+        if (core && outstanding && status != 2'd3) begin
+          fail($sformatf("core reset %0d ring cycles into an access: response status %0d", delay, status));
+        end
+      end
+    end
+    if (core && !ring && outstanding && !answered) begin
+      fail($sformatf("core reset %0d ring cycles into an access: no response", delay));
+    end
+    if (ring && !core && outstanding) begin
+      if (answered && delay > 0) begin
+        // a response already on its way when the reset began is allowed
+      end
+      ring_read(8'h06, value);
+      if (value[0] != 1'b1) begin
+        fail($sformatf("ring reset %0d ring cycles into an access: status[0] is 0", delay));
+      end
+      ring_write(8'h06, 32'h1);
+      ring_read(8'h06, value);
+      if (value[0] != 1'b0) begin
+        fail("status[0] not cleared by a write of 1");
+      end
+    end else if (ring && !core) begin
+      ring_write(8'h06, 32'h1);
+    end
+    ring_read(8'h00, value);
+    if (value != 32'h5452_4501) begin
+      fail($sformatf("id after reset reads %08h", value));
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [1:0] status;
+    bit answered;
+    int saw;
+    watchdog_ns = 90000.0;
+    late_slack = -1;
+    drain_lag_slots = 16;
+    start_up();
+    light_traffic_setup();
+    wait_commands();
+    cycles(30);
+    generator = GEN_WORKLOAD;
+    cycles(300);
+
+    // core reset alone in mid-traffic, at several phases of clk
+    for (int i = 0; i < 4; i++) begin
+      @(negedge clk);
+      #(0.15 + 0.27 * i);
+      core_reset(60.0);
+      // acks stay offered through the reset; the first transfer is checked at e4
+      light_traffic_setup();
+      cycles(200);
+      ring_expect(2'd1, 8'h00, 32'h0, 0, "read after core reset");
+      cycles(100);
+    end
+
+    // ring access during a core reset
+    rst_n = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    #(1.0);
+    ring_expect(2'd1, 8'h00, 32'h0, 3, "read during core reset");
+    @(negedge clk);
+    #(0.3);
+    rst_n = 1'b1;
+    light_traffic_setup();
+    repeat (5) @(posedge ring_clk);
+    ring_expect(2'd1, 8'h00, 32'h0, 0, "read 5 ring cycles after core reset");
+    cycles(200);
+
+    // each reset in every ring cycle of a transfer
+    generator = GEN_IDLE;
+    cycles(40);
+    for (int delay = 0; delay < 10; delay++) begin
+      reset_during_access(delay, 1'b0, 1'b1);
+      cycles(20);
+    end
+    for (int delay = 0; delay < 10; delay++) begin
+      reset_during_access(delay, 1'b1, 1'b0);
+      cycles(20);
+    end
+    for (int delay = 0; delay < 6; delay++) begin
+      reset_during_access(delay, 1'b1, 1'b1);
+      cycles(20);
+    end
+
+    // ring reset alone in mid-traffic; the core keeps its flows
+    light_traffic_setup();
+    wait_commands();
+    cycles(30);
+    generator = GEN_WORKLOAD;
+    cycles(200);
+    @(negedge ring_clk);
+    #(1.1);
+    ring_rst_n = 1'b0;
+    #(60.0);
+    // frames at the first two ring edges after the release are lost, the third is handled
+    @(posedge ring_clk);
+    ring_rx.delete();
+    ring_tx.push_back({2'd1, 6'd1, 8'h00, 32'h0});
+    ring_tx.push_back({2'd1, 6'd1, 8'h01, 32'h0});
+    ring_tx.push_back({2'd1, 6'd0, 8'h00, 32'h0});
+    @(negedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b1;
+    repeat (14) @(posedge ring_clk);
+    saw = 0;
+    foreach (ring_rx[i]) begin
+      if (ring_rx[i][47:46] == 2'd3 && ring_rx[i][39:32] == 8'h00 && ring_rx[i][45:44] == 2'd0 &&
+          ring_rx[i][31:0] == 32'h5452_4501) begin
+        saw++;
+      end else begin
+        fail($sformatf("frame %012h came out after a ring reset; the first two edges must lose theirs",
+                       ring_rx[i]));
+      end
+    end
+    if (saw != 1) begin
+      fail("the request at the third ring edge after a ring reset was not answered");
+    end
+    ring_write(8'h06, 32'h1);
+    cycles(200);
+
+    // both resets together at the minimum length, acks and a command offered throughout
+    @(negedge clk);
+    #(0.4);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(60.0);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    light_traffic_setup();
+    wait_commands();
+    repeat (5) @(posedge ring_clk);
+    ring_expect(2'd1, 8'h00, 32'h0, 0, "read after both resets");
+    cycles(400);
+    generator = GEN_IDLE;
+    drain(4000);
+    check_counters(1'b0);
+  endtask
+
+  // register ring
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [1:0] status;
+    bit answered;
+    int first_empty;
+    int got;
+    int f;
+    watchdog_ns = 60000.0;
+    late_slack = 16;
+    start_up();
+
+    // identity and reset values
+    expect_register(8'h00, 32'h5452_4501, 32'h5452_4501, "id");
+    expect_register(8'h01, 1448, 1448, "mss");
+    expect_register(8'h02, 14480, 14480, "init_cwnd");
+    expect_register(8'h03, 32'hFFFFF, 32'hFFFFF, "init_ssthresh");
+    expect_register(8'h04, 10, 10, "rtt_shift");
+    expect_register(8'h05, 8, 8, "slot_shift");
+    expect_register(8'h06, 0, 0, "status");
+    for (int i = 0; i < 6; i++) begin
+      expect_register(8'(8'h10 + i), 0, 0, "lane 0 counter");
+      expect_register(8'(8'h18 + i), 0, 0, "lane 1 counter");
+    end
+    expect_register(8'h20, 0, 0, "releases");
+    expect_register(8'h21, 0, 0, "command errors");
+
+    // writes, masks and clamps
+    ring_write(8'h01, 32'd10);
+    expect_register(8'h01, 64, 64, "mss clamped low");
+    ring_write(8'h01, 32'hFFFF_5000);
+    expect_register(8'h01, 16383, 16383, "mss clamped high");
+    ring_write(8'h01, 32'd1000);
+    expect_register(8'h01, 1000, 1000, "mss");
+    ring_write(8'h02, 32'hABC1_2345);
+    expect_register(8'h02, 32'h12345, 32'h12345, "init_cwnd masked");
+    ring_write(8'h02, 32'd8000);
+    ring_write(8'h03, 32'd30000);
+    expect_register(8'h03, 30000, 30000, "init_ssthresh");
+    ring_write(8'h04, 32'hFFFF_FFF8);
+    expect_register(8'h04, 8, 8, "rtt_shift masked");
+    ring_write(8'h05, 32'd25);
+    expect_register(8'h05, 20, 20, "slot_shift clamped");
+    ring_write(8'h05, 32'd6);
+    expect_register(8'h05, 6, 6, "slot_shift");
+
+    // errors: unknown index, write to a read-only register
+    for (int i = 0; i < 6; i++) begin
+      logic [7:0] index;
+      index = (i == 0) ? 8'h07 : (i == 1) ? 8'h16 : (i == 2) ? 8'h1F : (i == 3) ? 8'h22 : (i == 4) ? 8'h80 : 8'hFF;
+      ring_access(2'd1, index, 32'h0, status, value, answered);
+      if (!answered || status != 2'd1 || value != 32'h0) begin
+        fail($sformatf("read of unused index %02h: answered %0d status %0d data %08h", index, answered, status, value));
+      end
+    end
+    ring_access(2'd2, 8'h00, 32'h1234, status, value, answered);
+    if (!answered || status != 2'd1) begin
+      fail($sformatf("write to id: answered %0d status %0d", answered, status));
+    end
+    ring_access(2'd2, 8'h10, 32'h1234, status, value, answered);
+    if (!answered || status != 2'd1) begin
+      fail($sformatf("write to a counter: answered %0d status %0d", answered, status));
+    end
+    expect_register(8'h00, 32'h5452_4501, 32'h5452_4501, "id after a write");
+    expect_register(8'h10, 0, 0, "counter after a write");
+
+    // busy: a second request for this node while the first is outstanding
+    ring_rx.delete();
+    @(negedge ring_clk);
+    ring_tx.push_back({2'd1, 6'd0, 8'h01, 32'h0});
+    ring_tx.push_back({2'd1, 6'd0, 8'h02, 32'h0});
+    repeat (14) @(posedge ring_clk);
+    got = 0;
+    foreach (ring_rx[i]) begin
+      if (ring_rx[i][47:46] == 2'd3 && ring_rx[i][39:32] == 8'h02 && ring_rx[i][45:44] == 2'd2) begin
+        got = got | 1;
+      end else if (ring_rx[i][47:46] == 2'd3 && ring_rx[i][39:32] == 8'h01 && ring_rx[i][45:44] == 2'd0 &&
+                   ring_rx[i][31:0] == 32'd1000) begin
+        got = got | 2;
+      end else begin
+        fail($sformatf("busy case: unexpected frame %012h", ring_rx[i]));
+      end
+    end
+    if (got != 3) begin
+      fail($sformatf("busy case: responses seen %0d (1 busy, 2 first access)", got));
+    end
+
+    // hop counts: with the ring closed on itself a request comes back until its count runs out
+    ring_rx.delete();
+    ring_loop = 1'b1;
+    @(negedge ring_clk);
+    ring_tx.push_back({2'd1, 6'd5, 8'h04, 32'h0});
+    repeat (24) @(posedge ring_clk);
+    ring_loop = 1'b0;
+    got = 0;
+    foreach (ring_rx[i]) begin
+      if (ring_rx[i][47:46] == 2'd3) begin
+        got++;
+        if (ring_rx[i][39:32] != 8'h04 || ring_rx[i][45:44] != 2'd0 || ring_rx[i][31:0] != 32'd8) begin
+          fail($sformatf("looped request answered with %012h", ring_rx[i]));
+        end
+      end else if (ring_rx[i][47:46] != 2'd1 || ring_rx[i][45:40] > 6'd4) begin
+        fail($sformatf("looped request came out as %012h", ring_rx[i]));
+      end
+    end
+    if (got != 1 || ring_rx.size() != 6) begin
+      fail($sformatf("looped request: %0d frames, %0d responses (expected 6 and 1)", ring_rx.size(), got));
+    end
+
+    // the response waits for the first empty slot
+    ring_rx.delete();
+    ring_rx_cycle.delete();
+    @(negedge ring_clk);
+    ring_tx.push_back({2'd1, 6'd0, 8'h05, 32'h0});
+    for (int i = 0; i < 14; i++) begin
+      ring_tx.push_back({2'd3, 6'd0, 8'(8'h40 + i), 32'(i * 3)});
+    end
+    repeat (24) @(posedge ring_clk);
+    got = 0;
+    foreach (ring_rx[i]) begin
+      if (ring_rx[i][47:46] == 2'd3 && ring_rx[i][39:32] == 8'h05) begin
+        got++;
+        if (ring_rx[i][31:0] != 32'd6) begin
+          fail($sformatf("slot_shift read through a busy ring returned %012h", ring_rx[i]));
+        end
+        if (i != 14) begin
+          fail($sformatf("response left in frame %0d, not in the first empty slot", i));
+        end
+      end
+    end
+    if (got != 1) begin
+      fail("no response through a busy ring");
+    end
+
+    // configuration takes effect: flows run with mss 1000, init_cwnd 8000, rtt_shift 8, slot_shift 6
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    send_command(3, 1);
+    send_command(259, 1);
+    wait_commands();
+    wait_flow(3, 500);
+    wait_flow(259, 500);
+    for (int i = 0; i < 12; i++) begin
+      ack_and_settle(3, (i == 0) ? 20'd500 : released_end(3) - 20'(cfg_mss), 1'b0, 1'b0, 3000 + i * 500);
+      ack_and_settle(259, (i == 0) ? 20'd700 : released_end(259), 1'b0, 1'b0, 9000);
+    end
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // stretched acks and retransmit grants
+  task automatic test_regrant();
+    int f;
+    int lane_flow [2] = '{12, 268};
+    longint expected;
+    longint window_cycles;
+    int start;
+    logic [19:0] seq;
+    watchdog_ns = 80000.0;
+    late_slack = -1;
+    drain_lag_slots = 2;
+    start_up();
+    ring_write(8'h02, 32'(64 * 1448));
+    ring_write(8'h03, 32'(64 * 1448));
+    foreach (lane_flow[lane]) begin
+      f = lane_flow[lane];
+      lane_flows[lane].delete();
+      lane_flows[lane].push_back(f);
+      rx_delay_edges[f] = 300;
+      rx_rtt[f] = 300 * tb_step;
+      send_command(f, 1);
+    end
+    wait_commands();
+    foreach (lane_flow[lane]) begin
+      wait_flow(lane_flow[lane], 500);
+    end
+    generator = GEN_REGRANT;
+    foreach (lane_flow[lane]) begin
+      f = lane_flow[lane];
+      seq = 20'(f * 4000);
+      rx_sent[f] = seq;
+      rx_acked[f] = seq;
+      rx_deliverable[f] = seq;
+      rx_started[f] = 1'b1;
+      script_ack(edge_index + 4 + lane, f, seq, 1'b0, 1'b0, rx_rtt[f]);
+    end
+    cycles(1500);
+    foreach (lane_flow[lane]) begin
+      bytes_window[lane_flow[lane]] = 0;
+    end
+    count_bytes = 1'b1;
+    start = edge_index;
+    cycles(3000);
+    count_bytes = 1'b0;
+    window_cycles = edge_index - start;
+    foreach (lane_flow[lane]) begin
+      f = lane_flow[lane];
+      // one window per round trip of 300 edges plus the engine's own delay
+      expected = longint'(flows[f].cwnd) * window_cycles / 330;
+      $display("regrant: flow %0d released %0d bytes in %0d edges, cwnd %0d", f, bytes_window[f], window_cycles,
+               flows[f].cwnd);
+      if (bytes_window[f] * 100 < expected * 85) begin
+        fail($sformatf("stretched acks: flow %0d released %0d bytes, about %0d expected", f, bytes_window[f], expected));
+      end
+    end
+    generator = GEN_IDLE;
+    drain(4000);
+
+    // retransmit grants: third duplicate, partial acks, and a mark on a waiting grant
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    cycles(20);
+    foreach (lane_flow[lane]) begin
+      f = lane_flow[lane];
+      seq = flows[f].una;
+      for (int i = 0; i < 3; i++) begin
+        script_ack(edge_index + 4 + i * 2, f, seq, 1'b1, 1'b0, 0);
+      end
+      wait_script();
+      wait_flow(f, 8000);
+      ack_and_settle(f, seq + 20'(2 * cfg_mss), 1'b0, 1'b0, rx_rtt[f]);
+      ack_and_settle(f, seq + 20'(5 * cfg_mss), 1'b0, 1'b0, rx_rtt[f]);
+      ack_and_settle(f, released_end(f), 1'b0, 1'b0, rx_rtt[f]);
+    end
+    // a waiting grant in the calendar picks up the retransmit request
+    f = lane_flow[0];
+    ack_and_settle(f, released_end(f) - 20'(8 * cfg_mss), 1'b0, 1'b0, 4000000);
+    script_ack(edge_index + 4, f, released_end(f) - 20'(8 * cfg_mss), 1'b0, 1'b0, 4000000);
+    wait_script();
+    cycles(20);
+    if (!flows[f].exp_valid || !flows[f].exp_calendar) begin
+      fail("bench: no grant waiting in the calendar for the retransmit mark");
+    end
+    seq = flows[f].una;
+    for (int i = 0; i < 3; i++) begin
+      script_ack(edge_index + 4 + i, f, seq, 1'b1, 1'b0, 0);
+    end
+    wait_script();
+    tb_step = 256;
+    tb_step_max = 256;
+    wait_flow(f, 8000);
+    tb_step = 16;
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // replay of the reference model's vectors
+  logic [135:0] model_stimulus [4096];
+  logic [63:0] model_expected [4096];
+
+  task automatic test_model();
+    int count;
+    int expected_count;
+    int matched;
+    int last_stimulus;
+    int e;
+    logic [31:0] first_t;
+    logic [95:0] word;
+    watchdog_ns = 200000.0;
+    scoreboard_on = 1'b0;
+    for (int i = 0; i < 4096; i++) begin
+      model_stimulus[i] = {136{1'b1}};
+      model_expected[i] = {64{1'b1}};
+    end
+    $readmemh("tests/cases/model_acks.hex", model_stimulus);
+    $readmemh("tests/cases/model_expected.hex", model_expected);
+    count = 0;
+    while (count < 4096 && model_stimulus[count][135:128] != 8'hFF) begin
+      if ($isunknown(model_stimulus[count])) begin
+        fail($sformatf("model vectors: word %0d unreadable", count));
+        break;
+      end
+      count++;
+    end
+    expected_count = 0;
+    while (expected_count < 4096 && model_expected[expected_count] != {64{1'b1}}) begin
+      expected_count++;
+    end
+    if (count == 0 || expected_count == 0) begin
+      fail($sformatf("model vectors: %0d stimulus words, %0d expected descriptors", count, expected_count));
+    end
+    $display("model: %0d transfers, %0d descriptors", count, expected_count);
+
+    // the time base counts 16 per edge from 0, so edge n samples 16 n
+    timebase = 32'h0;
+    start_up();
+    last_stimulus = 0;
+    for (int i = 0; i < count; i++) begin
+      e = int'(model_stimulus[i][127:96] / 32'd16);
+      if (model_stimulus[i][127:96] % 32'd16 != 0 || e <= edge_index + 2) begin
+        fail($sformatf("model vectors: word %0d at time %08h cannot be placed", i, model_stimulus[i][127:96]));
+        continue;
+      end
+      if (tb_at(edge_index) != 32'(edge_index * 16)) begin
+        fail("bench: time base is not 16 per edge");
+      end
+      word = model_stimulus[i][95:0];
+      if (model_stimulus[i][135:128] == 8'h01) begin
+        script_raw(e, int'(word[8]), word);
+      end else if (model_stimulus[i][135:128] == 8'h02) begin
+        cmd_timed_edge.push_back(e);
+        cmd_timed_word.push_back(word[63:0]);
+      end else begin
+        fail($sformatf("model vectors: word %0d has kind %02h", i, model_stimulus[i][135:128]));
+      end
+      last_stimulus = e;
+    end
+    model_match_index = 0;
+    model_check_on = 1'b1;
+    while (edge_index < last_stimulus + 2000) begin
+      @(posedge clk);
+    end
+    model_check_on = 1'b0;
+    if (model_match_index != expected_count) begin
+      fail($sformatf("model: %0d of %0d descriptors seen", model_match_index, expected_count));
+    end
+    $display("model: %0d descriptors compared", model_match_index);
+  endtask
+
+  int model_match_index = 0;
+  bit model_check_on = 1'b0;
+
+  always @(negedge clk) begin
+    #0.01;
+    if (model_check_on && rel_valid && rst_n) begin
+      if (model_match_index >= 4096 || model_expected[model_match_index] == {64{1'b1}}) begin
+        fail($sformatf("model: descriptor %024h beyond the expected list", rel_data));
+      end else if ({rel_data[95:64], rel_data[31:0]} != model_expected[model_match_index]) begin
+        fail($sformatf("model: descriptor %0d is %08h_%08h, expected %016h", model_match_index, rel_data[95:64],
+                       rel_data[31:0], model_expected[model_match_index]));
+      end
+      model_match_index++;
+    end
+  end
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "spacing": test_spacing();
+      "newreno": test_newreno();
+      "commands": test_commands();
+      "calendar": test_calendar();
+      "timebase": test_timebase();
+      "resets": test_resets();
+      "ring": test_ring();
+      "regrant": test_regrant();
+      "model": test_model();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // watchdog
+  real watchdog_ns = 20000.0;
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns) begin
+      #100;
+    end
+    $display("ERROR watchdog: %s did not finish within %0.0f ns", test_name, watchdog_ns);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    for (int f = 0; f < FLOWS; f++) begin
+      latency_probe_edge[f] = 0;
+      cmd_block_until[f] = 0;
+      cmd_block_active[f] = 1'b0;
+      rx_started[f] = 1'b0;
+      rx_rtt[f] = 0;
+      rx_last_capture[f] = -1000;
+    end
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    timebase = 32'h0000_1000;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("test %s, clk period %0.4f ns", test_name, period_ns);
+    verbose = $test$plusargs("verbose");
+    if ($test$plusargs("stamp_shift")) begin
+      stamp_shift = 1;
+      $display("DIAGNOSIS: stamp and pop visibility taken one edge late; this run cannot pass");
+      errors++;
+    end
+    scoreboard_clear();
+    run_test(test_name);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
