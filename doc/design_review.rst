@@ -95,8 +95,8 @@ Second review
    * - C1
      - A flow with cwnd = 64 segments, all in flight, gets one ack per 8 segments. Each ack frees 8 segments and grants at most 4, and nothing else grants, so after a few round trips 4 segments are in flight and 60 segments of window stay unused.
      - high
-     - A released grant sets the flow's regrant flag, and an idle ack cycle runs a grant-only regrant pass for it.
-     - test=regrant, test=model
+     - Partly fixed. Each ack records up to four segments of room beyond its grant as spare, a released grant sets the flow's regrant flag, and an idle ack cycle runs a grant-only regrant pass that grants the spare segments. One ack therefore releases at most eight segments. Acks stretched over more than eight segments still lose rate, and that part stays open.
+     - test=regrant, test=model; more than eight segments per ack open
    * - C2
      - A lost segment stops a flow for good. The third duplicate sets cwnd below the flight, later duplicates grant only new data, and no descriptor asks for a retransmission.
      - high
@@ -138,7 +138,7 @@ Cases found while writing the specification
    * - S1
      - In the C1 case, the regrant pass must compute the flight, but the flight is send end minus the ack sequence and a pass has no ack. The per-flow words hold no acknowledged sequence.
      - high
-     - The flow flags keep una, the sequence of the flow's last ack, and a pass uses it as its ack sequence.
+     - First fixed with una, a copy of the flow's last ack sequence in the flags. It was replaced by the 3-bit spare count that each ack records, which the pass grants without computing a flight (see C1).
      - test=regrant, test=model
    * - S2
      - An open gets a one-segment grant, its release sets regrant, and the pass reads window words that no ack has written (X after reset, or the previous connection's cwnd and send end) and may grant from them.
@@ -148,8 +148,8 @@ Cases found while writing the specification
    * - S3
      - The due and clamp decision on a 16-bit slot difference wraps for a grant more than 2^15 slots ahead. With W = 0 and a 40,000-tick interval the grant reads as in the past and is released at once instead of clamped.
      - medium
-     - The difference is formed on the full slot numbers in cycle 11 and passed on saturated at 128.
-     - test=calendar
+     - Not built as written. The 16-bit difference was kept, and its sign is taken from bit 15, or from bit 31 - W when W is above 16. A grant must stay less than 2^15 slots ahead of the drain slot, which the interface states as an operating limit. The W = 0 case above is outside that limit.
+     - test=calendar; beyond the limit open
    * - S4
      - The drain slot has no defined start. After a core reset with the time base near 2^31 and W = 8, it would need 2^23 cycles to catch up, and meanwhile every grant is clamped and its slot time is wrong.
      - medium
@@ -165,3 +165,49 @@ Cases found while writing the specification
      - low
      - The ring node remembers the drop and carries it into the core with its next request.
      - test=resets, test=ring
+
+Cases found by the testbench
+----------------------------
+
+The first runs of the testbench found these faults. Each row gives the change
+that followed and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Ack ready was a synchronous flop behind an extra stage. It stayed 1 on the first edge of a core reset, so an ack could be taken there and lost, and after reset it rose one cycle after ``cmd_ready``, so the first transfer at edge e4 found it at 0.
+     - high
+     - Ack ready is cleared asynchronously by the synchronized core reset, as ``cmd_ready`` is, and rises with it after edge e3.
+     - test=resets, and the ready check after reset in every run
+   * - B2
+     - The acks-accepted counter counted only acks of open flows, and the retransmit counter missed requests that only marked a waiting grant. Both disagreed with the register table.
+     - medium
+     - "Acks accepted" counts every transfer on the port, and "retransmit requests" counts every request at the grant step of an open flow, marks included.
+     - test=regrant, test=calendar (counter reads)
+   * - B3
+     - At the time-base wrap the drain slot, a 32-bit count, was compared with a slot number of 32 - W bits. Once the count passed the last slot number it never advanced again, and a queued grant waited for good.
+     - high
+     - Slot numbers are compared modulo 2^(32 - W). The drain slot's start time is compared with the start of now's slot modulo 2^32, and the due test takes its sign from bit 15 or from bit 31 - W.
+     - test=timebase
+   * - B4
+     - The interface put the stamp at the time base of edge r - 7 and the grant step's view at pops captured by edge k + 8, one edge off the design in both. It left the drain slot's timing open, so the model released an open made one cycle before a slot boundary with the slot time of the earlier slot while the design used the later one, and the model's regrant pass computed room from una while the design grants spare.
+     - medium
+     - The interface defines the timing as built: stamp at edge r - 6, pops at or before edge k + 3 seen, the drain slot following the time base of edge j - 2, commands taking effect at edge c + 3 and the spare rule of the regrant pass. The model follows the same rules and its vectors were generated again.
+     - test=model, test=latency, test=regrant
+   * - B5
+     - The testbench took the descriptor that ``rel_data`` still showed in the cycle after a release, with ``rel_valid`` at 0, for a fault. The interface did not say plainly what ``rel_data`` carries between descriptors, and at the first edge of a core reset a descriptor in the merge is loaded with ``rel_valid`` at 0.
+     - low
+     - The interface states that ``rel_data`` holds the last descriptor while ``rel_valid`` is 0, with that one exception at a core reset.
+     - the release check in every run, test=resets
+   * - B6
+     - Found while writing the timing rules. An ack's retransmit mark reaches its waiting grant three cycles after the grant step, so a grant popped four or five cycles after the ack was accepted leaves without it and the request is lost.
+     - low
+     - None. A grant popped at edge k + 6 takes the mark along, and earlier pops are listed as a weakness.
+     - not covered; open

@@ -145,11 +145,13 @@ Ack port
      - ``echo``
      - Echoed time stamp, in time-base ticks
 
-``ack0_ready`` and ``ack1_ready`` are 0 during core reset and in the first
-cycle after it, and 1 at all other times. A lane never stalls, so a sender may
-keep ``ack*_valid`` high every cycle. With ``rst_n`` rising at least 100 ps
-before a ``clk`` edge e1, ready is 1 after edge e3 and the first transfer can
-take place at edge e4.
+``ack0_ready`` and ``ack1_ready`` are cleared asynchronously as soon as
+``rst_n`` falls, so no ack is transferred at any ``clk`` edge at which
+``rst_n`` is low. With ``rst_n`` rising at least 100 ps before a ``clk`` edge
+e1, the synchronized reset ends after edge e2, both ready outputs rise after
+edge e3 together with ``cmd_ready``, and the first transfer can take place at
+edge e4. From then on ack ready stays 1 until the next core reset. A lane never
+stalls, so a sender may keep ``ack*_valid`` high every cycle.
 
 Release port
 ~~~~~~~~~~~~
@@ -181,18 +183,25 @@ Release port
      - Release sequence number, 0 for the first descriptor after core reset, +1 per descriptor, wraps at 2^16
    * - [63:32]
      - ``stamp``
-     - Release time stamp, the lane's ``now`` in the cycle the grant was popped
+     - Release time stamp, the lane's time in the cycle of the pop (see below)
    * - [95:64]
      - ``slot_time``
-     - Scheduled slot time, (D << W) mod 2^32 for the drain slot D from which the grant was popped
+     - Scheduled slot time, (D << W) mod 2^32 for the drain slot D of the cycle of the pop (see Pop and release)
 
-A descriptor is present in a cycle when ``rel_valid`` is 1. In other cycles
-``rel_data`` holds the last descriptor, and before the first one after reset it
-is undefined. A descriptor never carries zero segments without the retransmit
-bit. For a descriptor captured by the receiver at edge r that did not wait in
-the lane merge, ``stamp`` equals the ``timebase`` value sampled at edge r - 7.
-A descriptor that waited w cycles in the merge carries the stamp of its pop, so
-it equals the value sampled at edge r - 7 - w.
+A descriptor is present in a cycle when ``rel_valid`` is 1. While
+``rel_valid`` is 0, ``rel_data`` holds the last descriptor. It is undefined
+before the first descriptor after power-up, and a core reset does not clear it.
+The one exception to the hold is the first edge of a core reset, at which a
+descriptor still in the merge can be loaded into ``rel_data`` with
+``rel_valid`` at 0. That descriptor is lost. A descriptor never carries zero
+segments without the retransmit bit.
+
+Each lane pops at most one grant per cycle into its head register (see Pop and
+release). For a grant popped at edge p, ``stamp`` is the ``timebase`` value
+sampled at edge p - 2. The merge takes a head one cycle after its pop at the
+earliest, and the descriptor is then captured by the receiver at edge p + 4, or
+p + 4 + w after w cycles of waiting in the merge. A descriptor captured at edge
+r that did not wait therefore carries the ``timebase`` value of edge r - 6.
 
 Command port
 ~~~~~~~~~~~~
@@ -217,24 +226,27 @@ Command port
      -
      - Reserved, ignored
 
-``cmd_ready`` is registered. The command unit holds one command, and
-``cmd_ready`` is 0 during core reset, in the first cycle after it, and while a
-held command waits. A command accepted at edge c takes effect at one of the
-edges c + 1 to c + 3, or later if it is an open that waits (see Commands
-below). ``cmd_ready`` may be 0 for up to three cycles after each accepted
-command even when nothing waits.
+``cmd_ready`` is registered. It is cleared asynchronously when ``rst_n``
+falls and rises after edge e3, as the ack ready outputs do. The command unit
+holds one command. A command accepted at edge c takes effect at edge c + 3,
+that is, the flow's flags have their new values after that edge, unless it is
+an open that waits (see Commands below). ``cmd_ready`` is 0 after edges c and
+c + 1 and returns to 1 after the edge before the command takes effect, so with
+no wait the next command can be accepted at edge c + 3.
 
 Time base
 ~~~~~~~~~
 
-``timebase`` is registered at the east edge and passed to each lane through two
-more registers. The lane's ``now`` after clock edge j is therefore the
-``timebase`` value sampled at edge j - 2. An ack accepted at edge k, and a
-regrant pass that takes the ack slot of edge k, use ``now`` = the ``timebase``
-value sampled at edge k - 2 in every step of their processing (RTT sample,
-initial state, pacing). The time base must move forward by at most one slot
-width (2^W ticks) per cycle, so that the drain slot can keep up, and must never
-step backward while grants are queued.
+``timebase`` is registered at the east edge and copied into each lane by
+one more register, so the lane's time in the cycle that ends at edge j is the
+``timebase`` value sampled at edge j - 2. Below, tb(j) stands for the value
+sampled at edge j. An ack accepted at edge k, and a regrant pass that takes
+the ack slot of edge k, use ``now`` = tb(k - 2) in every step of their
+processing (RTT sample, initial state, pacing). A pop at edge p uses tb(p - 2)
+for its stamp, and the drain slot follows the same lane time (see Drain slot).
+The time base must move forward by at most one slot width (2^W ticks) per
+cycle, so that the drain slot can keep up, and must never step backward while
+grants are queued.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -345,13 +357,19 @@ unused index returns data 0 with status 1, and so does a write to a read-only
 register, which has no effect. With ``LANES`` = 1 the lane 1 counters exist and
 read 0.
 
-The counters count these events. "Acks accepted" counts every transfer on the
-lane's port. "Acks dropped" counts acks discarded at lookup because the flow is
-closed or belongs to the other lane. "Grants" counts grants made by acks and
-regrant passes, retransmit-only grants included, and not the grant that an open
-makes. "Retransmit requests" counts every retransmit request that reaches the
-grant step of an open flow, whether it makes a new grant or marks a waiting
-one. "Horizon clamps" and "backward spills" are defined under Scheduling.
+The counters count these events.
+
+* "Acks accepted" counts every transfer on the lane's port, whatever the flow,
+  so dropped acks are counted here too.
+* "Acks dropped" counts the acks discarded at lookup because the flow is
+  closed or belongs to the other lane. It never exceeds "acks accepted".
+* "Grants" counts the grants made at the grant step by acks and regrant passes,
+  retransmit-only grants included. The grant that an open makes is not counted.
+* "Retransmit requests" counts every retransmit request that reaches the grant
+  step of a flow that is still open there, whether it makes a new grant or only
+  marks a waiting one.
+* "Horizon clamps" and "backward spills" are defined under Scheduling.
+* ``releases`` counts the cycles in which ``rel_valid`` is 1.
 
 A change of ``mss``, ``init_cwnd``, ``init_ssthresh`` or ``rtt_shift`` takes
 effect at one edge for both lanes. An ack in flight at that edge may use old and
@@ -380,7 +398,7 @@ they can be driven from one source.
      - What it clears
      - What keeps running
    * - core alone
-     - Every flow flag (every flow is closed), the lane pipelines, calendars, due sets and drain slots, the merge and release sequence, configuration registers (to their reset values), counters, the command unit and the core side of the crossing. Ack and command ready go to 0 and ``rel_valid`` to 0. Macro contents are kept, and each flow's first ack after an open ignores them.
+     - Every flow flag (every flow is closed), the lane pipelines, calendars, due sets and drain slots, the merge and release sequence, configuration registers (to their reset values), counters, the command unit and the core side of the crossing. Ack and command ready go to 0 as soon as ``rst_n`` falls, and ``rel_valid`` at the next ``clk`` edge. Grants in the pop and merge stages are lost. ``rel_data`` keeps its value (see Release port). Macro contents are kept, and each flow's first ack after an open ignores them.
      - The ring node. It passes frames as usual, answers requests for itself with status 3, and drops an outstanding access with a status 3 response.
    * - ring alone
      - The ring node and the ring side of the crossing. ``ring_out_valid`` is 0 and incoming frames are lost. An outstanding access is dropped without a response, and the core side clears its toggles. The access may or may not have been made.
@@ -414,7 +432,7 @@ field value.
    * - RTT
      - srtt [15:0], rttvar [31:16], ns [63:32]. In OPEN, ns is the next send time in ticks. In RECOVERY and CWR, ns[31:12] is the recover point and ns[11:0] the next send slot (low 12 bits of the absolute slot number).
    * - flags
-     - open, new, pending, gsize (0 to 4 segments of the waiting grant), retx, due, queued, dead, stale, age (2 bits), regrant, una (20 bits, the sequence of the flow's last processed ack)
+     - open, new, pending, gsize (0 to 4 segments of the waiting grant), retx, due, queued, dead, stale, age (2 bits), regrant, spare (0 to 4, whole segments of room left for a regrant pass)
 
 Configuration values used below: M = ``mss``, Mk = k x M for k = 1 to 4,
 MSQ = M x M, S = ``rtt_shift``, W = ``slot_shift``.
@@ -424,14 +442,17 @@ Ack processing
 
 Every ack of an open flow is processed in order of acceptance, and the result
 is exactly that of processing the acks one after another, whatever their
-spacing. The steps are these.
+spacing. Pops and commands are ordered against acks by edge, as given under
+Visibility of pops and under Commands. The steps are these.
 
 1. Lookup. The ack is dropped and counted if ``flow[8]`` differs from the
    port's lane or the flow is closed. If ``new`` = 1, ``new`` is cleared and
    the flow starts from cwnd = init_cwnd, ssthresh = init_ssthresh,
    send_end = a + pend, phase OPEN, dupcnt 0, srtt 0, rttvar 0, ns = now and
    stale = 1. Here a is the ack's 20-bit sequence and pend = gsize x M when
-   ``pending`` = 1, else 0. Every ack that is not dropped sets una = a.
+   ``pending`` = 1, else 0. An ack accepted at edge k looks up the flags as
+   they are after edge k and clears ``regrant`` at edge k + 1, unless a pop of
+   the flow sets it at that same edge.
 2. Flight. rel = send_end - pend is the end of released data (a grant adds the
    same amount to send_end and pend, so rel moves only when a grant is
    released). flight = (rel - a) mod 2^20, taken as 0 when it is 2^19 or more
@@ -479,16 +500,44 @@ spacing. The steps are these.
    rttvar = rttvar - (rttvar >> 2) + (abs(d) >> 2), srtt = srtt + floor(d / 8),
    and srtt is clamped to 1 to 65535 and rttvar to 0 to 65535. Both use the
    old srtt.
-5. Grant, only while the flow is open. If ``pending`` = 0:
-   room = cwnd - flight (0 if negative) and segs is the largest k in 0 to 4
-   with room >= Mk. A grant is made when segs > 0 or there is a retransmit
-   request: pending = 1, gsize = segs, retx = request, send_end = send_end +
-   segs x M. If ``pending`` = 1 and there is a retransmit request, retx is set
-   on the waiting grant and no new grant is made. An ack that finds the flow
-   pending never grants new segments; its room stays for a regrant pass.
+5. Grant, only while the flow is still open (see Commands). With cwnd after
+   step 3, room = cwnd - flight (0 if negative), and n = min(8, floor(room / M))
+   is the room in whole segments, up to eight.
+
+   * If ``pending`` = 0, segs = min(4, n). A grant is made when segs > 0 or
+     there is a retransmit request: pending = 1, gsize = segs, retx = request
+     and send_end = send_end + segs x M. In every case spare = n - segs.
+   * If ``pending`` = 1, a grant of g = gsize segments is waiting and no new
+     grant is made. A retransmit request sets retx on the waiting grant, and
+     spare = min(4, max(0, n - g)). The waiting grant is not in flight, so n
+     counts its segments too.
+
+   spare is thus the room beyond the flow's waiting grant, at most four
+   segments, and the flow's next regrant pass grants it (see Regrant pass).
+   For example, with cwnd = 64 segments and 50 in flight, n = 8, so an ack
+   that finds no grant waiting grants 4 segments and leaves spare = 4. With
+   57 in flight, n = 7, segs = 4 and spare = 3.
 6. Pacing, for grants with segs > 0. The interval below is computed, and the
    grant's time t and the next send are set by the phase after step 3.
 7. Schedule. The grant goes to the due set or the calendar (see Scheduling).
+
+Visibility of pops
+~~~~~~~~~~~~~~~~~~
+
+The grant step of an ack accepted at edge k, and of a regrant pass that takes
+the ack slot of edge k, sees every pop made at or before edge k + 3 and no
+later pop. Every descriptor that the receiver captures at or before edge
+k + 7 was popped by edge k + 3, so the step sees it. A descriptor captured
+later was popped at edge r - 4 - w (see Release port), and only one that
+waited in the merge can have been popped by edge k + 3. A pop that the step
+does not see comes after it in the sequential order: the step finds the grant
+still waiting, and the pop's release is seen by the next ack or regrant pass.
+
+The one exception is the retransmit mark. A mark made by the grant step of an
+ack accepted at edge k reaches the waiting grant only if the grant is popped at
+edge k + 6 or later. A waiting grant that is popped at edge k + 4 or k + 5
+leaves without the mark, and that retransmit request is lost, although it is
+counted.
 
 Pacing interval
 ~~~~~~~~~~~~~~~
@@ -542,49 +591,88 @@ has toggled twice.
 Regrant pass
 ~~~~~~~~~~~~
 
-Window room is normally granted by acks. When a grant is released, the flow's
-``regrant`` flag is set, and in a cycle when a lane's port delivers no ack the
-lane injects one regrant pass for a flow with ``regrant`` = 1, chosen round
-robin, and clears its flag. The pass takes the ack slot of that edge, follows
-the same pipeline and forwarding, and runs steps 2, 5, 6 and 7 with a = una and
-no retransmit request. It changes neither the window nor the RTT word except
-send_end and ns. A pass for a flow with ``new`` = 1 makes no grant, because the
-flow has no state until its first ack. An ack of the flow clears ``regrant`` at its
-lookup. With the port idle and no other flow waiting, the pass for a grant
-popped at edge p takes the ack slot of one of the edges p + 1 to p + 6. Under
-an ack in every cycle, regrant passes wait.
+An ack grants at most four segments and keeps the rest of its room, up to four
+more segments, in the flow's spare field (step 5). When a grant of the flow is
+released, its ``regrant`` flag is set, and a regrant pass later grants the
+spare segments. A pass carries no ack sequence, so it grants exactly what the
+last ack or pass left in spare and computes no room of its own.
 
-A pass that grants leads, on the release of its grant, to another pass. The
-room left after an ack is therefore granted in steps of up to four segments
-until less than one segment of room is left, with each step paced like any
-other grant. There is no limit on the number of steps.
+A pass of a flow that is open and not new runs the grant, pacing and schedule
+steps only:
 
+* With ``pending`` = 0 and spare > 0 it grants spare segments without a
+  retransmit: pending = 1, gsize = spare, retx = 0,
+  send_end = send_end + spare x M and spare = 0. The grant is paced and
+  scheduled as in steps 6 and 7, with the stored cwnd, srtt, phase and next
+  send and with ``now`` of its ack slot.
+* With ``pending`` = 0 and spare = 0 it does nothing.
+* With ``pending`` = 1 it does nothing and spare is kept. The release of the
+  waiting grant sets ``regrant`` again.
+
+A pass takes no RTT sample and changes neither the window word nor the RTT word
+except send_end and ns, and it updates stale and age as any paced grant does.
+It never records a new spare value. A pass
+for a flow that is closed or has ``new`` = 1 only clears the flag and does not
+enter the pipeline.
+
+The release of a pass's grant sets ``regrant`` again, and that pass finds
+spare = 0. One ack therefore releases at most eight segments, four through its
+own grant and four through a pass, and room beyond that waits for the next ack.
 For example, a flow with cwnd = 64 segments, all in flight, whose receiver acks
-every eighth segment: each ack frees 8 segments and grants 4, the release of
-those 4 triggers a pass that grants the other 4, and the flow keeps its window
-full.
+every eighth segment keeps its window full: each ack frees 8 segments, grants 4
+and keeps spare = 4, and the release of those 4 starts a pass that grants the
+other 4. With an ack every sixteenth segment, each ack still releases only 8
+segments, so the flow sends at half its window rate.
+
+Passes are offered by a scan over the lane's 32 groups of eight flows (flow
+bits 7:3). In each cycle the scan looks at its current group. If a flow of the
+group has ``regrant`` = 1 and is not being cleared by a lookup in that cycle,
+the lowest such flow is offered at the next edge and the scan stays on the
+group, otherwise nothing is offered and the scan moves on to the next group,
+from 31 back to 0. After core reset the scan starts at group 0. An offer made
+at edge k is taken when the port accepts no ack at edge k and the offered
+flow's ``regrant`` is still 1. The flag is then cleared at edge k + 1, unless a
+pop sets it at that edge, and an open flow that is not new enters the pipeline
+as the pass of the ack slot of edge k, with ``now`` = tb(k - 2).
+
+With the port idle and no other flag set, the pass for a grant popped at edge p
+takes the ack slot of one of the edges p + 1 to p + 32, depending on where the
+scan stands. Acks on the port and the flags of other flows delay it further,
+and under an ack in every cycle regrant passes wait.
 
 Scheduling
 ----------
 
 Each lane has a drain slot D (an absolute slot number), a due set of 256 bits
-and a calendar of 128 slots of up to six entries. slot(t) = t >> W.
+and a calendar of 128 slots of up to six entries. slot(t) = t >> W, and slot
+numbers are compared modulo 2^(32 - W): x is ahead of y when
+(x - y) mod 2^(32 - W) is nonzero and below 2^(31 - W).
 
 Drain slot
 ~~~~~~~~~~
 
-When the lane's calendar holds no entry (counts all zero and nothing held for
-popping), D is loaded with slot(now) every cycle. Otherwise D advances by one in
-a cycle when its slot is empty and slot(now) is ahead of D. After core reset the
-calendar is empty, so D follows the time base at once.
+D is a register, and D_j below is its value after edge j. Each slot of the
+calendar has a count of the entries inserted into it since D last moved past
+it. In the cycle that ends at edge j, with the lane's time tb(j - 2):
+
+* If every count is 0 and no grant is inserted in that cycle,
+  D_j = slot(tb(j - 2)).
+* Else, if every entry of slot D_(j-1) has been popped (or it has none) and
+  slot(tb(j - 2)) is ahead of D_(j-1), then D_j = D_(j-1) + 1, and the count of
+  the slot left behind is cleared.
+* Else D_j = D_(j-1).
+
+After core reset every count is 0, so D follows the time base at once. While
+the calendar is empty, D_j = slot(tb(j - 2)) in every cycle.
 
 Due or calendar
 ~~~~~~~~~~~~~~~
 
-A grant is due at once, and sets its flow's due bit, when slot(t) is not ahead
-of D, when it is retransmit-only, or when the flow's ``dead`` flag is 1. The
-comparison is made on the full slot numbers, modulo 2^(32 - W). Any other grant
-is inserted into the calendar with d = slot(t) - D:
+The grant of an ack or regrant pass that takes the ack slot of edge k is
+scheduled in the cycle that ends at edge k + 11, against D_(k+10). The grant is
+due at once, and its flow's due bit is set at edge k + 11, when slot(t) is not
+ahead of D_(k+10), when it is retransmit-only, or when the flow's ``dead`` flag
+is 1. Any other grant is inserted into the calendar with d = slot(t) - D_(k+10):
 
 * d > 127 is clamped to 127 and counted as a horizon clamp.
 * The grant goes to slot (D + d) mod 128 if it holds fewer than six entries.
@@ -595,23 +683,44 @@ is inserted into the calendar with d = slot(t) - D:
 
 The flow's ``queued`` flag is set. A flow has at most one waiting grant, so a
 lane holds at most 256 entries against 127 x 6 = 762 places outside the drain
-slot, and a free place always exists.
+slot, and a free place always exists. The grant that an open makes sets its
+flow's due bit at the edge at which the open takes effect (see Commands).
 
 Pop and release
 ~~~~~~~~~~~~~~~
 
-Each lane pops at most one grant per cycle. When both its due set and its drain
-slot have work, it alternates between them. The due set is served round robin
-by flow index, and the drain slot's entries in order of insertion. A calendar
-entry whose flow has ``dead`` = 1 is dropped, ``dead`` is cleared and nothing
-is released. A released grant clears pending, retx, due and queued and sets
-regrant. The descriptor takes ``slot_time`` = D << W of the drain slot current
-at the pop, for due-set pops too.
+Each lane has one head register and pops at most one grant per cycle into it,
+in a cycle in which the head register is empty or is being taken by the merge.
+A grant whose due bit is set at edge j can be popped at edge j + 1 at the
+earliest. A calendar entry can be popped once D has reached its slot and the
+slot has been read from the macro. The cycle of that pop depends on the
+prefetch and is left free, but its ``slot_time`` is not, because D stays on the
+slot until every entry in it has been popped. When both the due set and the drain slot have work, the source that
+did not serve the previous pop goes first, and after core reset the due set
+goes first. The due set is served round robin, from the flow after the last one
+popped from it, and the drain slot's entries in order of insertion.
 
-The merge takes the lane head with the earlier ``slot_time`` (compared modulo
-2^32) and alternates lanes on a tie. It sends one descriptor per cycle. A grant
-that is due when it is made, with no other work in its lane or the merge, is
-captured by the receiver at edge k + 16 for an ack accepted at edge k.
+A calendar entry whose flow has ``dead`` = 1 is dropped, ``dead`` is cleared
+and nothing is released. A released grant clears pending, retx, due and queued
+and sets regrant. A pop at edge p takes ``stamp`` = tb(p - 2) and
+``slot_time`` = D_(p-1) << W, the drain slot of the cycle of the pop, for
+due-set pops too.
+
+The merge takes a lane head in the cycle after its pop at the earliest. The head
+with the earlier ``slot_time`` (compared modulo 2^32) wins. On equal times the
+lanes take turns, lane 0 first after reset, and the turn passes only on a tie.
+The merge sends one descriptor per cycle, and a head taken in the cycle that
+ends at edge m is captured by the receiver at edge m + 3.
+
+So a grant that is due when it is made, with no other work in its lane or the
+merge, is popped at edge k + 12 and captured at edge k + 16 for an ack accepted
+at edge k. An open accepted at edge c that does not wait takes effect at edge
+c + 3, its grant is popped at edge c + 4 when the lane has no other work, and
+the receiver captures the descriptor at edge c + 8 with ``stamp`` = tb(c + 2)
+and ``slot_time`` = D_(c+3) << W. With an empty calendar that is
+slot(tb(c + 1)) << W. For example, with W = 8 and the time base rising by 16
+per cycle, an open accepted at tb(c) = 0x10AF0, one cycle before a slot
+boundary, is released with ``slot_time`` = 0x10B00.
 
 Pacing error of the calendar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,18 +745,25 @@ is off by at most 42 x 2^W ticks. With W = 8 and a 1 ns tick that is 10.8 us.
 Commands
 --------
 
+A command takes effect at an edge f, after which the flow's flags and due bit
+have their new values. A command accepted at edge c takes effect at f = c + 3
+unless it is an open that waits. Commands are checked against the flags as they
+are after edge c, so a command sees the effect of the one before it.
+
 A close of an open flow clears open, pending, due, new, regrant and retx, and
 if ``queued`` = 1 it sets ``dead`` and clears ``queued``. A close of a closed
 flow is ignored and counted as a command error.
 
-An open of a closed flow waits while any ack or regrant pass of the flow is
-past lookup (lane stages 3 to 12). Acks of a closed flow are dropped at
-lookup, so the wait ends within 10 cycles. The open then sets open = 1,
-new = 1, pending = 1, gsize = 1, retx = 0, stale = 0, regrant = 0 and due = 1.
-The flow thus gets a one-segment grant that is due at once and goes out as a
-descriptor with one segment. An open writes no macro and never takes an ack
-slot. An open of an open flow is ignored and counted as a command error, and so
-is any command on a lane 1 flow when ``LANES`` = 1.
+An open of a closed flow waits while an ack or regrant pass of the flow is
+still in the pipeline past lookup. It takes effect at the first edge f, from
+c + 3 on, such that no ack or pass of the flow that passed lookup was taken at
+any edge from f - 14 to f - 4. Acks of a closed flow are dropped at lookup, so
+the wait ends at most 14 edges after the close took effect. The open then sets
+open = 1, new = 1, pending = 1, gsize = 1, retx = 0, stale = 0, regrant = 0,
+spare = 0 and due = 1. The flow thus gets a one-segment grant that is due at
+once and goes out as a descriptor with one segment. An open writes no macro
+and never takes an ack slot. An open of an open flow is ignored and counted as
+a command error, and so is any command on a lane 1 flow when ``LANES`` = 1.
 
 When requests meet
 ------------------
@@ -661,23 +777,23 @@ When requests meet
    * - Two acks of one flow in consecutive cycles, or at any spacing
      - Processed in acceptance order with exactly the sequential result. The second sees the first's window, RTT, send end, pending flag and next send.
    * - Ack and a pop of the same flow
-     - The grant step of an ack accepted at edge k sees every pop of the flow made at or before edge k + 4. With no merge wait, those are the descriptors captured at or before edge k + 8. A later pop is seen by a later ack or regrant pass.
-   * - Ack and close of one flow (close accepted at edge c)
-     - Acks accepted at edge c or earlier come before the close and acks at c + 3 or later after it. For c + 1 and c + 2 the order is free. Acks after the close are dropped and counted. Acks before the close that are still in flight make no grant and no schedule once the close has taken effect. Their window and RTT writes may still land, which is harmless because the next open sets ``new``.
+     - The grant step of an ack accepted at edge k sees every pop made at or before edge k + 3, which includes every descriptor captured at or before edge k + 7, and no later pop (see Visibility of pops).
+   * - Ack and close of one flow (close taking effect at edge f, f = c + 3 for a close accepted at edge c)
+     - Acks accepted at edges up to f - 1 are processed, and acks from edge f on are dropped and counted. An ack accepted at edge k <= f - 1 grants only if f >= k + 5, and such a grant is never released if f <= k + 11. A grant scheduled before f is handled as in the next row. Window and RTT writes of these acks may still land, which is harmless because the next open sets ``new``.
    * - Close with a grant waiting
-     - A grant in the due set is removed. A grant in the calendar stays as a dead entry, is dropped at its pop, and releases nothing. No descriptor of the flow is captured after edge c + 7, plus any wait in the merge.
-   * - Close in the cycle of the flow's pop
+     - A grant in the due set is removed. A grant in the calendar stays as a dead entry, is dropped at its pop, and releases nothing. No descriptor of the flow is captured after edge f + 4, plus any wait in the merge.
+   * - Close taking effect at the edge of the flow's pop
      - The descriptor is released and the close's flags win (pending, retx and regrant end at 0).
    * - Open while acks of the flow drain
-     - The open waits (``cmd_ready`` stays 0) until no ack or pass of the flow is in stages 3 to 12, then takes effect. Old acks therefore never write the new connection's state after its first ack.
-   * - Open and an ack of the same flow
-     - An ack accepted at edge c or earlier is dropped (flow closed), one at c + 3 or later after the open takes effect is the first ack of the new connection. In between the order is free. When the open waits, the same holds around the edge at which it takes effect.
+     - The open waits (``cmd_ready`` stays 0) as given under Commands, then takes effect. Old acks therefore never write the new connection's state after its first ack.
+   * - Open and an ack of the same flow (open taking effect at edge f)
+     - Acks accepted at edges up to f - 1 are dropped (flow closed). The first ack accepted at edge f or later is the first ack of the new connection.
    * - Open while the old connection's entry is in the calendar
      - The entry stays dead and is dropped at its pop. Every grant of the flow goes to the due set until then, so the flow never has two calendar entries.
    * - Close, open, close, open with an old entry still queued
      - As above, ``dead`` stays 1 until the old entry is popped and dropped. No old entry is released as the new connection's grant.
    * - Retransmit request with a grant waiting
-     - The waiting grant carries the retransmit bit when it is released. If it is in the calendar, the retransmission waits for its slot.
+     - The waiting grant carries the retransmit bit when it is released. If it is in the calendar, the retransmission waits for its slot. A grant popped at edge k + 4 or k + 5 for an ack accepted at edge k leaves without the bit (see Visibility of pops).
    * - Regrant pass and an ack of the same flow in the pipeline
      - Processed in pipeline order like two acks. The ack clears at its lookup a regrant flag that is still set.
    * - Two grants for one calendar slot, or an insert into the slot being read, prefetched or popped
@@ -685,7 +801,7 @@ When requests meet
    * - Due set and drain slot both ready
      - The lane alternates between them.
    * - Both lane heads with the same ``slot_time``
-     - The merge alternates lanes.
+     - The merge alternates lanes. Only ties pass the turn.
    * - Ack write-back and a read of the same macro word
      - Never visible: forwarding gives the read the newest value.
    * - Command and ack on the same bank
@@ -715,6 +831,8 @@ Operating limits
   ``slot_time`` lags.
 * Pacing intervals stay below 2^30 ticks and, in RECOVERY and CWR, below 2048
   slots. In practice the 127-slot horizon is the limit.
+* A grant's slot(t) must be less than 2^15 slots ahead of D (2^23 ticks for
+  W = 8). The due test and the clamp are exact only within that distance.
 * A flow whose lone lost segment is followed by no ack stops, because the
   engine has no retransmit timer. The trace transmitter is expected to end such
   a flow with a close.
@@ -773,15 +891,18 @@ in the order of release:
 
 Each file holds at most 256 words. The transfers start at T = 0x10000 (edge
 4,096 of a counter that starts at 0) or later, and the last descriptor is due about
-13,400 cycles later. The bench checks every descriptor in order and then that
+12,300 cycles later. The bench checks every descriptor in order and then that
 no further descriptor appears in the 2,000 cycles after the last expected
 one. ``stamp`` is not listed; it
 must be ahead of or equal to ``slot_time``. The vectors are built so that every
 grant of a flow is released before the flow's next ack and so that no two
-descriptors are due within four cycles of each other. The model checks the
-vectors against small shifts of every latency that this document leaves open
-(command execution, regrant injection, drain slot lag), and keeps an event only
-where they all give the same descriptors.
+descriptors are due within four cycles of each other. The model follows the
+edge timing given above for commands, pop visibility, the drain slot, pops and
+the merge. It runs the vectors with every latency that this document leaves
+open set to its ends and to values in between, namely the ack slot of a regrant
+pass (edges p + 1 to p + 32) and the delay of a calendar pop after D reaches
+its slot (0 to 3 cycles), and it keeps an event only where every setting gives
+the same descriptors.
 
 The other bench runs cover these rules as follows: ``test=workload`` the
 sustained ack and release rates, ``test=latency`` the 16-cycle latency,

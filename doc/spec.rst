@@ -15,8 +15,8 @@ What is seen at the ports and registers, including every rule of the
 arithmetic, is in the tre_engine interface document. This document describes
 how the block is built to meet it, and derives the main sizes and margins.
 The figures below are derived from the limits and, where marked as estimates,
-from the kit's Liberty tables and the macro's typical-only view. No measured
-figure is given here; those come from the flow runs.
+from the kit's Liberty tables and the macro's typical-only view. The few
+measured figures (cell count and floorplan) name the flow run that made them.
 
 Units and sizes
 ---------------
@@ -26,7 +26,10 @@ RTT unit is 2^S ticks (S = ``rtt_shift``, 10 at reset) and a calendar slot is
 2^W ticks (W = ``slot_shift``, 8 at reset). With a 1 ns tick, the reset values
 give srtt in units of 1.024 us and slots of 256 ns, so the 127-slot horizon is
 32.5 us. The parameter ``LANES`` (1 or 2, default 2) sets the number of ack
-lanes. The trial synthesis decides it against the cell estimate below.
+lanes, and the block is built with 2. One lane would not do, although the
+trial synthesis came out far above the planned size (see Sizes and margins),
+because the ack rate needs both lanes and the locked macro-area goal counts
+all ten macros.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +43,7 @@ lanes. The trial synthesis decides it against the cell estimate below.
      - West-edge port register, registered ``ready``, lane check
    * - flow flags
      - lane
-     - open, new, pending, gsize, retx, stale, age, regrant and una for 256 flows, in flip-flops
+     - open, new, pending, gsize, retx, stale, age, regrant and spare for 256 flows, in flip-flops
    * - state banks
      - lane
      - Two window and two RTT macros banked by flow bit 0, with write-back registers beside each pair
@@ -52,7 +55,7 @@ lanes. The trial synthesis decides it against the cell estimate below.
      - RTT sample, srtt and rttvar, history forwarding
    * - grant
      - lane
-     - Pending test and set, room against M to 4M, send end
+     - Pending test and set, room against M to 8M, spare, send end
    * - pacing
      - lane
      - Reciprocal tables, two 16 x 16 multiplies, next-send loop, slot numbers
@@ -116,7 +119,7 @@ uses all of them.
      - Window loop (9-bit compare, six-way select, 20-bit add), srtt and rttvar
    * - 6
      - grant
-     - Pending test and set, room against M to 4M, send end, reciprocal lookup
+     - Pending test and set, room against M to 8M, spare, send end, reciprocal lookup
    * - 7, 8
      - multiply 1
      - srtt x R6; window write-back from the registers beside the banks
@@ -154,13 +157,20 @@ returns X for a read of the word written in the same cycle, so a missed forward
 shows in the testbench.
 
 A regrant pass enters the pipeline in cycle 1 of an edge at which the port
-accepts no ack. It reads the same words and uses una from the flag array as
-its ack sequence, so it needs no port of its own.
+accepts no ack. It reads the same words, takes no room of its own and grants
+the spare segments that the last ack recorded in the flag array, so it needs
+neither a port nor an ack sequence. The grant flags of an entry are written
+one cycle after its grant step, and the grant step forwards them from the
+entries two and three places ahead.
 
-The slot difference is formed on the full slot numbers in cycle 11 and handed
-to cycle 12 saturated at 128 together with the due decision. A 16-bit
-difference would wrap for a grant more than 2^15 slots ahead (for example
-W = 0 and a 40,000-tick interval) and release it at once instead of clamping it.
+The schedule request carries the low 16 bits of the grant's slot number.
+Cycle 12 compares them with the drain slot modulo 2^16, or modulo 2^(32 - W)
+when W is above 16, so a grant must stay less than 2^15 slots ahead of the
+drain slot. The interface lists this as an operating limit, and the
+full-width difference of review case S3 is not built. For W = 8 the limit is
+2^23 ticks,
+far beyond the 127-slot horizon, but with W = 0 a 40,000-tick
+interval breaks it and the grant is released at once instead of clamped.
 
 Per-flow state
 --------------
@@ -179,15 +189,16 @@ Per-flow state
      - 64
      - srtt 16, rttvar 16, ns 32 (recover 20 and next-send slot 12 in RECOVERY and CWR)
    * - flags
-     - 36
-     - open, new, pending, gsize 3, retx, due, queued, dead, stale, age 2, regrant, una 20
+     - 17
+     - open, new, pending, gsize 3, retx, due, queued, dead, stale, age 2, regrant, spare 3
 
-The flags take 256 x 36 = 9,216 flip-flops per lane. The una field is
-5,120 of them. It is needed because a regrant pass has no ack sequence of its
-own, and it is cheaper than a third macro per lane, which the macro count does
-not allow. A narrower form that gives the same grants is a count of whole
-segments of room left after the last grant, which is exact while that room is
-below its saturation value.
+The flags take 256 x 17 = 4,352 flip-flops per lane. A regrant pass has no ack
+sequence, so each ack records in spare the whole segments of room beyond its
+own or the waiting grant, up to four, and the pass grants them. The 3-bit
+count takes the place of a 20-bit copy of the last ack sequence per flow,
+which would let the pass compute its room but costs 5,120 more flip-flops and
+two 256-to-1 multiplexers of 20 bits per lane. The price is that one ack releases
+at most eight segments (see Known weaknesses).
 
 Memories
 --------
@@ -273,9 +284,11 @@ Floorplan
 
 The outline is 1.5 wide by 1 high. At first synthesis the core is sized from
 the cell and macro area at 54% utilization and it is then fixed at RTL freeze.
-With the estimate below (5,500 um2 of cells and 10 x 8.36 x 33.6 = 2,809 um2
-of macros), the core is (5,500 + 2,809) / 0.54 = 15,390 um2, which at 1.5:1
-is about 152 x 101 um.
+The flow's floorplan stage did this on the first synthesized netlist, whose
+18,390 um2 include 10 x 8.36 x 33.6 = 2,809 um2 of macros. It gave a core of
+227.934 x 152.010 um and a die of 232.254 x 156.330 um, which leaves
+2.16 um on each side between core and die edge. The plan's estimate of about
+152 x 101 um rested on 5,500 um2 of cells and no longer holds.
 
 Data flows west to east. Lane 0 takes the south half and lane 1 the north half.
 Each lane's four state macros stand in a row along its die edge, starting at
@@ -288,10 +301,10 @@ calendar macro stands near x = 100 to 108 um, beside the pop logic. Lane 1
 mirrors this on the north edge. Every macro touches the core edge or leaves at
 least 14 um of rows for taps.
 
-The macros are 33.6 um tall, so each half keeps a band of about 16.8 um
-between its macro row and the centre line. Ack capture and ``ready`` sit in
-that band within 20 um of the west edge, and the release register within 20 um
-of the east edge.
+The macros are 33.6 um tall and each half of the core is 76.0 um high, so each
+half keeps a band of about 42.4 um between its macro row and the centre line.
+Ack capture and ``ready`` sit in that band within 20 um of the west edge, and
+the release register within 20 um of the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -372,11 +385,14 @@ input slew and 2.9 fF, setup 40 ps; 29 ps clock to Q at the FF corner).
    * - Reset length
      - 6 ``ring_clk`` cycles, 60 ns, 49 ``clk`` cycles (see Clocks, resets and modes).
 
-The cell estimate is about 34,000 logic cells for the plan's units and about
-15,000 more for the una fields and their read path (two 256-to-1 multiplexers
-of 20 bits), about 49,000 in all against the requirements' 45,000 to 55,000.
-With clock, hold and repair buffers, about 56,000 placed instances are
-expected, taps excluded. Trial synthesis replaces these estimates.
+The plan put the block at about 34,000 logic cells, and the requirements
+estimate 45,000 to 55,000 cells. The trial synthesis (the flow's synthesis
+run on the first netlist, slow corner) gave 131,500 cells with 16,500
+flip-flops, and 18,390 um2 of which 2,809 um2 are macros, well above both
+figures. The flag array alone is about
+19,500 cells in each lane, the calendar about 6,800 and the due set about
+5,000. ``LANES`` stays 2 for the reasons given under Units and sizes, and the
+floorplan above is sized from this netlist.
 
 Throughput
 ----------
@@ -397,5 +413,11 @@ Known weaknesses
   that grant, so the retransmission waits for the grant's slot, up to the
   horizon. A partial-ack retransmission carries one new segment and is paced.
 * Regrant passes wait under an ack in every cycle.
+* One ack releases at most eight segments, four by its own grant and four by
+  the regrant pass that follows. A flow whose acks are stretched over more than
+  eight segments sends fewer segments than its window allows.
+* A retransmit mark on a waiting grant that is popped four or five cycles
+  after the marking ack was accepted does not reach the descriptor, and that
+  retransmit request is lost.
 * A change of ``mss``, the initial values or ``rtt_shift`` while flows are
   open can mix old and new values within one ack.

@@ -115,7 +115,8 @@ class Flow:
         self.age = 0
         self.regrant = False
         self.regrant_edge = 0
-        self.una = 0
+        self.spare = 0
+        self.mark = False
         self.cwnd = 0
         self.ssthresh = 0
         self.send_end = 0
@@ -127,7 +128,7 @@ class Flow:
 
     def arithmetic_state(self):
         return (self.open, self.new, self.pending, self.gsize, self.retx,
-                self.stale, self.una, self.cwnd, self.ssthresh, self.send_end,
+                self.stale, self.spare, self.cwnd, self.ssthresh, self.send_end,
                 self.phase, self.dupcnt, self.srtt, self.rttvar, self.ns)
 
 
@@ -153,30 +154,39 @@ def next_send_slot(fs, now, cfg):
     return n
 
 
-def grant_step(fs, flow, a, retx_request, old_phase, now, cfg, counters):
-    """Steps 2, 5, 6 of the interface for an ack or a regrant pass."""
+def room_segments(fs, flight, cfg):
+    """Whole segments of room, up to eight (n of step 5)."""
+    room = max(fs.cwnd - flight, 0)
+    return min(8, room // cfg.mss)
+
+
+def grant_step(fs, flow, flight, retx_request, old_phase, now, cfg, counters, is_pass=False):
+    """Step 5 to 6 for an ack or a regrant pass; returns the grant or None.
+
+    A retransmit mark on a waiting grant is left in fs.mark, because the lane
+    writes it at edge k + 6, after pops that the grant step does not see."""
     if not fs.open:
         return None
     m = cfg.mss
-    pend = fs.gsize * m if fs.pending else 0
-    rel = (fs.send_end - pend) & MASK20
-    flight = (rel - a) & MASK20
-    if flight >= HALF20:
-        flight = 0
-    if retx_request:
-        counters["retx"] += 1
-    if fs.pending:
+    if is_pass:
+        if fs.pending or fs.spare == 0:
+            return None
+        segments = fs.spare
+        fs.spare = 0
+        retx_request = False
+    else:
         if retx_request:
-            fs.retx = True
-        return None
-    room = max(fs.cwnd - flight, 0)
-    segments = 0
-    for k in range(4, 0, -1):
-        if room >= cfg.mss_times(k):
-            segments = k
-            break
-    if segments == 0 and not retx_request:
-        return None
+            counters["retx"] += 1
+        n = room_segments(fs, flight, cfg)
+        if fs.pending:
+            if retx_request:
+                fs.mark = True
+            fs.spare = min(4, max(0, n - fs.gsize))
+            return None
+        segments = min(4, n)
+        fs.spare = n - segments
+        if segments == 0 and not retx_request:
+            return None
     counters["grants"] += 1
     fs.pending = True
     fs.gsize = segments
@@ -221,7 +231,6 @@ def ack_step(fs, flow, a, dup, ece, echo, now, init, cfg, counters):
         fs.ns = now
         fs.age = 0
         fs.stale = True
-    fs.una = a
 
     pend = fs.gsize * m if fs.pending else 0
     rel = (fs.send_end - pend) & MASK20
@@ -286,7 +295,7 @@ def ack_step(fs, flow, a, dup, ece, echo, now, init, cfg, counters):
         else:
             fs.ns = ((recover & MASK20) << 12) | (fs.ns & 0xFFF)
 
-    return grant_step(fs, flow, a, retx_request, old_phase, now, cfg, counters)
+    return grant_step(fs, flow, flight, retx_request, old_phase, now, cfg, counters)
 
 
 # lanes and engine
@@ -294,14 +303,17 @@ def ack_step(fs, flow, a, dup, ece, echo, now, init, cfg, counters):
 class Timing:
     """Latencies that the interface leaves open, in clk edges."""
 
-    def __init__(self, command=1, regrant=1, drain_lag=0):
-        self.command = command
+    def __init__(self, regrant=1, calendar=0):
         self.regrant = regrant
-        self.drain_lag = drain_lag
+        self.calendar = calendar
 
     def __repr__(self):
-        return "Timing(command=%d, regrant=%d, drain_lag=%d)" % (
-            self.command, self.regrant, self.drain_lag)
+        return "Timing(regrant=%d, calendar=%d)" % (self.regrant, self.calendar)
+
+
+COMMAND_DELAY = 3
+OPEN_BUSY_FIRST = 14
+OPEN_BUSY_LAST = 4
 
 
 class Lane:
@@ -309,10 +321,11 @@ class Lane:
         self.index = index
         self.flows = [Flow() for _ in range(256)]
         self.slots = [[] for _ in range(128)]
+        self.counts = [0] * 128
         self.drain = 0
+        self.drain_edge = 0
         self.due_pointer = 0
-        self.regrant_pointer = 0
-        self.last_pick_due = False
+        self.prefer_calendar = False
         self.head = None
         self.events = []
         self.counters = {"accepted": 0, "dropped": 0, "grants": 0,
@@ -322,21 +335,24 @@ class Lane:
         return sum(len(slot) for slot in self.slots)
 
     def busy(self, index, edge):
+        """An entry of the flow taken at an edge from edge - 14 to edge - 4 passed lookup."""
         for event in self.events:
-            if event["index"] == index and not event.get("dropped"):
-                if event["accept"] + 1 <= edge - 1 and edge <= event["accept"] + 11:
+            if event["index"] == index and event.get("valid"):
+                if edge - OPEN_BUSY_FIRST <= event["accept"] <= edge - OPEN_BUSY_LAST:
                     return True
         return False
 
 
 class Engine:
+    """Edge-by-edge model; step() computes the state after one clk edge."""
+
     def __init__(self, cfg=None, timing=None, lanes=2):
         self.cfg = cfg or Config()
         self.timing = timing or Timing()
         self.lanes = [Lane(i) for i in range(lanes)]
         self.edge = 0
         self.sequence = 0
-        self.merge_last_lane = 1
+        self.tie_to_lane1 = False
         self.commands = []
         self.released = []
         self.command_errors = 0
@@ -347,8 +363,8 @@ class Engine:
     def timebase(edge):
         return (edge * TICKS_PER_CYCLE) & MASK32
 
-    def lane_now(self, edge):
-        """The lane's now after clock edge `edge`."""
+    def lane_time(self, edge):
+        """The lane's time in the cycle that ends at `edge`: tb(edge - 2)."""
         return self.timebase(edge - 2)
 
     def slot_of(self, time):
@@ -366,13 +382,17 @@ class Engine:
 
     def step(self):
         j = self.edge
-        cfg = self.cfg
-        now_before = self.lane_now(j - 1)
 
-        drain_next = [self.next_drain(lane, j) for lane in self.lanes]
-        self.merge(j)
-        picks = [self.select_pop(lane) for lane in self.lanes]
+        # decisions of the cycle that ends at edge j, on the state after j - 1
+        taken = self.merge(j)
+        picks = [self.select_pop(lane, j, lane.index in taken) for lane in self.lanes]
+        for lane in self.lanes:
+            for event in lane.events:
+                if event["accept"] + 11 == j and event.get("grant") is not None and event["valid"]:
+                    self.schedule(lane, event["grant"], event)
+        drains = [self.next_drain(lane, j) for lane in self.lanes]
 
+        # port transfers at edge j
         accepted = set()
         for kind, word in self.stimulus.pop(j, []):
             if kind == "ack":
@@ -380,153 +400,174 @@ class Engine:
                 lane.counters["accepted"] += 1
                 lane.events.append({"kind": "ack", "accept": j, "word": word,
                                     "index": word & 0xFF, "flow": word & 0x1FF,
-                                    "now": self.lane_now(j)})
+                                    "now": self.timebase(j - 2), "valid": False})
                 accepted.add(lane.index)
             else:
                 self.commands.append({"accept": j, "word": word})
 
         for lane in self.lanes:
-            if lane.index not in accepted:
-                self.inject_regrant(lane, j)
-
+            self.lookups(lane, j)
+        effective = self.due_commands(j)
+        closing = {(flow >> 8, flow & 0xFF) for opcode, flow in effective if opcode == 2}
         for lane in self.lanes:
-            self.run_events(lane, j)
-
+            self.grants(lane, j, closing)
+        popped = set()
         for lane, pick in zip(self.lanes, picks):
-            self.apply_pop(lane, pick, j, now_before)
-
-        self.run_commands(j)
-
-        for lane, drain in zip(self.lanes, drain_next):
+            flow = self.apply_pop(lane, pick, j, taken)
+            if flow is not None:
+                popped.add((lane.index, flow))
+        self.run_commands(effective, j)
+        for lane in self.lanes:
+            self.marks(lane, j, closing, popped)
+        for lane, drain in zip(self.lanes, drains):
+            if drain != lane.drain:
+                lane.drain_edge = j
             lane.drain = drain
-            if (self.lane_now(j) >> 30) & 1 != (now_before >> 30) & 1:
+            if (self.lane_time(j) >> 30) & 1 != (self.lane_time(j - 1) >> 30) & 1:
                 for fs in lane.flows:
                     fs.age = min(fs.age + 1, 3)
+        for lane in self.lanes:
+            if lane.index not in accepted:
+                self.offer_regrant(lane, j)
+            lane.events = [e for e in lane.events if e["accept"] + OPEN_BUSY_FIRST >= j]
         self.edge += 1
 
     def next_drain(self, lane, j):
-        now = self.lane_now(j - 1 - self.timing.drain_lag)
-        target = self.slot_of(now)
-        if lane.calendar_entries() == 0:
+        target = self.slot_of(self.lane_time(j)) & ((1 << slot_width_bits(self.cfg)) - 1)
+        inserting = any(e["accept"] + 11 == j and e.get("inserted") for e in lane.events)
+        if not any(lane.counts) and not inserting:
             return target
         if not lane.slots[lane.drain % 128] and slot_diff(target, lane.drain, self.cfg) > 0:
+            lane.counts[lane.drain % 128] = 0
             return (lane.drain + 1) & ((1 << slot_width_bits(self.cfg)) - 1)
         return lane.drain
 
-    def select_pop(self, lane):
-        if lane.head is not None and not lane.head.get("taken"):
+    def select_pop(self, lane, j, head_taken):
+        if lane.head is not None and not head_taken:
             return None
         due = [i for i in range(256) if lane.flows[i].due]
         drain_slot = lane.slots[lane.drain % 128]
-        if due and drain_slot:
-            use_due = not lane.last_pick_due
-        else:
-            use_due = bool(due)
-        if not due and not drain_slot:
+        calendar_ready = bool(drain_slot) and j >= lane.drain_edge + 1 + self.timing.calendar
+        if not due and not calendar_ready:
             return None
-        if use_due:
-            pick = min(due, key=lambda i: (i - lane.due_pointer) % 256)
-            return ("due", pick)
-        return ("calendar", drain_slot[0])
+        if calendar_ready and (not due or lane.prefer_calendar):
+            return ("calendar", drain_slot[0])
+        pick = min(due, key=lambda i: (i - lane.due_pointer) % 256)
+        return ("due", pick)
 
-    def apply_pop(self, lane, pick, j, now_before):
-        if lane.head is not None and lane.head.get("taken"):
+    def apply_pop(self, lane, pick, j, taken):
+        if lane.index in taken:
             lane.head = None
         if pick is None:
-            return
+            return None
         kind, index = pick
         fs = lane.flows[index]
+        lane.prefer_calendar = kind == "due"
         if kind == "due":
-            lane.last_pick_due = True
             lane.due_pointer = (index + 1) % 256
             fs.due = False
         else:
-            lane.last_pick_due = False
             lane.slots[lane.drain % 128].pop(0)
             if fs.dead:
                 fs.dead = False
-                return
+                return None
             fs.queued = False
         flow = (lane.index << 8) | index
         lane.head = {"flow": flow, "segments": fs.gsize, "retx": fs.retx,
                      "lane": lane.index,
                      "slot_time": (lane.drain << self.cfg.slot_shift) & MASK32,
-                     "stamp": now_before, "pop": j}
+                     "stamp": self.lane_time(j), "pop": j}
         fs.pending = False
         fs.retx = False
         fs.regrant = True
         fs.regrant_edge = j
+        return index
 
     def merge(self, j):
-        heads = [lane for lane in self.lanes
-                 if lane.head is not None and not lane.head.get("taken") and lane.head["pop"] < j]
+        """The merge's pick in the cycle that ends at edge j; returns the lanes taken."""
+        heads = [lane for lane in self.lanes if lane.head is not None]
         if not heads:
-            return
+            return set()
         if len(heads) == 2:
             a, b = heads[0].head["slot_time"], heads[1].head["slot_time"]
             diff = (a - b) & MASK32
             if diff == 0:
-                chosen = heads[0] if self.merge_last_lane == 1 else heads[1]
+                chosen = heads[1] if self.tie_to_lane1 else heads[0]
+                self.tie_to_lane1 = not self.tie_to_lane1
             elif diff >= HALF32:
                 chosen = heads[0]
             else:
                 chosen = heads[1]
         else:
             chosen = heads[0]
-        self.merge_last_lane = chosen.index
-        head = chosen.head
-        head["taken"] = True
-        descriptor = dict(head)
+        descriptor = dict(chosen.head)
         descriptor["sequence"] = self.sequence
         descriptor["capture"] = j + 3
         self.sequence = (self.sequence + 1) & 0xFFFF
         self.releases += 1
         self.released.append(descriptor)
+        return {chosen.index}
 
-    def inject_regrant(self, lane, j):
-        count = 256
-        for step in range(count):
-            index = (lane.regrant_pointer + step) % count
+    def offer_regrant(self, lane, j):
+        """The pass offered for the ack slot of edge j, if any."""
+        looked = {e["index"] for e in lane.events if e["accept"] == j - 1}
+        for index in range(256):
             fs = lane.flows[index]
-            if fs.regrant and j >= fs.regrant_edge + self.timing.regrant:
-                fs.regrant = False
-                lane.regrant_pointer = (index + 1) % count
+            if fs.regrant and index not in looked and j >= fs.regrant_edge + self.timing.regrant:
                 lane.events.append({"kind": "regrant", "accept": j, "index": index,
                                     "flow": (lane.index << 8) | index,
-                                    "now": self.lane_now(j)})
+                                    "now": self.timebase(j - 2), "valid": False})
                 return
 
-    def run_events(self, lane, j):
-        cfg = self.cfg
-        keep = []
+    def lookups(self, lane, j):
         for event in lane.events:
+            if event["accept"] + 1 != j:
+                continue
             fs = lane.flows[event["index"]]
-            if event["accept"] + 1 == j and event["kind"] == "ack":
+            if event["kind"] == "ack":
                 word = event["word"]
                 if ((word >> 8) & 1) != lane.index or not fs.open:
-                    event["dropped"] = True
                     lane.counters["dropped"] += 1
-                else:
-                    event["init"] = fs.new
-                    fs.new = False
-                    fs.regrant = False
-            if event["accept"] + 5 == j and not event.get("dropped"):
-                if event["kind"] == "ack":
-                    word = event["word"]
-                    a = (word >> 32) & MASK20
-                    event["grant"] = ack_step(
-                        fs, event["flow"], a, (word >> 10) & 1, (word >> 9) & 1,
-                        (word >> 64) & MASK32, event["now"], event["init"], cfg, lane.counters)
-                elif not fs.new:
-                    event["grant"] = grant_step(fs, event["flow"], fs.una, False, fs.phase,
-                                                event["now"], cfg, lane.counters)
-            if event["accept"] + 11 == j and event.get("grant") is not None:
-                self.schedule(lane, event["grant"])
-            if event["accept"] + 11 > j and not event.get("dropped", False) or event["accept"] + 1 >= j:
-                keep.append(event)
-        lane.events = keep
+                    continue
+                event["valid"] = True
+                event["init"] = fs.new
+                fs.new = False
+                fs.regrant = False
+            elif fs.regrant:
+                fs.regrant = False
+                event["valid"] = fs.open and not fs.new
 
-    def schedule(self, lane, grant):
+    def grants(self, lane, j, closing):
+        for event in lane.events:
+            if event["accept"] + 4 != j or not event["valid"]:
+                continue
+            fs = lane.flows[event["index"]]
+            if (lane.index, event["index"]) in closing:
+                continue
+            fs.mark = False
+            if event["kind"] == "ack":
+                word = event["word"]
+                a = (word >> 32) & MASK20
+                event["grant"] = ack_step(
+                    fs, event["flow"], a, (word >> 10) & 1, (word >> 9) & 1,
+                    (word >> 64) & MASK32, event["now"], event["init"], self.cfg, lane.counters)
+            else:
+                event["grant"] = grant_step(fs, event["flow"], 0, False, fs.phase,
+                                            event["now"], self.cfg, lane.counters, is_pass=True)
+            event["mark"] = fs.mark
+            fs.mark = False
+
+    def marks(self, lane, j, closing, popped):
+        """Retransmit marks land at edge k + 6; a pop at that edge takes the mark along."""
+        for event in lane.events:
+            if event["accept"] + 6 == j and event.get("mark"):
+                key = (lane.index, event["index"])
+                if key in popped:
+                    lane.head["retx"] = True
+                elif key not in closing:
+                    lane.flows[event["index"]].retx = True
+
+    def schedule(self, lane, grant, event=None):
         fs = lane.flows[grant.flow & 0xFF]
         if not fs.open:
             return
@@ -550,12 +591,17 @@ class Engine:
                     lane.counters["back_spills"] += 1
                     break
         lane.slots[(lane.drain + target) % 128].append(grant.flow & 0xFF)
+        lane.counts[(lane.drain + target) % 128] += 1
         fs.queued = True
+        if event is not None:
+            event["inserted"] = True
 
-    def run_commands(self, j):
+    def due_commands(self, j):
+        """Commands that take effect at edge j, as (opcode, flow); errors are counted here."""
+        effective = []
         waiting = []
         for command in self.commands:
-            if j < command["accept"] + self.timing.command:
+            if j < command["accept"] + COMMAND_DELAY:
                 waiting.append(command)
                 continue
             word = command["word"]
@@ -566,25 +612,30 @@ class Engine:
                 continue
             lane = self.lanes[flow >> 8]
             fs = lane.flows[flow & 0xFF]
+            if (opcode == 2) != fs.open:
+                self.command_errors += 1
+                continue
+            if opcode == 1 and lane.busy(flow & 0xFF, j):
+                waiting.append(command)
+                continue
+            effective.append((opcode, flow))
+        self.commands = waiting
+        return effective
+
+    def run_commands(self, effective, j):
+        for opcode, flow in effective:
+            lane = self.lanes[flow >> 8]
+            fs = lane.flows[flow & 0xFF]
             if opcode == 2:
-                if not fs.open:
-                    self.command_errors += 1
-                    continue
                 fs.open = fs.pending = fs.due = fs.new = fs.regrant = fs.retx = False
                 if fs.queued:
                     fs.dead = True
                     fs.queued = False
                 continue
-            if fs.open:
-                self.command_errors += 1
-                continue
-            if lane.busy(flow & 0xFF, j):
-                waiting.append(command)
-                continue
             fs.open = fs.new = fs.pending = fs.due = True
             fs.gsize = 1
+            fs.spare = 0
             fs.retx = fs.stale = fs.regrant = False
-        self.commands = waiting
 
     # queries
 
@@ -633,8 +684,8 @@ def descriptor_key(descriptor):
 
 # vector generation
 
-VARIANTS = [Timing(1, 1, 0), Timing(3, 6, 0), Timing(2, 3, 2), Timing(1, 6, 1),
-            Timing(3, 1, 2), Timing(2, 2, -1)]
+VARIANTS = [Timing(1, 0), Timing(32, 3), Timing(8, 1), Timing(17, 2),
+            Timing(25, 0), Timing(4, 3)]
 
 GAP = 64
 MIN_SEPARATION = 4
@@ -858,7 +909,7 @@ def hand_cases(cfg):
     counters = {"grants": 0, "retx": 0}
 
     # third duplicate: 10 segments in flight, retransmit-only grant
-    fs = opened_flow(cfg, cwnd=14480, send_end=100 + 14480, una=100)
+    fs = opened_flow(cfg, cwnd=14480, send_end=100 + 14480)
     for _ in range(2):
         ack_step(fs, 5, 100, 1, 0, 0, 50000, False, cfg, counters)
     grant = ack_step(fs, 5, 100, 1, 0, 0, 50000, False, cfg, counters)
@@ -878,12 +929,12 @@ def hand_cases(cfg):
     cases.append(("full ack", (fs.phase, fs.cwnd, grant.segments, grant.slot), (OPEN, 7240, 4, 50000 >> 8)))
 
     # ECN: 8 segments in flight
-    fs = opened_flow(cfg, cwnd=20000, send_end=8 * 1448, una=0)
+    fs = opened_flow(cfg, cwnd=20000, send_end=8 * 1448)
     ack_step(fs, 5, 0, 0, 1, 0, 50000, False, cfg, counters)
     cases.append(("ECN reduction", (fs.phase, fs.ssthresh, fs.cwnd), (CWR, 5792, 5792)))
 
     # slot-unit pacing in recovery: 5792 ticks round up to 23 slots of 256
-    fs = opened_flow(cfg, cwnd=14480, send_end=0, una=0)
+    fs = opened_flow(cfg, cwnd=14480, send_end=0)
     fs.phase = RECOVERY
     fs.srtt = 15
     fs.stale = False
@@ -927,16 +978,70 @@ def hand_cases(cfg):
     engine.run_until_quiet(edge + 1000)
     segments = [d["segments"] for d in engine.released[1:]]
     cases.append(("stretched ack refills the window", segments, [4, 4]))
+
+    # spare rule, cwnd 64 segments: n = min(8, whole segments of room)
+    for flight, expected in ((50, (4, 4)), (57, (4, 3)), (61, (3, 0))):
+        fs = opened_flow(cfg, cwnd=64 * m, send_end=flight * m)
+        grant = grant_step(fs, 5, flight * m, False, OPEN, 50000, cfg, counters)
+        cases.append(("ack grant and spare, %d in flight" % flight, (grant.segments, fs.spare), expected))
+    fs = opened_flow(cfg, cwnd=64 * m, send_end=64 * m)
+    grant = grant_step(fs, 5, 64 * m, True, OPEN, 50000, cfg, counters)
+    cases.append(("retransmit-only grant leaves no spare", (grant.segments, grant.retx, fs.spare), (0, True, 0)))
+    for flight, waiting, request, expected in ((58, 4, True, (2, True)), (61, 4, False, (0, False)),
+                                               (0, 1, False, (4, False))):
+        fs = opened_flow(cfg, cwnd=64 * m, send_end=(flight + waiting) * m)
+        fs.pending = True
+        fs.gsize = waiting
+        grant = grant_step(fs, 5, flight * m, request, OPEN, 50000, cfg, counters)
+        cases.append(("spare beyond a waiting grant of %d, %d in flight" % (waiting, flight),
+                      (grant, fs.spare, fs.mark), (None,) + expected))
+
+    # regrant pass grants spare and records none
+    fs = opened_flow(cfg, cwnd=64 * m, send_end=10 * m)
+    fs.spare = 3
+    grant = grant_step(fs, 5, 0, False, OPEN, 50000, cfg, counters, is_pass=True)
+    cases.append(("pass grants spare", (grant.segments, grant.retx, fs.spare, fs.send_end), (3, False, 0, 13 * m)))
+    grant = grant_step(fs, 5, 0, False, OPEN, 50000, cfg, counters, is_pass=True)
+    cases.append(("pass with a grant waiting", (grant, fs.spare), (None, 0)))
+    fs.pending = False
+    grant = grant_step(fs, 5, 0, False, OPEN, 50000, cfg, counters, is_pass=True)
+    cases.append(("pass without spare", (grant, fs.send_end), (None, 13 * m)))
+
+    # open one cycle before a slot boundary: due at c + 3, popped at c + 4,
+    # slot_time from D_(c+3) = slot(tb(c + 1)), captured at c + 8
+    engine = Engine(copy.deepcopy(cfg))
+    c = 0x10AF0 // TICKS_PER_CYCLE
+    engine.edge = c - 40
+    engine.add_command(c, command_word(0x033, 1))
+    engine.run_until_quiet(c + 100)
+    d = engine.released[0]
+    cases.append(("open before a slot boundary", (d["slot_time"], d["stamp"], d["capture"] - c),
+                  (0x10B00, 0x10B10, 8)))
+
+    # pop visibility: ack 1 grants 4 (spare 4), its grant is popped at k1 + 12.
+    # Ack 2 at k1 + 9 sees that pop and grants 4 more; at k1 + 8 it does not,
+    # records spare 4 against the waiting grant, and only the pass grants.
+    for spacing, expected in ((9, [1, 4, 4, 4]), (8, [1, 4, 4])):
+        engine = Engine(copy.deepcopy(cfg))
+        flow = 0x044
+        engine.edge = 100
+        engine.add_command(100, command_word(flow, 1))
+        engine.run_until_quiet(1000)
+        first = engine.edge + 10
+        for edge in (first, first + spacing):
+            engine.add_ack(edge, ack_word(flow, 0, Engine.timebase(edge - 2)))
+        engine.run_until_quiet(first + 1000)
+        cases.append(("second ack %d edges after the first" % spacing,
+                      [d["segments"] for d in engine.released], expected))
     return cases
 
 
-def opened_flow(cfg, cwnd, send_end, una):
+def opened_flow(cfg, cwnd, send_end):
     fs = Flow()
     fs.open = True
     fs.cwnd = cwnd
     fs.ssthresh = 0xFFFFF
     fs.send_end = send_end & MASK20
-    fs.una = una
     fs.stale = True
     fs.srtt = 15
     return fs
