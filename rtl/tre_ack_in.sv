@@ -16,16 +16,13 @@ module tre_ack_in (
   output logic [31:0] capture_now
 );
 
-  logic started;
-
-  // ready rises one cycle after reset ends and stays high
-  always_ff @(posedge clk) begin
+  // Ready is cleared as soon as the reset is asserted, so that no ack is
+  // taken on a clock edge inside the reset. It rises with cmd_ready.
+  always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      started <= 1'b0;
       ack_ready <= 1'b0;
     end else begin
-      started <= 1'b1;
-      ack_ready <= started;
+      ack_ready <= 1'b1;
     end
   end
 

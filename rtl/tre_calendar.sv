@@ -56,16 +56,71 @@ module tre_calendar (
     end
   end
 
+  // slot width
+  // Masks for the slot arithmetic are registered from the configuration, so
+  // no compare waits for a variable shift. Slot numbers have 32 - W bits and
+  // are compared modulo 2^(32 - W), which the 16-bit compare below covers
+  // by taking the sign from bit min(15, 31 - W).
+  logic [31:0] slot_mask;
+  logic [15:0] distance_sign_bit;
+  logic [15:0] distance_mask;
+
+  always_ff @(posedge clk) begin
+    slot_mask <= 32'hFFFF_FFFF << cfg_slot_shift;
+    if (cfg_slot_shift > 5'd16) begin
+      distance_sign_bit <= 16'h8000 >> (cfg_slot_shift - 5'd16);
+      distance_mask <= 16'h7FFF >> (cfg_slot_shift - 5'd16);
+    end else begin
+      distance_sign_bit <= 16'h8000;
+      distance_mask <= 16'h7FFF;
+    end
+  end
+
   // due or calendar
-  logic [15:0] distance;
+  // The request is compared with D without forming the difference, which
+  // would put a 16-bit borrow chain ahead of the slot choice. The sign of
+  // the difference is bit p of both operands and the borrow out of the bits
+  // below it, and the difference reaches 128 unless its bits from 7 up are
+  // zero, which is an equality with D or with D + 128 after the borrow out
+  // of bits 6:0.
+  function automatic logic is_below(input logic [15:0] left, input logic [15:0] right);
+    logic [15:0] less;
+    logic [15:0] equal;
+    less = ~left & right;
+    equal = ~(left ^ right);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int bit_index = 0; bit_index + span < 16; bit_index = bit_index + 2 * span) begin
+        less[bit_index] = less[bit_index + span] | (equal[bit_index + span] & less[bit_index]);
+        equal[bit_index] = equal[bit_index + span] & equal[bit_index];
+      end
+    end
+    return less[0];
+  endfunction
+
+  logic [15:0] drain_low;
+  logic [15:0] drain_low_next;
+  logic [15:0] differ;
+  logic [15:0] differ_next;
+  logic        low_borrow;
+  logic        short_borrow;
+  logic        behind;
   logic        reached;
+  logic        near;
   logic        beyond;
   logic        accept;
   logic        insert;
 
-  assign distance = sch_slot - drain_slot[15:0];
-  assign reached = distance[15] || (distance == 16'd0);
-  assign beyond = !distance[15] && (distance[14:7] != 8'd0);
+  assign drain_low = drain_slot[15:0];
+  assign drain_low_next = {drain_low[15:7] + 9'd1, drain_low[6:0]};
+  assign differ = sch_slot ^ drain_low;
+  assign differ_next = sch_slot ^ drain_low_next;
+  assign low_borrow = is_below(sch_slot & distance_mask, drain_low & distance_mask);
+  assign short_borrow = is_below({9'd0, sch_slot[6:0]}, {9'd0, drain_low[6:0]});
+  assign behind = (|(differ & distance_sign_bit)) ^ low_borrow;
+  assign reached = behind || ((differ & distance_mask) == 16'd0);
+  assign near = short_borrow ? ((differ_next & distance_mask & 16'hFF80) == 16'd0)
+                             : ((differ & distance_mask & 16'hFF80) == 16'd0);
+  assign beyond = !behind && !near;
   assign accept = sch_valid && sch_open;
   assign sch_to_due = accept && (sch_due_now || sch_dead || reached);
   assign insert = accept && !(sch_due_now || sch_dead || reached);
@@ -177,8 +232,16 @@ module tre_calendar (
   end
 
   // drain slot
+  // The drain slot is kept both as a slot number and as its start time
+  // (D << W), each registered. The start time is compared with the start of
+  // now's slot, so the advance test needs no shift, and it is the slot time
+  // that the pop side hands out.
   logic [31:0] slot_now;
-  logic [31:0] lag;
+  logic [31:0] now_start;
+  logic [31:0] drain_start;
+  logic [31:0] drain_slot_next;
+  logic [31:0] lead;
+  logic        ahead;
   logic        calendar_empty;
   logic        drain_done;
   logic        jump;
@@ -189,7 +252,9 @@ module tre_calendar (
   logic [7:0] drain_entry [ENTRIES];
 
   assign slot_now = now >> cfg_slot_shift;
-  assign lag = slot_now - drain_slot;
+  assign now_start = now & slot_mask;
+  assign lead = now_start - drain_start;
+  assign ahead = !lead[31] && (now_start != drain_start);
   assign calendar_empty = !(|occupied);
 
   always_comb begin
@@ -202,8 +267,12 @@ module tre_calendar (
 
   // An empty calendar follows the time base directly, so the drain slot never
   // has to walk up from a stale value after reset or a slot width change.
+  // A jump takes priority over an advance where both could apply. Elsewhere
+  // the advance is used alone, which keeps the insert off its fan-out: with
+  // the calendar empty every count is zero and no copy is valid, so an
+  // advance there clears nothing that is set.
   assign jump = calendar_empty && !insert;
-  assign advance = !jump && drain_done && !lag[31] && (lag != 32'd0);
+  assign advance = drain_done && ahead;
 
   // The slots just below and just above the drain slot are kept in their own
   // registers, because the insert and prefetch searches start from them.
@@ -217,13 +286,35 @@ module tre_calendar (
       horizon_index <= slot_now[6:0] - 7'd1;
       after_index <= slot_now[6:0] + 7'd1;
     end else if (advance) begin
-      drain_slot <= drain_slot + 32'd1;
+      drain_slot <= drain_slot_next;
       horizon_index <= drain_index;
       after_index <= after_index + 7'd1;
     end
   end
 
-  assign drain_time = drain_slot << cfg_slot_shift;
+  // Every candidate start time is shifted from registers in parallel with
+  // the choice. The width is the one the masks take at the same edge, so a
+  // width change moves D << W and the masks together.
+  logic [31:0] hold_start;
+  logic [31:0] next_start;
+
+  assign drain_slot_next = drain_slot + 32'd1;
+  assign hold_start = drain_slot << cfg_slot_shift;
+  assign next_start = drain_slot_next << cfg_slot_shift;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_start <= 32'd0;
+    end else if (jump) begin
+      drain_start <= now & (32'hFFFF_FFFF << cfg_slot_shift);
+    end else if (advance) begin
+      drain_start <= next_start;
+    end else begin
+      drain_start <= hold_start;
+    end
+  end
+
+  assign drain_time = drain_start;
 
   // counts
   always_ff @(posedge clk) begin
@@ -405,6 +496,14 @@ module tre_calendar (
           drain_entry[entry] <= write_flow;
         end
       end
+    end
+  end
+
+  // Copies exist only of occupied slots, which the advance that ignores a
+  // jump relies on.
+  always_ff @(posedge clk) begin
+    if (!rst && calendar_empty) begin
+      empty_without_copies: assert (!drain_valid && !prefetch_valid);
     end
   end
 
