@@ -1,46 +1,83 @@
-// Congestion-avoidance increment: MSS squared scaled by a coarse reciprocal of the window
+// Congestion-avoidance step: the window plus MSS squared scaled by a coarse reciprocal of the window
+//
+// The increment is ((mss_sq >> e) * R) >> 4 with e the leading-one position
+// of the window and R one of 16, 13, 11 and 9 sixteenths picked by the two
+// bits below it, and at least 1. We add the window, shifted up by four, into
+// the same sum as the partial products and drop the four low bits after, so
+// the loop holds one carry chain instead of two.
 
 module tre_cwnd_increment (
   input  logic [19:0] window,
   input  logic [27:0] mss_sq,
-  output logic [28:0] increment
+  output logic [19:0] advanced
 );
 
-  logic [4:0]  lead;
-  logic [1:0]  fraction;
-  logic [27:0] scaled;
-  logic [32:0] product;
+  localparam logic [19:0] WINDOW_MAX = 20'hF_FFFF;
 
-  // leading one, and the two bits below it
+  // leading one, one-hot; an empty window counts as bit 0
+  logic [19:0] above;
+  logic [19:0] lead;
+
   always_comb begin
-    lead = 5'd0;
     for (int bit_index = 0; bit_index < 20; bit_index++) begin
-      if (window[bit_index]) begin
-        lead = bit_index[4:0];
+      above[bit_index] = (window >> (bit_index + 1)) != 20'd0;
+    end
+  end
+
+  always_comb begin
+    for (int bit_index = 1; bit_index < 20; bit_index++) begin
+      lead[bit_index] = window[bit_index] && !above[bit_index];
+    end
+    lead[0] = !above[0];
+  end
+
+  // scaled square and the two bits below the leading one
+  logic [27:0] scaled;
+  logic [1:0]  fraction;
+
+  always_comb begin
+    scaled = '0;
+    fraction = 2'd0;
+    for (int bit_index = 0; bit_index < 20; bit_index++) begin
+      if (lead[bit_index]) begin
+        scaled = scaled | (mss_sq >> bit_index);
+      end
+    end
+    for (int bit_index = 2; bit_index < 20; bit_index++) begin
+      if (lead[bit_index]) begin
+        fraction = fraction | window[bit_index - 1 -: 2];
       end
     end
   end
 
-  always_comb begin
-    if (lead < 5'd2) begin
-      fraction = 2'd0;
-    end else begin
-      fraction = window[lead - 5'd1 -: 2];
-    end
-  end
+  // 16 x window plus 16, 13, 11 or 9 times the scaled square
+  logic [33:0] term_window;
+  logic [33:0] term_eight;
+  logic [33:0] term_small;
+  logic [33:0] term_one;
+  logic [33:0] total;
+  logic        below_one;
+  logic [20:0] step_one;
+  logic [29:0] sum;
 
-  assign scaled = mss_sq >> lead;
+  assign term_window = {10'd0, window, 4'd0};
+  assign term_eight = (fraction == 2'd0) ? {2'd0, scaled, 4'd0} : {3'd0, scaled, 3'd0};
+  assign term_one = (fraction == 2'd0) ? 34'd0 : {6'd0, scaled};
 
-  // reciprocal steps 16, 13, 11 and 9 sixteenths
   always_comb begin
     case (fraction)
-      2'd0: product = {1'b0, scaled, 4'd0};
-      2'd1: product = {2'd0, scaled, 3'd0} + {3'd0, scaled, 2'd0} + {5'd0, scaled};
-      2'd2: product = {2'd0, scaled, 3'd0} + {4'd0, scaled, 1'd0} + {5'd0, scaled};
-      default: product = {2'd0, scaled, 3'd0} + {5'd0, scaled};
+      2'd1: term_small = {4'd0, scaled, 2'd0};
+      2'd2: term_small = {5'd0, scaled, 1'd0};
+      default: term_small = 34'd0;
     endcase
   end
 
-  assign increment = (product[32:4] == '0) ? 29'd1 : product[32:4];
+  assign total = term_window + term_eight + term_small + term_one;
+
+  // A scaled square of 0 or 1 gives an increment of exactly 1.
+  assign below_one = scaled[27:1] == 27'd0;
+  assign step_one = {1'b0, window} + 21'd1;
+  assign sum = below_one ? {9'd0, step_one} : total[33:4];
+  assign advanced = (sum[29:20] != '0) ? WINDOW_MAX : sum[19:0];
 
 endmodule

@@ -191,6 +191,8 @@ module tre_flow_flags (
   end
 
   // next-send flags
+  // The age counts 0, 1 and 3 only, which saves the adder per flow. Age 2
+  // never shows, and only its upper bit is used.
   always_ff @(posedge clk) begin
     if (rst) begin
       stale <= '0;
@@ -206,8 +208,8 @@ module tre_flow_flags (
         end
         if (pace_hit[flow] && pace_write_age_clear) begin
           age[flow] <= 2'd0;
-        end else if (age_advance && (age[flow] != 2'd3)) begin
-          age[flow] <= age[flow] + 2'd1;
+        end else if (age_advance) begin
+          age[flow] <= {age[flow][0], 1'b1};
         end
       end
     end
@@ -224,7 +226,9 @@ module tre_flow_flags (
   assign view_stale = stale[view_flow];
   assign pace_read_age = age[pace_read_flow];
   assign pop_gsize = gsize[pop_flow];
-  assign pop_retx = retx[pop_flow];
+
+  // A retransmit mark written in the pop cycle belongs to the popped grant.
+  assign pop_retx = retx[pop_flow] || (grant_write && grant_write_mark_retx && (grant_write_flow == pop_flow));
 
   // regrant scan
   // A pointer walks the flags eight flows a cycle and registers the first

@@ -84,8 +84,16 @@ module tre_lane
   logic [7:0]       stage_flow [2:LAST];
   logic             stage_pass [2:10];
   logic [DEPTH:1]   stage_source [2:10];
+  logic [DEPTH:1]   source_window [2:5];
+  logic [DEPTH:1]   source_released [2:5];
+  logic [DEPTH:1]   source_recover [2:5];
+  logic [DEPTH:1]   source_rtt [2:4];
+  logic [DEPTH:1]   source_next_send [2:10];
+  logic             stage_from_entry;
+  logic [19:0]      stage_sequence_plus [5];
   logic             stage_fresh [2:3];
   logic             stage_behind_second [2:4];
+  logic             stage_behind_third [2:4];
   logic [19:0]      stage_sequence [2:4];
   logic             stage_ece [2:4];
   logic             stage_dup [2:4];
@@ -117,6 +125,10 @@ module tre_lane
   logic             stage_granted [6:10];
   logic [2:0]       stage_segs [6:10];
   logic [2:0]       stage_spare_next;
+  logic             stage_grant_retx;
+  logic             stage_mark_retx;
+  logic [2:0]       stage_spare_held;
+  logic [19:0]      waiting5;
 
   // RTT state
   logic [15:0]      stage_srtt [4:LAST];
@@ -172,8 +184,6 @@ module tre_lane
 
   // RTT update
   logic [15:0]          rtt_sample;
-  logic [15:0]          rtt_srtt_in;
-  logic [15:0]          rtt_rttvar_in;
   logic [15:0]          rtt_srtt_next;
   logic [15:0]          rtt_rttvar_next;
 
@@ -184,7 +194,6 @@ module tre_lane
   logic [63:0]          rtt_write_word;
 
   // cycle 4
-  logic [DEPTH:1]       source4;
   logic                 fresh4;
   logic                 cleared_here;
   logic                 pending4;
@@ -194,12 +203,17 @@ module tre_lane
   logic [19:0]          source_released4;
   logic [19:0]          source_waiting4;
   logic [19:0]          mss_multiple [5];
-  logic [19:0]          unacked4;
   logic [19:0]          kept_flight4;
   logic [19:0]          popped_released4;
   logic [19:0]          popped_flight4;
-  logic                 popped4;
-  logic [2:0]           waiting_segs4;
+  logic                 kept_popped4;
+  logic [2:0]           kept_segs4;
+  logic [19:0]          kept_waiting4;
+  logic [19:0]          fresh_send_end4;
+  logic [19:0]          kept_released4;
+  logic [19:0]          kept_flight_raw4;
+  logic [19:0]          cleared_released4;
+  logic [19:0]          cleared_flight_raw4;
   logic [19:0]          memory_released4 [5];
   logic [19:0]          memory_flight4 [5];
   logic [19:0]          flight4;
@@ -304,20 +318,22 @@ module tre_lane
     .lookup_open           (lookup_open),
     .lookup_new            (lookup_new),
     .lookup_regrant        (lookup_regrant),
-    .lookup_clear_new      (ack_accept),
-    .lookup_clear_regrant  (ack_accept || regrant_take),
+    .lookup_clear_new      (capture_valid && lane_match),
+    .lookup_clear_regrant  (capture_valid ? lane_match : regrant_valid),
     .view_flow             (stage_flow[3]),
     .view_pending          (view_pending),
     .view_gsize            (view_gsize),
     .view_spare            (view_spare),
     .view_stale            (view_stale),
-    .grant_write           (stage_valid[5]),
-    .grant_write_flow      (stage_flow[5]),
-    .grant_write_new       (grant_granted),
-    .grant_write_gsize     (grant_segs),
-    .grant_write_retx      (grant_retx),
-    .grant_write_mark_retx (grant_mark_retx),
-    .grant_write_spare     (grant_spare_next),
+    // The grant result is written from its stage-6 registers, so the write
+    // lands at the end of cycle 7 and the 256-way fan-out starts at flops.
+    .grant_write           (stage_valid[6]),
+    .grant_write_flow      (stage_flow[6]),
+    .grant_write_new       (stage_granted[6]),
+    .grant_write_gsize     (stage_segs[6]),
+    .grant_write_retx      (stage_grant_retx),
+    .grant_write_mark_retx (stage_mark_retx),
+    .grant_write_spare     (stage_spare_next),
     .pace_read_flow        (stage_flow[9]),
     .pace_read_age         (pace_read_age),
     .pace_write            (stage_valid[10]),
@@ -336,6 +352,8 @@ module tre_lane
 
   // cycle 2: lookup
 
+  // The new and regrant flags are cleared without waiting for the open flag,
+  // because neither can be set on a closed flow.
   assign lookup_flow = capture_valid ? capture_flow[7:0] : regrant_flow;
   assign lane_match = capture_flow[8] == LANE[0];
   assign ack_accept = capture_valid && lane_match && lookup_open;
@@ -368,7 +386,7 @@ module tre_lane
       ev_ack_accepted <= 1'b0;
       ev_ack_dropped <= 1'b0;
     end else begin
-      ev_ack_accepted <= ack_accept;
+      ev_ack_accepted <= capture_valid;
       ev_ack_dropped <= capture_valid && !ack_accept;
     end
   end
@@ -382,8 +400,11 @@ module tre_lane
     .sample       (rtt_sample),
     .sample_valid (stage_sample_valid[4]),
     .held_sample  (stage_sample[4]),
-    .srtt         (rtt_srtt_in),
-    .rttvar       (rtt_rttvar_in),
+    .follow       (source_rtt[4][1]),
+    .srtt         (stage_srtt[4]),
+    .rttvar       (stage_rttvar[4]),
+    .srtt_ahead   (stage_srtt[5]),
+    .rttvar_ahead (stage_rttvar[5]),
     .srtt_next    (rtt_srtt_next),
     .rttvar_next  (rtt_rttvar_next)
   );
@@ -406,8 +427,19 @@ module tre_lane
     stage_flow[2] <= lookup_flow;
     stage_pass[2] <= !capture_valid;
     stage_source[2] <= source_pick;
+
+    // Each group of forwarding muxes has its own copy of the source select so
+    // that no select bit drives more than one group. The copies are masked
+    // by different terms that hold for every accepted entry, which keeps
+    // synthesis from merging them back into one register.
+    source_window[2] <= source_pick & {DEPTH{entry_accept}};
+    source_released[2] <= source_pick & {DEPTH{capture_valid || regrant_valid}};
+    source_recover[2] <= source_pick & {DEPTH{lookup_open}};
+    source_rtt[2] <= source_pick & {DEPTH{lane_match || !capture_valid}};
+    source_next_send[2] <= source_pick & {DEPTH{lane_match || regrant_valid}};
     stage_fresh[2] <= ack_accept && lookup_new;
     stage_behind_second[2] <= source_match[2] && !(ack_accept && lookup_new);
+    stage_behind_third[2] <= source_match[3] && !(ack_accept && lookup_new);
     stage_sequence[2] <= capture_sequence;
     stage_ece[2] <= capture_ece;
     stage_dup[2] <= capture_dup;
@@ -420,11 +452,25 @@ module tre_lane
     for (int stage = 3; stage <= 10; stage++) begin
       stage_pass[stage] <= stage_pass[stage - 1];
       stage_source[stage] <= stage_source[stage - 1];
+      source_next_send[stage] <= source_next_send[stage - 1];
       stage_now[stage] <= stage_now[stage - 1];
+    end
+    for (int stage = 3; stage <= 5; stage++) begin
+      source_window[stage] <= source_window[stage - 1];
+      source_released[stage] <= source_released[stage - 1];
+      source_recover[stage] <= source_recover[stage - 1];
+    end
+    source_rtt[3] <= source_rtt[2];
+    source_rtt[4] <= source_rtt[3];
+    stage_from_entry <= |source_released[2][6:1];
+    for (int segs = 0; segs <= 4; segs++) begin
+      stage_sequence_plus[segs] <= stage_sequence[2] + mss_multiple[segs];
     end
     stage_fresh[3] <= stage_fresh[2];
     stage_behind_second[3] <= stage_behind_second[2];
     stage_behind_second[4] <= stage_behind_second[3];
+    stage_behind_third[3] <= stage_behind_third[2];
+    stage_behind_third[4] <= stage_behind_third[3];
     for (int stage = 3; stage <= 4; stage++) begin
       stage_sequence[stage] <= stage_sequence[stage - 1];
       stage_ece[stage] <= stage_ece[stage - 1];
@@ -468,25 +514,29 @@ module tre_lane
 
   // cycle 4: views of the state and the rel chain
 
-  assign source4 = stage_source[3];
   assign fresh4 = stage_fresh[3];
 
   // A pop or close at the end of this cycle is part of the entry's view.
   assign cleared_here = (pop_valid && pop_release && (pop_flow == stage_flow[3])) || (cmd_close && (cmd_flow == stage_flow[3]));
   assign pending4 = view_pending && !cleared_here;
 
-  assign waiting4 = mss_multiple[waiting_segs4];
+  // The pop and close compares settle late, so every value they touch is
+  // formed both ways and picked last.
+  assign kept_segs4 = (view_pending && (view_gsize <= 3'd4)) ? view_gsize : 3'd0;
+  assign kept_waiting4 = mss_multiple[kept_segs4];
+  assign waiting4 = cleared_here ? 20'd0 : kept_waiting4;
+  assign fresh_send_end4 = cleared_here ? stage_sequence[3] : stage_sequence_plus[kept_segs4];
 
   // Released end of data, which changes only when a waiting grant is popped.
   // Every candidate is formed before the flag read settles, which then only
   // selects.
+  assign from_entry4 = stage_from_entry;
+
   always_comb begin
-    from_entry4 = 1'b0;
     source_released4 = 20'd0;
     source_waiting4 = 20'd0;
     for (int distance = 1; distance <= 6; distance++) begin
-      if (source4[distance]) begin
-        from_entry4 = 1'b1;
+      if (source_released[3][distance]) begin
         source_released4 = stage_released[distance + 3];
         source_waiting4 = stage_waiting[distance + 3];
       end
@@ -498,35 +548,39 @@ module tre_lane
   assign mss_multiple[2] = cfg_mss2;
   assign mss_multiple[3] = cfg_mss3;
   assign mss_multiple[4] = cfg_mss4;
-  assign unacked4 = window_word[59:40] - stage_sequence[3];
   assign kept_flight4 = source_released4 - stage_sequence[3];
   assign popped_released4 = source_released4 + source_waiting4;
-  assign popped_flight4 = kept_flight4 + source_waiting4;
-  assign popped4 = (source_waiting4 != 20'd0) && !pending4;
-  assign waiting_segs4 = (pending4 && (view_gsize <= 3'd4)) ? view_gsize : 3'd0;
+  assign popped_flight4 = source_released4 + source_waiting4 - stage_sequence[3];
+  assign kept_popped4 = (source_waiting4 != 20'd0) && !view_pending;
 
   always_comb begin
     for (int segs = 0; segs <= 4; segs++) begin
       memory_released4[segs] = window_word[59:40] - mss_multiple[segs];
-      memory_flight4[segs] = unacked4 - mss_multiple[segs];
+      memory_flight4[segs] = window_word[59:40] - stage_sequence_plus[segs];
     end
   end
 
   always_comb begin
     if (fresh4) begin
-      released4 = stage_sequence[3];
-      flight_raw4 = 20'd0;
+      kept_released4 = stage_sequence[3];
+      kept_flight_raw4 = 20'd0;
+      cleared_released4 = stage_sequence[3];
+      cleared_flight_raw4 = 20'd0;
     end else if (!from_entry4) begin
-      released4 = memory_released4[waiting_segs4];
-      flight_raw4 = memory_flight4[waiting_segs4];
-    end else if (popped4) begin
-      released4 = popped_released4;
-      flight_raw4 = popped_flight4;
+      kept_released4 = memory_released4[kept_segs4];
+      kept_flight_raw4 = memory_flight4[kept_segs4];
+      cleared_released4 = memory_released4[0];
+      cleared_flight_raw4 = memory_flight4[0];
     end else begin
-      released4 = source_released4;
-      flight_raw4 = kept_flight4;
+      kept_released4 = kept_popped4 ? popped_released4 : source_released4;
+      kept_flight_raw4 = kept_popped4 ? popped_flight4 : kept_flight4;
+      cleared_released4 = (source_waiting4 != 20'd0) ? popped_released4 : source_released4;
+      cleared_flight_raw4 = (source_waiting4 != 20'd0) ? popped_flight4 : kept_flight4;
     end
   end
+
+  assign released4 = cleared_here ? cleared_released4 : kept_released4;
+  assign flight_raw4 = cleared_here ? cleared_flight_raw4 : kept_flight_raw4;
 
   // ack beyond the released data counts as nothing in flight
   assign flight4 = flight_raw4[19] ? 20'd0 : flight_raw4;
@@ -540,7 +594,7 @@ module tre_lane
     send_end4 = window_word[59:40];
     recover4 = rtt_word[63:44];
     for (int distance = 2; distance <= 6; distance++) begin
-      if (source4[distance]) begin
+      if (source_window[3][distance]) begin
         window4 = stage_window[distance + 3];
         ssthresh4 = stage_ssthresh[distance + 3];
         phase4 = stage_phase[distance + 3];
@@ -548,12 +602,12 @@ module tre_lane
       end
     end
     for (int distance = 3; distance <= 6; distance++) begin
-      if (source4[distance]) begin
+      if (source_window[3][distance]) begin
         send_end4 = stage_send_end[distance + 3];
       end
     end
     for (int distance = 3; distance <= DEPTH; distance++) begin
-      if (source4[distance]) begin
+      if (source_recover[3][distance]) begin
         recover4 = stage_recover[distance + 3];
       end
     end
@@ -562,7 +616,7 @@ module tre_lane
       ssthresh4 = cfg_init_ssthresh;
       phase4 = PHASE_OPEN;
       dupcnt4 = 2'd0;
-      send_end4 = stage_sequence[3] + waiting4;
+      send_end4 = fresh_send_end4;
       recover4 = stage_sequence[3];
     end
   end
@@ -575,13 +629,13 @@ module tre_lane
     next_phase4 = window_word[61:60];
     next_stale4 = view_stale;
     for (int distance = 2; distance <= DEPTH; distance++) begin
-      if (source4[distance]) begin
+      if (source_rtt[3][distance]) begin
         srtt4 = stage_srtt[distance + 3];
         rttvar4 = stage_rttvar[distance + 3];
       end
     end
     for (int distance = 8; distance <= DEPTH; distance++) begin
-      if (source4[distance]) begin
+      if (source_next_send[3][distance]) begin
         next_send4 = stage_next_send[distance + 3];
         next_phase4 = stage_phase[distance + 3];
         next_stale4 = stage_next_stale[distance + 3];
@@ -648,9 +702,9 @@ module tre_lane
 
   // cycle 5: window and RTT loops
 
-  assign follow5 = stage_source[4][1];
-  assign second5 = stage_source[4][2];
-  assign ahead_follows5 = stage_source[5][1];
+  assign follow5 = source_window[4][1];
+  assign second5 = source_recover[4][2];
+  assign ahead_follows5 = source_released[5][1];
 
   always_comb begin
     window5 = stage_window[4];
@@ -668,6 +722,8 @@ module tre_lane
       ssthresh5 = stage_ssthresh[5];
       phase5 = stage_phase[5];
       dupcnt5 = stage_dupcnt[5];
+    end
+    if (source_recover[4][1]) begin
       if (stage_enter) begin
         recover5 = ahead_follows5 ? stage_send_end[6] : stage_send_end[5];
       end else begin
@@ -676,16 +732,25 @@ module tre_lane
     end
   end
 
-  assign rtt_srtt_in = follow5 ? stage_srtt[5] : stage_srtt[4];
-  assign rtt_rttvar_in = follow5 ? stage_rttvar[5] : stage_rttvar[4];
-
-  // Grant state as left by the entry two places ahead, which wrote the flags
-  // too late for the read in cycle 4. It counts even when the entry one place
-  // ahead is of the same flow too.
+  // Grant state as left by the entries two and three places ahead, whose
+  // flag writes land too late for the read in cycle 4. Each counts even when
+  // a nearer entry is of the same flow too, and the nearer one is applied
+  // last. A new grant three places ahead also becomes this entry's waiting
+  // grant, because it can be popped before an entry six places behind this
+  // one takes its view.
   always_comb begin
     pending5 = stage_pending[4];
     gsize5 = stage_gsize[4];
     spare5 = stage_spare[4];
+    waiting5 = stage_waiting[4];
+    if (stage_behind_third[4]) begin
+      spare5 = stage_spare_held;
+      if (stage_granted[7]) begin
+        pending5 = 1'b1;
+        gsize5 = stage_segs[7];
+        waiting5 = mss_multiple[stage_segs[7]];
+      end
+    end
     if (stage_behind_second[4]) begin
       spare5 = stage_spare_next;
       if (stage_granted[6]) begin
@@ -697,7 +762,7 @@ module tre_lane
 
   always_ff @(posedge clk) begin
     stage_released[5] <= stage_released[4];
-    stage_waiting[5] <= stage_waiting[4];
+    stage_waiting[5] <= waiting5;
     stage_threshold[1] <= {1'b0, stage_flight} + {1'b0, mss1};
     stage_threshold[2] <= {1'b0, stage_flight} + {1'b0, cfg_mss2};
     stage_threshold[3] <= {1'b0, stage_flight} + {1'b0, cfg_mss3};
@@ -724,11 +789,11 @@ module tre_lane
 
   // cycle 6: grant loop
 
-  assign follow6 = stage_source[5][1];
+  assign follow6 = source_window[5][1];
   assign pending6 = (follow6 && stage_granted[6]) || stage_pending[5];
   assign gsize6 = (follow6 && stage_granted[6]) ? stage_segs[6] : stage_gsize[5];
   assign spare6 = follow6 ? stage_spare_next : stage_spare[5];
-  assign send_end6 = follow6 ? stage_send_end[6] : stage_send_end[5];
+  assign send_end6 = source_recover[5][1] ? stage_send_end[6] : stage_send_end[5];
 
   tre_grant grant (
     .open          (!stage_closed[5]),
@@ -768,6 +833,9 @@ module tre_lane
     stage_granted[6] <= grant_granted;
     stage_segs[6] <= grant_segs;
     stage_spare_next <= grant_spare_next;
+    stage_grant_retx <= grant_retx;
+    stage_mark_retx <= grant_mark_retx;
+    stage_spare_held <= stage_spare_next;
   end
 
   always_ff @(posedge clk) begin
@@ -776,7 +844,7 @@ module tre_lane
       ev_retx <= 1'b0;
     end else begin
       ev_grant <= stage_valid[5] && grant_granted;
-      ev_retx <= stage_valid[5] && grant_granted && grant_retx;
+      ev_retx <= stage_valid[5] && ((grant_granted && grant_retx) || grant_mark_retx);
     end
   end
 
@@ -852,7 +920,7 @@ module tre_lane
     .mss3            (cfg_mss3),
     .mss4            (cfg_mss4),
     .rtt_shift       (cfg_rtt_shift),
-    .follow          (stage_source[10][1]),
+    .follow          (source_next_send[10][1]),
     .view_next_send  (stage_view_next_send[10]),
     .view_phase      (stage_view_phase[10]),
     .view_stale      (stage_view_stale[10]),

@@ -76,13 +76,13 @@ module tre_pacing
 
   logic [15:0] reciprocal_held;
   logic [15:0] srtt_held;
-  logic [4:0]  lead_held [4];
+  logic [4:0]  lead_held [3];
 
   always_ff @(posedge clk) begin
     reciprocal_held <= reciprocal_table[fraction];
     srtt_held <= srtt;
     lead_held[0] <= lead;
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 3; stage++) begin
       lead_held[stage] <= lead_held[stage - 1];
     end
   end
@@ -123,7 +123,11 @@ module tre_pacing
   logic [23:0] second_high;
   logic [31:0] second_product;
   logic signed [6:0] scale;
-  logic [47:0] widened;
+  logic [4:0]  scale_negated;
+  logic        scale_left;
+  logic [4:0]  left_shift;
+  logic [4:0]  right_shift;
+  logic [31:0] overflow_mask;
   logic [31:0] interval;
   logic [31:0] interval_held;
 
@@ -132,15 +136,26 @@ module tre_pacing
     second_high <= first_scaled * bytes_held[15:8];
   end
 
+  // Shift amounts and the overflow mask are set up from the leading one a
+  // cycle early, so that cycle 10 holds only the add, the shift and the
+  // saturation.
+  assign scale = $signed({3'd0, rtt_shift}) + 7'sd1 - $signed({2'd0, lead_held[2]});
+  assign scale_negated = 5'(-scale);
+
+  always_ff @(posedge clk) begin
+    scale_left <= scale >= 0;
+    left_shift <= (scale >= 0) ? scale[4:0] : 5'd0;
+    right_shift <= (scale >= 0) ? 5'd0 : scale_negated;
+    overflow_mask <= (scale >= 0) ? ~(32'hFFFF_FFFF >> scale[4:0]) : 32'd0;
+  end
+
   assign second_product = {8'd0, second_low} + {second_high, 8'd0};
-  assign scale = $signed({3'd0, rtt_shift}) + 7'sd1 - $signed({2'd0, lead_held[3]});
-  assign widened = {16'd0, second_product} << scale[4:0];
 
   always_comb begin
-    if (scale >= 0) begin
-      interval = (widened[47:32] != '0) ? 32'hFFFF_FFFF : widened[31:0];
+    if (scale_left) begin
+      interval = ((second_product & overflow_mask) != '0) ? 32'hFFFF_FFFF : second_product << left_shift;
     end else begin
-      interval = second_product >> (-scale);
+      interval = second_product >> right_shift;
     end
   end
 
@@ -149,66 +164,71 @@ module tre_pacing
   end
 
   // cycle 11: next-send loop
+  // The step is worked out both from the next-send view carried by this
+  // entry and from the result the loop left one cycle ago, and the follow
+  // select picks one at the end.
   logic [1:0]  next_send_phase;
   logic        next_send_paced;
-  logic [31:0] base_time;
-  logic [1:0]  base_phase;
-  logic        base_stale;
-  logic [1:0]  base_age;
-  logic        too_old;
-  logic [31:0] time_ahead;
-  logic [31:0] send_time;
-  logic [31:0] open_next;
-  logic [31:0] now_next;
-  logic [31:0] base_next;
   logic [31:0] now_slot;
-  logic [31:0] base_shifted;
-  logic [11:0] base_slot;
-  logic [11:0] slot_ahead;
-  logic [11:0] send_slot;
+  logic [31:0] now_next;
   logic [32:0] interval_round;
   logic [32:0] interval_slots;
-  logic [11:0] slot_next;
-  logic [11:0] slot_offset;
-  logic [31:0] time_slot;
+  logic        own_too_old;
+  logic        ahead_too_old;
+  logic [47:0] own_step;
+  logic [47:0] ahead_step;
+  logic [47:0] step;
 
-  assign base_time = follow ? next_send : view_next_send;
-  assign base_phase = follow ? next_send_phase : view_phase;
-  assign base_stale = follow ? next_send_stale : view_stale;
-  assign base_age = (follow && next_send_paced) ? 2'd0 : view_age;
-  assign stale_next = paced ? 1'b0 : (base_stale || leave);
-  assign too_old = base_stale || leave || base_age[1];
-
-  // open phase, in ticks
-  assign time_ahead = base_time - now;
-  assign send_time = (too_old || time_ahead[31]) ? now : base_time;
-  assign now_next = now + interval_held;
-  assign base_next = base_time + interval_held;
-  assign open_next = (too_old || time_ahead[31]) ? now_next : base_next;
-  assign time_slot = send_time >> slot_shift;
-
-  // recovery and ECN reduction, in slot units
   assign now_slot = now >> slot_shift;
-  assign base_shifted = base_time >> slot_shift;
-  assign base_slot = (base_phase == PHASE_OPEN) ? base_shifted[11:0] : base_time[11:0];
-  assign slot_ahead = base_slot - now_slot[11:0];
-  assign send_slot = (too_old || slot_ahead[11]) ? now_slot[11:0] : base_slot;
+  assign now_next = now + interval_held;
   assign interval_round = {1'b0, interval_held} + ((33'd1 << slot_shift) - 33'd1);
   assign interval_slots = interval_round >> slot_shift;
-  assign slot_next = send_slot + interval_slots[11:0];
-  assign slot_offset = send_slot - now_slot[11:0];
+
+  // next send and slot number from one base time
+  function automatic logic [47:0] advance(logic [31:0] base_time, logic [1:0] base_phase, logic too_old);
+    logic [31:0] time_ahead;
+    logic [31:0] base_shifted;
+    logic [11:0] base_slot;
+    logic [11:0] slot_ahead;
+    logic        from_now;
+    logic        slot_from_now;
+    logic [31:0] next_value;
+    logic [15:0] slot_value;
+    time_ahead = base_time - now;
+    base_shifted = base_time >> slot_shift;
+    from_now = too_old || time_ahead[31];
+    base_slot = (base_phase == PHASE_OPEN) ? base_shifted[11:0] : base_time[11:0];
+    slot_ahead = base_slot - now_slot[11:0];
+    slot_from_now = too_old || slot_ahead[11];
+    if (phase == PHASE_OPEN) begin
+      next_value = base_time;
+      if (paced) begin
+        next_value = from_now ? now_next : base_time + interval_held;
+      end
+      slot_value = from_now ? now_slot[15:0] : base_shifted[15:0];
+    end else begin
+      next_value = {recover, base_slot};
+      if (paced) begin
+        next_value[11:0] = (slot_from_now ? now_slot[11:0] : base_slot) + interval_slots[11:0];
+      end
+      slot_value = slot_from_now ? now_slot[15:0] : now_slot[15:0] + {4'd0, slot_ahead};
+    end
+    return {slot_value, next_value};
+  endfunction
+
+  assign own_too_old = view_stale || leave || view_age[1];
+  assign ahead_too_old = next_send_stale || leave || (view_age[1] && !next_send_paced);
+  assign own_step = advance(view_next_send, view_phase, own_too_old);
+  assign ahead_step = advance(next_send, next_send_phase, ahead_too_old);
+  assign step = follow ? ahead_step : own_step;
+  assign stale_next = paced ? 1'b0 : ((follow ? next_send_stale : view_stale) || leave);
 
   always_ff @(posedge clk) begin
     next_send_phase <= phase;
     next_send_stale <= stale_next;
     next_send_paced <= paced;
-    if (phase == PHASE_OPEN) begin
-      next_send <= paced ? open_next : base_time;
-      slot <= time_slot[15:0];
-    end else begin
-      next_send <= {recover, paced ? slot_next : base_slot};
-      slot <= now_slot[15:0] + {4'd0, slot_offset};
-    end
+    next_send <= step[31:0];
+    slot <= step[47:32];
   end
 
 endmodule

@@ -55,9 +55,7 @@ module tre_window_update
   assign partial_window = partial_sum[20] ? WINDOW_MAX : partial_sum[19:0];
 
   // update
-  logic [28:0] increment;
   logic [20:0] slow_start_sum;
-  logic [29:0] avoidance_sum;
   logic [19:0] slow_start_window;
   logic [19:0] avoidance_window;
   logic [19:0] recover_distance;
@@ -68,13 +66,11 @@ module tre_window_update
   tre_cwnd_increment avoidance_step (
     .window    (window),
     .mss_sq    (mss_sq),
-    .increment (increment)
+    .advanced  (avoidance_window)
   );
 
   assign slow_start_sum = {1'b0, window} + {5'd0, mss};
   assign slow_start_window = slow_start_sum[20] ? WINDOW_MAX : slow_start_sum[19:0];
-  assign avoidance_sum = {10'd0, window} + {1'b0, increment};
-  assign avoidance_window = (avoidance_sum[29:20] != '0) ? WINDOW_MAX : avoidance_sum[19:0];
   assign recover_distance = ack_sequence - recover;
   assign full_ack = !recover_distance[19];
   assign third_dup = dupcnt == 2'd2;
