@@ -13,7 +13,7 @@ SDC := constraints/tre_engine.func.sdc constraints/tre_engine.shift.sdc
 TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 
-.PHONY: all tech synth floorplan pdn scan place place-report early test-flow flow-ci
+.PHONY: all tech synth floorplan pdn scan gplace place place-report early test-flow flow-ci ci signoff-function model-check
 
 all: place
 
@@ -42,9 +42,15 @@ scan: pdn
 	  --inputs flow/scan_swap.tcl $(COMMON) $(BUILD)/2_pdn.odb \
 	  --outputs $(BUILD)/3_scan.odb -- $(OPENROAD) -threads 4 flow/scan_swap.tcl
 
-place: scan
+gplace: scan
+	$(STAGE) gplace --log $(BUILD)/gplace.log \
+	  --inputs flow/global_place.tcl $(COMMON) $(BUILD)/3_scan.odb $(SDC) \
+	  --outputs $(BUILD)/4a_gplace.odb -- $(OPENROAD) -threads 8 flow/global_place.tcl
+	python3 flow/check_floorplan.py $(BUILD)/4a_gplace.def --netlist $(BUILD)/synth.v --report $(BUILD)/gplace_floorplan.txt
+
+place: gplace
 	$(STAGE) place --log $(BUILD)/place.log \
-	  --inputs flow/place.tcl $(COMMON) $(BUILD)/3_scan.odb $(SDC) \
+	  --inputs flow/place.tcl $(COMMON) $(BUILD)/4a_gplace.odb $(SDC) \
 	  --outputs $(BUILD)/4_place.odb -- $(OPENROAD) -threads 8 flow/place.tcl
 	python3 flow/vt_report.py $(BUILD)/4_place.v | tee $(BUILD)/place_vt.txt
 	python3 flow/check_floorplan.py $(BUILD)/4_place.def --netlist $(BUILD)/synth.v --report $(BUILD)/place_floorplan.txt
@@ -53,11 +59,22 @@ place-report: place
 	$(OPENROAD) -threads 4 flow/report_stages.tcl | tee $(BUILD)/place_report.log
 	klayout -zz -r flow/place_image.py -rd def_file=$(BUILD)/4_place.def -rd png_file=$(BUILD)/place.png
 
-early: place
-	signoff run signoff/tre_engine.toml --early $(BUILD)/4_place.odb
+early: gplace
+	signoff run signoff/tre_engine.toml --early $(BUILD)/4a_gplace.odb --out build/signoff/early
 
 test-flow:
 	python3 tests/test_flow_checks.py
 
-# The flow's share of CI: through placement, the early sign-off and the checks' own tests
+# The flow's share of CI: through global placement, the early sign-off and the checks' own tests
 flow-ci: early test-flow
+
+model-check:
+	python3 model/tre_model.py --check
+	python3 model/tre_model.py --check-wrong
+
+# Sign-off of the sources: lock, design.json and the bench on the RTL
+signoff-function:
+	signoff run signoff/tre_engine.toml --only lock,design,bench -j 8 --out build/signoff/function
+
+# Continuous integration, the README's test command
+ci: model-check signoff-function flow-ci
