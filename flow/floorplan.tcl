@@ -103,10 +103,11 @@ foreach inst [$block getInsts] {
   $channel setMaxDensity $channel_density
 }
 
-# Taps in every row, channels included
+# Taps in every row, channels included. Rows are cut at the halo, so that no end cap sits inside the
+# hard keep-out, where the detailed placer's row check rejects it.
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins: ack lanes on the west edge in the band beside their macro row, release and time base east,
 # commands, ring, clocks, resets and scan north with the core clock at the centre

@@ -21,13 +21,8 @@ repair_timing -setup -repair_tns 10 -max_passes 5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
-check_placement -verbose
 estimate_parasitics -placement
-
 global_connect
-check_supplies 0
-check_macros
-check_constrained
 
 # Slack summary
 report_worst_slack -max
@@ -39,6 +34,12 @@ report_checks -path_delay min -scenes fast -format end -group_path_count 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 report_design_area
 
+# The database is written ahead of the checks, so that a failed check can be read in it
 write_db build/tre_engine/4_place.odb
 write_def build/tre_engine/4_place.def
 write_verilog build/tre_engine/4_place.v
+
+check_placement -verbose
+check_supplies 0
+check_macros
+check_constrained

@@ -5,7 +5,8 @@ set utilization 0.54
 set aspect_ratio 1.5
 set core_margin 2.16
 set macro_master fakeregfile_128x64
-set macro_channel 14.0
+# 14 um of rows between the halos of neighbouring macros, so that every channel row gets taps
+set macro_channel 16.2
 set calendar_gap 28.0
 set macro_halo 1.08
 set channel_density 60

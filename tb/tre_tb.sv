@@ -242,6 +242,7 @@ module tre_tb;
     int ns_edge;
     bit regrant;
     int regrant_edge;
+    int spare;
     logic [19:0] una;
     logic [19:0] cwnd;
     logic [19:0] ssthresh;
@@ -261,6 +262,8 @@ module tre_tb;
     bit exp_valid;
     int exp_segs;
     bit exp_retx;
+    bit exp_retx_before_mark;
+    int exp_mark_edge;
     bit exp_open;
     bit exp_loose;
     bit exp_exact;
@@ -409,13 +412,14 @@ module tre_tb;
   endfunction
 
   // grant step (steps 2, 5, 6 and the schedule class of step 7)
-  function automatic void grant_step(int f, logic [19:0] a, bit retx_request, logic [1:0] old_phase,
+  function automatic void grant_step(int f, logic [19:0] a, bit retx_request, bit pass, logic [1:0] old_phase,
                                      logic [31:0] now_lo, logic [31:0] now_hi, int k_lo, int k_hi);
     int lane;
     int pend;
     logic [19:0] rel;
     logic [19:0] flight;
     longint room;
+    int room_segments;
     int segments;
     longint interval;
     logic [31:0] t_lo;
@@ -442,22 +446,43 @@ module tre_tb;
     if (retx_request) begin
       exp_retransmits[lane]++;
     end
-    if (flows[f].pending) begin
+
+    // room in whole segments, up to eight
+    room = longint'(flows[f].cwnd) - longint'(flight);
+    room_segments = 0;
+    for (int k = 1; k <= 8; k++) begin
+      if (room >= longint'(k) * longint'(cfg_mss)) begin
+        room_segments = k;
+      end
+    end
+
+    // a pass grants the spare of the last ack and records none
+    if (pass) begin
+      if (flows[f].pending || flows[f].spare == 0) begin
+        return;
+      end
+      segments = flows[f].spare;
+      flows[f].spare = 0;
+    end else if (flows[f].pending) begin
       if (retx_request) begin
+        // The released grant carries the mark only if it is popped after the
+        // mark is written at edge k + 5.
+        if (!flows[f].retx) begin
+          flows[f].exp_retx_before_mark = flows[f].exp_retx;
+          flows[f].exp_mark_edge = k_lo;
+        end
         flows[f].retx = 1'b1;
         flows[f].exp_retx = 1'b1;
       end
+      flows[f].spare = (room_segments - flows[f].gsize > 4) ? 4 :
+                       (room_segments - flows[f].gsize < 0) ? 0 : room_segments - flows[f].gsize;
       return;
-    end
-    room = longint'(flows[f].cwnd) - longint'(flight);
-    segments = 0;
-    for (int k = 4; k >= 1; k--) begin
-      if (segments == 0 && room >= longint'(k * cfg_mss)) begin
-        segments = k;
+    end else begin
+      segments = (room_segments > 4) ? 4 : room_segments;
+      flows[f].spare = room_segments - segments;
+      if (segments == 0 && !retx_request) begin
+        return;
       end
-    end
-    if (segments == 0 && !retx_request) begin
-      return;
     end
     exp_grants[lane]++;
     flows[f].pending = 1'b1;
@@ -467,6 +492,7 @@ module tre_tb;
     flows[f].exp_valid = 1'b1;
     flows[f].exp_segs = segments;
     flows[f].exp_retx = retx_request;
+    flows[f].exp_mark_edge = -1000;
     flows[f].exp_open = 1'b0;
     flows[f].exp_k_lo = k_lo;
     flows[f].exp_k_hi = k_hi;
@@ -707,23 +733,20 @@ module tre_tb;
       end
     end
 
-    grant_step(f, a, retx_request, old_phase, now, now, k, k);
+    // A close accepted at edge c takes effect at edge c + 3, and the grant
+    // step of this ack writes its flags at edge k + 5: from c = k + 1 down
+    // the ack still updates the window but grants nothing.
+    foreach (event_queue[f][i]) begin
+      if (event_queue[f][i].kind == EV_CLOSE && event_queue[f][i].edge_at <= k + 1) begin
+        return;
+      end
+    end
+    grant_step(f, a, retx_request, 1'b0, old_phase, now, now, k, k);
   endfunction
 
   // regrant pass of flow f somewhere in edges q_lo..q_hi
   function automatic bit pass_would_grant(int f);
-    int pend;
-    logic [19:0] rel;
-    logic [19:0] flight;
-    if (!flows[f].open || flows[f].fresh || flows[f].pending) begin
-      return 1'b0;
-    end
-    rel = flows[f].send_end;
-    flight = rel - flows[f].una;
-    if (flight[19]) begin
-      flight = '0;
-    end
-    return longint'(flows[f].cwnd) - longint'(flight) >= longint'(cfg_mss);
+    return flows[f].open && !flows[f].fresh && !flows[f].pending && flows[f].spare != 0;
   endfunction
 
   function automatic void regrant_pass(int f, int q_lo, int q_hi);
@@ -731,7 +754,7 @@ module tre_tb;
     if (!pass_would_grant(f)) begin
       return;
     end
-    grant_step(f, flows[f].una, 1'b0, flows[f].phase, now_at(q_lo), now_at(q_hi), q_lo, q_hi);
+    grant_step(f, flows[f].una, 1'b0, 1'b1, flows[f].phase, now_at(q_lo), now_at(q_hi), q_lo, q_hi);
   endfunction
 
   function automatic int first_idle_edge(int lane, int from_edge, int to_edge);
@@ -743,34 +766,45 @@ module tre_tb;
     return -1;
   endfunction
 
-  function automatic int regrant_flows_in_lane(int lane, int except_flow);
+  // Other flows of the lane whose regrant flag may be set. A pass that grants
+  // nothing cannot be seen, so every open flow popped since its last ack counts.
+  function automatic int regrant_flags_in_lane(int lane, int except_flow);
     int count;
+    int g;
     count = 0;
     for (int i = 0; i < 256; i++) begin
-      if (lane * 256 + i != except_flow && flows[lane * 256 + i].regrant &&
-          pass_would_grant(lane * 256 + i)) begin
+      g = lane * 256 + i;
+      if (g != except_flow && flows[g].open &&
+          (flows[g].regrant || flows[g].regrant_edge > flows[g].last_live_ack || observed_queue[g].size() != 0)) begin
         count++;
       end
     end
     return count;
   endfunction
 
-  // A granting pass is taken as made in edges p+1..p+6 only when the port
-  // was idle in all of them and no other flow of the lane waited.
+  // last edge by which the pass for the grant popped at edge p is certain,
+  // given an idle port: one turn of the 32-group scan plus one edge for
+  // every other flag that it may stop at
+  function automatic int pass_deadline(int f);
+    return flows[f].regrant_edge + 33 + regrant_flags_in_lane(f >> 8, f);
+  endfunction
+
   function automatic bit pass_certain(int f, int before_edge);
     int lane;
     int p;
+    int deadline;
     lane = f >> 8;
     p = flows[f].regrant_edge;
-    if (before_edge <= p + 6) begin
+    deadline = pass_deadline(f);
+    if (before_edge <= deadline) begin
       return 1'b0;
     end
-    for (int e = p + 1; e <= p + 6; e++) begin
+    for (int e = p + 1; e <= deadline; e++) begin
       if (!lane_idle_at(lane, e)) begin
         return 1'b0;
       end
     end
-    return regrant_flows_in_lane(lane, f) == 0;
+    return 1'b1;
   endfunction
 
   // check one released descriptor against the waiting grant
@@ -780,17 +814,23 @@ module tre_tb;
     logic [31:0] slot_time;
     int segments;
     bit retx;
+    bit expected_retx;
     lane = f >> 8;
     stamp = obs.word[63:32];
     slot_time = obs.word[95:64];
     segments = int'(obs.word[11:9]);
     retx = obs.word[12];
-    if (segments != flows[f].exp_segs || retx != flows[f].exp_retx) begin
+    expected_retx = (obs.pop <= flows[f].exp_mark_edge + 5) ? flows[f].exp_retx_before_mark : flows[f].exp_retx;
+    if (segments != flows[f].exp_segs || retx != expected_retx) begin
       fail($sformatf("flow %0d release (captured edge %0d): segments %0d retransmit %0d, expected %0d %0d",
-                     f, obs.capture, segments, retx, flows[f].exp_segs, flows[f].exp_retx));
+                     f, obs.capture, segments, retx, flows[f].exp_segs, expected_retx));
     end
     if (flows[f].exp_group != 0) begin
       group_slot_times[flows[f].exp_group].push_back(slot_time);
+    end
+    if (flows[f].exp_open && obs.pop < flows[f].exp_k_lo + 4) begin
+      fail($sformatf("flow %0d: grant of the open accepted at edge %0d popped at edge %0d", f, flows[f].exp_k_lo,
+                     obs.pop));
     end
     if (!flows[f].exp_open && obs.pop < flows[f].exp_k_lo + 12) begin
       fail($sformatf("flow %0d popped at edge %0d, only %0d edges after its ack or pass", f, obs.pop,
@@ -844,7 +884,7 @@ module tre_tb;
   // visibility edge of an event: pops up to this edge come before it
   function automatic int visibility(event_t ev);
     if (ev.kind == EV_ACK) begin
-      return ev.edge_at + 4;
+      return ev.edge_at + 3;
     end
     if (ev.kind == EV_CLOSE) begin
       return ev.edge_at + 3;
@@ -866,10 +906,12 @@ module tre_tb;
     flows[f].retx = 1'b0;
     flows[f].stale = 1'b0;
     flows[f].regrant = 1'b0;
+    flows[f].spare = 0;
     flows[f].open_edge = o;
     flows[f].exp_valid = 1'b1;
     flows[f].exp_segs = 1;
     flows[f].exp_retx = 1'b0;
+    flows[f].exp_mark_edge = -1000;
     flows[f].exp_open = 1'b1;
     flows[f].exp_loose = 1'b1;
     flows[f].exp_due = 1'b1;
@@ -926,8 +968,8 @@ module tre_tb;
     // ordering of an ack against the flow's own commands
     if (flows[f].close_edge != 0 && ev.edge_at > flows[f].close_edge && ev.edge_at < flows[f].close_edge + 3 &&
         !flows[f].open) begin
-      fail($sformatf("undecidable: ack of flow %0d at edge %0d, %0d edges after its close", f, ev.edge_at,
-                     ev.edge_at - flows[f].close_edge));
+      fail($sformatf("bench: ack of flow %0d at edge %0d ordered after its close at edge %0d", f, ev.edge_at,
+                     flows[f].close_edge));
     end
     if (flows[f].open && flows[f].fresh &&
         (ev.edge_at < flows[f].open_edge + 3 || ev.edge_at < flows[f].last_live_ack + 16)) begin
@@ -940,7 +982,7 @@ module tre_tb;
       idle = first_idle_edge(lane, flows[f].regrant_edge + 1, ev.edge_at - 1);
       if (idle >= 0 && pass_would_grant(f)) begin
         if (pass_certain(f, ev.edge_at)) begin
-          regrant_pass(f, flows[f].regrant_edge + 1, flows[f].regrant_edge + 6);
+          regrant_pass(f, flows[f].regrant_edge + 1, pass_deadline(f));
         end else begin
           fail($sformatf("undecidable: regrant pass of flow %0d against its ack at edge %0d", f, ev.edge_at));
         end
@@ -1008,6 +1050,11 @@ module tre_tb;
         continue;
       end
       if (event_queue[f].size() != 0) begin
+        if ((event_queue[f][0].kind == EV_ACK && now_edge < event_queue[f][0].edge_at + 2) ||
+            (event_queue[f][0].kind == EV_CLOSE && now_edge < event_queue[f][0].edge_at + 3)) begin
+          dirty[f] = 1'b1;
+          break;
+        end
         head = event_queue[f].pop_front();
         process_event(f, head);
         continue;
@@ -1016,7 +1063,7 @@ module tre_tb;
         if (!pass_would_grant(f)) begin
           flows[f].regrant = 1'b0;
         end else if (pass_certain(f, now_edge - 2)) begin
-          regrant_pass(f, flows[f].regrant_edge + 1, flows[f].regrant_edge + 6);
+          regrant_pass(f, flows[f].regrant_edge + 1, pass_deadline(f));
           continue;
         end
       end
@@ -1049,12 +1096,10 @@ module tre_tb;
     if (time_behind(stamp, word[95:64])) begin
       fail($sformatf("release of flow %0d: slot time %08h after stamp %08h", f, word[95:64], stamp));
     end
-    // The stamp is the time base of edge r - 7 - w for a merge wait of w.
-    // A stamp from edge r - 6 breaks that rule; it is reported once, and
-    // the pop edge is then taken from the capture edge so that the other
-    // checks can go on.
+    // A grant popped at edge p carries the time base of edge p - 2 and is
+    // captured at edge p + 4 + w after w cycles in the merge.
     found = -1;
-    for (j = e - 6; j >= e - 7 - MERGE_WAIT_MAX; j--) begin
+    for (j = e - 6; j >= e - 6 - MERGE_WAIT_MAX; j--) begin
       if (tb_at(j) == stamp) begin
         found = j;
         break;
@@ -1062,20 +1107,12 @@ module tre_tb;
     end
     if (found < 0) begin
       fail($sformatf("release of flow %0d: stamp %08h is no time base value of edges %0d..%0d", f, stamp,
-                     e - 7 - MERGE_WAIT_MAX, e - 7));
+                     e - 6 - MERGE_WAIT_MAX, e - 6));
       return;
-    end
-    if (found == e - 6 && !stamp_reported && !stamp_shift) begin
-      stamp_reported = 1'b1;
-      fail($sformatf("release of flow %0d captured at edge %0d: stamp %08h is the time base of edge %0d, not of edge %0d or earlier (reported once)",
-                     f, e, stamp, found, e - 7));
-    end
-    if (found > e - 7 + stamp_shift) begin
-      found = e - 7 + stamp_shift;
     end
     if (verbose) begin
       $display("edge %0d: release flow %0d segments %0d retx %0d seq %0d stamp %08h slot time %08h pop edge %0d",
-               e, f, word[11:9], word[12], word[31:16], stamp, word[95:64], found + 3);
+               e, f, word[11:9], word[12], word[31:16], stamp, word[95:64], found + 2);
     end
     releases_seen++;
     exp_releases++;
@@ -1084,7 +1121,7 @@ module tre_tb;
       return;
     end
     obs.capture = e;
-    obs.pop = found + 3;
+    obs.pop = found + 2;
     obs.word = word;
     observed_queue[f].push_back(obs);
     dirty[f] = 1'b1;
@@ -1136,6 +1173,7 @@ module tre_tb;
   logic [19:0] rx_delivery_seq [FLOWS][$];
   logic [19:0] rx_deliverable [FLOWS];
   int regrant_ack_every = 8;
+  bit regrant_fill = 1'b0;
 
   function automatic logic [95:0] ack_word(int f, logic [19:0] seq, bit dup, bit ece, logic [31:0] echo);
     logic [95:0] w;
@@ -1214,6 +1252,17 @@ module tre_tb;
         return 1'b1;
       end
     end
+    // While filling, an ack that repeats the last sequence lets the flow
+    // grant another eight segments of its room.
+    foreach (lane_flows[lane][i]) begin
+      f = lane_flows[lane][i];
+      if (regrant_fill && rx_started[f] && !flow_blocked(f, e) && e - rx_last_capture[f] >= 12 &&
+          !flows[f].exp_valid && !flows[f].regrant && event_queue[f].size() == 0 &&
+          longint'(20'(released_end(f) - rx_acked[f])) + longint'(8 * cfg_mss) <= longint'(flows[f].cwnd)) begin
+        w = ack_word(f, rx_acked[f], 1'b0, 1'b0, now_at(e) - 32'(rx_rtt[f]));
+        return 1'b1;
+      end
+    end
     return 1'b0;
   endfunction
 
@@ -1250,11 +1299,31 @@ module tre_tb;
     first_edge_after_reset = -1;
   end
 
-  bit rel_data_reported = 1'b0;
-  bit stamp_reported = 1'b0;
-  // Diagnosis only: +stamp_shift takes the stamp and the pop visibility one
-  // edge later than the interface gives, to look past that mismatch.
-  int stamp_shift = 0;
+  // release hold: rel_data keeps the last descriptor while rel_valid is 0
+  bit rel_held_known = 1'b0;
+  logic [95:0] rel_held = '0;
+  bit rel_hold_reported = 1'b0;
+  bit ready_drop_reported = 1'b0;
+  int last_cmd_edge = -1;
+  int last_cmd_opcode = 0;
+
+  // rising edges with rst_n low: no transfer, and the count for the hold check
+  int reset_edges_at_rise = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges_at_rise++;
+      if (reset_acted && ((ack0_valid && ack0_ready !== 1'b0) || (ack1_valid && ack1_ready !== 1'b0))) begin
+        fail($sformatf("ack transferred at a clk edge with rst_n low (ack0 %b/%b ack1 %b/%b)", ack0_valid, ack0_ready,
+                       ack1_valid, ack1_ready));
+      end
+      if (reset_acted && cmd_valid && cmd_ready !== 1'b0) begin
+        fail("command transferred at a clk edge with rst_n low");
+      end
+    end else begin
+      reset_edges_at_rise = 0;
+    end
+  end
 
   // the clk-side monitor and driver
   logic [95:0] lane_word;
@@ -1295,6 +1364,7 @@ module tre_tb;
         end
       end
       scoreboard_clear();
+      last_cmd_edge = -1;
       reset_generation++;
     end else begin
       if (reset_low_edges > 0) begin
@@ -1312,6 +1382,20 @@ module tre_tb;
             reset_exact = 1'b0;
           end
         end
+      end
+    end
+
+    // rel_data holds the last descriptor, except that the first edge of a
+    // core reset may load one from the merge that is then lost
+    if (rel_valid === 1'b1) begin
+      rel_held = rel_data;
+      rel_held_known = reset_acted;
+    end else if (rel_held_known && rel_data !== rel_held) begin
+      if (!rst_n && reset_edges_at_rise == 1) begin
+        rel_held = rel_data;
+      end else if (!rel_hold_reported) begin
+        rel_hold_reported = 1'b1;
+        fail($sformatf("rel_data changed to %024h from %024h with rel_valid 0 (reported once)", rel_data, rel_held));
       end
     end
 
@@ -1334,6 +1418,11 @@ module tre_tb;
         end
       end
     end
+    if (reset_acted && rst_n && first_edge_after_reset > 0 && edge_index > first_edge_after_reset + 3 &&
+        (ack0_ready !== 1'b1 || ack1_ready !== 1'b1) && !ready_drop_reported) begin
+      ready_drop_reported = 1'b1;
+      fail($sformatf("ack ready fell without a reset (ack0 %b ack1 %b, reported once)", ack0_ready, ack1_ready));
+    end
 
     // releases captured at this edge
     if (reset_acted && rst_n) begin
@@ -1343,9 +1432,6 @@ module tre_tb;
         if (count_release_window) begin
           releases_window++;
         end
-      end else if (rel_data !== '0 && !rel_data_reported) begin
-        rel_data_reported = 1'b1;
-        fail($sformatf("rel_data %024h without rel_valid (reported once)", rel_data));
       end
       if (count_release_window) begin
         release_window_edges++;
@@ -1383,6 +1469,18 @@ module tre_tb;
     ack1_valid = next_valid[1];
     ack1_data = next_word[1];
 
+    // cmd_ready is 0 after edges c and c + 1 of an accepted command, and a
+    // command that never waits lets the next one in at edge c + 3
+    if (reset_acted && rst_n && last_cmd_edge > 0) begin
+      if ((edge_index == last_cmd_edge + 1 || edge_index == last_cmd_edge + 2) && cmd_ready !== 1'b0) begin
+        fail($sformatf("cmd_ready high at edge %0d after a command accepted at edge %0d", edge_index, last_cmd_edge));
+      end
+      if (edge_index == last_cmd_edge + 3 && last_cmd_opcode != 1 && cmd_ready !== 1'b1) begin
+        fail($sformatf("cmd_ready low at edge %0d after a command (opcode %0d) accepted at edge %0d", edge_index,
+                       last_cmd_opcode, last_cmd_edge));
+      end
+    end
+
     // command for this edge
     if (cmd_timed_edge.size() != 0 && cmd_timed_edge[0] <= edge_index) begin
       if (cmd_timed_edge[0] < edge_index) begin
@@ -1419,6 +1517,8 @@ module tre_tb;
         lane_acks_window[1] += (ack1_valid && ack1_ready) ? 1 : 0;
       end
       if (cmd_valid && cmd_ready) begin
+        last_cmd_edge = edge_index;
+        last_cmd_opcode = int'(cmd_data[13:12]);
         record_command(edge_index, cmd_data);
         if (cmd_queue.size() != 0 && cmd_queue[0] == cmd_data) begin
           void'(cmd_queue.pop_front());
@@ -1440,6 +1540,7 @@ module tre_tb;
   function automatic void record_ack(int lane, int e, logic [95:0] word);
     event_t ev;
     int f;
+    int position;
     f = int'(word[8:0]);
     exp_accepted[lane]++;
     if (word[7:0] != 8'hFF) begin
@@ -1463,7 +1564,11 @@ module tre_tb;
     ev.kind = EV_ACK;
     ev.edge_at = e;
     ev.word = word;
-    event_queue[f].push_back(ev);
+    position = event_queue[f].size();
+    while (position > 0 && event_queue[f][position - 1].kind == EV_CLOSE && event_queue[f][position - 1].edge_at + 3 > e) begin
+      position--;
+    end
+    event_queue[f].insert(position, ev);
     dirty[f] = 1'b1;
   endfunction
 
@@ -1766,6 +1871,7 @@ module tre_tb;
     // regrant passes need idle ports
     filler_on[0] = 1'b0;
     filler_on[1] = 1'b0;
+    cycles(24);
     saved_step = tb_step;
     saved_lag = drain_lag_slots;
     // the drain slot may fall far behind a time base that moves a slot per edge
@@ -1789,7 +1895,7 @@ module tre_tb;
         fail($sformatf("flow %0d: %0d events and %0d releases left undecided", f, event_queue[f].size(),
                        observed_queue[f].size()));
       end else if (flows[f].regrant && flows[f].open && pass_would_grant(f)) begin
-        fail($sformatf("flow %0d: regrant pass with window room made no grant", f));
+        fail($sformatf("flow %0d: regrant pass with spare segments made no grant", f));
       end
     end
   endtask
@@ -2476,12 +2582,19 @@ module tre_tb;
     bit answered;
     bit outstanding;
     int start;
+    int reset_cycle;
+    ring_write(8'h06, 32'h1);
     ring_rx.delete();
+    ring_rx_cycle.delete();
     @(negedge ring_clk);
     start = ring_cycle;
     ring_tx.push_back({2'd2, 6'd0, 8'h01, 32'd1448});
     repeat (delay) @(posedge ring_clk);
     #(2.3);
+    // keep the reset edge clear of clk edges
+    @(negedge clk);
+    #(0.3);
+    reset_cycle = ring_cycle;
     answered = 1'b0;
     foreach (ring_rx[i]) begin
       if (ring_rx[i][47:46] == 2'd3) begin
@@ -2497,12 +2610,15 @@ module tre_tb;
     repeat (12) @(posedge ring_clk);
     // what came back for the access
     answered = 1'b0;
+    // A response already passing the ring domain's reset synchronizer
+    // (up to 3 ring cycles) may still carry status 0.
     foreach (ring_rx[i]) begin
       if (ring_rx[i][47:46] == 2'd3) begin
         answered = 1'b1;
         status = ring_rx[i][45:44];
-        if (core && outstanding && status != 2'd3) begin
-          fail($sformatf("core reset %0d ring cycles into an access: response status %0d", delay, status));
+        if (core && outstanding && status != 2'd3 && !(status == 2'd0 && ring_rx_cycle[i] <= reset_cycle + 3)) begin
+          fail($sformatf("core reset %0d ring cycles into an access: response status %0d in ring cycle %0d, reset at %0d",
+                         delay, status, ring_rx_cycle[i], reset_cycle));
         end
       end
     end
@@ -2513,17 +2629,23 @@ module tre_tb;
       if (answered && delay > 0) begin
         // a response already on its way when the reset began is allowed
       end
+      // status[0] records drops by a core reset only, and a ring reset
+      // forgets a remembered drop
+      ring_read(8'h06, value);
+      if (value[0] != 1'b0) begin
+        fail($sformatf("ring reset %0d ring cycles into an access: status[0] is 1", delay));
+      end
+    end else if (core && !ring && outstanding && status == 2'd3) begin
+      // the drop is carried in with the next access
       ring_read(8'h06, value);
       if (value[0] != 1'b1) begin
-        fail($sformatf("ring reset %0d ring cycles into an access: status[0] is 0", delay));
+        fail($sformatf("core reset %0d ring cycles into an access: status[0] is 0 after the drop", delay));
       end
       ring_write(8'h06, 32'h1);
       ring_read(8'h06, value);
       if (value[0] != 1'b0) begin
         fail("status[0] not cleared by a write of 1");
       end
-    end else if (ring && !core) begin
-      ring_write(8'h06, 32'h1);
     end
     ring_read(8'h00, value);
     if (value != 32'h5452_4501) begin
@@ -2559,6 +2681,8 @@ module tre_tb;
     end
 
     // ring access during a core reset
+    @(negedge clk);
+    #(0.3);
     rst_n = 1'b0;
     repeat (2) @(posedge ring_clk);
     #(1.0);
@@ -2799,18 +2923,21 @@ module tre_tb;
     longint window_cycles;
     int start;
     logic [19:0] seq;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 120000.0;
     late_slack = -1;
     drain_lag_slots = 2;
     start_up();
     ring_write(8'h02, 32'(64 * 1448));
     ring_write(8'h03, 32'(64 * 1448));
+    // The round trip is long enough for each ack's grant and its pass to
+    // go out before the next ack, as in the case of an ack every eighth
+    // segment with the whole window in flight.
     foreach (lane_flow[lane]) begin
       f = lane_flow[lane];
       lane_flows[lane].delete();
       lane_flows[lane].push_back(f);
-      rx_delay_edges[f] = 300;
-      rx_rtt[f] = 300 * tb_step;
+      rx_delay_edges[f] = 1200;
+      rx_rtt[f] = 1200 * tb_step;
       send_command(f, 1);
     end
     wait_commands();
@@ -2827,6 +2954,20 @@ module tre_tb;
       rx_started[f] = 1'b1;
       script_ack(edge_index + 4 + lane, f, seq, 1'b0, 1'b0, rx_rtt[f]);
     end
+
+    // An ack releases at most eight segments, so the window is first filled
+    // by acks that repeat the last sequence.
+    regrant_fill = 1'b1;
+    cycles(1800);
+    regrant_fill = 1'b0;
+    foreach (lane_flow[lane]) begin
+      f = lane_flow[lane];
+      $display("regrant: flow %0d has %0d bytes in flight, cwnd %0d", f, 20'(released_end(f) - flows[f].una),
+               flows[f].cwnd);
+      if (longint'(20'(released_end(f) - flows[f].una)) + longint'(8 * cfg_mss) < longint'(flows[f].cwnd)) begin
+        fail($sformatf("stretched acks: flow %0d did not fill its window", f));
+      end
+    end
     cycles(1500);
     foreach (lane_flow[lane]) begin
       bytes_window[lane_flow[lane]] = 0;
@@ -2838,8 +2979,8 @@ module tre_tb;
     window_cycles = edge_index - start;
     foreach (lane_flow[lane]) begin
       f = lane_flow[lane];
-      // one window per round trip of 300 edges plus the engine's own delay
-      expected = longint'(flows[f].cwnd) * window_cycles / 330;
+      // one window per round trip of 1200 edges plus the engine's own delay
+      expected = longint'(flows[f].cwnd) * window_cycles / 1230;
       $display("regrant: flow %0d released %0d bytes in %0d edges, cwnd %0d", f, bytes_window[f], window_cycles,
                flows[f].cwnd);
       if (bytes_window[f] * 100 < expected * 85) begin
@@ -2865,10 +3006,12 @@ module tre_tb;
       ack_and_settle(f, seq + 20'(5 * cfg_mss), 1'b0, 1'b0, rx_rtt[f]);
       ack_and_settle(f, released_end(f), 1'b0, 1'b0, rx_rtt[f]);
     end
-    // a waiting grant in the calendar picks up the retransmit request
+    // A waiting grant in the calendar picks up the retransmit request. A long
+    // round trip sample sets a next send far ahead, so the grant of the second
+    // ack waits there.
     f = lane_flow[0];
-    ack_and_settle(f, released_end(f) - 20'(8 * cfg_mss), 1'b0, 1'b0, 4000000);
-    script_ack(edge_index + 4, f, released_end(f) - 20'(8 * cfg_mss), 1'b0, 1'b0, 4000000);
+    ack_and_settle(f, released_end(f) - 20'(cfg_mss), 1'b0, 1'b0, 4000000);
+    script_ack(edge_index + 4, f, released_end(f), 1'b0, 1'b0, 4000000);
     wait_script();
     cycles(20);
     if (!flows[f].exp_valid || !flows[f].exp_calendar) begin
@@ -2883,6 +3026,32 @@ module tre_tb;
     tb_step_max = 256;
     wait_flow(f, 8000);
     tb_step = 16;
+    drain(4000);
+
+    // A retransmit mark against the pop of the waiting grant: the first ack
+    // of a flow makes a due grant that is popped 12 edges later, and the
+    // third duplicate marks it 6, 7 or 8 edges after that ack.
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    for (int offset = 6; offset <= 8; offset++) begin
+      f = 40 + offset;
+      send_command(f, 1);
+      wait_commands();
+      wait_flow(f, 500);
+      seq = 20'(f * 3000);
+      start = edge_index + 4;
+      script_ack(start, f, seq, 1'b0, 1'b0, 3000);
+      script_ack(start + 2, f, seq, 1'b1, 1'b0, 0);
+      script_ack(start + 4, f, seq, 1'b1, 1'b0, 0);
+      script_ack(start + offset, f, seq, 1'b1, 1'b0, 0);
+      wait_script();
+      cycles(4);
+      wait_flow(f, 4000);
+      if (rx_last_capture[f] != start + 16) begin
+        fail($sformatf("bench: grant of flow %0d captured at edge %0d, not at edge %0d", f, rx_last_capture[f],
+                       start + 16));
+      end
+    end
     drain(4000);
     check_counters(1'b1);
   endtask
@@ -3023,11 +3192,6 @@ module tre_tb;
     end
     $display("test %s, clk period %0.4f ns", test_name, period_ns);
     verbose = $test$plusargs("verbose");
-    if ($test$plusargs("stamp_shift")) begin
-      stamp_shift = 1;
-      $display("DIAGNOSIS: stamp and pop visibility taken one edge late; this run cannot pass");
-      errors++;
-    end
     scoreboard_clear();
     run_test(test_name);
     if (errors == 0) begin

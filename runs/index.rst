@@ -1,0 +1,52 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Times are at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 37 ps setup uncertainty,
+hold at the fast corner with 8 ps. Figures at synthesis are with zero wire and
+ideal clocks. Every figure that includes the register-file macros rests on
+their typical-only timing view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R01
+     - RTL of 19:53, uncommitted
+     - synthesis
+     - -692
+     - -2,168
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - r01-trial-synthesis
+   * - R02
+     - RTL of 20:16, uncommitted
+     - global placement; legalization failed
+     - -415 (netlist)
+     - -1,432 (netlist)
+     - -15.2 (netlist)
+     - not run
+     - not run
+     - 20,342 placed
+     - r02-first-placement
+   * - R03
+     - ac8c4a6
+     - detailed placement with repair; placement check failed
+     - -1,213
+     - -1,579
+     - +10.7 (repair estimate)
+     - not run
+     - not run
+     - 20,640 after global placement
+     - r03-placement-timing
