@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/synth.mk",
     "sdc": [
-      "constraints/tre_engine.func.sdc",
-      "constraints/tre_engine.shift.sdc"
+      "constraints/tre_engine.func.sdc"
     ]
   },
   "goal": {

@@ -1,4 +1,4 @@
-# Picture of a placed DEF: klayout -zz -r flow/place_image.py -rd def_file=DEF -rd png_file=PNG
+# Picture of a placed DEF: klayout -zz -r flow/place_image.py -rd def_file=DEF -rd png_file=PNG [-rd width=PIXELS]
 import os
 
 import pya
@@ -24,5 +24,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(png_file, 1600, 1080)
+width = int(globals().get("width", 1600))
+view.save_image(png_file, width, round(width * 0.675))
 print(f"place_image: wrote {png_file}")
