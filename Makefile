@@ -72,9 +72,9 @@ model-check:
 	python3 model/tre_model.py --check
 	python3 model/tre_model.py --check-wrong
 
-# Sign-off of the sources: lock, design.json and the bench on the RTL
+# Sign-off of the sources: lock, design.json, the bench on the RTL and its mutants
 signoff-function:
-	signoff run signoff/tre_engine.toml --only lock,design,bench -j 8 --out build/signoff/function
+	signoff run signoff/tre_engine.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 # Continuous integration, the README's test command
 ci: model-check signoff-function flow-ci
