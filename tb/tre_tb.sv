@@ -2235,7 +2235,58 @@ module tre_tb;
       end
     join
     drain(4000);
+    avoidance_sweep();
     check_counters(1'b1);
+  endtask
+
+  task automatic filled_window_flow(int f, int acks);
+    logic [19:0] seq;
+    wait_flow(f, 500);
+    ack_and_settle(f, 20'(f * 7000 + 11), 1'b0, 1'b0, 5000);
+    wait_quiet_flow(f, 20000);
+    for (int i = 0; i < acks; i++) begin
+      seq = flows[f].una + 20'(cfg_mss);
+      if (seq_ahead_or_equal(seq, released_end(f))) begin
+        seq = released_end(f);
+      end
+      ack_and_settle(f, seq, 1'b0, 1'b0, 5000 + i * 37);
+      wait_quiet_flow(f, 20000);
+    end
+    if (flows[f].cwnd < flows[f].ssthresh) begin
+      fail($sformatf("bench: flow %0d left congestion avoidance", f));
+    end
+    send_command(f, 2);
+  endtask
+
+  task automatic avoidance_sweep();
+    int mss_list [10] = '{700, 1000, 1448, 1448, 2800, 4000, 5000, 8000, 11000, 16383};
+    int acks;
+    logic [19:0] window;
+    watchdog_ns = watchdog_ns + 60000.0;
+    foreach (flows[g]) begin
+      if (flows[g].open) begin
+        send_command(g, 2);
+      end
+    end
+    wait_commands();
+    drain(4000);
+    for (int octave = 10; octave < 20; octave++) begin
+      window = 20'((3 << octave) >> 1);
+      ring_write(8'h01, 32'(mss_list[octave - 10]));
+      ring_write(8'h02, 32'(window));
+      ring_write(8'h03, 32'(window));
+      cycles(40);
+      acks = int'(window) / mss_list[octave - 10] * 3 / 2 + 12;
+      send_command(60 + octave, 1);
+      send_command(316 + octave, 1);
+      wait_commands();
+      fork
+        filled_window_flow(60 + octave, acks);
+        filled_window_flow(316 + octave, acks);
+      join
+      wait_commands();
+      drain(4000);
+    end
   endtask
 
   // commands under full ack load
@@ -2306,7 +2357,42 @@ module tre_tb;
                      lane_acks_window[1], window_edges));
     end
     drain(4000);
+    sweep_flows();
     check_counters(1'b0);
+  endtask
+
+  // every flow opened, acked twice and closed, even and odd flows apart
+  task automatic sweep_flows();
+    int slot_index [2];
+    for (int f = 0; f < FLOWS; f++) begin
+      if (flows[f].open) begin
+        send_command(f, 2);
+      end
+    end
+    wait_commands();
+    drain(4000);
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int f = parity; f < FLOWS; f += 2) begin
+        send_command(f, 1);
+      end
+      wait_commands();
+      drain(8000);
+    end
+    for (int round = 0; round < 2; round++) begin
+      slot_index[0] = 0;
+      slot_index[1] = 0;
+      for (int f = 0; f < FLOWS; f++) begin
+        script_ack(edge_index + 4 + slot_index[f >> 8] * 2, f, released_end(f), 1'b0, 1'b0, 2000 + (f * 37) % 6000);
+        slot_index[f >> 8]++;
+      end
+      wait_script();
+      drain(20000);
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 2);
+    end
+    wait_commands();
+    drain(4000);
   endtask
 
   // calendar inserts at every offset, full slots, spill and clamp
@@ -2535,13 +2621,15 @@ module tre_tb;
     ack_and_settle(f, released_end(f), 1'b0, 1'b0, 6000);
     ack_and_settle(g, released_end(g), 1'b0, 1'b0, 40000);
 
-    // one toggle only: the stored next send is still compared
+    // one toggle only: the stored next send is still compared, in both lanes
     wait_quiet_flow(f, 8000);
+    wait_quiet_flow(g, 8000);
     cycles(60);
     tb_jump = 32'h0000_0100;
     tb_jump_pending = 1'b1;
     cycles(60);
     ack_and_settle(f, released_end(f), 1'b0, 1'b0, 6000);
+    ack_and_settle(g, released_end(g), 1'b0, 1'b0, 40000);
     drain(4000);
     check_counters(1'b1);
   endtask
@@ -2626,8 +2714,12 @@ module tre_tb;
       fail($sformatf("core reset %0d ring cycles into an access: no response", delay));
     end
     if (ring && !core && outstanding) begin
-      if (answered && delay > 0) begin
-        // a response already on its way when the reset began is allowed
+      // frames are only taken while ring_rst_n is high, so a later one is an answer after the reset
+      foreach (ring_rx[i]) begin
+        if (ring_rx[i][47:46] == 2'd3 && ring_rx_cycle[i] > reset_cycle) begin
+          fail($sformatf("ring reset %0d ring cycles into an access: response %012h in ring cycle %0d, reset at %0d",
+                         delay, ring_rx[i], ring_rx_cycle[i], reset_cycle));
+        end
       end
       // status[0] records drops by a core reset only, and a ring reset
       // forgets a remembered drop
