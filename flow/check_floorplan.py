@@ -185,7 +185,7 @@ def main():
         if not hard:
             fail(f"macro {macro['name']} has no {halo} um halo")
         soft = [b for b in blockages if b["partial"] is not None
-                and abs(b["box"][0] - (macro["x"] + macro_width)) < 1e-3 and abs(b["box"][1] - macro["y"]) < 1e-3]
+                and -1e-3 < b["box"][0] - (macro["x"] + macro_width) < halo + 0.5 and abs(b["box"][1] - macro["y"]) < 1e-3]
         if not soft:
             fail(f"macro {macro['name']} has no density cap in its channel")
 

@@ -90,6 +90,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
 set core [$block getCoreArea]
+set end_cap [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -98,8 +99,10 @@ foreach inst [$block getInsts] {
   set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
   set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-  set channel [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
-    [expr {min([$box xMax] + round($macro_channel * $dbu), [$core xMax])}] [$box yMax]]
+  # The cap leaves out the rows' end caps on both sides, which the detailed placer's row check rejects
+  # inside any placement blockage.
+  set channel [odb::dbBlockage_create $block [expr {[$box xMax] + $halo + $end_cap}] [$box yMin] \
+    [expr {min([$box xMax] + round($macro_channel * $dbu) - $halo - $end_cap, [$core xMax])}] [$box yMax]]
   $channel setMaxDensity $channel_density
 }
 
