@@ -100,9 +100,9 @@ foreach inst [$block getInsts] {
   set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
   # The cap leaves out the rows' end caps on both sides, which the detailed placer's row check rejects
-  # inside any placement blockage.
-  set channel [odb::dbBlockage_create $block [expr {[$box xMax] + $halo + $end_cap}] [$box yMin] \
-    [expr {min([$box xMax] + round($macro_channel * $dbu) - $halo - $end_cap, [$core xMax])}] [$box yMax]]
+  # inside any placement blockage. Two end-cap widths, because a cut row starts on the next whole site.
+  set channel [odb::dbBlockage_create $block [expr {[$box xMax] + $halo + 2 * $end_cap}] [$box yMin] \
+    [expr {min([$box xMax] + round($macro_channel * $dbu) - $halo - 2 * $end_cap, [$core xMax])}] [$box yMax]]
   $channel setMaxDensity $channel_density
 }
 
