@@ -50,3 +50,13 @@ their typical-only timing view and is an estimate.
      - not run
      - 20,640 after global placement
      - r03-placement-timing
+   * - R04
+     - 1bad08f, constraints of 75b43dd
+     - detailed placement with repair; placement check failed
+     - -909
+     - -373
+     - +9.6
+     - not run
+     - not run
+     - 21,301
+     - r04-placement-after-rtl-fixes

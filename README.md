@@ -22,17 +22,18 @@ typical-only timing view and are estimates.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 (placement: >= -62 ps) | -1,213 ps after placement repair | R03, ac8c4a6 |
-| Hold, SS and FF, 8 ps | >= 0 | +10.7 ps at FF by the repair's estimate after placement | R03, ac8c4a6 |
-| Vt | no SLVT at any stage | 0 SLVT of 131,500 cells after synthesis | R03, ac8c4a6 |
-| Utilization | 54% at the floorplan, 1.5:1 outline | 54.0%, core 227.934 x 152.010 um | R03, ac8c4a6 |
-| Layers | M1-M7 signal, M8-M9 power | flow set to M2-M7 signal, mesh on M8-M9; not routed yet | R03, ac8c4a6 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 (placement: >= -62 ps) | -909 ps, TNS -373 ns after placement repair | R04, 1bad08f |
+| Hold, SS and FF, 8 ps | >= 0 | +9.6 ps after placement repair (ideal clocks) | R04, 1bad08f |
+| Vt | no SLVT at any stage | 0 SLVT after synthesis and after placement (147,033 instances) | R04, 1bad08f |
+| Utilization | 54% at the floorplan, 1.5:1 outline | 54.0%, core 229.500 x 153.090 um; 61% after placement | R04, 1bad08f |
+| Layers | M1-M7 signal, M8-M9 power | flow set to M2-M7 signal, mesh on M8-M9; not routed yet | R04, 1bad08f |
 | Static IR drop | 3% per rail, 3 mW a macro | not analysed yet | |
-| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | bench test=workload, de83bdc |
-| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | bench test=workload, de83bdc |
-| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | bench test=latency, de83bdc |
-| Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R03, ac8c4a6 |
-| Size | about 50,000 placed instances | 131,500 cells after synthesis | R03, ac8c4a6 |
+| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | bench test=workload, b7d7044 |
+| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | bench test=workload, b7d7044 |
+| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | bench test=latency, b7d7044 |
+| Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R04, 1bad08f |
+| Size | about 50,000 placed instances | 134,963 cells after synthesis, 147,033 placed instances | R04, 1bad08f |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 21 of 30 and 7 of 20, before the bench was strengthened | signoff mutants, 66ad8a4 |
 
 The size is 2.6 times the plan's estimate. The per-flow flag array, the
 calendar and the due set are the largest parts, and the specification gives the
@@ -47,8 +48,13 @@ RTL), the technology set-up without SLVT views, constraints for both modes, and
 the flow through placement with its own checks.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- Setup timing after placement (R03: -1,213 ps). The worst paths are the first
-  pacing multiply, the cycle-5 window loop and the calendar's count loop.
+- Setup timing after placement (R04: -909 ps). The worst path is the first
+  pacing multiply, mapped as a ripple-carry array; the cycle-5 window loop and
+  the calendar's count loop follow.
+- The placement row check failed in R04 on end caps under the channel density
+  caps. The floorplan is mended, but no placement has been run with it yet.
+- The bench catches too few mutants (21 of 30 and 7 of 20 at the last full
+  draw); it has been strengthened since and CI measures it again.
 - Clock tree, scan stitching, routing, GDS and the full sign-off run have not
   been made, so the hand-off views do not exist yet.
 - The RTL is not frozen, so coverage is not yet in CI.
