@@ -60,3 +60,13 @@ their typical-only timing view and is an estimate.
      - not run
      - 21,301
      - r04-placement-after-rtl-fixes
+   * - R05
+     - 66ad8a4, clean checkout through .ci/run
+     - global placement and the early sign-off (PARTIAL, every early check passes)
+     - -296 (global stage)
+     - -464 (global stage)
+     - not run
+     - not run
+     - not run
+     - 20,918
+     - this table; CI took 56 minutes in all
