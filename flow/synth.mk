@@ -20,9 +20,11 @@ export ADDITIONAL_LIBS = $(TRE_ROOT)/build/tech/lib/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Mapping: the stock full and half adders make slow carry chains at this size, so adders go to
-# ABC as plain logic. TRE_SYNTH_ARGS and TRE_ABC_AREA select the ABC script.
+# ABC as plain logic. Multipliers are Booth encoded with a carry-save tree (-booth): the
+# plain array map gave a 1.9 ns ripple path in the pacing multiply (run R04).
+# TRE_SYNTH_ARGS and TRE_ABC_AREA select the ABC script.
 export ADDER_MAP_FILE =
-TRE_SYNTH_ARGS ?= -noabc
+TRE_SYNTH_ARGS ?= -noabc -booth
 TRE_ABC_AREA ?= 0
 export SYNTH_ARGS = $(TRE_SYNTH_ARGS)
 export ABC_AREA = $(TRE_ABC_AREA)
