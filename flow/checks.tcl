@@ -78,3 +78,29 @@ proc read_constraints {file} {
   if {$unmatched} { fail "$file: $unmatched constraints match nothing" }
   puts "read_constraints: $file, every name matched"
 }
+
+# Clock domain of a net, traced back through buffers, inverters and clock gates to a port;
+# without gates, a net behind a clock gate has none
+proc clock_source {net {through_gates 1}} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      if {!$through_gates} { return "" }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}

@@ -1,24 +1,29 @@
-# Detailed placement, then setup repair at the slow corner and hold repair at both corners
+# Port buffers, electrical repair of the stitched chains, detailed placement and setup repair
 source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count $place_threads
 
-read_db build/tre_engine/4a_gplace.odb
+read_db build/tre_engine/4b_stitch.odb
 source flow/read_libs.tcl
-read_constraints constraints/tre_engine.func.sdc
+read_constraints constraints/tre_engine.flow.sdc
 source build/tech/platform/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 estimate_parasitics -placement
 
+# Port buffers, and the scan enable and chain nets that stitching added
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+repair_design
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
 # Legal placement
 detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 
-# Timing repair: setup against the slow corner, hold against both
+# Setup repair at the slow corner; hold waits for the clock tree
 repair_timing -setup -repair_tns 10 -max_passes 5
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 estimate_parasitics -placement
