@@ -10,12 +10,14 @@ STAGE := python3 flow/run_stage.py
 OPENROAD := openroad -no_init -exit
 RTL := rtl/tre_pkg.sv $(filter-out rtl/tre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/tre_engine.func.sdc constraints/tre_engine.shift.sdc
+FLOW_SDC := constraints/tre_engine.flow.sdc constraints/tre_engine.func.sdc
 TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
+BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: all tech synth floorplan pdn scan gplace place place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route final gds power-sources signoff place-report early test-flow flow-ci ci signoff-function model-check
 
-all: place
+all: gds
 
 tech:
 	$(STAGE) tech --log build/tech.log --inputs flow/tech_setup.py --outputs $(TECH) \
@@ -48,12 +50,55 @@ gplace: scan
 	  --outputs $(BUILD)/4a_gplace.odb -- $(OPENROAD) -threads 8 flow/global_place.tcl
 	python3 flow/check_floorplan.py $(BUILD)/4a_gplace.def --netlist $(BUILD)/synth.v --report $(BUILD)/gplace_floorplan.txt
 
-place: gplace
+stitch: gplace
+	$(STAGE) stitch --log $(BUILD)/stitch.log \
+	  --inputs flow/scan_stitch.tcl $(COMMON) $(BUILD)/4a_gplace.odb \
+	  --outputs $(BUILD)/4b_stitch.odb -- $(OPENROAD) -threads 4 flow/scan_stitch.tcl
+
+place: stitch
 	$(STAGE) place --log $(BUILD)/place.log \
-	  --inputs flow/place.tcl $(COMMON) $(BUILD)/4a_gplace.odb $(SDC) \
+	  --inputs flow/place.tcl $(COMMON) $(BUILD)/4b_stitch.odb $(FLOW_SDC) \
 	  --outputs $(BUILD)/4_place.odb -- $(OPENROAD) -threads 8 flow/place.tcl
 	python3 flow/vt_report.py $(BUILD)/4_place.v | tee $(BUILD)/place_vt.txt
 	python3 flow/check_floorplan.py $(BUILD)/4_place.def --netlist $(BUILD)/synth.v --report $(BUILD)/place_floorplan.txt
+
+cts: place
+	$(STAGE) cts --log $(BUILD)/cts.log \
+	  --inputs flow/cts.tcl $(BACKEND) $(BUILD)/4_place.odb $(FLOW_SDC) \
+	  --outputs $(BUILD)/5_cts.odb -- $(OPENROAD) -threads 8 flow/cts.tcl
+	python3 flow/vt_report.py $(BUILD)/5_cts.v | tee $(BUILD)/cts_vt.txt
+
+grt: cts
+	$(STAGE) grt --log $(BUILD)/grt.log \
+	  --inputs flow/grt.tcl $(BACKEND) $(BUILD)/5_cts.odb $(FLOW_SDC) \
+	  --outputs $(BUILD)/6a_grt.odb -- $(OPENROAD) -threads 8 flow/grt.tcl
+
+route: grt
+	$(STAGE) route --log $(BUILD)/route.log \
+	  --inputs flow/route.tcl $(BACKEND) $(BUILD)/6a_grt.odb \
+	  --outputs $(BUILD)/6b_route.odb -- $(OPENROAD) -threads 8 flow/route.tcl
+
+final: route
+	$(STAGE) final --log $(BUILD)/final.log \
+	  --inputs flow/final.tcl $(BACKEND) $(BUILD)/6b_route.odb $(FLOW_SDC) \
+	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
+	  -- env TRE_FINAL_SOURCE=6b_route $(OPENROAD) -threads 8 flow/final.tcl
+	python3 flow/vt_report.py $(BUILD)/final.v | tee $(BUILD)/final_vt.txt
+
+gds: final
+	$(STAGE) gds --log $(BUILD)/gds.log \
+	  --inputs flow/gds.sh $(BUILD)/final.def $(TECH) \
+	  --outputs $(BUILD)/final.gds -- flow/gds.sh
+
+power-sources: final
+	python3 flow/power_sources.py $(BUILD)/final.def --out signoff/power_sources.toml --check
+
+# Whole sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command
+signoff: gds power-sources
+	status=0; \
+	python3 flow/own_checks.py || status=1; \
+	signoff run signoff/tre_engine.toml -j 8 --out build/signoff/tre_engine || status=1; \
+	exit $$status
 
 place-report: place
 	$(OPENROAD) -threads 4 flow/report_stages.tcl | tee $(BUILD)/place_report.log
@@ -72,9 +117,9 @@ model-check:
 	python3 model/tre_model.py --check
 	python3 model/tre_model.py --check-wrong
 
-# Sign-off of the sources: lock, design.json, the bench on the RTL and its mutants
+# Sign-off of the sources: lock, design.json, the bench on the RTL, its coverage and its mutants
 signoff-function:
-	signoff run signoff/tre_engine.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run signoff/tre_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # Continuous integration, the README's test command
 ci: model-check signoff-function flow-ci

@@ -1,0 +1,19 @@
+# Flow settings of the clock tree, routing and the own sign-off bounds, by stage
+
+# Clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# Routing
+set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+set route_threads 8
+set route_end_iteration 64
+
+# Own sign-off bounds (ps, %)
+set clock_insertion_limit 450
+set clock_skew_limit 124
+set port_offset_limit 62
+set final_utilization_limit 75
