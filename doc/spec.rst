@@ -276,8 +276,16 @@ same 60 ns. The 49 ``clk`` cycles of that length also clear every pipeline
 stage, since the core resets synchronously in one edge.
 
 In ``shift`` mode both clocks run at 10 ns, ``test_mode`` opens every clock
-gate through its test enable, and the scan chains are stitched by the flow into
-8 chains balanced by flip-flop count.
+gate through its test enable, and every flip-flop without an asynchronous
+reset is a scan flip-flop. The flow stitches 8 chains after global placement:
+chains 0 to 6 take the ``clk`` flip-flops in seven strips of equal count from
+west to east, and chain 7 takes the ``ring_clk`` flip-flops, so no chain
+crosses a clock domain. Each chain runs down the west half of its strip and
+back up the east half, so it starts and ends near its ports on the north edge,
+and no chain ends on a synchronizer's first stage. The scan flip-flop has only
+an inverted output, so each stage inverts. The 59 flip-flops with an
+asynchronous reset (the reset synchronizers and the port registers cleared by
+reset) are not scanned.
 
 Floorplan
 ---------
@@ -334,8 +342,12 @@ core and every macro, whose supply pins are on M4. M8 and M9 form the top
 mesh, and the block's supply pins are on M9. Signals route on M1 to M7 only.
 
 The static IR limit is 3% per rail, 21 mV at the 0.70 V supply. It is the
-block's own share, measured from its M9 pins, so the chip grid above has its own
-budget. Each macro counts 3 mW, 4.3 mA at 0.70 V, which is 43 mA for the ten.
+block's own share, so the chip grid above has its own budget. The chip feeds
+the block from its bump array, which we take as a checkerboard with each
+rail's bumps 50 um apart and each bump a 16 um pad, centred on the block. The
+feed points for the drop analysis are where a rail's M9 straps run under its
+pads, at the pad's centre and 6 um either side (``flow/power_sources.py``
+writes them from the final layout). Each macro counts 3 mW, 4.3 mA at 0.70 V, which is 43 mA for the ten.
 The logic current comes from the workload run's activity, so the grid's
 margin is known only after that run.
 
