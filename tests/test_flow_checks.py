@@ -5,6 +5,7 @@ import subprocess
 import sys
 
 SCAN = ["flow/scan_shift_check.py", "--chains", "2"]
+RESET = ["--top", "reset_case", "--controls", "cmd_ready", "ring_out_valid", "--data", "ring_out_data", "--count"]
 
 # Title, command, expected exit code and verdict
 CASES = [
@@ -24,6 +25,12 @@ CASES = [
     ("scan shift simulation rejects a clock gate closed in shift mode",
      SCAN + ["tests/cases/scan_gate_closed.v", "--work", "build/tests/scan_gate_closed"], 1, "bits wrong"),
     ("scan check fails on a missing netlist", SCAN + ["tests/cases/missing.v"], 1, "SCAN SHIFT FAIL"),
+    ("reset check passes a design whose control registers are reset",
+     ["flow/reset_x_check.py", "tests/cases/reset_x_good.sv", "rtl/tre_reset_sync.sv"] + RESET
+     + ["--work", "build/tests/reset_good"], 0, "RESET X PASS"),
+    ("reset check rejects an unreset control register",
+     ["flow/reset_x_check.py", "tests/cases/reset_x_unreset.sv", "rtl/tre_reset_sync.sv"] + RESET
+     + ["--work", "build/tests/reset_unreset"], 1, "ring_out_valid is unknown"),
 ]
 
 failed = 0
