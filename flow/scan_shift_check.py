@@ -275,7 +275,9 @@ class Graph:
         self.domains = {}
 
     def net(self, cell, pin):
-        return self.netlist.find(self.netlist.cells[cell][1][pin])
+        """Net on a cell pin, or None when the pin is left open."""
+        bit = self.netlist.cells[cell][1].get(pin)
+        return self.netlist.find(bit) if bit is not None else None
 
     def master(self, cell):
         return self.netlist.cells[cell][0]
@@ -284,6 +286,8 @@ class Graph:
         """Source net of a net through buffers and inverters, and the number of inversions."""
         inversions = 0
         for _ in range(10000):
+            if net is None:
+                return None, inversions
             cell, pin = self.driver.get(net, (None, None))
             if cell is None:
                 return net, inversions
@@ -302,6 +306,9 @@ class Graph:
             return self.domains[start]
         seen = set()
         while True:
+            if net is None:
+                domain = "open"
+                break
             if net in seen:
                 domain = "loop"
                 break
@@ -335,7 +342,7 @@ class Graph:
         seen = {net}
         while queue:
             current, inversions = queue.popleft()
-            for cell, pin in self.loads.get(current, []):
+            for cell, pin in self.loads.get(current, []) if current is not None else []:
                 if cell is None:
                     if pin.startswith("scan_out["):
                         targets.append(("port", pin, inversions))
@@ -353,7 +360,7 @@ class Graph:
     def input_sources(self, net, limit=200000):
         """Sequential cells and input ports in the combinational fan-in of a net."""
         sources = set()
-        queue = deque([net])
+        queue = deque([net] if net is not None else [])
         seen = {net}
         while queue:
             if len(seen) > limit:
@@ -426,8 +433,13 @@ def trace_chains(graph, chains, args):
             flops.append(target)
             inversions += 1
             net = graph.net(target, "QN")
+            if net is None:
+                problem = f"broken at {target}, whose QN is open"
+                break
         if not problem and end != f"scan_out[{index}]":
             problem = f"ends on {end}, not scan_out[{index}]"
+        if not problem and not flops:
+            problem = "holds no flop"
         domain = graph.cell_domain(flops[0]) if flops else "none"
         if not problem and flops:
             strangers = [flop for flop in flops if graph.cell_domain(flop) != domain]
@@ -480,6 +492,71 @@ def trace_chains(graph, chains, args):
     return results, lines, failures
 
 
+# Scan-path netlist
+
+def scan_path_cells(graph, results):
+    """Chain flops and every buffer, inverter and clock gate on their scan, clock and enable paths."""
+    keep = set()
+    pending = []
+    for result in results:
+        for flop in result["flops"]:
+            keep.add(flop)
+            pending += [graph.net(flop, pin) for pin in ("SI", "CLK", "SE")]
+    pending += [graph.netlist.find(f"scan_out[{result['index']}]") for result in results]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        cell, _ = graph.driver.get(net, (None, None))
+        if cell is None or cell in keep and SCAN_FLOP.match(graph.master(cell)):
+            continue
+        master = graph.master(cell)
+        if BUFFER.match(master) or INVERTER.match(master):
+            keep.add(cell)
+            pending.append(graph.net(cell, "A"))
+        elif CLOCK_GATE.match(master):
+            keep.add(cell)
+            pending += [graph.net(cell, "CLK"), graph.net(cell, "SE")]
+        else:
+            raise CheckError(f"scan path through {cell} ({master}), which the scan-path simulation does not model")
+    return keep
+
+
+def verilog_net(name):
+    if name.startswith("1'b") or re.match(r"^[A-Za-z_]\w*(\[\d+\])?$", name):
+        return name
+    return f"\\{name} "
+
+
+def write_scan_paths(path, netlist, keep):
+    """The netlist cut down to the kept cells. Functional inputs of flops and gates are tied low."""
+    lines = [f"module {netlist.top} ({', '.join(netlist.ports)});"]
+    for port, direction in netlist.ports.items():
+        bounds = netlist.ranges.get(port)
+        lines.append(f"  {direction} {f'[{bounds[0]}:{bounds[1]}] ' if bounds else ''}{port};")
+    wires, cells = set(), []
+    for name in sorted(keep):
+        master, pins, directions = netlist.cells[name]
+        connections = []
+        for pin, bit in pins.items():
+            net = netlist.find(bit)
+            if (SCAN_FLOP.match(master) and pin == "D") or (CLOCK_GATE.match(master) and pin == "ENA"):
+                net = "1'b0"
+            if net not in netlist.port_bits and not net.startswith("1'b"):
+                wires.add(net)
+            connections.append(f".{pin}({verilog_net(net)})")
+        cells.append(f"  {master} {verilog_net(name)} ({', '.join(connections)});")
+    lines += [f"  wire {verilog_net(net)};" for net in sorted(wires)] + cells
+    for bit, (direction, _) in netlist.port_bits.items():
+        root = netlist.find(bit)
+        if direction == "output" and root != bit:
+            lines.append(f"  assign {verilog_net(bit)} = {verilog_net(root)};")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 # Simulation
 
 def write_models(path, masters, kit, primitives, project):
@@ -498,6 +575,9 @@ def write_models(path, masters, kit, primitives, project):
         # every flop sampling before any output moves.
         if re.match(r"^(DFF|SDF|DHL|DLL)", master):
             block = re.sub(r"\bbuf\s*\((QN?),", rf"buf #({CLOCK_TO_OUTPUT}) (\1,", block)
+        # The gates under this label only form conditions of the timing checks, which are not
+        # simulated. Dropping them halves the events of every flop.
+        block = re.sub(r"// Additional timing gates.*?(?=\bspecify\b)", "", block, flags=re.S)
         blocks.append(block)
     Path(path).write_text("\n\n".join(blocks) + "\n")
 
@@ -595,12 +675,18 @@ def simulate(netlist_path, netlist, results, chains, args, kit, primitives, proj
     rows = ["".join(str(patterns[index][cycle]) for index in reversed(range(chains))) for cycle in range(cycles)]
     (work / "pattern.mem").write_text("\n".join(rows) + "\n")
 
-    masters = {master for master, _, _ in netlist.cells.values()}
+    design = str(Path(netlist_path).resolve())
+    cells = set(netlist.cells)
+    if args.scope == "scan-paths":
+        cells = scan_path_cells(Graph(netlist), results)
+        design = str(work / "scan_paths.v")
+        write_scan_paths(design, netlist, cells)
+    masters = {netlist.cells[name][0] for name in cells}
     write_models(work / "cells.v", masters, kit, primitives, project)
     write_bench(work / "bench.v", netlist, chains, cycles, args)
     used_project = [str(path) for path in project_files
                     if any(name in masters for name, _ in module_blocks(path.read_text(errors="replace")))]
-    sources = [str(work / "bench.v"), str(work / "cells.v"), str(Path(netlist_path).resolve())] + used_project
+    sources = [str(work / "bench.v"), str(work / "cells.v"), design] + used_project
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
             raise CheckError(f"{tool} not found")
@@ -633,8 +719,8 @@ def simulate(netlist_path, netlist, results, chains, args, kit, primitives, proj
         else:
             line += ": exact"
         lines.append(line)
-    lines.append(f"simulation: {len(netlist.cells)} cells, {cycles} cycles, Icarus compile {compile_time:.1f} s, "
-                 f"run {run_time:.1f} s")
+    lines.append(f"simulation ({args.scope}): {len(cells)} of {len(netlist.cells)} cells, {cycles} cycles, "
+                 f"Icarus compile {compile_time:.1f} s, run {run_time:.1f} s")
     return lines, failures
 
 
@@ -655,6 +741,8 @@ def main():
     parser.add_argument("--margin", type=int, default=160, help="pattern bits beyond the longest chain")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--structure-only", action="store_true", help="trace the chains without simulating")
+    parser.add_argument("--scope", choices=["full", "scan-paths"], default="full",
+                        help="simulate every cell, or only the chains with their clock and scan enable trees")
     args = parser.parse_args()
     args.port_clock = [rule.split("=", 1) for rule in args.port_clock]
     if not args.work:

@@ -24,6 +24,12 @@ CASES = [
      SCAN + ["tests/cases/scan_fork.v", "--work", "build/tests/scan_fork"], 1, "SCAN SHIFT FAIL"),
     ("scan shift simulation rejects a clock gate closed in shift mode",
      SCAN + ["tests/cases/scan_gate_closed.v", "--work", "build/tests/scan_gate_closed"], 1, "bits wrong"),
+    ("scan-path simulation passes two sound chains",
+     SCAN + ["tests/cases/scan_good.v", "--scope", "scan-paths", "--work", "build/tests/scan_good_paths"],
+     0, "SCAN SHIFT PASS"),
+    ("scan-path simulation rejects a clock gate closed in shift mode",
+     SCAN + ["tests/cases/scan_gate_closed.v", "--scope", "scan-paths", "--work", "build/tests/scan_gate_closed_paths"],
+     1, "bits wrong"),
     ("scan check fails on a missing netlist", SCAN + ["tests/cases/missing.v"], 1, "SCAN SHIFT FAIL"),
     ("reset check passes a design whose control registers are reset",
      ["flow/reset_x_check.py", "tests/cases/reset_x_good.sv", "rtl/tre_reset_sync.sv"] + RESET
