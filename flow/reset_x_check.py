@@ -42,11 +42,40 @@ def top_ports(sources, top):
             width = int(high) - int(low) + 1 if high else 1
             ports.append((direction, name, width))
         if not ports:
+            # A netlist declares its ports in the body.
+            for direction, high, low, names in re.findall(
+                    r"^\s*(input|output)\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([\w\s,]+);", text, flags=re.M):
+                width = int(high) - int(low) + 1 if high else 1
+                ports += [(direction, name.strip(), width) for name in names.split(",")]
+        if not ports:
             raise CheckError(f"no ports parsed in the header of {top} in {source}")
         for name in re.findall(r"\b(?:input|output)\s+(?:logic|wire|reg)?\s*\[([^\]]*[A-Za-z_][^\]]*)\]", body):
             raise CheckError(f"port width [{name}] of {top} is not a number")
         return ports
     raise CheckError(f"module {top} not found in the sources")
+
+
+def cell_models(netlist_path, work):
+    """The kit's models of the netlist's cells, written under work, and the project's models that it uses."""
+    import scan_shift_check as scan
+    try:
+        kit, primitives, project, project_files = scan.read_models()
+        directions = {}
+
+        def directions_of(master):
+            if master not in directions:
+                block = scan.model_for(master, kit, project)
+                directions[master] = scan.port_directions(block) if block else None
+            return directions[master]
+
+        netlist = scan.read_netlist(netlist_path, directions_of)
+    except scan.CheckError as error:
+        raise CheckError(str(error))
+    masters = {master for master, _, _ in netlist.cells.values()}
+    scan.write_models(work / "cells.v", masters, kit, primitives, project)
+    used = [str(path) for path in project_files
+            if any(name in masters for name, _ in scan.module_blocks(path.read_text(errors="replace")))]
+    return [str(work / "cells.v")] + used
 
 
 def release_moment(ring_phase):
@@ -172,11 +201,14 @@ def main():
     parser.add_argument("--count", nargs="*", default=["timebase"], help="inputs that count up each core cycle")
     parser.add_argument("--ring-phase", type=float, default=1730.0, help="ring clock offset in ps")
     parser.add_argument("--cycles", type=int, default=400, help="core cycles checked after the release")
+    parser.add_argument("--netlist", help="gate-level netlist to check in place of the RTL, with the kit's cell models")
     parser.add_argument("--work", default="build/reset_x/tre_engine")
     parser.add_argument("--report")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     sources = [str(Path(source).resolve()) for source in args.sources] or default_sources()
+    if args.netlist:
+        sources = [str(Path(args.netlist).resolve())]
 
     lines, failures = [], []
     try:
@@ -188,6 +220,8 @@ def main():
                 raise CheckError(f"{tool} not found")
         work = Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
+        if args.netlist:
+            sources = cell_models(sources[0], work) + sources
         ports = top_ports(sources, args.top)
         write_bench(work / "bench.sv", args.top, ports, args)
 
