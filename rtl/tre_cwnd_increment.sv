@@ -15,14 +15,26 @@ module tre_cwnd_increment (
   localparam logic [19:0] WINDOW_MAX = 20'hF_FFFF;
 
   // leading one, one-hot; an empty window counts as bit 0
+  // The ORs of all higher bits come from a suffix tree, so the leading one
+  // settles in five OR levels instead of a chain.
+  logic [19:0] upper [6];
   logic [19:0] above;
   logic [19:0] lead;
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 20; bit_index++) begin
-      above[bit_index] = (window >> (bit_index + 1)) != 20'd0;
+    upper[0] = window;
+    for (int level = 1; level <= 5; level++) begin
+      for (int bit_index = 0; bit_index < 20; bit_index++) begin
+        if (bit_index + (1 << (level - 1)) < 20) begin
+          upper[level][bit_index] = upper[level - 1][bit_index] || upper[level - 1][bit_index + (1 << (level - 1))];
+        end else begin
+          upper[level][bit_index] = upper[level - 1][bit_index];
+        end
+      end
     end
   end
+
+  assign above = {1'b0, upper[5][19:1]};
 
   always_comb begin
     for (int bit_index = 1; bit_index < 20; bit_index++) begin
@@ -57,8 +69,6 @@ module tre_cwnd_increment (
   logic [33:0] term_one;
   logic [33:0] total;
   logic        below_one;
-  logic [20:0] step_one;
-  logic [29:0] sum;
 
   assign term_window = {10'd0, window, 4'd0};
   assign term_eight = (fraction == 2'd0) ? {2'd0, scaled, 4'd0} : {3'd0, scaled, 3'd0};
@@ -74,10 +84,25 @@ module tre_cwnd_increment (
 
   assign total = term_window + term_eight + term_small + term_one;
 
-  // A scaled square of 0 or 1 gives an increment of exactly 1.
-  assign below_one = scaled[27:1] == 27'd0;
+  // A scaled square of 0 or 1 gives an increment of exactly 1. Which
+  // leading-one positions do that is known from the square alone, so the
+  // test is one select off the leading one rather than a compare after the
+  // shift.
+  logic [19:0] tiny;
+  logic [20:0] step_one;
+  logic [19:0] total_window;
+  logic [19:0] one_window;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 20; bit_index++) begin
+      tiny[bit_index] = (mss_sq >> (bit_index + 1)) == 28'd0;
+    end
+  end
+
+  assign below_one = (lead & tiny) != 20'd0;
   assign step_one = {1'b0, window} + 21'd1;
-  assign sum = below_one ? {9'd0, step_one} : total[33:4];
-  assign advanced = (sum[29:20] != '0) ? WINDOW_MAX : sum[19:0];
+  assign total_window = (total[33:24] != '0) ? WINDOW_MAX : total[23:4];
+  assign one_window = step_one[20] ? WINDOW_MAX : step_one[19:0];
+  assign advanced = below_one ? one_window : total_window;
 
 endmodule

@@ -236,10 +236,20 @@ module tre_lane
   logic [19:0]          partial_window5;
   logic                 follow5;
   logic                 second5;
-  logic [19:0]          window5;
-  logic [19:0]          ssthresh5;
-  logic [1:0]           phase5;
-  logic [1:0]           dupcnt5;
+  logic [19:0]          own_window_next5;
+  logic [19:0]          own_ssthresh_next5;
+  logic [1:0]           own_phase_next5;
+  logic [1:0]           own_dupcnt_next5;
+  logic                 own_enter5;
+  logic                 own_leave5;
+  logic                 own_retx_request5;
+  logic [19:0]          ahead_window_next5;
+  logic [19:0]          ahead_ssthresh_next5;
+  logic [1:0]           ahead_phase_next5;
+  logic [1:0]           ahead_dupcnt_next5;
+  logic                 ahead_enter5;
+  logic                 ahead_leave5;
+  logic                 ahead_retx_request5;
   logic [19:0]          recover5;
   logic [19:0]          send_end5;
   logic [19:0]          window_next5;
@@ -650,6 +660,9 @@ module tre_lane
     end
   end
 
+  // The window rules run on the state read for this entry and on the state
+  // left by the entry one place ahead, and the follow select picks a result
+  // at the end, so it stays off the loop's arithmetic.
   tre_window_update window_update (
     .flight                     (stage_flight),
     .mss                        (cfg_mss),
@@ -659,26 +672,64 @@ module tre_lane
     .entry_recovery_window      (entry_recovery_window5),
     .partial_window             (partial_window5),
     .pass                       (stage_pass[4]),
-    .ack_sequence                 (stage_sequence[4]),
+    .ack_sequence               (stage_sequence[4]),
     .ece                        (stage_ece[4]),
     .dup                        (stage_dup[4]),
-    .window                     (window5),
-    .ssthresh                   (ssthresh5),
-    .phase                      (phase5),
-    .dupcnt                     (dupcnt5),
+    .window                     (stage_window[4]),
+    .ssthresh                   (stage_ssthresh[4]),
+    .phase                      (stage_phase[4]),
+    .dupcnt                     (stage_dupcnt[4]),
     .recover                    (recover5),
     .held_entry_ssthresh        (entry_ssthresh5),
     .held_entry_recovery_window (entry_recovery_window5),
     .held_partial_window        (partial_window5),
     .mss_sq                     (cfg_mss_sq),
-    .window_next                (window_next5),
-    .ssthresh_next              (ssthresh_next5),
-    .phase_next                 (phase_next5),
-    .dupcnt_next                (dupcnt_next5),
-    .enter                      (enter5),
-    .leave                      (leave5),
-    .retx_request               (retx_request5)
+    .window_next                (own_window_next5),
+    .ssthresh_next              (own_ssthresh_next5),
+    .phase_next                 (own_phase_next5),
+    .dupcnt_next                (own_dupcnt_next5),
+    .enter                      (own_enter5),
+    .leave                      (own_leave5),
+    .retx_request               (own_retx_request5)
   );
+
+  tre_window_update window_update_ahead (
+    .flight                     (stage_flight),
+    .mss                        (cfg_mss),
+    .mss2                       (cfg_mss2),
+    .mss3                       (cfg_mss3),
+    .entry_ssthresh             (),
+    .entry_recovery_window      (),
+    .partial_window             (),
+    .pass                       (stage_pass[4]),
+    .ack_sequence               (stage_sequence[4]),
+    .ece                        (stage_ece[4]),
+    .dup                        (stage_dup[4]),
+    .window                     (stage_window[5]),
+    .ssthresh                   (stage_ssthresh[5]),
+    .phase                      (stage_phase[5]),
+    .dupcnt                     (stage_dupcnt[5]),
+    .recover                    (recover5),
+    .held_entry_ssthresh        (entry_ssthresh5),
+    .held_entry_recovery_window (entry_recovery_window5),
+    .held_partial_window        (partial_window5),
+    .mss_sq                     (cfg_mss_sq),
+    .window_next                (ahead_window_next5),
+    .ssthresh_next              (ahead_ssthresh_next5),
+    .phase_next                 (ahead_phase_next5),
+    .dupcnt_next                (ahead_dupcnt_next5),
+    .enter                      (ahead_enter5),
+    .leave                      (ahead_leave5),
+    .retx_request               (ahead_retx_request5)
+  );
+
+  assign window_next5 = follow5 ? ahead_window_next5 : own_window_next5;
+  assign ssthresh_next5 = follow5 ? ahead_ssthresh_next5 : own_ssthresh_next5;
+  assign phase_next5 = follow5 ? ahead_phase_next5 : own_phase_next5;
+  assign dupcnt_next5 = follow5 ? ahead_dupcnt_next5 : own_dupcnt_next5;
+  assign enter5 = follow5 ? ahead_enter5 : own_enter5;
+  assign leave5 = follow5 ? ahead_leave5 : own_leave5;
+  assign retx_request5 = follow5 ? ahead_retx_request5 : own_retx_request5;
 
   always_ff @(posedge clk) begin
     stage_released[4] <= released4;
@@ -707,21 +758,11 @@ module tre_lane
   assign ahead_follows5 = source_released[5][1];
 
   always_comb begin
-    window5 = stage_window[4];
-    ssthresh5 = stage_ssthresh[4];
-    phase5 = stage_phase[4];
-    dupcnt5 = stage_dupcnt[4];
     recover5 = stage_recover[4];
     send_end5 = stage_send_end[4];
     if (second5) begin
       recover5 = stage_recover[6];
       send_end5 = stage_send_end[6];
-    end
-    if (follow5) begin
-      window5 = stage_window[5];
-      ssthresh5 = stage_ssthresh[5];
-      phase5 = stage_phase[5];
-      dupcnt5 = stage_dupcnt[5];
     end
     if (source_recover[4][1]) begin
       if (stage_enter) begin

@@ -34,33 +34,29 @@ module tre_rtt_update (
   assign scaled = held_elapsed >> rtt_shift;
   assign sample = (scaled[31:16] != '0) ? 16'hFFFF : scaled[15:0];
 
+  // Both gains are applied in one carry-save sum each, scaled up so that the
+  // shifts of the reference come out as exact floors. Neither result can
+  // leave 16 bits when srtt is not zero, and srtt only reaches zero for
+  // srtt = 1 and a zero sample, so the clamps reduce to that one case.
   function automatic logic [31:0] smoothed(logic [15:0] sample_value, logic [15:0] srtt_value, logic [15:0] rttvar_value);
-    logic [16:0] difference;
-    logic [16:0] reverse;
-    logic [16:0] magnitude;
-    logic [16:0] variance_sum;
-    logic [17:0] srtt_sum;
+    logic [17:0] variance_rise;
+    logic [17:0] variance_fall;
+    logic [18:0] srtt_scaled;
+    logic        sample_above;
+    logic        srtt_floor;
     logic [15:0] srtt_result;
     logic [15:0] rttvar_result;
-    difference = {1'b0, sample_value} - {1'b0, srtt_value};
-    reverse = {1'b0, srtt_value} - {1'b0, sample_value};
-    magnitude = difference[16] ? reverse : difference;
-    variance_sum = {1'b0, rttvar_value} - {3'd0, rttvar_value[15:2]} + {2'd0, magnitude[16:2]};
-    srtt_sum = {2'd0, srtt_value} + {{4{difference[16]}}, difference[16:3]};
+    variance_rise = {rttvar_value, 2'd0} - {rttvar_value[15:2], 2'd0} + {2'd0, sample_value} - {2'd0, srtt_value};
+    variance_fall = {rttvar_value, 2'd0} - {rttvar_value[15:2], 2'd0} + {2'd0, srtt_value} - {2'd0, sample_value};
+    srtt_scaled = {srtt_value, 3'd0} - {3'd0, srtt_value} + {3'd0, sample_value};
+    sample_above = sample_value >= srtt_value;
+    srtt_floor = (srtt_value == 16'd1) && (sample_value == 16'd0);
     if (srtt_value == 16'd0) begin
       srtt_result = (sample_value == 16'd0) ? 16'd1 : sample_value;
       rttvar_result = {1'b0, sample_value[15:1]};
     end else begin
-      rttvar_result = variance_sum[16] ? 16'hFFFF : variance_sum[15:0];
-      if (srtt_sum[17]) begin
-        srtt_result = 16'd1;
-      end else if (srtt_sum[16]) begin
-        srtt_result = 16'hFFFF;
-      end else if (srtt_sum[15:0] == 16'd0) begin
-        srtt_result = 16'd1;
-      end else begin
-        srtt_result = srtt_sum[15:0];
-      end
+      rttvar_result = sample_above ? variance_rise[17:2] : variance_fall[17:2];
+      srtt_result = {srtt_scaled[18:4], srtt_scaled[3] || srtt_floor};
     end
     return {rttvar_result, srtt_result};
   endfunction
