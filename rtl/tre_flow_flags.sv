@@ -50,9 +50,12 @@ module tre_flow_flags (
   input  logic       pace_write_age_clear,
   input  logic       age_advance,
 
-  // pop side
-  input  logic       pop_valid,
-  input  logic       pop_release,
+  // pop side, by source
+  input  logic       due_take,
+  input  logic [7:0] due_flow,
+  input  logic       cal_take,
+  input  logic       cal_dead,
+  input  logic [7:0] cal_flow,
   input  logic [7:0] pop_flow,
   output logic [2:0] pop_gsize,
   output logic       pop_retx,
@@ -83,7 +86,8 @@ module tre_flow_flags (
 
   // one-hot decodes
   logic [FLOWS-1:0] cmd_hit;
-  logic [FLOWS-1:0] pop_select;
+  logic [FLOWS-1:0] due_select;
+  logic [FLOWS-1:0] cal_select;
   logic [FLOWS-1:0] grant_select;
   logic [FLOWS-1:0] pace_select;
 
@@ -92,9 +96,16 @@ module tre_flow_flags (
     .select (cmd_hit)
   );
 
-  tre_flow_decode pop_decode (
-    .flow   (pop_flow),
-    .select (pop_select)
+  // A pop is decoded from each source, so the decode does not wait for the
+  // pop side's source choice.
+  tre_flow_decode due_decode (
+    .flow   (due_flow),
+    .select (due_select)
+  );
+
+  tre_flow_decode cal_decode (
+    .flow   (cal_flow),
+    .select (cal_select)
   );
 
   tre_flow_decode grant_decode (
@@ -114,7 +125,7 @@ module tre_flow_flags (
 
   assign open_hit = cmd_hit & {FLOWS{cmd_open}};
   assign close_hit = cmd_hit & {FLOWS{cmd_close}};
-  assign pop_hit = pop_select & {FLOWS{pop_valid && pop_release}};
+  assign pop_hit = (due_select & {FLOWS{due_take}}) | (cal_select & {FLOWS{cal_take && !cal_dead}});
   assign grant_hit = grant_select & open & {FLOWS{grant_write}};
   assign pace_hit = pace_select & {FLOWS{pace_write}};
 

@@ -98,7 +98,9 @@ module tre_lane
   logic             stage_ece [2:4];
   logic             stage_dup [2:4];
   logic             stage_sample_valid [2:4];
-  logic [31:0]      stage_elapsed;
+  logic [16:0]      stage_elapsed_low;
+  logic [15:0]      stage_elapsed_high;
+  logic [15:0]      stage_elapsed_high_borrow;
   logic [15:0]      stage_sample [3:4];
   logic [31:0]      stage_now [2:10];
 
@@ -163,7 +165,10 @@ module tre_lane
   logic                 entry_accept;
   logic [DEPTH:1]       source_match;
   logic [DEPTH:1]       source_pick;
-  logic [31:0]          elapsed;
+  logic [16:0]          elapsed_low;
+  logic [15:0]          elapsed_high;
+  logic [15:0]          elapsed_high_borrow;
+  logic                 elapsed_negative;
 
   // flag reads and writes
   logic                 view_pending;
@@ -201,7 +206,18 @@ module tre_lane
   logic [19:0]          released4;
   logic                 from_entry4;
   logic [19:0]          source_released4;
-  logic [19:0]          source_waiting4;
+  logic [19:0]          early_released3;
+  logic [19:0]          early_waiting3;
+  logic [19:0]          early_released;
+  logic                 early_waiting_any;
+  logic [19:0]          early_popped_released;
+  logic [19:0]          early_kept_flight;
+  logic [19:0]          early_popped_flight;
+  logic                 near4;
+  logic                 near_waiting_any4;
+  logic                 source_waiting_any4;
+  logic [19:0]          kept_flight_clean4;
+  logic [19:0]          cleared_flight_clean4;
   logic [19:0]          mss_multiple [5];
   logic [19:0]          kept_flight4;
   logic [19:0]          popped_released4;
@@ -228,7 +244,6 @@ module tre_lane
   logic [31:0]          next_send4;
   logic [1:0]           next_phase4;
   logic                 next_stale4;
-  logic [19:0]          flight_raw4;
 
   // cycle 5
   logic [19:0]          entry_ssthresh5;
@@ -351,8 +366,11 @@ module tre_lane
     .pace_write_stale      (stale_next),
     .pace_write_age_clear  (paced),
     .age_advance           (age_advance),
-    .pop_valid             (pop_valid),
-    .pop_release           (pop_release),
+    .due_take              (due_take),
+    .due_flow              (due_flow),
+    .cal_take              (cal_take),
+    .cal_dead              (cal_dead),
+    .cal_flow              (cal_flow),
     .pop_flow              (pop_flow),
     .pop_gsize             (pop_gsize),
     .pop_retx              (pop_retx),
@@ -402,21 +420,26 @@ module tre_lane
   end
 
   tre_rtt_update rtt (
-    .now          (capture_now),
-    .echo         (capture_echo),
-    .elapsed      (elapsed),
-    .held_elapsed (stage_elapsed),
-    .rtt_shift    (cfg_rtt_shift),
-    .sample       (rtt_sample),
-    .sample_valid (stage_sample_valid[4]),
-    .held_sample  (stage_sample[4]),
-    .follow       (source_rtt[4][1]),
-    .srtt         (stage_srtt[4]),
-    .rttvar       (stage_rttvar[4]),
-    .srtt_ahead   (stage_srtt[5]),
-    .rttvar_ahead (stage_rttvar[5]),
-    .srtt_next    (rtt_srtt_next),
-    .rttvar_next  (rtt_rttvar_next)
+    .now                      (capture_now),
+    .echo                     (capture_echo),
+    .elapsed_low              (elapsed_low),
+    .elapsed_high             (elapsed_high),
+    .elapsed_high_borrow      (elapsed_high_borrow),
+    .held_elapsed_low         (stage_elapsed_low),
+    .held_elapsed_high        (stage_elapsed_high),
+    .held_elapsed_high_borrow (stage_elapsed_high_borrow),
+    .negative                 (elapsed_negative),
+    .rtt_shift                (cfg_rtt_shift),
+    .sample                   (rtt_sample),
+    .sample_valid             (stage_sample_valid[4]),
+    .held_sample              (stage_sample[4]),
+    .follow                   (source_rtt[4][1]),
+    .srtt                     (stage_srtt[4]),
+    .rttvar                   (stage_rttvar[4]),
+    .srtt_ahead               (stage_srtt[5]),
+    .rttvar_ahead             (stage_rttvar[5]),
+    .srtt_next                (rtt_srtt_next),
+    .rttvar_next              (rtt_rttvar_next)
   );
 
   // valid and flow of every stage
@@ -453,8 +476,10 @@ module tre_lane
     stage_sequence[2] <= capture_sequence;
     stage_ece[2] <= capture_ece;
     stage_dup[2] <= capture_dup;
-    stage_sample_valid[2] <= capture_valid && !capture_dup && !elapsed[31];
-    stage_elapsed <= elapsed;
+    stage_sample_valid[2] <= capture_valid && !capture_dup;
+    stage_elapsed_low <= elapsed_low;
+    stage_elapsed_high <= elapsed_high;
+    stage_elapsed_high_borrow <= elapsed_high_borrow;
     stage_now[2] <= capture_now;
     for (int stage = 3; stage <= LAST; stage++) begin
       stage_flow[stage] <= stage_flow[stage - 1];
@@ -485,8 +510,9 @@ module tre_lane
       stage_sequence[stage] <= stage_sequence[stage - 1];
       stage_ece[stage] <= stage_ece[stage - 1];
       stage_dup[stage] <= stage_dup[stage - 1];
-      stage_sample_valid[stage] <= stage_sample_valid[stage - 1];
     end
+    stage_sample_valid[3] <= stage_sample_valid[2] && !elapsed_negative;
+    stage_sample_valid[4] <= stage_sample_valid[3];
     stage_sample[3] <= rtt_sample;
     stage_sample[4] <= stage_sample[3];
   end
@@ -527,7 +553,9 @@ module tre_lane
   assign fresh4 = stage_fresh[3];
 
   // A pop or close at the end of this cycle is part of the entry's view.
-  assign cleared_here = (pop_valid && pop_release && (pop_flow == stage_flow[3])) || (cmd_close && (cmd_flow == stage_flow[3]));
+  // The pop is matched per source, so the compare does not wait for the
+  // pop side's source choice.
+  assign cleared_here = (due_take && (due_flow == stage_flow[3])) || (cal_take && !cal_dead && (cal_flow == stage_flow[3])) || (cmd_close && (cmd_flow == stage_flow[3]));
   assign pending4 = view_pending && !cleared_here;
 
   // The pop and close compares settle late, so every value they touch is
@@ -542,26 +570,42 @@ module tre_lane
   // selects.
   assign from_entry4 = stage_from_entry;
 
+  // An entry two to six places ahead has its released end and waiting grant
+  // settled a cycle early, so they are picked and summed in cycle 3. Only
+  // the entry one place ahead is summed in this cycle.
   always_comb begin
-    source_released4 = 20'd0;
-    source_waiting4 = 20'd0;
-    for (int distance = 1; distance <= 6; distance++) begin
-      if (source_released[3][distance]) begin
-        source_released4 = stage_released[distance + 3];
-        source_waiting4 = stage_waiting[distance + 3];
+    early_released3 = 20'd0;
+    early_waiting3 = 20'd0;
+    for (int distance = 2; distance <= 6; distance++) begin
+      if (source_released[2][distance]) begin
+        early_released3 = stage_released[distance + 2];
+        early_waiting3 = (distance == 2) ? waiting5 : stage_waiting[distance + 2];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    early_released <= early_released3;
+    early_waiting_any <= early_waiting3 != 20'd0;
+    early_popped_released <= early_released3 + early_waiting3;
+    early_kept_flight <= early_released3 - stage_sequence[2];
+    early_popped_flight <= early_released3 + early_waiting3 - stage_sequence[2];
+  end
+
+  assign near4 = source_released[3][1];
+  assign near_waiting_any4 = stage_waiting[4] != 20'd0;
+  assign source_waiting_any4 = near4 ? near_waiting_any4 : early_waiting_any;
+  assign source_released4 = near4 ? stage_released[4] : early_released;
+  assign popped_released4 = near4 ? (stage_released[4] + stage_waiting[4]) : early_popped_released;
+  assign kept_flight4 = near4 ? (stage_released[4] - stage_sequence[3]) : early_kept_flight;
+  assign popped_flight4 = near4 ? (stage_released[4] + stage_waiting[4] - stage_sequence[3]) : early_popped_flight;
 
   assign mss_multiple[0] = 20'd0;
   assign mss_multiple[1] = mss1;
   assign mss_multiple[2] = cfg_mss2;
   assign mss_multiple[3] = cfg_mss3;
   assign mss_multiple[4] = cfg_mss4;
-  assign kept_flight4 = source_released4 - stage_sequence[3];
-  assign popped_released4 = source_released4 + source_waiting4;
-  assign popped_flight4 = source_released4 + source_waiting4 - stage_sequence[3];
-  assign kept_popped4 = (source_waiting4 != 20'd0) && !view_pending;
+  assign kept_popped4 = source_waiting_any4 && !view_pending;
 
   always_comb begin
     for (int segs = 0; segs <= 4; segs++) begin
@@ -584,16 +628,17 @@ module tre_lane
     end else begin
       kept_released4 = kept_popped4 ? popped_released4 : source_released4;
       kept_flight_raw4 = kept_popped4 ? popped_flight4 : kept_flight4;
-      cleared_released4 = (source_waiting4 != 20'd0) ? popped_released4 : source_released4;
-      cleared_flight_raw4 = (source_waiting4 != 20'd0) ? popped_flight4 : kept_flight4;
+      cleared_released4 = source_waiting_any4 ? popped_released4 : source_released4;
+      cleared_flight_raw4 = source_waiting_any4 ? popped_flight4 : kept_flight4;
     end
   end
 
-  assign released4 = cleared_here ? cleared_released4 : kept_released4;
-  assign flight_raw4 = cleared_here ? cleared_flight_raw4 : kept_flight_raw4;
-
   // ack beyond the released data counts as nothing in flight
-  assign flight4 = flight_raw4[19] ? 20'd0 : flight_raw4;
+  assign kept_flight_clean4 = kept_flight_raw4[19] ? 20'd0 : kept_flight_raw4;
+  assign cleared_flight_clean4 = cleared_flight_raw4[19] ? 20'd0 : cleared_flight_raw4;
+
+  assign released4 = cleared_here ? cleared_released4 : kept_released4;
+  assign flight4 = cleared_here ? cleared_flight_clean4 : kept_flight_clean4;
 
   // window, send end and recover point
   always_comb begin

@@ -8,11 +8,16 @@ module tre_rtt_update (
   // cycle 2
   input  logic [31:0] now,
   input  logic [31:0] echo,
-  output logic [31:0] elapsed,
+  output logic [16:0] elapsed_low,
+  output logic [15:0] elapsed_high,
+  output logic [15:0] elapsed_high_borrow,
 
   // cycle 3
-  input  logic [31:0] held_elapsed,
+  input  logic [16:0] held_elapsed_low,
+  input  logic [15:0] held_elapsed_high,
+  input  logic [15:0] held_elapsed_high_borrow,
   input  logic [3:0]  rtt_shift,
+  output logic        negative,
   output logic [15:0] sample,
 
   // cycle 5
@@ -27,11 +32,18 @@ module tre_rtt_update (
   output logic [15:0] rttvar_next
 );
 
-  assign elapsed = now - echo;
+  // The elapsed time is a carry-select subtract: both upper halves are formed
+  // in cycle 2 and the lower half's borrow picks one in cycle 3.
+  assign elapsed_low = {1'b0, now[15:0]} - {1'b0, echo[15:0]};
+  assign elapsed_high = now[31:16] - echo[31:16];
+  assign elapsed_high_borrow = now[31:16] - echo[31:16] - 16'd1;
 
+  logic [31:0] elapsed;
   logic [31:0] scaled;
 
-  assign scaled = held_elapsed >> rtt_shift;
+  assign elapsed = {held_elapsed_low[16] ? held_elapsed_high_borrow : held_elapsed_high, held_elapsed_low[15:0]};
+  assign negative = elapsed[31];
+  assign scaled = elapsed >> rtt_shift;
   assign sample = (scaled[31:16] != '0) ? 16'hFFFF : scaled[15:0];
 
   // Both gains are applied in one carry-save sum each, scaled up so that the
