@@ -17,11 +17,14 @@ module tre_flow_flags (
   input  logic [7:0] cmd_flow,
   output logic       cmd_flow_open,
 
-  // lookup
+  // lookup, read for both candidate flows
+  input  logic [7:0] capture_flow,
+  output logic       capture_open,
+  output logic       capture_new,
+  output logic       regrant_open,
+  output logic       regrant_new,
+  output logic       regrant_still,
   input  logic [7:0] lookup_flow,
-  output logic       lookup_open,
-  output logic       lookup_new,
-  output logic       lookup_regrant,
   input  logic       lookup_clear_new,
   input  logic       lookup_clear_regrant,
 
@@ -228,9 +231,11 @@ module tre_flow_flags (
 
   // reads
   assign cmd_flow_open = open[cmd_flow];
-  assign lookup_open = open[lookup_flow];
-  assign lookup_new = fresh[lookup_flow];
-  assign lookup_regrant = regrant[lookup_flow];
+  assign capture_open = open[capture_flow];
+  assign capture_new = fresh[capture_flow];
+  assign regrant_open = open[regrant_flow];
+  assign regrant_new = fresh[regrant_flow];
+  assign regrant_still = regrant[regrant_flow];
   assign view_pending = pending[view_flow];
   assign view_gsize = gsize[view_flow];
   assign view_spare = spare[view_flow];

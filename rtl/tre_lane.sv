@@ -153,9 +153,6 @@ module tre_lane
   logic [31:0]          capture_echo;
   logic [31:0]          capture_now;
   logic [7:0]           lookup_flow;
-  logic                 lookup_open;
-  logic                 lookup_new;
-  logic                 lookup_regrant;
   logic                 ack_accept;
   logic                 regrant_take;
   logic                 pass_accept;
@@ -163,8 +160,18 @@ module tre_lane
   logic [7:0]           regrant_flow;
   logic                 lane_match;
   logic                 entry_accept;
+  logic [DEPTH:1]       capture_match;
+  logic [DEPTH:1]       regrant_match;
+  logic [DEPTH:1]       capture_pick;
+  logic [DEPTH:1]       regrant_pick;
   logic [DEPTH:1]       source_match;
   logic [DEPTH:1]       source_pick;
+  logic                 capture_open;
+  logic                 capture_new;
+  logic                 regrant_open;
+  logic                 regrant_new;
+  logic                 regrant_still;
+  logic [7:0]           stage_view_flow;
   logic [16:0]          elapsed_low;
   logic [15:0]          elapsed_high;
   logic [15:0]          elapsed_high_borrow;
@@ -339,13 +346,16 @@ module tre_lane
     .cmd_close             (cmd_close),
     .cmd_flow              (cmd_flow),
     .cmd_flow_open         (cmd_flow_open),
+    .capture_flow          (capture_flow[7:0]),
+    .capture_open          (capture_open),
+    .capture_new           (capture_new),
+    .regrant_open          (regrant_open),
+    .regrant_new           (regrant_new),
+    .regrant_still         (regrant_still),
     .lookup_flow           (lookup_flow),
-    .lookup_open           (lookup_open),
-    .lookup_new            (lookup_new),
-    .lookup_regrant        (lookup_regrant),
     .lookup_clear_new      (capture_valid && lane_match),
     .lookup_clear_regrant  (capture_valid ? lane_match : regrant_valid),
-    .view_flow             (stage_flow[3]),
+    .view_flow             (stage_view_flow),
     .view_pending          (view_pending),
     .view_gsize            (view_gsize),
     .view_spare            (view_spare),
@@ -380,34 +390,42 @@ module tre_lane
 
   // cycle 2: lookup
 
-  // The new and regrant flags are cleared without waiting for the open flag,
-  // because neither can be set on a closed flow.
+  // The flags and the source are looked up for the captured flow and for
+  // the regrant candidate side by side, and capture_valid picks one at the
+  // end. The new and regrant flags are cleared without waiting for the open
+  // flag, because neither can be set on a closed flow.
   assign lookup_flow = capture_valid ? capture_flow[7:0] : regrant_flow;
   assign lane_match = capture_flow[8] == LANE[0];
-  assign ack_accept = capture_valid && lane_match && lookup_open;
-  assign regrant_take = !capture_valid && regrant_valid && lookup_regrant;
-  assign pass_accept = regrant_take && lookup_open && !lookup_new;
+  assign ack_accept = capture_valid && lane_match && capture_open;
+  assign regrant_take = !capture_valid && regrant_valid && regrant_still;
+  assign pass_accept = regrant_take && regrant_open && !regrant_new;
   assign entry_accept = ack_accept || pass_accept;
 
   // youngest older entry of the same flow
   always_comb begin
     for (int distance = 1; distance <= DEPTH; distance++) begin
-      source_match[distance] = stage_valid[distance + 1] && (stage_flow[distance + 1] == lookup_flow);
+      capture_match[distance] = stage_valid[distance + 1] && (stage_flow[distance + 1] == capture_flow[7:0]);
+      regrant_match[distance] = stage_valid[distance + 1] && (stage_flow[distance + 1] == regrant_flow);
     end
   end
 
   always_comb begin
-    source_pick = '0;
+    capture_pick = '0;
+    regrant_pick = '0;
     for (int distance = DEPTH; distance >= 1; distance--) begin
-      if (source_match[distance]) begin
-        source_pick = '0;
-        source_pick[distance] = 1'b1;
+      if (capture_match[distance]) begin
+        capture_pick = '0;
+        capture_pick[distance] = 1'b1;
+      end
+      if (regrant_match[distance]) begin
+        regrant_pick = '0;
+        regrant_pick[distance] = 1'b1;
       end
     end
-    if (ack_accept && lookup_new) begin
-      source_pick = '0;
-    end
   end
+
+  assign source_match = capture_valid ? capture_match : regrant_match;
+  assign source_pick = capture_valid ? capture_pick : regrant_pick;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -464,15 +482,16 @@ module tre_lane
     // Each group of forwarding muxes has its own copy of the source select so
     // that no select bit drives more than one group. The copies are masked
     // by different terms that hold for every accepted entry, which keeps
-    // synthesis from merging them back into one register.
-    source_window[2] <= source_pick & {DEPTH{entry_accept}};
+    // synthesis from merging them back into one register. A first ack of a
+    // flow has no source, and that is applied on the way into cycle 3.
+    source_window[2] <= source_pick & {DEPTH{capture_valid ? lane_match : regrant_valid}};
     source_released[2] <= source_pick & {DEPTH{capture_valid || regrant_valid}};
-    source_recover[2] <= source_pick & {DEPTH{lookup_open}};
+    source_recover[2] <= source_pick & {DEPTH{lane_match || !capture_valid || regrant_valid}};
     source_rtt[2] <= source_pick & {DEPTH{lane_match || !capture_valid}};
     source_next_send[2] <= source_pick & {DEPTH{lane_match || regrant_valid}};
-    stage_fresh[2] <= ack_accept && lookup_new;
-    stage_behind_second[2] <= source_match[2] && !(ack_accept && lookup_new);
-    stage_behind_third[2] <= source_match[3] && !(ack_accept && lookup_new);
+    stage_fresh[2] <= ack_accept && capture_new;
+    stage_behind_second[2] <= source_match[2];
+    stage_behind_third[2] <= source_match[3];
     stage_sequence[2] <= capture_sequence;
     stage_ece[2] <= capture_ece;
     stage_dup[2] <= capture_dup;
@@ -484,27 +503,35 @@ module tre_lane
     for (int stage = 3; stage <= LAST; stage++) begin
       stage_flow[stage] <= stage_flow[stage - 1];
     end
-    for (int stage = 3; stage <= 10; stage++) begin
-      stage_pass[stage] <= stage_pass[stage - 1];
+    stage_source[3] <= stage_source[2] & {DEPTH{!stage_fresh[2]}};
+    source_next_send[3] <= source_next_send[2] & {DEPTH{!stage_fresh[2]}};
+    for (int stage = 4; stage <= 10; stage++) begin
       stage_source[stage] <= stage_source[stage - 1];
       source_next_send[stage] <= source_next_send[stage - 1];
+    end
+    for (int stage = 3; stage <= 10; stage++) begin
+      stage_pass[stage] <= stage_pass[stage - 1];
       stage_now[stage] <= stage_now[stage - 1];
     end
-    for (int stage = 3; stage <= 5; stage++) begin
+    source_window[3] <= source_window[2] & {DEPTH{!stage_fresh[2]}};
+    source_released[3] <= source_released[2] & {DEPTH{!stage_fresh[2]}};
+    source_recover[3] <= source_recover[2] & {DEPTH{!stage_fresh[2]}};
+    for (int stage = 4; stage <= 5; stage++) begin
       source_window[stage] <= source_window[stage - 1];
       source_released[stage] <= source_released[stage - 1];
       source_recover[stage] <= source_recover[stage - 1];
     end
-    source_rtt[3] <= source_rtt[2];
+    source_rtt[3] <= source_rtt[2] & {DEPTH{!stage_fresh[2]}};
     source_rtt[4] <= source_rtt[3];
-    stage_from_entry <= |source_released[2][6:1];
+    stage_from_entry <= (|source_released[2][6:1]) && !stage_fresh[2];
     for (int segs = 0; segs <= 4; segs++) begin
       stage_sequence_plus[segs] <= stage_sequence[2] + mss_multiple[segs];
     end
     stage_fresh[3] <= stage_fresh[2];
-    stage_behind_second[3] <= stage_behind_second[2];
+    stage_view_flow <= stage_flow[2] & {8{stage_valid[2]}};
+    stage_behind_second[3] <= stage_behind_second[2] && !stage_fresh[2];
     stage_behind_second[4] <= stage_behind_second[3];
-    stage_behind_third[3] <= stage_behind_third[2];
+    stage_behind_third[3] <= stage_behind_third[2] && !stage_fresh[2];
     stage_behind_third[4] <= stage_behind_third[3];
     for (int stage = 3; stage <= 4; stage++) begin
       stage_sequence[stage] <= stage_sequence[stage - 1];

@@ -58,8 +58,8 @@ module tre_rtt_update (
     logic        srtt_floor;
     logic [15:0] srtt_result;
     logic [15:0] rttvar_result;
-    variance_rise = {rttvar_value, 2'd0} - {rttvar_value[15:2], 2'd0} + {2'd0, sample_value} - {2'd0, srtt_value};
-    variance_fall = {rttvar_value, 2'd0} - {rttvar_value[15:2], 2'd0} + {2'd0, srtt_value} - {2'd0, sample_value};
+    variance_rise = {rttvar_value, 2'd0} - {2'd0, rttvar_value[15:2], 2'd0} + {2'd0, sample_value} - {2'd0, srtt_value};
+    variance_fall = {rttvar_value, 2'd0} - {2'd0, rttvar_value[15:2], 2'd0} + {2'd0, srtt_value} - {2'd0, sample_value};
     srtt_scaled = {srtt_value, 3'd0} - {3'd0, srtt_value} + {3'd0, sample_value};
     sample_above = sample_value >= srtt_value;
     srtt_floor = (srtt_value == 16'd1) && (sample_value == 16'd0);
