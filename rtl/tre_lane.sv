@@ -220,8 +220,6 @@ module tre_lane
   logic [19:0]          early_popped_released;
   logic [19:0]          early_kept_flight;
   logic [19:0]          early_popped_flight;
-  logic                 near4;
-  logic                 near_waiting_any4;
   logic                 source_waiting_any4;
   logic [19:0]          kept_flight_clean4;
   logic [19:0]          cleared_flight_clean4;
@@ -273,6 +271,7 @@ module tre_lane
   logic                 ahead_leave5;
   logic                 ahead_retx_request5;
   logic [19:0]          recover5;
+  logic                 full_ack5;
   logic [19:0]          send_end5;
   logic [19:0]          window_next5;
   logic [19:0]          ssthresh_next5;
@@ -292,7 +291,10 @@ module tre_lane
   logic [2:0]           gsize6;
   logic [2:0]           spare6;
   logic [19:0]          send_end6;
-  logic [19:0]          send_end_after6 [5];
+  logic                 follow_send_end6;
+  logic [19:0]          own_send_end_after6 [5];
+  logic [19:0]          ahead_send_end_after6 [5];
+  logic [19:0]          send_end_next6;
   logic                 grant_granted;
   logic [2:0]           grant_segs;
   logic                 grant_retx;
@@ -597,16 +599,17 @@ module tre_lane
   // selects.
   assign from_entry4 = stage_from_entry;
 
-  // An entry two to six places ahead has its released end and waiting grant
-  // settled a cycle early, so they are picked and summed in cycle 3. Only
-  // the entry one place ahead is summed in this cycle.
+  // An entry three to six places ahead has its released end and waiting
+  // grant settled a cycle early, so they are picked and summed in cycle 3.
+  // The entries one and two places ahead are summed in this cycle, each on
+  // its own, and picked after the sums.
   always_comb begin
     early_released3 = 20'd0;
     early_waiting3 = 20'd0;
-    for (int distance = 2; distance <= 6; distance++) begin
+    for (int distance = 3; distance <= 6; distance++) begin
       if (source_released[2][distance]) begin
         early_released3 = stage_released[distance + 2];
-        early_waiting3 = (distance == 2) ? waiting5 : stage_waiting[distance + 2];
+        early_waiting3 = stage_waiting[distance + 2];
       end
     end
   end
@@ -619,13 +622,22 @@ module tre_lane
     early_popped_flight <= early_released3 + early_waiting3 - stage_sequence[2];
   end
 
-  assign near4 = source_released[3][1];
-  assign near_waiting_any4 = stage_waiting[4] != 20'd0;
-  assign source_waiting_any4 = near4 ? near_waiting_any4 : early_waiting_any;
-  assign source_released4 = near4 ? stage_released[4] : early_released;
-  assign popped_released4 = near4 ? (stage_released[4] + stage_waiting[4]) : early_popped_released;
-  assign kept_flight4 = near4 ? (stage_released[4] - stage_sequence[3]) : early_kept_flight;
-  assign popped_flight4 = near4 ? (stage_released[4] + stage_waiting[4] - stage_sequence[3]) : early_popped_flight;
+  always_comb begin
+    source_waiting_any4 = early_waiting_any;
+    source_released4 = early_released;
+    popped_released4 = early_popped_released;
+    kept_flight4 = early_kept_flight;
+    popped_flight4 = early_popped_flight;
+    for (int distance = 2; distance >= 1; distance--) begin
+      if (source_released[3][distance]) begin
+        source_waiting_any4 = stage_waiting[distance + 3] != 20'd0;
+        source_released4 = stage_released[distance + 3];
+        popped_released4 = stage_released[distance + 3] + stage_waiting[distance + 3];
+        kept_flight4 = stage_released[distance + 3] - stage_sequence[3];
+        popped_flight4 = stage_released[distance + 3] + stage_waiting[distance + 3] - stage_sequence[3];
+      end
+    end
+  end
 
   assign mss_multiple[0] = 20'd0;
   assign mss_multiple[1] = mss1;
@@ -744,14 +756,13 @@ module tre_lane
     .entry_recovery_window      (entry_recovery_window5),
     .partial_window             (partial_window5),
     .pass                       (stage_pass[4]),
-    .ack_sequence               (stage_sequence[4]),
+    .full_ack                   (full_ack5),
     .ece                        (stage_ece[4]),
     .dup                        (stage_dup[4]),
     .window                     (stage_window[4]),
     .ssthresh                   (stage_ssthresh[4]),
     .phase                      (stage_phase[4]),
     .dupcnt                     (stage_dupcnt[4]),
-    .recover                    (recover5),
     .held_entry_ssthresh        (entry_ssthresh5),
     .held_entry_recovery_window (entry_recovery_window5),
     .held_partial_window        (partial_window5),
@@ -774,14 +785,13 @@ module tre_lane
     .entry_recovery_window      (),
     .partial_window             (),
     .pass                       (stage_pass[4]),
-    .ack_sequence               (stage_sequence[4]),
+    .full_ack                   (full_ack5),
     .ece                        (stage_ece[4]),
     .dup                        (stage_dup[4]),
     .window                     (stage_window[5]),
     .ssthresh                   (stage_ssthresh[5]),
     .phase                      (stage_phase[5]),
     .dupcnt                     (stage_dupcnt[5]),
-    .recover                    (recover5),
     .held_entry_ssthresh        (entry_ssthresh5),
     .held_entry_recovery_window (entry_recovery_window5),
     .held_partial_window        (partial_window5),
@@ -841,6 +851,28 @@ module tre_lane
         recover5 = ahead_follows5 ? stage_send_end[6] : stage_send_end[5];
       end else begin
         recover5 = stage_recover[5];
+      end
+    end
+  end
+
+  // The full-ack test is made against every recover candidate and picked
+  // like the recover point itself, so the pick is off the compare.
+  function automatic logic covers(logic [19:0] sequence_value, logic [19:0] point);
+    logic [19:0] distance;
+    distance = sequence_value - point;
+    return !distance[19];
+  endfunction
+
+  always_comb begin
+    full_ack5 = covers(stage_sequence[4], stage_recover[4]);
+    if (second5) begin
+      full_ack5 = covers(stage_sequence[4], stage_recover[6]);
+    end
+    if (source_recover[4][1]) begin
+      if (stage_enter) begin
+        full_ack5 = ahead_follows5 ? covers(stage_sequence[4], stage_send_end[6]) : covers(stage_sequence[4], stage_send_end[5]);
+      end else begin
+        full_ack5 = covers(stage_sequence[4], stage_recover[5]);
       end
     end
   end
@@ -906,7 +938,8 @@ module tre_lane
   assign pending6 = (follow6 && stage_granted[6]) || stage_pending[5];
   assign gsize6 = (follow6 && stage_granted[6]) ? stage_segs[6] : stage_gsize[5];
   assign spare6 = follow6 ? stage_spare_next : stage_spare[5];
-  assign send_end6 = source_recover[5][1] ? stage_send_end[6] : stage_send_end[5];
+  assign follow_send_end6 = source_recover[5][1];
+  assign send_end6 = follow_send_end6 ? stage_send_end[6] : stage_send_end[5];
 
   tre_grant grant (
     .open          (!stage_closed[5]),
@@ -924,10 +957,24 @@ module tre_lane
     .spare_next    (grant_spare_next)
   );
 
-  // send end after each possible grant, picked once the grant is known
+  // Send end after each possible grant, from both the entry's own value and
+  // the value the loop left one cycle ago. The grant and the follow select
+  // pick one through an AND-OR, which keeps synthesis from sharing the adds
+  // behind the select.
   always_comb begin
     for (int segs = 0; segs <= 4; segs++) begin
-      send_end_after6[segs] = send_end6 + mss_multiple[segs];
+      own_send_end_after6[segs] = stage_send_end[5] + mss_multiple[segs];
+      ahead_send_end_after6[segs] = stage_send_end[6] + mss_multiple[segs];
+    end
+  end
+
+  always_comb begin
+    send_end_next6 = 20'd0;
+    for (int segs = 0; segs <= 4; segs++) begin
+      if (grant_segs == 3'(segs)) begin
+        send_end_next6 = send_end_next6 | (own_send_end_after6[segs] & {20{!follow_send_end6}});
+        send_end_next6 = send_end_next6 | (ahead_send_end_after6[segs] & {20{follow_send_end6}});
+      end
     end
   end
 
@@ -938,7 +985,7 @@ module tre_lane
     stage_ssthresh[6] <= stage_ssthresh[5];
     stage_phase[6] <= stage_phase[5];
     stage_dupcnt[6] <= stage_dupcnt[5];
-    stage_send_end[6] <= send_end_after6[grant_segs];
+    stage_send_end[6] <= send_end_next6;
     stage_recover[6] <= stage_enter ? send_end6 : stage_recover[5];
     stage_leave[6] <= stage_leave[5];
     stage_srtt[6] <= stage_srtt[5];

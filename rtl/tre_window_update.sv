@@ -19,14 +19,13 @@ module tre_window_update
 
   // cycle 5 update
   input  logic        pass,
-  input  logic [19:0] ack_sequence,
+  input  logic        full_ack,
   input  logic        ece,
   input  logic        dup,
   input  logic [19:0] window,
   input  logic [19:0] ssthresh,
   input  logic [1:0]  phase,
   input  logic [1:0]  dupcnt,
-  input  logic [19:0] recover,
   input  logic [19:0] held_entry_ssthresh,
   input  logic [19:0] held_entry_recovery_window,
   input  logic [19:0] held_partial_window,
@@ -58,8 +57,6 @@ module tre_window_update
   logic [20:0] slow_start_sum;
   logic [19:0] slow_start_window;
   logic [19:0] avoidance_window;
-  logic [19:0] recover_distance;
-  logic        full_ack;
   logic        third_dup;
   logic [1:0]  dupcnt_up;
 
@@ -71,13 +68,17 @@ module tre_window_update
 
   assign slow_start_sum = {1'b0, window} + {5'd0, mss};
   assign slow_start_window = slow_start_sum[20] ? WINDOW_MAX : slow_start_sum[19:0];
-  assign recover_distance = ack_sequence - recover;
-  assign full_ack = !recover_distance[19];
   assign third_dup = dupcnt == 2'd2;
   assign dupcnt_up = (dupcnt == 2'd3) ? 2'd3 : dupcnt + 2'd1;
 
+  // The congestion-avoidance result settles last, so it is kept out of the
+  // rule select and joins it in a final two-way pick.
+  logic [19:0] window_rest;
+  logic        avoid;
+
   always_comb begin
-    window_next = window;
+    window_rest = window;
+    avoid = 1'b0;
     ssthresh_next = ssthresh;
     phase_next = phase;
     dupcnt_next = dupcnt;
@@ -87,21 +88,21 @@ module tre_window_update
     if (!pass) begin
       if (phase == PHASE_RECOVERY) begin
         if (dup) begin
-          window_next = slow_start_window;
+          window_rest = slow_start_window;
         end else if (full_ack) begin
-          window_next = ssthresh;
+          window_rest = ssthresh;
           phase_next = PHASE_OPEN;
           dupcnt_next = 2'd0;
           leave = 1'b1;
         end else begin
-          window_next = held_partial_window;
+          window_rest = held_partial_window;
           retx_request = 1'b1;
         end
       end else if (dup) begin
         dupcnt_next = dupcnt_up;
         if (third_dup) begin
           ssthresh_next = held_entry_ssthresh;
-          window_next = held_entry_recovery_window;
+          window_rest = held_entry_recovery_window;
           phase_next = PHASE_RECOVERY;
           enter = 1'b1;
           retx_request = 1'b1;
@@ -116,16 +117,18 @@ module tre_window_update
         dupcnt_next = 2'd0;
         if (ece) begin
           ssthresh_next = held_entry_ssthresh;
-          window_next = held_entry_ssthresh;
+          window_rest = held_entry_ssthresh;
           phase_next = PHASE_CWR;
           enter = 1'b1;
         end else if (window < ssthresh) begin
-          window_next = slow_start_window;
+          window_rest = slow_start_window;
         end else begin
-          window_next = avoidance_window;
+          avoid = 1'b1;
         end
       end
     end
   end
+
+  assign window_next = avoid ? avoidance_window : window_rest;
 
 endmodule
