@@ -17,11 +17,14 @@ module tre_flow_flags (
   input  logic [7:0] cmd_flow,
   output logic       cmd_flow_open,
 
-  // lookup
+  // lookup, read for both candidate flows
+  input  logic [7:0] capture_flow,
+  output logic       capture_open,
+  output logic       capture_new,
+  output logic       regrant_open,
+  output logic       regrant_new,
+  output logic       regrant_still,
   input  logic [7:0] lookup_flow,
-  output logic       lookup_open,
-  output logic       lookup_new,
-  output logic       lookup_regrant,
   input  logic       lookup_clear_new,
   input  logic       lookup_clear_regrant,
 
@@ -50,9 +53,12 @@ module tre_flow_flags (
   input  logic       pace_write_age_clear,
   input  logic       age_advance,
 
-  // pop side
-  input  logic       pop_valid,
-  input  logic       pop_release,
+  // pop side, by source
+  input  logic       due_take,
+  input  logic [7:0] due_flow,
+  input  logic       cal_take,
+  input  logic       cal_dead,
+  input  logic [7:0] cal_flow,
   input  logic [7:0] pop_flow,
   output logic [2:0] pop_gsize,
   output logic       pop_retx,
@@ -83,7 +89,8 @@ module tre_flow_flags (
 
   // one-hot decodes
   logic [FLOWS-1:0] cmd_hit;
-  logic [FLOWS-1:0] pop_select;
+  logic [FLOWS-1:0] due_select;
+  logic [FLOWS-1:0] cal_select;
   logic [FLOWS-1:0] grant_select;
   logic [FLOWS-1:0] pace_select;
 
@@ -92,9 +99,16 @@ module tre_flow_flags (
     .select (cmd_hit)
   );
 
-  tre_flow_decode pop_decode (
-    .flow   (pop_flow),
-    .select (pop_select)
+  // A pop is decoded from each source, so the decode does not wait for the
+  // pop side's source choice.
+  tre_flow_decode due_decode (
+    .flow   (due_flow),
+    .select (due_select)
+  );
+
+  tre_flow_decode cal_decode (
+    .flow   (cal_flow),
+    .select (cal_select)
   );
 
   tre_flow_decode grant_decode (
@@ -114,7 +128,7 @@ module tre_flow_flags (
 
   assign open_hit = cmd_hit & {FLOWS{cmd_open}};
   assign close_hit = cmd_hit & {FLOWS{cmd_close}};
-  assign pop_hit = pop_select & {FLOWS{pop_valid && pop_release}};
+  assign pop_hit = (due_select & {FLOWS{due_take}}) | (cal_select & {FLOWS{cal_take && !cal_dead}});
   assign grant_hit = grant_select & open & {FLOWS{grant_write}};
   assign pace_hit = pace_select & {FLOWS{pace_write}};
 
@@ -217,9 +231,11 @@ module tre_flow_flags (
 
   // reads
   assign cmd_flow_open = open[cmd_flow];
-  assign lookup_open = open[lookup_flow];
-  assign lookup_new = fresh[lookup_flow];
-  assign lookup_regrant = regrant[lookup_flow];
+  assign capture_open = open[capture_flow];
+  assign capture_new = fresh[capture_flow];
+  assign regrant_open = open[regrant_flow];
+  assign regrant_new = fresh[regrant_flow];
+  assign regrant_still = regrant[regrant_flow];
   assign view_pending = pending[view_flow];
   assign view_gsize = gsize[view_flow];
   assign view_spare = spare[view_flow];

@@ -98,7 +98,9 @@ module tre_lane
   logic             stage_ece [2:4];
   logic             stage_dup [2:4];
   logic             stage_sample_valid [2:4];
-  logic [31:0]      stage_elapsed;
+  logic [16:0]      stage_elapsed_low;
+  logic [15:0]      stage_elapsed_high;
+  logic [15:0]      stage_elapsed_high_borrow;
   logic [15:0]      stage_sample [3:4];
   logic [31:0]      stage_now [2:10];
 
@@ -151,9 +153,6 @@ module tre_lane
   logic [31:0]          capture_echo;
   logic [31:0]          capture_now;
   logic [7:0]           lookup_flow;
-  logic                 lookup_open;
-  logic                 lookup_new;
-  logic                 lookup_regrant;
   logic                 ack_accept;
   logic                 regrant_take;
   logic                 pass_accept;
@@ -161,9 +160,22 @@ module tre_lane
   logic [7:0]           regrant_flow;
   logic                 lane_match;
   logic                 entry_accept;
+  logic [DEPTH:1]       capture_match;
+  logic [DEPTH:1]       regrant_match;
+  logic [DEPTH:1]       capture_pick;
+  logic [DEPTH:1]       regrant_pick;
   logic [DEPTH:1]       source_match;
   logic [DEPTH:1]       source_pick;
-  logic [31:0]          elapsed;
+  logic                 capture_open;
+  logic                 capture_new;
+  logic                 regrant_open;
+  logic                 regrant_new;
+  logic                 regrant_still;
+  logic [7:0]           stage_view_flow;
+  logic [16:0]          elapsed_low;
+  logic [15:0]          elapsed_high;
+  logic [15:0]          elapsed_high_borrow;
+  logic                 elapsed_negative;
 
   // flag reads and writes
   logic                 view_pending;
@@ -201,7 +213,16 @@ module tre_lane
   logic [19:0]          released4;
   logic                 from_entry4;
   logic [19:0]          source_released4;
-  logic [19:0]          source_waiting4;
+  logic [19:0]          early_released3;
+  logic [19:0]          early_waiting3;
+  logic [19:0]          early_released;
+  logic                 early_waiting_any;
+  logic [19:0]          early_popped_released;
+  logic [19:0]          early_kept_flight;
+  logic [19:0]          early_popped_flight;
+  logic                 source_waiting_any4;
+  logic [19:0]          kept_flight_clean4;
+  logic [19:0]          cleared_flight_clean4;
   logic [19:0]          mss_multiple [5];
   logic [19:0]          kept_flight4;
   logic [19:0]          popped_released4;
@@ -228,7 +249,6 @@ module tre_lane
   logic [31:0]          next_send4;
   logic [1:0]           next_phase4;
   logic                 next_stale4;
-  logic [19:0]          flight_raw4;
 
   // cycle 5
   logic [19:0]          entry_ssthresh5;
@@ -236,11 +256,22 @@ module tre_lane
   logic [19:0]          partial_window5;
   logic                 follow5;
   logic                 second5;
-  logic [19:0]          window5;
-  logic [19:0]          ssthresh5;
-  logic [1:0]           phase5;
-  logic [1:0]           dupcnt5;
+  logic [19:0]          own_window_next5;
+  logic [19:0]          own_ssthresh_next5;
+  logic [1:0]           own_phase_next5;
+  logic [1:0]           own_dupcnt_next5;
+  logic                 own_enter5;
+  logic                 own_leave5;
+  logic                 own_retx_request5;
+  logic [19:0]          ahead_window_next5;
+  logic [19:0]          ahead_ssthresh_next5;
+  logic [1:0]           ahead_phase_next5;
+  logic [1:0]           ahead_dupcnt_next5;
+  logic                 ahead_enter5;
+  logic                 ahead_leave5;
+  logic                 ahead_retx_request5;
   logic [19:0]          recover5;
+  logic                 full_ack5;
   logic [19:0]          send_end5;
   logic [19:0]          window_next5;
   logic [19:0]          ssthresh_next5;
@@ -260,7 +291,10 @@ module tre_lane
   logic [2:0]           gsize6;
   logic [2:0]           spare6;
   logic [19:0]          send_end6;
-  logic [19:0]          send_end_after6 [5];
+  logic                 follow_send_end6;
+  logic [19:0]          own_send_end_after6 [5];
+  logic [19:0]          ahead_send_end_after6 [5];
+  logic [19:0]          send_end_next6;
   logic                 grant_granted;
   logic [2:0]           grant_segs;
   logic                 grant_retx;
@@ -314,13 +348,16 @@ module tre_lane
     .cmd_close             (cmd_close),
     .cmd_flow              (cmd_flow),
     .cmd_flow_open         (cmd_flow_open),
+    .capture_flow          (capture_flow[7:0]),
+    .capture_open          (capture_open),
+    .capture_new           (capture_new),
+    .regrant_open          (regrant_open),
+    .regrant_new           (regrant_new),
+    .regrant_still         (regrant_still),
     .lookup_flow           (lookup_flow),
-    .lookup_open           (lookup_open),
-    .lookup_new            (lookup_new),
-    .lookup_regrant        (lookup_regrant),
     .lookup_clear_new      (capture_valid && lane_match),
     .lookup_clear_regrant  (capture_valid ? lane_match : regrant_valid),
-    .view_flow             (stage_flow[3]),
+    .view_flow             (stage_view_flow),
     .view_pending          (view_pending),
     .view_gsize            (view_gsize),
     .view_spare            (view_spare),
@@ -341,8 +378,11 @@ module tre_lane
     .pace_write_stale      (stale_next),
     .pace_write_age_clear  (paced),
     .age_advance           (age_advance),
-    .pop_valid             (pop_valid),
-    .pop_release           (pop_release),
+    .due_take              (due_take),
+    .due_flow              (due_flow),
+    .cal_take              (cal_take),
+    .cal_dead              (cal_dead),
+    .cal_flow              (cal_flow),
     .pop_flow              (pop_flow),
     .pop_gsize             (pop_gsize),
     .pop_retx              (pop_retx),
@@ -352,34 +392,42 @@ module tre_lane
 
   // cycle 2: lookup
 
-  // The new and regrant flags are cleared without waiting for the open flag,
-  // because neither can be set on a closed flow.
+  // The flags and the source are looked up for the captured flow and for
+  // the regrant candidate side by side, and capture_valid picks one at the
+  // end. The new and regrant flags are cleared without waiting for the open
+  // flag, because neither can be set on a closed flow.
   assign lookup_flow = capture_valid ? capture_flow[7:0] : regrant_flow;
   assign lane_match = capture_flow[8] == LANE[0];
-  assign ack_accept = capture_valid && lane_match && lookup_open;
-  assign regrant_take = !capture_valid && regrant_valid && lookup_regrant;
-  assign pass_accept = regrant_take && lookup_open && !lookup_new;
+  assign ack_accept = capture_valid && lane_match && capture_open;
+  assign regrant_take = !capture_valid && regrant_valid && regrant_still;
+  assign pass_accept = regrant_take && regrant_open && !regrant_new;
   assign entry_accept = ack_accept || pass_accept;
 
   // youngest older entry of the same flow
   always_comb begin
     for (int distance = 1; distance <= DEPTH; distance++) begin
-      source_match[distance] = stage_valid[distance + 1] && (stage_flow[distance + 1] == lookup_flow);
+      capture_match[distance] = stage_valid[distance + 1] && (stage_flow[distance + 1] == capture_flow[7:0]);
+      regrant_match[distance] = stage_valid[distance + 1] && (stage_flow[distance + 1] == regrant_flow);
     end
   end
 
   always_comb begin
-    source_pick = '0;
+    capture_pick = '0;
+    regrant_pick = '0;
     for (int distance = DEPTH; distance >= 1; distance--) begin
-      if (source_match[distance]) begin
-        source_pick = '0;
-        source_pick[distance] = 1'b1;
+      if (capture_match[distance]) begin
+        capture_pick = '0;
+        capture_pick[distance] = 1'b1;
+      end
+      if (regrant_match[distance]) begin
+        regrant_pick = '0;
+        regrant_pick[distance] = 1'b1;
       end
     end
-    if (ack_accept && lookup_new) begin
-      source_pick = '0;
-    end
   end
+
+  assign source_match = capture_valid ? capture_match : regrant_match;
+  assign source_pick = capture_valid ? capture_pick : regrant_pick;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -392,21 +440,26 @@ module tre_lane
   end
 
   tre_rtt_update rtt (
-    .now          (capture_now),
-    .echo         (capture_echo),
-    .elapsed      (elapsed),
-    .held_elapsed (stage_elapsed),
-    .rtt_shift    (cfg_rtt_shift),
-    .sample       (rtt_sample),
-    .sample_valid (stage_sample_valid[4]),
-    .held_sample  (stage_sample[4]),
-    .follow       (source_rtt[4][1]),
-    .srtt         (stage_srtt[4]),
-    .rttvar       (stage_rttvar[4]),
-    .srtt_ahead   (stage_srtt[5]),
-    .rttvar_ahead (stage_rttvar[5]),
-    .srtt_next    (rtt_srtt_next),
-    .rttvar_next  (rtt_rttvar_next)
+    .now                      (capture_now),
+    .echo                     (capture_echo),
+    .elapsed_low              (elapsed_low),
+    .elapsed_high             (elapsed_high),
+    .elapsed_high_borrow      (elapsed_high_borrow),
+    .held_elapsed_low         (stage_elapsed_low),
+    .held_elapsed_high        (stage_elapsed_high),
+    .held_elapsed_high_borrow (stage_elapsed_high_borrow),
+    .negative                 (elapsed_negative),
+    .rtt_shift                (cfg_rtt_shift),
+    .sample                   (rtt_sample),
+    .sample_valid             (stage_sample_valid[4]),
+    .held_sample              (stage_sample[4]),
+    .follow                   (source_rtt[4][1]),
+    .srtt                     (stage_srtt[4]),
+    .rttvar                   (stage_rttvar[4]),
+    .srtt_ahead               (stage_srtt[5]),
+    .rttvar_ahead             (stage_rttvar[5]),
+    .srtt_next                (rtt_srtt_next),
+    .rttvar_next              (rtt_rttvar_next)
   );
 
   // valid and flow of every stage
@@ -431,52 +484,64 @@ module tre_lane
     // Each group of forwarding muxes has its own copy of the source select so
     // that no select bit drives more than one group. The copies are masked
     // by different terms that hold for every accepted entry, which keeps
-    // synthesis from merging them back into one register.
-    source_window[2] <= source_pick & {DEPTH{entry_accept}};
+    // synthesis from merging them back into one register. A first ack of a
+    // flow has no source, and that is applied on the way into cycle 3.
+    source_window[2] <= source_pick & {DEPTH{capture_valid ? lane_match : regrant_valid}};
     source_released[2] <= source_pick & {DEPTH{capture_valid || regrant_valid}};
-    source_recover[2] <= source_pick & {DEPTH{lookup_open}};
+    source_recover[2] <= source_pick & {DEPTH{lane_match || !capture_valid || regrant_valid}};
     source_rtt[2] <= source_pick & {DEPTH{lane_match || !capture_valid}};
     source_next_send[2] <= source_pick & {DEPTH{lane_match || regrant_valid}};
-    stage_fresh[2] <= ack_accept && lookup_new;
-    stage_behind_second[2] <= source_match[2] && !(ack_accept && lookup_new);
-    stage_behind_third[2] <= source_match[3] && !(ack_accept && lookup_new);
+    stage_fresh[2] <= ack_accept && capture_new;
+    stage_behind_second[2] <= source_match[2];
+    stage_behind_third[2] <= source_match[3];
     stage_sequence[2] <= capture_sequence;
     stage_ece[2] <= capture_ece;
     stage_dup[2] <= capture_dup;
-    stage_sample_valid[2] <= capture_valid && !capture_dup && !elapsed[31];
-    stage_elapsed <= elapsed;
+    stage_sample_valid[2] <= capture_valid && !capture_dup;
+    stage_elapsed_low <= elapsed_low;
+    stage_elapsed_high <= elapsed_high;
+    stage_elapsed_high_borrow <= elapsed_high_borrow;
     stage_now[2] <= capture_now;
     for (int stage = 3; stage <= LAST; stage++) begin
       stage_flow[stage] <= stage_flow[stage - 1];
     end
-    for (int stage = 3; stage <= 10; stage++) begin
-      stage_pass[stage] <= stage_pass[stage - 1];
+    stage_source[3] <= stage_source[2] & {DEPTH{!stage_fresh[2]}};
+    source_next_send[3] <= source_next_send[2] & {DEPTH{!stage_fresh[2]}};
+    for (int stage = 4; stage <= 10; stage++) begin
       stage_source[stage] <= stage_source[stage - 1];
       source_next_send[stage] <= source_next_send[stage - 1];
+    end
+    for (int stage = 3; stage <= 10; stage++) begin
+      stage_pass[stage] <= stage_pass[stage - 1];
       stage_now[stage] <= stage_now[stage - 1];
     end
-    for (int stage = 3; stage <= 5; stage++) begin
+    source_window[3] <= source_window[2] & {DEPTH{!stage_fresh[2]}};
+    source_released[3] <= source_released[2] & {DEPTH{!stage_fresh[2]}};
+    source_recover[3] <= source_recover[2] & {DEPTH{!stage_fresh[2]}};
+    for (int stage = 4; stage <= 5; stage++) begin
       source_window[stage] <= source_window[stage - 1];
       source_released[stage] <= source_released[stage - 1];
       source_recover[stage] <= source_recover[stage - 1];
     end
-    source_rtt[3] <= source_rtt[2];
+    source_rtt[3] <= source_rtt[2] & {DEPTH{!stage_fresh[2]}};
     source_rtt[4] <= source_rtt[3];
-    stage_from_entry <= |source_released[2][6:1];
+    stage_from_entry <= (|source_released[2][6:1]) && !stage_fresh[2];
     for (int segs = 0; segs <= 4; segs++) begin
       stage_sequence_plus[segs] <= stage_sequence[2] + mss_multiple[segs];
     end
     stage_fresh[3] <= stage_fresh[2];
-    stage_behind_second[3] <= stage_behind_second[2];
+    stage_view_flow <= stage_flow[2] & {8{stage_valid[2]}};
+    stage_behind_second[3] <= stage_behind_second[2] && !stage_fresh[2];
     stage_behind_second[4] <= stage_behind_second[3];
-    stage_behind_third[3] <= stage_behind_third[2];
+    stage_behind_third[3] <= stage_behind_third[2] && !stage_fresh[2];
     stage_behind_third[4] <= stage_behind_third[3];
     for (int stage = 3; stage <= 4; stage++) begin
       stage_sequence[stage] <= stage_sequence[stage - 1];
       stage_ece[stage] <= stage_ece[stage - 1];
       stage_dup[stage] <= stage_dup[stage - 1];
-      stage_sample_valid[stage] <= stage_sample_valid[stage - 1];
     end
+    stage_sample_valid[3] <= stage_sample_valid[2] && !elapsed_negative;
+    stage_sample_valid[4] <= stage_sample_valid[3];
     stage_sample[3] <= rtt_sample;
     stage_sample[4] <= stage_sample[3];
   end
@@ -517,7 +582,9 @@ module tre_lane
   assign fresh4 = stage_fresh[3];
 
   // A pop or close at the end of this cycle is part of the entry's view.
-  assign cleared_here = (pop_valid && pop_release && (pop_flow == stage_flow[3])) || (cmd_close && (cmd_flow == stage_flow[3]));
+  // The pop is matched per source, so the compare does not wait for the
+  // pop side's source choice.
+  assign cleared_here = (due_take && (due_flow == stage_flow[3])) || (cal_take && !cal_dead && (cal_flow == stage_flow[3])) || (cmd_close && (cmd_flow == stage_flow[3]));
   assign pending4 = view_pending && !cleared_here;
 
   // The pop and close compares settle late, so every value they touch is
@@ -532,13 +599,42 @@ module tre_lane
   // selects.
   assign from_entry4 = stage_from_entry;
 
+  // An entry three to six places ahead has its released end and waiting
+  // grant settled a cycle early, so they are picked and summed in cycle 3.
+  // The entries one and two places ahead are summed in this cycle, each on
+  // its own, and picked after the sums.
   always_comb begin
-    source_released4 = 20'd0;
-    source_waiting4 = 20'd0;
-    for (int distance = 1; distance <= 6; distance++) begin
+    early_released3 = 20'd0;
+    early_waiting3 = 20'd0;
+    for (int distance = 3; distance <= 6; distance++) begin
+      if (source_released[2][distance]) begin
+        early_released3 = stage_released[distance + 2];
+        early_waiting3 = stage_waiting[distance + 2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_released <= early_released3;
+    early_waiting_any <= early_waiting3 != 20'd0;
+    early_popped_released <= early_released3 + early_waiting3;
+    early_kept_flight <= early_released3 - stage_sequence[2];
+    early_popped_flight <= early_released3 + early_waiting3 - stage_sequence[2];
+  end
+
+  always_comb begin
+    source_waiting_any4 = early_waiting_any;
+    source_released4 = early_released;
+    popped_released4 = early_popped_released;
+    kept_flight4 = early_kept_flight;
+    popped_flight4 = early_popped_flight;
+    for (int distance = 2; distance >= 1; distance--) begin
       if (source_released[3][distance]) begin
+        source_waiting_any4 = stage_waiting[distance + 3] != 20'd0;
         source_released4 = stage_released[distance + 3];
-        source_waiting4 = stage_waiting[distance + 3];
+        popped_released4 = stage_released[distance + 3] + stage_waiting[distance + 3];
+        kept_flight4 = stage_released[distance + 3] - stage_sequence[3];
+        popped_flight4 = stage_released[distance + 3] + stage_waiting[distance + 3] - stage_sequence[3];
       end
     end
   end
@@ -548,10 +644,7 @@ module tre_lane
   assign mss_multiple[2] = cfg_mss2;
   assign mss_multiple[3] = cfg_mss3;
   assign mss_multiple[4] = cfg_mss4;
-  assign kept_flight4 = source_released4 - stage_sequence[3];
-  assign popped_released4 = source_released4 + source_waiting4;
-  assign popped_flight4 = source_released4 + source_waiting4 - stage_sequence[3];
-  assign kept_popped4 = (source_waiting4 != 20'd0) && !view_pending;
+  assign kept_popped4 = source_waiting_any4 && !view_pending;
 
   always_comb begin
     for (int segs = 0; segs <= 4; segs++) begin
@@ -574,16 +667,17 @@ module tre_lane
     end else begin
       kept_released4 = kept_popped4 ? popped_released4 : source_released4;
       kept_flight_raw4 = kept_popped4 ? popped_flight4 : kept_flight4;
-      cleared_released4 = (source_waiting4 != 20'd0) ? popped_released4 : source_released4;
-      cleared_flight_raw4 = (source_waiting4 != 20'd0) ? popped_flight4 : kept_flight4;
+      cleared_released4 = source_waiting_any4 ? popped_released4 : source_released4;
+      cleared_flight_raw4 = source_waiting_any4 ? popped_flight4 : kept_flight4;
     end
   end
 
-  assign released4 = cleared_here ? cleared_released4 : kept_released4;
-  assign flight_raw4 = cleared_here ? cleared_flight_raw4 : kept_flight_raw4;
-
   // ack beyond the released data counts as nothing in flight
-  assign flight4 = flight_raw4[19] ? 20'd0 : flight_raw4;
+  assign kept_flight_clean4 = kept_flight_raw4[19] ? 20'd0 : kept_flight_raw4;
+  assign cleared_flight_clean4 = cleared_flight_raw4[19] ? 20'd0 : cleared_flight_raw4;
+
+  assign released4 = cleared_here ? cleared_released4 : kept_released4;
+  assign flight4 = cleared_here ? cleared_flight_clean4 : kept_flight_clean4;
 
   // window, send end and recover point
   always_comb begin
@@ -650,6 +744,9 @@ module tre_lane
     end
   end
 
+  // The window rules run on the state read for this entry and on the state
+  // left by the entry one place ahead, and the follow select picks a result
+  // at the end, so it stays off the loop's arithmetic.
   tre_window_update window_update (
     .flight                     (stage_flight),
     .mss                        (cfg_mss),
@@ -659,26 +756,62 @@ module tre_lane
     .entry_recovery_window      (entry_recovery_window5),
     .partial_window             (partial_window5),
     .pass                       (stage_pass[4]),
-    .ack_sequence                 (stage_sequence[4]),
+    .full_ack                   (full_ack5),
     .ece                        (stage_ece[4]),
     .dup                        (stage_dup[4]),
-    .window                     (window5),
-    .ssthresh                   (ssthresh5),
-    .phase                      (phase5),
-    .dupcnt                     (dupcnt5),
-    .recover                    (recover5),
+    .window                     (stage_window[4]),
+    .ssthresh                   (stage_ssthresh[4]),
+    .phase                      (stage_phase[4]),
+    .dupcnt                     (stage_dupcnt[4]),
     .held_entry_ssthresh        (entry_ssthresh5),
     .held_entry_recovery_window (entry_recovery_window5),
     .held_partial_window        (partial_window5),
     .mss_sq                     (cfg_mss_sq),
-    .window_next                (window_next5),
-    .ssthresh_next              (ssthresh_next5),
-    .phase_next                 (phase_next5),
-    .dupcnt_next                (dupcnt_next5),
-    .enter                      (enter5),
-    .leave                      (leave5),
-    .retx_request               (retx_request5)
+    .window_next                (own_window_next5),
+    .ssthresh_next              (own_ssthresh_next5),
+    .phase_next                 (own_phase_next5),
+    .dupcnt_next                (own_dupcnt_next5),
+    .enter                      (own_enter5),
+    .leave                      (own_leave5),
+    .retx_request               (own_retx_request5)
   );
+
+  tre_window_update window_update_ahead (
+    .flight                     (stage_flight),
+    .mss                        (cfg_mss),
+    .mss2                       (cfg_mss2),
+    .mss3                       (cfg_mss3),
+    .entry_ssthresh             (),
+    .entry_recovery_window      (),
+    .partial_window             (),
+    .pass                       (stage_pass[4]),
+    .full_ack                   (full_ack5),
+    .ece                        (stage_ece[4]),
+    .dup                        (stage_dup[4]),
+    .window                     (stage_window[5]),
+    .ssthresh                   (stage_ssthresh[5]),
+    .phase                      (stage_phase[5]),
+    .dupcnt                     (stage_dupcnt[5]),
+    .held_entry_ssthresh        (entry_ssthresh5),
+    .held_entry_recovery_window (entry_recovery_window5),
+    .held_partial_window        (partial_window5),
+    .mss_sq                     (cfg_mss_sq),
+    .window_next                (ahead_window_next5),
+    .ssthresh_next              (ahead_ssthresh_next5),
+    .phase_next                 (ahead_phase_next5),
+    .dupcnt_next                (ahead_dupcnt_next5),
+    .enter                      (ahead_enter5),
+    .leave                      (ahead_leave5),
+    .retx_request               (ahead_retx_request5)
+  );
+
+  assign window_next5 = follow5 ? ahead_window_next5 : own_window_next5;
+  assign ssthresh_next5 = follow5 ? ahead_ssthresh_next5 : own_ssthresh_next5;
+  assign phase_next5 = follow5 ? ahead_phase_next5 : own_phase_next5;
+  assign dupcnt_next5 = follow5 ? ahead_dupcnt_next5 : own_dupcnt_next5;
+  assign enter5 = follow5 ? ahead_enter5 : own_enter5;
+  assign leave5 = follow5 ? ahead_leave5 : own_leave5;
+  assign retx_request5 = follow5 ? ahead_retx_request5 : own_retx_request5;
 
   always_ff @(posedge clk) begin
     stage_released[4] <= released4;
@@ -707,27 +840,39 @@ module tre_lane
   assign ahead_follows5 = source_released[5][1];
 
   always_comb begin
-    window5 = stage_window[4];
-    ssthresh5 = stage_ssthresh[4];
-    phase5 = stage_phase[4];
-    dupcnt5 = stage_dupcnt[4];
     recover5 = stage_recover[4];
     send_end5 = stage_send_end[4];
     if (second5) begin
       recover5 = stage_recover[6];
       send_end5 = stage_send_end[6];
     end
-    if (follow5) begin
-      window5 = stage_window[5];
-      ssthresh5 = stage_ssthresh[5];
-      phase5 = stage_phase[5];
-      dupcnt5 = stage_dupcnt[5];
-    end
     if (source_recover[4][1]) begin
       if (stage_enter) begin
         recover5 = ahead_follows5 ? stage_send_end[6] : stage_send_end[5];
       end else begin
         recover5 = stage_recover[5];
+      end
+    end
+  end
+
+  // The full-ack test is made against every recover candidate and picked
+  // like the recover point itself, so the pick is off the compare.
+  function automatic logic covers(logic [19:0] sequence_value, logic [19:0] point);
+    logic [19:0] distance;
+    distance = sequence_value - point;
+    return !distance[19];
+  endfunction
+
+  always_comb begin
+    full_ack5 = covers(stage_sequence[4], stage_recover[4]);
+    if (second5) begin
+      full_ack5 = covers(stage_sequence[4], stage_recover[6]);
+    end
+    if (source_recover[4][1]) begin
+      if (stage_enter) begin
+        full_ack5 = ahead_follows5 ? covers(stage_sequence[4], stage_send_end[6]) : covers(stage_sequence[4], stage_send_end[5]);
+      end else begin
+        full_ack5 = covers(stage_sequence[4], stage_recover[5]);
       end
     end
   end
@@ -793,7 +938,8 @@ module tre_lane
   assign pending6 = (follow6 && stage_granted[6]) || stage_pending[5];
   assign gsize6 = (follow6 && stage_granted[6]) ? stage_segs[6] : stage_gsize[5];
   assign spare6 = follow6 ? stage_spare_next : stage_spare[5];
-  assign send_end6 = source_recover[5][1] ? stage_send_end[6] : stage_send_end[5];
+  assign follow_send_end6 = source_recover[5][1];
+  assign send_end6 = follow_send_end6 ? stage_send_end[6] : stage_send_end[5];
 
   tre_grant grant (
     .open          (!stage_closed[5]),
@@ -811,10 +957,24 @@ module tre_lane
     .spare_next    (grant_spare_next)
   );
 
-  // send end after each possible grant, picked once the grant is known
+  // Send end after each possible grant, from both the entry's own value and
+  // the value the loop left one cycle ago. The grant and the follow select
+  // pick one through an AND-OR, which keeps synthesis from sharing the adds
+  // behind the select.
   always_comb begin
     for (int segs = 0; segs <= 4; segs++) begin
-      send_end_after6[segs] = send_end6 + mss_multiple[segs];
+      own_send_end_after6[segs] = stage_send_end[5] + mss_multiple[segs];
+      ahead_send_end_after6[segs] = stage_send_end[6] + mss_multiple[segs];
+    end
+  end
+
+  always_comb begin
+    send_end_next6 = 20'd0;
+    for (int segs = 0; segs <= 4; segs++) begin
+      if (grant_segs == 3'(segs)) begin
+        send_end_next6 = send_end_next6 | (own_send_end_after6[segs] & {20{!follow_send_end6}});
+        send_end_next6 = send_end_next6 | (ahead_send_end_after6[segs] & {20{follow_send_end6}});
+      end
     end
   end
 
@@ -825,7 +985,7 @@ module tre_lane
     stage_ssthresh[6] <= stage_ssthresh[5];
     stage_phase[6] <= stage_phase[5];
     stage_dupcnt[6] <= stage_dupcnt[5];
-    stage_send_end[6] <= send_end_after6[grant_segs];
+    stage_send_end[6] <= send_end_next6;
     stage_recover[6] <= stage_enter ? send_end6 : stage_recover[5];
     stage_leave[6] <= stage_leave[5];
     stage_srtt[6] <= stage_srtt[5];
