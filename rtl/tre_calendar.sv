@@ -488,7 +488,9 @@ module tre_calendar (
   always_ff @(posedge clk) begin
     if (drain_fill) begin
       drain_live <= prefetch_live_now;
-      drain_entry <= prefetch_entry_now;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        drain_entry[entry] <= prefetch_entry_now[entry];
+      end
     end else begin
       drain_live <= (drain_live | (drain_hit ? write_live : 6'd0)) & ~take_live;
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -522,10 +524,14 @@ module tre_calendar (
     if (read_valid) begin
       prefetch_slot <= read_slot;
       prefetch_live <= landed_live;
-      prefetch_entry <= landed_entry;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        prefetch_entry[entry] <= landed_entry[entry];
+      end
     end else begin
       prefetch_live <= prefetch_live_now;
-      prefetch_entry <= prefetch_entry_now;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        prefetch_entry[entry] <= prefetch_entry_now[entry];
+      end
     end
   end
 

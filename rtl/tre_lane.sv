@@ -1097,13 +1097,24 @@ module tre_lane
     .slot            (pacing_slot)
   );
 
-  assign stage_next_send[11] = pacing_next_send;
-  assign stage_next_stale[11] = pacing_stale;
+  // Stage 11 is the pacing result itself; one process builds the whole view,
+  // since simulators reject an array driven by both assign and always_ff.
+  logic [31:0] next_send_held [12:LAST];
+  logic        next_stale_held [12:LAST];
+
+  always_comb begin
+    stage_next_send[11] = pacing_next_send;
+    stage_next_stale[11] = pacing_stale;
+    for (int stage = 12; stage <= LAST; stage++) begin
+      stage_next_send[stage] = next_send_held[stage];
+      stage_next_stale[stage] = next_stale_held[stage];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int stage = 12; stage <= LAST; stage++) begin
-      stage_next_send[stage] <= stage_next_send[stage - 1];
-      stage_next_stale[stage] <= stage_next_stale[stage - 1];
+      next_send_held[stage] <= stage_next_send[stage - 1];
+      next_stale_held[stage] <= stage_next_stale[stage - 1];
     end
   end
 
