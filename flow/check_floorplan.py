@@ -175,7 +175,8 @@ def main():
             fail(f"lane {lane} calendar leaves {east_gap:.2f} um to the east core edge")
         note(f"lane {lane}: " + ", ".join(f"{m['name'].split('.')[-2]} {m['orient']} at ({m['x']:.2f}, {m['y']:.2f})" for m in row))
 
-    # Keep-outs: a hard halo round every macro and a density cap in each channel
+    # Keep-outs: a hard halo round every macro, and no partial blockage, which the detailed placer
+    # treats as a hard limit that global placement does not see
     for macro in macros:
         macro_width, macro_height = sizes[settings["macro_master"]]
         wanted = [max(macro["x"] - halo, core[0]), max(macro["y"] - halo, core[1]),
@@ -184,10 +185,9 @@ def main():
                 and all(abs(a - w) < 1e-3 for a, w in zip(b["box"], wanted))]
         if not hard:
             fail(f"macro {macro['name']} has no {halo} um halo")
-        soft = [b for b in blockages if b["partial"] is not None
-                and -1e-3 < b["box"][0] - (macro["x"] + macro_width) < halo + 0.5 and abs(b["box"][1] - macro["y"]) < 1e-3]
-        if not soft:
-            fail(f"macro {macro['name']} has no density cap in its channel")
+    partial = [b for b in blockages if b["partial"] is not None]
+    if partial:
+        fail(f"{len(partial)} partial blockages, such as one at {partial[0]['box']}")
 
     # Pins by edge
     middle = (die[1] + die[3]) / 2

@@ -85,12 +85,13 @@ foreach lane [dict keys $rows] {
 }
 check_macros
 
-# Keep-outs: a hard halo round each macro except along the core edge, and a density cap in the channels
+# Keep-outs: a hard halo round each macro except along the core edge. The channels get no density
+# cap: global placement does not see one, and the detailed placer then moved cells out of the
+# overfilled channels by up to 55 um (run R06).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($macro_halo * $dbu)}]
 set core [$block getCoreArea]
-set end_cap [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -99,11 +100,6 @@ foreach inst [$block getInsts] {
   set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
   set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-  # The cap leaves out the rows' end caps on both sides, which the detailed placer's row check rejects
-  # inside any placement blockage. Two end-cap widths, because a cut row starts on the next whole site.
-  set channel [odb::dbBlockage_create $block [expr {[$box xMax] + $halo + 2 * $end_cap}] [$box yMin] \
-    [expr {min([$box xMax] + round($macro_channel * $dbu) - $halo - 2 * $end_cap, [$core xMax])}] [$box yMax]]
-  $channel setMaxDensity $channel_density
 }
 
 # Taps in every row, channels included. Rows are cut at the halo, so that no end cap sits inside the

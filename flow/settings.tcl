@@ -9,7 +9,6 @@ set macro_master fakeregfile_128x64
 set macro_channel 16.2
 set calendar_gap 28.0
 set macro_halo 1.08
-set channel_density 60
 set state_orientation MY
 set calendar_orientation R0
 set tap_distance 25
