@@ -53,11 +53,17 @@ set_input_delay {*}$core_arrival -min 0 [get_ports {cmd_valid cmd_data[*]}]
 set_output_delay {*}$core_arrival -max 500 [get_ports cmd_ready]
 set_output_delay {*}$core_arrival -min 0 [get_ports cmd_ready]
 
-# North edge: test ports
-set_input_delay {*}$core_arrival -max 500 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core_arrival -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
+# North edge: test ports; chain 7 is on the ring clock
+set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_arrival -max 500 $core_test_inputs
+set_input_delay {*}$core_arrival -min 0 $core_test_inputs
+set_output_delay {*}$core_arrival -max 500 $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+set_input_delay {*}$ring_arrival -max 500 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_arrival -max 500 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[7]}]
 
 # North edge: register ring
 set_input_delay {*}$ring_arrival -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]

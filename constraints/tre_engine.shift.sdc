@@ -33,11 +33,17 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
 set ring_arrival [at_mean_arrival ring_clk]
 
-# Scan ports
-set_input_delay {*}$core_arrival -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_arrival -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
+# Scan ports: chains 0 to 6 shift on the core clock, chain 7 on the ring clock
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_arrival -max 4000 $core_scan_in
+set_input_delay {*}$core_arrival -min 0 $core_scan_in
+set_output_delay {*}$core_arrival -max 4000 $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+set_input_delay {*}$ring_arrival -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_arrival -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring_arrival -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[7]}]
 
 # Core-clock data ports
 set core_inputs [get_ports {ack0_valid ack0_data[*] ack1_valid ack1_data[*] timebase[*] cmd_valid cmd_data[*]}]
