@@ -15,7 +15,7 @@ TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route final gds power-sources signoff place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route final gds power-sources signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
 
 all: gds
 
@@ -110,8 +110,13 @@ early: gplace
 test-flow:
 	python3 tests/test_flow_checks.py
 
-# The flow's share of CI: through global placement, the early sign-off and the checks' own tests
-flow-ci: early test-flow
+# Chains traced from each scan input to its scan output, without simulation
+scan-structure: stitch
+	python3 flow/scan_shift_check.py $(BUILD)/4b_stitch.v --chains 8 --structure-only --report $(BUILD)/stitch_scan.txt
+
+# The flow's share of CI: through global placement and stitching, the early sign-off, the chains and
+# the checks' own tests
+flow-ci: early scan-structure test-flow
 
 model-check:
 	python3 model/tre_model.py --check
