@@ -411,6 +411,111 @@ module tre_tb;
     return n;
   endfunction
 
+  // due set order
+  // Within a window of ack edges every grant must be due at once, so the due
+  // bit of an ack taken at edge k is set at edge k + 11 and every pop of the
+  // lane comes from the due set. Each pop at edge p must then be the first
+  // flow at or after the one following the last pop whose due bit was set by
+  // edge p - 1 and which is still waiting.
+  int due_check_from = -1;
+  int due_check_to = -1;
+  bit due_check_unsure [2];
+  int due_mark_flow [2][$];
+  int due_mark_edge [2][$];
+  int due_pop_flow [2][$];
+  int due_pop_edge [2][$];
+
+  function automatic void note_due_grant(int f, int k_lo, int k_hi);
+    int lane;
+    lane = f >> 8;
+    if (due_check_from < 0 || k_hi < due_check_from || k_lo > due_check_to) begin
+      return;
+    end
+    if (k_lo != k_hi || !flows[f].exp_due) begin
+      due_check_unsure[lane] = 1'b1;
+      return;
+    end
+    foreach (due_mark_flow[lane][i]) begin
+      if (due_mark_flow[lane][i] == (f & 255)) begin
+        due_check_unsure[lane] = 1'b1;
+      end
+    end
+    due_mark_flow[lane].push_back(f & 255);
+    due_mark_edge[lane].push_back(k_lo + 11);
+  endfunction
+
+  function automatic void note_pop(int f, int p);
+    int lane;
+    lane = f >> 8;
+    if (due_check_from >= 0 && p > due_check_from && p <= due_check_to + 11) begin
+      due_pop_flow[lane].push_back(f & 255);
+      due_pop_edge[lane].push_back(p);
+    end
+  endfunction
+
+  function automatic void due_check_begin(int from_edge, int to_edge);
+    due_check_from = from_edge;
+    due_check_to = to_edge;
+    for (int lane = 0; lane < 2; lane++) begin
+      due_check_unsure[lane] = 1'b0;
+      due_mark_flow[lane].delete();
+      due_mark_edge[lane].delete();
+      due_pop_flow[lane].delete();
+      due_pop_edge[lane].delete();
+    end
+  endfunction
+
+  function automatic void due_check_end(int min_pops);
+    int pointer;
+    int best;
+    int best_distance;
+    int distance;
+    bit waiting;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (due_check_unsure[lane]) begin
+        fail($sformatf("bench: due order check of lane %0d has a grant that may not be due", lane));
+        continue;
+      end
+      if (due_pop_flow[lane].size() < min_pops) begin
+        fail($sformatf("bench: due order check of lane %0d saw only %0d pops", lane, due_pop_flow[lane].size()));
+      end
+      pointer = -1;
+      foreach (due_pop_flow[lane][i]) begin
+        best = -1;
+        best_distance = 1000;
+        for (int j = 0; j < due_mark_flow[lane].size(); j++) begin
+          if (due_mark_edge[lane][j] > due_pop_edge[lane][i] - 1) begin
+            continue;
+          end
+          waiting = 1'b1;
+          for (int m = 0; m < i; m++) begin
+            if (due_pop_flow[lane][m] == due_mark_flow[lane][j]) begin
+              waiting = 1'b0;
+            end
+          end
+          if (!waiting) begin
+            continue;
+          end
+          distance = (pointer < 0) ? 0 : ((due_mark_flow[lane][j] - pointer) & 255);
+          if (due_mark_flow[lane][j] == due_pop_flow[lane][i] && pointer < 0) begin
+            best = due_mark_flow[lane][j];
+            best_distance = -1;
+          end else if (distance < best_distance) begin
+            best = due_mark_flow[lane][j];
+            best_distance = distance;
+          end
+        end
+        if (best != due_pop_flow[lane][i]) begin
+          fail($sformatf("due set of lane %0d popped flow %0d at edge %0d after flow %0d, round robin gives flow %0d",
+                         lane, due_pop_flow[lane][i], due_pop_edge[lane][i], (pointer - 1) & 255, best));
+        end
+        pointer = (due_pop_flow[lane][i] + 1) & 255;
+      end
+    end
+    due_check_from = -1;
+    due_check_to = -1;
+  endfunction
+
   // grant step (steps 2, 5, 6 and the schedule class of step 7)
   function automatic void grant_step(int f, logic [19:0] a, bit retx_request, bit pass, logic [1:0] old_phase,
                                      logic [31:0] now_lo, logic [31:0] now_hi, int k_lo, int k_hi);
@@ -507,6 +612,7 @@ module tre_tb;
       flows[f].exp_calendar = 1'b0;
       flows[f].exp_t_lo = now_lo;
       flows[f].exp_t_hi = now_hi;
+      note_due_grant(f, k_lo, k_hi);
       return;
     end
     interval = pacing_interval(flows[f].srtt, flows[f].cwnd, segments);
@@ -579,6 +685,7 @@ module tre_tb;
     flows[f].exp_loose = flows[f].dead_maybe && time_behind(now_lo, flows[f].dead_until);
     flows[f].exp_exact = flows[f].exp_calendar && !flows[f].exp_clamp_maybe && !flows[f].exp_loose &&
                          slot_of(t_lo) == slot_of(t_hi) && lane_outstanding[lane] <= 6;
+    note_due_grant(f, k_lo, k_hi);
   endfunction
 
   // one ack of flow f accepted at edge k (steps 1 to 7)
@@ -1125,6 +1232,7 @@ module tre_tb;
     obs.word = word;
     observed_queue[f].push_back(obs);
     dirty[f] = 1'b1;
+    note_pop(f, obs.pop);
   endfunction
 
   // stimulus and receiver state
@@ -2261,8 +2369,9 @@ module tre_tb;
   task automatic avoidance_sweep();
     int mss_list [10] = '{700, 1000, 1448, 1448, 2800, 4000, 5000, 8000, 11000, 16383};
     int acks;
+    int mss;
     logic [19:0] window;
-    watchdog_ns = watchdog_ns + 60000.0;
+    watchdog_ns = watchdog_ns + 90000.0;
     foreach (flows[g]) begin
       if (flows[g].open) begin
         send_command(g, 2);
@@ -2270,13 +2379,15 @@ module tre_tb;
     end
     wait_commands();
     drain(4000);
-    for (int octave = 10; octave < 20; octave++) begin
+    // below 1024 bytes the smallest segment size is used
+    for (int octave = 0; octave < 20; octave++) begin
+      mss = (octave < 10) ? 64 : mss_list[octave - 10];
       window = 20'((3 << octave) >> 1);
-      ring_write(8'h01, 32'(mss_list[octave - 10]));
+      ring_write(8'h01, 32'(mss));
       ring_write(8'h02, 32'(window));
       ring_write(8'h03, 32'(window));
       cycles(40);
-      acks = int'(window) / mss_list[octave - 10] * 3 / 2 + 12;
+      acks = int'(window) / mss * 3 / 2 + 12;
       send_command(60 + octave, 1);
       send_command(316 + octave, 1);
       wait_commands();
@@ -2287,6 +2398,21 @@ module tre_tb;
       wait_commands();
       drain(4000);
     end
+
+    // slow start up to the 20-bit ceiling
+    ring_write(8'h01, 32'd1448);
+    ring_write(8'h02, 32'h000F_FF00);
+    ring_write(8'h03, 32'h000F_FFFF);
+    cycles(40);
+    send_command(90, 1);
+    send_command(346, 1);
+    wait_commands();
+    fork
+      filled_window_flow(90, 3);
+      filled_window_flow(346, 3);
+    join
+    wait_commands();
+    drain(4000);
   endtask
 
   // commands under full ack load
@@ -2364,6 +2490,8 @@ module tre_tb;
   // every flow opened, acked twice and closed, even and odd flows apart
   task automatic sweep_flows();
     int slot_index [2];
+    int start;
+    int saved_lag;
     for (int f = 0; f < FLOWS; f++) begin
       if (flows[f].open) begin
         send_command(f, 2);
@@ -2388,6 +2516,33 @@ module tre_tb;
       wait_script();
       drain(20000);
     end
+
+    // one ack per cycle in each lane, so that the due sets back up behind the
+    // merge; the calendars are empty, so D follows the time base
+    start = edge_index + 4;
+    saved_lag = drain_lag_slots;
+    drain_lag_slots = 0;
+    due_check_begin(start, start + 255);
+    for (int f = 0; f < FLOWS; f++) begin
+      script_ack(start + (f & 255), f, released_end(f), 1'b0, 1'b0, 2000 + (f * 53) % 6000);
+    end
+    wait_script();
+    cycles(16);
+    drain_lag_slots = saved_lag;
+    drain(20000);
+    due_check_end(100);
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 2);
+    end
+    wait_commands();
+    drain(4000);
+
+    // an open grants one segment whatever the last grant of the flow was
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 1);
+    end
+    wait_commands();
+    drain(8000);
     for (int f = 0; f < FLOWS; f++) begin
       send_command(f, 2);
     end
@@ -2631,7 +2786,79 @@ module tre_tb;
     ack_and_settle(f, released_end(f), 1'b0, 1'b0, 6000);
     ack_and_settle(g, released_end(g), 1'b0, 1'b0, 40000);
     drain(4000);
+    age_sweep(f, g);
     check_counters(1'b1);
+  endtask
+
+  // every flow of both lanes: a stored next send is used while it is valid
+  // and replaced by now once bit 30 of the time base has toggled three times
+  task automatic age_sweep(int skip_a, int skip_b);
+    int start;
+    watchdog_ns = watchdog_ns + 40000.0;
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    // three segments of window in congestion avoidance, so no spare is left
+    ring_write(8'h02, 32'(3 * cfg_mss));
+    ring_write(8'h03, 32'(3 * cfg_mss));
+    cycles(40);
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != skip_a && f != skip_b) begin
+        send_command(f, 1);
+      end
+    end
+    wait_commands();
+    drain(8000);
+
+    // the first grant is due and sets the next send about 100 slots ahead
+    start = edge_index + 4;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != skip_a && f != skip_b) begin
+        script_ack(start + (f & 255) * 4, f, 20'(f * 3001), 1'b0, 1'b0, 30000);
+      end
+    end
+    wait_script();
+    cycles(30);
+
+    // the second grant goes to the calendar at the stored next send, four
+    // grants to a slot in each lane, so none spills
+    start = edge_index + 4;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != skip_a && f != skip_b) begin
+        if (flows[f].exp_valid) begin
+          fail($sformatf("bench: flow %0d still has its first grant waiting", f));
+        end
+        script_ack(start + (f & 255) * 4, f, released_end(f), 1'b0, 1'b0, 30000);
+      end
+    end
+    wait_script();
+    for (int f = 0; f < FLOWS; f++) begin
+      wait_flow(f, 4000);
+    end
+
+    // three toggles put the stored next send 2^30 ticks ahead, where it is too old
+    for (int i = 0; i < 3; i++) begin
+      cycles(60);
+      tb_jump = 32'h4000_0000;
+      tb_jump_pending = 1'b1;
+    end
+    cycles(60);
+    start = edge_index + 4;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != skip_a && f != skip_b) begin
+        script_ack(start + (f & 255) * 4, f, released_end(f), 1'b0, 1'b0, 30000);
+      end
+    end
+    wait_script();
+    for (int f = 0; f < FLOWS; f++) begin
+      wait_flow(f, 4000);
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != skip_a && f != skip_b) begin
+        send_command(f, 2);
+      end
+    end
+    wait_commands();
+    drain(4000);
   endtask
 
   // resets
