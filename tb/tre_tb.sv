@@ -2707,7 +2707,72 @@ module tre_tb;
     expect_register(8'h1C, 1, 1, "lane 1 backward spills");
     expect_register(8'h14, 0, 0, "lane 0 backward spills");
     drain(4000);
+    slot_boundary_sweep();
     check_counters(1'b1);
+  endtask
+
+  // A grant about 100 slots ahead is inserted across each power-of-two
+  // boundary of the low 16 bits of the slot number, where only that bit and
+  // the bits below it change.
+  task automatic slot_boundary_sweep();
+    int lane_flow [2] = '{110, 370};
+    longint slot_now;
+    longint span;
+    longint target;
+    watchdog_ns = watchdog_ns + 30000.0;
+    ring_write(8'h02, 32'(3 * cfg_mss));
+    ring_write(8'h03, 32'(3 * cfg_mss));
+    cycles(40);
+    for (int b = 7; b < 16; b++) begin
+      // a new connection each time, so that no spare room is left
+      foreach (lane_flow[lane]) begin
+        send_command(lane_flow[lane], 1);
+      end
+      wait_commands();
+      drain(4000);
+
+      // twelve slots below the boundary
+      span = longint'(1) << (b + 1);
+      slot_now = longint'(slot_of(tb_at(edge_index))) + 8;
+      target = (slot_now & ~(span - 1)) + (longint'(1) << b) - 12;
+      if (target < slot_now) begin
+        target = target + span;
+      end
+      tb_jump = 32'(target << cfg_slot_shift) - timebase;
+      tb_jump_pending = 1'b1;
+      cycles(50);
+
+      // a due grant sets the next send about 100 slots ahead, and the next
+      // grant is inserted there
+      foreach (lane_flow[lane]) begin
+        script_ack(edge_index + 4 + lane, lane_flow[lane], released_end(lane_flow[lane]), 1'b0, 1'b0, 30000);
+      end
+      wait_script();
+      foreach (lane_flow[lane]) begin
+        wait_flow(lane_flow[lane], 200);
+      end
+      foreach (lane_flow[lane]) begin
+        script_ack(edge_index + 4 + lane, lane_flow[lane], released_end(lane_flow[lane]), 1'b0, 1'b0, 30000);
+      end
+      wait_script();
+      cycles(16);
+      foreach (lane_flow[lane]) begin
+        if (!flows[lane_flow[lane]].exp_valid || !flows[lane_flow[lane]].exp_calendar ||
+            ((slot_of(flows[lane_flow[lane]].exp_t_lo) ^ 32'(slot_now)) >> b) == 32'd0) begin
+          fail($sformatf("bench: flow %0d has no grant across bit %0d of the slot number", lane_flow[lane], b));
+        end
+      end
+      tb_step = 64;
+      foreach (lane_flow[lane]) begin
+        wait_flow(lane_flow[lane], 4000);
+      end
+      tb_step = 16;
+      foreach (lane_flow[lane]) begin
+        send_command(lane_flow[lane], 2);
+      end
+      wait_commands();
+    end
+    drain(4000);
   endtask
 
   // time base wrap, aged next send, recovery exit
