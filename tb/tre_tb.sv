@@ -2708,7 +2708,50 @@ module tre_tb;
     expect_register(8'h14, 0, 0, "lane 0 backward spills");
     drain(4000);
     slot_boundary_sweep();
+    horizon_fill();
     check_counters(1'b1);
+  endtask
+
+  // One clamped grant per slot in each lane fills the whole calendar, so
+  // that the drain slot leaves every slot while all the others hold entries.
+  task automatic horizon_fill();
+    int start;
+    watchdog_ns = watchdog_ns + 12000.0;
+    for (int i = 0; i < 128; i++) begin
+      send_command(120 + i, 1);
+      send_command(376 + i, 1);
+    end
+    wait_commands();
+    drain(4000);
+
+    // a due grant with a round trip far beyond the horizon
+    start = edge_index + 4;
+    for (int i = 0; i < 128; i++) begin
+      script_ack(start + i * 2, 120 + i, 20'(i * 7001), 1'b0, 1'b0, 2000000);
+      script_ack(start + i * 2, 376 + i, 20'(i * 7001), 1'b0, 1'b0, 2000000);
+    end
+    wait_script();
+    cycles(30);
+
+    // then one grant per slot time, each clamped to the last slot
+    start = edge_index + 4;
+    for (int i = 0; i < 128; i++) begin
+      script_ack(start + i * 16, 120 + i, released_end(120 + i), 1'b0, 1'b0, 2000000);
+      script_ack(start + i * 16 + 8, 376 + i, released_end(376 + i), 1'b0, 1'b0, 2000000);
+    end
+    wait_script();
+    tb_step = 64;
+    for (int i = 0; i < 128; i++) begin
+      wait_flow(120 + i, 4000);
+      wait_flow(376 + i, 4000);
+    end
+    tb_step = 16;
+    for (int i = 0; i < 128; i++) begin
+      send_command(120 + i, 2);
+      send_command(376 + i, 2);
+    end
+    wait_commands();
+    drain(4000);
   endtask
 
   // A grant about 100 slots ahead is inserted across each power-of-two
@@ -2854,6 +2897,7 @@ module tre_tb;
     age_sweep(f, g);
     check_counters(1'b1);
   endtask
+
 
   // every flow of both lanes: a stored next send is used while it is valid
   // and replaced by now once bit 30 of the time base has toggled three times
