@@ -2895,9 +2895,144 @@ module tre_tb;
     ack_and_settle(g, released_end(g), 1'b0, 1'b0, 40000);
     drain(4000);
     age_sweep(f, g);
+    stale_sweep(f, g);
     check_counters(1'b1);
   endtask
 
+  // Every flow whose index is a multiple of eight is left closed with
+  // stale = 1: its first ack is a duplicate with a window below one segment,
+  // so it grants nothing. Then every other flow, with no ack for 50 cycles
+  // before it, makes a grant that must start from its valid next send. An
+  // idle lane sends empty entries of the stale flows down its pipeline, so a
+  // stale flag written to the wrong flow shows in that grant.
+  task automatic stale_sweep(int skip_a, int skip_b);
+    watchdog_ns = watchdog_ns + 40000.0;
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    ring_write(8'h02, 32'd1000);
+    cycles(40);
+    for (int f = 0; f < FLOWS; f += 8) begin
+      send_command(f, 1);
+    end
+    wait_commands();
+    drain(4000);
+    for (int f = 0; f < FLOWS; f += 8) begin
+      script_ack(edge_index + 4 + (f & 255) / 2, f, 20'(f * 5003), 1'b1, 1'b0, 0);
+    end
+    wait_script();
+    cycles(20);
+    for (int f = 0; f < FLOWS; f += 8) begin
+      if (flows[f].pending || !flows[f].stale) begin
+        fail($sformatf("bench: flow %0d is not left stale", f));
+      end
+      send_command(f, 2);
+    end
+    wait_commands();
+
+    ring_write(8'h02, 32'(3 * cfg_mss));
+    ring_write(8'h03, 32'(3 * cfg_mss));
+    cycles(40);
+    for (int f = 0; f < FLOWS; f++) begin
+      if ((f & 7) != 0 && f != skip_a && f != skip_b) begin
+        send_command(f, 1);
+      end
+    end
+    wait_commands();
+    drain(4000);
+    fork
+      stale_lane(0, skip_a, skip_b);
+      stale_lane(1, skip_a, skip_b);
+    join
+    for (int f = 0; f < FLOWS; f++) begin
+      wait_flow(f, 4000);
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      if ((f & 7) != 0 && f != skip_a && f != skip_b) begin
+        send_command(f, 2);
+      end
+    end
+    wait_commands();
+    drain(4000);
+
+    // then each multiple of eight in turn, the others staying stale
+    tb_step_max = 256;
+    for (int g = 0; g < 32; g++) begin
+      send_command(g * 8, 1);
+      send_command(256 + g * 8, 1);
+      wait_commands();
+      cycles(30);
+      for (int lane = 0; lane < 2; lane++) begin
+        script_ack(edge_index + 4 + lane, lane * 256 + g * 8, 20'(g * 3001), 1'b0, 1'b0, 30000);
+      end
+      wait_script();
+      wait_flow(g * 8, 400);
+      wait_flow(256 + g * 8, 400);
+      cycles(50);
+      for (int lane = 0; lane < 2; lane++) begin
+        script_ack(edge_index + 4 + lane, lane * 256 + g * 8, released_end(lane * 256 + g * 8), 1'b0, 1'b0, 30000);
+      end
+      wait_script();
+      cycles(20);
+      tb_step = 256;
+      wait_flow(g * 8, 4000);
+      wait_flow(256 + g * 8, 4000);
+      tb_step = 16;
+
+      // stale again for the next ones
+      send_command(g * 8, 2);
+      send_command(256 + g * 8, 2);
+      wait_commands();
+      ring_write(8'h02, 32'd1000);
+      cycles(40);
+      send_command(g * 8, 1);
+      send_command(256 + g * 8, 1);
+      wait_commands();
+      cycles(30);
+      for (int lane = 0; lane < 2; lane++) begin
+        script_ack(edge_index + 4 + lane, lane * 256 + g * 8, 20'(g * 5003), 1'b1, 1'b0, 0);
+      end
+      wait_script();
+      cycles(20);
+      send_command(g * 8, 2);
+      send_command(256 + g * 8, 2);
+      wait_commands();
+      ring_write(8'h02, 32'(3 * cfg_mss));
+      cycles(40);
+    end
+    drain(4000);
+  endtask
+
+  task automatic stale_lane(int lane, int skip_a, int skip_b);
+    int batch [$];
+    int f;
+    int start;
+    for (int i = 0; i < 256; i++) begin
+      f = lane * 256 + i;
+      if ((f & 7) != 0 && f != skip_a && f != skip_b) begin
+        batch.push_back(f);
+      end
+      if (batch.size() == 8 || (i == 255 && batch.size() != 0)) begin
+        // due grants, their releases and the regrant passes that follow
+        start = edge_index + 4;
+        foreach (batch[j]) begin
+          script_ack(start + j, batch[j], 20'(batch[j] * 3001), 1'b0, 1'b0, 30000);
+        end
+        wait_script();
+        foreach (batch[j]) begin
+          wait_flow(batch[j], 400);
+        end
+        cycles(60);
+
+        // nine cycles apart, so that eight empty entries lead each ack
+        start = edge_index + 4;
+        foreach (batch[j]) begin
+          script_ack(start + j * 9, batch[j], released_end(batch[j]), 1'b0, 1'b0, 30000);
+        end
+        wait_script();
+        batch.delete();
+      end
+    end
+  endtask
 
   // every flow of both lanes: a stored next send is used while it is valid
   // and replaced by now once bit 30 of the time base has toggled three times
