@@ -2175,8 +2175,64 @@ module tre_tb;
     if (worst_latency != 16) begin
       fail($sformatf("ack-to-release latency %0d edges, the interface gives 16", worst_latency));
     end
+    regrant_scan_check();
     drain(2000);
     check_counters(1'b1);
+  endtask
+
+  // The scan stays on the group of a flagged flow while acks of another flow
+  // are looked up, so the pass takes the first ack slot that the port leaves
+  // idle. The other flow differs from it in one bit of the group number, and
+  // every bit and every place in the group is tried in both lanes.
+  task automatic regrant_scan_check();
+    int x;
+    int y;
+    int k;
+    int idle_edge;
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    for (int f = 0; f < FLOWS; f++) begin
+      wait_quiet_flow(f, 400);
+    end
+    // no other flag may hold the scan, so every pass runs out first
+    cycles(80);
+    for (int b = 0; b < 5; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        x = (2 + 4 * b) * 8 + i;
+        y = x ^ (8 << b);
+        send_command(x, 1);
+        send_command(256 + x, 1);
+        wait_commands();
+        wait_quiet_flow(x, 400);
+        wait_quiet_flow(256 + x, 400);
+        cycles(40);
+
+        // four segments now and four in the pass, which is due at once
+        k = edge_index + 4;
+        for (int lane = 0; lane < 2; lane++) begin
+          script_ack(k, lane * 256 + x, 20'(x * 4001), 1'b0, 1'b0, 100);
+          for (int j = 1; j <= 60; j++) begin
+            script_raw(k + j, lane, ack_word(lane * 256 + y, 20'd0, 1'b0, 1'b0, 32'd0));
+          end
+        end
+        idle_edge = k + 61;
+        wait_script();
+        wait_quiet_flow(x, 400);
+        wait_quiet_flow(256 + x, 400);
+        // the two passes tie in the merge, which sends one a cycle later
+        for (int lane = 0; lane < 2; lane++) begin
+          if (rx_last_capture[lane * 256 + x] != idle_edge + 16 && rx_last_capture[lane * 256 + x] != idle_edge + 17) begin
+            fail($sformatf("flow %0d: pass after acks of flow %0d captured at edge %0d, expected %0d or %0d",
+                           lane * 256 + x, lane * 256 + y, rx_last_capture[lane * 256 + x], idle_edge + 16,
+                           idle_edge + 17));
+          end
+        end
+        send_command(x, 2);
+        send_command(256 + x, 2);
+        wait_commands();
+        cycles(40);
+      end
+    end
   endtask
 
   // same-flow acks at every spacing
