@@ -411,6 +411,111 @@ module tre_tb;
     return n;
   endfunction
 
+  // due set order
+  // Within a window of ack edges every grant must be due at once, so the due
+  // bit of an ack taken at edge k is set at edge k + 11 and every pop of the
+  // lane comes from the due set. Each pop at edge p must then be the first
+  // flow at or after the one following the last pop whose due bit was set by
+  // edge p - 1 and which is still waiting.
+  int due_check_from = -1;
+  int due_check_to = -1;
+  bit due_check_unsure [2];
+  int due_mark_flow [2][$];
+  int due_mark_edge [2][$];
+  int due_pop_flow [2][$];
+  int due_pop_edge [2][$];
+
+  function automatic void note_due_grant(int f, int k_lo, int k_hi);
+    int lane;
+    lane = f >> 8;
+    if (due_check_from < 0 || k_hi < due_check_from || k_lo > due_check_to) begin
+      return;
+    end
+    if (k_lo != k_hi || !flows[f].exp_due) begin
+      due_check_unsure[lane] = 1'b1;
+      return;
+    end
+    foreach (due_mark_flow[lane][i]) begin
+      if (due_mark_flow[lane][i] == (f & 255)) begin
+        due_check_unsure[lane] = 1'b1;
+      end
+    end
+    due_mark_flow[lane].push_back(f & 255);
+    due_mark_edge[lane].push_back(k_lo + 11);
+  endfunction
+
+  function automatic void note_pop(int f, int p);
+    int lane;
+    lane = f >> 8;
+    if (due_check_from >= 0 && p > due_check_from && p <= due_check_to + 11) begin
+      due_pop_flow[lane].push_back(f & 255);
+      due_pop_edge[lane].push_back(p);
+    end
+  endfunction
+
+  function automatic void due_check_begin(int from_edge, int to_edge);
+    due_check_from = from_edge;
+    due_check_to = to_edge;
+    for (int lane = 0; lane < 2; lane++) begin
+      due_check_unsure[lane] = 1'b0;
+      due_mark_flow[lane].delete();
+      due_mark_edge[lane].delete();
+      due_pop_flow[lane].delete();
+      due_pop_edge[lane].delete();
+    end
+  endfunction
+
+  function automatic void due_check_end(int min_pops);
+    int pointer;
+    int best;
+    int best_distance;
+    int distance;
+    bit waiting;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (due_check_unsure[lane]) begin
+        fail($sformatf("bench: due order check of lane %0d has a grant that may not be due", lane));
+        continue;
+      end
+      if (due_pop_flow[lane].size() < min_pops) begin
+        fail($sformatf("bench: due order check of lane %0d saw only %0d pops", lane, due_pop_flow[lane].size()));
+      end
+      pointer = -1;
+      foreach (due_pop_flow[lane][i]) begin
+        best = -1;
+        best_distance = 1000;
+        for (int j = 0; j < due_mark_flow[lane].size(); j++) begin
+          if (due_mark_edge[lane][j] > due_pop_edge[lane][i] - 1) begin
+            continue;
+          end
+          waiting = 1'b1;
+          for (int m = 0; m < i; m++) begin
+            if (due_pop_flow[lane][m] == due_mark_flow[lane][j]) begin
+              waiting = 1'b0;
+            end
+          end
+          if (!waiting) begin
+            continue;
+          end
+          distance = (pointer < 0) ? 0 : ((due_mark_flow[lane][j] - pointer) & 255);
+          if (due_mark_flow[lane][j] == due_pop_flow[lane][i] && pointer < 0) begin
+            best = due_mark_flow[lane][j];
+            best_distance = -1;
+          end else if (distance < best_distance) begin
+            best = due_mark_flow[lane][j];
+            best_distance = distance;
+          end
+        end
+        if (best != due_pop_flow[lane][i]) begin
+          fail($sformatf("due set of lane %0d popped flow %0d at edge %0d after flow %0d, round robin gives flow %0d",
+                         lane, due_pop_flow[lane][i], due_pop_edge[lane][i], (pointer - 1) & 255, best));
+        end
+        pointer = (due_pop_flow[lane][i] + 1) & 255;
+      end
+    end
+    due_check_from = -1;
+    due_check_to = -1;
+  endfunction
+
   // grant step (steps 2, 5, 6 and the schedule class of step 7)
   function automatic void grant_step(int f, logic [19:0] a, bit retx_request, bit pass, logic [1:0] old_phase,
                                      logic [31:0] now_lo, logic [31:0] now_hi, int k_lo, int k_hi);
@@ -507,6 +612,7 @@ module tre_tb;
       flows[f].exp_calendar = 1'b0;
       flows[f].exp_t_lo = now_lo;
       flows[f].exp_t_hi = now_hi;
+      note_due_grant(f, k_lo, k_hi);
       return;
     end
     interval = pacing_interval(flows[f].srtt, flows[f].cwnd, segments);
@@ -579,6 +685,7 @@ module tre_tb;
     flows[f].exp_loose = flows[f].dead_maybe && time_behind(now_lo, flows[f].dead_until);
     flows[f].exp_exact = flows[f].exp_calendar && !flows[f].exp_clamp_maybe && !flows[f].exp_loose &&
                          slot_of(t_lo) == slot_of(t_hi) && lane_outstanding[lane] <= 6;
+    note_due_grant(f, k_lo, k_hi);
   endfunction
 
   // one ack of flow f accepted at edge k (steps 1 to 7)
@@ -1125,6 +1232,7 @@ module tre_tb;
     obs.word = word;
     observed_queue[f].push_back(obs);
     dirty[f] = 1'b1;
+    note_pop(f, obs.pop);
   endfunction
 
   // stimulus and receiver state
@@ -2067,8 +2175,64 @@ module tre_tb;
     if (worst_latency != 16) begin
       fail($sformatf("ack-to-release latency %0d edges, the interface gives 16", worst_latency));
     end
+    regrant_scan_check();
     drain(2000);
     check_counters(1'b1);
+  endtask
+
+  // The scan stays on the group of a flagged flow while acks of another flow
+  // are looked up, so the pass takes the first ack slot that the port leaves
+  // idle. The other flow differs from it in one bit of the group number, and
+  // every bit and every place in the group is tried in both lanes.
+  task automatic regrant_scan_check();
+    int x;
+    int y;
+    int k;
+    int idle_edge;
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    for (int f = 0; f < FLOWS; f++) begin
+      wait_quiet_flow(f, 400);
+    end
+    // no other flag may hold the scan, so every pass runs out first
+    cycles(80);
+    for (int b = 0; b < 5; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        x = (2 + 4 * b) * 8 + i;
+        y = x ^ (8 << b);
+        send_command(x, 1);
+        send_command(256 + x, 1);
+        wait_commands();
+        wait_quiet_flow(x, 400);
+        wait_quiet_flow(256 + x, 400);
+        cycles(40);
+
+        // four segments now and four in the pass, which is due at once
+        k = edge_index + 4;
+        for (int lane = 0; lane < 2; lane++) begin
+          script_ack(k, lane * 256 + x, 20'(x * 4001), 1'b0, 1'b0, 100);
+          for (int j = 1; j <= 60; j++) begin
+            script_raw(k + j, lane, ack_word(lane * 256 + y, 20'd0, 1'b0, 1'b0, 32'd0));
+          end
+        end
+        idle_edge = k + 61;
+        wait_script();
+        wait_quiet_flow(x, 400);
+        wait_quiet_flow(256 + x, 400);
+        // the two passes tie in the merge, which sends one a cycle later
+        for (int lane = 0; lane < 2; lane++) begin
+          if (rx_last_capture[lane * 256 + x] != idle_edge + 16 && rx_last_capture[lane * 256 + x] != idle_edge + 17) begin
+            fail($sformatf("flow %0d: pass after acks of flow %0d captured at edge %0d, expected %0d or %0d",
+                           lane * 256 + x, lane * 256 + y, rx_last_capture[lane * 256 + x], idle_edge + 16,
+                           idle_edge + 17));
+          end
+        end
+        send_command(x, 2);
+        send_command(256 + x, 2);
+        wait_commands();
+        cycles(40);
+      end
+    end
   endtask
 
   // same-flow acks at every spacing
@@ -2261,8 +2425,9 @@ module tre_tb;
   task automatic avoidance_sweep();
     int mss_list [10] = '{700, 1000, 1448, 1448, 2800, 4000, 5000, 8000, 11000, 16383};
     int acks;
+    int mss;
     logic [19:0] window;
-    watchdog_ns = watchdog_ns + 60000.0;
+    watchdog_ns = watchdog_ns + 90000.0;
     foreach (flows[g]) begin
       if (flows[g].open) begin
         send_command(g, 2);
@@ -2270,13 +2435,15 @@ module tre_tb;
     end
     wait_commands();
     drain(4000);
-    for (int octave = 10; octave < 20; octave++) begin
+    // below 1024 bytes the smallest segment size is used
+    for (int octave = 0; octave < 20; octave++) begin
+      mss = (octave < 10) ? 64 : mss_list[octave - 10];
       window = 20'((3 << octave) >> 1);
-      ring_write(8'h01, 32'(mss_list[octave - 10]));
+      ring_write(8'h01, 32'(mss));
       ring_write(8'h02, 32'(window));
       ring_write(8'h03, 32'(window));
       cycles(40);
-      acks = int'(window) / mss_list[octave - 10] * 3 / 2 + 12;
+      acks = int'(window) / mss * 3 / 2 + 12;
       send_command(60 + octave, 1);
       send_command(316 + octave, 1);
       wait_commands();
@@ -2287,6 +2454,21 @@ module tre_tb;
       wait_commands();
       drain(4000);
     end
+
+    // slow start up to the 20-bit ceiling
+    ring_write(8'h01, 32'd1448);
+    ring_write(8'h02, 32'h000F_FF00);
+    ring_write(8'h03, 32'h000F_FFFF);
+    cycles(40);
+    send_command(90, 1);
+    send_command(346, 1);
+    wait_commands();
+    fork
+      filled_window_flow(90, 3);
+      filled_window_flow(346, 3);
+    join
+    wait_commands();
+    drain(4000);
   endtask
 
   // commands under full ack load
@@ -2364,6 +2546,8 @@ module tre_tb;
   // every flow opened, acked twice and closed, even and odd flows apart
   task automatic sweep_flows();
     int slot_index [2];
+    int start;
+    int saved_lag;
     for (int f = 0; f < FLOWS; f++) begin
       if (flows[f].open) begin
         send_command(f, 2);
@@ -2388,6 +2572,33 @@ module tre_tb;
       wait_script();
       drain(20000);
     end
+
+    // one ack per cycle in each lane, so that the due sets back up behind the
+    // merge; the calendars are empty, so D follows the time base
+    start = edge_index + 4;
+    saved_lag = drain_lag_slots;
+    drain_lag_slots = 0;
+    due_check_begin(start, start + 255);
+    for (int f = 0; f < FLOWS; f++) begin
+      script_ack(start + (f & 255), f, released_end(f), 1'b0, 1'b0, 2000 + (f * 53) % 6000);
+    end
+    wait_script();
+    cycles(16);
+    drain_lag_slots = saved_lag;
+    drain(20000);
+    due_check_end(100);
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 2);
+    end
+    wait_commands();
+    drain(4000);
+
+    // an open grants one segment whatever the last grant of the flow was
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 1);
+    end
+    wait_commands();
+    drain(8000);
     for (int f = 0; f < FLOWS; f++) begin
       send_command(f, 2);
     end
@@ -2552,7 +2763,115 @@ module tre_tb;
     expect_register(8'h1C, 1, 1, "lane 1 backward spills");
     expect_register(8'h14, 0, 0, "lane 0 backward spills");
     drain(4000);
+    slot_boundary_sweep();
+    horizon_fill();
     check_counters(1'b1);
+  endtask
+
+  // One clamped grant per slot in each lane fills the whole calendar, so
+  // that the drain slot leaves every slot while all the others hold entries.
+  task automatic horizon_fill();
+    int start;
+    watchdog_ns = watchdog_ns + 12000.0;
+    for (int i = 0; i < 128; i++) begin
+      send_command(120 + i, 1);
+      send_command(376 + i, 1);
+    end
+    wait_commands();
+    drain(4000);
+
+    // a due grant with a round trip far beyond the horizon
+    start = edge_index + 4;
+    for (int i = 0; i < 128; i++) begin
+      script_ack(start + i * 2, 120 + i, 20'(i * 7001), 1'b0, 1'b0, 2000000);
+      script_ack(start + i * 2, 376 + i, 20'(i * 7001), 1'b0, 1'b0, 2000000);
+    end
+    wait_script();
+    cycles(30);
+
+    // then one grant per slot time, each clamped to the last slot
+    start = edge_index + 4;
+    for (int i = 0; i < 128; i++) begin
+      script_ack(start + i * 16, 120 + i, released_end(120 + i), 1'b0, 1'b0, 2000000);
+      script_ack(start + i * 16 + 8, 376 + i, released_end(376 + i), 1'b0, 1'b0, 2000000);
+    end
+    wait_script();
+    tb_step = 64;
+    for (int i = 0; i < 128; i++) begin
+      wait_flow(120 + i, 4000);
+      wait_flow(376 + i, 4000);
+    end
+    tb_step = 16;
+    for (int i = 0; i < 128; i++) begin
+      send_command(120 + i, 2);
+      send_command(376 + i, 2);
+    end
+    wait_commands();
+    drain(4000);
+  endtask
+
+  // A grant about 100 slots ahead is inserted across each power-of-two
+  // boundary of the low 16 bits of the slot number, where only that bit and
+  // the bits below it change.
+  task automatic slot_boundary_sweep();
+    int lane_flow [2] = '{110, 370};
+    longint slot_now;
+    longint span;
+    longint target;
+    watchdog_ns = watchdog_ns + 30000.0;
+    ring_write(8'h02, 32'(3 * cfg_mss));
+    ring_write(8'h03, 32'(3 * cfg_mss));
+    cycles(40);
+    for (int b = 7; b < 16; b++) begin
+      // a new connection each time, so that no spare room is left
+      foreach (lane_flow[lane]) begin
+        send_command(lane_flow[lane], 1);
+      end
+      wait_commands();
+      drain(4000);
+
+      // twelve slots below the boundary
+      span = longint'(1) << (b + 1);
+      slot_now = longint'(slot_of(tb_at(edge_index))) + 8;
+      target = (slot_now & ~(span - 1)) + (longint'(1) << b) - 12;
+      if (target < slot_now) begin
+        target = target + span;
+      end
+      tb_jump = 32'(target << cfg_slot_shift) - timebase;
+      tb_jump_pending = 1'b1;
+      cycles(50);
+
+      // a due grant sets the next send about 100 slots ahead, and the next
+      // grant is inserted there
+      foreach (lane_flow[lane]) begin
+        script_ack(edge_index + 4 + lane, lane_flow[lane], released_end(lane_flow[lane]), 1'b0, 1'b0, 30000);
+      end
+      wait_script();
+      foreach (lane_flow[lane]) begin
+        wait_flow(lane_flow[lane], 200);
+      end
+      foreach (lane_flow[lane]) begin
+        script_ack(edge_index + 4 + lane, lane_flow[lane], released_end(lane_flow[lane]), 1'b0, 1'b0, 30000);
+      end
+      wait_script();
+      cycles(16);
+      foreach (lane_flow[lane]) begin
+        if (!flows[lane_flow[lane]].exp_valid || !flows[lane_flow[lane]].exp_calendar ||
+            ((slot_of(flows[lane_flow[lane]].exp_t_lo) ^ 32'(slot_now)) >> b) == 32'd0) begin
+          fail($sformatf("bench: flow %0d has no grant across bit %0d of the slot number", lane_flow[lane], b));
+        end
+      end
+      tb_step = 64;
+      foreach (lane_flow[lane]) begin
+        wait_flow(lane_flow[lane], 4000);
+      end
+      tb_step = 16;
+      foreach (lane_flow[lane]) begin
+        send_command(lane_flow[lane], 2);
+      end
+      wait_commands();
+    end
+    drain(4000);
   endtask
 
   // time base wrap, aged next send, recovery exit
@@ -2631,7 +2950,215 @@ module tre_tb;
     ack_and_settle(f, released_end(f), 1'b0, 1'b0, 6000);
     ack_and_settle(g, released_end(g), 1'b0, 1'b0, 40000);
     drain(4000);
+    age_sweep(f, g);
+    stale_sweep(f, g);
     check_counters(1'b1);
+  endtask
+
+  // Every flow whose index is a multiple of eight is left closed with
+  // stale = 1: its first ack is a duplicate with a window below one segment,
+  // so it grants nothing. Then every other flow, with no ack for 50 cycles
+  // before it, makes a grant that must start from its valid next send. An
+  // idle lane sends empty entries of the stale flows down its pipeline, so a
+  // stale flag written to the wrong flow shows in that grant.
+  task automatic stale_sweep(int skip_a, int skip_b);
+    watchdog_ns = watchdog_ns + 40000.0;
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    ring_write(8'h02, 32'd1000);
+    cycles(40);
+    for (int f = 0; f < FLOWS; f += 8) begin
+      send_command(f, 1);
+    end
+    wait_commands();
+    drain(4000);
+    for (int f = 0; f < FLOWS; f += 8) begin
+      script_ack(edge_index + 4 + (f & 255) / 2, f, 20'(f * 5003), 1'b1, 1'b0, 0);
+    end
+    wait_script();
+    cycles(20);
+    for (int f = 0; f < FLOWS; f += 8) begin
+      if (flows[f].pending || !flows[f].stale) begin
+        fail($sformatf("bench: flow %0d is not left stale", f));
+      end
+      send_command(f, 2);
+    end
+    wait_commands();
+
+    ring_write(8'h02, 32'(3 * cfg_mss));
+    ring_write(8'h03, 32'(3 * cfg_mss));
+    cycles(40);
+    for (int f = 0; f < FLOWS; f++) begin
+      if ((f & 7) != 0 && f != skip_a && f != skip_b) begin
+        send_command(f, 1);
+      end
+    end
+    wait_commands();
+    drain(4000);
+    fork
+      stale_lane(0, skip_a, skip_b);
+      stale_lane(1, skip_a, skip_b);
+    join
+    for (int f = 0; f < FLOWS; f++) begin
+      wait_flow(f, 4000);
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      if ((f & 7) != 0 && f != skip_a && f != skip_b) begin
+        send_command(f, 2);
+      end
+    end
+    wait_commands();
+    drain(4000);
+
+    // then each multiple of eight in turn, the others staying stale
+    tb_step_max = 256;
+    for (int g = 0; g < 32; g++) begin
+      send_command(g * 8, 1);
+      send_command(256 + g * 8, 1);
+      wait_commands();
+      cycles(30);
+      for (int lane = 0; lane < 2; lane++) begin
+        script_ack(edge_index + 4 + lane, lane * 256 + g * 8, 20'(g * 3001), 1'b0, 1'b0, 30000);
+      end
+      wait_script();
+      wait_flow(g * 8, 400);
+      wait_flow(256 + g * 8, 400);
+      cycles(50);
+      for (int lane = 0; lane < 2; lane++) begin
+        script_ack(edge_index + 4 + lane, lane * 256 + g * 8, released_end(lane * 256 + g * 8), 1'b0, 1'b0, 30000);
+      end
+      wait_script();
+      cycles(20);
+      tb_step = 256;
+      wait_flow(g * 8, 4000);
+      wait_flow(256 + g * 8, 4000);
+      tb_step = 16;
+
+      // stale again for the next ones
+      send_command(g * 8, 2);
+      send_command(256 + g * 8, 2);
+      wait_commands();
+      ring_write(8'h02, 32'd1000);
+      cycles(40);
+      send_command(g * 8, 1);
+      send_command(256 + g * 8, 1);
+      wait_commands();
+      cycles(30);
+      for (int lane = 0; lane < 2; lane++) begin
+        script_ack(edge_index + 4 + lane, lane * 256 + g * 8, 20'(g * 5003), 1'b1, 1'b0, 0);
+      end
+      wait_script();
+      cycles(20);
+      send_command(g * 8, 2);
+      send_command(256 + g * 8, 2);
+      wait_commands();
+      ring_write(8'h02, 32'(3 * cfg_mss));
+      cycles(40);
+    end
+    drain(4000);
+  endtask
+
+  task automatic stale_lane(int lane, int skip_a, int skip_b);
+    int batch [$];
+    int f;
+    int start;
+    for (int i = 0; i < 256; i++) begin
+      f = lane * 256 + i;
+      if ((f & 7) != 0 && f != skip_a && f != skip_b) begin
+        batch.push_back(f);
+      end
+      if (batch.size() == 8 || (i == 255 && batch.size() != 0)) begin
+        // due grants, their releases and the regrant passes that follow
+        start = edge_index + 4;
+        foreach (batch[j]) begin
+          script_ack(start + j, batch[j], 20'(batch[j] * 3001), 1'b0, 1'b0, 30000);
+        end
+        wait_script();
+        foreach (batch[j]) begin
+          wait_flow(batch[j], 400);
+        end
+        cycles(60);
+
+        // nine cycles apart, so that eight empty entries lead each ack
+        start = edge_index + 4;
+        foreach (batch[j]) begin
+          script_ack(start + j * 9, batch[j], released_end(batch[j]), 1'b0, 1'b0, 30000);
+        end
+        wait_script();
+        batch.delete();
+      end
+    end
+  endtask
+
+  // every flow of both lanes: a stored next send is used while it is valid
+  // and replaced by now once bit 30 of the time base has toggled three times
+  task automatic age_sweep(int skip_a, int skip_b);
+    int start;
+    watchdog_ns = watchdog_ns + 40000.0;
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    // three segments of window in congestion avoidance, so no spare is left
+    ring_write(8'h02, 32'(3 * cfg_mss));
+    ring_write(8'h03, 32'(3 * cfg_mss));
+    cycles(40);
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != skip_a && f != skip_b) begin
+        send_command(f, 1);
+      end
+    end
+    wait_commands();
+    drain(8000);
+
+    // the first grant is due and sets the next send about 100 slots ahead
+    start = edge_index + 4;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != skip_a && f != skip_b) begin
+        script_ack(start + (f & 255) * 4, f, 20'(f * 3001), 1'b0, 1'b0, 30000);
+      end
+    end
+    wait_script();
+    cycles(30);
+
+    // the second grant goes to the calendar at the stored next send, four
+    // grants to a slot in each lane, so none spills
+    start = edge_index + 4;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != skip_a && f != skip_b) begin
+        if (flows[f].exp_valid) begin
+          fail($sformatf("bench: flow %0d still has its first grant waiting", f));
+        end
+        script_ack(start + (f & 255) * 4, f, released_end(f), 1'b0, 1'b0, 30000);
+      end
+    end
+    wait_script();
+    for (int f = 0; f < FLOWS; f++) begin
+      wait_flow(f, 4000);
+    end
+
+    // three toggles put the stored next send 2^30 ticks ahead, where it is too old
+    for (int i = 0; i < 3; i++) begin
+      cycles(60);
+      tb_jump = 32'h4000_0000;
+      tb_jump_pending = 1'b1;
+    end
+    cycles(60);
+    start = edge_index + 4;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != skip_a && f != skip_b) begin
+        script_ack(start + (f & 255) * 4, f, released_end(f), 1'b0, 1'b0, 30000);
+      end
+    end
+    wait_script();
+    for (int f = 0; f < FLOWS; f++) begin
+      wait_flow(f, 4000);
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != skip_a && f != skip_b) begin
+        send_command(f, 2);
+      end
+    end
+    wait_commands();
+    drain(4000);
   endtask
 
   // resets
