@@ -7,6 +7,11 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
+# Setup repair after the tree, after global routing and in the ECO; at 150,000 instances a pass
+# over 4,000 failing endpoints takes about ten minutes (run R06)
+set repair_setup_passes 3
+set repair_setup_tns 10
+
 # Routing
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set route_threads 8
