@@ -211,3 +211,8 @@ that followed and the run that covers it.
      - low
      - None. A grant popped at edge k + 6 takes the mark along, and earlier pops are listed as a weakness.
      - not covered; open
+   * - B7
+     - Found by reading the calendar and flag logic. A flow is closed while it has a grant in the calendar, reopened, given a new calendar entry, and closed again before the first entry drains. The first entry pops as dead and clears both the dead and the queued flag, so the second close does not mark the second entry dead, and it is later released for a closed flow. The statement that a flow has at most one calendar entry does not hold in this case.
+     - medium
+     - None yet. The pop of a dead entry must leave the queued flag of a later entry alone, for example with a count of dead entries per flow.
+     - not covered; open
