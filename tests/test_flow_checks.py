@@ -3,6 +3,8 @@
 
 import subprocess
 import sys
+import tempfile
+from pathlib import Path
 
 SCAN = ["flow/scan_shift_check.py", "--chains", "2"]
 RESET = ["--top", "reset_case", "--controls", "cmd_ready", "ring_out_valid", "--data", "ring_out_data", "--count"]
@@ -39,13 +41,169 @@ CASES = [
      + ["--work", "build/tests/reset_unreset"], 1, "ring_out_valid is unknown"),
 ]
 
-failed = 0
-for title, command, code, verdict in CASES:
-    result = subprocess.run([sys.executable] + command, capture_output=True, text=True)
-    output = result.stdout + result.stderr
-    good = result.returncode == code and verdict in output
-    failed += not good
-    print(f"{'PASS' if good else 'FAIL'}: {title} (exit {result.returncode})")
+
+# Clock tree layouts of tests/cases/clock_tree.v: one compact placement and its faulty variants, and a
+# crowded core. Cells start in a cluster and are legalized; a variant moves one register or the clock pin.
+LAYOUT = """
+read_lef build/tech/lef/asap7_tech_1x_201209.lef
+read_lef build/tech/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_verilog tests/cases/clock_tree.v
+link_design clock_tree_case
+initialize_floorplan -die_area {{{die}}} -core_area {{{core}}} -site asap7sc7p5t
+source build/tech/platform/asap7/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+
+set x {pin_x}
+foreach name [lsort [lmap bterm [$block getBTerms] {{$bterm getName}}]] {{
+  place_pin -pin_name $name -layer M5 -location [list $x {pin_y}] -pin_size {{0.048 0.5}} -force_to_die_boundary
+  set x [expr {{$x + {pin_step}}}]
+}}
+
+set index 0
+foreach inst [$block getInsts] {{
+  set x [expr {{{cell_x} + ($index % 6) * 2.0}}]
+  set y [expr {{{cell_y} + ($index / 6) * 1.08}}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  incr index
+}}
+detailed_placement
+check_placement
+{variants}
+"""
+
+VARIANTS = """
+write_db {folder}/good.odb
+
+proc move_to {{name x}} {{
+  set inst [[ord::get_db_block] findInst $name]
+  set origin [$inst getLocation]
+  $inst setLocation [ord::microns_to_dbu $x] [lindex $origin 1]
+  detailed_placement
+  return [list $inst {{*}}$origin]
+}}
+foreach {{variant name x}} {{skew stage_timebase_reg 300 offset rel_valid_reg 210}} {{
+  lassign [move_to $name $x] inst x0 y0
+  write_db {folder}/$variant.odb
+  $inst setLocation $x0 $y0
+}}
+
+place_pin -pin_name clk -layer M5 -location {{590 20}} -pin_size {{0.048 0.5}} -force_to_die_boundary
+write_db {folder}/insertion.odb
+"""
+
+# Parasitics of the ring clock net alone, written at run time
+PARTIAL_SPEF = """*SPEF "IEEE 1481-1998"
+*DESIGN "clock_tree_case"
+*DATE ""
+*VENDOR ""
+*PROGRAM ""
+*VERSION ""
+*DESIGN_FLOW "NETLIST_TYPE_VERILOG"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 KOHM
+*L_UNIT 1 UH
+
+*D_NET ring_clock 2.0
+*CONN
+*I ring_clock_buffer:Y O
+*I ring_in_valid_reg:CLK I
+*I ring_in_data_reg:CLK I
+*I ring_out_valid_reg:CLK I
+*I ring_out_data_reg:CLK I
+*CAP
+1 ring_clock_buffer:Y 0.4
+2 ring_in_valid_reg:CLK 0.4
+3 ring_in_data_reg:CLK 0.4
+4 ring_out_valid_reg:CLK 0.4
+5 ring_out_data_reg:CLK 0.4
+*RES
+1 ring_clock_buffer:Y ring_in_valid_reg:CLK 0.1
+2 ring_clock_buffer:Y ring_in_data_reg:CLK 0.1
+3 ring_clock_buffer:Y ring_out_valid_reg:CLK 0.1
+4 ring_clock_buffer:Y ring_out_data_reg:CLK 0.1
+*END
+"""
+
+
+def build_layouts(folder):
+    sparse = LAYOUT.format(die="0 0 600 20", core="2.16 2.16 597.84 17.82", pin_x=10.0, pin_y=20, pin_step=1.0,
+                           cell_x=12.0, cell_y=6.0, variants=VARIANTS.format(folder=folder))
+    crowded = LAYOUT.format(die="0 0 17 5.13", core="2.16 2.16 14.85 2.97", pin_x=0.8, pin_y=5.13, pin_step=0.8,
+                            cell_x=2.16, cell_y=2.16, variants=f"write_db {folder}/crowded.odb")
+    for name, script in (("sparse", sparse), ("crowded", crowded)):
+        Path(folder, f"{name}.tcl").write_text(script)
+        result = subprocess.run(["openroad", "-no_init", "-exit", f"{folder}/{name}.tcl"], capture_output=True, text=True,
+                                timeout=60)
+        if result.returncode:
+            print(result.stdout + result.stderr)
+            raise RuntimeError(f"the {name} clock tree layout was not built")
+    Path(folder, "partial.spef").write_text(PARTIAL_SPEF)
+
+
+def clock_check(folder, layout, parasitics="estimate"):
+    environment = {"TRE_CLOCK_DB": f"{folder}/{layout}.odb", "TRE_CLOCK_SPEF": parasitics,
+                   "TRE_CLOCK_SDC": "tests/cases/clock_tree.sdc", "TRE_CLOCK_REPORT": f"{folder}/{layout}.txt"}
+    return ["env"] + [f"{key}={value}" for key, value in environment.items()] + \
+        ["openroad", "-no_init", "-exit", "-threads", "4", "flow/clock_check.tcl"]
+
+
+def power_sources(def_file, out, check=False):
+    return [sys.executable, "flow/power_sources.py", def_file, "--out", out] + (["--check"] if check else [])
+
+
+def run(title, command, code, verdict, absent=None):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+        output = result.stdout + result.stderr
+        exit_code = result.returncode
+    except (OSError, subprocess.TimeoutExpired) as error:
+        output = f"could not run: {error}"
+        exit_code = None
+    good = exit_code == code and verdict in output and not (absent and absent in output)
+    print(f"{'PASS' if good else 'FAIL'}: {title} (exit {exit_code})")
     if not good:
         print(output)
+    return not good
+
+
+failed = 0
+for title, command, code, verdict in CASES:
+    failed += run(title, [sys.executable] + command, code, verdict)
+
+with tempfile.TemporaryDirectory() as folder:
+    try:
+        build_layouts(folder)
+        built = True
+    except (OSError, RuntimeError, subprocess.TimeoutExpired) as error:
+        print(f"FAIL: clock tree layouts: {error}")
+        failed += 1
+        built = False
+    if built:
+        failed += run("clock check passes a compact tree", clock_check(folder, "good"), 0, "CLOCK TREE PASS")
+        failed += run("clock check rejects a register far from its clock buffer", clock_check(folder, "skew"),
+                      1, "MISS clk skew", absent="MISS clk port register")
+        failed += run("clock check rejects a port register clocked late", clock_check(folder, "offset"),
+                      1, "MISS clk port register rel_valid_reg", absent="MISS clk skew")
+        failed += run("clock check rejects a clock pin far from the tree", clock_check(folder, "insertion"),
+                      1, "MISS clk insertion", absent="MISS clk skew")
+        failed += run("clock check rejects a crowded core", clock_check(folder, "crowded"), 1, "MISS utilization")
+        failed += run("clock check fails on a SPEF that leaves nets unannotated",
+                      clock_check(folder, "good", f"{folder}/partial.spef"), 1, "loaded drivers unannotated")
+        failed += run("clock check fails on a missing SPEF", clock_check(folder, "good", f"{folder}/missing.spef"),
+                      1, "cannot read file")
+
+    sources = f"{folder}/power_sources.toml"
+    failed += run("power sources are written for M9 straps on two ports", power_sources("tests/cases/power_pins.def", sources),
+                  0, "18 points written")
+    failed += run("power sources check passes the file that its DEF gives",
+                  power_sources("tests/cases/power_pins.def", sources, check=True), 0, "matches")
+    failed += run("power sources check rejects a file made before a strap moved",
+                  power_sources("tests/cases/power_pins_moved.def", sources, check=True), 1, "is not the one")
+    failed += run("power sources reject a DEF without M9 supply pins",
+                  power_sources("tests/cases/power_pins_m8.def", f"{folder}/m8.toml"), 1, "no M9 pin on VDD")
 sys.exit(1 if failed else 0)
