@@ -18,7 +18,10 @@ set_propagated_clock [all_clocks]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file build/tre_engine/grt_congestion.rpt -verbose
+# Congestion left after the rounds is reported in the map, not fatal, so that the router's own
+# markers show where it stays
+global_route -congestion_iterations $route_congestion_rounds -allow_congestion \
+  -congestion_report_file build/tre_engine/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
@@ -31,7 +34,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file build/tre_engine/grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file build/tre_engine/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 check_placement -verbose

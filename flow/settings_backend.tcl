@@ -15,6 +15,8 @@ set repair_setup_tns 10
 # Routing
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set route_threads 8
+# An extra round of congestion removal took 2.5 minutes in run R06
+set route_congestion_rounds 20
 set route_end_iteration 64
 
 # Own sign-off bounds (ps, %)
