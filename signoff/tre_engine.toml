@@ -1,5 +1,5 @@
 # Sign-off configuration of tre_engine as built here
-include = "signoff/tre_engine.limits.toml"
+include = ["signoff/tre_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
