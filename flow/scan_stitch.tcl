@@ -49,14 +49,44 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [strip_order [dict get $flops ring_clk] $band]
 
-# A chain never ends on a synchronizer's first stage
-set ordered {}
-foreach chain $chains {
-  set last [lindex $chain end]
-  if {[regexp {first_stage} $last]} {
-    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+# A chain never ends on a register that captures from the other clock or from an asynchronous
+# input (a synchronizer's first stage, or the held data of the ring handshake), which the crossing
+# check would take for a second path into that stage
+proc captures_foreign {inst domain} {
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen {}
+  while {[llength $pending] && [dict size $seen] < 2000} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {rst_n ring_rst_n}} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        if {[clock_source [[$driver findITerm CLK] getNet]] ne $domain} { return 1 }
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} { lappend pending [$input getNet] }
+      }
+    }
   }
-  if {[regexp {first_stage} [lindex $chain end]]} { fail "chain ends on synchronizer [lindex $chain end]" }
+  return 0
+}
+
+set block_domains [list clk clk clk clk clk clk clk ring_clk]
+set ordered {}
+foreach chain $chains domain $block_domains {
+  for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+    if {![captures_foreign [$block findInst [lindex $chain $last]] $domain]} break
+  }
+  if {$last < 0} { fail "every flop of a $domain chain captures from another domain" }
+  set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
   lappend ordered $chain
 }
 
