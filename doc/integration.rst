@@ -38,9 +38,10 @@ none of the views below is released yet.
 Outline and pins
 ----------------
 
-The outline is 1.5 wide to 1 high. The first synthesized netlist gave a core of
-227.934 x 152.010 um and a die of 232.254 x 156.330 um at 54% utilization. The
-outline is fixed at RTL freeze and will be restated here then.
+The outline is 1.5 wide to 1 high and is fixed by the frozen RTL (commit
+23f24e0). Its synthesized netlist (145,176 cells, 19,957.7 um2 with the
+macros, run R07) gives at 54% utilization a core of 235.818 x 157.410 um and a
+die of 240.138 x 161.730 um, with 2.16 um between core and die edge.
 
 .. list-table::
    :header-rows: 1

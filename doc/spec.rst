@@ -290,12 +290,12 @@ reset) are not scanned.
 Floorplan
 ---------
 
-The outline is 1.5 wide by 1 high. At first synthesis the core is sized from
-the cell and macro area at 54% utilization and it is then fixed at RTL freeze.
-The flow's floorplan stage did this on the first synthesized netlist, whose
-18,390 um2 include 10 x 8.36 x 33.6 = 2,809 um2 of macros. It gave a core of
-227.934 x 152.010 um and a die of 232.254 x 156.330 um, which leaves
-2.16 um on each side between core and die edge. The plan's estimate of about
+The outline is 1.5 wide by 1 high. The core is sized from the cell and macro
+area at 54% utilization, and the frozen RTL (commit 23f24e0) fixes it. Its
+synthesized netlist has 19,957.7 um2, which include 10 x 8.36 x 33.6 =
+2,809 um2 of macros (run R07). The floorplan stage gives a core of
+235.818 x 157.410 um and a die of 240.138 x 161.730 um, which leaves 2.16 um on
+each side between core and die edge. The plan's estimate of about
 152 x 101 um rested on 5,500 um2 of cells and no longer holds.
 
 Data flows west to east. Lane 0 takes the south half and lane 1 the north half.
@@ -309,8 +309,8 @@ calendar macro stands near x = 100 to 108 um, beside the pop logic. Lane 1
 mirrors this on the north edge. Every macro touches the core edge or leaves at
 least 14 um of rows for taps.
 
-The macros are 33.6 um tall and each half of the core is 76.0 um high, so each
-half keeps a band of about 42.4 um between its macro row and the centre line.
+The macros are 33.6 um tall and each half of the core is 78.7 um high, so each
+half keeps a band of about 45.1 um between its macro row and the centre line.
 Ack capture and ``ready`` sit in that band within 20 um of the west edge, and
 the release register within 20 um of the east edge.
 

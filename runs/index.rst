@@ -70,3 +70,23 @@ their typical-only timing view and is an estimate.
      - not run
      - 20,918
      - this table; CI took 56 minutes in all
+   * - R06
+     - RTL 4d0ea61, flow of branch r06-flow (4f0beb6 with bounded repair)
+     - global routing with 50,096 overflows; stopped before detailed routing
+     - -1,258 (placement), -1,398 (tree), -2,497 (global route estimate)
+     - -571 (placement), -805 (tree)
+     - +5.7 (tree, after 2,645 hold buffers)
+     - 50,096
+     - not run
+     - 21,673 after the tree
+     - r06-first-full-pass
+   * - R07
+     - 8985cc6 (frozen RTL 23f24e0)
+     - clock tree built; stopped in its setup repair
+     - -178 (placement), -238 (tree, before repair)
+     - -222 (placement), -306 (tree, before repair)
+     - -4.3 (placement, ideal clocks)
+     - not run
+     - not run
+     - 22,037 placed
+     - r07-frozen-rtl

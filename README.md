@@ -9,55 +9,74 @@ on a register ring on its own 100 MHz clock. The block is built flat on ASAP7
 with LVT and RVT cells only (no SLVT) at 805.66 MHz, with ten
 `fakeregfile_128x64` register files.
 
-![Global placement of tre_engine](runs/img/gplace.png)
+![Layout of tre_engine](runs/img/layout.png)
 
-*Global placement of run R04: lane 0's state macros along the south edge, lane
-1's along the north edge, each lane's calendar macro further east.*
+*Detailed placement of run R07 (frozen RTL): lane 0's state and calendar
+macros on the south edge, lane 1's on the north edge. No routed layout exists
+yet.*
 
 ## Targets and results
 
-The design is **not signed off**. The flow ends at placement and setup timing
-is far from met. Figures that include the register files rest on their
-typical-only timing view and are estimates.
+The design is **not signed off**. Setup timing is not met, and the list of
+open items below says what else fails. Figures that include the register
+files rest on their typical-only timing view and are estimates.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 (placement: >= -62 ps) | -909 ps, TNS -373 ns after placement repair | R04, 1bad08f |
-| Hold, SS and FF, 8 ps | >= 0 | +9.6 ps after placement repair (ideal clocks) | R04, 1bad08f |
-| Vt | no SLVT at any stage | 0 SLVT after synthesis and after placement (147,033 instances) | R04, 1bad08f |
-| Utilization | 54% at the floorplan, 1.5:1 outline | 54.0%, core 229.500 x 153.090 um; 61% after placement | R04, 1bad08f |
-| Layers | M1-M7 signal, M8-M9 power | flow set to M2-M7 signal, mesh on M8-M9; not routed yet | R04, 1bad08f |
-| Static IR drop | 3% per rail, 3 mW a macro | not analysed yet | |
-| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | bench test=workload, b7d7044 |
-| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | bench test=workload, b7d7044 |
-| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | bench test=latency, b7d7044 |
-| Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R04, 1bad08f |
-| Size | about 50,000 placed instances | 134,963 cells after synthesis, 147,033 placed instances | R04, 1bad08f |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 21 of 30 and 7 of 20, before the bench was strengthened | signoff mutants, 66ad8a4 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | -178 ps, TNS -222 ns after placement repair; -238 ps after the clock tree, before its repair | R07, 8985cc6 |
+| Hold, SS and FF, 8 ps | >= 0 | +5.7 ps after the clock tree and 2,645 hold buffers | R06, branch r06-flow |
+| Clock tree (own check, slow corner) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk: skew 72.5 ps, insertion 338 to 411 ps, port registers within 12.9 ps; placement estimates | R06, branch r06-flow |
+| Vt | no SLVT at any stage | 0 SLVT after synthesis and placement (R07, 154,249 instances); also after the tree (R06) | R07, R06 |
+| Utilization | 54% at the floorplan, 1.5:1 outline | 53.9%, core 235.818 x 157.410 um (aspect 1.498); 59.4% after placement | R07, 8985cc6 |
+| Layers | M1-M7 signal, M8-M9 power | routing set to M2-M7 (M1 for pin access), mesh on M5 to M9; global routing left 50,096 overflows | R06 |
+| Static IR drop | 3% per rail, 3 mW a macro | not analysed: no routed database | |
+| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | bench, 466dc78 |
+| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | bench, 466dc78 |
+| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | bench, 466dc78 |
+| Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R07 |
+| Size | at most 150,000 synthesized cells | 145,176 cells, 154,249 placed instances | R07 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | signoff coverage, 466dc78 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | signoff mutants, 466dc78 |
 
-The size is 2.6 times the plan's estimate. The per-flow flag array, the
-calendar and the due set are the largest parts, and the specification gives the
-corrected planned size. The locked size limit (150,000 synthesized cells) is
-met.
+## RTL freeze
+
+The RTL is frozen at commit 23f24e0 (run R07). From there on an RTL change
+needs a reason from a report, a review finding or a failing test, written in
+its commit message. The frozen RTL synthesizes to 145,176 cells and
+19,957.7 um2, of which 2,809.0 um2 are the ten macros. At 54% utilization and
+a 1.5:1 outline this gives a core of 235.818 x 157.410 um and a die of
+240.138 x 161.730 um (2.16 um from core to die edge), which the floorplan
+stage now fixes.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model, the RTL of every
-unit at full size, the self-checking testbench (all eleven runs pass on the
-RTL), the technology set-up without SLVT views, constraints for both modes, and
-the flow through placement with its own checks.
+Closed: the specification and interface, the reference model, the RTL at full
+size (frozen), the testbench with its coverage and mutant bars met, the
+technology set-up without SLVT views, constraints for both modes, and every
+flow stage from synthesis to GDS as a script: floorplan, power grid up to M9,
+scan swap and stitching of eight chains by clock domain, detailed placement,
+clock trees with the macros hung on the register tree, global and detailed
+routing, fill and the GDS stream. The project's own checks are written and
+each is shown failing on a bad input (`tests/test_flow_checks.py`).
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- Setup timing after placement (R04: -909 ps). The worst path is the first
-  pacing multiply, mapped as a ripple-carry array; the cycle-5 window loop and
-  the calendar's count loop follow.
-- The placement row check failed in R04 on end caps under the channel density
-  caps. The floorplan is mended, but no placement has been run with it yet.
-- The bench catches too few mutants (21 of 30 and 7 of 20 at the last full
-  draw); it has been strengthened since and CI measures it again.
-- Clock tree, scan stitching, routing, GDS and the full sign-off run have not
-  been made, so the hand-off views do not exist yet.
-- The RTL is not frozen, so coverage is not yet in CI.
+- No routed database exists. Run R06 stopped in global routing with 50,096
+  overflows, almost all on the vertical layers in the bands just inside the
+  two macro rows (runs/r06-first-full-pass.rst). The floorplan around the
+  macro rows has to give those nets more room before detailed routing can
+  start, so the whole sign-off run, power, IR drop, DRC and LVS have not been
+  made, and the hand-off views do not exist.
+- Setup timing is not met: -178 ps after placement and -238 ps after the clock
+  tree on the frozen RTL (R07). The worst paths are the due set's pick into the
+  pop head, the cycle-5 window loop, whose adders synthesis maps as MAJ chains,
+  and the calendar insert. Setup repair after the tree takes over ten minutes a
+  pass at this size.
+- Unread reserved input bits (119) are not yet listed for the structure check.
+- Mutants 2, 11, 12, 21 and 104 survive. 2, 12, 21 and 104 are judged
+  unobservable at the ports, and 11 (the ring bridge's synchronizer reset held
+  off) has not been studied yet.
+- Case B7 of the design review is open: a close, reopen and close of one flow
+  can release a grant of the closed flow.
 - Stretched acks of more than eight segments lose rate, and a timeout
   retransmit is not built (design review, cases C1 and C2).
 
@@ -68,18 +87,26 @@ The test command, which CI runs:
     make ci
 
 It runs the reference model's self-test, `signoff run signoff/tre_engine.toml
---only lock,design,bench`, the flow through global placement, the early
-sign-off on the placed database, and the tests that show the project's own
-checks failing on bad inputs. The stages rerun only when their inputs' content
-changes, so a second run reuses the build folder.
+--only lock,design,bench,coverage,mutants`, the flow through global placement
+and scan stitching, a trace of every scan chain, the early sign-off on the
+placed database, and the tests that show the project's own checks failing on
+bad inputs. The stages rerun only when their inputs' content changes, so a
+second run reuses the build folder.
 
-`make place` carries the flow through detailed placement with timing repair.
-Every result is rebuilt from committed files into `build/`.
+`make gds` carries the flow through synthesis, floorplan, power grid, scan
+swap, global placement, chain stitching, detailed placement, the clock trees,
+global and detailed routing, fill and the GDS. `make signoff` builds the same
+from a clean checkout and then runs the project's own checks
+(`flow/own_checks.py`: the Vt report on every stage's netlist, a scan shift
+simulation through every chain, a four-state reset simulation in Icarus, the
+clock tree figures at both corners and the floorplan check) and
+`signoff run signoff/tre_engine.toml`. It takes several hours, so it runs
+outside CI. Every result is rebuilt from committed files into `build/`.
 
 The project needs, installed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
-platform, Yosys with `read_slang`, Verilator, KLayout and Python 3. No other
-package is used.
+platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
+Python 3. No other package is used.
 
 ## Repository
 
@@ -88,9 +115,9 @@ package is used.
 | `rtl/` | SystemVerilog, one module per file; wrappers for the register file, clock gate and synchronizers |
 | `tb/` | The testbench and simulation models of the macro and the clock gate |
 | `model/` | The Python reference model; it generates the vectors in `tests/cases/` |
-| `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | Technology set-up, synthesis settings, the Tcl stages and the flow's own checks |
-| `signoff/` | Sign-off configuration, the specification's locked limits and the open items |
+| `constraints/` | SDC for the functional and scan-shift modes, and the flow's own SDC |
+| `flow/` | Technology set-up, synthesis settings, the Tcl stages and the project's own checks |
+| `signoff/` | Sign-off configuration, the specification's locked limits, the bump feed points and the open items |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | The run table and the records of the runs that decided something |
 | `tests/` | Tests of the project's own checks, and their inputs |
