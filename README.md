@@ -71,7 +71,6 @@ Open, each listed in `signoff/pending` where sign-off sees it:
   pop head, the cycle-5 window loop, whose adders synthesis maps as MAJ chains,
   and the calendar insert. Setup repair after the tree takes over ten minutes a
   pass at this size.
-- Unread reserved input bits (119) are not yet listed for the structure check.
 - Mutants 2, 11, 12, 21 and 104 survive. 2, 12, 21 and 104 are judged
   unobservable at the ports, and 11 (the ring bridge's synchronizer reset held
   off) has not been studied yet.
