@@ -103,7 +103,7 @@ FAIL on two constant descriptor bits and 119 unread reserved input bits, which
 the interface defines and were not yet listed, and crossings FAIL on the ring
 handshake and reset crossings, which had no entries yet. Both are now listed
 in the sign-off configuration with the interface's reasons, and a second run
-of the two checks on the same netlist passed (structure 6 of 6, crossings 7 of
+of the two checks on the same netlist passed (structure 7 of 7, crossings 7 of
 7).
 
 Not run: detailed routing, fill, GDS, the whole sign-off, power and IR.
