@@ -14,6 +14,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_propagated_clock [all_clocks]
 
+# The tree's double-spacing rules made global routing restart its congestion rounds once for each
+# clock net that it gave up the rule on (run R06), so the clock nets route on default rules.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 # Capacity left to the detailed router on each layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
