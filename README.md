@@ -52,12 +52,14 @@ stage now fixes.
 
 Closed: the specification and interface, the reference model, the RTL at full
 size (frozen), the testbench with its coverage and mutant bars met, the
-technology set-up without SLVT views, constraints for both modes, and every
-flow stage from synthesis to GDS as a script: floorplan, power grid up to M9,
-scan swap and stitching of eight chains by clock domain, detailed placement,
-clock trees with the macros hung on the register tree, global and detailed
-routing, fill and the GDS stream. The project's own checks are written and
-each is shown failing on a bad input (`tests/test_flow_checks.py`).
+technology set-up without SLVT views, constraints for both modes, and the flow
+stages that have run: floorplan, power grid up to M9, scan swap and stitching
+of eight chains by clock domain, detailed placement, clock trees with the
+macros hung on the register tree, and global routing. The detailed routing,
+final (fill, netlist, DEF), GDS and ECO stages are written but have not run
+yet. The project's own checks are written and each is shown failing on a bad
+input (`tests/test_flow_checks.py`); the clock check passed on R06's tree and
+the chain trace on R07's stitched netlist.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
 - No routed database exists. Run R06 stopped in global routing with 50,096
