@@ -91,7 +91,8 @@ north and south ends of the calendar macros' channels (overflow summed over
 carry every net between the channels' registers and the lane logic, and in
 R06 the channels' density caps had pushed the channel logic into those same
 bands. The detailed router was not started, since with this overflow it could
-not have finished in the session.
+not have finished in the session. R07's placement without the caps routed
+globally with no overflow (see R07).
 
 Sign-off checks on the clock-tree netlist
 -----------------------------------------

@@ -79,4 +79,26 @@ at -238 ps and -306 ns on 3,851 endpoints::
 Setup repair with three passes was stopped after 40 minutes without a second
 progress line, so that the machine could serve R06; the tree was not saved.
 
-Not run: setup and hold repair after the tree, routing and sign-off.
+
+Global routing trial
+--------------------
+
+To see whether R06's congestion came from the floorplan or from its placement,
+R07's placement was given a clock tree again (no repair) in a scratch session
+and routed globally with the flow's layer adjustments and the clock nets on
+default rules. It ended without overflow in 54 seconds, where R06 had 50,096
+overflows after 15 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              827684        437925           52.91%             0 /  0 /  0
+    M3             1241728        520264           41.90%             0 /  0 /  0
+    M4              965757        351070           36.35%             0 /  0 /  0
+    M5              957306         91347            9.54%             0 /  0 /  0
+    Total          5475355       1550665           28.32%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1164427 um
+
+The wire length fell from 1,856 mm in R06 to 1,164 mm. R06's bands of
+overflow beside the macro rows were the cells that the channels' density caps
+had pushed out, so the floorplan without the caps needs no further change for
+routing. R07 then went on from its placement through the flow's own stages
+with setup repair left out (branch ``r07-flow``).

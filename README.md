@@ -28,7 +28,7 @@ files rest on their typical-only timing view and are estimates.
 | Clock tree (own check, slow corner) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk: skew 72.5 ps, insertion 338 to 411 ps, port registers within 12.9 ps; placement estimates | R06, branch r06-flow |
 | Vt | no SLVT at any stage | 0 SLVT after synthesis and placement (R07, 154,249 instances); also after the tree (R06) | R07, R06 |
 | Utilization | 54% at the floorplan, 1.5:1 outline | 53.9%, core 235.818 x 157.410 um (aspect 1.498); 59.4% after placement | R07, 8985cc6 |
-| Layers | M1-M7 signal, M8-M9 power | routing set to M2-M7 (M1 for pin access), mesh on M5 to M9; global routing left 50,096 overflows | R06 |
+| Layers | M1-M7 signal, M8-M9 power | routing set to M2-M7 (M1 for pin access), mesh on M5 to M9; global routing with no overflow, M7 at 0.3% | R07 trial |
 | Static IR drop | 3% per rail, 3 mW a macro | not analysed: no routed database | |
 | Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | bench, 466dc78 |
 | Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | bench, 466dc78 |
@@ -62,12 +62,12 @@ input (`tests/test_flow_checks.py`); the clock check passed on R06's tree and
 the chain trace on R07's stitched netlist.
 
 Open, each listed in `signoff/pending` where sign-off sees it:
-- No routed database exists. Run R06 stopped in global routing with 50,096
-  overflows, almost all on the vertical layers in the bands just inside the
-  two macro rows (runs/r06-first-full-pass.rst). The floorplan around the
-  macro rows has to give those nets more room before detailed routing can
-  start, so the whole sign-off run, power, IR drop, DRC and LVS have not been
-  made, and the hand-off views do not exist.
+- No routed database exists yet, so the whole sign-off run, power, IR drop,
+  DRC and LVS have not been made, and the hand-off views do not exist. Run R06
+  stopped in global routing with 50,096 overflows beside the macro rows,
+  caused by the channels' density caps (runs/r06-first-full-pass.rst). The
+  frozen RTL's placement without the caps routes globally with no overflow
+  (R07).
 - Setup timing is not met: -178 ps after placement and -238 ps after the clock
   tree on the frozen RTL (R07). The worst paths are the due set's pick into the
   pop head, the cycle-5 window loop, whose adders synthesis maps as MAJ chains,
