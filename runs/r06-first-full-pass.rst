@@ -107,4 +107,15 @@ in the sign-off configuration with the interface's reasons, and a second run
 of the two checks on the same netlist passed (structure 7 of 7, crossings 7 of
 7).
 
+The scan shift check ran on the same netlist (``flow/scan_shift_check.py
+build/tre_engine/5_cts.v --chains 8 --scope full``) and passed: every chain
+traced from its scan input to its scan output, 7 chains of 2,454 or 2,455
+flops on ``clk`` and one of 82 on ``ring_clk``, and all 150,807 cells
+simulated in Icarus for 5,070 shift cycles (24 minutes), each chain giving back
+its pattern exactly::
+
+    shift chain 6: 2615 bits out after 2455 cycles, inverted yes: exact
+    shift chain 7: 2615 bits out after 82 cycles, inverted no: exact
+    SCAN SHIFT PASS
+
 Not run: detailed routing, fill, GDS, the whole sign-off, power and IR.
