@@ -72,7 +72,9 @@ detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 
 # Setup at the slow corner, then hold at both
-repair_timing -setup -repair_tns $repair_setup_tns -max_passes $repair_setup_passes
+if {$repair_setup_passes > 0} {
+  repair_timing -setup -repair_tns $repair_setup_tns -max_passes $repair_setup_passes
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring

@@ -29,7 +29,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns $repair_setup_tns -max_passes $repair_setup_passes
+if {$repair_setup_passes > 0} {
+  repair_timing -setup -repair_tns $repair_setup_tns -max_passes $repair_setup_passes
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {1500 300}
 check_placement -verbose

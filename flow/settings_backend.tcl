@@ -7,14 +7,15 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
-# Setup repair after the tree, after global routing and in the ECO; at 150,000 instances a pass
-# over 4,000 failing endpoints takes about ten minutes (run R06)
-set repair_setup_passes 3
+# Setup repair after the tree and after global routing; 0 leaves it out. In run R07 a pass over
+# 3,851 failing endpoints after the tree gave no progress line in 40 minutes, so the backend
+# stages and the ECO keep placement's repair and fix hold only
+set repair_setup_passes 0
 set repair_setup_tns 10
 
 # Routing
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
-set route_threads 8
+set route_threads 12
 # An extra round of congestion removal took 2.5 minutes in run R06
 set route_congestion_rounds 20
 set route_end_iteration 64
