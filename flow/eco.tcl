@@ -55,7 +55,6 @@ puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file build/tre_engine/eco_congestion.rpt
 
 detailed_route -output_drc build/tre_engine/eco_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -droute_end_iter $route_end_iteration -verbose 1
 global_connect
 report_design_area

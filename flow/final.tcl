@@ -10,7 +10,9 @@ set ::clock_tree_built 1
 read_constraints constraints/tre_engine.flow.sdc
 set_propagated_clock [all_clocks]
 
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Both flavours, since LVT and RVT cells share rows of either implant
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 check_supplies

@@ -8,7 +8,6 @@ read_db build/tre_engine/6a_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set route_args [list -output_drc build/tre_engine/route_drc.rpt -output_maze build/tre_engine/route_maze.log \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
