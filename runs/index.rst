@@ -90,3 +90,23 @@ their typical-only timing view and is an estimate.
      - not run
      - 22,037 placed
      - r07-frozen-rtl
+   * - R08
+     - 9e34b44 (frozen RTL 23f24e0)
+     - routed, filled and streamed to GDS; whole sign-off run
+     - -178 (placement), -233 (tree), -263 (global route), -320 (extracted)
+     - -222 (placement), -182 (tree), -411 (extracted)
+     - +2.7 (extracted, fast corner)
+     - 0
+     - 0 (router)
+     - 22,571 routed
+     - r08-routed
+   * - R09
+     - cbf384d, synthesis settings only
+     - synthesis variants, one through global placement
+     - -268 (global stage, area script)
+     - -293 (global stage)
+     - not run
+     - not run
+     - not run
+     - 20,025.5 synthesized
+     - r09-synthesis-mapping

@@ -11,9 +11,8 @@ with LVT and RVT cells only (no SLVT) at 805.66 MHz, with ten
 
 ![Layout of tre_engine](runs/img/layout.png)
 
-*Detailed placement of run R07 (frozen RTL): lane 0's state and calendar
-macros on the south edge, lane 1's on the north edge. No routed layout exists
-yet.*
+*Routed and filled layout of run R08 (frozen RTL): lane 0's state and
+calendar macros on the south edge, lane 1's on the north edge.*
 
 ## Targets and results
 
@@ -23,12 +22,12 @@ files rest on their typical-only timing view and are estimates.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | -178 ps, TNS -222 ns after placement repair; -238 ps after the clock tree, before its repair | R07, 8985cc6 |
-| Hold, SS and FF, 8 ps | >= 0 | +5.7 ps after the clock tree and 2,645 hold buffers | R06, branch r06-flow |
+| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | -320 ps, TNS -411 ns from extracted parasitics (flow's own report); -178 ps after placement repair | R08, 9e34b44 |
+| Hold, SS and FF, 8 ps | >= 0 | +2.7 ps from extracted parasitics, after 3,198 hold buffers (flow's own report) | R08, 9e34b44 |
 | Clock tree (own check, slow corner) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk: skew 72.5 ps, insertion 338 to 411 ps, port registers within 12.9 ps; placement estimates | R06, branch r06-flow |
 | Vt | no SLVT at any stage | 0 SLVT after synthesis and placement (R07, 154,249 instances); also after the tree (R06) | R07, R06 |
-| Utilization | 54% at the floorplan, 1.5:1 outline | 53.9%, core 235.818 x 157.410 um (aspect 1.498); 59.4% after placement | R07, 8985cc6 |
-| Layers | M1-M7 signal, M8-M9 power | routing set to M2-M7 (M1 for pin access), mesh on M5 to M9; global routing with no overflow, M7 at 0.3% | R07 trial |
+| Utilization | 54% at the floorplan, 1.5:1 outline | 53.9%, core 235.818 x 157.410 um (aspect 1.498); 59.4% after placement, 61% routed | R08, 9e34b44 |
+| Layers | M1-M7 signal, M8-M9 power | signal routing on M2-M7 (M1 for pin access), mesh on M5 to M9; no overflow, 0 router violations, 933 mm | R08, 9e34b44 |
 | Static IR drop | 3% per rail, 3 mW a macro | not analysed: no routed database | |
 | Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | bench, 466dc78 |
 | Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | bench, 466dc78 |
@@ -45,41 +44,39 @@ needs a reason from a report, a review finding or a failing test, written in
 its commit message. The frozen RTL synthesizes to 145,176 cells and
 19,957.7 um2, of which 2,809.0 um2 are the ten macros. At 54% utilization and
 a 1.5:1 outline this gives a core of 235.818 x 157.410 um and a die of
-240.138 x 161.730 um (2.16 um from core to die edge), which the floorplan
-stage now fixes.
+240.138 x 161.730 um (2.16 um from core to die edge). The floorplan stage
+still computes the outline from the synthesized area, so it gives exactly
+this outline only for the frozen synthesis settings. Holding it fixed is open.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL at full
 size (frozen), the testbench with its coverage and mutant bars met, the
-technology set-up without SLVT views, constraints for both modes, and the flow
-stages that have run: floorplan, power grid up to M9, scan swap and stitching
-of eight chains by clock domain, detailed placement, clock trees with the
-macros hung on the register tree, and global routing. The detailed routing,
-final (fill, netlist, DEF), GDS and ECO stages are written but have not run
-yet. The project's own checks are written and each is shown failing on a bad
-input (`tests/test_flow_checks.py`); the clock check passed on R06's tree and
-the chain trace on R07's stitched netlist.
+technology set-up without SLVT views, constraints for both modes, and every
+flow stage from synthesis to GDS: floorplan, power grid up to M9, scan swap
+and stitching of eight chains by clock domain, placement, clock trees with the
+macros hung on the register tree, global and detailed routing, fill and the
+GDS stream (run R08). The whole sign-off has been run on R08's routed design.
+Size, design, bench, coverage, structure, placement, grid, crossings, LVS and
+equivalence pass there. The project's own checks are shown failing on bad
+inputs (`tests/test_flow_checks.py`), and the Vt report finds no SLVT cell in
+any stage of R08.
 
-Open, each listed in `signoff/pending` where sign-off sees it:
-- No routed database exists yet, so the whole sign-off run, power, IR drop,
-  DRC and LVS have not been made, and the hand-off views do not exist. Run R06
-  stopped in global routing with 50,096 overflows beside the macro rows,
-  caused by the channels' density caps (runs/r06-first-full-pass.rst). The
-  frozen RTL's placement without the caps routes globally with no overflow
-  (R07).
-- Setup timing is not met: -178 ps after placement and -238 ps after the clock
-  tree on the frozen RTL (R07). The worst paths are the due set's pick into the
-  pop head, the cycle-5 window loop, whose adders synthesis maps as MAJ chains,
-  and the calendar insert. Setup repair after the tree takes over ten minutes a
-  pass at this size.
+Open, each listed in `signoff/pending` with its figure:
+- Setup timing is not met: -320 ps and -411 ns from extracted parasitics after
+  routing (R08). The worst paths are the due set's pick into the pop head, the
+  cycle-5 window loop and the calendar insert. R09 found that ABC's area
+  script takes the unplaced netlist from -26.5 to +96.7 ps and global
+  placement from -323 to -268 ps, within the size limit. It is not in the main
+  line yet, since it changes the synthesized netlist and needs its own run.
+- The sign-off checks that had not finished when the R08 records were written
+  are listed as such in `signoff/pending`.
+- The ECO stage (`flow/eco.tcl`) is written but has not run.
 - Mutants 2, 11, 12, 21 and 104 survive. 2, 12, 21 and 104 are judged
   unobservable at the ports, and 11 (the ring bridge's synchronizer reset held
   off) has not been studied yet.
 - Case B7 of the design review is open: a close, reopen and close of one flow
   can release a grant of the closed flow.
-- Stretched acks of more than eight segments lose rate, and a timeout
-  retransmit is not built (design review, cases C1 and C2).
 
 ## Building and testing
 
