@@ -87,8 +87,20 @@ Sign-off
 --------
 
 The whole run (``signoff run signoff/tre_engine.toml -j 8 --record``) passed
-size, design, bench, coverage, structure, placement, grid, crossings, lvs and
-equiv on the routed design. LVS on ASAP7 traces the GDS's metal and vias to
+size, design, bench, coverage, mutants, structure, placement, grid, crossings,
+macros, gatesim, power, corners, drc, lvs and equiv on the routed design. Its
+parasitics check failed on setup and on slew::
+
+    fail setup/func/SS: -0.31997 ns (at least 0), lane_slice[0].lane_unit.due_set.due[37]$_SDFF_PN0_/QN
+      to lane_slice[0].lane_unit.lane_pop.head_retx$_DFFE_PP_/D; 4470 of 35691 endpoints miss, by 410.7 ns in all
+    fail slew/func/FF: 12 pins over; worst lane_slice[0].lane_unit.flags.gsize[195][1]$_SDFFCE_PN0P_/SE 0.3236 ns (at most 0.32)
+
+The own checks on R08: no SLVT cell at any stage, the scan shift simulation
+passes all eight chains (413,441 cells with fill, 1,418 s in Icarus), the
+reset simulation passes, and the clock check reads 66.5 ps of skew and 337.3
+to 403.8 ps of insertion at the slow corner (53.3 ps and 187.0 to 240.2 ps at
+the fast one), with port registers within 11.7 ps of the mean. The floorplan
+check fails at 97.8% utilization because it counts the fill and decap cells. LVS on ASAP7 traces the GDS's metal and vias to
 the cells' pins, with the register files taken as their LEF pins. The checks
 still running when this record was written are listed as open in
 ``signoff/pending`` with what is known of them.

@@ -24,7 +24,7 @@ files rest on their typical-only timing view and are estimates.
 |---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | -320 ps, TNS -411 ns from extracted parasitics (flow's own report); -178 ps after placement repair | R08, 9e34b44 |
 | Hold, SS and FF, 8 ps | >= 0 | +2.7 ps from extracted parasitics, after 3,198 hold buffers (flow's own report) | R08, 9e34b44 |
-| Clock tree (own check, slow corner) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk: skew 72.5 ps, insertion 338 to 411 ps, port registers within 12.9 ps; placement estimates | R06, branch r06-flow |
+| Clock tree (own check, extracted) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk at SS: skew 66.5 ps, insertion 337.3 to 403.8 ps, port registers within 11.7 ps; at FF: skew 53.3 ps | R08, 9e34b44 |
 | Vt | no SLVT at any stage | 0 SLVT after synthesis and placement (R07, 154,249 instances); also after the tree (R06) | R07, R06 |
 | Utilization | 54% at the floorplan, 1.5:1 outline | 53.9%, core 235.818 x 157.410 um (aspect 1.498); 59.4% after placement, 61% routed | R08, 9e34b44 |
 | Layers | M1-M7 signal, M8-M9 power | signal routing on M2-M7 (M1 for pin access), mesh on M5 to M9; no overflow, 0 router violations, 933 mm | R08, 9e34b44 |
@@ -57,8 +57,11 @@ flow stage from synthesis to GDS: floorplan, power grid up to M9, scan swap
 and stitching of eight chains by clock domain, placement, clock trees with the
 macros hung on the register tree, global and detailed routing, fill and the
 GDS stream (run R08). The whole sign-off has been run on R08's routed design.
-Size, design, bench, coverage, structure, placement, grid, crossings, LVS and
-equivalence pass there. The project's own checks are shown failing on bad
+Size, design, bench, coverage, mutants, structure, placement, grid,
+crossings, macros, gate-level simulation, power, corners, DRC, LVS and
+equivalence pass there. Of the own checks, the Vt report, the scan shift
+simulation through all eight chains (413,441 cells, 24 minutes), the reset
+simulation and the clock tree check at both corners pass on R08. The project's own checks are shown failing on bad
 inputs (`tests/test_flow_checks.py`), and the Vt report finds no SLVT cell in
 any stage of R08.
 
@@ -69,8 +72,13 @@ Open, each listed in `signoff/pending` with its figure:
   script takes the unplaced netlist from -26.5 to +96.7 ps and global
   placement from -323 to -268 ps, within the size limit. It is not in the main
   line yet, since it changes the synthesized netlist and needs its own run.
+- Twelve scan-enable pins in lane 0's flags reach 0.3236 ns of slew at the
+  fast corner against 0.32 ns (R08).
+- The own floorplan check counts fill and decap cells as logic on the final
+  DEF and reads 97.8% utilization, where the flow reports 61%.
 - The sign-off checks that had not finished when the R08 records were written
-  are listed as such in `signoff/pending`.
+  (routing, IR drop, clocks, electrical, the SDC checks, slack, goals, rtl and
+  the record) are listed as such in `signoff/pending`.
 - The ECO stage (`flow/eco.tcl`) is written but has not run.
 - Mutants 2, 11, 12, 21 and 104 survive. 2, 12, 21 and 104 are judged
   unobservable at the ports, and 11 (the ring bridge's synchronizer reset held
