@@ -115,10 +115,15 @@ def main():
     area = lambda c: sizes[c["master"]][0] * sizes[c["master"]][1] if c["master"] in sizes else 0.0
     macros = [c for c in components if c["master"] == settings["macro_master"]]
     macro_area = sum(area(c) for c in macros)
-    placed_area = sum(area(c) for c in components)
+    # Fill and decap cells are row fill, not logic: they are counted apart and left out of the utilization
+    filler = lambda c: c["master"].startswith(("FILLER", "DECAP"))
+    fill_area = sum(area(c) for c in components if filler(c))
+    placed_area = sum(area(c) for c in components if not filler(c))
     core_area = width * height
     placed = placed_area / core_area
     note(f"placed utilization {100 * placed:.1f}% (cells, taps and macros over the core), ceiling {100 * args.max_placed_utilization:.0f}%")
+    note(f"fill and decap {100 * fill_area / core_area:.1f}% of the core, in "
+         f"{sum(1 for c in components if filler(c))} cells, left out of the utilization")
     if placed > args.max_placed_utilization:
         fail(f"placed utilization {100 * placed:.1f}% above {100 * args.max_placed_utilization:.0f}%")
     if args.netlist:

@@ -14,6 +14,10 @@ CASES = [
     ("Vt report rejects an SLVT cell", ["flow/vt_report.py", "tests/cases/vt_slvt.v"], 1, "VT FAIL"),
     ("floorplan check rejects a misplaced macro row and pin", ["flow/check_floorplan.py", "tests/cases/floorplan_bad.def"],
      1, "FLOORPLAN FAIL"),
+    ("floorplan check rejects a core crowded with logic", ["flow/check_floorplan.py", "tests/cases/floorplan_crowded.def"],
+     1, "placed utilization 74.9% above 70%"),
+    ("floorplan check leaves fill and decap out of the utilization",
+     ["flow/check_floorplan.py", "tests/cases/floorplan_filled.def"], 1, "placed utilization 14.1%", "above 70%"),
     ("scan check passes two sound chains", SCAN + ["tests/cases/scan_good.v", "--work", "build/tests/scan_good"],
      0, "SCAN SHIFT PASS"),
     ("scan check rejects a broken chain", SCAN + ["tests/cases/scan_broken.v", "--work", "build/tests/scan_broken"],
@@ -172,8 +176,8 @@ def run(title, command, code, verdict, absent=None):
 
 
 failed = 0
-for title, command, code, verdict in CASES:
-    failed += run(title, [sys.executable] + command, code, verdict)
+for title, command, code, verdict, *absent in CASES:
+    failed += run(title, [sys.executable] + command, code, verdict, *absent)
 
 with tempfile.TemporaryDirectory() as folder:
     try:
