@@ -107,6 +107,9 @@ def main():
     note(f"core {width:.3f} x {height:.3f} um, aspect {aspect:.3f}, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
     if abs(aspect - float(settings["aspect_ratio"])) > TOLERANCE * float(settings["aspect_ratio"]):
         fail(f"core aspect {aspect:.3f}, target {settings['aspect_ratio']}")
+    if "core_width" in settings and (abs(width - float(settings["core_width"])) > 0.001
+                                     or abs(height - float(settings["core_height"])) > 0.001):
+        fail(f"core {width:.3f} x {height:.3f} um, planned {settings['core_width']} x {settings['core_height']} um")
 
     # Utilization
     missing = sorted({c["master"] for c in components if c["master"] not in sizes})

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 if {$repair_setup_passes > 0} {
   repair_timing -setup -repair_tns $repair_setup_tns -max_passes $repair_setup_passes
 }

@@ -1,4 +1,4 @@
-# Floorplan: core from the synthesized area, macros by lane, taps and pins by interface
+# Floorplan: the fixed core, macros by lane, taps and pins by interface
 source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count 4
@@ -13,7 +13,7 @@ link_design tre_engine
 read_constraints constraints/tre_engine.func.sdc
 check_constrained
 
-# Core size from cell and macro area
+# Cell and macro area against the fixed core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [get_cells *] {
@@ -25,13 +25,10 @@ foreach inst [get_cells *] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, synthesized utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+set site_width 0.054
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]

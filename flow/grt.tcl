@@ -34,7 +34,7 @@ report_tns -max
 report_worst_slack -min
 
 # Repair against the routed estimate
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 if {$repair_setup_passes > 0} {
   repair_timing -setup -repair_tns $repair_setup_tns -max_passes $repair_setup_passes
 }

@@ -1,8 +1,13 @@
 # Flow settings by stage, read by every stage script and by the floorplan check
 
 # Floorplan
+# The outline is held at the one that 54% utilization and a 1.5:1 aspect give for the frozen RTL's
+# synthesis (145,176 cells, 19,957.7 um2 with the macros, run R07), so that later netlists are
+# judged in the same core. Core width and height are whole sites and rows.
 set utilization 0.54
 set aspect_ratio 1.5
+set core_width 235.818
+set core_height 157.410
 set core_margin 2.16
 set macro_master fakeregfile_128x64
 # 14 um of rows between the halos of neighbouring macros, so that every channel row gets taps

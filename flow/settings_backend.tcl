@@ -7,6 +7,12 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 
+# Design repair after global routing and in the ECO keeps 10% below Liberty's slew and
+# capacitance limits, because extraction put 12 scan-enable pins 1% over the slew limit at FF
+# in run R08 after a repair without margin
+set repair_slew_margin 10
+set repair_cap_margin 10
+
 # Setup repair after the tree and after global routing; 0 leaves it out. In run R07 a pass over
 # 3,851 failing endpoints after the tree gave no progress line in 40 minutes, so the backend
 # stages and the ECO keep placement's repair and fix hold only
