@@ -29,9 +29,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macro grid: the register files have their supply pins on M4, reached by the core grid's M5 straps
+# Macro grid: the register files have their 44 supply rails of each net on M4. The core grid's
+# M5 straps crossed each rail once or twice, and R08's drop peaked at the macros (VDD 3.66%,
+# VSS 5.21% against 3%), so M5 straps at a fifth of the core pitch run over each macro.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_supplies
