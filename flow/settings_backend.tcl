@@ -4,8 +4,13 @@
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+# Leaf clusters of 14 sinks within 30 um: clusters of 20 within 40 um gave leaf nets up to 80 ps of
+# slew at TT in R08, against sign-off's 60
+set clock_cluster_size 14
+set clock_cluster_diameter 30
+# Clock gates whose registers spread wider than the limit are cloned by bucket
+set clock_spread_limit 60
+set clock_spread_bucket 50
 
 # Design repair after global routing and in the ECO keeps 10% below Liberty's slew and
 # capacitance limits, because extraction put 12 scan-enable pins 1% over the slew limit at FF
