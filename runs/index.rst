@@ -110,3 +110,13 @@ their typical-only timing view and is an estimate.
      - not run
      - 20,025.5 synthesized
      - r09-synthesis-mapping
+   * - R10
+     - branch r10 (RTL of wt-onehot 0211c89, R09 synthesis, fixed outline)
+     - global placement; stopped in the placement repair
+     - -396 (global stage)
+     - -783 (global stage)
+     - not run
+     - not run
+     - not run
+     - 20,234.5 synthesized (151,263 cells, over the size limit)
+     - r10-one-hot-picks
