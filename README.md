@@ -16,69 +16,90 @@ calendar macros on the south edge, lane 1's on the north edge.*
 
 ## Targets and results
 
-The design is **not signed off**. Setup timing is not met, and the list of
-open items below says what else fails. Figures that include the register
-files rest on their typical-only timing view and are estimates.
+The design is **not signed off**. Setup timing, clock slew, IR drop, the
+RTL comparison and a few slew limits fail, and `signoff/pending` lists each
+with its figure. Figures that include the register files rest on their
+typical-only timing view and are estimates. Unless a row says otherwise, a
+figure comes from the whole sign-off run on R08 (commit 9e34b44, frozen RTL
+23f24e0, `signoff run signoff/tre_engine.toml -j 8 --record`).
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | -320 ps, TNS -411 ns from extracted parasitics (flow's own report); -178 ps after placement repair | R08, 9e34b44 |
-| Hold, SS and FF, 8 ps | >= 0 | +2.7 ps from extracted parasitics, after 3,198 hold buffers (flow's own report) | R08, 9e34b44 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | -320.0 ps at func SS, 4,470 of 35,691 endpoints, TNS -410.7 ns; met at TT (+145.3 ps), FF and in shift | R08, 9e34b44 |
+| Hold, every mode and corner, 8 ps | >= 0 | +2.7 ps worst, met at every corner in both modes, after 3,198 hold buffers | R08, 9e34b44 |
+| Power, bench workload | reported | 112.96 mW (estimate) | R08, 9e34b44 |
+| Clock slew at TT | <= 60 ps | 169.6 ps worst, 122 of 17,453 clock pins over | R08, 9e34b44 |
 | Clock tree (own check, extracted) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk at SS: skew 66.5 ps, insertion 337.3 to 403.8 ps, port registers within 11.7 ps; at FF: skew 53.3 ps | R08, 9e34b44 |
-| Vt | no SLVT at any stage | 0 SLVT after synthesis and placement (R07, 154,249 instances); also after the tree (R06) | R07, R06 |
-| Utilization | 54% at the floorplan, 1.5:1 outline | 53.9%, core 235.818 x 157.410 um (aspect 1.498); 59.4% after placement, 61% routed | R08, 9e34b44 |
+| Slew and capacitance | Liberty limits | 12 scan-enable pins at 0.3236 ns against 0.32 ns at FF | R08, 9e34b44 |
+| Vt | no SLVT at any stage | 0 SLVT at every stage | R08, 9e34b44 |
+| Utilization | 54% at the floorplan, 1.5:1 outline | 53.9%, core 235.818 x 157.410 um (aspect 1.498); 60.8% routed, without 37.0% of fill and decap (own floorplan check) | R08, 9e34b44 |
 | Layers | M1-M7 signal, M8-M9 power | signal routing on M2-M7 (M1 for pin access), mesh on M5 to M9; no overflow, 0 router violations, 933 mm | R08, 9e34b44 |
-| Static IR drop | 3% per rail, 3 mW a macro | not analysed: no routed database | |
-| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | bench, 466dc78 |
-| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | bench, 466dc78 |
-| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | bench, 466dc78 |
-| Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R07 |
-| Size | at most 150,000 synthesized cells | 145,176 cells, 154,249 placed instances | R07 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | signoff coverage, 466dc78 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20 | signoff mutants, 466dc78 |
+| Static IR drop | 3% per rail, 3 mW a macro | VDD 3.66%, VSS 5.21%, worst at lane 1's register files (estimate) | R08, 9e34b44 |
+| DRC, LVS, equivalence, gate-level simulation | clean | pass | R08, 9e34b44 |
+| RTL against the final netlist | proved equal | not shown: 3,733 RTL registers and 2,954 netlist registers unpaired | R08, 9e34b44 |
+| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | R08 bench |
+| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | R08 bench |
+| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | R08 bench |
+| Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R08 |
+| Size | at most 150,000 synthesized cells | 145,166 cells (145,176 in the synthesis report, with the ten macros) | R08 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | R08 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | passes | R08 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 23f24e0 (run R07). From there on an RTL change
+The RTL was frozen at commit 23f24e0 (run R07). From there on an RTL change
 needs a reason from a report, a review finding or a failing test, written in
 its commit message. The frozen RTL synthesizes to 145,176 cells and
 19,957.7 um2, of which 2,809.0 um2 are the ten macros. At 54% utilization and
 a 1.5:1 outline this gives a core of 235.818 x 157.410 um and a die of
-240.138 x 161.730 um (2.16 um from core to die edge). The floorplan stage
-still computes the outline from the synthesized area, so it gives exactly
-this outline only for the frozen synthesis settings. Holding it fixed is open.
+240.138 x 161.730 um (2.16 um from core to die edge). The floorplan stage now
+holds this outline for every netlist and reports the synthesized utilization
+against it.
+
+Since the freeze, one RTL change has gone in: the pacing unit's next-send loop
+no longer adds the slot rounding constant and shifts twice, for the R08 path
+from the slot width copy into `pacing.next_send` (-225 ps). A Yosys induction
+proof shows the new unit equal to the old one, and design, bench, coverage and
+mutants pass on it. It has not yet been through a layout run.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL at full
-size (frozen), the testbench with its coverage and mutant bars met, the
-technology set-up without SLVT views, constraints for both modes, and every
-flow stage from synthesis to GDS: floorplan, power grid up to M9, scan swap
-and stitching of eight chains by clock domain, placement, clock trees with the
-macros hung on the register tree, global and detailed routing, fill and the
-GDS stream (run R08). The whole sign-off has been run on R08's routed design.
-Size, design, bench, coverage, mutants, structure, placement, grid,
-crossings, macros, gate-level simulation, power, corners, DRC, LVS and
-equivalence pass there. Of the own checks, the Vt report, the scan shift
-simulation through all eight chains (413,441 cells, 24 minutes), the reset
-simulation and the clock tree check at both corners pass on R08. The project's own checks are shown failing on bad
-inputs (`tests/test_flow_checks.py`), and the Vt report finds no SLVT cell in
-any stage of R08.
+size, the testbench with its coverage and mutant bars met, the technology
+set-up without SLVT views, constraints for both modes, and every flow stage
+from synthesis to GDS: floorplan, power grid up to M9, scan swap and stitching
+of eight chains by clock domain, placement, clock trees with the macros hung
+on the register tree, global and detailed routing, fill and the GDS stream
+(run R08). The whole sign-off has been run on R08's routed design. Size,
+design, bench, coverage, mutants, structure, placement, grid, crossings,
+macros, gate-level simulation, power, corners, DRC, LVS, equivalence,
+parasitics, routing, sdc, constrained, exceptions and goals pass there, and
+its figures are in `runs/signoff.csv`. Of the own checks, the
+Vt report, the scan shift simulation through all eight chains (413,441 cells,
+24 minutes), the reset simulation, the clock tree check at both corners and
+the floorplan check pass on R08. The project's own checks are shown failing on
+bad inputs (`tests/test_flow_checks.py`).
 
 Open, each listed in `signoff/pending` with its figure:
-- Setup timing is not met: -320 ps and -411 ns from extracted parasitics after
-  routing (R08). The worst paths are the due set's pick into the pop head, the
-  cycle-5 window loop and the calendar insert. R09 found that ABC's area
-  script takes the unplaced netlist from -26.5 to +96.7 ps and global
-  placement from -323 to -268 ps, within the size limit. It is not in the main
-  line yet, since it changes the synthesized netlist and needs its own run.
-- Twelve scan-enable pins in lane 0's flags reach 0.3236 ns of slew at the
-  fast corner against 0.32 ns (R08).
-- The own floorplan check counts fill and decap cells as logic on the final
-  DEF and reads 97.8% utilization, where the flow reports 61%.
-- The sign-off checks that had not finished when the R08 records were written
-  (routing, IR drop, clocks, electrical, the SDC checks, slack, goals, rtl and
-  the record) are listed as such in `signoff/pending`.
+- Setup timing is not met: -320 ps and -411 ns at the slow corner (R08). The
+  worst groups are the per-flow flags, the due set and the calendar counts,
+  all behind the pop and insert searches. R09 found that ABC's area script
+  gains about 55 ps at global placement within the size limit. R10 tried
+  one-hot search results and came out worse (`runs/r10-one-hot-picks.rst`).
+- Clock slew at TT: the configuration copies' clock gates drive registers
+  along a whole lane, leaf clusters of 20 sinks were too large, and the
+  register files' clock pins loaded their leaf nets. The tree stage now clones
+  spread clock gates, gives each register file's clock pins a buffer of their
+  own and builds leaf clusters of 14; on R08's placement the tree alone then
+  gives 65.7 ps of worst slew at SS. This has not been through a full run.
+- Static IR drop at the register files. The grid now runs M5 straps at
+  1.08 um over each macro; not yet analysed.
+- Twelve scan-enable pins reach 0.3236 ns of slew at FF. Design repair after
+  global routing and in the ECO now keeps a 10% margin; not yet run.
+- The RTL comparison pairs only part of the registers, mostly elements of
+  register arrays, so it does not show the final netlist equal to the RTL.
+  The bench passes on the final netlist (gate-level simulation), and the final
+  netlist is proved equal to the synthesized one.
 - The ECO stage (`flow/eco.tcl`) is written but has not run.
 - Mutants 2, 11, 12, 21 and 104 survive. 2, 12, 21 and 104 are judged
   unobservable at the ports, and 11 (the ring bridge's synchronizer reset held
