@@ -166,52 +166,75 @@ module tre_pacing
   // cycle 11: next-send loop
   // The step is worked out both from the next-send view carried by this
   // entry and from the result the loop left one cycle ago, and the follow
-  // select picks one at the end.
+  // select picks one at the end. Each slot sum is formed for both outcomes
+  // of its select, so that the select comes last. We take the slot width as
+  // it stands rather than from a register set up a cycle early, since a
+  // width change must reach the step in the same cycle as now.
   logic [1:0]  next_send_phase;
   logic        next_send_paced;
-  logic [31:0] now_slot;
+  logic [15:0] now_slot;
+  logic [3:0]  now_slot_high_next;
   logic [31:0] now_next;
-  logic [32:0] interval_round;
-  logic [32:0] interval_slots;
+  logic [31:0] slot_low_mask;
+  logic [11:0] interval_shifted;
+  logic        interval_rest;
+  logic [11:0] now_slot_next;
   logic        own_too_old;
   logic        ahead_too_old;
   logic [47:0] own_step;
   logic [47:0] ahead_step;
   logic [47:0] step;
 
-  assign now_slot = now >> slot_shift;
+  // a + b + carry, with the carry in below bit 0 of one add
+  function automatic logic [11:0] add_with_carry(logic [11:0] a, logic [11:0] b, logic carry);
+    logic [12:0] sum;
+    sum = {a, 1'b1} + {b, carry};
+    return sum[12:1];
+  endfunction
+
+  assign now_slot = 16'(now >> slot_shift);
+  assign now_slot_high_next = now_slot[15:12] + 4'd1;
   assign now_next = now + interval_held;
-  assign interval_round = {1'b0, interval_held} + ((33'd1 << slot_shift) - 33'd1);
-  assign interval_slots = interval_round >> slot_shift;
+
+  // The interval in slots is rounded up by shifting first and adding one,
+  // as the carry of the slot add, when a shifted-out bit is set.
+  assign slot_low_mask = ~(32'hFFFF_FFFF << slot_shift);
+  assign interval_shifted = 12'(interval_held >> slot_shift);
+  assign interval_rest = (interval_held & slot_low_mask) != '0;
+  assign now_slot_next = add_with_carry(now_slot[11:0], interval_shifted, interval_rest);
 
   // next send and slot number from one base time
   function automatic logic [47:0] advance(logic [31:0] base_time, logic [1:0] base_phase, logic too_old);
     logic [31:0] time_ahead;
-    logic [31:0] base_shifted;
+    logic [15:0] base_shifted;
     logic [11:0] base_slot;
-    logic [11:0] slot_ahead;
+    logic [12:0] slot_ahead;
+    logic [11:0] base_slot_next;
     logic        from_now;
     logic        slot_from_now;
     logic [31:0] next_value;
     logic [15:0] slot_value;
     time_ahead = base_time - now;
-    base_shifted = base_time >> slot_shift;
+    base_shifted = 16'(base_time >> slot_shift);
     from_now = too_old || time_ahead[31];
     base_slot = (base_phase == PHASE_OPEN) ? base_shifted[11:0] : base_time[11:0];
-    slot_ahead = base_slot - now_slot[11:0];
+    slot_ahead = {1'b0, base_slot} - {1'b0, now_slot[11:0]};
     slot_from_now = too_old || slot_ahead[11];
+    base_slot_next = add_with_carry(base_slot, interval_shifted, interval_rest);
     if (phase == PHASE_OPEN) begin
       next_value = base_time;
       if (paced) begin
         next_value = from_now ? now_next : base_time + interval_held;
       end
-      slot_value = from_now ? now_slot[15:0] : base_shifted[15:0];
+      slot_value = from_now ? now_slot : base_shifted;
     end else begin
+      // The slot is now_slot plus slot_ahead: its low bits are base_slot,
+      // and its high bits take one more when the subtract borrowed.
       next_value = {recover, base_slot};
       if (paced) begin
-        next_value[11:0] = (slot_from_now ? now_slot[11:0] : base_slot) + interval_slots[11:0];
+        next_value[11:0] = slot_from_now ? now_slot_next : base_slot_next;
       end
-      slot_value = slot_from_now ? now_slot[15:0] : now_slot[15:0] + {4'd0, slot_ahead};
+      slot_value = slot_from_now ? now_slot : {slot_ahead[12] ? now_slot_high_next : now_slot[15:12], base_slot};
     end
     return {slot_value, next_value};
   endfunction
