@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: twice the estimate of about 50,000 cells, since synthesis settings alone move the count by half
-cells = 100000
+# Planned size, as the specification corrects it from the frozen RTL's synthesis (145,176 cells with the ten
+# macros, against the first estimate of 45,000 to 55,000); the synthesized netlist may hold 1.5 times this
+cells = 150000
 
 [limits]
 ir_drop_pct = 3.0
@@ -111,3 +112,9 @@ min = 805.66
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 54% utilization of the frozen netlist's 19,957.7 um2 on a 1.5:1 core of
+# 235.818 x 157.410 um, with 2.16 um from core to die edge, gives a die of 240.138 x 161.730 um
+[[goal]]
+figure = "die_area_um2"
+max = 38840.0
