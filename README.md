@@ -41,7 +41,7 @@ figure comes from the whole sign-off run on R08 (commit 9e34b44, frozen RTL
 | Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | R08 bench |
 | Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | R08 bench |
 | Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R08 |
-| Size | at most 150,000 synthesized cells | 145,166 cells (145,176 in the synthesis report, with the ten macros) | R08 |
+| Size | first estimate 45,000 to 55,000 cells; planned size corrected at RTL freeze to 150,000 | 145,176 cells in the synthesis report with the ten macros (145,166 by the sign-off count) | R08 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | R08 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | passes | R08 |
 
