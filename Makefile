@@ -103,6 +103,8 @@ signoff: gds power-sources
 place-report: place
 	$(OPENROAD) -threads 4 flow/report_stages.tcl | tee $(BUILD)/place_report.log
 	klayout -zz -r flow/place_image.py -rd def_file=$(BUILD)/4_place.def -rd png_file=$(BUILD)/place.png
+	klayout -zz -r flow/unit_image.py -rd def_file=$(BUILD)/4_place.def -rd png_file=$(BUILD)/place_units.png \
+	  -rd report=$(BUILD)/place_units.txt
 
 early: gplace
 	signoff run signoff/tre_engine.toml --early $(BUILD)/4a_gplace.odb --out build/signoff/early
