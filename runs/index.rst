@@ -124,3 +124,13 @@ compares later runs with it.
      - not run
      - 20,234.5 synthesized (151,263 cells, over the size limit)
      - r10-one-hot-picks
+   * - R11
+     - b915745 (frozen RTL with the pacing change)
+     - global routing
+     - -369 (global stage), -223 (placement), -243 (tree), -302 (global route)
+     - -499 (global stage), -90.5 (placement), -181 (tree), -377 (global route)
+     - +10.0 (global route estimate)
+     - 0
+     - not run
+     - 21,809 placed
+     - r11-main-line

@@ -1,0 +1,144 @@
+R11: the main line after the pacing change, to global routing
+=============================================================
+
+R11 builds commit b915745 from an empty build folder with ``make grt``. Its
+RTL is the frozen RTL with the pacing unit's next-send change, and its flow
+has the fixed outline, the repair margins, the register-file straps and the
+clock-tree changes that followed R08. The run answers two questions before
+any RTL restructuring: what the pacing change buys in layout, and what the
+new tree stage does on a real placement. It was not routed in detail,
+because placement missed setup by far more than the +60 ps that detailed
+routing waits for.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Note
+   * - synthesis
+     - 9
+     -
+     -
+     -
+     - 142,739 cells, 19,667.6 um2 (R08: 145,176 and 19,957.7)
+   * - global placement
+     - 10
+     - -369
+     - -499
+     -
+     -
+   * - placement with repair
+     - 9
+     - -223
+     - -90.5
+     - -5.0 (ideal clocks)
+     - 59% utilization
+   * - clock tree and hold repair
+     - 11
+     - -243
+     - -181
+     - +8.0
+     - 7 clock-gate clones, 20 register-file clock buffers, 2,755 hold buffers
+   * - global routing and repair
+     - 6
+     - -302
+     - -377
+     - +10.0
+     - no overflow, 1,159.7 mm
+
+Stage times are read from the logs' dates; the machine was shared with
+other jobs throughout.
+
+Placement
+---------
+
+The pacing change removed 2,437 cells, and TNS at placement fell from
+-222 ns (R08) to -90.5 ns, but the worst path got worse. The failing
+endpoints at placement, grouped by start and end register
+(``flow/report_stages.tcl``), lane 1 unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Endpoints
+     - Worst (ps)
+   * - due_set.pointer (lane 0)
+     - lane_pop.head_segs
+     - 3
+     - -222.6
+   * - pacing.slot
+     - calendar.write_position
+     - 3
+     - -164.3
+   * - stage_window
+     - stage_window
+     - 20
+     - -152.6
+   * - pacing.slot
+     - calendar.count
+     - 384
+     - -117.5
+   * - calendar.drain_live (lane 0)
+     - stage_released
+     - 11
+     - -102.4
+   * - calendar.drain_live
+     - flags.pending, retx, regrant
+     - 575
+     - -82.8
+   * - source_next_send
+     - pacing.next_send
+     - 12
+     - -80.2
+
+The pop searches (due set pointer and due bits, the calendar's drain
+entries) and the insert search still lead, as in R08. The window loop of
+cycle 5 is the largest group outside them. The pacing loop fell from
+-225 ps (R08, extracted) to -80 ps here.
+
+The placement picture with each unit in its own colour
+(``flow/unit_image.py``, lane 1 drawn lighter) shows each lane's flag array
+and due set in the middle of its half, between the ack capture at the west
+edge and the pop and merge logic towards the east edge, with the two due
+sets side by side at the centre line. The calendars sit in the east corners
+beside their macros. Neither lane's arrays spread into the other lane's
+half, so no region was set.
+
+.. image:: img/r11-place-units.png
+
+Clock tree
+----------
+
+The cloned clock gates fixed the spread leaves but left the gated branches
+short of the rest of the tree. The tree stage's own report:
+
+::
+
+   Clock clk
+    406.04 source latency registers.publish$_SDFF_PN0_/CLK ^
+   -218.30 target latency registers.copy[0].copy_gate.gate_clone_5/CLK ^
+   ...
+    167.10  406.83 latency
+            239.73 skew
+
+The clones also share their original's enable and test-enable nets, which
+now run the length of a lane: 877 ps of slew on the clones' ENA pins and
+367 ps on SE, against the 320 ps limit. A tree stage with cloning turned off
+on the same placement still gave 267 ps of skew (159 to 427 ps of latency),
+so the gated branches are unbalanced either way. The tree stage needs
+another fix before a routed run.
+
+Not run
+-------
+
+Detailed routing, extraction and sign-off were not run. The figures above
+come from the flow's own estimates.
