@@ -109,7 +109,9 @@ The placement picture with each unit in its own colour
 (``flow/unit_image.py``, lane 1 drawn lighter) shows each lane's flag array
 and due set in the middle of its half, between the ack capture at the west
 edge and the pop and merge logic towards the east edge, with the two due
-sets side by side at the centre line. The calendars sit in the east corners
+sets side by side at the centre line. The ack port registers sit on the west
+edge; of the capture unit's other registers, the time-stamp copy sits by the
+time base on the east edge and some flow-number bits by the flag arrays. The calendars sit in the east corners
 beside their macros. Neither lane's arrays spread into the other lane's
 half, so no region was set.
 
