@@ -115,7 +115,19 @@ placement, so their order is only known from the final netlist.
 Power
 -----
 
-The block has one supply, VDD and VSS, with pins on M9. The chip's bumps or
-top straps should feed both rails at several points over the block, because
-the IR-drop limit of 3% per rail is shared between the block and the chip. The
-block's own figure is computed with the ten register files at 3 mW each.
+The block has one supply, VDD and VSS, with pins on M9. The IR-drop limit of
+3% per rail is shared between the block and the chip, and the block's own
+figure is computed with the ten register files at 3 mW each.
+
+The block's grid is built for the chip's bump array, and the chip must give
+every copy exactly this array over it. Each rail's bumps lie on a 50 um square
+grid, each bump a 16 um pad, and the VSS bumps sit 25 um east and 25 um north
+of the VDD bumps. The array is centred on the block, so the block's centre
+(120.069, 80.865 um from its origin) lies midway between a VDD bump and the
+VSS bump north-east of it. The VDD bumps nearest the origin are then at
+(7.569, 18.365) um and the VSS bumps at (32.569, 43.365) um, and each rail has
+15 bumps over the block in five columns of three. The block's M9 straps of
+each rail run under every pad of that rail, and the pad must connect to all of
+them. Copies must therefore all keep the same orientation and stand whole
+multiples of 50 um apart in x and y. A copy placed otherwise needs its own
+grid and drop analysis.

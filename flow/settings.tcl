@@ -27,7 +27,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Power grid
+# The chip's bump array: each rail's bumps on a square of 50 um, VSS offset by half a pitch in x and
+# y from VDD, each bump a 16 um pad
 set supply_pin_layer M9
+set bump_pitch 50.0
+set bump_pad 16.0
 
 # Placement
 set place_density 0.62

@@ -203,7 +203,7 @@ with tempfile.TemporaryDirectory() as folder:
 
     sources = f"{folder}/power_sources.toml"
     failed += run("power sources are written for M9 straps on two ports", power_sources("tests/cases/power_pins.def", sources),
-                  0, "18 points written")
+                  0, "48 points written")
     failed += run("power sources check passes the file that its DEF gives",
                   power_sources("tests/cases/power_pins.def", sources, check=True), 0, "matches")
     failed += run("power sources check rejects a file made before a strap moved",

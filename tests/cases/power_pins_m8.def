@@ -8,15 +8,15 @@ PINS 3 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M8 ( -800 -37809 ) ( 800 37809 )
-        + FIXED ( 60000 39960 ) N
+        + FIXED ( 47500 39960 ) N
       + PORT
         + LAYER M8 ( -800 -37809 ) ( 800 37809 )
-        + FIXED ( 112000 39960 ) N ;
+        + FIXED ( 104500 39960 ) N ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
       + PORT
         + LAYER M8 ( -800 -37809 ) ( 800 37809 )
         + LAYER M8 ( -50800 -37809 ) ( -49200 37809 )
-        + FIXED ( 86000 39960 ) N ;
+        + FIXED ( 72500 39960 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -24 0 ) ( 24 500 )
