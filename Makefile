@@ -15,7 +15,7 @@ TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route final gds power-sources signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route final gds power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
 
 all: gds
 
@@ -92,6 +92,18 @@ gds: final
 
 power-sources: final
 	python3 flow/power_sources.py $(BUILD)/final.def --out signoff/power_sources.toml --check
+
+# Static drop with OpenROAD's solver on the placed design, before sign-off can judge it on the routed one
+ir: place
+	mkdir -p $(BUILD)/ir
+	python3 flow/power_sources.py $(BUILD)/4_place.def --out $(BUILD)/ir/power_sources.toml
+	TRE_GRID_DB=$(BUILD)/4_place.odb $(OPENROAD) flow/grid_tracks.tcl | tee $(BUILD)/ir/grid_tracks.log
+	TRE_IR_DB=$(BUILD)/4_place.odb TRE_IR_OUT=$(BUILD)/ir TRE_IR_SOURCES=$(BUILD)/ir/power_sources.toml \
+	  $(OPENROAD) -threads 4 flow/ir.tcl | tee $(BUILD)/ir/ir.log
+	for net in VDD VSS; do \
+	  python3 flow/ir_map.py $(BUILD)/ir/$$net.voltage.csv --net $$net --sources $(BUILD)/ir/$$net.vsrc \
+	    --png $(BUILD)/ir/$$net.png || exit 1; \
+	done
 
 # Whole sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command
 signoff: gds power-sources
