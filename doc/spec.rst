@@ -337,19 +337,68 @@ the release register within 20 um of the east edge.
 Power grid and clock
 --------------------
 
-M1 and M2 carry the standard-cell rails. Straps on M5 and M6 cross the whole
-core and every macro, whose supply pins are on M4. M8 and M9 form the top
-mesh, and the block's supply pins are on M9. Signals route on M1 to M7 only.
+M1 and M2 carry the standard-cell rails. Straps on M5, M6 and M7 cross the
+whole core, and each register file gets denser straps of its own on the same
+layers over its M4 supply rails. M8 and M9 form the top mesh, aligned to the
+chip's bump array, and the block's supply pins are on M9. Signals route on M1
+to M7 only.
 
 The static IR limit is 3% per rail, 21 mV at the 0.70 V supply. It is the
 block's own share, so the chip grid above has its own budget. The chip feeds
-the block from its bump array, which we take as a checkerboard with each
-rail's bumps 50 um apart and each bump a 16 um pad, centred on the block. The
-feed points for the drop analysis are where a rail's M9 straps run under its
-pads, at the pad's centre and 6 um either side (``flow/power_sources.py``
-writes them from the final layout). Each macro counts 3 mW, 4.3 mA at 0.70 V, which is 43 mA for the ten.
-The logic current comes from the workload run's activity, so the grid's
-margin is known only after that run.
+the block from the bump array stated in the tre_engine integration notes: each
+rail's bumps on a 50 um square, VSS offset by half a pitch in x and y, 16 um
+pads, and the block's centre midway between a VDD and a VSS bump. Each rail
+then has 15 bumps over the block. A pad meets every M9 strap of its rail that
+runs under it, and the feed points for the drop analysis sample those straps
+every 2 um under the pad (``flow/power_sources.py`` writes them from the
+layout).
+
+We size the mesh at the typical corner, where the drop is judged. The bench
+workload drew 113 mW in R08 (an estimate). Counting the ten register files at
+3 mW each on top of that, the block draws at most 143 mW, which is 204 mA a
+rail, or 13 mA for each bump's 50 x 50 um share of the die. That current
+spreads out over the mesh to the far corner of the share, about 28 um from
+the pad, and drops roughly I R / 2 pi x (ln(28 / 7) - 0.5) = 0.14 I R on the
+way. Here R is the mesh's sheet resistance a rail and 7 um is the radius over
+which a pad's three straps feed it. With M8 and M9 at 0.4 ohm a square, seven
+2 um straps a rail per bump pitch (7.143 um apart, 2 um being the widest the
+layers allow) give R = 0.4 x 7.143 / 2 = 1.4 ohm and about 2.6 mV. Along the
+die's edges, up to 43 um lie beyond a rail's last bump row, and there the
+current runs one way down M9, J R h^2 / 2, about 7 mV. The count per bump
+pitch must be odd, so that each rail's straps pass under its own bump centres
+with VSS halfway between VDD. The rest of the 21 mV is left to the vias and
+straps down to the rails. For the logic, M7 keeps a pair of 0.544 um straps
+every 16.2 um, and M5 and M6 a pair every 5.4 um. A register file draws
+4.3 mA a rail on 281 um2, so it gets M5 every 1.08 um, M6 every 2.16 um and M7
+every 4.32 um over it.
+
+Sign-off judges the drop only on the routed database. Before that, ``make ir``
+runs OpenROAD's solver on the placed design with M8 and M9 at sign-off's
+0.4 ohm a square, one global activity fitted to 112.96 mW of logic at TT and
+each register file at 3 mW (143 mW in all, an estimate). On the main line's
+clock-tree database (commit f709b95), with its grid replaced, it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 12 12
+
+   * - Grid and feed points
+     - VDD worst drop
+     - VSS worst drop
+     - M6 tracks
+     - M7 tracks
+   * - R08's (16.2 um mesh)
+     - 4.11%, lane 1 north, (49.3, 149.3)
+     - 5.99%, lane 1 ``g_bank[0].window_macro``
+     - 14.2%
+     - 8.1%
+   * - this one
+     - 2.13%, lane 1 north, (49.3, 149.3)
+     - 1.93%, lane 0 ``g_bank[0].window_macro``
+     - 14.9%
+     - 8.7%
+
+M5 and the layers below lose no more tracks than before (M5 9.3%).
 
 The clock enters at the north edge centre. One balanced tree serves every
 flip-flop, port registers included, and the macros' ``rclk`` and ``wclk`` pins

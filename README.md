@@ -92,8 +92,11 @@ Open, each listed in `signoff/pending` with its figure:
   spread clock gates, gives each register file's clock pins a buffer of their
   own and builds leaf clusters of 14; on R08's placement the tree alone then
   gives 65.7 ps of worst slew at SS. This has not been through a full run.
-- Static IR drop at the register files. The grid now runs M5 straps at
-  1.08 um over each macro; not yet analysed.
+- Static IR drop. The grid is now built from the chip's bump array, with its
+  M8 and M9 mesh under every bump and M5 to M7 straps over each register file.
+  OpenROAD's solver on the placed main line reads VDD 2.13% and VSS 1.93%
+  (was 4.11% and 5.99% on R08's grid, estimates); sign-off's ir check needs
+  the routed database and has not run on it.
 - Twelve scan-enable pins reach 0.3236 ns of slew at FF. Design repair after
   global routing and in the ECO now keeps a 10% margin; not yet run.
 - The RTL comparison pairs only part of the registers, mostly elements of
