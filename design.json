@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=ring",
       "+test=regrant",
-      "+test=model"
+      "+test=model",
+      "+test=reopen"
     ]
   },
   "spec": "doc/interface.rst",

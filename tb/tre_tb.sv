@@ -323,6 +323,11 @@ module tre_tb;
   bit latency_probe [FLOWS];
   int latency_probe_edge [FLOWS];
 
+  // flow of the reopen run and the edge at which its last close took effect
+  int reopen_flow = -1;
+  int reopen_closed_at = -1;
+  bit reopen_armed = 1'b0;
+
   // spill group checks: slot time of each release of a tagged grant
   logic [31:0] group_slot_times [int][$];
 
@@ -1221,6 +1226,10 @@ module tre_tb;
       $display("edge %0d: release flow %0d segments %0d retx %0d seq %0d stamp %08h slot time %08h pop edge %0d",
                e, f, word[11:9], word[12], word[31:16], stamp, word[95:64], found + 2);
     end
+    if (f == reopen_flow && reopen_closed_at >= 0 && found + 2 > reopen_closed_at) begin
+      fail($sformatf("closed flow %0d released %0d segments (popped at edge %0d, captured at edge %0d), its close took effect at edge %0d",
+                     f, word[11:9], found + 2, e, reopen_closed_at));
+    end
     releases_seen++;
     exp_releases++;
     lane_releases[word[8]]++;
@@ -1693,6 +1702,9 @@ module tre_tb;
     end
     if (!scoreboard_on) begin
       return;
+    end
+    if (reopen_armed && f == reopen_flow && word[13:12] == 2'd2) begin
+      reopen_closed_at = e + 3;
     end
     ev.kind = (word[13:12] == 2'd1) ? EV_OPEN : EV_CLOSE;
     ev.edge_at = e;
@@ -2604,6 +2616,94 @@ module tre_tb;
     end
     wait_commands();
     drain(4000);
+  endtask
+
+  task automatic cycles_to(int e);
+    while (edge_index < e) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Close with a grant in the calendar, reopen, give the new connection a
+  // paced grant and close again before the old entry has drained (review
+  // case B7). The new grant is scheduled at edge a1 + 172 + offset, which
+  // the offsets sweep across the old entry's slot, and the second close takes
+  // effect close_delay edges later. A pop of the flow after that edge fails
+  // in capture_release.
+  task automatic reopen_case(int f, int offset, int close_delay);
+    int a1;
+    int b1;
+    int b2;
+    logic [19:0] seq;
+    logic [31:0] old_slot;
+    logic [31:0] new_slot;
+    reopen_flow = f;
+    reopen_closed_at = -1;
+    seq = 20'(f * 4000);
+
+    // first connection: a due grant, then one paced into the calendar
+    a1 = edge_index + 4;
+    script_ack(a1, f, seq, 1'b0, 1'b0, 4500);
+    script_ack(a1 + 20, f, seq + 20'(cfg_mss), 1'b0, 1'b0, 4500);
+    cycles_to(a1 + 34);
+    old_slot = slot_of(flows[f].exp_t_lo);
+    if (!flows[f].exp_valid || !flows[f].exp_calendar) begin
+      fail($sformatf("bench: flow %0d has no grant in the calendar", f));
+    end
+
+    // close with the entry waiting, then reopen
+    send_command(f, 2);
+    send_command(f, 1);
+    wait_commands();
+
+    // the new connection's first grant is due, its second paced
+    b1 = a1 + 141 + offset;
+    b2 = b1 + 20;
+    script_ack(b1, f, seq + 20'(9 * cfg_mss), 1'b0, 1'b0, 4500);
+    script_ack(b2, f, seq + 20'(10 * cfg_mss), 1'b0, 1'b0, 4500);
+    cycles_to(b2 + 8 + close_delay);
+    reopen_armed = 1'b1;
+    send_command(f, 2);
+    wait_commands();
+    reopen_armed = 1'b0;
+    if (verbose) begin
+      $display("edge %0d: flow %0d closed again at edge %0d, old entry slot %0d", edge_index, f, reopen_closed_at,
+               old_slot);
+    end
+    new_slot = slot_of(now_at(b1)) + 32'd16;
+    if (slot_diff(slot_of(now_at(reopen_closed_at)), old_slot) > 1) begin
+      fail($sformatf("bench: flow %0d closed again %0d slots after its old entry's slot", f,
+                     slot_diff(slot_of(now_at(reopen_closed_at)), old_slot)));
+    end
+
+    // both entries' slots pass with the flow closed
+    while (slot_diff(slot_of(now_at(edge_index)), old_slot + 32'd4) < 0 ||
+           slot_diff(slot_of(now_at(edge_index)), new_slot + 32'd4) < 0) begin
+      @(posedge clk);
+    end
+    reopen_flow = -1;
+    send_command(f, 1);
+    wait_commands();
+    wait_flow(f, 400);
+  endtask
+
+  task automatic test_reopen();
+    int f;
+    watchdog_ns = 30000.0;
+    late_slack = -1;
+    drain_lag_slots = 16;
+    start_up();
+    // three segments of initial window leave no spare room, so no regrant pass runs
+    ring_write(8'h02, 32'(3 * 1448));
+    for (int i = 0; i < 26; i++) begin
+      f = (i % 2) * 256 + 20 + i;
+      send_command(f, 1);
+      wait_commands();
+      wait_flow(f, 400);
+      reopen_case(f, i / 2 - 6, (i % 2) ? 3 : 1);
+    end
+    drain(4000);
+    check_counters(1'b0);
   endtask
 
   // calendar inserts at every offset, full slots, spill and clamp
@@ -3776,6 +3876,7 @@ module tre_tb;
       "resets": test_resets();
       "ring": test_ring();
       "regrant": test_regrant();
+      "reopen": test_reopen();
       "model": test_model();
       default: fail($sformatf("unknown test %s", name));
     endcase
