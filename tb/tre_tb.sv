@@ -3372,6 +3372,109 @@ module tre_tb;
     end
   endtask
 
+  // A 60 ns reset of one domain in the given ring cycle of a write of
+  // init_cwnd, then a write of init_cwnd that reaches ring_in at ring edge
+  // first_edge after the release. init_ssthresh holds a marker that only a
+  // core reset may clear.
+  task automatic reset_then_access(int delay, bit core, int first_edge);
+    logic [31:0] value;
+    logic [31:0] old_cwnd;
+    logic [31:0] inflight_cwnd;
+    logic [31:0] new_cwnd;
+    bit answered;
+    logic [1:0] status;
+    int release_cycle;
+    old_cwnd = 32'h0ABC;
+    inflight_cwnd = 32'h1000 + 32'(delay);
+    new_cwnd = 32'h2000 + 32'(delay);
+    ring_write(8'h03, 32'h12345);
+    ring_write(8'h02, old_cwnd);
+    ring_rx.delete();
+    ring_rx_cycle.delete();
+    // In case 0 the reset comes before the ring edge that takes the frame.
+    if (delay == 0) begin
+      @(posedge ring_clk);
+      ring_tx.push_back({2'd2, 6'd0, 8'h02, inflight_cwnd});
+    end else begin
+      @(negedge ring_clk);
+      ring_tx.push_back({2'd2, 6'd0, 8'h02, inflight_cwnd});
+      repeat (delay) @(posedge ring_clk);
+    end
+    #(2.3);
+    @(negedge clk);
+    #(0.3);
+    if (core) rst_n = 1'b0;
+    else ring_rst_n = 1'b0;
+    #(60.0);
+    if (core) rst_n = 1'b1;
+    else ring_rst_n = 1'b1;
+
+    // The release falls in the high phase of ring_clk, so a frame queued now
+    // reaches ring_in at the first ring edge after it.
+    if (ring_clk !== 1'b1) begin
+      fail("bench: reset released outside the high phase of ring_clk");
+    end
+    repeat (first_edge - 1) @(posedge ring_clk);
+    ring_rx.delete();
+    ring_rx_cycle.delete();
+    release_cycle = ring_cycle;
+    ring_tx.push_back({2'd2, 6'd0, 8'h02, new_cwnd});
+    repeat (14) @(posedge ring_clk);
+
+    answered = 1'b0;
+    status = 2'd0;
+    foreach (ring_rx[i]) begin
+      if (ring_rx[i][47:46] == 2'd3 && ring_rx[i][39:32] == 8'h02 && ring_rx[i][31:0] == new_cwnd) begin
+        answered = 1'b1;
+        status = ring_rx[i][45:44];
+      end else if (ring_rx[i][47:46] != 2'd3 || ring_rx[i][31:0] != inflight_cwnd) begin
+        fail($sformatf("%s reset in ring cycle %0d of a write: frame %012h after the release", core ? "core" : "ring",
+                       delay, ring_rx[i]));
+      end
+    end
+
+    // what the first access must get
+    if (core) begin
+      if (!answered) begin
+        fail($sformatf("core reset in ring cycle %0d of a write: no response to a write at ring edge %0d after the release",
+                       delay, first_edge));
+      end else if (status != 2'd0 && (first_edge > 3 || status != 2'd3)) begin
+        fail($sformatf("core reset in ring cycle %0d of a write: status %0d for a write at ring edge %0d after the release",
+                       delay, status, first_edge));
+      end
+    end else begin
+      if (first_edge <= 2 && answered) begin
+        fail($sformatf("ring reset in ring cycle %0d of a write: a write at ring edge %0d after the release was answered",
+                       delay, first_edge));
+      end
+      if (first_edge >= 3 && (!answered || status != 2'd0)) begin
+        fail($sformatf("ring reset in ring cycle %0d of a write: a write at ring edge %0d after the release got %s",
+                       delay, first_edge, answered ? $sformatf("status %0d", status) : "no response"));
+      end
+    end
+
+    // configuration registers after the reset and the first access
+    ring_read(8'h02, value);
+    if (answered && status == 2'd0) begin
+      if (value != new_cwnd) begin
+        fail($sformatf("%s reset in ring cycle %0d: init_cwnd %08h after the first write, expected %08h",
+                       core ? "core" : "ring", delay, value, new_cwnd));
+      end
+    end else if (core && value != 32'd14480) begin
+      fail($sformatf("core reset in ring cycle %0d: init_cwnd %08h, expected the reset value", delay, value));
+    end else if (!core && value != old_cwnd && value != inflight_cwnd) begin
+      fail($sformatf("ring reset in ring cycle %0d: init_cwnd %08h, expected %08h or %08h", delay, value, old_cwnd,
+                     inflight_cwnd));
+    end
+    ring_read(8'h03, value);
+    if (value != (core ? 32'hFFFFF : 32'h12345)) begin
+      fail($sformatf("%s reset in ring cycle %0d: init_ssthresh %08h", core ? "core" : "ring", delay, value));
+    end
+    ring_write(8'h06, 32'h1);
+    ring_write(8'h02, 32'd14480);
+    ring_write(8'h03, 32'hFFFFF);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [1:0] status;
@@ -3482,6 +3585,16 @@ module tre_tb;
     generator = GEN_IDLE;
     drain(4000);
     check_counters(1'b0);
+
+    // each reset alone in every ring cycle of a write, with a write in the
+    // first ring cycle after the release and at the first edge that must
+    // take it; no flow is open after the core reset of the first case
+    for (int delay = 0; delay < 10; delay++) begin
+      reset_then_access(delay, 1'b1, 1);
+      reset_then_access(delay, 1'b1, 4);
+      reset_then_access(delay, 1'b0, 1);
+      reset_then_access(delay, 1'b0, 3);
+    end
   endtask
 
   // register ring
