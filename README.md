@@ -101,11 +101,30 @@ Open, each listed in `signoff/pending` with its figure:
   The bench passes on the final netlist (gate-level simulation), and the final
   netlist is proved equal to the synthesized one.
 - The ECO stage (`flow/eco.tcl`) is written but has not run.
-- Mutants 2, 11, 12, 21 and 104 survive. 2, 12, 21 and 104 are judged
-  unobservable at the ports, and 11 (the ring bridge's synchronizer reset held
-  off) has not been studied yet.
-- Case B7 of the design review is open: a close, reopen and close of one flow
-  can release a grant of the closed flow.
+- Mutant survivors. The mutants check (`signoff run signoff/tre_engine.toml
+  --only mutants -j 4`, at commit b915745 and again with the extended
+  `test=resets`) leaves 2, 11, 12, 21 and 111. Mutant 104 (`open_hit[251]`
+  stuck at 0 in the grant-size update) is proved unobservable by the check
+  itself. None of the others is killed or proved yet:
+  - 2 (bit 19 of the partial-ack window's saturation value): the window
+    update only sees a flight below 2^19, so the saturation never acts. An
+    equivalence proof on `tre_lane` is written but has not finished.
+  - 11 (the ring bridge's request synchronizer without reset) and 21 (the
+    ring node's handshake clear without the ring reset): `test=resets` now
+    resets each domain alone in every ring cycle of a write and writes at the
+    first ring edge after the release, and neither mutant fails it. Both
+    change the handshake only while the other side is still held clear by
+    the 60 ns minimum reset, so we expect no test at the ports to catch them.
+  - 12 (a pick of the calendar's next-slot search in lane 1): it changes the
+    slot that the prefetch reads, so a pop can come later. The interface
+    leaves the cycle of a calendar pop free, so no run checks it, and the
+    ports differ cycle by cycle, so no equivalence proof can hold.
+  - 111 (the lane 0 head register without its core reset) is new in this
+    draw and has not been studied.
+- Case B7 of the design review does not reproduce. `test=reopen` sweeps it
+  and passes on the frozen RTL, because every grant of a flow whose old
+  entry is dead goes to the due set. It fails on a copy of the due set
+  without that rule.
 
 ## Building and testing
 
