@@ -102,13 +102,19 @@ Open, each listed in `signoff/pending` with its figure:
   netlist is proved equal to the synthesized one.
 - The ECO stage (`flow/eco.tcl`) is written but has not run.
 - Mutant survivors. The mutants check (`signoff run signoff/tre_engine.toml
-  --only mutants -j 4`, at commit b915745 and again with the extended
-  `test=resets`) leaves 2, 11, 12, 21 and 111. Mutant 104 (`open_hit[251]`
+  --only mutants -j 4`, at commit b915745 and again, with `test=reopen`
+  and the extended `test=resets`, in the run of design, bench, coverage and
+  mutants at commit f68834d) leaves 2, 11, 12, 21 and 111. Mutant 104 (`open_hit[251]`
   stuck at 0 in the grant-size update) is proved unobservable by the check
-  itself. None of the others is killed or proved yet:
-  - 2 (bit 19 of the partial-ack window's saturation value): the window
-    update only sees a flight below 2^19, so the saturation never acts. An
-    equivalence proof on `tre_lane` is written but has not finished.
+  itself. Of the others only 2 is settled:
+  - 2 (bit 19 of the partial-ack window's saturation value) is proved
+    unobservable by `yosys tests/prove_mutant2_window_max.ys` (17 minutes):
+    on `tre_lane`, whose outputs are the window update's only path to the
+    ports, all 26,882 equivalence points are proved. The window update only
+    sees a flight below 2^19, so the saturation never acts. The proof models
+    the asynchronous resets as synchronous and takes the register files'
+    read data as equal in both designs. It has not been shown failing on an
+    observable mutant.
   - 11 (the ring bridge's request synchronizer without reset) and 21 (the
     ring node's handshake clear without the ring reset): `test=resets` now
     resets each domain alone in every ring cycle of a write and writes at the
