@@ -57,7 +57,7 @@ stitch: gplace
 
 place: stitch
 	$(STAGE) place --log $(BUILD)/place.log \
-	  --inputs flow/place.tcl $(COMMON) $(BUILD)/4b_stitch.odb $(FLOW_SDC) \
+	  --inputs flow/place.tcl flow/scan_enable_tree.tcl $(COMMON) $(BUILD)/4b_stitch.odb $(FLOW_SDC) \
 	  --outputs $(BUILD)/4_place.odb -- $(OPENROAD) -threads 8 flow/place.tcl
 	python3 flow/vt_report.py $(BUILD)/4_place.v | tee $(BUILD)/place_vt.txt
 	python3 flow/check_floorplan.py $(BUILD)/4_place.def --netlist $(BUILD)/synth.v --report $(BUILD)/place_floorplan.txt
@@ -102,6 +102,10 @@ signoff: gds power-sources
 
 place-report: place
 	$(OPENROAD) -threads 4 flow/report_stages.tcl | tee $(BUILD)/place_report.log
+	for corner in SS TT FF; do \
+	  TRE_REPORT_CORNER=$$corner $(OPENROAD) -threads 4 flow/scan_enable_report.tcl | grep '^scan_enable_report' \
+	    | tee $(BUILD)/scan_enable_$$corner.txt || exit 1; \
+	done
 	klayout -zz -r flow/place_image.py -rd def_file=$(BUILD)/4_place.def -rd png_file=$(BUILD)/place.png
 
 early: gplace

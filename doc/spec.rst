@@ -287,6 +287,19 @@ an inverted output, so each stage inverts. The 59 flip-flops with an
 asynchronous reset (the reset synchronizers and the port registers cleared by
 reset) are not scanned.
 
+``scan_en`` reaches every scan enable pin (17,394 in the main line's netlist)
+through a buffer tree that the placement stage builds after stitching and
+before timing repair. It follows the chains' strips. A root buffer at the
+centre of the strip buffers drives one buffer in each of the seven strips,
+each strip is cut south to north into six regions of equal count with a
+buffer each, and each region is cut into tiles of at most 32 pins and 40 um of
+wire, each driven by a leaf buffer at the centre of its pins. The ``scan_en``
+pin sits at the north-east corner, so feed buffers carry the signal from its
+port buffer to the root in pieces of at most 80 um. Every level is sized for
+about half of the 320 ps slew limit (see Sizes and margins). In ``func`` the
+signal is held at 0 and in ``shift`` at 1 by case analysis, and the flow
+leaves it free so that its hold paths are repaired.
+
 Floorplan
 ---------
 
@@ -394,6 +407,8 @@ input slew and 2.9 fF, setup 40 ps; 29 ps clock to Q at the FF corner).
      - At most 256 waiting grants per lane (one per flow, dead entries included) against 127 x 6 = 762 places outside the drain slot. An insert never fails.
    * - Spill distance
      - Passing a slot needs its six places full, and 255 other entries fill at most 42 slots, so a forward or backward spill moves a grant by at most 42 slots.
+   * - ``scan_en`` tree
+     - Liberty allows 320 ps of slew at every corner, and each level aims at about half of it at SS on the placement estimate (32 ohm and 0.17 fF per um of wire). A leaf ``BUFx8`` gives 1.5 ps per fF: 32 scan enable pins of 1.2 fF and at most 40 um of wire (7 fF) give about 70 ps, and the wire about 20 ps more at the far pin. A region ``BUFx8`` drives about 13 leaf inputs (11 fF) over a sixth of a strip. The root and strip ``BUFx12f`` (1.1 ps per fF) each drive one spine of up to 240 um (42 fF, 50 ps of distributed RC), about 130 ps at its far end. Feed pieces of 80 um add 18 ps of RC.
    * - Reset length
      - 6 ``ring_clk`` cycles, 60 ns, 49 ``clk`` cycles (see Clocks, resets and modes).
 

@@ -12,8 +12,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 estimate_parasitics -placement
 
-# Port buffers, and the scan enable and chain nets that stitching added
+# Port buffers, the scan enable tree, and repair of the chain nets that stitching added
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+source flow/scan_enable_tree.tcl
+estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H

@@ -33,3 +33,21 @@ set supply_pin_layer M9
 set place_density 0.62
 set place_threads 8
 set hold_margin 10
+
+# Scan enable tree. Liberty allows 320 ps of slew at every corner, and we size each level for about
+# half of it at SS on the placement estimate (32 ohm and 0.17 fF per um). A leaf BUFx8 gives 1.5 ps per fF:
+# 32 scan enable pins of 1.2 fF and a tile of at most 40 um of wire (7 fF) give about 70 ps, and the
+# wire adds about 20 ps at the far pin. A region BUFx8 drives about 13 leaves (11 fF) across a sixth of a
+# strip. The strip and root BUFx12f (1.1 ps per fF) each drive one spine of up to 240 um (42 fF and
+# 50 ps of distributed RC), the root across the core and each strip buffer south to north, for
+# about 130 ps at their far ends. Feed buffers split the run from the port buffer to the root into
+# pieces of at most 80 um (18 ps of distributed RC).
+set scan_enable_strips 7
+set scan_enable_regions 6
+set scan_enable_leaf_fanout 32
+set scan_enable_leaf_span 40
+set scan_enable_leaf_buffer BUFx8_ASAP7_75t_L
+set scan_enable_region_buffer BUFx8_ASAP7_75t_L
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_feed_span 80
+
