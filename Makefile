@@ -57,7 +57,7 @@ stitch: gplace
 
 place: stitch
 	$(STAGE) place --log $(BUILD)/place.log \
-	  --inputs flow/place.tcl flow/scan_enable_tree.tcl $(COMMON) $(BUILD)/4b_stitch.odb $(FLOW_SDC) \
+	  --inputs flow/place.tcl flow/scan_enable_tree.tcl flow/spare_cells.tcl $(COMMON) $(BUILD)/4b_stitch.odb $(FLOW_SDC) \
 	  --outputs $(BUILD)/4_place.odb -- $(OPENROAD) -threads 8 flow/place.tcl
 	python3 flow/vt_report.py $(BUILD)/4_place.v | tee $(BUILD)/place_vt.txt
 	python3 flow/check_floorplan.py $(BUILD)/4_place.def --netlist $(BUILD)/synth.v --report $(BUILD)/place_floorplan.txt

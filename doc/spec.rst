@@ -347,6 +347,31 @@ the release register within 20 um of the east edge.
      - none
      - 0
 
+Spare cells
+-----------
+
+Spare cells for a metal-only ECO stand in groups on a 12 x 10 grid over the
+core, so each lane has 60 groups about 19.7 um apart across and 15.7 um apart
+upward. A group is a row of two ``INVx1`` (RVT), two ``INVx2`` (LVT), two
+``NAND2x1`` and two ``NOR2x1`` of each flavour and two ``AO22x1`` (RVT), which
+serve as muxes because the kit has no mux cell. Every second group also holds
+an ``SDFHx1`` (LVT). One ``TIELOx1`` per group ties every input, the scan
+flip-flop's clock, data, scan input and scan enable included, and every output
+is left open, so no logic depends on them and the flip-flop is on no clock
+tree and no chain. The 120 groups make 1,860 cells and 167.1 um2, 0.99% of the
+standard-cell area of the main line's synthesized netlist (16,915.7 um2 by LEF
+area without the ten macros) and 0.97% of the frozen RTL's 17,148.7 um2.
+
+The placement stage places each group on legal sites at its grid point, or in
+the nearest row that has room for it outside the macro halos, before the logic
+is legalized round it. The cells are named ``spare_COLUMN_ROW_CELL_INDEX``,
+are fixed (FIRM) and are marked dont_touch, as are their tie nets, so that no
+repair step sizes, buffers, moves or removes them. Their names and sites are
+written to ``build/tre_engine/spare_cells.txt``. The floorplan check counts
+them in the utilization and fails on a spare that is not fixed. The scan check
+and the flow's constraint check accept a scan flip-flop off the chains and
+unclocked only when it is named as a spare and its clock is on a tie cell.
+
 Power grid and clock
 --------------------
 
@@ -409,6 +434,8 @@ input slew and 2.9 fF, setup 40 ps; 29 ps clock to Q at the FF corner).
      - Passing a slot needs its six places full, and 255 other entries fill at most 42 slots, so a forward or backward spill moves a grant by at most 42 slots.
    * - ``scan_en`` tree
      - Liberty allows 320 ps of slew at every corner, and each level aims at about half of it at SS on the placement estimate (32 ohm and 0.17 fF per um of wire). A leaf ``BUFx8`` gives 1.5 ps per fF: 32 scan enable pins of 1.2 fF and at most 40 um of wire (7 fF) give about 70 ps, and the wire about 20 ps more at the far pin. A region ``BUFx8`` drives about 13 leaf inputs (11 fF) over a sixth of a strip. The root and strip ``BUFx12f`` (1.1 ps per fF) each drive one spine of up to 240 um (42 fF, 50 ps of distributed RC), about 130 ps at its far end. Feed pieces of 80 um add 18 ps of RC.
+   * - Spare cells
+     - 120 groups of 1.21 um2, and 60 ``SDFHx1`` of 0.36 um2, make 167.1 um2, about 1% of the standard-cell area.
    * - Reset length
      - 6 ``ring_clk`` cycles, 60 ns, 49 ``clk`` cycles (see Clocks, resets and modes).
 

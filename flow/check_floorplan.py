@@ -134,6 +134,16 @@ def main():
         note(f"synthesized utilization {100 * sized:.1f}%, target {100 * float(settings['utilization']):.0f}%")
         if abs(sized - float(settings["utilization"])) > TOLERANCE:
             fail(f"synthesized utilization {100 * sized:.1f}%, target {100 * float(settings['utilization']):.0f}%")
+    # Spare cells count as placed cells; each must stay fixed on the site that the placement stage gave it
+    spares = [c for c in components if c["name"].startswith("spare_")]
+    if spares:
+        middle_y = (core[1] + core[3]) / 2
+        south = sum(1 for c in spares if c["y"] is not None and c["y"] < middle_y)
+        note(f"{len(spares)} spare cells, {sum(area(c) for c in spares):.1f} um2 "
+             f"({100 * sum(area(c) for c in spares) / core_area:.2f}% of the core), lane 0 {south}, lane 1 {len(spares) - south}")
+        loose = [c["name"] for c in spares if c["status"] not in ("FIXED", "FIRM")]
+        if loose:
+            fail(f"{len(loose)} spare cells not fixed, such as {loose[0]}")
     unplaced = [c["name"] for c in components if c["status"] == "UNPLACED"]
     if unplaced and not args.floorplan:
         fail(f"{len(unplaced)} instances unplaced, such as {unplaced[0]}")

@@ -8,13 +8,38 @@ proc fail {message} {
 # Unconstrained endpoints, unclocked registers, loops and generated clocks
 proc check_constrained {} {
   sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
   set text [string trim [sta::redirect_string_end]]
   if {$text ne ""} {
     puts $text
     fail "timing constraints are incomplete"
   }
-  puts "check_constrained: clean"
+
+  # Spare flops have their clock on a tie cell, and check_setup lists them as unclocked
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock
+  set text [string trim [sta::redirect_string_end]]
+  set spares 0
+  set unclocked {}
+  foreach line [lrange [split $text "\n"] 1 end] {
+    set pin [string trim $line]
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set driver ""
+    if {$inst ne "NULL" && [file tail $pin] eq "CLK" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      set output [[[$inst findITerm CLK] getNet] getFirstOutput]
+      if {$output ne "NULL"} { set driver [[[$output getInst] getMaster] getName] }
+    }
+    if {[string match spare_* $pin] && [regexp {^TIE} $driver]} {
+      incr spares
+      continue
+    }
+    lappend unclocked $pin
+  }
+  if {[llength $unclocked]} {
+    puts $text
+    fail "[llength $unclocked] register clock pins unclocked, such as [lindex $unclocked 0]"
+  }
+  puts "check_constrained: clean, $spares spare flops with their clocks tied off"
 }
 
 # Every macro placed, fixed, inside the core, on the site grid and clear of the others

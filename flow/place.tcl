@@ -20,6 +20,9 @@ repair_design
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 
+# Spare cells, fixed on their sites before the logic is legalized round them
+source flow/spare_cells.tcl
+
 # Legal placement
 detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement

@@ -20,6 +20,7 @@ BUFFER = re.compile(r"^(BUFx|HB\dxp)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 CLOCK_GATE = re.compile(r"^ICGx")
+TIE = re.compile(r"^TIE(HI|LO)x")
 MACRO = re.compile(r"^fake(regfile|ram)")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 DIRECTIONS = ("input", "output", "inout")
@@ -328,6 +329,11 @@ class Graph:
         self.domains[start] = domain
         return domain
 
+    def tied_clock(self, cell):
+        """Whether a cell's clock pin is on a tie cell."""
+        driver, _ = self.driver.get(self.net(cell, "CLK"), (None, None))
+        return driver is not None and bool(TIE.match(self.master(driver)))
+
     def cell_domain(self, cell):
         master, pins, _ = self.netlist.cells[cell]
         for pin in ("CLK", "rclk", "clk", "wclk"):
@@ -482,8 +488,12 @@ def trace_chains(graph, chains, args):
 
     scan_flops = [name for name, (master, _, _) in netlist.cells.items() if SCAN_FLOP.match(master)]
     loose = [name for name in scan_flops if name not in owner]
+    # A spare flop for metal-only changes stays off the chains while its clock is on a tie cell
+    spares = [name for name in loose if name.startswith(args.spare_prefix) and graph.tied_clock(name)]
+    loose = [name for name in loose if name not in spares]
     others = [name for name, (master, _, _) in netlist.cells.items() if re.match(r"^(DFF|DHL|DLL)", master)]
-    lines.append(f"{len(scan_flops)} scan flops, {len(owner)} on chains; {len(others)} flops without scan stay off the chains")
+    lines.append(f"{len(scan_flops)} scan flops, {len(owner)} on chains, {len(spares)} spares with their clocks tied off; "
+                 f"{len(others)} flops without scan stay off the chains")
     if loose:
         failures.append(f"{len(loose)} scan flops on no chain, such as {loose[0]}")
     for domain in sorted({result["domain"] for result in results}):
@@ -738,6 +748,7 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--test-mode", default="test_mode")
     parser.add_argument("--sync-name", default="first_stage", help="name part of a synchronizer's first flop")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells")
     parser.add_argument("--margin", type=int, default=160, help="pattern bits beyond the longest chain")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--structure-only", action="store_true", help="trace the chains without simulating")

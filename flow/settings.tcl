@@ -51,3 +51,11 @@ set scan_enable_region_buffer BUFx8_ASAP7_75t_L
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_feed_span 80
 
+# Spare cells: a group at each point of a 12 x 10 grid, a scan flop in every second group, about 1%
+# of the synthesized cell area. The kit has no mux cell, so AO22 stands in for one.
+set spare_columns 12
+set spare_rows 10
+set spare_group {INVx1_ASAP7_75t_R 2 INVx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_L 2 AO22x1_ASAP7_75t_R 2}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_flop_every 2

@@ -110,3 +110,6 @@ names = [
   "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"
 ]
 reason = "command bits 11:9 and 63:14 are reserved and ignored by the interface"
+
+# The spare cells (spare_*) need no [[allow]] entry: with their inputs on tie cells and their outputs
+# open, the structure check finds nothing in them, and an entry that matches no finding fails it.

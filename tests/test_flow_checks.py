@@ -18,8 +18,15 @@ CASES = [
      1, "placed utilization 74.9% above 70%"),
     ("floorplan check leaves fill and decap out of the utilization",
      ["flow/check_floorplan.py", "tests/cases/floorplan_filled.def"], 1, "placed utilization 14.1%", "above 70%"),
+    ("floorplan check rejects a spare cell that is not fixed",
+     ["flow/check_floorplan.py", "tests/cases/floorplan_spare_loose.def"], 1, "1 spare cells not fixed"),
     ("scan check passes two sound chains", SCAN + ["tests/cases/scan_good.v", "--work", "build/tests/scan_good"],
      0, "SCAN SHIFT PASS"),
+    ("scan check leaves a spare flop with its clock tied off the chains",
+     SCAN + ["tests/cases/scan_spare.v", "--work", "build/tests/scan_spare"], 0, "1 spares with their clocks tied off"),
+    ("scan check rejects a spare flop on a live clock",
+     SCAN + ["tests/cases/scan_spare_clocked.v", "--work", "build/tests/scan_spare_clocked"], 1,
+     "1 scan flops on no chain"),
     ("scan check rejects a broken chain", SCAN + ["tests/cases/scan_broken.v", "--work", "build/tests/scan_broken"],
      1, "SCAN SHIFT FAIL"),
     ("scan check rejects a chain through two clocks",
@@ -134,6 +141,27 @@ PARTIAL_SPEF = """*SPEF "IEEE 1481-1998"
 """
 
 
+# The flow's constraint check on a small netlist, as the stages call it
+CONSTRAINED = """
+source flow/checks.tcl
+read_lef build/tech/lef/asap7_tech_1x_201209.lef
+read_lef build/tech/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach lib [glob build/tech/lib/asap7sc7p5t_*LVT_SS_nldm_*.lib] {{ read_liberty $lib }}
+read_verilog {netlist}
+link_design constrained_case
+create_clock -name clk -period 1241.2 [get_ports clk]
+set_input_delay -clock clk 0 [get_ports data_in]
+set_output_delay -clock clk 0 [get_ports data_out]
+check_constrained
+"""
+
+
+def constrained_check(folder, netlist):
+    script = Path(folder, Path(netlist).stem + ".tcl")
+    script.write_text(CONSTRAINED.format(netlist=netlist))
+    return ["openroad", "-no_init", "-exit", str(script)]
+
+
 def build_layouts(folder):
     sparse = LAYOUT.format(die="0 0 600 20", core="2.16 2.16 597.84 17.82", pin_x=10.0, pin_y=20, pin_step=1.0,
                            cell_x=12.0, cell_y=6.0, variants=VARIANTS.format(folder=folder))
@@ -200,6 +228,11 @@ with tempfile.TemporaryDirectory() as folder:
                       clock_check(folder, "good", f"{folder}/partial.spef"), 1, "loaded drivers unannotated")
         failed += run("clock check fails on a missing SPEF", clock_check(folder, "good", f"{folder}/missing.spef"),
                       1, "cannot read file")
+
+    failed += run("constraint check passes a spare flop with its clock tied off",
+                  constrained_check(folder, "tests/cases/constrained_spare.v"), 0, "1 spare flops with their clocks tied off")
+    failed += run("constraint check rejects an unclocked flop that is not a spare",
+                  constrained_check(folder, "tests/cases/constrained_unclocked.v"), 1, "unclocked, such as loose_flop/CLK")
 
     sources = f"{folder}/power_sources.toml"
     failed += run("power sources are written for M9 straps on two ports", power_sources("tests/cases/power_pins.def", sources),

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Writes floorplan_crowded.def and floorplan_filled.def, the floorplan check's utilization cases.
+"""Writes floorplan_crowded.def, floorplan_filled.def and floorplan_spare_loose.def, cases of the floorplan check.
 
 One row of 19.98 um holds a tap and row cells. In the crowded case 55 buffers fill 75% of the core, which
 the check must reject. In the filled case 10 buffers fill 13.5% and decap cells bring the row to 85%:
 fill and decap are no logic, so the check must not report the utilization as over its ceiling.
+In the spare case one spare cell is merely placed, not fixed, which the check must reject.
 Run from the project's root: python3 tests/cases/make_floorplan_cases.py
 """
 
@@ -20,10 +21,12 @@ ROW ROW_0 asap7sc7p5t 2160 2160 N DO 370 BY 1 STEP 54 0 ;
 """
 
 
-def write(name, cells):
-    lines = [HEADER.format(name=name), f"COMPONENTS {len(cells)} ;\n"]
+def write(name, cells, spares=()):
+    lines = [HEADER.format(name=name), f"COMPONENTS {len(cells) + len(spares)} ;\n"]
     for index, (master, x) in enumerate(cells):
         lines.append(f"    - cell_{index} {master} + PLACED ( {x} 2160 ) N ;\n")
+    for spare, master, x, status in spares:
+        lines.append(f"    - {spare} {master} + {status} ( {x} 2160 ) N ;\n")
     lines.append("END COMPONENTS\nPINS 0 ;\nEND PINS\nEND DESIGN\n")
     Path(__file__).with_name(f"{name}.def").write_text("".join(lines))
 
@@ -37,5 +40,8 @@ def row(masters, widths):
 
 
 WIDTHS = {"TAPCELL_ASAP7_75t_L": 108, "BUFx2_ASAP7_75t_R": 270, "DECAPx10_ASAP7_75t_R": 1188}
+SPARES = [("spare_00_00_nand2_r_1", "NAND2x1_ASAP7_75t_R", 8100, "FIXED"),
+          ("spare_00_00_nor2_r_2", "NOR2x1_ASAP7_75t_R", 8424, "PLACED")]
 write("floorplan_crowded", row(["TAPCELL_ASAP7_75t_L"] + ["BUFx2_ASAP7_75t_R"] * 55, WIDTHS))
 write("floorplan_filled", row(["TAPCELL_ASAP7_75t_L"] + ["BUFx2_ASAP7_75t_R"] * 10 + ["DECAPx10_ASAP7_75t_R"] * 12, WIDTHS))
+write("floorplan_spare_loose", row(["TAPCELL_ASAP7_75t_L"] + ["BUFx2_ASAP7_75t_R"] * 10, WIDTHS), SPARES)
