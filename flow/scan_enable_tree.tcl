@@ -1,6 +1,4 @@
-# Scan enable distribution, sourced by the placement stage after the port buffers: a root buffer at the
-# centre of the core, a buffer for each strip of the chains, one for each region of a strip and a leaf
-# buffer for each tile of scan enable pins, every buffer at the centre of its loads.
+# Scan enable buffer tree by strip, region and tile, each buffer at the centre of its loads
 set block [ord::get_db_block]
 set db [ord::get_db]
 
