@@ -90,10 +90,20 @@ if {$utilization > $final_utilization_limit} { miss [format "utilization %.1f%% 
 # valid after a timing update. The path's tag names the source edge, which must be the clock's rise.
 sta::find_timing -full_update
 set arrivals {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
-  if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {[[$db_inst getMaster] isBlock]} continue
   set clocks [get_property $pin clocks]
+
+  # Spare flops are unclocked, with the clock pin on a tie cell
+  set driver [[[$db_inst findITerm [get_name [$pin port]]] getNet] getFirstOutput]
+  if {![llength $clocks] && [string match spare_* [get_full_name $inst]] && $driver ne "NULL"
+      && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+    incr spares
+    continue
+  }
   if {[llength $clocks] != 1} { miss "[get_full_name $pin] has [llength $clocks] clocks"; continue }
   set clock [lindex $clocks 0]
   set times {}
@@ -115,6 +125,7 @@ foreach pin [all_registers -clock_pins] {
   dict lappend arrivals [get_name $clock] [list [get_full_name $inst] $late [expr {($late + $early) / 2}]]
 }
 if {![dict size $arrivals]} { fail "no register clock pin found" }
+note "$spares spare flops with their clocks tied off"
 
 # Registers one step from a data port
 set port_registers {}

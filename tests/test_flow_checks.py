@@ -99,6 +99,16 @@ foreach {{variant name x}} {{skew stage_timebase_reg 300 offset rel_valid_reg 21
   $inst setLocation $x0 $y0
 }}
 
+set spare [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] spare_00_00_sdfh_r_1]
+foreach pin {{CLK D SE SI}} {{ [$spare findITerm $pin] connect [[ord::get_db_block] findNet low] }}
+$spare setLocation [ord::microns_to_dbu 40] [ord::microns_to_dbu 6]
+$spare setPlacementStatus PLACED
+detailed_placement
+write_db {folder}/spare.odb
+$spare rename loose_flop
+write_db {folder}/unclocked.odb
+odb::dbInst_destroy $spare
+
 place_pin -pin_name clk -layer M5 -location {{590 20}} -pin_size {{0.048 0.5}} -force_to_die_boundary
 write_db {folder}/insertion.odb
 """
@@ -224,6 +234,10 @@ with tempfile.TemporaryDirectory() as folder:
         failed += run("clock check rejects a clock pin far from the tree", clock_check(folder, "insertion"),
                       1, "MISS clk insertion", absent="MISS clk skew")
         failed += run("clock check rejects a crowded core", clock_check(folder, "crowded"), 1, "MISS utilization")
+        failed += run("clock check leaves a spare flop with its clock tied off out", clock_check(folder, "spare"),
+                      0, "1 spare flops with their clocks tied off")
+        failed += run("clock check rejects an unclocked flop that is not a spare", clock_check(folder, "unclocked"),
+                      1, "MISS loose_flop/CLK has 0 clocks")
         failed += run("clock check fails on a SPEF that leaves nets unannotated",
                       clock_check(folder, "good", f"{folder}/partial.spef"), 1, "loaded drivers unannotated")
         failed += run("clock check fails on a missing SPEF", clock_check(folder, "good", f"{folder}/missing.spef"),
