@@ -1,4 +1,4 @@
-# tre_engine: technology set-up, synthesis, floorplan, power grid, scan swap and placement
+# tre_engine: technology set-up, synthesis, floorplan, power grid, scan swap, placement, routing and the ECO
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
@@ -15,7 +15,7 @@ TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route final gds power-sources signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run final gds power-sources signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
 
 all: gds
 
@@ -78,11 +78,23 @@ route: grt
 	  --inputs flow/route.tcl $(BACKEND) $(BUILD)/6a_grt.odb \
 	  --outputs $(BUILD)/6b_route.odb -- $(OPENROAD) -threads 8 flow/route.tcl
 
-final: route
+# Sizing and buffering on the routed database, then a reroute of what changed. The time limit stops a
+# setup repair that makes no progress, as one after the tree did for 40 minutes in run R07.
+ECO_TIME_LIMIT := 3h
+eco: route
+	$(STAGE) eco --log $(BUILD)/eco.log \
+	  --inputs flow/eco.tcl flow/extract_spef.tcl $(BACKEND) $(BUILD)/6b_route.odb $(FLOW_SDC) \
+	  --outputs $(BUILD)/6c_eco.odb -- timeout $(ECO_TIME_LIMIT) $(OPENROAD) -threads 8 flow/eco.tcl
+
+# The ECO's reading and analysis on the global route, without changes
+eco-dry-run: grt
+	env TRE_ECO_SOURCE=6a_grt TRE_ECO_DRY_RUN=1 $(OPENROAD) -threads 4 flow/eco.tcl 2>&1 | tee $(BUILD)/eco_dry_run.log
+
+final: eco
 	$(STAGE) final --log $(BUILD)/final.log \
-	  --inputs flow/final.tcl $(BACKEND) $(BUILD)/6b_route.odb $(FLOW_SDC) \
+	  --inputs flow/final.tcl $(BACKEND) $(BUILD)/6c_eco.odb $(FLOW_SDC) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
-	  -- env TRE_FINAL_SOURCE=6b_route $(OPENROAD) -threads 8 flow/final.tcl
+	  -- env TRE_FINAL_SOURCE=6c_eco $(OPENROAD) -threads 8 flow/final.tcl
 	python3 flow/vt_report.py $(BUILD)/final.v | tee $(BUILD)/final_vt.txt
 
 gds: final

@@ -24,6 +24,15 @@ set repair_cap_margin 10
 set repair_setup_passes 0
 set repair_setup_tns 10
 
+# ECO on the routed database: a few setup passes when no more than the limit of endpoints miss, then
+# hold. Endpoints that hold repair leaves (RSZ-0064) get a delay cell each, up to the limit, where
+# at least the setup slack (ps) that the cell costs at SS is left.
+set eco_setup_endpoint_limit 200
+set eco_setup_passes 3
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+set eco_hold_mend_limit 200
+set eco_hold_mend_setup 40
+
 # Routing
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set route_threads 12

@@ -70,7 +70,10 @@ set-up without SLVT views, constraints for both modes, and every flow stage
 from synthesis to GDS: floorplan, power grid up to M9, scan swap and stitching
 of eight chains by clock domain, placement, clock trees with the macros hung
 on the register tree, global and detailed routing, fill and the GDS stream
-(run R08). The whole sign-off has been run on R08's routed design. Size,
+(run R08). Since then the placement stage also builds the scan enable tree and
+places 1,860 spare cells for metal-only ECOs (167.1 um2, about 1% of the
+standard-cell area, fixed and tied off), and an ECO stage stands between
+routing and fill. The whole sign-off has been run on R08's routed design. Size,
 design, bench, coverage, mutants, structure, placement, grid, crossings,
 macros, gate-level simulation, power, corners, DRC, LVS, equivalence,
 parasitics, routing, sdc, constrained, exceptions and goals pass there, and
@@ -94,13 +97,28 @@ Open, each listed in `signoff/pending` with its figure:
   gives 65.7 ps of worst slew at SS. This has not been through a full run.
 - Static IR drop at the register files. The grid now runs M5 straps at
   1.08 um over each macro; not yet analysed.
-- Twelve scan-enable pins reach 0.3236 ns of slew at FF. Design repair after
-  global routing and in the ECO now keeps a 10% margin; not yet run.
+- Twelve scan-enable pins reached 0.3236 ns of slew at FF in R08. The
+  placement stage now builds a buffer tree for `scan_en` by strip, region and
+  tile. On the main line's stitched database, placed by this stage, the worst
+  scan-enable pin slew is 71.0 ps at SS, 52.1 ps at TT and 44.9 ps at FF, on
+  the placement estimate before routing (145.5, 140.8 and 144.8 ps with
+  repair's tree). It has not been routed and extracted yet.
 - The RTL comparison pairs only part of the registers, mostly elements of
   register arrays, so it does not show the final netlist equal to the RTL.
   The bench passes on the final netlist (gate-level simulation), and the final
   netlist is proved equal to the synthesized one.
-- The ECO stage (`flow/eco.tcl`) is written but has not run.
+- The ECO stage (`make eco`, `flow/eco.tcl`) reads the routed database,
+  repairs slew, capacitance, setup and hold by sizing and buffering, reroutes
+  the changed nets and writes `6c_eco.odb`, which the final stage reads. It
+  has never run on a routed database, and its extraction and detailed routing
+  have never run at all. Its reading and analysis ran as a dry run on the main
+  line's global-routed database (`make eco-dry-run`, placement estimate):
+  setup -251.4 ps on 4,033 endpoints, hold -13.2 ps on 167. Its repair steps
+  then ran on the same database up to the incremental global route: setup
+  repair was left out (4,033 endpoints against the limit of 200), hold repair
+  added 944 buffers, legalization moved only those, and 27,053 nets were
+  marked for rerouting. Setup repair over those 4,033 endpoints had shown no
+  progress line after 10 minutes.
 - Mutants 2, 11, 12, 21 and 104 survive. 2, 12, 21 and 104 are judged
   unobservable at the ports, and 11 (the ring bridge's synchronizer reset held
   off) has not been studied yet.
@@ -121,8 +139,9 @@ bad inputs. The stages rerun only when their inputs' content changes, so a
 second run reuses the build folder.
 
 `make gds` carries the flow through synthesis, floorplan, power grid, scan
-swap, global placement, chain stitching, detailed placement, the clock trees,
-global and detailed routing, fill and the GDS. `make signoff` builds the same
+swap, global placement, chain stitching, detailed placement with the scan
+enable tree and the spare cells, the clock trees, global and detailed
+routing, the ECO, fill and the GDS. `make signoff` builds the same
 from a clean checkout and then runs the project's own checks
 (`flow/own_checks.py`: the Vt report on every stage's netlist, a scan shift
 simulation through every chain, a four-state reset simulation in Icarus, the
