@@ -287,7 +287,7 @@ an inverted output, so each stage inverts. The 59 flip-flops with an
 asynchronous reset (the reset synchronizers and the port registers cleared by
 reset) are not scanned.
 
-``scan_en`` reaches every scan enable pin (17,394 in the main line's netlist)
+``scan_en`` reaches every scan enable pin (17,394 in the current netlist)
 through a buffer tree that the placement stage builds after stitching and
 before timing repair. It follows the chains' strips. A root buffer at the
 centre of the strip buffers drives one buffer in each of the seven strips,
@@ -359,7 +359,7 @@ an ``SDFHx1`` (LVT). One ``TIELOx1`` per group ties every input, the scan
 flip-flop's clock, data, scan input and scan enable included, and every output
 is left open, so no logic depends on them and the flip-flop is on no clock
 tree and no chain. The 120 groups make 1,860 cells and 167.1 um2, 0.99% of the
-standard-cell area of the main line's synthesized netlist (16,915.7 um2 by LEF
+standard-cell area of the current synthesized netlist (16,915.7 um2 by LEF
 area without the ten macros) and 0.97% of the frozen RTL's 17,148.7 um2.
 
 The placement stage places each group on legal sites at its grid point, or in

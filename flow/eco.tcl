@@ -79,7 +79,7 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Setup repair is for a few last misses. Over thousands of failing endpoints a pass gave no progress
-# line in 40 minutes in R07, nor in 10 minutes on the main line's global-routed database.
+# line in 40 minutes in R07, nor in 10 minutes on the current netlist's global-routed database.
 if {$setup_misses > $eco_setup_endpoint_limit} {
   puts "eco: $setup_misses setup endpoints miss, above the limit of $eco_setup_endpoint_limit, so setup repair is left out"
 } elseif {$setup_misses > 0} {

@@ -99,10 +99,10 @@ Open, each listed in `signoff/pending` with its figure:
   1.08 um over each macro; not yet analysed.
 - Twelve scan-enable pins reached 0.3236 ns of slew at FF in R08. The
   placement stage now builds a buffer tree for `scan_en` by strip, region and
-  tile. On the main line's stitched database, placed by this stage, the worst
-  scan-enable pin slew is 71.0 ps at SS, 52.1 ps at TT and 44.9 ps at FF, on
-  the placement estimate before routing (145.5, 140.8 and 144.8 ps with
-  repair's tree). It has not been routed and extracted yet.
+  tile. On the current netlist's stitched database, placed by this stage, the
+  worst scan-enable pin slew is 71.0 ps at SS, 52.1 ps at TT and 44.9 ps at
+  FF, on the placement estimate before routing (145.5, 140.8 and 144.8 ps
+  with repair's tree). It has not been routed and extracted yet.
 - The RTL comparison pairs only part of the registers, mostly elements of
   register arrays, so it does not show the final netlist equal to the RTL.
   The bench passes on the final netlist (gate-level simulation), and the final
@@ -111,14 +111,14 @@ Open, each listed in `signoff/pending` with its figure:
   repairs slew, capacitance, setup and hold by sizing and buffering, reroutes
   the changed nets and writes `6c_eco.odb`, which the final stage reads. It
   has never run on a routed database, and its extraction and detailed routing
-  have never run at all. Its reading and analysis ran as a dry run on the main
-  line's global-routed database (`make eco-dry-run`, placement estimate):
-  setup -251.4 ps on 4,033 endpoints, hold -13.2 ps on 167. Its repair steps
-  then ran on the same database up to the incremental global route: setup
-  repair was left out (4,033 endpoints against the limit of 200), hold repair
-  added 944 buffers, legalization moved only those, and 27,053 nets were
-  marked for rerouting. Setup repair over those 4,033 endpoints had shown no
-  progress line after 10 minutes.
+  have never run at all. Its reading and analysis ran as a dry run on the
+  current netlist's global-routed database (`make eco-dry-run`, placement
+  estimate): setup -251.4 ps on 4,033 endpoints, hold -13.2 ps on 167. Its
+  repair steps then ran on the same database up to the incremental global
+  route: setup repair was left out (4,033 endpoints against the limit of
+  200), hold repair added 944 buffers, legalization moved only those, and
+  27,053 nets were marked for rerouting. Setup repair over those 4,033
+  endpoints had shown no progress line after 10 minutes.
 - Mutants 2, 11, 12, 21 and 104 survive. 2, 12, 21 and 104 are judged
   unobservable at the ports, and 11 (the ring bridge's synchronizer reset held
   off) has not been studied yet.
