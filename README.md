@@ -102,7 +102,11 @@ Open, each listed in `signoff/pending` with its figure:
   tile. On the current netlist's stitched database, placed by this stage, the
   worst scan-enable pin slew is 71.0 ps at SS, 52.1 ps at TT and 44.9 ps at
   FF, on the placement estimate before routing (145.5, 140.8 and 144.8 ps
-  with repair's tree). It has not been routed and extracted yet.
+  with repair's tree). The clock tree stage then ran on that placement and
+  left the tree and the 1,860 spare cells as they were (setup -236.4 ps, hold
+  +7.8 ps, 2,770 hold buffers, against -242.9 ps, +8.0 ps and 2,755 without
+  them), and the slews stayed the same. It has not been routed and extracted
+  yet.
 - The RTL comparison pairs only part of the registers, mostly elements of
   register arrays, so it does not show the final netlist equal to the RTL.
   The bench passes on the final netlist (gate-level simulation), and the final
