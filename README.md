@@ -70,7 +70,10 @@ set-up without SLVT views, constraints for both modes, and every flow stage
 from synthesis to GDS: floorplan, power grid up to M9, scan swap and stitching
 of eight chains by clock domain, placement, clock trees with the macros hung
 on the register tree, global and detailed routing, fill and the GDS stream
-(run R08). The whole sign-off has been run on R08's routed design. Size,
+(run R08). Since then the placement stage also builds the scan enable tree and
+places 1,860 spare cells for metal-only ECOs (167.1 um2, about 1% of the
+standard-cell area, fixed and tied off), and an ECO stage stands between
+routing and fill. The whole sign-off has been run on R08's routed design. Size,
 design, bench, coverage, mutants, structure, placement, grid, crossings,
 macros, gate-level simulation, power, corners, DRC, LVS, equivalence,
 parasitics, routing, sdc, constrained, exceptions and goals pass there, and
@@ -97,13 +100,32 @@ Open, each listed in `signoff/pending` with its figure:
   OpenROAD's solver on the placed main line reads VDD 2.13% and VSS 1.93%
   (was 4.11% and 5.99% on R08's grid, estimates); sign-off's ir check needs
   the routed database and has not run on it.
-- Twelve scan-enable pins reach 0.3236 ns of slew at FF. Design repair after
-  global routing and in the ECO now keeps a 10% margin; not yet run.
+- Twelve scan-enable pins reached 0.3236 ns of slew at FF in R08. The
+  placement stage now builds a buffer tree for `scan_en` by strip, region and
+  tile. On the current netlist's stitched database, placed by this stage, the
+  worst scan-enable pin slew is 71.0 ps at SS, 52.1 ps at TT and 44.9 ps at
+  FF, on the placement estimate before routing (145.5, 140.8 and 144.8 ps
+  with repair's tree). The clock tree stage then ran on that placement and
+  left the tree and the 1,860 spare cells as they were (setup -236.4 ps, hold
+  +7.8 ps, 2,770 hold buffers, against -242.9 ps, +8.0 ps and 2,755 without
+  them), and the slews stayed the same. It has not been routed and extracted
+  yet.
 - The RTL comparison pairs only part of the registers, mostly elements of
   register arrays, so it does not show the final netlist equal to the RTL.
   The bench passes on the final netlist (gate-level simulation), and the final
   netlist is proved equal to the synthesized one.
-- The ECO stage (`flow/eco.tcl`) is written but has not run.
+- The ECO stage (`make eco`, `flow/eco.tcl`) reads the routed database,
+  repairs slew, capacitance, setup and hold by sizing and buffering, reroutes
+  the changed nets and writes `6c_eco.odb`, which the final stage reads. It
+  has never run on a routed database, and its extraction and detailed routing
+  have never run at all. Its reading and analysis ran as a dry run on the
+  current netlist's global-routed database (`make eco-dry-run`, placement
+  estimate): setup -251.4 ps on 4,033 endpoints, hold -13.2 ps on 167. Its
+  repair steps then ran on the same database up to the incremental global
+  route: setup repair was left out (4,033 endpoints against the limit of
+  200), hold repair added 944 buffers, legalization moved only those, and
+  27,053 nets were marked for rerouting. Setup repair over those 4,033
+  endpoints had shown no progress line after 10 minutes.
 - Mutant survivors. The mutants check (`signoff run signoff/tre_engine.toml
   --only mutants -j 4`, at commit b915745 and again, with `test=reopen`
   and the extended `test=resets`, in the run of design, bench, coverage and
@@ -149,8 +171,9 @@ bad inputs. The stages rerun only when their inputs' content changes, so a
 second run reuses the build folder.
 
 `make gds` carries the flow through synthesis, floorplan, power grid, scan
-swap, global placement, chain stitching, detailed placement, the clock trees,
-global and detailed routing, fill and the GDS. `make signoff` builds the same
+swap, global placement, chain stitching, detailed placement with the scan
+enable tree and the spare cells, the clock trees, global and detailed
+routing, the ECO, fill and the GDS. `make signoff` builds the same
 from a clean checkout and then runs the project's own checks
 (`flow/own_checks.py`: the Vt report on every stage's netlist, a scan shift
 simulation through every chain, a four-state reset simulation in Icarus, the
