@@ -71,6 +71,11 @@ foreach gate [$block getInsts] {
     [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - $x0}]] [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - $y0}]] [expr {[dict size $buckets] - 1}]]
 }
 puts "cts: $clones clock gate clones"
+
+# The clones share their original's enable and test enable, which then run the length of a lane
+# (877 ps of slew at the copy gates' ENA pins before this repair), so those nets are buffered here.
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement -max_displacement {1500 300}
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
