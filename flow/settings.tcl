@@ -36,7 +36,9 @@ set bump_pad 16.0
 # Placement
 set place_density 0.62
 set place_threads 8
-set hold_margin 10
+# Hold repair after the tree, after global routing and in the ECO. R08 repaired to 10 ps and kept
+# 2.7 ps after extraction, so 15 ps leaves the 5 ps that chip-level flat timing needs inside the block.
+set hold_margin 15
 
 # Scan enable tree. Liberty allows 320 ps of slew at every corner, and we size each level for about
 # half of it at SS on the placement estimate (32 ohm and 0.17 fF per um). A leaf BUFx8 gives 1.5 ps per fF:

@@ -45,7 +45,7 @@ Stages
      - -243
      - -181
      - +8.0
-     - 7 clock-gate clones, 20 register-file clock buffers, 2,755 hold buffers
+     - 7 clock-gate clones, 20 register-file clock buffers, 2,755 hold buffers; skew 60.4 ps at SS (one corner a session)
    * - global routing and repair
      - 6
      - -302
@@ -120,24 +120,43 @@ half, so no region was set.
 Clock tree
 ----------
 
-The cloned clock gates fixed the spread leaves but left the gated branches
-short of the rest of the tree. The tree stage's own report:
+The tree stage's own report gave 167 to 407 ps of latency and 240 ps of
+skew:
 
 ::
 
-   Clock clk
-    406.04 source latency registers.publish$_SDFF_PN0_/CLK ^
-   -218.30 target latency registers.copy[0].copy_gate.gate_clone_5/CLK ^
-   ...
+    167.10         network latency registers.copy[0].mss_square_copy[10]$_DFF_P_/CLK
+            406.83 network latency registers.init_ssthresh[9]$_SDFFE_PN1P_/CLK
+   ---------------
     167.10  406.83 latency
             239.73 skew
 
-The clones also share their original's enable and test-enable nets, which
-now run the length of a lane: 877 ps of slew on the clones' ENA pins and
-367 ps on SE, against the 320 ps limit. A tree stage with cloning turned off
-on the same placement still gave 267 ps of skew (159 to 427 ps of latency),
-so the gated branches are unbalanced either way. The tree stage needs
-another fix before a routed run.
+That session loads both corners, so the minimum is the fast corner's early
+arrival and the maximum the slow corner's late one. Read one corner a
+session, the same database gives 296 to 404 ps at SS and 166 to 224 ps at
+FF, and the own clock check reads 60.4 ps of skew at SS and 33.3 ps at FF.
+The worst clock pin slew was 31.1 ps at SS, 22.8 ps at TT and 18.9 ps at FF
+(placement estimate), so the cloned gates fixed R08's wide leaves.
+
+One real fault remained. The clones share their original's enable and
+test-enable nets, which then run the length of a lane: 877 ps of slew at the
+copy clones' ENA pins and 367 ps at SE, against 320 ps, and -58 to -16 ps of
+setup slack at those ENA pins. The tree stage now runs ``repair_design``
+right after cloning, which buffers those nets (10 buffers on 4 nets). Run
+alone on R11's placement, the ENA pins then see 40 to 54 ps, the worst SE
+pin 106 ps, and the copy gates' enables meet setup by +223 ps or more.
+
+We also tried hooking each gate's clock pin onto the register-tree net at
+which its own delay lands its registers on the mean arrival, with delay
+buffers where no tap was late enough. It took the skew at SS from 60.4 to
+49.6 ps and none at FF, raised the gate pins' clock slew to 40.7 ps at TT,
+and made hold before repair worse (-57.7 ps against -45.2), so it was not
+kept.
+
+Hold repair now keeps 15 ps after the tree, after global routing and in the
+ECO. R08 repaired to 10 ps and kept 2.7 ps after extraction. On R11's
+placement the tree stage inserts 5,671 hold buffers at 15 ps with the gate
+hook-up; without it the count is not measured yet.
 
 Not run
 -------
