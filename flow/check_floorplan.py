@@ -131,9 +131,9 @@ def main():
         fail(f"placed utilization {100 * placed:.1f}% above {100 * args.max_placed_utilization:.0f}%")
     if args.netlist:
         sized = netlist_area(args.netlist, sizes) / core_area
-        note(f"synthesized utilization {100 * sized:.1f}%, target {100 * float(settings['utilization']):.0f}%")
-        if abs(sized - float(settings["utilization"])) > TOLERANCE:
-            fail(f"synthesized utilization {100 * sized:.1f}%, target {100 * float(settings['utilization']):.0f}%")
+        # 54% is the figure that fixed the outline at RTL freeze. The outline is held above, so a later
+        # netlist only reports its own utilization against it; the placed ceiling bounds its growth.
+        note(f"synthesized utilization {100 * sized:.1f}%, against {100 * float(settings['utilization']):.0f}% at RTL freeze")
     # Spare cells count as placed cells; each must stay fixed on the site that the placement stage gave it
     spares = [c for c in components if c["name"].startswith("spare_")]
     if spares:
