@@ -25,7 +25,7 @@ tech:
 
 synth: tech
 	$(STAGE) synth --log $(BUILD)/synth.log --env TRE_RTL \
-	  --inputs $(if $(TRE_RTL),$(TRE_RTL),$(RTL)) $(SDC) flow/synth.mk flow/synth.sh flow/vt_report.py $(TECH) \
+	  --inputs $(if $(TRE_RTL),$(TRE_RTL),$(RTL)) $(SDC) flow/synth.mk flow/synth.sh flow/synth_names.tcl flow/vt_report.py $(TECH) \
 	  --outputs $(BUILD)/synth.v -- flow/synth.sh
 
 floorplan: synth

@@ -28,3 +28,6 @@ TRE_SYNTH_ARGS ?= -noabc -booth
 TRE_ABC_AREA ?= 0
 export SYNTH_ARGS = $(TRE_SYNTH_ARGS)
 export ABC_AREA = $(TRE_ABC_AREA)
+
+# Flops keep the names of their RTL register elements
+export SYNTH_SCRIPT = $(TRE_ROOT)/flow/synth_names.tcl

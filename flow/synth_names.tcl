@@ -1,0 +1,87 @@
+# ORFS synthesis with every flip-flop named after its RTL register element
+
+# ORFS already names each flop after the net it drives (rename -wire) ahead of dfflibmap. Yosys
+# merges the constant-index ports of a register array into wide ports, though, and widens the
+# memory to match, so memory_map names the flops after words of several elements (stage_srtt[9]
+# bit 12 came out as stage_srtt[0][92]). The procs below note the element and word widths around
+# the coarse synthesis and give those flops and nets their element names back. They are defined
+# before ORFS imports the Yosys commands, so the import keeps them in place of the stock synth
+# and hilomap.
+
+proc objects {selection} {
+  set prefix "$::env(DESIGN_NAME)/"
+  lmap object [split [string trim [tee -q -s result.string select -list $selection]] "\n"] {
+    string range $object [string length $prefix] end
+  }
+}
+
+# Element width before synthesis and word width after it, for each widened register array
+proc synth {args} {
+  set top $::env(DESIGN_NAME)
+  if {[info exists ::word_factor]} {
+    yosys synth {*}$args
+    return
+  }
+
+  set element_width [dict create]
+  set marker "\$$top."
+  foreach memory [split [string trim [tee -q -s result.string select -list m:*]] "\n"] {
+    set slash [string last / $memory]
+    set module [string range $memory 0 [expr {$slash - 1}]]
+    set at [string first $marker $module]
+    if {$module eq $top} {
+      set path ""
+    } elseif {$at > 0} {
+      set path "[string range $module [expr {$at + [string length $marker]}] end]."
+    } else {
+      error "synth_names: module $module is not named after its instance"
+    }
+    foreach line [split [tee -q -s result.string dump $memory] "\n"] {
+      # RTLIL leaves out a width of 1
+      if {[regexp {^\s*memory\s} $line]} {
+        if {![regexp {\swidth (\d+)\s} $line -> width]} { set width 1 }
+        dict set element_width "$path[string range $memory [expr {$slash + 1}] end]" $width
+      }
+    }
+  }
+
+  yosys synth {*}$args
+
+  set ::word_factor [dict create]
+  foreach memory [objects t:\$mem_v2] {
+    set memory_id [rtlil::get_param -string $top $memory MEMID]
+
+    # tables that memory_bmux2rom made from constant selects hold no flops
+    if {[string index $memory_id 0] eq "\$"} continue
+    set array [string range $memory_id 1 end]
+    if {![dict exists $element_width $array]} { error "synth_names: no element width for $array" }
+    set element [dict get $element_width $array]
+    set width [rtlil::get_param -uint $top $memory WIDTH]
+    if {$width != $element} { dict set ::word_factor $array [list $element [expr {$width / $element}]] }
+  }
+  puts "synth_names: [dict size $element_width] register arrays, [dict size $::word_factor] widened"
+}
+
+# Widened words back to elements, nets and flops alike. This runs after ABC and ORFS's own
+# splitnets, since a rename ahead of ABC changes the order of its inputs and with it the mapping.
+proc hilomap {args} {
+  set moves {}
+  foreach name [concat [objects w:*] [objects t:*DFF*]] {
+    if {![regexp {^(.+)\[(\d+)\]\[(\d+)\](\$[^\]]*)?$} $name -> array word bit suffix]} continue
+    if {![dict exists $::word_factor $array]} continue
+    lassign [dict get $::word_factor $array] element factor
+    set index [expr {$word * $factor + $bit / $element}]
+    lappend moves $name "$array\[$index\]\[[expr {$bit % $element}]\]$suffix"
+  }
+
+  # Through temporary names, since a new name can be the old name of another bit
+  yosys cd $::env(DESIGN_NAME)
+  foreach {old new} $moves { yosys rename $old "$new\$element" }
+  foreach {old new} $moves { yosys rename "$new\$element" $new }
+  yosys cd ..
+  puts "synth_names: [expr {[llength $moves] / 2}] nets and flops renamed"
+
+  yosys hilomap {*}$args
+}
+
+source $::env(SCRIPTS_DIR)/synth.tcl
