@@ -124,3 +124,13 @@ compares later runs with it.
      - not run
      - 20,234.5 synthesized (151,263 cells, over the size limit)
      - r10-one-hot-picks
+   * - register names
+     - branch wt-synth (main b915745 with the naming script)
+     - synthesis, RTL comparison on the synthesized netlist, global placement and stitching
+     - -417 (global stage, not compared with a stock synthesis)
+     - -488 (global stage)
+     - not run
+     - not run
+     - not run
+     - 19,667.6 synthesized (142,739 cells, unchanged)
+     - synthesis-register-names

@@ -96,10 +96,14 @@ Open, each listed in `signoff/pending` with its figure:
   1.08 um over each macro; not yet analysed.
 - Twelve scan-enable pins reach 0.3236 ns of slew at FF. Design repair after
   global routing and in the ECO now keeps a 10% margin; not yet run.
-- The RTL comparison pairs only part of the registers, mostly elements of
-  register arrays, so it does not show the final netlist equal to the RTL.
-  The bench passes on the final netlist (gate-level simulation), and the final
-  netlist is proved equal to the synthesized one.
+- The RTL comparison paired only part of R08's registers, mostly elements of
+  register arrays that synthesis had named after wide memory words. Synthesis
+  now names those flops after their elements (same 142,739 cells). On the
+  synthesized netlist every register then pairs and every output and macro
+  input is proved, but 2,443 of 18,154 next states in the calendar and the due
+  set differ and 338 are undecided
+  (`runs/synthesis-register-names.rst`). The bench passes on R08's final
+  netlist, and the final netlist is proved equal to the synthesized one.
 - The ECO stage (`flow/eco.tcl`) is written but has not run.
 - Mutants 2, 11, 12, 21 and 104 survive. 2, 12, 21 and 104 are judged
   unobservable at the ports, and 11 (the ring bridge's synchronizer reset held
