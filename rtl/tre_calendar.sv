@@ -46,13 +46,22 @@ module tre_calendar (
   logic [2:0]  count [SLOTS];
   logic [SLOTS-1:0] not_full;
   logic [SLOTS-1:0] occupied;
+  logic        write_valid;
+  logic [6:0]  write_index;
 
   assign drain_index = drain_slot[6:0];
 
+  // A count takes its insert in the cycle of the entry write, from the
+  // registered choice, so no count waits for the search. The insert being
+  // written is added back here: its slot is occupied, and full if it takes
+  // the sixth place.
+  logic [SLOTS-1:0] written;
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      not_full[slot] = !(count[slot][2] && count[slot][1]);
-      occupied[slot] = count[slot] != 3'd0;
+      written[slot] = write_valid && (write_index == 7'(slot));
+      not_full[slot] = !(count[slot][2] && (count[slot][1] || (count[slot][0] && written[slot])));
+      occupied[slot] = (count[slot] != 3'd0) || written[slot];
     end
   end
 
@@ -183,7 +192,6 @@ module tre_calendar (
   logic       use_horizon;
   logic       use_forward;
   logic [6:0] target_index;
-  logic [2:0] target_position;
 
   assign use_horizon = beyond && not_full[horizon_index];
   assign use_forward = !beyond && forward_found && forward_in_range;
@@ -198,8 +206,6 @@ module tre_calendar (
     end
   end
 
-  assign target_position = count[target_index];
-
   // At most 256 entries wait against 762 places, so a free slot always exists.
   always_ff @(posedge clk) begin
     if (!rst && insert) begin
@@ -208,8 +214,6 @@ module tre_calendar (
   end
 
   // entry write, one cycle after the choice
-  logic       write_valid;
-  logic [6:0] write_index;
   logic [2:0] write_position;
   logic [7:0] write_flow;
 
@@ -227,9 +231,12 @@ module tre_calendar (
 
   always_ff @(posedge clk) begin
     write_index <= target_index;
-    write_position <= target_position;
     write_flow <= sch_flow;
   end
+
+  // The count of the written slot has not yet taken this entry, so it is
+  // the entry's place.
+  assign write_position = count[write_index];
 
   // drain slot
   // The drain slot is kept both as a slot number and as its start time
@@ -326,7 +333,7 @@ module tre_calendar (
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (advance && (drain_index == 7'(slot))) begin
           count[slot] <= 3'd0;
-        end else if (insert && (target_index == 7'(slot))) begin
+        end else if (written[slot]) begin
           count[slot] <= count[slot] + 3'd1;
         end
       end
