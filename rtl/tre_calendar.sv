@@ -48,18 +48,21 @@ module tre_calendar (
   logic [SLOTS-1:0] occupied;
   logic        write_valid;
   logic [6:0]  write_index;
+  logic [15:0] write_group;
+  logic [7:0]  write_bit;
 
   assign drain_index = drain_slot[6:0];
 
   // A count takes its insert in the cycle of the entry write, from the
   // registered choice, so no count waits for the search. The insert being
   // written is added back here: its slot is occupied, and full if it takes
-  // the sixth place.
+  // the sixth place. The choice is also kept as a group and a bit within the
+  // group, one-hot, so that each slot's match is one gate from registers.
   logic [SLOTS-1:0] written;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      written[slot] = write_valid && (write_index == 7'(slot));
+      written[slot] = write_group[slot / 8] && write_bit[slot % 8];
       not_full[slot] = !(count[slot][2] && (count[slot][1] || (count[slot][0] && written[slot])));
       occupied[slot] = (count[slot] != 3'd0) || written[slot];
     end
@@ -137,7 +140,6 @@ module tre_calendar (
 
   // forward spill from the requested slot to the horizon
   logic [6:0] request_index;
-  logic       forward_found;
   logic [6:0] forward_index;
   logic       forward_in_range;
 
@@ -149,18 +151,26 @@ module tre_calendar (
   ) forward_search (
     .bits  (not_full),
     .start (request_index),
-    .found (forward_found),
+    .found (),
     .index (forward_index)
   );
 
-  // The search wraps, so a hit past the horizon means the span is full.
+  // The search wraps, so a hit past the horizon means the span is full. The
+  // span is tested for a free slot beside the search, so that the choice does
+  // not wait for a compare of the search result.
+  logic [SLOTS-1:0] span;
+
   always_comb begin
-    if (request_index <= horizon_index) begin
-      forward_in_range = (forward_index >= request_index) && (forward_index <= horizon_index);
-    end else begin
-      forward_in_range = (forward_index >= request_index) || (forward_index <= horizon_index);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (request_index <= horizon_index) begin
+        span[slot] = (7'(slot) >= request_index) && (7'(slot) <= horizon_index);
+      end else begin
+        span[slot] = (7'(slot) >= request_index) || (7'(slot) <= horizon_index);
+      end
     end
   end
+
+  assign forward_in_range = |(not_full & span);
 
   // backward spill
   // When the forward span is full, every slot from the request up to the
@@ -194,7 +204,7 @@ module tre_calendar (
   logic [6:0] target_index;
 
   assign use_horizon = beyond && not_full[horizon_index];
-  assign use_forward = !beyond && forward_found && forward_in_range;
+  assign use_forward = !beyond && forward_in_range;
 
   always_comb begin
     if (use_horizon) begin
@@ -220,10 +230,14 @@ module tre_calendar (
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
+      write_group <= 16'd0;
       ev_clamp <= 1'b0;
       ev_back_spill <= 1'b0;
     end else begin
       write_valid <= insert;
+      for (int group = 0; group < 16; group++) begin
+        write_group[group] <= insert && (target_index[6:3] == 4'(group));
+      end
       ev_clamp <= insert && beyond;
       ev_back_spill <= insert && !use_horizon && !use_forward;
     end
@@ -231,12 +245,20 @@ module tre_calendar (
 
   always_ff @(posedge clk) begin
     write_index <= target_index;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      write_bit[bit_index] <= target_index[2:0] == 3'(bit_index);
+    end
     write_flow <= sch_flow;
   end
 
   // The count of the written slot has not yet taken this entry, so it is
   // the entry's place.
-  assign write_position = count[write_index];
+  always_comb begin
+    write_position = 3'd0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      write_position = write_position | (written[slot] ? count[slot] : 3'd0);
+    end
+  end
 
   // drain slot
   // The drain slot is kept both as a slot number and as its start time
