@@ -56,7 +56,8 @@
   "bench": {
     "top": "tre_tb",
     "files": [
-      "tb/tre_tb.sv"
+      "tb/tre_tb.sv",
+      "tb/tre_calendar_check.sv"
     ],
     "inc": [],
     "data": [
