@@ -131,10 +131,10 @@ uses all of them.
      - Next-send loop, slot number and the full-width slot difference, clamped to 128
    * - 12
      - schedule
-     - Due bit or count and full-bit loop that picks the slot; RTT write-back
+     - Due bit, or the slot choice from the counts and the write in flight, registered; RTT write-back
    * - 13
      - pop
-     - Round-robin due pick or next drain entry; masked calendar write from registers
+     - Round-robin due pick or next drain entry; masked calendar write and slot count from the registered choice
    * - 14
      - merge
      - Earlier slot time wins, ties alternate
@@ -225,7 +225,10 @@ Memories
      - Slot s holds six 8-bit flow indices in bits 47:0
 
 An insert writes one entry by mask and never reads the macro, because the
-counts and full vector are flip-flops. The read port belongs to the pop side,
+counts are flip-flops. A count takes its insert in the cycle of the write, one
+cycle after the slot choice, so no count is updated through the search. The
+next choice sees the write in flight added back: its slot is occupied, and full
+when the write takes the sixth place. The read port belongs to the pop side,
 which prefetches the next non-empty slot. An insert into a slot that is being
 read, held in the prefetch register or held in the pop register also goes into
 that copy, a read of a word written in the same cycle takes the write data, and
