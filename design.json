@@ -56,8 +56,7 @@
   "bench": {
     "top": "tre_tb",
     "files": [
-      "tb/tre_tb.sv",
-      "tb/tre_calendar_check.sv"
+      "tb/tre_tb.sv"
     ],
     "inc": [],
     "data": [

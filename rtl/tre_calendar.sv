@@ -362,6 +362,46 @@ module tre_calendar (
     end
   end
 
+  // count check
+  // The reference counts take each insert in the cycle of its choice, as the
+  // counts did before they lagged by one cycle. They feed assertions only, so
+  // synthesis drops them.
+  logic [2:0] rule_count [SLOTS];
+  logic [2:0] rule_position;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        rule_count[slot] <= 3'd0;
+      end
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (advance && (drain_index == 7'(slot))) begin
+          rule_count[slot] <= 3'd0;
+        end else if (insert && (target_index == 7'(slot))) begin
+          rule_count[slot] <= rule_count[slot] + 3'd1;
+        end
+      end
+    end
+    rule_position <= rule_count[target_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        count_with_write: assert (count[slot] + 3'(written[slot]) == rule_count[slot]);
+        full_seen: assert (not_full[slot] == !(rule_count[slot][2] && rule_count[slot][1]));
+        occupied_seen: assert (occupied[slot] == (rule_count[slot] != 3'd0));
+      end
+      if (write_valid) begin
+        place_of_write: assert (write_position == rule_position);
+      end
+      if (insert) begin
+        outside_drain: assert (target_index != drain_index);
+      end
+    end
+  end
+
   // macro
   logic        request_valid;
   logic [6:0]  request_slot;
