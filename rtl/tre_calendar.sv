@@ -46,13 +46,25 @@ module tre_calendar (
   logic [2:0]  count [SLOTS];
   logic [SLOTS-1:0] not_full;
   logic [SLOTS-1:0] occupied;
+  logic        write_valid;
+  logic [6:0]  write_index;
+  logic [15:0] write_group;
+  logic [7:0]  write_bit;
 
   assign drain_index = drain_slot[6:0];
 
+  // A count takes its insert in the cycle of the entry write, from the
+  // registered choice, so no count waits for the search. The insert being
+  // written is added back here: its slot is occupied, and full if it takes
+  // the sixth place. The choice is also kept as a group and a bit within the
+  // group, one-hot, so that each slot's match is one gate from registers.
+  logic [SLOTS-1:0] written;
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      not_full[slot] = !(count[slot][2] && count[slot][1]);
-      occupied[slot] = count[slot] != 3'd0;
+      written[slot] = write_group[slot / 8] && write_bit[slot % 8];
+      not_full[slot] = !(count[slot][2] && (count[slot][1] || (count[slot][0] && written[slot])));
+      occupied[slot] = (count[slot] != 3'd0) || written[slot];
     end
   end
 
@@ -128,7 +140,6 @@ module tre_calendar (
 
   // forward spill from the requested slot to the horizon
   logic [6:0] request_index;
-  logic       forward_found;
   logic [6:0] forward_index;
   logic       forward_in_range;
 
@@ -140,18 +151,26 @@ module tre_calendar (
   ) forward_search (
     .bits  (not_full),
     .start (request_index),
-    .found (forward_found),
+    .found (),
     .index (forward_index)
   );
 
-  // The search wraps, so a hit past the horizon means the span is full.
+  // The search wraps, so a hit past the horizon means the span is full. The
+  // span is tested for a free slot beside the search, so that the choice does
+  // not wait for a compare of the search result.
+  logic [SLOTS-1:0] span;
+
   always_comb begin
-    if (request_index <= horizon_index) begin
-      forward_in_range = (forward_index >= request_index) && (forward_index <= horizon_index);
-    end else begin
-      forward_in_range = (forward_index >= request_index) || (forward_index <= horizon_index);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (request_index <= horizon_index) begin
+        span[slot] = (7'(slot) >= request_index) && (7'(slot) <= horizon_index);
+      end else begin
+        span[slot] = (7'(slot) >= request_index) || (7'(slot) <= horizon_index);
+      end
     end
   end
+
+  assign forward_in_range = |(not_full & span);
 
   // backward spill
   // When the forward span is full, every slot from the request up to the
@@ -183,10 +202,9 @@ module tre_calendar (
   logic       use_horizon;
   logic       use_forward;
   logic [6:0] target_index;
-  logic [2:0] target_position;
 
   assign use_horizon = beyond && not_full[horizon_index];
-  assign use_forward = !beyond && forward_found && forward_in_range;
+  assign use_forward = !beyond && forward_in_range;
 
   always_comb begin
     if (use_horizon) begin
@@ -198,8 +216,6 @@ module tre_calendar (
     end
   end
 
-  assign target_position = count[target_index];
-
   // At most 256 entries wait against 762 places, so a free slot always exists.
   always_ff @(posedge clk) begin
     if (!rst && insert) begin
@@ -208,18 +224,20 @@ module tre_calendar (
   end
 
   // entry write, one cycle after the choice
-  logic       write_valid;
-  logic [6:0] write_index;
   logic [2:0] write_position;
   logic [7:0] write_flow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
+      write_group <= 16'd0;
       ev_clamp <= 1'b0;
       ev_back_spill <= 1'b0;
     end else begin
       write_valid <= insert;
+      for (int group = 0; group < 16; group++) begin
+        write_group[group] <= insert && (target_index[6:3] == 4'(group));
+      end
       ev_clamp <= insert && beyond;
       ev_back_spill <= insert && !use_horizon && !use_forward;
     end
@@ -227,8 +245,19 @@ module tre_calendar (
 
   always_ff @(posedge clk) begin
     write_index <= target_index;
-    write_position <= target_position;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      write_bit[bit_index] <= target_index[2:0] == 3'(bit_index);
+    end
     write_flow <= sch_flow;
+  end
+
+  // The count of the written slot has not yet taken this entry, so it is
+  // the entry's place.
+  always_comb begin
+    write_position = 3'd0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      write_position = write_position | (written[slot] ? count[slot] : 3'd0);
+    end
   end
 
   // drain slot
@@ -326,9 +355,49 @@ module tre_calendar (
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (advance && (drain_index == 7'(slot))) begin
           count[slot] <= 3'd0;
-        end else if (insert && (target_index == 7'(slot))) begin
+        end else if (written[slot]) begin
           count[slot] <= count[slot] + 3'd1;
         end
+      end
+    end
+  end
+
+  // count check
+  // The reference counts take each insert in the cycle of its choice, as the
+  // counts did before they lagged by one cycle. They feed assertions only, so
+  // synthesis drops them.
+  logic [2:0] rule_count [SLOTS];
+  logic [2:0] rule_position;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        rule_count[slot] <= 3'd0;
+      end
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (advance && (drain_index == 7'(slot))) begin
+          rule_count[slot] <= 3'd0;
+        end else if (insert && (target_index == 7'(slot))) begin
+          rule_count[slot] <= rule_count[slot] + 3'd1;
+        end
+      end
+    end
+    rule_position <= rule_count[target_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        count_with_write: assert (count[slot] + 3'(written[slot]) == rule_count[slot]);
+        full_seen: assert (not_full[slot] == !(rule_count[slot][2] && rule_count[slot][1]));
+        occupied_seen: assert (occupied[slot] == (rule_count[slot] != 3'd0));
+      end
+      if (write_valid) begin
+        place_of_write: assert (write_position == rule_position);
+      end
+      if (insert) begin
+        outside_drain: assert (target_index != drain_index);
       end
     end
   end
