@@ -4,10 +4,13 @@
 // parallel, and a priority pick over the group summaries chooses whose answer
 // to use. The start group is split in two: its part at or above the start
 // comes first, its part below the start comes last, after every other group.
+// With AFTER = 1 the search begins one place above the start, so the start
+// bit itself comes last.
 
 module tre_find_next #(
   parameter int WIDTH = 128,
-  parameter int GROUP = 8
+  parameter int GROUP = 8,
+  parameter int AFTER = 0
 ) (
   input  logic [WIDTH-1:0]         bits,
   input  logic [$clog2(WIDTH)-1:0] start,
@@ -29,9 +32,7 @@ module tre_find_next #(
     end
     result = '0;
     for (int i = 0; i < GROUP; i++) begin
-      if (word[i] && !below[i]) begin
-        result = result | BIT_BITS'(i);
-      end
+      result = result | (BIT_BITS'(i) & {BIT_BITS{word[i] && !below[i]}});
     end
     return result;
   endfunction
@@ -70,16 +71,16 @@ module tre_find_next #(
   logic                head_any;
   logic [BIT_BITS-1:0] head_first;
 
+  // Selects and encodes are written as AND-OR terms. Written as chains of
+  // ifs they became priority chains of muxes in synthesis.
   always_comb begin
     start_word = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (start_group == GROUP_BITS'(g)) begin
-        start_word = bits[g*GROUP +: GROUP];
-      end
+      start_word = start_word | (bits[g*GROUP +: GROUP] & {GROUP{start_group == GROUP_BITS'(g)}});
     end
   end
 
-  assign at_or_above = {GROUP{1'b1}} << start_bit;
+  assign at_or_above = {GROUP{1'b1}} << start_bit << AFTER;
   assign head_word = start_word & at_or_above;
   assign head_any = |head_word;
   assign head_first = lowest_bit(head_word);
@@ -99,10 +100,8 @@ module tre_find_next #(
     chosen_group = '0;
     chosen_bit = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      if (chosen[g]) begin
-        chosen_group = chosen_group | GROUP_BITS'(g);
-        chosen_bit = chosen_bit | group_first[g];
-      end
+      chosen_group = chosen_group | (GROUP_BITS'(g) & {GROUP_BITS{chosen[g]}});
+      chosen_bit = chosen_bit | (group_first[g] & {BIT_BITS{chosen[g]}});
     end
   end
 
