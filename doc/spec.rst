@@ -233,6 +233,12 @@ an insert into a slot that the prefetch has already skipped as empty restarts
 the prefetch. An open writes no macro. The first ack of a connection ignores
 the words that it reads and starts from the initial values.
 
+The pop candidates are registers. The due set's round-robin pick, the drain
+slot's head entry and the dead flag of that entry are loaded at each edge with
+what a search of the next state would give, so a pop's flag reads and decodes
+start at flip-flops. Assertions in the RTL check in every cycle of the
+testbench that each register equals the plain search of the current state.
+
 Clocks, resets and modes
 ------------------------
 

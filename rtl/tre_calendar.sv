@@ -27,6 +27,9 @@ module tre_calendar (
   // drain slot entries for the pop side
   output logic        cal_valid,
   output logic [7:0]  cal_flow,
+  output logic        cal_fill,
+  output logic [7:0]  cal_flow_filled,
+  output logic [7:0]  cal_flow_held,
   input  logic        cal_take,
   output logic [31:0] drain_time,
 
@@ -443,61 +446,177 @@ module tre_calendar (
   end
 
   // drain slot copy
+  // The head entry (take position, flow and valid) is registered from the
+  // copy's next state. A write into a copy can become its head only when it
+  // lands at or below the oldest live entry, so the head candidates compare
+  // the write position with the registered head instead of waiting for the
+  // write decode. The late fill and take only pick among the candidates.
   logic       drain_hit;
   logic       fill_at_advance;
   logic       fill_in_place;
   logic       drain_fill;
-  logic [5:0] take_live;
   logic [2:0] take_position;
+  logic [5:0] take_select;
+  logic       write_fits;
+  logic       drain_write;
+  logic       prefetch_write;
+  logic       rest_write;
+  logic [5:0] drain_rest;
+
+  // The head candidates take the write's valid from a copy of write_valid.
+  // Otherwise synthesis shares it with the macro's write mask, whose pins
+  // load it heavily.
+  logic head_write_valid;
+
+  always_ff @(posedge clk) begin
+    head_write_valid <= insert && !rst;
+  end
 
   assign drain_hit = write_index == drain_index;
   assign fill_at_advance = advance && prefetch_valid && (prefetch_slot == after_index);
   assign fill_in_place = !drain_valid && prefetch_valid && (prefetch_slot == drain_index);
   assign drain_fill = fill_at_advance || fill_in_place;
+  assign write_fits = !(write_position[2] && write_position[1]);
+  assign drain_write = head_write_valid && write_fits && drain_hit;
+  assign prefetch_write = head_write_valid && write_fits && prefetch_hit;
+  assign rest_write = drain_write && (write_position != take_position);
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      take_select[entry] = take_position == 3'(entry);
+    end
+  end
+
+  assign drain_rest = drain_live & ~take_select;
 
   // oldest entry first
-  always_comb begin
-    take_position = 3'd0;
+  function automatic logic [2:0] oldest(input logic [5:0] live);
+    logic [2:0] position;
+    position = 3'd0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (drain_live[entry]) begin
-        take_position = 3'(entry);
+      if (live[entry]) begin
+        position = 3'(entry);
       end
     end
-  end
+    return position;
+  endfunction
 
+  logic       keep_valid;
+  logic [2:0] keep_position;
+  logic [7:0] keep_flow;
+  logic       after_valid;
+  logic [2:0] after_position;
+  logic [7:0] after_flow;
+  logic       fill_valid;
+  logic [2:0] fill_position;
+  logic [7:0] fill_flow;
+  logic [2:0] rest_position;
+  logic [2:0] prefetch_position;
+  logic       drain_valid_next;
+  logic [2:0] take_position_next;
+  logic [7:0] cal_flow_next;
+  logic       cal_valid_next;
+
+  assign rest_position = oldest(drain_rest);
+  assign prefetch_position = oldest(prefetch_live);
+
+  // head without a take, after a take, and of a copy filled at this edge
   always_comb begin
-    take_live = 6'd0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      take_live[entry] = cal_take && (take_position == 3'(entry));
+    keep_valid = 1'b1;
+    if (drain_write && ((drain_live == 6'd0) || (write_position <= take_position))) begin
+      keep_position = write_position;
+      keep_flow = write_flow;
+    end else if (drain_live != 6'd0) begin
+      keep_position = take_position;
+      keep_flow = cal_flow;
+    end else begin
+      keep_valid = 1'b0;
+      keep_position = 3'd0;
+      keep_flow = drain_entry[0];
+    end
+
+    after_valid = 1'b1;
+    if (rest_write && ((drain_rest == 6'd0) || (write_position <= rest_position))) begin
+      after_position = write_position;
+      after_flow = write_flow;
+    end else if (drain_rest != 6'd0) begin
+      after_position = rest_position;
+      after_flow = drain_entry[rest_position];
+    end else begin
+      after_valid = 1'b0;
+      after_position = 3'd0;
+      after_flow = (drain_write && (write_position == 3'd0)) ? write_flow : drain_entry[0];
+    end
+
+    fill_valid = 1'b1;
+    if (prefetch_write && ((prefetch_live == 6'd0) || (write_position <= prefetch_position))) begin
+      fill_position = write_position;
+      fill_flow = write_flow;
+    end else if (prefetch_live != 6'd0) begin
+      fill_position = prefetch_position;
+      fill_flow = prefetch_entry[prefetch_position];
+    end else begin
+      fill_valid = 1'b0;
+      fill_position = 3'd0;
+      fill_flow = prefetch_entry[0];
     end
   end
 
-  assign cal_valid = drain_valid && (drain_live != 6'd0);
-  assign cal_flow = drain_entry[take_position];
+  assign cal_fill = drain_fill;
+  assign cal_flow_filled = fill_flow;
+  assign cal_flow_held = cal_take ? after_flow : keep_flow;
+
+  always_comb begin
+    if (drain_fill) begin
+      drain_valid_next = 1'b1;
+      take_position_next = fill_position;
+      cal_flow_next = fill_flow;
+      cal_valid_next = fill_valid;
+    end else if (cal_take) begin
+      drain_valid_next = drain_valid && !advance;
+      take_position_next = after_position;
+      cal_flow_next = after_flow;
+      cal_valid_next = drain_valid && !advance && after_valid;
+    end else begin
+      drain_valid_next = drain_valid && !advance;
+      take_position_next = keep_position;
+      cal_flow_next = keep_flow;
+      cal_valid_next = drain_valid && !advance && keep_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_valid <= 1'b0;
-    end else if (drain_fill) begin
-      drain_valid <= 1'b1;
-    end else if (advance) begin
-      drain_valid <= 1'b0;
+      cal_valid <= 1'b0;
+    end else begin
+      drain_valid <= drain_valid_next;
+      cal_valid <= cal_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    take_position <= take_position_next;
+    cal_flow <= cal_flow_next;
     if (drain_fill) begin
       drain_live <= prefetch_live_now;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         drain_entry[entry] <= prefetch_entry_now[entry];
       end
     end else begin
-      drain_live <= (drain_live | (drain_hit ? write_live : 6'd0)) & ~take_live;
+      drain_live <= (drain_live | (drain_hit ? write_live : 6'd0)) & ~(cal_take ? take_select : 6'd0);
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (drain_hit && write_live[entry]) begin
           drain_entry[entry] <= write_flow;
         end
       end
+    end
+  end
+
+  // The registered head must equal the plain pick from the copy.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      head_equals_copy: assert ((cal_valid == (drain_valid && (drain_live != 6'd0))) && (take_position == oldest(drain_live)) && (cal_flow == drain_entry[oldest(drain_live)]));
     end
   end
 

@@ -316,6 +316,9 @@ module tre_lane
   logic                 sch_to_calendar;
   logic                 cal_valid;
   logic [7:0]           cal_flow;
+  logic                 cal_fill;
+  logic [7:0]           cal_flow_filled;
+  logic [7:0]           cal_flow_held;
   logic                 cal_take;
   logic                 cal_dead;
   logic [31:0]          drain_time;
@@ -1160,6 +1163,9 @@ module tre_lane
     .sch_to_calendar (sch_to_calendar),
     .cal_valid       (cal_valid),
     .cal_flow        (cal_flow),
+    .cal_fill        (cal_fill),
+    .cal_flow_filled (cal_flow_filled),
+    .cal_flow_held   (cal_flow_held),
     .cal_take        (cal_take),
     .drain_time      (drain_time),
     .ev_clamp        (ev_clamp),
@@ -1180,6 +1186,9 @@ module tre_lane
     .due_flow        (due_flow),
     .due_take        (due_take),
     .cal_flow        (cal_flow),
+    .cal_fill        (cal_fill),
+    .cal_flow_filled (cal_flow_filled),
+    .cal_flow_held   (cal_flow_held),
     .cal_dead        (cal_dead),
     .cal_take        (cal_take)
   );
