@@ -323,6 +323,11 @@ module tre_tb;
   bit latency_probe [FLOWS];
   int latency_probe_edge [FLOWS];
 
+  // flow of the reopen run and the edge at which its last close took effect
+  int reopen_flow = -1;
+  int reopen_closed_at = -1;
+  bit reopen_armed = 1'b0;
+
   // spill group checks: slot time of each release of a tagged grant
   logic [31:0] group_slot_times [int][$];
 
@@ -1221,6 +1226,10 @@ module tre_tb;
       $display("edge %0d: release flow %0d segments %0d retx %0d seq %0d stamp %08h slot time %08h pop edge %0d",
                e, f, word[11:9], word[12], word[31:16], stamp, word[95:64], found + 2);
     end
+    if (f == reopen_flow && reopen_closed_at >= 0 && found + 2 > reopen_closed_at) begin
+      fail($sformatf("closed flow %0d released %0d segments (popped at edge %0d, captured at edge %0d), its close took effect at edge %0d",
+                     f, word[11:9], found + 2, e, reopen_closed_at));
+    end
     releases_seen++;
     exp_releases++;
     lane_releases[word[8]]++;
@@ -1693,6 +1702,9 @@ module tre_tb;
     end
     if (!scoreboard_on) begin
       return;
+    end
+    if (reopen_armed && f == reopen_flow && word[13:12] == 2'd2) begin
+      reopen_closed_at = e + 3;
     end
     ev.kind = (word[13:12] == 2'd1) ? EV_OPEN : EV_CLOSE;
     ev.edge_at = e;
@@ -2606,6 +2618,94 @@ module tre_tb;
     drain(4000);
   endtask
 
+  task automatic cycles_to(int e);
+    while (edge_index < e) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Close with a grant in the calendar, reopen, give the new connection a
+  // paced grant and close again before the old entry has drained (review
+  // case B7). The new grant is scheduled at edge a1 + 172 + offset, which
+  // the offsets sweep across the old entry's slot, and the second close takes
+  // effect close_delay edges later. A pop of the flow after that edge fails
+  // in capture_release.
+  task automatic reopen_case(int f, int offset, int close_delay);
+    int a1;
+    int b1;
+    int b2;
+    logic [19:0] seq;
+    logic [31:0] old_slot;
+    logic [31:0] new_slot;
+    reopen_flow = f;
+    reopen_closed_at = -1;
+    seq = 20'(f * 4000);
+
+    // first connection: a due grant, then one paced into the calendar
+    a1 = edge_index + 4;
+    script_ack(a1, f, seq, 1'b0, 1'b0, 4500);
+    script_ack(a1 + 20, f, seq + 20'(cfg_mss), 1'b0, 1'b0, 4500);
+    cycles_to(a1 + 34);
+    old_slot = slot_of(flows[f].exp_t_lo);
+    if (!flows[f].exp_valid || !flows[f].exp_calendar) begin
+      fail($sformatf("bench: flow %0d has no grant in the calendar", f));
+    end
+
+    // close with the entry waiting, then reopen
+    send_command(f, 2);
+    send_command(f, 1);
+    wait_commands();
+
+    // the new connection's first grant is due, its second paced
+    b1 = a1 + 141 + offset;
+    b2 = b1 + 20;
+    script_ack(b1, f, seq + 20'(9 * cfg_mss), 1'b0, 1'b0, 4500);
+    script_ack(b2, f, seq + 20'(10 * cfg_mss), 1'b0, 1'b0, 4500);
+    cycles_to(b2 + 8 + close_delay);
+    reopen_armed = 1'b1;
+    send_command(f, 2);
+    wait_commands();
+    reopen_armed = 1'b0;
+    if (verbose) begin
+      $display("edge %0d: flow %0d closed again at edge %0d, old entry slot %0d", edge_index, f, reopen_closed_at,
+               old_slot);
+    end
+    new_slot = slot_of(now_at(b1)) + 32'd16;
+    if (slot_diff(slot_of(now_at(reopen_closed_at)), old_slot) > 1) begin
+      fail($sformatf("bench: flow %0d closed again %0d slots after its old entry's slot", f,
+                     slot_diff(slot_of(now_at(reopen_closed_at)), old_slot)));
+    end
+
+    // both entries' slots pass with the flow closed
+    while (slot_diff(slot_of(now_at(edge_index)), old_slot + 32'd4) < 0 ||
+           slot_diff(slot_of(now_at(edge_index)), new_slot + 32'd4) < 0) begin
+      @(posedge clk);
+    end
+    reopen_flow = -1;
+    send_command(f, 1);
+    wait_commands();
+    wait_flow(f, 400);
+  endtask
+
+  task automatic test_reopen();
+    int f;
+    watchdog_ns = 30000.0;
+    late_slack = -1;
+    drain_lag_slots = 16;
+    start_up();
+    // three segments of initial window leave no spare room, so no regrant pass runs
+    ring_write(8'h02, 32'(3 * 1448));
+    for (int i = 0; i < 26; i++) begin
+      f = (i % 2) * 256 + 20 + i;
+      send_command(f, 1);
+      wait_commands();
+      wait_flow(f, 400);
+      reopen_case(f, i / 2 - 6, (i % 2) ? 3 : 1);
+    end
+    drain(4000);
+    check_counters(1'b0);
+  endtask
+
   // calendar inserts at every offset, full slots, spill and clamp
   int calendar_skipped = 0;
 
@@ -3272,6 +3372,109 @@ module tre_tb;
     end
   endtask
 
+  // A 60 ns reset of one domain in the given ring cycle of a write of
+  // init_cwnd, then a write of init_cwnd that reaches ring_in at ring edge
+  // first_edge after the release. init_ssthresh holds a marker that only a
+  // core reset may clear.
+  task automatic reset_then_access(int delay, bit core, int first_edge);
+    logic [31:0] value;
+    logic [31:0] old_cwnd;
+    logic [31:0] inflight_cwnd;
+    logic [31:0] new_cwnd;
+    bit answered;
+    logic [1:0] status;
+    int release_cycle;
+    old_cwnd = 32'h0ABC;
+    inflight_cwnd = 32'h1000 + 32'(delay);
+    new_cwnd = 32'h2000 + 32'(delay);
+    ring_write(8'h03, 32'h12345);
+    ring_write(8'h02, old_cwnd);
+    ring_rx.delete();
+    ring_rx_cycle.delete();
+    // In case 0 the reset comes before the ring edge that takes the frame.
+    if (delay == 0) begin
+      @(posedge ring_clk);
+      ring_tx.push_back({2'd2, 6'd0, 8'h02, inflight_cwnd});
+    end else begin
+      @(negedge ring_clk);
+      ring_tx.push_back({2'd2, 6'd0, 8'h02, inflight_cwnd});
+      repeat (delay) @(posedge ring_clk);
+    end
+    #(2.3);
+    @(negedge clk);
+    #(0.3);
+    if (core) rst_n = 1'b0;
+    else ring_rst_n = 1'b0;
+    #(60.0);
+    if (core) rst_n = 1'b1;
+    else ring_rst_n = 1'b1;
+
+    // The release falls in the high phase of ring_clk, so a frame queued now
+    // reaches ring_in at the first ring edge after it.
+    if (ring_clk !== 1'b1) begin
+      fail("bench: reset released outside the high phase of ring_clk");
+    end
+    repeat (first_edge - 1) @(posedge ring_clk);
+    ring_rx.delete();
+    ring_rx_cycle.delete();
+    release_cycle = ring_cycle;
+    ring_tx.push_back({2'd2, 6'd0, 8'h02, new_cwnd});
+    repeat (14) @(posedge ring_clk);
+
+    answered = 1'b0;
+    status = 2'd0;
+    foreach (ring_rx[i]) begin
+      if (ring_rx[i][47:46] == 2'd3 && ring_rx[i][39:32] == 8'h02 && ring_rx[i][31:0] == new_cwnd) begin
+        answered = 1'b1;
+        status = ring_rx[i][45:44];
+      end else if (ring_rx[i][47:46] != 2'd3 || ring_rx[i][31:0] != inflight_cwnd) begin
+        fail($sformatf("%s reset in ring cycle %0d of a write: frame %012h after the release", core ? "core" : "ring",
+                       delay, ring_rx[i]));
+      end
+    end
+
+    // what the first access must get
+    if (core) begin
+      if (!answered) begin
+        fail($sformatf("core reset in ring cycle %0d of a write: no response to a write at ring edge %0d after the release",
+                       delay, first_edge));
+      end else if (status != 2'd0 && (first_edge > 3 || status != 2'd3)) begin
+        fail($sformatf("core reset in ring cycle %0d of a write: status %0d for a write at ring edge %0d after the release",
+                       delay, status, first_edge));
+      end
+    end else begin
+      if (first_edge <= 2 && answered) begin
+        fail($sformatf("ring reset in ring cycle %0d of a write: a write at ring edge %0d after the release was answered",
+                       delay, first_edge));
+      end
+      if (first_edge >= 3 && (!answered || status != 2'd0)) begin
+        fail($sformatf("ring reset in ring cycle %0d of a write: a write at ring edge %0d after the release got %s",
+                       delay, first_edge, answered ? $sformatf("status %0d", status) : "no response"));
+      end
+    end
+
+    // configuration registers after the reset and the first access
+    ring_read(8'h02, value);
+    if (answered && status == 2'd0) begin
+      if (value != new_cwnd) begin
+        fail($sformatf("%s reset in ring cycle %0d: init_cwnd %08h after the first write, expected %08h",
+                       core ? "core" : "ring", delay, value, new_cwnd));
+      end
+    end else if (core && value != 32'd14480) begin
+      fail($sformatf("core reset in ring cycle %0d: init_cwnd %08h, expected the reset value", delay, value));
+    end else if (!core && value != old_cwnd && value != inflight_cwnd) begin
+      fail($sformatf("ring reset in ring cycle %0d: init_cwnd %08h, expected %08h or %08h", delay, value, old_cwnd,
+                     inflight_cwnd));
+    end
+    ring_read(8'h03, value);
+    if (value != (core ? 32'hFFFFF : 32'h12345)) begin
+      fail($sformatf("%s reset in ring cycle %0d: init_ssthresh %08h", core ? "core" : "ring", delay, value));
+    end
+    ring_write(8'h06, 32'h1);
+    ring_write(8'h02, 32'd14480);
+    ring_write(8'h03, 32'hFFFFF);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [1:0] status;
@@ -3382,6 +3585,16 @@ module tre_tb;
     generator = GEN_IDLE;
     drain(4000);
     check_counters(1'b0);
+
+    // each reset alone in every ring cycle of a write, with a write in the
+    // first ring cycle after the release and at the first edge that must
+    // take it; no flow is open after the core reset of the first case
+    for (int delay = 0; delay < 10; delay++) begin
+      reset_then_access(delay, 1'b1, 1);
+      reset_then_access(delay, 1'b1, 4);
+      reset_then_access(delay, 1'b0, 1);
+      reset_then_access(delay, 1'b0, 3);
+    end
   endtask
 
   // register ring
@@ -3776,6 +3989,7 @@ module tre_tb;
       "resets": test_resets();
       "ring": test_ring();
       "regrant": test_regrant();
+      "reopen": test_reopen();
       "model": test_model();
       default: fail($sformatf("unknown test %s", name));
     endcase
