@@ -215,4 +215,4 @@ that followed and the run that covers it.
      - Found by reading the calendar and flag logic. A flow is closed while it has a grant in the calendar, reopened, given a new calendar entry, and closed again before the first entry drains. The first entry pops as dead and clears both the dead and the queued flag, so the second close does not mark the second entry dead, and it is later released for a closed flow. The statement that a flow has at most one calendar entry does not hold in this case.
      - medium
      - None. The second calendar entry cannot be made: while ``dead`` is 1, every grant of the flow goes to the due set (interface, Due or calendar), so no later entry exists when the dead one pops. The case holds only in a design that lets such a grant into the calendar.
-     - test=reopen, which sweeps the new grant across the old entry's pop and passes on the frozen RTL; with the due-set rule for dead flows removed it fails
+     - test=reopen, which sweeps the new grant across the old entry's pop and passes on the frozen RTL; with the due-set rule for dead flows removed it fails. The due set's assertion ``dead_never_queued`` checks the rule in every cycle of every run.

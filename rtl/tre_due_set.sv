@@ -290,4 +290,12 @@ module tre_due_set (
     end
   end
 
+  // A flow with a dead entry sends its grants to the due set, so it never
+  // has a second calendar entry whose queued flag the dead pop would clear.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      dead_never_queued: assert ((dead & queued) == '0);
+    end
+  end
+
 endmodule
