@@ -62,6 +62,15 @@ from the slot width copy into `pacing.next_send` (-225 ps). A Yosys induction
 proof shows the new unit equal to the old one, and design, bench, coverage and
 mutants pass on it. It has not yet been through a layout run.
 
+A second change registers the pop candidates (the due set's round-robin pick,
+the drain slot's head entry and its dead flag) from next-state values, for the
+R08 groups behind the pop searches (lane_pop head -320 ps, flags -200 ps, due
+set -214 ps). At ideal wire at SS the synthesized netlist gives +368 ps at the
+head registers, +263 ps at the flags and +217 ps at the due set, against -10,
++99 and +153 ps for the main line before it, with 147,554 cells. Yosys
+induction proofs show the new due set and calendar equal to the old ones at
+their ports. It has not been through a layout run.
+
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL at full
