@@ -166,10 +166,14 @@ module tre_pacing
   // cycle 11: next-send loop
   // The step is worked out both from the next-send view carried by this
   // entry and from the result the loop left one cycle ago, and the follow
-  // select picks one at the end. Each slot sum is formed for both outcomes
-  // of its select, so that the select comes last. We take the slot width as
-  // it stands rather than from a register set up a cycle early, since a
-  // width change must reach the step in the same cycle as now.
+  // select picks one at the end. We take the slot width as it stands rather
+  // than from a register set up a cycle early, since a width change must
+  // reach the step in the same cycle as now.
+  //
+  // Every select below whose inputs are adds or shifts is an AND-OR. Yosys
+  // merges arithmetic behind a plain multiplexer and moves the select ahead
+  // of it, which put the time compare in series with the interval add and
+  // the follow select ahead of both.
   logic [1:0]  next_send_phase;
   logic        next_send_paced;
   logic [15:0] now_slot;
@@ -192,6 +196,22 @@ module tre_pacing
     return sum[12:1];
   endfunction
 
+  function automatic logic [11:0] pick12(logic select, logic [11:0] chosen, logic [11:0] other);
+    return (chosen & {12{select}}) | (other & {12{!select}});
+  endfunction
+
+  function automatic logic [15:0] pick16(logic select, logic [15:0] chosen, logic [15:0] other);
+    return (chosen & {16{select}}) | (other & {16{!select}});
+  endfunction
+
+  function automatic logic [31:0] pick32(logic select, logic [31:0] chosen, logic [31:0] other);
+    return (chosen & {32{select}}) | (other & {32{!select}});
+  endfunction
+
+  function automatic logic [47:0] pick48(logic select, logic [47:0] chosen, logic [47:0] other);
+    return (chosen & {48{select}}) | (other & {48{!select}});
+  endfunction
+
   assign now_slot = 16'(now >> slot_shift);
   assign now_slot_high_next = now_slot[15:12] + 4'd1;
   assign now_next = now + interval_held;
@@ -206,44 +226,48 @@ module tre_pacing
   // next send and slot number from one base time
   function automatic logic [47:0] advance(logic [31:0] base_time, logic [1:0] base_phase, logic too_old);
     logic [31:0] time_ahead;
+    logic [31:0] time_next;
     logic [15:0] base_shifted;
     logic [11:0] base_slot;
     logic [12:0] slot_ahead;
     logic [11:0] base_slot_next;
     logic        from_now;
     logic        slot_from_now;
-    logic [31:0] next_value;
-    logic [15:0] slot_value;
+    logic [31:0] open_next;
+    logic [15:0] open_slot;
+    logic [11:0] held_slot_next;
+    logic [15:0] held_slot_ahead;
+    logic [15:0] held_slot;
     time_ahead = base_time - now;
+    time_next = base_time + interval_held;
     base_shifted = 16'(base_time >> slot_shift);
     from_now = too_old || time_ahead[31];
-    base_slot = (base_phase == PHASE_OPEN) ? base_shifted[11:0] : base_time[11:0];
+    base_slot = pick12(base_phase == PHASE_OPEN, base_shifted[11:0], base_time[11:0]);
     slot_ahead = {1'b0, base_slot} - {1'b0, now_slot[11:0]};
     slot_from_now = too_old || slot_ahead[11];
     base_slot_next = add_with_carry(base_slot, interval_shifted, interval_rest);
-    if (phase == PHASE_OPEN) begin
-      next_value = base_time;
-      if (paced) begin
-        next_value = from_now ? now_next : base_time + interval_held;
-      end
-      slot_value = from_now ? now_slot : base_shifted;
-    end else begin
-      // The slot is now_slot plus slot_ahead: its low bits are base_slot,
-      // and its high bits take one more when the subtract borrowed.
-      next_value = {recover, base_slot};
-      if (paced) begin
-        next_value[11:0] = slot_from_now ? now_slot_next : base_slot_next;
-      end
-      slot_value = slot_from_now ? now_slot : {slot_ahead[12] ? now_slot_high_next : now_slot[15:12], base_slot};
-    end
-    return {slot_value, next_value};
+
+    // open: times in ticks
+    open_next = pick32(from_now, now_next, time_next);
+    open_next = pick32(paced, open_next, base_time);
+    open_slot = pick16(from_now, now_slot, base_shifted);
+
+    // recovery and ECN reduction: slot numbers below the recover point
+    // The slot is now_slot plus slot_ahead: its low bits are base_slot,
+    // and its high bits take one more when the subtract borrowed.
+    held_slot_next = pick12(slot_from_now, now_slot_next, base_slot_next);
+    held_slot_next = pick12(paced, held_slot_next, base_slot);
+    held_slot_ahead = {slot_ahead[12] ? now_slot_high_next : now_slot[15:12], base_slot};
+    held_slot = pick16(slot_from_now, now_slot, held_slot_ahead);
+
+    return pick48(phase == PHASE_OPEN, {open_slot, open_next}, {held_slot, recover, held_slot_next});
   endfunction
 
   assign own_too_old = view_stale || leave || view_age[1];
   assign ahead_too_old = next_send_stale || leave || (view_age[1] && !next_send_paced);
   assign own_step = advance(view_next_send, view_phase, own_too_old);
   assign ahead_step = advance(next_send, next_send_phase, ahead_too_old);
-  assign step = follow ? ahead_step : own_step;
+  assign step = pick48(follow, ahead_step, own_step);
   assign stale_next = paced ? 1'b0 : ((follow ? next_send_stale : view_stale) || leave);
 
   always_ff @(posedge clk) begin
