@@ -998,15 +998,11 @@ module tre_lane
     stage_spare_held <= stage_spare_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ev_grant <= 1'b0;
-      ev_retx <= 1'b0;
-    end else begin
-      ev_grant <= stage_valid[5] && grant_granted;
-      ev_retx <= stage_valid[5] && ((grant_granted && grant_retx) || grant_mark_retx);
-    end
-  end
+  // The grant counts come from the stage-6 registers, which sit beside the
+  // grant logic. A register of their own was placed toward the counters and
+  // put that wire into the grant cycle.
+  assign ev_grant = stage_valid[6] && stage_granted[6];
+  assign ev_retx = stage_valid[6] && ((stage_granted[6] && stage_grant_retx) || stage_mark_retx);
 
   // cycles 7 to 10: carry, and catch the next-send result of the entry ahead
   always_ff @(posedge clk) begin
