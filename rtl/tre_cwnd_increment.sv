@@ -12,8 +12,6 @@ module tre_cwnd_increment (
   output logic [19:0] advanced
 );
 
-  localparam logic [19:0] WINDOW_MAX = 20'hF_FFFF;
-
   // leading one, one-hot; an empty window counts as bit 0
   // The ORs of all higher bits come from a suffix tree, so the leading one
   // settles in five OR levels instead of a chain.
@@ -62,47 +60,56 @@ module tre_cwnd_increment (
     end
   end
 
-  // 16 x window plus 16, 13, 11 or 9 times the scaled square
-  logic [33:0] term_window;
-  logic [33:0] term_eight;
-  logic [33:0] term_small;
-  logic [33:0] term_one;
-  logic [33:0] total;
-  logic        below_one;
-
-  assign term_window = {10'd0, window, 4'd0};
-  assign term_eight = (fraction == 2'd0) ? {2'd0, scaled, 4'd0} : {3'd0, scaled, 3'd0};
-  assign term_one = (fraction == 2'd0) ? 34'd0 : {6'd0, scaled};
-
-  always_comb begin
-    case (fraction)
-      2'd1: term_small = {4'd0, scaled, 2'd0};
-      2'd2: term_small = {5'd0, scaled, 1'd0};
-      default: term_small = 34'd0;
-    endcase
-  end
-
-  assign total = term_window + term_eight + term_small + term_one;
-
   // A scaled square of 0 or 1 gives an increment of exactly 1. Which
   // leading-one positions do that is known from the square alone, so the
   // test is one select off the leading one rather than a compare after the
-  // shift.
+  // shift. The one goes into the same sum as one more term at bit 4, except
+  // where the product alone already gives it (a scaled square of 1 times 16).
   logic [19:0] tiny;
-  logic [20:0] step_one;
-  logic [19:0] total_window;
-  logic [19:0] one_window;
+  logic [19:0] empty;
+  logic        below_one;
+  logic        lead_empty;
+  logic        raise;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 20; bit_index++) begin
       tiny[bit_index] = (mss_sq >> (bit_index + 1)) == 28'd0;
+      empty[bit_index] = (mss_sq >> bit_index) == 28'd0;
     end
   end
 
   assign below_one = (lead & tiny) != 20'd0;
-  assign step_one = {1'b0, window} + 21'd1;
-  assign total_window = (total[33:24] != '0) ? WINDOW_MAX : total[23:4];
-  assign one_window = step_one[20] ? WINDOW_MAX : step_one[19:0];
-  assign advanced = below_one ? one_window : total_window;
+  assign lead_empty = (lead & empty) != 20'd0;
+  assign raise = below_one && (lead_empty || (fraction != 2'd0));
+
+  // 16 x window plus 16, 13, 11 or 9 times the scaled square
+  // Only the low 24 bits of each term are added. A term with a bit at 24 or
+  // above saturates the window by itself, and that is known from the scaled
+  // square before the add, so the saturation waits only for the carry out of
+  // bit 23 and not for the upper sum bits.
+  logic [25:0] term_window;
+  logic [25:0] term_eight;
+  logic [25:0] term_small;
+  logic [25:0] term_one;
+  logic [25:0] total;
+  logic        above_range;
+  logic        saturate;
+
+  assign term_window = {2'd0, window, 4'd0};
+  assign term_eight = (fraction == 2'd0) ? {2'd0, scaled[19:0], 4'd0} : {2'd0, scaled[20:0], 3'd0};
+  assign term_one = (fraction == 2'd0) ? {21'd0, raise, 4'd0} : {2'd0, scaled[23:0]} | {21'd0, raise, 4'd0};
+
+  always_comb begin
+    case (fraction)
+      2'd1: term_small = {2'd0, scaled[21:0], 2'd0};
+      2'd2: term_small = {2'd0, scaled[22:0], 1'd0};
+      default: term_small = 26'd0;
+    endcase
+  end
+
+  assign above_range = (scaled[27:21] != '0) || ((fraction == 2'd0) && scaled[20]);
+  assign total = term_window + term_eight + term_small + term_one;
+  assign saturate = above_range || (total[25:24] != 2'd0);
+  assign advanced = total[23:4] | {20{saturate}};
 
 endmodule
