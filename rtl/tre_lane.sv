@@ -237,6 +237,9 @@ module tre_lane
   logic [19:0]          cleared_flight_raw4;
   logic [19:0]          memory_released4 [5];
   logic [19:0]          memory_flight4 [5];
+  logic [4:0]           kept_pick4;
+  logic [19:0]          memory_kept_released4;
+  logic [19:0]          memory_kept_flight4;
   logic [19:0]          flight4;
   logic [19:0]          window4;
   logic [19:0]          ssthresh4;
@@ -646,35 +649,52 @@ module tre_lane
   assign mss_multiple[4] = cfg_mss4;
   assign kept_popped4 = source_waiting_any4 && !view_pending;
 
+  // Memory candidates, one per waiting grant size. An ack beyond the
+  // released data counts as nothing in flight, and that is applied to each
+  // candidate before the flag read picks one. The pick is an AND-OR, because
+  // yosys merges subtracts behind a plain multiplexer and then put the flag
+  // read ahead of the subtract.
   always_comb begin
     for (int segs = 0; segs <= 4; segs++) begin
       memory_released4[segs] = window_word[59:40] - mss_multiple[segs];
       memory_flight4[segs] = window_word[59:40] - stage_sequence_plus[segs];
+      if (memory_flight4[segs][19]) begin
+        memory_flight4[segs] = 20'd0;
+      end
     end
   end
 
   always_comb begin
-    if (fresh4) begin
-      kept_released4 = stage_sequence[3];
-      kept_flight_raw4 = 20'd0;
-      cleared_released4 = stage_sequence[3];
-      cleared_flight_raw4 = 20'd0;
-    end else if (!from_entry4) begin
-      kept_released4 = memory_released4[kept_segs4];
-      kept_flight_raw4 = memory_flight4[kept_segs4];
-      cleared_released4 = memory_released4[0];
-      cleared_flight_raw4 = memory_flight4[0];
-    end else begin
-      kept_released4 = kept_popped4 ? popped_released4 : source_released4;
-      kept_flight_raw4 = kept_popped4 ? popped_flight4 : kept_flight4;
-      cleared_released4 = source_waiting_any4 ? popped_released4 : source_released4;
-      cleared_flight_raw4 = source_waiting_any4 ? popped_flight4 : kept_flight4;
+    memory_kept_released4 = 20'd0;
+    memory_kept_flight4 = 20'd0;
+    for (int segs = 0; segs <= 4; segs++) begin
+      kept_pick4[segs] = kept_segs4 == 3'(segs);
+      memory_kept_released4 = memory_kept_released4 | (memory_released4[segs] & {20{kept_pick4[segs]}});
+      memory_kept_flight4 = memory_kept_flight4 | (memory_flight4[segs] & {20{kept_pick4[segs]}});
     end
   end
 
-  // ack beyond the released data counts as nothing in flight
-  assign kept_flight_clean4 = kept_flight_raw4[19] ? 20'd0 : kept_flight_raw4;
-  assign cleared_flight_clean4 = cleared_flight_raw4[19] ? 20'd0 : cleared_flight_raw4;
+  assign kept_flight_raw4 = kept_popped4 ? popped_flight4 : kept_flight4;
+  assign cleared_flight_raw4 = source_waiting_any4 ? popped_flight4 : kept_flight4;
+
+  always_comb begin
+    if (fresh4) begin
+      kept_released4 = stage_sequence[3];
+      kept_flight_clean4 = 20'd0;
+      cleared_released4 = stage_sequence[3];
+      cleared_flight_clean4 = 20'd0;
+    end else if (!from_entry4) begin
+      kept_released4 = memory_kept_released4;
+      kept_flight_clean4 = memory_kept_flight4;
+      cleared_released4 = memory_released4[0];
+      cleared_flight_clean4 = memory_flight4[0];
+    end else begin
+      kept_released4 = kept_popped4 ? popped_released4 : source_released4;
+      cleared_released4 = source_waiting_any4 ? popped_released4 : source_released4;
+      kept_flight_clean4 = kept_flight_raw4[19] ? 20'd0 : kept_flight_raw4;
+      cleared_flight_clean4 = cleared_flight_raw4[19] ? 20'd0 : cleared_flight_raw4;
+    end
+  end
 
   assign released4 = cleared_here ? cleared_released4 : kept_released4;
   assign flight4 = cleared_here ? cleared_flight_clean4 : kept_flight_clean4;
