@@ -136,6 +136,15 @@ Open, each listed in `signoff/pending` with its figure:
     ports differ cycle by cycle, so no equivalence proof can hold.
   - 111 (the lane 0 head register without its core reset) is new in this
     draw and has not been studied.
+- With the registered pop candidates (commit 9f5e00a and later) the run of
+  design, bench, coverage and mutants passes (26 of 30 and 18 of 20 caught,
+  100% of lines, 99.4% of branches) and leaves 2, 11, 13, 21, 100 and 107.
+  Three are new in that draw and not studied yet: 13 (a bit of the lowest-bit
+  prefix in the calendar's backward search), 100 (`drain_live == 0` stuck
+  at 1 in the drain slot's head candidate without a take, which needs an
+  insert landing in the drain slot above a live entry in a cycle without a
+  calendar pop) and 107 (`open_hit[251]` stuck at 0 in the grant-size
+  update, the mutant that the check proved unobservable as 104).
 - Case B7 of the design review does not reproduce. `test=reopen` sweeps it
   and passes on the frozen RTL, because every grant of a flow whose old
   entry is dead goes to the due set. It fails on a copy of the due set
