@@ -131,10 +131,10 @@ uses all of them.
      - Next-send loop, slot number and the full-width slot difference, clamped to 128
    * - 12
      - schedule
-     - Due bit or count and full-bit loop that picks the slot; RTT write-back
+     - Due bit, or the slot choice from the counts and the write in flight, registered; RTT write-back
    * - 13
      - pop
-     - Round-robin due pick or next drain entry; masked calendar write from registers
+     - Round-robin due pick or next drain entry; masked calendar write and slot count from the registered choice
    * - 14
      - merge
      - Earlier slot time wins, ties alternate
@@ -225,13 +225,22 @@ Memories
      - Slot s holds six 8-bit flow indices in bits 47:0
 
 An insert writes one entry by mask and never reads the macro, because the
-counts and full vector are flip-flops. The read port belongs to the pop side,
+counts are flip-flops. A count takes its insert in the cycle of the write, one
+cycle after the slot choice, so no count is updated through the search. The
+next choice sees the write in flight added back: its slot is occupied, and full
+when the write takes the sixth place. The read port belongs to the pop side,
 which prefetches the next non-empty slot. An insert into a slot that is being
 read, held in the prefetch register or held in the pop register also goes into
 that copy, a read of a word written in the same cycle takes the write data, and
 an insert into a slot that the prefetch has already skipped as empty restarts
 the prefetch. An open writes no macro. The first ack of a connection ignores
 the words that it reads and starts from the initial values.
+
+The pop candidates are registers. The due set's round-robin pick, the drain
+slot's head entry and the dead flag of that entry are loaded at each edge with
+what a search of the next state would give, so a pop's flag reads and decodes
+start at flip-flops. Assertions in the RTL check in every cycle of the
+testbench that each register equals the plain search of the current state.
 
 Clocks, resets and modes
 ------------------------

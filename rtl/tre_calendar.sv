@@ -27,6 +27,9 @@ module tre_calendar (
   // drain slot entries for the pop side
   output logic        cal_valid,
   output logic [7:0]  cal_flow,
+  output logic        cal_fill,
+  output logic [7:0]  cal_flow_filled,
+  output logic [7:0]  cal_flow_held,
   input  logic        cal_take,
   output logic [31:0] drain_time,
 
@@ -46,13 +49,25 @@ module tre_calendar (
   logic [2:0]  count [SLOTS];
   logic [SLOTS-1:0] not_full;
   logic [SLOTS-1:0] occupied;
+  logic        write_valid;
+  logic [6:0]  write_index;
+  logic [15:0] write_group;
+  logic [7:0]  write_bit;
 
   assign drain_index = drain_slot[6:0];
 
+  // A count takes its insert in the cycle of the entry write, from the
+  // registered choice, so no count waits for the search. The insert being
+  // written is added back here: its slot is occupied, and full if it takes
+  // the sixth place. The choice is also kept as a group and a bit within the
+  // group, one-hot, so that each slot's match is one gate from registers.
+  logic [SLOTS-1:0] written;
+
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      not_full[slot] = !(count[slot][2] && count[slot][1]);
-      occupied[slot] = count[slot] != 3'd0;
+      written[slot] = write_group[slot / 8] && write_bit[slot % 8];
+      not_full[slot] = !(count[slot][2] && (count[slot][1] || (count[slot][0] && written[slot])));
+      occupied[slot] = (count[slot] != 3'd0) || written[slot];
     end
   end
 
@@ -128,7 +143,6 @@ module tre_calendar (
 
   // forward spill from the requested slot to the horizon
   logic [6:0] request_index;
-  logic       forward_found;
   logic [6:0] forward_index;
   logic       forward_in_range;
 
@@ -140,18 +154,26 @@ module tre_calendar (
   ) forward_search (
     .bits  (not_full),
     .start (request_index),
-    .found (forward_found),
+    .found (),
     .index (forward_index)
   );
 
-  // The search wraps, so a hit past the horizon means the span is full.
+  // The search wraps, so a hit past the horizon means the span is full. The
+  // span is tested for a free slot beside the search, so that the choice does
+  // not wait for a compare of the search result.
+  logic [SLOTS-1:0] span;
+
   always_comb begin
-    if (request_index <= horizon_index) begin
-      forward_in_range = (forward_index >= request_index) && (forward_index <= horizon_index);
-    end else begin
-      forward_in_range = (forward_index >= request_index) || (forward_index <= horizon_index);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (request_index <= horizon_index) begin
+        span[slot] = (7'(slot) >= request_index) && (7'(slot) <= horizon_index);
+      end else begin
+        span[slot] = (7'(slot) >= request_index) || (7'(slot) <= horizon_index);
+      end
     end
   end
+
+  assign forward_in_range = |(not_full & span);
 
   // backward spill
   // When the forward span is full, every slot from the request up to the
@@ -183,10 +205,9 @@ module tre_calendar (
   logic       use_horizon;
   logic       use_forward;
   logic [6:0] target_index;
-  logic [2:0] target_position;
 
   assign use_horizon = beyond && not_full[horizon_index];
-  assign use_forward = !beyond && forward_found && forward_in_range;
+  assign use_forward = !beyond && forward_in_range;
 
   always_comb begin
     if (use_horizon) begin
@@ -198,8 +219,6 @@ module tre_calendar (
     end
   end
 
-  assign target_position = count[target_index];
-
   // At most 256 entries wait against 762 places, so a free slot always exists.
   always_ff @(posedge clk) begin
     if (!rst && insert) begin
@@ -208,18 +227,20 @@ module tre_calendar (
   end
 
   // entry write, one cycle after the choice
-  logic       write_valid;
-  logic [6:0] write_index;
   logic [2:0] write_position;
   logic [7:0] write_flow;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
+      write_group <= 16'd0;
       ev_clamp <= 1'b0;
       ev_back_spill <= 1'b0;
     end else begin
       write_valid <= insert;
+      for (int group = 0; group < 16; group++) begin
+        write_group[group] <= insert && (target_index[6:3] == 4'(group));
+      end
       ev_clamp <= insert && beyond;
       ev_back_spill <= insert && !use_horizon && !use_forward;
     end
@@ -227,8 +248,19 @@ module tre_calendar (
 
   always_ff @(posedge clk) begin
     write_index <= target_index;
-    write_position <= target_position;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      write_bit[bit_index] <= target_index[2:0] == 3'(bit_index);
+    end
     write_flow <= sch_flow;
+  end
+
+  // The count of the written slot has not yet taken this entry, so it is
+  // the entry's place.
+  always_comb begin
+    write_position = 3'd0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      write_position = write_position | (written[slot] ? count[slot] : 3'd0);
+    end
   end
 
   // drain slot
@@ -326,9 +358,49 @@ module tre_calendar (
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (advance && (drain_index == 7'(slot))) begin
           count[slot] <= 3'd0;
-        end else if (insert && (target_index == 7'(slot))) begin
+        end else if (written[slot]) begin
           count[slot] <= count[slot] + 3'd1;
         end
+      end
+    end
+  end
+
+  // count check
+  // The reference counts take each insert in the cycle of its choice, as the
+  // counts did before they lagged by one cycle. They feed assertions only, so
+  // synthesis drops them.
+  logic [2:0] rule_count [SLOTS];
+  logic [2:0] rule_position;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        rule_count[slot] <= 3'd0;
+      end
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (advance && (drain_index == 7'(slot))) begin
+          rule_count[slot] <= 3'd0;
+        end else if (insert && (target_index == 7'(slot))) begin
+          rule_count[slot] <= rule_count[slot] + 3'd1;
+        end
+      end
+    end
+    rule_position <= rule_count[target_index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        count_with_write: assert (count[slot] + 3'(written[slot]) == rule_count[slot]);
+        full_seen: assert (not_full[slot] == !(rule_count[slot][2] && rule_count[slot][1]));
+        occupied_seen: assert (occupied[slot] == (rule_count[slot] != 3'd0));
+      end
+      if (write_valid) begin
+        place_of_write: assert (write_position == rule_position);
+      end
+      if (insert) begin
+        outside_drain: assert (target_index != drain_index);
       end
     end
   end
@@ -443,61 +515,177 @@ module tre_calendar (
   end
 
   // drain slot copy
+  // The head entry (take position, flow and valid) is registered from the
+  // copy's next state. A write into a copy can become its head only when it
+  // lands at or below the oldest live entry, so the head candidates compare
+  // the write position with the registered head instead of waiting for the
+  // write decode. The late fill and take only pick among the candidates.
   logic       drain_hit;
   logic       fill_at_advance;
   logic       fill_in_place;
   logic       drain_fill;
-  logic [5:0] take_live;
   logic [2:0] take_position;
+  logic [5:0] take_select;
+  logic       write_fits;
+  logic       drain_write;
+  logic       prefetch_write;
+  logic       rest_write;
+  logic [5:0] drain_rest;
+
+  // The head candidates take the write's valid from a copy of write_valid.
+  // Otherwise synthesis shares it with the macro's write mask, whose pins
+  // load it heavily.
+  logic head_write_valid;
+
+  always_ff @(posedge clk) begin
+    head_write_valid <= insert && !rst;
+  end
 
   assign drain_hit = write_index == drain_index;
   assign fill_at_advance = advance && prefetch_valid && (prefetch_slot == after_index);
   assign fill_in_place = !drain_valid && prefetch_valid && (prefetch_slot == drain_index);
   assign drain_fill = fill_at_advance || fill_in_place;
+  assign write_fits = !(write_position[2] && write_position[1]);
+  assign drain_write = head_write_valid && write_fits && drain_hit;
+  assign prefetch_write = head_write_valid && write_fits && prefetch_hit;
+  assign rest_write = drain_write && (write_position != take_position);
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      take_select[entry] = take_position == 3'(entry);
+    end
+  end
+
+  assign drain_rest = drain_live & ~take_select;
 
   // oldest entry first
-  always_comb begin
-    take_position = 3'd0;
+  function automatic logic [2:0] oldest(input logic [5:0] live);
+    logic [2:0] position;
+    position = 3'd0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (drain_live[entry]) begin
-        take_position = 3'(entry);
+      if (live[entry]) begin
+        position = 3'(entry);
       end
     end
-  end
+    return position;
+  endfunction
 
+  logic       keep_valid;
+  logic [2:0] keep_position;
+  logic [7:0] keep_flow;
+  logic       after_valid;
+  logic [2:0] after_position;
+  logic [7:0] after_flow;
+  logic       fill_valid;
+  logic [2:0] fill_position;
+  logic [7:0] fill_flow;
+  logic [2:0] rest_position;
+  logic [2:0] prefetch_position;
+  logic       drain_valid_next;
+  logic [2:0] take_position_next;
+  logic [7:0] cal_flow_next;
+  logic       cal_valid_next;
+
+  assign rest_position = oldest(drain_rest);
+  assign prefetch_position = oldest(prefetch_live);
+
+  // head without a take, after a take, and of a copy filled at this edge
   always_comb begin
-    take_live = 6'd0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      take_live[entry] = cal_take && (take_position == 3'(entry));
+    keep_valid = 1'b1;
+    if (drain_write && ((drain_live == 6'd0) || (write_position <= take_position))) begin
+      keep_position = write_position;
+      keep_flow = write_flow;
+    end else if (drain_live != 6'd0) begin
+      keep_position = take_position;
+      keep_flow = cal_flow;
+    end else begin
+      keep_valid = 1'b0;
+      keep_position = 3'd0;
+      keep_flow = drain_entry[0];
+    end
+
+    after_valid = 1'b1;
+    if (rest_write && ((drain_rest == 6'd0) || (write_position <= rest_position))) begin
+      after_position = write_position;
+      after_flow = write_flow;
+    end else if (drain_rest != 6'd0) begin
+      after_position = rest_position;
+      after_flow = drain_entry[rest_position];
+    end else begin
+      after_valid = 1'b0;
+      after_position = 3'd0;
+      after_flow = (drain_write && (write_position == 3'd0)) ? write_flow : drain_entry[0];
+    end
+
+    fill_valid = 1'b1;
+    if (prefetch_write && ((prefetch_live == 6'd0) || (write_position <= prefetch_position))) begin
+      fill_position = write_position;
+      fill_flow = write_flow;
+    end else if (prefetch_live != 6'd0) begin
+      fill_position = prefetch_position;
+      fill_flow = prefetch_entry[prefetch_position];
+    end else begin
+      fill_valid = 1'b0;
+      fill_position = 3'd0;
+      fill_flow = prefetch_entry[0];
     end
   end
 
-  assign cal_valid = drain_valid && (drain_live != 6'd0);
-  assign cal_flow = drain_entry[take_position];
+  assign cal_fill = drain_fill;
+  assign cal_flow_filled = fill_flow;
+  assign cal_flow_held = cal_take ? after_flow : keep_flow;
+
+  always_comb begin
+    if (drain_fill) begin
+      drain_valid_next = 1'b1;
+      take_position_next = fill_position;
+      cal_flow_next = fill_flow;
+      cal_valid_next = fill_valid;
+    end else if (cal_take) begin
+      drain_valid_next = drain_valid && !advance;
+      take_position_next = after_position;
+      cal_flow_next = after_flow;
+      cal_valid_next = drain_valid && !advance && after_valid;
+    end else begin
+      drain_valid_next = drain_valid && !advance;
+      take_position_next = keep_position;
+      cal_flow_next = keep_flow;
+      cal_valid_next = drain_valid && !advance && keep_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_valid <= 1'b0;
-    end else if (drain_fill) begin
-      drain_valid <= 1'b1;
-    end else if (advance) begin
-      drain_valid <= 1'b0;
+      cal_valid <= 1'b0;
+    end else begin
+      drain_valid <= drain_valid_next;
+      cal_valid <= cal_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    take_position <= take_position_next;
+    cal_flow <= cal_flow_next;
     if (drain_fill) begin
       drain_live <= prefetch_live_now;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         drain_entry[entry] <= prefetch_entry_now[entry];
       end
     end else begin
-      drain_live <= (drain_live | (drain_hit ? write_live : 6'd0)) & ~take_live;
+      drain_live <= (drain_live | (drain_hit ? write_live : 6'd0)) & ~(cal_take ? take_select : 6'd0);
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (drain_hit && write_live[entry]) begin
           drain_entry[entry] <= write_flow;
         end
       end
+    end
+  end
+
+  // The registered head must equal the plain pick from the copy.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      head_equals_copy: assert ((cal_valid == (drain_valid && (drain_live != 6'd0))) && (take_position == oldest(drain_live)) && (cal_flow == drain_entry[oldest(drain_live)]));
     end
   end
 

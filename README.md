@@ -62,6 +62,15 @@ from the slot width copy into `pacing.next_send` (-225 ps). A Yosys induction
 proof shows the new unit equal to the old one, and design, bench, coverage and
 mutants pass on it. It has not yet been through a layout run.
 
+A second change registers the pop candidates (the due set's round-robin pick,
+the drain slot's head entry and its dead flag) from next-state values, for the
+R08 groups behind the pop searches (lane_pop head -320 ps, flags -200 ps, due
+set -214 ps). At ideal wire at SS the synthesized netlist gives +368 ps at the
+head registers, +263 ps at the flags and +217 ps at the due set, against -10,
++99 and +153 ps for the main line before it, with 147,554 cells. Yosys
+induction proofs show the new due set and calendar equal to the old ones at
+their ports. It has not been through a layout run.
+
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL at full
@@ -152,6 +161,15 @@ Open, each listed in `signoff/pending` with its figure:
     ports differ cycle by cycle, so no equivalence proof can hold.
   - 111 (the lane 0 head register without its core reset) is new in this
     draw and has not been studied.
+- With the registered pop candidates (commit 9f5e00a and later) the run of
+  design, bench, coverage and mutants passes (26 of 30 and 18 of 20 caught,
+  100% of lines, 99.4% of branches) and leaves 2, 11, 13, 21, 100 and 107.
+  Three are new in that draw and not studied yet: 13 (a bit of the lowest-bit
+  prefix in the calendar's backward search), 100 (`drain_live == 0` stuck
+  at 1 in the drain slot's head candidate without a take, which needs an
+  insert landing in the drain slot above a live entry in a cycle without a
+  calendar pop) and 107 (`open_hit[251]` stuck at 0 in the grant-size
+  update, the mutant that the check proved unobservable as 104).
 - Case B7 of the design review does not reproduce. `test=reopen` sweeps it
   and passes on the frozen RTL, because every grant of a flow whose old
   entry is dead goes to the due set. It fails on a copy of the due set
