@@ -144,3 +144,13 @@ compares later runs with it.
      - not run
      - 19,667.6 synthesized (142,739 cells, unchanged)
      - synthesis-register-names
+   * - R12
+     - 883b4b8 (registered search results, grid from the bump array, spare cells)
+     - global routing
+     - -327 (global stage), -212 (placement), -229 (tree), -267 (global route)
+     - -57.4 (global stage), -5.6 (placement), -15.4 (tree), -43.2 (global route)
+     - +15.0 (global route estimate)
+     - 0
+     - not run
+     - 22,465 placed
+     - r12-registered-picks
