@@ -24,7 +24,7 @@ Each new register has an every-cycle assertion in the RTL that it equals
 what the old logic gives, and each assertion was seen to fail on a broken
 copy. Yosys proofs show the due set, the calendar's pop side and the lane
 with the loop changes equal to the frozen units at their ports; the
-calendar's insert side is checked by a bounded miter to depth 3 only.
+calendar's insert side only by a bounded miter from reset, to depth 3, on an earlier version of the change.
 ``signoff run signoff/tre_engine.toml --only lock,design,bench,coverage,mutants``
 passes on the merged RTL: 805.67 M acks/s, 805.67 M releases/s, latency
 16 cycles, and mutant survivors 3, 11, 13, 21, 99 and 106 within the bar.
