@@ -52,124 +52,77 @@ needs a reason from a report, a review finding or a failing test, written in
 its commit message. The frozen RTL synthesizes to 145,176 cells and
 19,957.7 um2, of which 2,809.0 um2 are the ten macros. At 54% utilization and
 a 1.5:1 outline this gives a core of 235.818 x 157.410 um and a die of
-240.138 x 161.730 um (2.16 um from core to die edge). The floorplan stage now
-holds this outline for every netlist and reports the synthesized utilization
-against it.
+240.138 x 161.730 um (2.16 um from core to die edge). The floorplan stage
+holds this outline for every later netlist and reports its utilization
+against the 54% of the freeze.
 
-Since the freeze, one RTL change has gone in: the pacing unit's next-send loop
-no longer adds the slot rounding constant and shifts twice, for the R08 path
-from the slot width copy into `pacing.next_send` (-225 ps). A Yosys induction
-proof shows the new unit equal to the old one, and design, bench, coverage and
-mutants pass on it. It has not yet been through a layout run.
+Since the freeze, these RTL changes have gone in, each for a setup group of
+R08's or R11's reports:
 
-A second change registers the pop candidates (the due set's round-robin pick,
-the drain slot's head entry and its dead flag) from next-state values, for the
-R08 groups behind the pop searches (lane_pop head -320 ps, flags -200 ps, due
-set -214 ps). At ideal wire at SS the synthesized netlist gives +368 ps at the
-head registers, +263 ps at the flags and +217 ps at the due set, against -10,
-+99 and +153 ps for the main line before it, with 147,554 cells. Yosys
-induction proofs show the new due set and calendar equal to the old ones at
-their ports. It has not been through a layout run.
+| Change | Reason | Evidence |
+|---|---|---|
+| Pacing next-send loop without the rounding add and second shift | R08 `pacing.next_send` -225 ps | Yosys induction proof against the frozen unit |
+| Calendar slot counts raised from the registered slot choice, with the written slot forwarded | R11 counts and write position, -117 and -164 ps | bench assertions every cycle; bounded miter from reset to depth 3 |
+| Due-set pick and the calendar's drain head and dead flag as registers loaded from next-state values | R08 head -320 ps, flags -200 ps, due set -214 ps | bench assertions every cycle; Yosys proofs of the due set and the calendar's pop side against the frozen units |
+| Window-loop increment folded into its sum, AND-OR selects in pacing and the cycle-4 flight pick, grant events from the stage-6 registers | R11 window loop -153 ps, flight -88 ps | Yosys proofs of the pacing, increment and lane units |
+
+On these changes (run R12, `runs/r12-registered-picks.rst`) synthesis gives
+148,860 cells and 20,388.3 um2, 2.5% more cells than the frozen RTL, and
+design, bench, coverage and mutants pass.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL at full
 size, the testbench with its coverage and mutant bars met, the technology
 set-up without SLVT views, constraints for both modes, and every flow stage
-from synthesis to GDS: floorplan, power grid up to M9, scan swap and stitching
-of eight chains by clock domain, placement, clock trees with the macros hung
-on the register tree, global and detailed routing, fill and the GDS stream
-(run R08). Since then the placement stage also builds the scan enable tree and
-places 1,860 spare cells for metal-only ECOs (167.1 um2, about 1% of the
-standard-cell area, fixed and tied off), and an ECO stage stands between
-routing and fill. The whole sign-off has been run on R08's routed design. Size,
-design, bench, coverage, mutants, structure, placement, grid, crossings,
-macros, gate-level simulation, power, corners, DRC, LVS, equivalence,
-parasitics, routing, sdc, constrained, exceptions and goals pass there, and
-its figures are in `runs/signoff.csv`. Of the own checks, the
-Vt report, the scan shift simulation through all eight chains (413,441 cells,
-24 minutes), the reset simulation, the clock tree check at both corners and
-the floorplan check pass on R08. The project's own checks are shown failing on
-bad inputs (`tests/test_flow_checks.py`).
+from synthesis to GDS (run R08). The whole sign-off has been run on R08's
+routed design: size, design, bench, coverage, mutants, structure, placement,
+grid, crossings, macros, gate-level simulation, power, corners, DRC, LVS,
+equivalence, parasitics, routing, sdc, constrained, exceptions and goals pass
+there, and its figures are in `runs/signoff.csv`. The project's own checks
+(Vt report, scan shift simulation through all eight chains, reset simulation,
+clock tree check, floorplan check) pass on R08 and are shown failing on bad
+inputs (`tests/test_flow_checks.py`).
+
+Since R08 the flow has gained a power grid designed from the chip's bump
+array, a buffer tree for `scan_en`, 1,860 tied-off spare cells for
+metal-only ECOs (167.1 um2, about 1% of the standard-cell area), buffered
+enables for cloned clock gates, hold repair to 15 ps, a synthesis script that
+keeps register-array element names, and an ECO stage between routing and
+fill. R12 took all of these through global routing; none has been through
+detailed routing and sign-off yet.
 
 Open, each listed in `signoff/pending` with its figure:
-- Setup timing is not met: -320 ps and -411 ns at the slow corner (R08). The
-  worst groups are the per-flow flags, the due set and the calendar counts,
-  all behind the pop and insert searches. R09 found that ABC's area script
-  gains about 55 ps at global placement within the size limit. R10 tried
-  one-hot search results and came out worse (`runs/r10-one-hot-picks.rst`).
-- Clock slew at TT: the configuration copies' clock gates drive registers
-  along a whole lane, leaf clusters of 20 sinks were too large, and the
-  register files' clock pins loaded their leaf nets. The tree stage now clones
-  spread clock gates, gives each register file's clock pins a buffer of their
-  own and builds leaf clusters of 14; on R08's placement the tree alone then
-  gives 65.7 ps of worst slew at SS. This has not been through a full run.
-- Static IR drop. The grid is now built from the chip's bump array, with its
-  M8 and M9 mesh under every bump and M5 to M7 straps over each register file.
-  OpenROAD's solver on the placed main line reads VDD 2.13% and VSS 1.93%
-  (was 4.11% and 5.99% on R08's grid, estimates); sign-off's ir check needs
-  the routed database and has not run on it.
-- Twelve scan-enable pins reached 0.3236 ns of slew at FF in R08. The
-  placement stage now builds a buffer tree for `scan_en` by strip, region and
-  tile. On the current netlist's stitched database, placed by this stage, the
-  worst scan-enable pin slew is 71.0 ps at SS, 52.1 ps at TT and 44.9 ps at
-  FF, on the placement estimate before routing (145.5, 140.8 and 144.8 ps
-  with repair's tree). The clock tree stage then ran on that placement and
-  left the tree and the 1,860 spare cells as they were (setup -236.4 ps, hold
-  +7.8 ps, 2,770 hold buffers, against -242.9 ps, +8.0 ps and 2,755 without
-  them), and the slews stayed the same. It has not been routed and extracted
-  yet.
-- The RTL comparison pairs only part of the registers, mostly elements of
-  register arrays, so it does not show the final netlist equal to the RTL.
-  The bench passes on the final netlist (gate-level simulation), and the final
-  netlist is proved equal to the synthesized one.
-- The ECO stage (`make eco`, `flow/eco.tcl`) reads the routed database,
-  repairs slew, capacitance, setup and hold by sizing and buffering, reroutes
-  the changed nets and writes `6c_eco.odb`, which the final stage reads. It
-  has never run on a routed database, and its extraction and detailed routing
-  have never run at all. Its reading and analysis ran as a dry run on the
-  current netlist's global-routed database (`make eco-dry-run`, placement
-  estimate): setup -251.4 ps on 4,033 endpoints, hold -13.2 ps on 167. Its
-  repair steps then ran on the same database up to the incremental global
-  route: setup repair was left out (4,033 endpoints against the limit of
-  200), hold repair added 944 buffers, legalization moved only those, and
-  27,053 nets were marked for rerouting. Setup repair over those 4,033
-  endpoints had shown no progress line after 10 minutes.
-- Mutant survivors. The mutants check (`signoff run signoff/tre_engine.toml
-  --only mutants -j 4`, at commit b915745 and again, with `test=reopen`
-  and the extended `test=resets`, in the run of design, bench, coverage and
-  mutants at commit f68834d) leaves 2, 11, 12, 21 and 111. Mutant 104 (`open_hit[251]`
-  stuck at 0 in the grant-size update) is proved unobservable by the check
-  itself. Of the others only 2 is settled:
-  - 2 (bit 19 of the partial-ack window's saturation value) is proved
-    unobservable by `yosys tests/prove_mutant2_window_max.ys` (17 minutes):
-    on `tre_lane`, whose outputs are the window update's only path to the
-    ports, all 26,882 equivalence points are proved. The window update only
-    sees a flight below 2^19, so the saturation never acts. The proof models
-    the asynchronous resets as synchronous and takes the register files'
-    read data as equal in both designs. It has not been shown failing on an
-    observable mutant.
-  - 11 (the ring bridge's request synchronizer without reset) and 21 (the
-    ring node's handshake clear without the ring reset): `test=resets` now
-    resets each domain alone in every ring cycle of a write and writes at the
-    first ring edge after the release, and neither mutant fails it. Both
-    change the handshake only while the other side is still held clear by
-    the 60 ns minimum reset, so we expect no test at the ports to catch them.
-  - 12 (a pick of the calendar's next-slot search in lane 1): it changes the
-    slot that the prefetch reads, so a pop can come later. The interface
-    leaves the cycle of a calendar pop free, so no run checks it, and the
-    ports differ cycle by cycle, so no equivalence proof can hold.
-  - 111 (the lane 0 head register without its core reset) is new in this
-    draw and has not been studied.
-- With the registered pop candidates (commit 9f5e00a and later) the run of
-  design, bench, coverage and mutants passes (26 of 30 and 18 of 20 caught,
-  100% of lines, 99.4% of branches) and leaves 2, 11, 13, 21, 100 and 107.
-  Three are new in that draw and not studied yet: 13 (a bit of the lowest-bit
-  prefix in the calendar's backward search), 100 (`drain_live == 0` stuck
-  at 1 in the drain slot's head candidate without a take, which needs an
-  insert landing in the drain slot above a live entry in a cycle without a
-  calendar pop) and 107 (`open_hit[251]` stuck at 0 in the grant-size
-  update, the mutant that the check proved unobservable as 104).
+- Setup at the slow corner. R08 signed off at -320 ps and -411 ns. On R12's
+  RTL, placement reads -212 ps and -5.6 ns on 211 endpoints (R11: -223 ps,
+  -90.5 ns, 2,555), and global routing -267 ps and -43.2 ns. The remaining
+  groups are the calendar's dead-flag register behind the write-position
+  compare, the slot choice, the command's flow decode ahead of the due set's
+  search, the slot-width copy's fan-out and the window loop. Detailed routing
+  waits for +60 ps at placement.
+- Clock slew at TT (R08: 169.6 ps against 60). The tree stage now clones
+  spread clock gates and buffers their enables; on R11's placement the worst
+  clock pin reads 22.8 ps at TT before routing. Not yet read after routing.
+- Static IR drop (R08: VDD 3.66%, VSS 5.21%). OpenROAD's solver on R11's tree
+  database with the new grid reads VDD 2.13% and VSS 1.93% (estimates);
+  sign-off's ir check needs a routed database.
+- Scan-enable slew (R08: 12 pins at 0.3236 ns against 0.32 ns at FF). The
+  scan-enable tree gives 71.0, 52.1 and 44.9 ps at SS, TT and FF on a
+  placement of the current netlist, before routing.
+- The RTL comparison. With element names kept, the synthesized netlist pairs
+  every register and proves every output and macro input, but 2,443 of 18,154
+  next states differ (the calendar's counts and insert registers and the due
+  set's flags) and 338 are undecided. They have not been studied.
+- The ECO stage has not run on a routed database.
+- Mutant survivors on R12's RTL: 3, 11, 13, 21, 99 and 106, within the bar.
+  Mutant 2 of the earlier draw (the partial-ack window's saturation bit, now
+  3) is proved unobservable by `yosys tests/prove_mutant2_window_max.ys` on
+  `tre_lane`. 11 and 21 change the ring handshake only while the other side
+  is held clear by the 60 ns minimum reset; the extended `test=resets`
+  (each reset alone in every ring cycle of a write, then a write at the
+  first ring edge after the release) does not catch them. 13, 99 and 106
+  (the last is the same `open_hit[251]` mutant that the check once proved
+  unobservable) have not been studied.
 - Case B7 of the design review does not reproduce. `test=reopen` sweeps it
   and passes on the frozen RTL, because every grant of a flow whose old
   entry is dead goes to the due set. It fails on a copy of the due set
