@@ -180,6 +180,7 @@ module tre_engine
   logic [LANES-1:0][19:0] cfg_init_ssthresh;
   logic [LANES-1:0][3:0]  cfg_rtt_shift;
   logic [LANES-1:0][4:0]  cfg_slot_shift;
+  logic [LANES-1:0][2:0][4:0] cfg_slot_shift_pacing;
 
   tre_regs #(
     .LANES (LANES)
@@ -205,7 +206,8 @@ module tre_engine
     .cfg_init_cwnd       (cfg_init_cwnd),
     .cfg_init_ssthresh   (cfg_init_ssthresh),
     .cfg_rtt_shift       (cfg_rtt_shift),
-    .cfg_slot_shift      (cfg_slot_shift)
+    .cfg_slot_shift      (cfg_slot_shift),
+    .cfg_slot_shift_pacing (cfg_slot_shift_pacing)
   );
 
   // lanes
@@ -245,6 +247,7 @@ module tre_engine
       .cfg_init_ssthresh (cfg_init_ssthresh[lane]),
       .cfg_rtt_shift     (cfg_rtt_shift[lane]),
       .cfg_slot_shift    (cfg_slot_shift[lane]),
+      .cfg_slot_shift_pacing (cfg_slot_shift_pacing[lane]),
       .cmd_open          (command_open[lane]),
       .cmd_close         (command_close[lane]),
       .cmd_flow          (command_flow),

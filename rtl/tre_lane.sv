@@ -35,6 +35,7 @@ module tre_lane
   input  logic [19:0] cfg_init_ssthresh,
   input  logic [3:0]  cfg_rtt_shift,
   input  logic [4:0]  cfg_slot_shift,
+  input  logic [2:0][4:0] cfg_slot_shift_pacing,
 
   // commands
   input  logic        cmd_open,
@@ -1109,7 +1110,9 @@ module tre_lane
     .leave           (stage_leave[10]),
     .paced           (paced),
     .now             (stage_now[10]),
-    .slot_shift      (cfg_slot_shift),
+    .slot_shift_now  (cfg_slot_shift_pacing[0]),
+    .slot_shift_own  (cfg_slot_shift_pacing[1]),
+    .slot_shift_ahead (cfg_slot_shift_pacing[2]),
     .stale_next      (stale_next),
     .next_send       (pacing_next_send),
     .next_send_stale (pacing_stale),

@@ -37,7 +37,9 @@ module tre_pacing
   input  logic        leave,
   input  logic        paced,
   input  logic [31:0] now,
-  input  logic [4:0]  slot_shift,
+  input  logic [4:0]  slot_shift_now,
+  input  logic [4:0]  slot_shift_own,
+  input  logic [4:0]  slot_shift_ahead,
   output logic        stale_next,
   output logic [31:0] next_send,
   output logic        next_send_stale,
@@ -212,19 +214,19 @@ module tre_pacing
     return (chosen & {48{select}}) | (other & {48{!select}});
   endfunction
 
-  assign now_slot = 16'(now >> slot_shift);
+  assign now_slot = 16'(now >> slot_shift_now);
   assign now_slot_high_next = now_slot[15:12] + 4'd1;
   assign now_next = now + interval_held;
 
   // The interval in slots is rounded up by shifting first and adding one,
   // as the carry of the slot add, when a shifted-out bit is set.
-  assign slot_low_mask = ~(32'hFFFF_FFFF << slot_shift);
-  assign interval_shifted = 12'(interval_held >> slot_shift);
+  assign slot_low_mask = ~(32'hFFFF_FFFF << slot_shift_now);
+  assign interval_shifted = 12'(interval_held >> slot_shift_now);
   assign interval_rest = (interval_held & slot_low_mask) != '0;
   assign now_slot_next = add_with_carry(now_slot[11:0], interval_shifted, interval_rest);
 
   // next send and slot number from one base time
-  function automatic logic [47:0] advance(logic [31:0] base_time, logic [1:0] base_phase, logic too_old);
+  function automatic logic [47:0] advance(logic [31:0] base_time, logic [4:0] base_shift, logic [1:0] base_phase, logic too_old);
     logic [31:0] time_ahead;
     logic [31:0] time_next;
     logic [15:0] base_shifted;
@@ -240,7 +242,7 @@ module tre_pacing
     logic [15:0] held_slot;
     time_ahead = base_time - now;
     time_next = base_time + interval_held;
-    base_shifted = 16'(base_time >> slot_shift);
+    base_shifted = 16'(base_time >> base_shift);
     from_now = too_old || time_ahead[31];
     base_slot = pick12(base_phase == PHASE_OPEN, base_shifted[11:0], base_time[11:0]);
     slot_ahead = {1'b0, base_slot} - {1'b0, now_slot[11:0]};
@@ -265,8 +267,8 @@ module tre_pacing
 
   assign own_too_old = view_stale || leave || view_age[1];
   assign ahead_too_old = next_send_stale || leave || (view_age[1] && !next_send_paced);
-  assign own_step = advance(view_next_send, view_phase, own_too_old);
-  assign ahead_step = advance(next_send, next_send_phase, ahead_too_old);
+  assign own_step = advance(view_next_send, slot_shift_own, view_phase, own_too_old);
+  assign ahead_step = advance(next_send, slot_shift_ahead, next_send_phase, ahead_too_old);
   assign step = pick48(follow, ahead_step, own_step);
   assign stale_next = paced ? 1'b0 : ((follow ? next_send_stale : view_stale) || leave);
 

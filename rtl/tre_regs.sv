@@ -34,7 +34,8 @@ module tre_regs
   output logic [LANES-1:0][19:0] cfg_init_cwnd,
   output logic [LANES-1:0][19:0] cfg_init_ssthresh,
   output logic [LANES-1:0][3:0]  cfg_rtt_shift,
-  output logic [LANES-1:0][4:0]  cfg_slot_shift
+  output logic [LANES-1:0][4:0]  cfg_slot_shift,
+  output logic [LANES-1:0][2:0][4:0] cfg_slot_shift_pacing
 );
 
   localparam int COUNTERS = LANES * LANE_COUNTER_COUNT + 2;
@@ -227,6 +228,9 @@ module tre_regs
     logic [19:0] init_ssthresh_copy;
     logic [3:0]  rtt_shift_copy;
     logic [4:0]  slot_shift_copy;
+    logic [4:0]  slot_shift_now_copy;
+    logic [4:0]  slot_shift_own_copy;
+    logic [4:0]  slot_shift_ahead_copy;
 
     tre_clock_gate copy_gate (
       .clk         (clk),
@@ -244,6 +248,9 @@ module tre_regs
         init_ssthresh_copy <= INIT_SSTHRESH_RESET;
         rtt_shift_copy <= RTT_SHIFT_RESET;
         slot_shift_copy <= SLOT_SHIFT_RESET;
+        slot_shift_now_copy <= SLOT_SHIFT_RESET;
+        slot_shift_own_copy <= SLOT_SHIFT_RESET;
+        slot_shift_ahead_copy <= SLOT_SHIFT_RESET;
       end else begin
         mss_copy <= mss;
         mss_triple_copy <= mss_triple;
@@ -252,6 +259,22 @@ module tre_regs
         init_ssthresh_copy <= init_ssthresh;
         rtt_shift_copy <= rtt_shift;
         slot_shift_copy <= slot_shift;
+
+        // The pacing takes the slot width into five shifters, so it gets
+        // three copies of its own. Outside reset the gated clock runs only
+        // with publish set, so every term below loads slot_shift, and the
+        // terms differ only when publish is clear to keep synthesis from
+        // merging the copies.
+        slot_shift_now_copy <= slot_shift & {5{publish}};
+        slot_shift_own_copy <= slot_shift | {5{!publish}};
+        slot_shift_ahead_copy <= slot_shift ^ {5{!publish}};
+      end
+    end
+
+    // The pacing copies must equal the calendar's.
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        pacing_shift_equals_copy: assert ((slot_shift_now_copy == slot_shift_copy) && (slot_shift_own_copy == slot_shift_copy) && (slot_shift_ahead_copy == slot_shift_copy));
       end
     end
 
@@ -264,6 +287,7 @@ module tre_regs
     assign cfg_init_ssthresh[lane] = init_ssthresh_copy;
     assign cfg_rtt_shift[lane] = rtt_shift_copy;
     assign cfg_slot_shift[lane] = slot_shift_copy;
+    assign cfg_slot_shift_pacing[lane] = {slot_shift_ahead_copy, slot_shift_own_copy, slot_shift_now_copy};
   end
 
   // event counters
