@@ -29,6 +29,8 @@ module tre_flow_flags (
   input  logic       lookup_clear_regrant,
 
   // grant state read
+  input  logic [7:0] view_pending_flow,
+  input  logic [7:0] view_gsize_flow,
   input  logic [7:0] view_flow,
   output logic       view_pending,
   output logic [2:0] view_gsize,
@@ -236,8 +238,8 @@ module tre_flow_flags (
   assign regrant_open = open[regrant_flow];
   assign regrant_new = fresh[regrant_flow];
   assign regrant_still = regrant[regrant_flow];
-  assign view_pending = pending[view_flow];
-  assign view_gsize = gsize[view_flow];
+  assign view_pending = pending[view_pending_flow];
+  assign view_gsize = gsize[view_gsize_flow];
   assign view_spare = spare[view_flow];
   assign view_stale = stale[view_flow];
   assign pace_read_age = age[pace_read_flow];

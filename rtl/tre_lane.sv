@@ -173,6 +173,8 @@ module tre_lane
   logic                 regrant_new;
   logic                 regrant_still;
   logic [7:0]           stage_view_flow;
+  logic [7:0]           stage_view_pending_flow;
+  logic [7:0]           stage_view_gsize_flow;
   logic [16:0]          elapsed_low;
   logic [15:0]          elapsed_high;
   logic [15:0]          elapsed_high_borrow;
@@ -364,6 +366,8 @@ module tre_lane
     .lookup_flow           (lookup_flow),
     .lookup_clear_new      (capture_valid && lane_match),
     .lookup_clear_regrant  (capture_valid ? lane_match : regrant_valid),
+    .view_pending_flow     (stage_view_pending_flow),
+    .view_gsize_flow       (stage_view_gsize_flow),
     .view_flow             (stage_view_flow),
     .view_pending          (view_pending),
     .view_gsize            (view_gsize),
@@ -537,7 +541,15 @@ module tre_lane
       stage_sequence_plus[segs] <= stage_sequence[2] + mss_multiple[segs];
     end
     stage_fresh[3] <= stage_fresh[2];
+
+    // The pending and grant size reads lead into the cycle-4 flight
+    // arithmetic, so each has its own copy of the flow index. The copies
+    // differ from one another only for an empty stage, which keeps synthesis
+    // from merging them.
     stage_view_flow <= stage_flow[2] & {8{stage_valid[2]}};
+    stage_view_pending_flow <= stage_flow[2] | {8{!stage_valid[2]}};
+    stage_view_gsize_flow <= stage_flow[2] ^ {8{!stage_valid[2]}};
+
     stage_behind_second[3] <= stage_behind_second[2] && !stage_fresh[2];
     stage_behind_second[4] <= stage_behind_second[3];
     stage_behind_third[3] <= stage_behind_third[2] && !stage_fresh[2];
@@ -954,6 +966,13 @@ module tre_lane
     stage_pending[5] <= pending5;
     stage_gsize[5] <= gsize5;
     stage_spare[5] <= spare5;
+  end
+
+  // The copies must agree for every entry in flight.
+  always_ff @(posedge clk) begin
+    if (!rst && stage_valid[3]) begin
+      view_copies_agree: assert ((stage_view_pending_flow == stage_view_flow) && (stage_view_gsize_flow == stage_view_flow));
+    end
   end
 
   // cycle 6: grant loop
