@@ -280,6 +280,8 @@ module tre_lane
   logic                 full_ack5;
   logic [19:0]          send_end5;
   logic [19:0]          window_next5;
+  logic [19:0]          grant_window_next5;
+  logic [19:0]          stage_grant_window;
   logic [19:0]          ssthresh_next5;
   logic [1:0]           phase_next5;
   logic [1:0]           dupcnt_next5;
@@ -842,6 +844,12 @@ module tre_lane
   );
 
   assign window_next5 = follow5 ? ahead_window_next5 : own_window_next5;
+
+  // The grant and the pacing take the window from a copy of stage 5, so
+  // the loop register drives little beyond the loop. The copy is cleared
+  // for an empty stage on its own side only, which keeps synthesis from
+  // merging it with the loop register and leaves the ahead side unchanged.
+  assign grant_window_next5 = follow5 ? ahead_window_next5 : (own_window_next5 & {20{stage_valid[4]}});
   assign ssthresh_next5 = follow5 ? ahead_ssthresh_next5 : own_ssthresh_next5;
   assign phase_next5 = follow5 ? ahead_phase_next5 : own_phase_next5;
   assign dupcnt_next5 = follow5 ? ahead_dupcnt_next5 : own_dupcnt_next5;
@@ -953,6 +961,7 @@ module tre_lane
     stage_threshold[7] <= {1'b0, stage_flight} + mss7;
     stage_threshold[8] <= {1'b0, stage_flight} + mss8;
     stage_window[5] <= window_next5;
+    stage_grant_window <= grant_window_next5;
     stage_ssthresh[5] <= ssthresh_next5;
     stage_phase[5] <= phase_next5;
     stage_dupcnt[5] <= dupcnt_next5;
@@ -973,6 +982,9 @@ module tre_lane
     if (!rst && stage_valid[3]) begin
       view_copies_agree: assert ((stage_view_pending_flow == stage_view_flow) && (stage_view_gsize_flow == stage_view_flow));
     end
+    if (!rst && stage_valid[5]) begin
+      grant_window_agrees: assert (stage_grant_window == stage_window[5]);
+    end
   end
 
   // cycle 6: grant loop
@@ -987,7 +999,7 @@ module tre_lane
   tre_grant grant (
     .open          (!stage_closed[5]),
     .pass          (stage_pass[5]),
-    .window        (stage_window[5]),
+    .window        (stage_grant_window),
     .pending       (pending6),
     .pending_gsize (gsize6),
     .spare         (spare6),
@@ -1111,7 +1123,7 @@ module tre_lane
 
   tre_pacing pacing (
     .clk             (clk),
-    .window          (stage_window[5]),
+    .window          (stage_grant_window),
     .srtt            (stage_srtt[5]),
     .segs            (stage_segs[7]),
     .mss1            (mss1),
