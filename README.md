@@ -71,6 +71,20 @@ head registers, +263 ps at the flags and +217 ps at the due set, against -10,
 induction proofs show the new due set and calendar equal to the old ones at
 their ports. It has not been through a layout run.
 
+A third change gives the most heavily loaded registers of the lane loops
+copies of their own, for the R12b groups from the slot width copy into the
+pacing (-46.8 ps), the window loop (-40.2 ps) and the flag read index into
+the cycle-4 flight (-26.1 ps). The pacing takes three more copies of the slot
+width, the grant and the pacing read a copy of the stage-5 window, and the
+pending and grant size reads each take a copy of the flow index. Each copy
+differs from its original only where the value is unused, which keeps
+synthesis from merging them, and an assertion checks the copy in every
+cycle. The netlist has 150,170 cells (148,860 before). Placed from commit
+2265848 with placement parasitics at SS, these groups come to -15.1, -7.7
+(-13.9 at the window copy) and -12.5 ps, and the design to WNS -122.0 ps,
+TNS -3.8 ns and 170 failing endpoints, against R12b's -212.2 ps, -5.6 ns and
+211. The worst groups left are the calendar write and due set paths.
+
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the RTL at full
