@@ -35,6 +35,7 @@ module tre_lane
   input  logic [19:0] cfg_init_ssthresh,
   input  logic [3:0]  cfg_rtt_shift,
   input  logic [4:0]  cfg_slot_shift,
+  input  logic [2:0][4:0] cfg_slot_shift_pacing,
 
   // commands
   input  logic        cmd_open,
@@ -172,6 +173,8 @@ module tre_lane
   logic                 regrant_new;
   logic                 regrant_still;
   logic [7:0]           stage_view_flow;
+  logic [7:0]           stage_view_pending_flow;
+  logic [7:0]           stage_view_gsize_flow;
   logic [16:0]          elapsed_low;
   logic [15:0]          elapsed_high;
   logic [15:0]          elapsed_high_borrow;
@@ -277,6 +280,8 @@ module tre_lane
   logic                 full_ack5;
   logic [19:0]          send_end5;
   logic [19:0]          window_next5;
+  logic [19:0]          grant_window_next5;
+  logic [19:0]          stage_grant_window;
   logic [19:0]          ssthresh_next5;
   logic [1:0]           phase_next5;
   logic [1:0]           dupcnt_next5;
@@ -363,6 +368,8 @@ module tre_lane
     .lookup_flow           (lookup_flow),
     .lookup_clear_new      (capture_valid && lane_match),
     .lookup_clear_regrant  (capture_valid ? lane_match : regrant_valid),
+    .view_pending_flow     (stage_view_pending_flow),
+    .view_gsize_flow       (stage_view_gsize_flow),
     .view_flow             (stage_view_flow),
     .view_pending          (view_pending),
     .view_gsize            (view_gsize),
@@ -536,7 +543,15 @@ module tre_lane
       stage_sequence_plus[segs] <= stage_sequence[2] + mss_multiple[segs];
     end
     stage_fresh[3] <= stage_fresh[2];
+
+    // The pending and grant size reads lead into the cycle-4 flight
+    // arithmetic, so each has its own copy of the flow index. The copies
+    // differ from one another only for an empty stage, which keeps synthesis
+    // from merging them.
     stage_view_flow <= stage_flow[2] & {8{stage_valid[2]}};
+    stage_view_pending_flow <= stage_flow[2] | {8{!stage_valid[2]}};
+    stage_view_gsize_flow <= stage_flow[2] ^ {8{!stage_valid[2]}};
+
     stage_behind_second[3] <= stage_behind_second[2] && !stage_fresh[2];
     stage_behind_second[4] <= stage_behind_second[3];
     stage_behind_third[3] <= stage_behind_third[2] && !stage_fresh[2];
@@ -829,6 +844,12 @@ module tre_lane
   );
 
   assign window_next5 = follow5 ? ahead_window_next5 : own_window_next5;
+
+  // The grant and the pacing take the window from a copy of stage 5, so
+  // the loop register drives little beyond the loop. The copy is cleared
+  // for an empty stage on its own side only, which keeps synthesis from
+  // merging it with the loop register and leaves the ahead side unchanged.
+  assign grant_window_next5 = follow5 ? ahead_window_next5 : (own_window_next5 & {20{stage_valid[4]}});
   assign ssthresh_next5 = follow5 ? ahead_ssthresh_next5 : own_ssthresh_next5;
   assign phase_next5 = follow5 ? ahead_phase_next5 : own_phase_next5;
   assign dupcnt_next5 = follow5 ? ahead_dupcnt_next5 : own_dupcnt_next5;
@@ -940,6 +961,7 @@ module tre_lane
     stage_threshold[7] <= {1'b0, stage_flight} + mss7;
     stage_threshold[8] <= {1'b0, stage_flight} + mss8;
     stage_window[5] <= window_next5;
+    stage_grant_window <= grant_window_next5;
     stage_ssthresh[5] <= ssthresh_next5;
     stage_phase[5] <= phase_next5;
     stage_dupcnt[5] <= dupcnt_next5;
@@ -955,6 +977,16 @@ module tre_lane
     stage_spare[5] <= spare5;
   end
 
+  // The copies must agree for every entry in flight.
+  always_ff @(posedge clk) begin
+    if (!rst && stage_valid[3]) begin
+      view_copies_agree: assert ((stage_view_pending_flow == stage_view_flow) && (stage_view_gsize_flow == stage_view_flow));
+    end
+    if (!rst && stage_valid[5]) begin
+      grant_window_agrees: assert (stage_grant_window == stage_window[5]);
+    end
+  end
+
   // cycle 6: grant loop
 
   assign follow6 = source_window[5][1];
@@ -967,7 +999,7 @@ module tre_lane
   tre_grant grant (
     .open          (!stage_closed[5]),
     .pass          (stage_pass[5]),
-    .window        (stage_window[5]),
+    .window        (stage_grant_window),
     .pending       (pending6),
     .pending_gsize (gsize6),
     .spare         (spare6),
@@ -1091,7 +1123,7 @@ module tre_lane
 
   tre_pacing pacing (
     .clk             (clk),
-    .window          (stage_window[5]),
+    .window          (stage_grant_window),
     .srtt            (stage_srtt[5]),
     .segs            (stage_segs[7]),
     .mss1            (mss1),
@@ -1109,7 +1141,9 @@ module tre_lane
     .leave           (stage_leave[10]),
     .paced           (paced),
     .now             (stage_now[10]),
-    .slot_shift      (cfg_slot_shift),
+    .slot_shift_now  (cfg_slot_shift_pacing[0]),
+    .slot_shift_own  (cfg_slot_shift_pacing[1]),
+    .slot_shift_ahead (cfg_slot_shift_pacing[2]),
     .stale_next      (stale_next),
     .next_send       (pacing_next_send),
     .next_send_stale (pacing_stale),
