@@ -71,7 +71,7 @@ On these changes (run R12, `runs/r12-registered-picks.rst`) synthesis gives
 design, bench, coverage and mutants pass.
 
 A third change gives the most heavily loaded registers of the lane loops
-copies of their own, for the R12b groups from the slot width copy into the
+copies of their own, for the R12 groups from the slot width copy into the
 pacing (-46.8 ps), the window loop (-40.2 ps) and the flag read index into
 the cycle-4 flight (-26.1 ps). The pacing takes three more copies of the slot
 width, the grant and the pacing read a copy of the stage-5 window, and the
@@ -81,7 +81,7 @@ synthesis from merging them, and an assertion checks the copy in every
 cycle. The netlist has 150,170 cells (148,860 before). Placed from commit
 2265848 with placement parasitics at SS, these groups come to -15.1, -7.7
 (-13.9 at the window copy) and -12.5 ps, and the design to WNS -122.0 ps,
-TNS -3.8 ns and 170 failing endpoints, against R12b's -212.2 ps, -5.6 ns and
+TNS -3.8 ns and 170 failing endpoints, against R12's -212.2 ps, -5.6 ns and
 211. The worst groups left are the calendar write and due set paths.
 
 ## What is closed and what is open
@@ -109,10 +109,12 @@ detailed routing and sign-off yet.
 Open, each listed in `signoff/pending` with its figure:
 - Setup at the slow corner. R08 signed off at -320 ps and -411 ns. On R12's
   RTL, placement reads -212 ps and -5.6 ns on 211 endpoints (R11: -223 ps,
-  -90.5 ns, 2,555), and global routing -267 ps and -43.2 ns. The remaining
+  -90.5 ns, 2,555), and global routing -267 ps and -43.2 ns. With the loop
+  register copies that followed, placement reads -122.0 ps and -3.8 ns on 170
+  endpoints (a four-thread placement, not yet a full run). The remaining
   groups are the calendar's dead-flag register behind the write-position
-  compare, the slot choice, the command's flow decode ahead of the due set's
-  search, the slot-width copy's fan-out and the window loop. Detailed routing
+  compare, the slot choice and the command's flow decode ahead of the due
+  set's search. Detailed routing
   waits for +60 ps at placement.
 - Clock slew at TT (R08: 169.6 ps against 60). The tree stage now clones
   spread clock gates and buffers their enables; on R11's placement the worst
