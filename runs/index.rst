@@ -154,3 +154,23 @@ compares later runs with it.
      - not run
      - 22,465 placed
      - r12-registered-picks
+   * - R13
+     - 2265848 (R12 with register copies), four threads
+     - placement with repair
+     - -122.0 (placement)
+     - -3.8 (placement)
+     - -3.6 (placement, before hold repair)
+     - not run
+     - not run
+     - 150,170 cells synthesized
+     - r13-loop-copies
+   * - R14
+     - branches of R12 (insert group searches; due-set pick), four threads
+     - placement with repair
+     - -68.5 (insert trial, its own group); -186.4 (pick trial)
+     - -20.9 (pick trial)
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - r14-insert-and-pick-trials
