@@ -99,6 +99,12 @@ delay balanced to the block's, which the timing model states.
      - 4.0 ns
      - 4.0 ns
 
+Hold inside the block is repaired to 15 ps at every corner, so that at
+least 5 ps remain after extraction. Chip-level flat timing reads hold inside
+a block 4 to 6 ps worse than the block alone, and the 5 ps cover that. In
+R08, repaired to 10 ps, the signed-off block kept only 2.7 ps at the fast
+corner; the 15 ps repair has not yet been through extraction.
+
 Both resets are asynchronous inputs. Each must stay low for at least six
 ``ring_clk`` cycles with both clocks running. Either may be applied alone.
 ``ack*_ready`` and ``cmd_ready`` fall as soon as ``rst_n`` falls, so a
