@@ -157,8 +157,8 @@ compares later runs with it.
    * - R13
      - 2265848 (R12 with register copies), four threads
      - placement with repair
-     - -122.0 (placement)
-     - -3.8 (placement)
+     - -122.0 (placement); -154.5 with make at f372fe5
+     - -3.8 (placement); -4.7 with make
      - -3.6 (placement, before hold repair)
      - not run
      - not run

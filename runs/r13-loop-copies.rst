@@ -49,3 +49,12 @@ calendar's write choice into the due set's dead flag and the due set's pick.
 synthesis merges the two lanes' equal ``stage_now`` registers. Hold at
 placement is -3.6 ps before any hold repair. The clock tree, routing and
 sign-off were not run.
+
+The same RTL built by ``make grt`` from the main line (commit f372fe5, the
+flow's eight threads) places at WNS -154.5 ps and TNS -4.7 ns on 226
+endpoints, after -269 ps and -89.8 ns at global placement, so the
+four-thread figures above are about 30 ps better than the pinned flow's.
+All the worst groups there are the calendar's: its registered choice into
+the due set's dead flag (-154.5 and -119.0 ps) and the choice registers
+into themselves (-86.0 ps), which forward the written slot into the next
+search.

@@ -110,8 +110,8 @@ Open, each listed in `signoff/pending` with its figure:
 - Setup at the slow corner. R08 signed off at -320 ps and -411 ns. On R12's
   RTL, placement reads -212 ps and -5.6 ns on 211 endpoints (R11: -223 ps,
   -90.5 ns, 2,555), and global routing -267 ps and -43.2 ns. With the loop
-  register copies that followed, placement reads -122.0 ps and -3.8 ns on 170
-  endpoints (a four-thread placement, not yet a full run). The remaining
+  register copies that followed (R13), `make` places at -154.5 ps and -4.7 ns
+  on 226 endpoints. The remaining
   groups are the calendar's dead-flag register behind the write-position
   compare, the slot choice and the command's flow decode ahead of the due
   set's search. Detailed routing
