@@ -61,12 +61,20 @@ module tre_calendar (
   // written is added back here: its slot is occupied, and full if it takes
   // the sixth place. The choice is also kept as a group and a bit within the
   // group, one-hot, so that each slot's match is one gate from registers.
+  // The insert search reads its own copy of the choice, because the choice
+  // registers also load the occupied flags, the counts and the write place.
+  // The copy's bit is cleared without an insert and its group is not, so
+  // each copy differs from its original only where the product is zero.
   logic [SLOTS-1:0] written;
+  logic [SLOTS-1:0] written_search;
+  logic [15:0]      search_group;
+  logic [7:0]       search_bit;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       written[slot] = write_group[slot / 8] && write_bit[slot % 8];
-      not_full[slot] = !(count[slot][2] && (count[slot][1] || (count[slot][0] && written[slot])));
+      written_search[slot] = search_group[slot / 8] && search_bit[slot % 8];
+      not_full[slot] = !(count[slot][2] && (count[slot][1] || (count[slot][0] && written_search[slot])));
       occupied[slot] = (count[slot] != 3'd0) || written[slot];
     end
   end
@@ -252,6 +260,28 @@ module tre_calendar (
       write_bit[bit_index] <= target_index[2:0] == 3'(bit_index);
     end
     write_flow <= sch_flow;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_bit <= 8'd0;
+    end else begin
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        search_bit[bit_index] <= insert && (target_index[2:0] == 3'(bit_index));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 16; group++) begin
+      search_group[group] <= target_index[6:3] == 4'(group);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      search_copy_agrees: assert (written_search == written);
+    end
   end
 
   // The count of the written slot has not yet taken this entry, so it is
@@ -526,10 +556,8 @@ module tre_calendar (
   logic       drain_fill;
   logic [2:0] take_position;
   logic [5:0] take_select;
-  logic       write_fits;
   logic       drain_write;
   logic       prefetch_write;
-  logic       rest_write;
   logic [5:0] drain_rest;
 
   // The head candidates take the write's valid from a copy of write_valid.
@@ -545,10 +573,8 @@ module tre_calendar (
   assign fill_at_advance = advance && prefetch_valid && (prefetch_slot == after_index);
   assign fill_in_place = !drain_valid && prefetch_valid && (prefetch_slot == drain_index);
   assign drain_fill = fill_at_advance || fill_in_place;
-  assign write_fits = !(write_position[2] && write_position[1]);
-  assign drain_write = head_write_valid && write_fits && drain_hit;
-  assign prefetch_write = head_write_valid && write_fits && prefetch_hit;
-  assign rest_write = drain_write && (write_position != take_position);
+  assign drain_write = head_write_valid && drain_hit;
+  assign prefetch_write = head_write_valid && prefetch_hit;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -590,9 +616,14 @@ module tre_calendar (
   assign prefetch_position = oldest(prefetch_live);
 
   // head without a take, after a take, and of a copy filled at this edge
+  // A write takes the slot's next free place, above every entry that its
+  // copies hold, so it becomes a copy's head only when the copy has no live
+  // entry, and the candidates need no compare with the write place. A take
+  // comes only from a valid head, so the entries left after it lie below the
+  // write as well.
   always_comb begin
     keep_valid = 1'b1;
-    if (drain_write && ((drain_live == 6'd0) || (write_position <= take_position))) begin
+    if (drain_write && (drain_live == 6'd0)) begin
       keep_position = write_position;
       keep_flow = write_flow;
     end else if (drain_live != 6'd0) begin
@@ -605,7 +636,7 @@ module tre_calendar (
     end
 
     after_valid = 1'b1;
-    if (rest_write && ((drain_rest == 6'd0) || (write_position <= rest_position))) begin
+    if (drain_write && (drain_rest == 6'd0)) begin
       after_position = write_position;
       after_flow = write_flow;
     end else if (drain_rest != 6'd0) begin
@@ -614,11 +645,11 @@ module tre_calendar (
     end else begin
       after_valid = 1'b0;
       after_position = 3'd0;
-      after_flow = (drain_write && (write_position == 3'd0)) ? write_flow : drain_entry[0];
+      after_flow = drain_entry[0];
     end
 
     fill_valid = 1'b1;
-    if (prefetch_write && ((prefetch_live == 6'd0) || (write_position <= prefetch_position))) begin
+    if (prefetch_write && (prefetch_live == 6'd0)) begin
       fill_position = write_position;
       fill_flow = write_flow;
     end else if (prefetch_live != 6'd0) begin
@@ -679,6 +710,20 @@ module tre_calendar (
           drain_entry[entry] <= write_flow;
         end
       end
+    end
+  end
+
+  // The write lands in a free place above every live entry of the copies
+  // of its slot, which the head candidates above rely on. A prefetch copy
+  // that is not valid keeps stale entries, which no fill uses.
+  always_ff @(posedge clk) begin
+    if (!rst && write_valid) begin
+      write_in_free_place: assert (write_position < 3'd6);
+      write_above_drain_entries: assert (!drain_hit || ((drain_live >> write_position) == 6'd0));
+      write_above_prefetch_entries: assert (!prefetch_hit || !prefetch_valid || ((prefetch_live >> write_position) == 6'd0));
+    end
+    if (!rst && cal_take) begin
+      take_from_valid_head: assert (cal_valid);
     end
   end
 
