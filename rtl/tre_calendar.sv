@@ -150,9 +150,11 @@ module tre_calendar (
   assign sch_to_calendar = insert;
 
   // forward spill from the requested slot to the horizon
-  logic [6:0] request_index;
-  logic [6:0] forward_index;
-  logic       forward_in_range;
+  logic [6:0]  request_index;
+  logic [6:0]  forward_index;
+  logic [15:0] forward_group_hot;
+  logic [7:0]  forward_bit_hot;
+  logic        forward_in_range;
 
   assign request_index = sch_slot[6:0];
 
@@ -160,10 +162,12 @@ module tre_calendar (
     .WIDTH (SLOTS),
     .GROUP (8)
   ) forward_search (
-    .bits  (not_full),
-    .start (request_index),
-    .found (),
-    .index (forward_index)
+    .bits      (not_full),
+    .start     (request_index),
+    .found     (),
+    .index     (forward_index),
+    .group_hot (forward_group_hot),
+    .bit_hot   (forward_bit_hot)
   );
 
   // The search wraps, so a hit past the horizon means the span is full. The
@@ -192,6 +196,10 @@ module tre_calendar (
   logic             backward_found;
   logic [6:0]       backward_reversed;
   logic [6:0]       backward_index;
+  logic [15:0]      backward_group_reversed;
+  logic [7:0]       backward_bit_reversed;
+  logic [15:0]      backward_group_hot;
+  logic [7:0]       backward_bit_hot;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_reverse
     assign not_full_reversed[slot] = not_full[SLOTS-1-slot];
@@ -201,13 +209,23 @@ module tre_calendar (
     .WIDTH (SLOTS),
     .GROUP (8)
   ) backward_search (
-    .bits  (not_full_reversed),
-    .start (~horizon_index),
-    .found (backward_found),
-    .index (backward_reversed)
+    .bits      (not_full_reversed),
+    .start     (~horizon_index),
+    .found     (backward_found),
+    .index     (backward_reversed),
+    .group_hot (backward_group_reversed),
+    .bit_hot   (backward_bit_reversed)
   );
 
   assign backward_index = ~backward_reversed;
+
+  for (genvar group = 0; group < 16; group++) begin : gen_backward_group
+    assign backward_group_hot[group] = backward_group_reversed[15-group];
+  end
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_backward_bit
+    assign backward_bit_hot[bit_index] = backward_bit_reversed[7-bit_index];
+  end
 
   // slot choice
   logic       use_horizon;
@@ -226,6 +244,28 @@ module tre_calendar (
       target_index = backward_index;
     end
   end
+
+  // The choice registers take the searches' one-hot results, so that no
+  // encode and decode lies between the search and the registers.
+  logic        use_backward;
+  logic [15:0] horizon_group_hot;
+  logic [7:0]  horizon_bit_hot;
+  logic [15:0] target_group_hot;
+  logic [7:0]  target_bit_hot;
+
+  assign use_backward = !use_horizon && !use_forward;
+
+  always_comb begin
+    for (int group = 0; group < 16; group++) begin
+      horizon_group_hot[group] = horizon_index[6:3] == 4'(group);
+    end
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      horizon_bit_hot[bit_index] = horizon_index[2:0] == 3'(bit_index);
+    end
+  end
+
+  assign target_group_hot = ({16{use_horizon}} & horizon_group_hot) | ({16{use_forward && !use_horizon}} & forward_group_hot) | ({16{use_backward}} & backward_group_hot);
+  assign target_bit_hot = ({8{use_horizon}} & horizon_bit_hot) | ({8{use_forward && !use_horizon}} & forward_bit_hot) | ({8{use_backward}} & backward_bit_hot);
 
   // At most 256 entries wait against 762 places, so a free slot always exists.
   always_ff @(posedge clk) begin
@@ -246,9 +286,7 @@ module tre_calendar (
       ev_back_spill <= 1'b0;
     end else begin
       write_valid <= insert;
-      for (int group = 0; group < 16; group++) begin
-        write_group[group] <= insert && (target_index[6:3] == 4'(group));
-      end
+      write_group <= {16{insert}} & target_group_hot;
       ev_clamp <= insert && beyond;
       ev_back_spill <= insert && !use_horizon && !use_forward;
     end
@@ -256,9 +294,7 @@ module tre_calendar (
 
   always_ff @(posedge clk) begin
     write_index <= target_index;
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      write_bit[bit_index] <= target_index[2:0] == 3'(bit_index);
-    end
+    write_bit <= target_bit_hot;
     write_flow <= sch_flow;
   end
 
@@ -266,21 +302,21 @@ module tre_calendar (
     if (rst) begin
       search_bit <= 8'd0;
     end else begin
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        search_bit[bit_index] <= insert && (target_index[2:0] == 3'(bit_index));
-      end
+      search_bit <= {8{insert}} & target_bit_hot;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 16; group++) begin
-      search_group[group] <= target_index[6:3] == 4'(group);
-    end
+    search_group <= target_group_hot;
   end
 
   always_ff @(posedge clk) begin
     if (!rst) begin
       search_copy_agrees: assert (written_search == written);
+      group_hot_agrees: assert (write_group == (write_valid ? (16'd1 << write_index[6:3]) : 16'd0));
+    end
+    if (!rst && write_valid) begin
+      bit_hot_agrees: assert (write_bit == (8'd1 << write_index[2:0]));
     end
   end
 

@@ -15,7 +15,9 @@ module tre_find_next #(
   input  logic [WIDTH-1:0]         bits,
   input  logic [$clog2(WIDTH)-1:0] start,
   output logic                     found,
-  output logic [$clog2(WIDTH)-1:0] index
+  output logic [$clog2(WIDTH)-1:0] index,
+  output logic [WIDTH/GROUP-1:0]   group_hot,
+  output logic [GROUP-1:0]         bit_hot
 );
 
   localparam int GROUPS = WIDTH / GROUP;
@@ -35,6 +37,15 @@ module tre_find_next #(
       result = result | (BIT_BITS'(i) & {BIT_BITS{word[i] && !below[i]}});
     end
     return result;
+  endfunction
+
+  function automatic logic [GROUP-1:0] lowest_hot(input logic [GROUP-1:0] word);
+    logic [GROUP-1:0] below;
+    below = word << 1;
+    for (int span = 1; span < GROUP; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return word & ~below;
   endfunction
 
   function automatic logic [GROUPS-1:0] first_group(input logic [GROUPS-1:0] word);
@@ -108,5 +119,21 @@ module tre_find_next #(
   // result
   assign found = |group_any;
   assign index = head_any ? {start_group, head_first} : {chosen_group, chosen_bit};
+
+  // The same result one-hot, as a group and a bit within it, for users that
+  // decode the index again.
+  logic [GROUPS-1:0] start_hot;
+  logic [GROUP-1:0]  chosen_bit_hot;
+
+  always_comb begin
+    chosen_bit_hot = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      start_hot[g] = start_group == GROUP_BITS'(g);
+      chosen_bit_hot = chosen_bit_hot | (lowest_hot(bits[g*GROUP +: GROUP]) & {GROUP{chosen[g]}});
+    end
+  end
+
+  assign group_hot = head_any ? start_hot : chosen;
+  assign bit_hot = head_any ? lowest_hot(head_word) : chosen_bit_hot;
 
 endmodule
