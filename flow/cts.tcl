@@ -139,10 +139,14 @@ detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 
 # Setup at the slow corner, then hold at both
+set repair_start [clock seconds]
 if {$repair_setup_passes > 0} {
-  repair_timing -setup -repair_tns $repair_setup_tns -max_passes $repair_setup_passes
+  repair_timing -setup -setup_margin $cts_setup_margin -repair_tns $repair_setup_tns -max_passes $repair_setup_passes
 }
+puts "cts: setup repair took [expr {[clock seconds] - $repair_start}] s"
+set repair_start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin
+puts "cts: hold repair took [expr {[clock seconds] - $repair_start}] s"
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 estimate_parasitics -placement

@@ -33,15 +33,20 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# Repair against the routed estimate
+# Repair against the routed estimate. The resizer reroutes the nets that it changes; the nets of
+# cells that legalization moves are rerouted by the incremental route around it.
+set repair_start [clock seconds]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 if {$repair_setup_passes > 0} {
-  repair_timing -setup -repair_tns $repair_setup_tns -max_passes $repair_setup_passes
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $repair_setup_tns -max_passes $repair_setup_passes
 }
+puts "grt: design and setup repair took [expr {[clock seconds] - $repair_start}] s"
+set repair_start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin
+puts "grt: hold repair took [expr {[clock seconds] - $repair_start}] s"
+global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental -allow_congestion -congestion_report_file build/tre_engine/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 

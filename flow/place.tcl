@@ -28,7 +28,9 @@ detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 
 # Setup repair at the slow corner; hold waits for the clock tree
-repair_timing -setup -repair_tns 10 -max_passes 5
+set repair_start [clock seconds]
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -max_passes $place_setup_passes
+puts "place: setup repair took [expr {[clock seconds] - $repair_start}] s"
 detailed_placement -max_displacement {1500 300}
 optimize_mirroring
 estimate_parasitics -placement

@@ -36,6 +36,11 @@ set bump_pad 16.0
 # Placement
 set place_density 0.62
 set place_threads 8
+# Setup repair at placement aims above zero, because R08 lost 142 ps from placement to extraction
+# (55 ps in the tree, 30 in global routing and 57 at extraction). A repair to 60 ps gave +53.3 ps
+# once legalized (run R15), so the target carries ten more for the legalizer.
+set place_setup_margin 70
+set place_setup_passes 30
 # Hold repair after the tree, after global routing and in the ECO. R08 repaired to 10 ps and kept
 # 2.7 ps after extraction, so 15 ps leaves the 5 ps that chip-level flat timing needs inside the block.
 set hold_margin 15

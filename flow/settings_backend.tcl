@@ -18,11 +18,14 @@ set clock_spread_bucket 50
 set repair_slew_margin 10
 set repair_cap_margin 10
 
-# Setup repair after the tree and after global routing; 0 leaves it out. In run R07 a pass over
-# 3,851 failing endpoints after the tree gave no progress line in 40 minutes, so the backend
-# stages and the ECO keep placement's repair and fix hold only
-set repair_setup_passes 0
-set repair_setup_tns 10
+# Setup repair after the tree and after global routing, each with a margin for the stages still
+# to come (R08 lost 30 ps in global routing and 57 at extraction). In run R07 a pass over 3,851
+# failing endpoints after the tree gave no progress line in 40 minutes; since R15 placement leaves
+# none, so the passes are few and bounded.
+set repair_setup_passes 10
+set repair_setup_tns 100
+set cts_setup_margin 40
+set grt_setup_margin 25
 
 # ECO on the routed database: a few setup passes when no more than the limit of endpoints miss, then
 # hold. Endpoints that hold repair leaves (RSZ-0064) get a delay cell each, up to the limit, where
