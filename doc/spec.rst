@@ -15,8 +15,11 @@ What is seen at the ports and registers, including every rule of the
 arithmetic, is in the tre_engine interface document. This document describes
 how the block is built to meet it, and derives the main sizes and margins.
 The figures below are derived from the limits and, where marked as estimates,
-from the kit's Liberty tables and the macro's typical-only view. The few
-measured figures (cell count and floorplan) name the flow run that made them.
+from the kit's Liberty tables and the macro's typical-only view. Every measured
+figure names the run that made it. The current RTL is R13's (the frozen RTL of
+commit 23f24e0 with the changes listed under Changes since the freeze), so a
+figure from R07, R08 or R11 is on the frozen RTL or its first change, and one
+from R12 is on the RTL before the register copies.
 
 Units and sizes
 ---------------
@@ -168,9 +171,45 @@ Cycle 12 compares them with the drain slot modulo 2^16, or modulo 2^(32 - W)
 when W is above 16, so a grant must stay less than 2^15 slots ahead of the
 drain slot. The interface lists this as an operating limit, and the
 full-width difference of review case S3 is not built. For W = 8 the limit is
-2^23 ticks,
-far beyond the 127-slot horizon, but with W = 0 a 40,000-tick
+2^23 ticks, far beyond the 127-slot horizon, but with W = 0 a 40,000-tick
 interval breaks it and the grant is released at once instead of clamped.
+
+Changes since the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 23f24e0 (run R07). Since then it has changed
+only inside the lanes and the register block and in the wiring between them,
+each time for a group of
+failing setup paths in a placement report, and the ports, registers and edge
+timing of the interface are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 32 34
+
+   * - Change
+     - Paths it was made for
+     - Evidence that behaviour is kept
+   * - The next-send loop of cycle 11 without its rounding add and second shift
+     - R08 ``pacing.next_send``, -225 ps
+     - Yosys induction proof against the frozen unit
+   * - Slot counts raised from the registered slot choice, with the written slot forwarded into the next choice
+     - R11 counts and write position, -117 and -164 ps
+     - Assertions in every cycle of the testbench, and a bounded miter from reset to depth 3 on an earlier version
+   * - The due set's pick and the calendar's drain head and its dead flag held as registers loaded from next-state values
+     - R08 head -320 ps, flags -200 ps, due set -214 ps
+     - Assertions in every cycle, and Yosys proofs of the due set and the calendar's pop side against the frozen units
+   * - The window loop's increment folded into its sum, AND-OR selects in the pacing and the cycle-4 flight pick, grant events from the stage-6 registers
+     - R11 window loop -153 ps, flight -88 ps
+     - Yosys proofs of the pacing, increment and lane units
+   * - Copies of the most heavily loaded loop registers: three more slot-width copies for the pacing, a copy of the stage-5 window for the grant and the pacing, and a flow index copy each for the pending and grant-size reads
+     - R12 slot width -46.8 ps, window loop -40.2 ps, flag read index -26.1 ps
+     - An assertion on each copy in every cycle. No equivalence proof was run.
+
+Each copy differs from its original only where the value is unused (an empty
+stage, or a cycle without a publish), which keeps synthesis from merging the
+two. The first change is R11's RTL, the next three came with R12 and the
+copies with R13.
 
 Per-flow state
 --------------
@@ -289,14 +328,19 @@ gate through its test enable, and every flip-flop without an asynchronous
 reset is a scan flip-flop. The flow stitches 8 chains after global placement:
 chains 0 to 6 take the ``clk`` flip-flops in seven strips of equal count from
 west to east, and chain 7 takes the ``ring_clk`` flip-flops, so no chain
-crosses a clock domain. Each chain runs down the west half of its strip and
-back up the east half, so it starts and ends near its ports on the north edge,
-and no chain ends on a synchronizer's first stage. The scan flip-flop has only
-an inverted output, so each stage inverts. The 59 flip-flops with an
-asynchronous reset (the reset synchronizers and the port registers cleared by
-reset) are not scanned.
+crosses a clock domain. In the build of main at commit f372fe5 (R13's RTL)
+chains 0 to 6 hold 2,499 or 2,500 flip-flops each and chain 7 holds 82, so a
+load takes 2,500 shift cycles, 25 us at 100 MHz. Each chain runs down the west
+half of its strip and back up the east half, so it starts and ends at the
+north edge of its strip, and no chain ends on a synchronizer's first stage.
+The pin placer put ``scan_in`` at the north-east corner and ``scan_out`` near
+the centre of the north edge, so the chains of the outer strips run a long
+wire from their ports. The scan flip-flop has only an inverted output, so each
+stage inverts. The 59 flip-flops with an asynchronous reset (the reset
+synchronizers, the ready outputs and the ring output register) are not
+scanned.
 
-``scan_en`` reaches every scan enable pin (17,394 in the current netlist)
+``scan_en`` reaches every scan enable pin (17,580 in the f372fe5 build)
 through a buffer tree that the placement stage builds after stitching and
 before timing repair. It follows the chains' strips. A root buffer at the
 centre of the strip buffers drives one buffer in each of the seven strips,
@@ -318,23 +362,68 @@ synthesized netlist has 19,957.7 um2, which include 10 x 8.36 x 33.6 =
 2,809 um2 of macros (run R07). The floorplan stage gives a core of
 235.818 x 157.410 um and a die of 240.138 x 161.730 um, which leaves 2.16 um on
 each side between core and die edge. The plan's estimate of about
-152 x 101 um rested on 5,500 um2 of cells and no longer holds.
+152 x 101 um rested on 5,500 um2 of cells and no longer holds. The floorplan
+stage holds this outline for every later netlist. The netlist of main at
+commit f372fe5 (R13's RTL) has 17,776.7 um2 of cells by LEF area, so with the
+macros it fills 55.5% of the core, and its placement fills 60.9% with the taps
+and spare cells (floorplan check).
 
-Data flows west to east. Lane 0 takes the south half and lane 1 the north half.
-Each lane's four state macros stand in a row along its die edge, starting at
-the west core corner, in pairs with their pin edges (west in R0, east in MY)
-facing each other across a 14 um channel that holds the pair's write-back and
-read-data registers. On the south edge the row is window bank 0 at x = 0 to
-8.36 um, bank 1 at 22.36 to 30.72, RTT bank 0 at 44.72 to 53.08 and bank 1 at
-67.08 to 75.44, and the lane's update logic starts 14 um further east. The
-calendar macro stands near x = 100 to 108 um, beside the pop logic. Lane 1
-mirrors this on the north edge. Every macro touches the core edge or leaves at
-least 14 um of rows for taps.
+Data flows west to east. Lane 0 takes the south half and lane 1 the north
+half. Each lane's four state macros stand in a row along its die edge,
+starting at the west core corner, all in MY so that their pins face the
+channel east of each bank, and the calendar macro stands further east in R0
+with its pins facing west, towards the lane. Neighbouring macros are
+16.21 um apart, which leaves 14 um of rows between their 1.08 um halos, so
+every channel row gets taps. The positions below are lower-left corners from
+the floorplan check of the f372fe5 build. They follow from the flow's settings
+alone, since the outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 26 26
+
+   * - Macro
+     - Orientation
+     - x (um)
+     - y, lane 0 and lane 1 (um)
+   * - window bank 0
+     - MY
+     - 2.16 to 10.52
+     - 2.16, 125.28
+   * - window bank 1
+     - MY
+     - 26.73 to 35.09
+     - 2.16, 125.28
+   * - RTT bank 0
+     - MY
+     - 51.30 to 59.66
+     - 2.16, 125.28
+   * - RTT bank 1
+     - MY
+     - 75.87 to 84.23
+     - 2.16, 125.28
+   * - calendar
+     - R0
+     - 112.27 to 120.63
+     - 2.16, 125.28
+
+Lane 0's row touches the south core edge. Lane 1's row stands on the row and
+M4 track grid 0.69 um below the north core edge, a gap that lies inside its
+halo, so no cell and no tap row falls in it. Lane 1 repeats lane 0's
+orientations rather than mirroring them.
 
 The macros are 33.6 um tall and each half of the core is 78.7 um high, so each
 half keeps a band of about 45.1 um between its macro row and the centre line.
-Ack capture and ``ready`` sit in that band within 20 um of the west edge, and
-the release register within 20 um of the east edge.
+The ack pins of each lane are constrained to that band on the west edge, and
+the plan puts ack capture and ``ready`` within 20 um of the west edge and the
+release register within 20 um of the east edge. In the f372fe5 placement the
+release register sits within 17 um of the east edge, and most of the capture
+registers (sequence, echo and flags) within 20 um of the west edge. The
+placer moved the others towards their loads: the flow index bits 7:0 of both
+lanes sit by the flag arrays (x = 71 to 107 um), and lane 0's capture valid
+and some of its echo bits, and the ready register that both lanes share after
+synthesis, at 33 to 53 um. None of their paths is among the failing
+endpoints of that placement.
 
 .. list-table::
    :header-rows: 1
@@ -351,10 +440,12 @@ the release register within 20 um of the east edge.
      - 129
    * - north
      - ``cmd_*``, ``ring_*``, clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 188
+     - 186
    * - south
      - none
      - 0
+
+The pin positions, as placed, are in the tre_engine integration notes.
 
 Spare cells
 -----------
@@ -367,13 +458,15 @@ serve as muxes because the kit has no mux cell. Every second group also holds
 an ``SDFHx1`` (LVT). One ``TIELOx1`` per group ties every input, the scan
 flip-flop's clock, data, scan input and scan enable included, and every output
 is left open, so no logic depends on them and the flip-flop is on no clock
-tree and no chain. The 120 groups make 1,860 cells and 167.1 um2, 0.99% of the
-standard-cell area of the current synthesized netlist (16,915.7 um2 by LEF
-area without the ten macros) and 0.97% of the frozen RTL's 17,148.7 um2.
+tree and no chain. The 120 groups make 1,860 cells and 167.1 um2, 0.94% of the
+standard-cell area of the f372fe5 netlist (17,776.7 um2 by LEF area without
+the ten macros) and 0.97% of the frozen RTL's 17,148.7 um2.
 
 The placement stage places each group on legal sites at its grid point, or in
 the nearest row that has room for it outside the macro halos, before the logic
-is legalized round it. The cells are named ``spare_COLUMN_ROW_CELL_INDEX``,
+is legalized round it. The cells are named by grid column, row, cell and
+index (``spare_00_00_inv_r_1`` is the first RVT inverter of the south-west
+group),
 are fixed (FIRM) and are marked dont_touch, as are their tie nets, so that no
 repair step sizes, buffers, moves or removes them. Their names and sites are
 written to ``build/tre_engine/spare_cells.txt``. The floorplan check counts
@@ -419,11 +512,15 @@ every 16.2 um, and M5 and M6 a pair every 5.4 um. A register file draws
 4.3 mA a rail on 281 um2, so it gets M5 every 1.08 um, M6 every 2.16 um and M7
 every 4.32 um over it.
 
-Sign-off judges the drop only on the routed database. Before that, ``make ir``
+Sign-off judges the drop only on the routed database. On R08's routed
+database (frozen RTL, R08's grid) it read VDD 3.66% and VSS 5.21%, worst at
+lane 1's register files on the north edge, whose M4 rails the 5.4 um M5
+straps crossed only once or twice. Before routing, ``make ir``
 runs OpenROAD's solver on the placed design with M8 and M9 at sign-off's
 0.4 ohm a square, one global activity fitted to 112.96 mW of logic at TT and
 each register file at 3 mW (143 mW in all, an estimate). On the main line's
-clock-tree database (commit f709b95), with its grid replaced, it gives:
+clock-tree database at commit f709b95 (R11's RTL, before the current one),
+with its grid replaced, it gives these estimates:
 
 .. list-table::
    :header-rows: 1
@@ -447,11 +544,55 @@ clock-tree database (commit f709b95), with its grid replaced, it gives:
 
 M5 and the layers below lose no more tracks than before (M5 9.3%).
 
-The clock enters at the north edge centre. One balanced tree serves every
-flip-flop, port registers included, and the macros' ``rclk`` and ``wclk`` pins
-are hung on it after the tree is built. No useful skew is applied to port
-registers, which must sit within 5% of the period or 30 ps of the mean clock
-arrival.
+The clock enters at the north edge centre (``clk`` at x = 120.012 um). One
+balanced tree a clock serves every flip-flop, port registers included, and no
+useful skew is applied to port registers, which must sit within 5% of the
+period or 30 ps of the mean clock arrival. The tree stage builds it in four
+steps:
+
+1. The register files' ``rclk`` and ``wclk`` pins are taken off the clock net,
+   so that the tree builder does not give them a faster tree of their own.
+2. Every clock gate whose registers spread over more than 60 um is cloned
+   once for each 50 um bucket of them, at the bucket's centre, and the clones'
+   shared enable and test-enable nets are buffered at once. In R08 one gate
+   per lane's configuration copies drove leaf nets 190 um wide (170 ps of
+   clock slew at TT against 60), and the clones' unbuffered enables reached
+   877 ps of slew in R11.
+3. The tree is built from ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` (LVT) on
+   M4 to M7, with leaf clusters of at most 14 sinks within 30 um. R08's 20
+   sinks within 40 um gave leaf nets of 62 to 80 ps at TT.
+4. Each register file gets a clock buffer of its own beside it, fed from the
+   net that drives the nearest ungated leaf buffer, so that it arrives with
+   the leaves. Hung on a leaf net itself, it loaded that net to 106 ps in
+   R08.
+
+Hold is then repaired to 15 ps at both corners (see Sizes and margins). The
+clock check reads these figures for ``clk`` at the slow corner, R08's after
+extraction on the frozen RTL and the f372fe5 build's at the tree stage with
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (ps)
+     - R08, extracted
+     - f372fe5, tree stage
+     - Bound
+   * - insertion
+     - 337.3 to 403.8
+     - 319.9 to 393.9
+     - at most 450
+   * - skew
+     - 66.5
+     - 74.0
+     - at most 124
+   * - port registers from the mean
+     - 11.7
+     - 13.4
+     - at most 62
+
+The fast corner and ``ring_clk`` are in the tre_engine integration notes.
 
 Sizes and margins
 -----------------
@@ -496,6 +637,10 @@ input slew and 2.9 fF, setup 40 ps; 29 ps clock to Q at the FF corner).
      - 120 groups of 1.21 um2, and 60 ``SDFHx1`` of 0.36 um2, make 167.1 um2, about 1% of the standard-cell area.
    * - Reset length
      - 6 ``ring_clk`` cycles, 60 ns, 49 ``clk`` cycles (see Clocks, resets and modes).
+   * - Register file derate
+     - The macro has a typical view only, so its cell delays carry 0.90 early and 1.10 late in both mode SDCs, twice the cells' 5%. Every figure through a macro is an estimate.
+   * - Hold repair margin
+     - R08 repaired hold to 10 ps and kept +2.7 ps after extraction, so 7.3 ps went to routing and extraction. Repair to 15 ps then leaves about 7.7 ps, above the 5 ps kept inside the block for chip-level flat timing.
 
 The plan put the block at about 34,000 logic cells, and the requirements
 estimate 45,000 to 55,000 cells. The trial synthesis (the flow's synthesis
@@ -503,8 +648,40 @@ run on the first netlist, slow corner) gave 131,500 cells with 16,500
 flip-flops, and 18,390 um2 of which 2,809 um2 are macros, well above both
 figures. The flag array alone is about
 19,500 cells in each lane, the calendar about 6,800 and the due set about
-5,000. ``LANES`` stays 2 for the reasons given under Units and sizes, and the
-floorplan above is sized from this netlist.
+5,000. ``LANES`` stays 2 for the reasons given under Units and sizes. The
+planned size was corrected to 150,000 cells at RTL freeze, of which the
+synthesized netlist may hold 1.5 times, and the floorplan above is sized from
+the frozen RTL's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Netlist
+     - Cells
+     - Area with macros (um2)
+     - Run
+   * - frozen RTL
+     - 145,176
+     - 19,957.7
+     - R07, R08
+   * - frozen RTL with the pacing change
+     - 142,739
+     - 19,667.6
+     - R11
+   * - registered search results
+     - 148,860
+     - 20,388.3
+     - R12
+   * - register copies (current RTL)
+     - 150,170
+     - 20,528.6
+     - R13, main at f372fe5
+
+Cells are the synthesis report's, and areas are as each run recorded them.
+The synthesis report of the f372fe5 build counts the ten macros at 2,751.9 um2
+of Liberty area, and its floorplan stage at 2,809.0 um2 by LEF (20,585.7 um2
+in all), so areas taken from different reports differ by up to 57 um2.
 
 Throughput
 ----------
@@ -515,6 +692,11 @@ pop takes an ack slot. The merge releases one descriptor per cycle while any
 lane head waits, so the release rate is 805.66 M/s while due flows wait. A
 regrant pass needs a cycle in which the lane's port delivers no ack, so under
 an ack in every cycle the regrant passes wait. This is a known weakness.
+
+The bench measures 805.67 M acks/s for the slower lane, 805.67 M releases/s
+while due flows wait and a latency of 16 cycles, on the frozen RTL (R08) and
+on R12's RTL. On the current RTL (R13) the bench passes with its goals, and
+the record gives no separate figures.
 
 Known weaknesses
 ----------------
