@@ -20,7 +20,10 @@ Ports
 
 All outputs come straight from flip-flops and all data inputs go straight into
 port registers. Edge budgets are those of the signoff limits (Fluorspar-TRE
-Block Implementation Specification, Clocks, modes, interfaces).
+Block Implementation Specification, Clocks, modes, interfaces), and the
+tre_engine integration notes give them by mode with the pin positions. The
+ports below are those of ``rtl/tre_engine.sv`` as built, unchanged since the
+RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +62,8 @@ Block Implementation Specification, Clocks, modes, interfaces).
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - ``clk``
-     - Scan chains, stitched by the flow; ``scan_out`` is 0 in RTL
+     - ``clk``, bit 7 ``ring_clk``
+     - Scan chains, stitched by the flow. Chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``. ``scan_out`` is 0 in the RTL.
    * - ``ack0_valid``, ``ack0_ready``
      - in, out
      - 1
