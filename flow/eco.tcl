@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_constraints constraints/tre_engine.flow.sdc
 set_propagated_clock [all_clocks]
 source build/tech/platform/asap7/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
