@@ -75,7 +75,7 @@ grt: cts
 
 route: grt
 	$(STAGE) route --log $(BUILD)/route.log \
-	  --inputs flow/route.tcl $(BACKEND) $(BUILD)/6a_grt.odb \
+	  --inputs flow/route.tcl flow/settings_route.tcl $(BACKEND) $(BUILD)/6a_grt.odb \
 	  --outputs $(BUILD)/6b_route.odb -- $(OPENROAD) -threads 8 flow/route.tcl
 
 # Sizing and buffering on the routed database, then a reroute of what changed. The time limit stops a
@@ -83,7 +83,7 @@ route: grt
 ECO_TIME_LIMIT := 3h
 eco: route
 	$(STAGE) eco --log $(BUILD)/eco.log \
-	  --inputs flow/eco.tcl flow/extract_spef.tcl $(BACKEND) $(BUILD)/6b_route.odb $(FLOW_SDC) \
+	  --inputs flow/eco.tcl flow/extract_spef.tcl flow/settings_route.tcl $(BACKEND) $(BUILD)/6b_route.odb $(FLOW_SDC) \
 	  --outputs $(BUILD)/6c_eco.odb -- timeout $(ECO_TIME_LIMIT) $(OPENROAD) -threads 8 flow/eco.tcl
 
 # The ECO's reading and analysis on the global route, without changes

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database: sizing and buffering, then a reroute of what changed
 source flow/settings.tcl
 source flow/settings_backend.tcl
+source flow/settings_route.tcl
 source flow/checks.tcl
 set_thread_count $route_threads
 

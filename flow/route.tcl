@@ -1,6 +1,7 @@
 # Detailed routing on the global route's guides
 source flow/settings.tcl
 source flow/settings_backend.tcl
+source flow/settings_route.tcl
 source flow/checks.tcl
 set_thread_count $route_threads
 
