@@ -195,6 +195,7 @@ report_design_area
 
 # The database goes out ahead of the checks, so that a failed check can be read in it
 write_db build/tre_engine/6c_eco.odb
+write_verilog build/tre_engine/6c_eco.v
 if {![design_is_routed]} { fail "nets left unrouted after the ECO" }
 
 define_process_corner -ext_model_index 0 X

@@ -16,4 +16,5 @@ check_antennas -report_file build/tre_engine/route_antennas.rpt
 report_design_area
 
 write_db build/tre_engine/6b_route.odb
+write_verilog build/tre_engine/6b_route.v
 if {![design_is_routed]} { fail "nets left unrouted" }

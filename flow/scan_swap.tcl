@@ -48,3 +48,4 @@ global_connect
 check_supplies 0
 
 write_db build/tre_engine/3_scan.odb
+write_verilog build/tre_engine/3_scan.v

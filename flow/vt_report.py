@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count cell instances by threshold-voltage flavour and fail on any SLVT cell."""
+"""Count cell instances and their area by threshold-voltage flavour and fail on any SLVT cell."""
 
 import argparse
 import re
@@ -44,6 +44,22 @@ def def_instances(text):
     return [(master, name) for name, master in found]
 
 
+def lef_areas(paths):
+    """Area in um2 of every MACRO in the LEF files."""
+    areas = {}
+    for name in paths:
+        path = Path(name)
+        if not path.is_file():
+            sys.exit(f"vt_report: {path} not found")
+        text = path.read_text(errors="replace")
+        for master, width, height in re.findall(r"^MACRO\s+(\S+)\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;",
+                                               text, flags=re.S | re.M):
+            areas[master] = float(width) * float(height)
+    if not areas:
+        sys.exit("vt_report: no MACRO with a SIZE in " + " ".join(paths))
+    return areas
+
+
 def classify(master):
     match = CELL.search(master)
     if match:
@@ -53,13 +69,8 @@ def classify(master):
     return "other"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist", help="structural Verilog or DEF")
-    parser.add_argument("--list", type=int, default=20, help="SLVT instances to print")
-    args = parser.parse_args()
-
-    path = Path(args.netlist)
+def report(path, areas, listed):
+    """Print one netlist's table; return its SLVT count, or exit when it can't be read."""
     if not path.is_file():
         sys.exit(f"vt_report: {path} not found")
     text = path.read_text(errors="replace")
@@ -69,23 +80,53 @@ def main():
 
     counts = Counter(classify(master) for master, _ in instances)
     total = sum(counts.values())
+    area = Counter()
+    if areas is not None:
+        unknown = sorted({master for master, _ in instances if master not in areas})
+        if unknown:
+            sys.exit(f"vt_report: {path}: no LEF area for {len(unknown)} masters, such as {unknown[0]}")
+        for master, _ in instances:
+            area[classify(master)] += areas[master]
+    total_area = sum(area.values())
+
     print(f"Vt report of {path}")
-    print(f"{'flavour':<8} {'instances':>10} {'share':>7}")
+    heading = f"{'flavour':<8} {'instances':>10} {'share':>7}"
+    print(heading + (f" {'area_um2':>12} {'share':>7}" if areas is not None else ""))
     for flavour in ("LVT", "RVT", "SLVT", "SRAM", "macro", "other"):
-        print(f"{flavour:<8} {counts[flavour]:>10} {100.0 * counts[flavour] / total:>6.1f}%")
-    print(f"{'total':<8} {total:>10}")
+        line = f"{flavour:<8} {counts[flavour]:>10} {100.0 * counts[flavour] / total:>6.1f}%"
+        if areas is not None:
+            line += f" {area[flavour]:>12.3f} {100.0 * area[flavour] / total_area:>6.1f}%"
+        print(line)
+    print(f"{'total':<8} {total:>10}" + (f" {'':>7} {total_area:>12.3f}" if areas is not None else ""))
 
     others = sorted({master for master, _ in instances if classify(master) == "other"})
     if others:
         print("other masters: " + " ".join(others))
 
     slvt = [(master, name) for master, name in instances if classify(master) == "SLVT"]
-    if slvt:
-        for master, name in slvt[: args.list]:
-            print(f"SLVT instance {name} ({master})")
-        print(f"VT FAIL: {len(slvt)} SLVT instances")
+    for master, name in slvt[:listed]:
+        print(f"SLVT instance {name} ({master})")
+    return len(slvt)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlists", nargs="+", help="structural Verilog or DEF, one per stage")
+    parser.add_argument("--lef", action="append", help="LEF with the cells' sizes, for the area columns")
+    parser.add_argument("--list", type=int, default=20, help="SLVT instances to print")
+    args = parser.parse_args()
+
+    areas = lef_areas(args.lef) if args.lef else None
+    failed = []
+    for name in args.netlists:
+        slvt = report(Path(name), areas, args.list)
+        if slvt:
+            failed.append(f"{slvt} in {name}")
+        print()
+    if failed:
+        print(f"VT FAIL: SLVT instances, {', '.join(failed)}")
         return 1
-    print("VT PASS: no SLVT instance")
+    print(f"VT PASS: no SLVT instance in {len(args.netlists)} netlists")
     return 0
 
 
