@@ -1,4 +1,4 @@
-# tre_engine: technology set-up, synthesis, floorplan, power grid, scan swap, placement, routing and the ECO
+# tre_engine: technology set-up, synthesis, floorplan, power grid, scan swap, placement, routing, the ECO and the views
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
@@ -15,7 +15,7 @@ TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run final gds power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run final gds views check-views power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
 
 all: gds
 
@@ -42,7 +42,7 @@ pdn: floorplan
 scan: pdn
 	$(STAGE) scan --log $(BUILD)/scan.log \
 	  --inputs flow/scan_swap.tcl $(COMMON) $(BUILD)/2_pdn.odb \
-	  --outputs $(BUILD)/3_scan.odb -- $(OPENROAD) -threads 4 flow/scan_swap.tcl
+	  --outputs $(BUILD)/3_scan.odb $(BUILD)/3_scan.v -- $(OPENROAD) -threads 4 flow/scan_swap.tcl
 
 gplace: scan
 	$(STAGE) gplace --log $(BUILD)/gplace.log \
@@ -76,7 +76,7 @@ grt: cts
 route: grt
 	$(STAGE) route --log $(BUILD)/route.log \
 	  --inputs flow/route.tcl $(BACKEND) $(BUILD)/6a_grt.odb \
-	  --outputs $(BUILD)/6b_route.odb -- $(OPENROAD) -threads 8 flow/route.tcl
+	  --outputs $(BUILD)/6b_route.odb $(BUILD)/6b_route.v -- $(OPENROAD) -threads 8 flow/route.tcl
 
 # Sizing and buffering on the routed database, then a reroute of what changed. The time limit stops a
 # setup repair that makes no progress, as one after the tree did for 40 minutes in run R07.
@@ -84,7 +84,7 @@ ECO_TIME_LIMIT := 3h
 eco: route
 	$(STAGE) eco --log $(BUILD)/eco.log \
 	  --inputs flow/eco.tcl flow/extract_spef.tcl $(BACKEND) $(BUILD)/6b_route.odb $(FLOW_SDC) \
-	  --outputs $(BUILD)/6c_eco.odb -- timeout $(ECO_TIME_LIMIT) $(OPENROAD) -threads 8 flow/eco.tcl
+	  --outputs $(BUILD)/6c_eco.odb $(BUILD)/6c_eco.v -- timeout $(ECO_TIME_LIMIT) $(OPENROAD) -threads 8 flow/eco.tcl
 
 # The ECO's reading and analysis on the global route, without changes
 eco-dry-run: grt
@@ -101,6 +101,52 @@ gds: final
 	$(STAGE) gds --log $(BUILD)/gds.log \
 	  --inputs flow/gds.sh $(BUILD)/final.def $(TECH) \
 	  --outputs $(BUILD)/final.gds -- flow/gds.sh
+
+# Hand-off views from one database of the flow, the final one unless VIEWS_SOURCE names another stage
+# (5_cts, say, before the final database exists). VIEWS_STAGES are the netlists of the Vt report.
+VIEWS_SOURCE ?= final
+VIEWS_STAGES ?= synth 3_scan 4b_stitch 4_place 5_cts 6b_route 6c_eco final
+VIEWS_MODELS := func:SS func:TT func:FF shift:SS
+VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
+VIEWS_ENV := TRE_VIEWS_SOURCE=$(VIEWS_SOURCE) TRE_VIEWS=$(VIEWS) TRE_VIEWS_WORK=$(VIEWS_WORK)
+PYTHON_EXE ?= /opt/eda/bin/python3
+CELL_LEFS := build/tech/lef/asap7sc7p5t_28_L_1x_220121a.lef build/tech/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  build/tech/lef/fakeregfile_128x64.lef
+
+views: $(if $(filter final,$(VIEWS_SOURCE)),gds,tech)
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	env $(VIEWS_ENV) $(OPENROAD) -threads 4 flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/views.log
+	$(if $(filter final,$(VIEWS_SOURCE)),,TRE_GDS_SOURCE=$(VIEWS_SOURCE) flow/gds.sh)
+	cp $(BUILD)/$(VIEWS_SOURCE).gds $(VIEWS)/tre_engine.gds
+	$(PYTHON_EXE) flow/gds_cells.py $(VIEWS)/tre_engine.gds --report $(VIEWS)/tre_engine_gds_cells.txt
+	for mode in func shift; do \
+	  python3 flow/model_sdc.py constraints/tre_engine.$$mode.sdc --out $(VIEWS_WORK)/model.$$mode.sdc \
+	    --drivers $(VIEWS_WORK)/model.$$mode.drivers.sdc || exit 1; \
+	done
+	for model in $(VIEWS_MODELS); do \
+	  env $(VIEWS_ENV) TRE_VIEWS_MODE=$${model%:*} TRE_VIEWS_CORNER=$${model#*:} \
+	    $(OPENROAD) -threads 4 flow/timing_model.tcl 2>&1 | tee $(VIEWS_WORK)/model.$${model/:/.}.log || exit 1; \
+	done
+	cp $(SDC) $(VIEWS)/
+	python3 flow/vt_report.py $(patsubst %,$(BUILD)/%.v,$(VIEWS_STAGES)) $(addprefix --lef ,$(CELL_LEFS)) \
+	  | tee $(VIEWS)/tre_engine_vt.txt
+	ls -l $(VIEWS)
+
+# The views read back: the abstract against the netlist and layout, each timing model against the
+# block's own timing at its corner, and a wrapper that holds the block by its views alone
+check-views:
+	for model in $(VIEWS_MODELS); do \
+	  mode=$${model%:*}; corner=$${model#*:}; \
+	  env $(VIEWS_ENV) TRE_VIEWS_MODE=$$mode TRE_VIEWS_CORNER=$$corner TRE_VIEWS_REPORT=$(VIEWS_WORK)/block.$$mode.$$corner.txt \
+	    $(OPENROAD) -threads 4 flow/check_views.tcl 2>&1 | tee $(VIEWS_WORK)/block.$$mode.$$corner.log || exit 1; \
+	  env $(VIEWS_ENV) TRE_VIEWS_MODE=$$mode TRE_VIEWS_CORNER=$$corner \
+	    TRE_VIEWS_REPORT=$(VIEWS_WORK)/chip.$$mode.$$corner.txt \
+	    $(OPENROAD) -threads 4 flow/check_views_chip.tcl 2>&1 | tee $(VIEWS_WORK)/chip.$$mode.$$corner.log || exit 1; \
+	done
+	python3 flow/check_views.py --views $(VIEWS) --work $(VIEWS_WORK) --def $(BUILD)/$(VIEWS_SOURCE).def \
+	  | tee $(VIEWS_WORK)/check_views.txt
 
 power-sources: final
 	python3 flow/power_sources.py $(BUILD)/final.def --out signoff/power_sources.toml --check

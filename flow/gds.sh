@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Stream the final DEF to GDS with the platform's layer map; the register files stay empty abstracts
+# Stream a DEF of the flow (the final one by default) to GDS with the platform's layer map; the register files stay empty abstracts
 set -euo pipefail
 
 build=$PWD/build/tre_engine
+source=${TRE_GDS_SOURCE:-final}
 tech=$PWD/build/tech
 platform=$tech/platform/asap7
 
@@ -14,15 +15,15 @@ platform=$tech/platform/asap7
   --reference-dir "$build"
 
 GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tre_engine \
-  -rd in_def="$build/final.def" \
+  -rd in_def="$build/$source.def" \
   -rd in_files="$tech/gds/asap7sc7p5t_28_L_220121a.gds $tech/gds/asap7sc7p5t_28_R_220121a.gds" \
-  -rd seal_file="" -rd out_file="$build/final.gds" \
+  -rd seal_file="" -rd out_file="$build/$source.gds" \
   -rd tech_file="$build/klayout.lyt" -rd layer_map="" \
-  -r "$FLOW_HOME/util/def2stream.py" 2>&1 | tee "$build/gds_stream.log"
+  -r "$FLOW_HOME/util/def2stream.py" 2>&1 | tee "$build/${source}_gds_stream.log"
 
 # Every via and cell of the DEF must come through
-if grep -i "error\|could not\|not found" "$build/gds_stream.log"; then
+if grep -i "error\|could not\|not found" "$build/${source}_gds_stream.log"; then
   echo "gds: the stream reports missing views" >&2
   exit 1
 fi
-ls -l "$build/final.gds"
+ls -l "$build/$source.gds"

@@ -4,6 +4,7 @@ set_thread_count 4
 
 set source $::env(TRE_VIEWS_SOURCE)
 set views $::env(TRE_VIEWS)
+set work $::env(TRE_VIEWS_WORK)
 set mode $::env(TRE_VIEWS_MODE)
 set corner $::env(TRE_VIEWS_CORNER)
 read_db build/tre_engine/$source.odb
@@ -22,7 +23,7 @@ if {![file exists $spef]} { fail "no parasitics in $views" }
 read_spef -corner $corner $spef
 
 set ::clock_tree_built 1
-read_constraints build/tre_engine/views_work/model.$mode.sdc
+read_constraints $work/model.$mode.sdc
 set_propagated_clock [all_clocks]
 
 set name tre_engine_${mode}_[string tolower $corner]

@@ -10,8 +10,8 @@ file mkdir $views
 read_db build/tre_engine/$source.odb
 set block [ord::get_db_block]
 
-# The GDS is streamed from a DEF beside the database
-if {![file exists build/tre_engine/$source.def]} {
+# The GDS is streamed from a DEF beside the database, which the final stage writes itself
+if {$source ne "final"} {
   write_def build/tre_engine/$source.def
 }
 

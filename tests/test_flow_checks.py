@@ -194,6 +194,19 @@ def clock_check(folder, layout, parasitics="estimate"):
         ["openroad", "-no_init", "-exit", "-threads", "4", "flow/clock_check.tcl"]
 
 
+def views_chip(case, report):
+    """The views check's wrapper session on one case of tests/cases/make_views_cases.py."""
+    environment = {"TRE_VIEWS": f"{case}/views", "TRE_VIEWS_WORK": f"{case}/work", "TRE_VIEWS_MODE": "func",
+                   "TRE_VIEWS_CORNER": "SS", "TRE_VIEWS_REPORT": f"{case}/work/{report}"}
+    return ["env"] + [f"{key}={value}" for key, value in environment.items()] + \
+        ["openroad", "-no_init", "-exit", "flow/check_views_chip.tcl"]
+
+
+def views_check(case, models="func:SS"):
+    return [sys.executable, "flow/check_views.py", "--views", f"{case}/views", "--work", f"{case}/work",
+            "--def", f"{case}/tre_engine.def", "--models", models]
+
+
 def power_sources(def_file, out, check=False):
     return [sys.executable, "flow/power_sources.py", def_file, "--out", out] + (["--check"] if check else [])
 
@@ -257,4 +270,40 @@ with tempfile.TemporaryDirectory() as folder:
                   power_sources("tests/cases/power_pins_moved.def", sources, check=True), 1, "is not the one")
     failed += run("power sources reject a DEF without M9 supply pins",
                   power_sources("tests/cases/power_pins_m8.def", f"{folder}/m8.toml"), 1, "no M9 pin on VDD")
+    # Hand-off views: a good set of tre_engine's ports and its faulty variants
+    views = f"{folder}/views"
+    prepared = True
+    steps = [[sys.executable, "tests/cases/make_views_cases.py", "views", views]]
+    for case in ("good", "bad_liberty", "bad_missing"):
+        steps.append([sys.executable, "flow/model_sdc.py", "constraints/tre_engine.func.sdc",
+                      "--out", f"{views}/{case}/work/model.func.sdc", "--drivers", f"{views}/{case}/work/model.func.drivers.sdc"])
+    steps += [views_chip(f"{views}/good", "chip.func.SS.txt"), views_chip(f"{views}/bad_liberty", "chip.func.SS.txt"),
+              [sys.executable, "tests/cases/make_views_cases.py", "block", views]]
+    for step in steps:
+        result = subprocess.run(step, capture_output=True, text=True, timeout=120)
+        if result.returncode:
+            print(f"FAIL: views cases not prepared at {' '.join(step[:4])}\n{result.stdout}{result.stderr}")
+            failed += 1
+            prepared = False
+            break
+    if prepared:
+        failed += run("views check passes a consistent set", views_check(f"{views}/good"), 0, "VIEWS PASS")
+        failed += run("views check rejects a model arc changed by 100 ps", views_check(f"{views}/bad_liberty"), 1,
+                      "ack0_data[5] setup")
+        failed += run("views check rejects the wrapper's slack on a changed model arc",
+                      views_check(f"{views}/bad_liberty"), 1, "ack0_data[5] max slack")
+        failed += run("views check rejects a pin moved to another edge", views_check(f"{views}/bad_edge"), 1,
+                      "pin rel_valid at (200.000, 161.646) is on edge north, planned east")
+        failed += run("views check rejects a pin moved along its edge", views_check(f"{views}/bad_shift"), 1,
+                      "pin ack1_data[3] in the abstract differs from the layout")
+        failed += run("views check rejects a port left out of the abstract", views_check(f"{views}/bad_missing"), 1,
+                      "port cmd_ready of the netlist has no pin in the abstract")
+        failed += run("wrapper session rejects a model pin that the abstract lacks",
+                      views_chip(f"{views}/bad_missing", "chip_bad.txt"), 1, "model pin cmd_ready is not in the abstract")
+        failed += run("views check rejects supply pins on M8", views_check(f"{views}/bad_supply"), 1,
+                      "supply pin VDD on M8")
+        failed += run("views check fails on a cut-off line of the block's timing", views_check(f"{views}/bad_report"), 1,
+                      "unparsed line")
+        failed += run("views check fails on a missing timing model", views_check(f"{views}/good", "func:TT"), 1,
+                      "tre_engine_func_tt.lib not found")
 sys.exit(1 if failed else 0)

@@ -1,0 +1,150 @@
+# The block's own port timing at one corner and mode, for the check of its timing model
+source flow/checks.tcl
+set_thread_count 4
+
+set source $::env(TRE_VIEWS_SOURCE)
+set views $::env(TRE_VIEWS)
+set work $::env(TRE_VIEWS_WORK)
+set mode $::env(TRE_VIEWS_MODE)
+set corner $::env(TRE_VIEWS_CORNER)
+set report $::env(TRE_VIEWS_REPORT)
+read_db build/tre_engine/$source.odb
+
+define_corners $corner
+foreach lib [lsort [glob build/tech/lib/asap7sc7p5t_*VT_${corner}_nldm_*.lib]] {
+  read_liberty -corner $corner $lib
+}
+read_liberty -corner $corner build/tech/lib/fakeregfile_128x64.lib
+set spef [expr {[file exists $views/tre_engine.spef] ? "$views/tre_engine.spef" : "$views/tre_engine.estimate.spef"}]
+if {![file exists $spef]} { fail "no parasitics in $views" }
+read_spef -corner $corner $spef
+
+# The model's own constraints first, without drivers. write_timing_model leaves the SDC's derates
+# out, so the model's figures are compared at nominal delay: each derate of the SDC is repeated at 1.
+set ::clock_tree_built 1
+read_constraints $work/model.$mode.sdc
+set_propagated_clock [all_clocks]
+set derates [lsearch -all -inline -regexp [split [read [set handle [open $work/model.$mode.sdc]]] "\n"] {^\s*set_timing_derate\s}]
+close $handle
+if {![llength $derates]} { fail "no set_timing_derate in $work/model.$mode.sdc" }
+foreach line $derates {
+  if {![regsub {(-early|-late)\s+[0-9.]+} $line {\1 1.0} nominal]} { fail "derate without -early or -late: $line" }
+  eval $nominal
+}
+
+# Worst path of one kind from or to a port, as JSON
+proc worst_path {side direction port} {
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  sta::redirect_string_begin
+  report_checks $option $port -path_delay $side -format json -digits 6
+  set text [sta::redirect_string_end]
+  if {![regexp {"slack":} $text]} { return {} }
+  return $text
+}
+
+proc json_number {text key} {
+  if {![regexp "\"$key\": (\[-0-9.e+\]+)" $text -> value]} { fail "no $key in a path report" }
+  return [expr {$value * 1e12}]
+}
+
+# Arrival of the first point of the data path and of the last point of the clock path
+proc path_ends {text} {
+  regexp {"source_path": \[\s*\{[^\}]*?"arrival": ([-0-9.e+]+)} $text -> start
+  set clock_path [lindex [regexp -inline {"target_clock_path": \[.*?\]} $text] 0]
+  set capture 0.0
+  foreach {match value} [regexp -all -inline {"arrival": ([-0-9.e+]+)} $clock_path] { set capture $value }
+  return [list [expr {$start * 1e12}] [expr {$capture * 1e12}]]
+}
+
+proc clock_of {text key} {
+  if {[regexp "\"$key\": \"(\[^\"\]+)\"" $text -> clock]} { return $clock }
+  return "-"
+}
+
+# Figures in the model's terms (ps from the clock pin's edge): an input's setup and hold against the
+# block's clock pin, an output's clock to output
+set figures {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {[llength [get_clocks -quiet $name]]} continue
+  set direction [get_property $port direction]
+  set row [list $name $direction]
+  if {$direction eq "input"} {
+    set clock "-"
+    foreach side {max min} {
+      set text [worst_path $side $direction $port]
+      if {$text eq ""} {
+        lappend row "-"
+        continue
+      }
+      set clock [clock_of $text target_clock]
+      lassign [path_ends $text] start capture
+      set data [expr {[json_number $text data_arrival_time] - $start}]
+      set margin [json_number $text margin]
+      set crpr [json_number $text crpr]
+      if {$side eq "max"} {
+        lappend row [format %.3f [expr {$data + $margin - $capture - $crpr}]]
+      } else {
+        lappend row [format %.3f [expr {$capture + $margin - $data + $crpr}]]
+      }
+    }
+  } else {
+    set clock "-"
+    foreach side {max min} {
+      set text [worst_path $side $direction $port]
+      if {$text eq ""} {
+        lappend row "-"
+        continue
+      }
+      set clock [clock_of $text source_clock]
+      lappend row [format %.3f [json_number $text data_arrival_time]]
+    }
+  }
+  dict set figures $name [linsert $row 2 $clock]
+}
+
+# Clock arrival at the SDC's reference register, late in max paths and early in min paths, read from
+# the input delay line of one timed input of each clock
+set out [open $report w]
+puts $out "# $source $mode $corner [file tail $spef]"
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set reference {}
+  dict for {name row} $figures {
+    if {[lindex $row 1] ne "input" || [lindex $row 2] ne $clock_name || [lindex $row 3] eq "-" || [lindex $row 4] eq "-"} continue
+    foreach side {min max} {
+      sta::redirect_string_begin
+      report_checks -from [get_ports $name] -path_delay $side -format full -digits 3
+      set text [sta::redirect_string_end]
+      if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+input external delay} $text -> delay time]} {
+        fail "no input external delay in the $side path from $name"
+      }
+      lappend reference [format %.3f [expr {$time - $delay}]]
+    }
+    break
+  }
+  if {[llength $reference] != 2} { fail "no timed input of clock $clock_name" }
+  puts $out "clock $clock_name [get_property $clock period] [format %.3f [mean_clock_arrival $clock_name]] [join $reference]"
+}
+
+# Budget slacks with the drivers of the signed-off SDC, which the model leaves out, first at nominal
+# delay and then with the SDC's derates as signed off
+proc slacks {figures} {
+  dict for {name row} $figures {
+    foreach side {max min} {
+      set slack [get_property [get_ports $name] slack_$side]
+      dict lappend figures $name [expr {$slack eq "INF" || abs($slack) > 1e29 ? "-" : [format %.3f $slack]}]
+    }
+  }
+  return $figures
+}
+source $work/model.$mode.drivers.sdc
+set figures [slacks $figures]
+foreach line $derates { eval $line }
+set figures [slacks $figures]
+puts $out "# port direction clock figure_max figure_min nominal_slack_max nominal_slack_min slack_max slack_min"
+dict for {name row} $figures {
+  puts $out "port [join $row]"
+}
+close $out
+puts "check_views: block timing of $source, $mode at $corner, written to $report"

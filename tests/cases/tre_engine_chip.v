@@ -1,0 +1,56 @@
+// Chip-level wrapper that places tre_engine by its abstract and timing model alone
+module tre_engine_chip (
+  input clk,
+  input ring_clk,
+  input rst_n,
+  input ring_rst_n,
+  input scan_en,
+  input test_mode,
+  input [7:0] scan_in,
+  output [7:0] scan_out,
+  input ack0_valid,
+  output ack0_ready,
+  input [95:0] ack0_data,
+  input ack1_valid,
+  output ack1_ready,
+  input [95:0] ack1_data,
+  output rel_valid,
+  output [95:0] rel_data,
+  input [31:0] timebase,
+  input cmd_valid,
+  output cmd_ready,
+  input [63:0] cmd_data,
+  input ring_in_valid,
+  input [47:0] ring_in_data,
+  output ring_out_valid,
+  output [47:0] ring_out_data
+);
+
+  tre_engine engine (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ack0_valid(ack0_valid),
+    .ack0_ready(ack0_ready),
+    .ack0_data(ack0_data),
+    .ack1_valid(ack1_valid),
+    .ack1_ready(ack1_ready),
+    .ack1_data(ack1_data),
+    .rel_valid(rel_valid),
+    .rel_data(rel_data),
+    .timebase(timebase),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+endmodule
