@@ -10,30 +10,124 @@ specification.
 Hand-off views
 --------------
 
-The hand-off is the GDS, the final netlist, extracted parasitics, a timing
-model at each corner, the abstract LEF and the Vt report. They are built by
-``make`` from the committed scripts. At the time of writing the flow ends at
-placement, so only the synthesized netlist and the placed database exist, and
-none of the views below is released yet.
+The hand-off views are built by ``make views`` from the final routed
+database that ``make gds`` leaves in ``build/tre_engine`` (``final.odb``,
+``final.def`` and ``final.gds``), and are written to
+``build/tre_engine/views``. ``make check-views`` then reads them back. Every
+file comes from a committed script, so nothing in the folder is edited by hand.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 26 14 60
 
-   * - View
+   * - File
+     - Corner, mode
      - Content
-   * - GDS
-     - Streamed with the platform's layer map, standard cells as instances, the macros as the kit's abstracts
-   * - Netlist
-     - Flat Verilog after the last ECO, with scan inserted
-   * - Parasitics
-     - SPEF from the final routed database
-   * - Timing model
-     - Liberty at SS, TT and FF, each written in a session with that corner alone
-   * - LEF
-     - Abstract with pins on M4 and M5 at the edges below, supply pins on M9, obstructions on M1 to M7
-   * - Vt report
-     - Instances by threshold flavour in the final netlist; it fails on any SLVT instance
+   * - ``tre_engine.gds``
+     - all
+     - The merged layout, standard cells from the kit's GDS. The ten ``fakeregfile_128x64`` cells are empty, because the kit has no layout for them, and the chip must merge its own in their place.
+   * - ``tre_engine_gds_cells.txt``
+     - all
+     - Every cell that the GDS references, with its instance count and whether it has a layout
+   * - ``tre_engine.lef``
+     - all
+     - Abstract: the outline, the signal pins on M4 (west and east edges) and M5 (north edge), ``VDD`` and ``VSS`` on M9, M1 to M7 obstructed over the core, and M8 and M9 over the whole block
+   * - ``tre_engine_func_ss.lib``, ``tre_engine_func_tt.lib``, ``tre_engine_func_ff.lib``
+     - SS, TT, FF, ``func``
+     - Liberty timing model of the block at that corner
+   * - ``tre_engine_shift_ss.lib``
+     - SS, ``shift``
+     - Liberty timing model in scan shift
+   * - ``tre_engine.v``
+     - all
+     - Netlist without the physical cells (taps, fill, decaps and the spare cells with their tie cells)
+   * - ``tre_engine_physical.v``
+     - all
+     - Netlist with every cell and the supply connections
+   * - ``tre_engine.spef``
+     - all
+     - Parasitics extracted with the flow's one rule set, which serves every corner
+   * - ``tre_engine.func.sdc``, ``tre_engine.shift.sdc``
+     - ``func``, ``shift``
+     - The mode constraints as signed off. They source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``.
+   * - ``tre_engine_vt.txt``
+     - all
+     - Instance count and area of each Vt class in the netlist of every stage (synthesis, scan swap, stitching, placement, clock tree, routing, ECO, final), which fails on any SLVT cell
+
+``make views VIEWS_SOURCE=5_cts`` builds the same set from an earlier
+database while the final one does not exist. The GDS is then streamed from
+that stage's DEF, and since the database is not routed its parasitics are the
+placement estimate, written as ``tre_engine.estimate.spef`` so that they are
+never taken for an extraction. ``VIEWS_STAGES`` names the netlists that the Vt
+report covers, and a stage netlist that is missing fails it.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in an OpenROAD session that
+has only its own corner loaded, because with several corners loaded the fast
+model takes the slow corner's clock to output. The session reads the
+parasitics of the views and an SDC that ``flow/model_sdc.py`` derives from
+the mode SDC at build time by leaving out ``set_driving_cell``, since
+``write_timing_model`` would otherwise count the clock port's driving cell
+into every arc.
+
+A model states, for each input, a setup and a hold time against ``clk`` or
+``ring_clk`` at the block pin, and for each output one clock to output as a
+table over the load. ``clk`` and ``ring_clk`` carry the shortest and longest
+insertion delay to the block's registers. The budgets of the specification
+count from the mean register arrival, so the chip must balance its tree to
+that mean, which ``make check-views`` prints for each corner.
+
+The models have these limits, and the chip must allow for them:
+
+* The delays are nominal. ``write_timing_model`` leaves out the SDC's 5%
+  derates, so a chip that times the models alone reads every port better
+  than the block's own signed-off timing. The block meets its budgets with
+  the derates, and the chip should hold its own side of the budgets above
+  rather than count on the model's margin.
+* The setup and hold times are single values taken at an ideal input edge.
+  The slower edge of a real driver (``BUFx2`` in the budgets) makes the
+  block's input buffer slower than the model says.
+* One clock to output serves both the longest and the shortest path. Hold at
+  the chip's side of an output is therefore read from the longest clock to
+  output, which is optimistic.
+* The resets, ``scan_en`` and ``test_mode`` have arcs in the models, but they
+  are bounded in the SDC by ``set_max_delay`` without clock latency or held by
+  case analysis, which a Liberty model cannot state. Their constraints are
+  the SDC's.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs, for each model, one OpenROAD session of the block
+itself and one of a chip-level wrapper (``tests/cases/tre_engine_chip.v``)
+that holds the block by its LEF and model only, and then
+``flow/check_views.py``. The check fails on any of these:
+
+* a netlist port without an abstract pin or the reverse, a direction that
+  differs, a pin off its planned edge or layer or away from the layout's pin,
+  supply pins off M9, or a layer from M1 to M7 not obstructed over the core;
+* a model setup or hold time more than 3 ps, or a clock to output more than
+  10 ps, from the block's own figure at nominal delay with the same
+  constraints, a port timed on one side only, or a port related to the wrong
+  clock;
+* a port that misses its budget in the block's own timing with the signed-off
+  drivers and derates;
+* a port that misses its budget in the wrapper, timed with the signed-off
+  drivers and loads and the budgets moved to the block's reference register,
+  or whose wrapper slack is more than 25 ps (inputs) or 10 ps (outputs) from
+  the block's own at nominal delay;
+* a missing file, section or model, or a line of a timing report that it
+  cannot read.
+
+It also prints, for each corner, the largest cost of the derates at each kind
+of port and how far the model's clock to output lies above the block's
+shortest one, which are the margins that the limits above leave to the chip.
+``tests/test_flow_checks.py`` shows the check failing on a model arc changed
+by 100 ps, a pin moved to another edge or along its edge, a port left out of
+the abstract, supply pins on M8 and a cut-off timing report
+(``tests/cases/make_views_cases.py`` writes these views).
 
 Outline and pins
 ----------------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """The flow's own checks must pass the good inputs in tests/cases and reject the bad ones."""
 
+import os
 import subprocess
 import sys
 import tempfile
@@ -12,6 +13,10 @@ RESET = ["--top", "reset_case", "--controls", "cmd_ready", "ring_out_valid", "--
 # Title, command, expected exit code and verdict
 CASES = [
     ("Vt report rejects an SLVT cell", ["flow/vt_report.py", "tests/cases/vt_slvt.v"], 1, "VT FAIL"),
+    ("Vt report fails on a cell without a LEF area",
+     ["flow/vt_report.py", "tests/cases/vt_slvt.v", "--lef", "build/tech/lef/fakeregfile_128x64.lef"], 1, "no LEF area for 3 masters"),
+    ("Vt report fails on a stage netlist that is missing", ["flow/vt_report.py", "tests/cases/vt_slvt.v", "tests/cases/missing.v"],
+     1, "tests/cases/missing.v not found"),
     ("floorplan check rejects a misplaced macro row and pin", ["flow/check_floorplan.py", "tests/cases/floorplan_bad.def"],
      1, "FLOORPLAN FAIL"),
     ("floorplan check rejects a core crowded with logic", ["flow/check_floorplan.py", "tests/cases/floorplan_crowded.def"],
@@ -306,4 +311,17 @@ with tempfile.TemporaryDirectory() as folder:
                       "unparsed line")
         failed += run("views check fails on a missing timing model", views_check(f"{views}/good", "func:TT"), 1,
                       "tre_engine_func_tt.lib not found")
+    # GDS cell list, in the Python that carries the klayout module
+    python = os.environ.get("PYTHON_EXE", "/opt/eda/bin/python3")
+    result = subprocess.run([python, "tests/cases/make_views_cases.py", "gds", f"{folder}/gds"], capture_output=True,
+                            text=True, timeout=60)
+    if result.returncode:
+        print(f"FAIL: GDS cases not written\n{result.stdout}{result.stderr}")
+        failed += 1
+    else:
+        failed += run("GDS cell list passes a drawn cell beside the empty register file",
+                      [python, "flow/gds_cells.py", f"{folder}/gds/gds_good.gds"], 0,
+                      "the chip must fill fakeregfile_128x64 (1 placed)")
+        failed += run("GDS cell list rejects an empty standard cell", [python, "flow/gds_cells.py", f"{folder}/gds/gds_hollow.gds"],
+                      1, "GDS CELLS FAIL: 1 cells without layout, such as INVx1_ASAP7_75t_R")
 sys.exit(1 if failed else 0)

@@ -208,12 +208,34 @@ def write_block(path, chip_path, short=False):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
+def write_gds(folder):
+    """A top with one drawn cell and the empty register file, and a copy with an empty inverter too."""
+    import klayout.db as db
+
+    for name, empty in (("gds_good.gds", ["fakeregfile_128x64"]), ("gds_hollow.gds", ["fakeregfile_128x64", "INVx1_ASAP7_75t_R"])):
+        layout = db.Layout()
+        layout.dbu = 0.00025
+        top = layout.create_cell("tre_engine")
+        drawn = layout.create_cell("BUFx2_ASAP7_75t_R")
+        drawn.shapes(layout.layer(11, 0)).insert(db.Box(0, 0, 400, 1080))
+        top.insert(db.CellInstArray(drawn.cell_index(), db.Trans(db.Point(0, 0))))
+        for index, cell_name in enumerate(empty):
+            cell = layout.create_cell(cell_name)
+            top.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Point(2000 * (index + 1), 0))))
+        layout.write(str(Path(folder, name)))
+    print(f"make_views_cases: GDS cases written under {folder}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=["views", "block"])
+    parser.add_argument("step", choices=["views", "block", "gds"])
     parser.add_argument("folder")
     args = parser.parse_args()
     folder = Path(args.folder)
+    if args.step == "gds":
+        folder.mkdir(parents=True, exist_ok=True)
+        write_gds(folder)
+        return 0
     for name in CASES:
         Path(folder, name, "views").mkdir(parents=True, exist_ok=True)
         Path(folder, name, "work").mkdir(parents=True, exist_ok=True)

@@ -168,6 +168,12 @@ clock tree figures at both corners and the floorplan check) and
 `signoff run signoff/tre_engine.toml`. It takes several hours, so it runs
 outside CI. Every result is rebuilt from committed files into `build/`.
 
+`make views` writes the hand-off views from the final database into
+`build/tre_engine/views` (GDS, abstract LEF, Liberty models at SS, TT and FF
+in `func` and at SS in `shift`, both netlists, SPEF, the mode SDCs and the Vt
+report), and `make check-views` reads them back against the netlist, the
+layout and the block's own timing. The integration notes list each file.
+
 The project needs, installed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and
