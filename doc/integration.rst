@@ -92,6 +92,10 @@ The models have these limits, and the chip must allow for them:
 * One clock to output serves both the longest and the shortest path. Hold at
   the chip's side of an output is therefore read from the longest clock to
   output, which is optimistic.
+* The shift model has the same arcs as the functional one at SS, and differs
+  only in the clock insertion. The kit's scan flip-flop checks its D and SI
+  inputs without a condition, so case analysis on ``scan_en`` removes
+  neither check in either mode.
 * The resets, ``scan_en`` and ``test_mode`` have arcs in the models, but they
   are bounded in the SDC by ``set_max_delay`` without clock latency or held by
   case analysis, which a Liberty model cannot state. Their constraints are
@@ -153,7 +157,9 @@ die of 240.138 x 161.730 um, with 2.16 um between core and die edge.
      - none
 
 Signals use M1 to M7 only. The chip may route over the block on M8 and M9
-only where it leaves the block's own M8 and M9 supply mesh intact.
+only where it leaves the block's own M8 and M9 supply mesh intact. The
+abstract obstructs both layers over the whole block, so a router that reads
+only the abstract keeps off them.
 
 Clocks, resets and budgets
 --------------------------

@@ -8,7 +8,7 @@ import time
 from pathlib import Path
 
 BUILD = "build/tre_engine"
-STAGE_NETLISTS = ["synth.v", "4b_stitch.v", "4_place.v", "5_cts.v", "final.v"]
+STAGE_NETLISTS = ["synth.v", "3_scan.v", "4b_stitch.v", "4_place.v", "5_cts.v", "6b_route.v", "6c_eco.v", "final.v"]
 
 # key: command
 CHECKS = {
