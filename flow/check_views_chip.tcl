@@ -26,17 +26,19 @@ set engine [[ord::get_db_block] findInst engine]
 if {$engine eq "NULL"} { fail "the wrapper has no engine instance" }
 set cell tre_engine_${mode}_[string tolower $corner]/tre_engine
 set lef_pins {}
+set signal_pins 0
 foreach mterm [[$engine getMaster] getMTerms] {
-  if {[$mterm getSigType] in {POWER GROUND}} continue
   set name [$mterm getName]
   lappend lef_pins $name
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  incr signal_pins
   if {![llength [get_lib_pins -quiet $cell/$name]]} { fail "abstract pin $name is not in the model" }
 }
 set model_pins [lmap pin [get_lib_pins $cell/*] {get_name $pin}]
 foreach pin $model_pins {
   if {$pin ni $lef_pins && [lsearch -glob $lef_pins "$pin\\\[*"] < 0} { fail "model pin $pin is not in the abstract" }
 }
-puts "check_views_chip: [llength $lef_pins] signal pins of the abstract, all in the model"
+puts "check_views_chip: $signal_pins signal pins of the abstract, all in the model"
 
 # The block's signed-off budgets, drivers and loads are the chip's environment. There is no clock
 # tree in the wrapper, so the budgets count from the block's clock pin here, and the check moves
