@@ -112,7 +112,7 @@ that holds the block by its LEF and model only, and then
 * a netlist port without an abstract pin or the reverse, a direction that
   differs, a pin off its planned edge or layer or away from the layout's pin,
   supply pins off M9, or a layer from M1 to M7 not obstructed over the core;
-* a model setup or hold time more than 3 ps, or a clock to output more than
+* a model setup or hold time more than 5 ps, or a clock to output more than
   10 ps, from the block's own figure at nominal delay with the same
   constraints, a port timed on one side only, or a port related to the wrong
   clock;

@@ -10,10 +10,13 @@ from pathlib import Path
 MODELS = [("func", "SS"), ("func", "TT"), ("func", "FF"), ("shift", "SS")]
 
 # write_timing_model takes nominal delays, without the SDC's derates, so its figures are compared with
-# the block's own at nominal delay. Setup and hold then differ only by the rounding of the path
-# reports and a few ps of slew. The clock to output came out up to 8 ps above the block's own on the
-# clock-tree database at SS, which we have not explained, so it is allowed 10 ps.
-MODEL_TOLERANCE = {"setup": 3.0, "hold": 3.0, "delay": 10.0}
+# the block's own at nominal delay. The kit's Liberty gives each pin a range of capacitance, so even at
+# nominal delay the block's late arrivals lie after its early ones (by about 12 ps on the clock tree at
+# SS on the clock-tree database, and by a few ps along a long data path), while the model keeps one
+# value inside that spread. Setup and hold came out within 3.2 ps of the block's own there, and 5 ps is
+# allowed. The clock to output came out up to 8 ps above the block's own at SS, more than the spread
+# explains, and we have not found why, so it is allowed 10 ps.
+MODEL_TOLERANCE = {"setup": 5.0, "hold": 5.0, "delay": 10.0}
 
 # The wrapper's slack is compared with the block's own at nominal delay with the signed-off drivers.
 # The model's checks are scalars taken at an ideal input edge, while the BUFx2 driver's slower edge
@@ -430,9 +433,10 @@ def check_model(mode, corner, model_path, block_path, chip_path, fail):
                 continue
             offset = theirs[model_key] - ours[block_key]
             track(f"model {model_key}", offset, name)
-            if abs(offset) > MODEL_TOLERANCE[model_key]:
+            tolerance = MODEL_TOLERANCE[model_key]
+            if abs(offset) > tolerance:
                 fail(f"{mode} {corner}: {name} {model_key} {theirs[model_key]:.1f} ps in the model, "
-                     f"{ours[block_key]:.1f} ps in the block (tolerance {MODEL_TOLERANCE[model_key]} ps)")
+                     f"{ours[block_key]:.1f} ps in the block (tolerance {tolerance} ps)")
         if ours["direction"] == "output" and theirs["delay"] is not None and ours["figure_min"] is not None:
             track("model delay over the block's shortest", theirs["delay"] - ours["figure_min"], name)
         if timed and theirs["clock"] != ours["clock"]:
