@@ -118,6 +118,7 @@ views: $(if $(filter final,$(VIEWS_SOURCE)),gds,tech)
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	env $(VIEWS_ENV) $(OPENROAD) -threads 4 flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/views.log
+	python3 flow/check_views.py --views $(VIEWS) --def $(BUILD)/$(VIEWS_SOURCE).def --models
 	$(if $(filter final,$(VIEWS_SOURCE)),,TRE_GDS_SOURCE=$(VIEWS_SOURCE) flow/gds.sh)
 	cp $(BUILD)/$(VIEWS_SOURCE).gds $(VIEWS)/tre_engine.gds
 	$(PYTHON_EXE) flow/gds_cells.py $(VIEWS)/tre_engine.gds --report $(VIEWS)/tre_engine_gds_cells.txt
