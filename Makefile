@@ -15,7 +15,7 @@ TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run final gds power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run eco-spare test-eco-spare final gds power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
 
 all: gds
 
@@ -89,6 +89,34 @@ eco: route
 # The ECO's reading and analysis on the global route, without changes
 eco-dry-run: grt
 	env TRE_ECO_SOURCE=6a_grt TRE_ECO_DRY_RUN=1 $(OPENROAD) -threads 4 flow/eco.tcl 2>&1 | tee $(BUILD)/eco_dry_run.log
+
+# Metal-only ECO on the spare cells, run on request into a folder of its own. ECO_SPARE_DETAILED=0 stops
+# after the incremental global route, for a start database that has no detailed routing.
+ECO_SPARE_PATCH ?= eco/rel_valid_test_hold.eco
+ECO_SPARE_START ?= $(BUILD)/final.odb
+ECO_SPARE_OUT ?= build/eco_spare
+ECO_SPARE_DETAILED ?= 1
+eco-spare:
+	mkdir -p $(ECO_SPARE_OUT)
+	env TRE_SPARE_PATCH=$(ECO_SPARE_PATCH) TRE_SPARE_START=$(ECO_SPARE_START) TRE_SPARE_OUT=$(ECO_SPARE_OUT) \
+	  TRE_SPARE_DETAILED=$(ECO_SPARE_DETAILED) $(OPENROAD) -threads 4 flow/eco_spare.tcl 2>&1 | tee $(ECO_SPARE_OUT)/eco_spare.log
+
+# Patches that the spare ECO must refuse before it changes anything, each with the line it must print
+ECO_SPARE_TEST_START ?= $(BUILD)/4_place.odb
+test-eco-spare:
+	status=0; \
+	for entry in "missing_net:net merge.rel_valid_next does not exist" "far_nets:no free NAND2 spare within 40 um"; do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; out=build/tests/eco_spare_$$name; mkdir -p $$out; \
+	  if env TRE_SPARE_PATCH=tests/cases/eco_spare_$$name.eco TRE_SPARE_START=$(ECO_SPARE_TEST_START) TRE_SPARE_OUT=$$out \
+	    $(OPENROAD) -threads 4 flow/eco_spare.tcl > $$out/eco_spare.log 2>&1; then \
+	    echo "FAIL eco_spare_$$name: the patch was taken"; status=1; \
+	  elif ! grep -q "$$expected" $$out/eco_spare.log; then \
+	    echo "FAIL eco_spare_$$name: no line '$$expected' in $$out/eco_spare.log"; status=1; \
+	  else \
+	    echo "PASS eco_spare_$$name: refused, $$(grep -m1 'ERROR TRE-0001' $$out/eco_spare.log)"; \
+	  fi; \
+	done; \
+	exit $$status
 
 final: eco
 	$(STAGE) final --log $(BUILD)/final.log \
