@@ -100,6 +100,9 @@ eco-spare:
 	mkdir -p $(ECO_SPARE_OUT)
 	env TRE_SPARE_PATCH=$(ECO_SPARE_PATCH) TRE_SPARE_START=$(ECO_SPARE_START) TRE_SPARE_OUT=$(ECO_SPARE_OUT) \
 	  TRE_SPARE_DETAILED=$(ECO_SPARE_DETAILED) $(OPENROAD) -threads 4 flow/eco_spare.tcl 2>&1 | tee $(ECO_SPARE_OUT)/eco_spare.log
+	if [ "$(ECO_SPARE_DETAILED)" != 0 ]; then \
+	  env TRE_GDS_DEF=$(ECO_SPARE_OUT)/eco_spare.def TRE_GDS_OUT=$(ECO_SPARE_OUT)/eco_spare.gds flow/gds.sh; \
+	fi
 
 # Patches that the spare ECO must refuse before it changes anything, each with the line it must print
 ECO_SPARE_TEST_START ?= $(BUILD)/4_place.odb

@@ -2,7 +2,10 @@
 # Stream the final DEF to GDS with the platform's layer map; the register files stay empty abstracts
 set -euo pipefail
 
-build=$PWD/build/tre_engine
+# Another DEF and GDS, for the spare ECO's result
+def=$(realpath "${TRE_GDS_DEF:-build/tre_engine/final.def}")
+gds=$PWD/${TRE_GDS_OUT:-build/tre_engine/final.gds}
+build=$(dirname "$def")
 tech=$PWD/build/tech
 platform=$tech/platform/asap7
 
@@ -14,9 +17,9 @@ platform=$tech/platform/asap7
   --reference-dir "$build"
 
 GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tre_engine \
-  -rd in_def="$build/final.def" \
+  -rd in_def="$def" \
   -rd in_files="$tech/gds/asap7sc7p5t_28_L_220121a.gds $tech/gds/asap7sc7p5t_28_R_220121a.gds" \
-  -rd seal_file="" -rd out_file="$build/final.gds" \
+  -rd seal_file="" -rd out_file="$gds" \
   -rd tech_file="$build/klayout.lyt" -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py" 2>&1 | tee "$build/gds_stream.log"
 
@@ -25,4 +28,4 @@ if grep -i "error\|could not\|not found" "$build/gds_stream.log"; then
   echo "gds: the stream reports missing views" >&2
   exit 1
 fi
-ls -l "$build/final.gds"
+ls -l "$gds"
