@@ -15,7 +15,7 @@ TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run eco-spare test-eco-spare final gds power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run eco-spare eco-spare-rtl test-eco-spare final gds power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
 
 all: gds
 
@@ -103,6 +103,18 @@ eco-spare:
 	if [ "$(ECO_SPARE_DETAILED)" != 0 ]; then \
 	  env TRE_GDS_DEF=$(ECO_SPARE_OUT)/eco_spare.def TRE_GDS_OUT=$(ECO_SPARE_OUT)/eco_spare.gds flow/gds.sh; \
 	fi
+
+# The same change in the RTL, applied to a copy of the frozen RTL, with a design file and a synthesis of
+# its own for the ECO's sign-off
+ECO_SPARE_RTL_PATCH ?= eco/rel_valid_test_hold.rtl.patch
+eco-spare-rtl: tech
+	rm -rf $(ECO_SPARE_OUT)/rtl
+	mkdir -p $(ECO_SPARE_OUT)
+	cp -r rtl $(ECO_SPARE_OUT)/rtl
+	patch -p1 -d $(ECO_SPARE_OUT) < $(ECO_SPARE_RTL_PATCH)
+	sed 's#"rtl/#"$(ECO_SPARE_OUT)/rtl/#' design.json > $(ECO_SPARE_OUT)/design.json
+	env TRE_RTL="$(patsubst rtl/%,$(ECO_SPARE_OUT)/rtl/%,$(RTL))" TRE_SYNTH_OUT=$(ECO_SPARE_OUT) flow/synth.sh 2>&1 \
+	  | tee $(ECO_SPARE_OUT)/synth.log
 
 # Patches that the spare ECO must refuse before it changes anything, each with the line it must print
 ECO_SPARE_TEST_START ?= $(BUILD)/4_place.odb

@@ -1,5 +1,4 @@
 # Sign-off settings of tre_engine that the block and its ECOs share
-design = "design.json"
 patience = 4
 
 # Technology set-up without the SLVT views, written by flow/tech_setup.py

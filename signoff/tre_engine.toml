@@ -1,5 +1,6 @@
 # Sign-off configuration of tre_engine as built here
 include = ["signoff/tre_engine.limits.toml", "signoff/power_sources.toml", "signoff/tre_engine.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/tre_engine/synth.v"

@@ -2,12 +2,15 @@
 include = ["signoff/tre_engine.limits.toml", "signoff/power_sources.toml", "signoff/tre_engine.common.toml"]
 name = "tre_engine-eco_spare"
 
+# The frozen RTL with eco/rel_valid_test_hold.rtl.patch, as make eco-spare-rtl writes it
+design = "build/eco_spare/design.json"
+
 # The ECO's start and its result, as make eco-spare writes it
 [vars]
 start = "build/tre_engine/final"
 eco = "build/eco_spare/eco_spare"
 
-# The synthesized netlist of the RTL with the change, for equiv
+# The synthesized netlist of the RTL with the change, for equiv and gatesim
 [files]
 synth = "build/eco_spare/synth.v"
 odb = "$eco.odb"

@@ -102,8 +102,8 @@ Since R08 the flow has gained a power grid designed from the chip's bump
 array, a buffer tree for `scan_en`, 1,860 tied-off spare cells for
 metal-only ECOs (167.1 um2, about 1% of the standard-cell area), buffered
 enables for cloned clock gates, hold repair to 15 ps, a synthesis script that
-keeps register-array element names, and an ECO stage between routing and
-fill. R12 took all of these through global routing; none has been through
+keeps register-array element names, an ECO stage between routing and
+fill, and a metal-only ECO on the spare cells (`make eco-spare`). R12 took all of these through global routing; none has been through
 detailed routing and sign-off yet.
 
 Open, each listed in `signoff/pending` with its figure:
@@ -129,7 +129,9 @@ Open, each listed in `signoff/pending` with its figure:
   every register and proves every output and macro input, but 2,443 of 18,154
   next states differ (the calendar's counts and insert registers and the due
   set's flags) and 338 are undecided. They have not been studied.
-- The ECO stage has not run on a routed database.
+- The ECO stage has not run on a routed database. The spare ECO has run
+  only on a global route, with detailed routing left out
+  (`runs/spare-eco-global-route.rst`).
 - Mutant survivors on R12's RTL: 3, 11, 13, 21, 99 and 106, within the bar.
   Mutant 2 of the earlier draw (the partial-ack window's saturation bit, now
   3) is proved unobservable by `yosys tests/prove_mutant2_window_max.ys` on
@@ -186,3 +188,4 @@ Python 3. No other package is used.
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | The run table and the records of the runs that decided something |
 | `tests/` | Tests of the project's own checks, and their inputs |
+| `eco/` | Changes after release: gates for the spare ECO and the same change as an RTL patch |
