@@ -317,10 +317,13 @@ names the spares of one patch, so it is written again from
 
     signoff run signoff/tre_engine_eco_spare.toml --out build/signoff/eco_spare
 
-``files.synth`` is the synthesized netlist of the RTL with the same change
-(``build/eco_spare/synth.v``), which equiv compares with the ECO's layout. For
-the change below no RTL patch has been written and that netlist is not built,
-so equiv cannot pass yet.
+Every spare ECO carries the same change in the RTL as a patch for
+``patch -p1`` (``eco/rel_valid_test_hold.rtl.patch``), because ``rtl/`` stays
+frozen. ``make eco-spare-rtl`` applies it to a copy in ``build/eco_spare/rtl``,
+writes a design file for the copy and synthesizes it into
+``build/eco_spare/synth.v``. The ECO's configuration takes both, so the bench
+and gate-level simulation run on the changed design, and equiv compares the
+ECO's layout with the changed netlist.
 
 The change ``rel_valid_test_hold`` (``eco/rel_valid_test_hold.eco``) makes
 the release register load 0 while ``test_mode`` is 1. It inverts the
@@ -356,6 +359,7 @@ The timing figures rest on the placement estimate at the slow and fast
 corners and on the register files' typical-only view, so they are estimates.
 ``signoff run signoff/tre_engine_eco_spare.toml --only frozen`` with the
 global route as start passed all 13 items, with the three excepted names each
-matching a change. Its DEF streamed to GDS through ``flow/gds.sh``, without
+matching a change. The RTL patch synthesized to 149,258 cells, and lock,
+design and bench pass on it. Its DEF streamed to GDS through ``flow/gds.sh``, without
 signal wires. Detailed routing, extraction and the rest of the ECO's sign-off
 have not run.

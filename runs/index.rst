@@ -174,3 +174,13 @@ compares later runs with it.
      - not run
      - not recorded
      - r14-insert-and-pick-trials
+   * - spare ECO
+     - 5f3bf18 (spare ECO on d32c533's clock tree database), four threads
+     - global routing; spare ECO with the incremental global route, detailed routing off
+     - -224.9 (global route); -183.9 (placement estimate, before and after the ECO)
+     - -47.6 (global route); -16.2 (placement estimate)
+     - +15.0 (global route estimate); +13.8 (placement estimate)
+     - 0
+     - not run
+     - 23,489 placed
+     - spare-eco-global-route
