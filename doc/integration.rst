@@ -177,15 +177,15 @@ Only new and resized cells are legalized. Every other cell is locked while
 ``detailed_placement`` runs. The nets of changed cells lose their wires, and
 so do the nets of their neighbours (within about 2 um, in the same and the
 adjacent rows), because the router otherwise stopped on those pins with
-DRT-1231. The ECO then reroutes
-incrementally, writes ``6c_eco.odb``, extracts it again and reports the same
-figures after. A time limit of 3 hours stops a setup repair that makes no
-progress.
+DRT-1231. The ECO then reroutes incrementally, writes ``6c_eco.odb``, extracts
+it again and reports the same figures after. A time limit of 3 hours stops a
+setup repair that makes no progress.
 
 ``make eco-dry-run`` reads the global-routed ``6a_grt.odb`` and stops after
 the analysis, judged on the placement estimate because that database has no
-detailed routing. On the global route of the current netlist (main's
-``flow/grt.tcl`` run on its clock tree database at 4 threads) it reads:
+detailed routing. On the global route of the current netlist (``flow/grt.tcl``
+on the clock tree database at 4 threads, run record Spare ECO on the global
+route) it reads:
 
 .. code-block:: text
 
@@ -195,8 +195,8 @@ detailed routing. On the global route of the current netlist (main's
 With 648 endpoints missing setup, above the limit of 200, the ECO would
 repair hold only. Note that the dry run sets no clock wire layer, unlike the
 global route stage (``set_wire_rc -clock -layer M5``). The same estimate with
-that setting reads +13.8 ps of hold, so the dry run's hold figure is too
-pessimistic. The timing ECO has not yet run on a detailed-routed database.
+that setting reads +13.8 ps of hold, so the dry run's hold figure does not
+compare with the global route stage's. The timing ECO has not yet run on a detailed-routed database.
 
 Metal-only ECO on the spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,14 +352,17 @@ was run on the global route of the current netlist with
      - 518.5 / 116.7 ps
      - 475.1 / 80.3 ps
    * - Design setup WNS, TNS / hold WNS
-     - -183.9 ps, -16.2 ns / 13.8 ps
-     - -183.9 ps, -16.2 ns / 13.8 ps
+     - -183.9 ps, -16.2 ns / +13.8 ps
+     - -183.9 ps, -16.2 ns / +13.8 ps
 
 The timing figures rest on the placement estimate at the slow and fast
 corners and on the register files' typical-only view, so they are estimates.
 ``signoff run signoff/tre_engine_eco_spare.toml --only frozen`` with the
 global route as start passed all 13 items, with the three excepted names each
 matching a change. The RTL patch synthesized to 149,258 cells, and lock,
-design and bench pass on it. Its DEF streamed to GDS through ``flow/gds.sh``, without
+design and bench pass on it. ``--only equiv`` proved the ECO's netlist equal
+to that synthesis (every output, all 17,639 registers' next states and 1,460
+macro inputs, with ``scan_en`` at 0), so the two gates implement the RTL
+patch. The ECO's DEF was streamed to GDS through ``flow/gds.sh``, without
 signal wires. Detailed routing, extraction and the rest of the ECO's sign-off
 have not run.

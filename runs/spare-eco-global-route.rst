@@ -59,9 +59,14 @@ and 20,420.7 um2, no SLVT, against 150,170 cells for the unchanged RTL. ABC maps
 difference, so the ECO's layout is compared with this netlist and not with
 the released one. ``signoff run signoff/tre_engine_eco_spare.toml --only
 lock,design,bench`` passes on the patched RTL (ack and release rates
-805.67 M/s, latency 16 cycles), and ``--only frozen`` with this run's start
-and result passes 13 of 13 items, with the three excepted names each matching
-a change.
+805.67 M/s, latency 16 cycles). With this run's start and result,
+``--only frozen`` passes 13 of 13 items, with the three excepted names each
+matching a change, and ``--only equiv`` proves the ECO's netlist equal to
+the patched RTL's synthesis in 70 s::
+
+    registers: 17639 of 17639 registers' next states proved equal to the synthesised netlist
+    macros: 1460 of 1460 macro inputs proved equal to the synthesised netlist
+    note: compared only with scan_en = 0
 
 The first run printed the slack at the moved pin 10^12 times too large (the
 property is already in ps) and estimated the clock wires at the platform's default, so
@@ -70,5 +75,6 @@ its hold WNS read -14.8 ps. Both were fixed before the figures above.
 joins nets 225 um apart, each with its own message.
 
 Not run: detailed routing of the touched nets, extraction, the timing ECO on
-the result, and the ECO's sign-off beyond the checks named above. The patch's
+the result, and the ECO's sign-off beyond the checks named above (gatesim,
+rtl, timing, routing, drc and lvs among them). The patch's
 net names come from this database and must be checked against the final one.
