@@ -15,7 +15,7 @@ TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run final gds views check-views power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run eco-spare eco-spare-rtl test-eco-spare final gds views check-views power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
 
 all: gds
 
@@ -90,6 +90,49 @@ eco: route
 eco-dry-run: grt
 	env TRE_ECO_SOURCE=6a_grt TRE_ECO_DRY_RUN=1 $(OPENROAD) -threads 4 flow/eco.tcl 2>&1 | tee $(BUILD)/eco_dry_run.log
 
+# Metal-only ECO on the spare cells, run on request into a folder of its own. ECO_SPARE_DETAILED=0 stops
+# after the incremental global route, for a start database that has no detailed routing.
+ECO_SPARE_PATCH ?= eco/rel_valid_test_hold.eco
+ECO_SPARE_START ?= $(BUILD)/final.odb
+ECO_SPARE_OUT ?= build/eco_spare
+ECO_SPARE_DETAILED ?= 1
+eco-spare:
+	mkdir -p $(ECO_SPARE_OUT)
+	env TRE_SPARE_PATCH=$(ECO_SPARE_PATCH) TRE_SPARE_START=$(ECO_SPARE_START) TRE_SPARE_OUT=$(ECO_SPARE_OUT) \
+	  TRE_SPARE_DETAILED=$(ECO_SPARE_DETAILED) $(OPENROAD) -threads 4 flow/eco_spare.tcl 2>&1 | tee $(ECO_SPARE_OUT)/eco_spare.log
+	if [ "$(ECO_SPARE_DETAILED)" != 0 ]; then \
+	  env TRE_GDS_DEF=$(ECO_SPARE_OUT)/eco_spare.def TRE_GDS_OUT=$(ECO_SPARE_OUT)/eco_spare.gds flow/gds.sh; \
+	fi
+
+# The same change in the RTL, applied to a copy of the frozen RTL, with a design file and a synthesis of
+# its own for the ECO's sign-off
+ECO_SPARE_RTL_PATCH ?= eco/rel_valid_test_hold.rtl.patch
+eco-spare-rtl: tech
+	rm -rf $(ECO_SPARE_OUT)/rtl
+	mkdir -p $(ECO_SPARE_OUT)
+	cp -r rtl $(ECO_SPARE_OUT)/rtl
+	patch -p1 -d $(ECO_SPARE_OUT) < $(ECO_SPARE_RTL_PATCH)
+	sed 's#"rtl/#"$(ECO_SPARE_OUT)/rtl/#' design.json > $(ECO_SPARE_OUT)/design.json
+	env TRE_RTL="$(patsubst rtl/%,$(ECO_SPARE_OUT)/rtl/%,$(RTL))" TRE_SYNTH_OUT=$(ECO_SPARE_OUT) flow/synth.sh 2>&1 \
+	  | tee $(ECO_SPARE_OUT)/synth.log
+
+# Patches that the spare ECO must refuse before it changes anything, each with the line it must print
+ECO_SPARE_TEST_START ?= $(BUILD)/4_place.odb
+test-eco-spare:
+	status=0; \
+	for entry in "missing_net:net merge.rel_valid_next does not exist" "far_nets:no free NAND2 spare within 40 um"; do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; out=build/tests/eco_spare_$$name; mkdir -p $$out; \
+	  if env TRE_SPARE_PATCH=tests/cases/eco_spare_$$name.eco TRE_SPARE_START=$(ECO_SPARE_TEST_START) TRE_SPARE_OUT=$$out \
+	    $(OPENROAD) -threads 4 flow/eco_spare.tcl > $$out/eco_spare.log 2>&1; then \
+	    echo "FAIL eco_spare_$$name: the patch was taken"; status=1; \
+	  elif ! grep -q "$$expected" $$out/eco_spare.log; then \
+	    echo "FAIL eco_spare_$$name: no line '$$expected' in $$out/eco_spare.log"; status=1; \
+	  else \
+	    echo "PASS eco_spare_$$name: refused, $$(grep -m1 'ERROR TRE-0001' $$out/eco_spare.log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
 final: eco
 	$(STAGE) final --log $(BUILD)/final.log \
 	  --inputs flow/final.tcl $(BACKEND) $(BUILD)/6c_eco.odb $(FLOW_SDC) \
@@ -119,7 +162,7 @@ views: $(if $(filter final,$(VIEWS_SOURCE)),gds,tech)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	env $(VIEWS_ENV) $(OPENROAD) -threads 4 flow/views.tcl 2>&1 | tee $(VIEWS_WORK)/views.log
 	python3 flow/check_views.py --views $(VIEWS) --def $(BUILD)/$(VIEWS_SOURCE).def --models
-	$(if $(filter final,$(VIEWS_SOURCE)),,TRE_GDS_SOURCE=$(VIEWS_SOURCE) flow/gds.sh)
+	$(if $(filter final,$(VIEWS_SOURCE)),,TRE_GDS_DEF=$(BUILD)/$(VIEWS_SOURCE).def TRE_GDS_OUT=$(BUILD)/$(VIEWS_SOURCE).gds flow/gds.sh)
 	cp $(BUILD)/$(VIEWS_SOURCE).gds $(VIEWS)/tre_engine.gds
 	$(PYTHON_EXE) flow/gds_cells.py $(VIEWS)/tre_engine.gds --report $(VIEWS)/tre_engine_gds_cells.txt
 	for mode in func shift; do \
