@@ -2,6 +2,12 @@
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/checks.tcl
+
+# A new gate takes a free spare only where each of its nets has a pin within the reach (um). Groups
+# stand 19.7 um apart across and 15.7 um upward, so 40 um keeps about ten groups in range of a point
+# away from the macros, and a few more gates in one place still map.
+set spare_reach 40
+set spare_threads 4
 set_thread_count $spare_threads
 
 foreach name {TRE_SPARE_PATCH TRE_SPARE_START TRE_SPARE_OUT} {

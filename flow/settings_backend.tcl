@@ -36,12 +36,6 @@ set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_hold_mend_limit 200
 set eco_hold_mend_setup 40
 
-# Metal-only ECO on the spares. A new gate takes a free spare only where each of its nets has a pin
-# within the reach (um). Groups stand 19.7 um apart across and 15.7 um upward, so 40 um keeps about
-# ten groups in range of a point away from the macros, and a few more gates in one place still map.
-set spare_reach 40
-set spare_threads 4
-
 # Routing
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 set route_threads 12
