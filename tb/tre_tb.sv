@@ -2865,6 +2865,235 @@ module tre_tb;
     drain(4000);
     slot_boundary_sweep();
     horizon_fill();
+    drain_insert_cases();
+    backward_spill_cases();
+    check_counters(1'b1);
+  endtask
+
+  // An insert into the slot that D reaches at the same edge. Flows a and b
+  // wait in slot s, flow y in slot s - 1, and the grant of flow c is
+  // scheduled against D = s - 1 at the edge j at which D moves to s, so it is
+  // written into the drain slot while a and b are still there. With a due
+  // grant ready at edge j + 1 (the open of flow x) the due set wins the pop
+  // after y's, so the drain slot keeps its head for a cycle; without it the
+  // head a is popped in that cycle. Either way a, b and c leave in the order
+  // of insertion, all from slot s.
+  task automatic drain_insert_case(int lane, int first, bit with_due, int offset);
+    int y;
+    int a;
+    int b;
+    int c;
+    int x;
+    int start;
+    int j;
+    longint interval;
+    logic [31:0] target;
+    logic [31:0] s;
+    logic [63:0] w;
+    y = lane * 256 + first;
+    a = y + 1;
+    b = y + 2;
+    c = y + 3;
+    x = y + 4;
+    for (int f = y; f <= c; f++) begin
+      send_command(f, 1);
+    end
+    wait_commands();
+    for (int f = y; f <= c; f++) begin
+      wait_flow(f, 400);
+    end
+
+    // first acks: a, b and c get next sends in one slot, y one slot earlier
+    interval = pacing_interval(16'd4, 20'(cfg_init_cwnd + cfg_mss), 4);
+    target = ((slot_of(tb_at(edge_index)) + 32'd3) << cfg_slot_shift) + ((32'd264 - 32'(interval)) & 32'hFF);
+    start = edge_index + int'((target - tb_at(edge_index)) / 32'(tb_step)) + 2;
+    script_ack(start - 16, y, 20'(y * 3000), 1'b0, 1'b0, 5000);
+    for (int i = 0; i < 3; i++) begin
+      script_ack(start + i, a + i, 20'((a + i) * 3000), 1'b0, 1'b0, 5000);
+    end
+    wait_script();
+    for (int f = y; f <= c; f++) begin
+      wait_flow(f, 400);
+    end
+    s = slot_of(flows[a].ns);
+    if (slot_of(flows[b].ns) != s || slot_of(flows[c].ns) != s || slot_of(flows[y].ns) != s - 32'd1) begin
+      fail($sformatf("bench: next sends of flows %0d..%0d not in slots %0d and %0d", y, c, s - 32'd1, s));
+    end
+
+    // j is the edge at which the lane's time enters slot s
+    j = edge_index + int'(((s << cfg_slot_shift) - tb_at(edge_index)) / 32'(tb_step)) + 2;
+    if (j - 40 <= edge_index + 3) begin
+      fail("bench: drain slot inserts cannot be placed");
+    end
+    script_ack(j - 40, y, 20'(y * 3000), 1'b0, 1'b0, 5000);
+    script_ack(j - 39, a, 20'(a * 3000), 1'b0, 1'b0, 5000);
+    script_ack(j - 38, b, 20'(b * 3000), 1'b0, 1'b0, 5000);
+    script_ack(j - 11 + offset, c, 20'(c * 3000), 1'b0, 1'b0, 5000);
+    if (with_due) begin
+      w = '0;
+      w[8:0] = 9'(x);
+      w[13:12] = 2'd1;
+      cmd_timed_edge.push_back(j - 3);
+      cmd_timed_word.push_back(w);
+    end
+    wait_script();
+    cycles(20);
+    for (int f = y; f <= x; f++) begin
+      wait_flow(f, 400);
+    end
+
+    // c was scheduled against D = s - 1, so it went into slot s
+    if (last_slot_time[a] != s << cfg_slot_shift || last_slot_time[b] != s << cfg_slot_shift ||
+        last_slot_time[c] != s << cfg_slot_shift) begin
+      fail($sformatf("drain insert: flows %0d, %0d, %0d released from slot times %08h, %08h, %08h, expected %08h",
+                     a, b, c, last_slot_time[a], last_slot_time[b], last_slot_time[c], s << cfg_slot_shift));
+    end
+    if (!(rx_last_capture[a] < rx_last_capture[b] && rx_last_capture[b] < rx_last_capture[c])) begin
+      fail($sformatf("drain insert: slot %0d released flows %0d, %0d, %0d at edges %0d, %0d, %0d, out of insertion order",
+                     s, a, b, c, rx_last_capture[a], rx_last_capture[b], rx_last_capture[c]));
+    end
+    for (int f = y; f <= (with_due ? x : c); f++) begin
+      send_command(f, 2);
+    end
+    wait_commands();
+    cycles(20);
+  endtask
+
+  // The drain slot and backward spill cases time their grants from the
+  // initial window and threshold at their reset values, and keep both ports
+  // busy so that no regrant pass runs.
+  task automatic calendar_case_setup();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    if (cfg_init_cwnd != 14480) begin
+      ring_write(8'h02, 32'd14480);
+    end
+    if (cfg_init_ssthresh != 20'hFFFFF) begin
+      ring_write(8'h03, 32'h000F_FFFF);
+    end
+  endtask
+
+  task automatic drain_insert_cases();
+    int first;
+    watchdog_ns = watchdog_ns + 8000.0;
+    calendar_case_setup();
+    first = 140;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int with_due = 0; with_due < 2; with_due++) begin
+        for (int offset = -1; offset <= 0; offset++) begin
+          drain_insert_case(lane, first, with_due[0], offset);
+          first += 5;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_drain_insert();
+    watchdog_ns = 2000.0;
+    late_slack = 16;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    drain_insert_cases();
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // Seven clamped grants in each lane, all scheduled against one drain slot
+  // d: six fill the horizon slot d + 127 and the seventh spills back to
+  // d + 126. The place of the horizon slot in its group of eight slots is
+  // chosen, so that the free slot lies in the same group (place 1 to 7) or
+  // in the group below (place 0).
+  task automatic backward_spill_case(int first, int place);
+    int f;
+    int start;
+    logic [31:0] drain;
+    logic [31:0] spills_before [2];
+    logic [31:0] spills_after [2];
+    for (int lane = 0; lane < 2; lane++) begin
+      ring_read(8'(8'h14 + lane * 8), spills_before[lane]);
+      for (int i = 0; i < 7; i++) begin
+        send_command(lane * 256 + first + i, 1);
+      end
+    end
+    wait_commands();
+    cycles(30);
+
+    // a due grant first, whose round trip sets a next send far past the horizon
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        f = lane * 256 + first + i;
+        script_ack(edge_index + 4 + i, f, 20'(f * 3000), 1'b0, 1'b0, 2000000);
+      end
+    end
+    wait_script();
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        wait_flow(lane * 256 + first + i, 2000);
+      end
+    end
+
+    // the calendar is empty, so D follows the time base into slot d
+    drain = slot_of(tb_at(edge_index)) + 32'd3;
+    while (((drain + 32'd127) & 32'd7) != 32'(place)) begin
+      drain++;
+    end
+    start = edge_index + int'(((drain << cfg_slot_shift) + 32'(tb_step) - tb_at(edge_index)) / 32'(tb_step)) + 2 - 10;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        f = lane * 256 + first + i;
+        script_ack(start + i, f, 20'(f * 3000), 1'b0, 1'b0, 2000000);
+      end
+    end
+    wait_script();
+    cycles(20);
+    tb_step = 64;
+    tb_step_max = 256;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        wait_flow(lane * 256 + first + i, 6000);
+      end
+    end
+    tb_step = 16;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        f = lane * 256 + first + i;
+        if (slot_of(last_slot_time[f]) != drain + ((i == 6) ? 32'd126 : 32'd127)) begin
+          fail($sformatf("backward spill, horizon at place %0d: grant %0d of lane %0d released from slot d + %0d, expected d + %0d",
+                         place, i + 1, lane, slot_diff(slot_of(last_slot_time[f]), drain), (i == 6) ? 126 : 127));
+        end
+      end
+      ring_read(8'(8'h14 + lane * 8), spills_after[lane]);
+      if (spills_after[lane] != spills_before[lane] + 32'd1) begin
+        fail($sformatf("backward spill, horizon at place %0d: lane %0d counted %0d backward spills, expected 1", place,
+                       lane, spills_after[lane] - spills_before[lane]));
+      end
+      for (int i = 0; i < 7; i++) begin
+        send_command(lane * 256 + first + i, 2);
+      end
+    end
+    wait_commands();
+    cycles(20);
+  endtask
+
+  task automatic backward_spill_cases();
+    int places [3] = '{7, 1, 0};
+    watchdog_ns = watchdog_ns + 9000.0;
+    calendar_case_setup();
+    foreach (places[i]) begin
+      backward_spill_case(180 + i * 8, places[i]);
+    end
+  endtask
+
+  task automatic test_backward_spill();
+    watchdog_ns = 2000.0;
+    late_slack = 16;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    backward_spill_cases();
+    drain(4000);
     check_counters(1'b1);
   endtask
 
@@ -3990,6 +4219,8 @@ module tre_tb;
       "ring": test_ring();
       "regrant": test_regrant();
       "reopen": test_reopen();
+      "drain_insert": test_drain_insert();
+      "backward_spill": test_backward_spill();
       "model": test_model();
       default: fail($sformatf("unknown test %s", name));
     endcase
