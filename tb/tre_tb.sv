@@ -2552,6 +2552,7 @@ module tre_tb;
     end
     drain(4000);
     sweep_flows();
+    open_size_sweep();
     check_counters(1'b0);
   endtask
 
@@ -2616,6 +2617,70 @@ module tre_tb;
     end
     wait_commands();
     drain(4000);
+  endtask
+
+  // An open grants one segment whatever the last grant of the flow's previous
+  // connection was. Every flow is reopened once after a last grant of two
+  // segments and once after one of four, so that each bit of the grant size
+  // must be written by the open. The initial window sets the size: the first
+  // ack of a connection finds nothing in flight and one segment more than
+  // the initial window.
+  task automatic open_size_round(int segments);
+    int slot_index [2];
+    ring_write(8'h02, 32'((segments - 1) * cfg_mss));
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 1);
+    end
+    wait_commands();
+    drain(8000);
+    slot_index[0] = 0;
+    slot_index[1] = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      script_ack(edge_index + 4 + slot_index[f >> 8] * 2, f, released_end(f), 1'b0, 1'b0, 2000 + (f * 29) % 6000);
+      slot_index[f >> 8]++;
+    end
+    wait_script();
+    drain(20000);
+    for (int f = 0; f < FLOWS; f++) begin
+      if (flows[f].exp_segs != segments) begin
+        fail($sformatf("bench: flow %0d was granted %0d segments, not %0d", f, flows[f].exp_segs, segments));
+      end
+      send_command(f, 2);
+    end
+    wait_commands();
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 1);
+    end
+    wait_commands();
+    drain(8000);
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 2);
+    end
+    wait_commands();
+    drain(4000);
+  endtask
+
+  task automatic open_size_sweep();
+    watchdog_ns = watchdog_ns + 40000.0;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (flows[f].open) begin
+        send_command(f, 2);
+      end
+    end
+    wait_commands();
+    drain(4000);
+    open_size_round(2);
+    open_size_round(4);
+    ring_write(8'h02, 32'd14480);
+  endtask
+
+  task automatic test_open_size();
+    watchdog_ns = 2000.0;
+    late_slack = -1;
+    drain_lag_slots = 16;
+    start_up();
+    open_size_sweep();
+    check_counters(1'b0);
   endtask
 
   task automatic cycles_to(int e);
@@ -3000,90 +3065,108 @@ module tre_tb;
   endtask
 
   // Seven clamped grants in each lane, all scheduled against one drain slot
-  // d: six fill the horizon slot d + 127 and the seventh spills back to
-  // d + 126. The place of the horizon slot in its group of eight slots is
-  // chosen, so that the free slot lies in the same group (place 1 to 7) or
-  // in the group below (place 0).
-  task automatic backward_spill_case(int first, int place);
+  // d: six fill the horizon slot h = d + 127 and the seventh spills back to
+  // d + 126. Each case puts h at a chosen place in a chosen group of eight
+  // slots, so that the free slot lies in the same group (place 1 to 7) or in
+  // the group below (place 0). The same seven flows serve every case, each
+  // acked up to its released data, and a round trip of 500,000 ticks keeps
+  // their next sends past the horizon.
+  int spill_flows_of [2][7];
+
+  task automatic backward_spill_case(int group, int place);
     int f;
     int start;
     logic [31:0] drain;
-    logic [31:0] spills_before [2];
-    logic [31:0] spills_after [2];
-    for (int lane = 0; lane < 2; lane++) begin
-      ring_read(8'(8'h14 + lane * 8), spills_before[lane]);
-      for (int i = 0; i < 7; i++) begin
-        send_command(lane * 256 + first + i, 1);
-      end
-    end
-    wait_commands();
-    cycles(30);
 
-    // a due grant first, whose round trip sets a next send far past the horizon
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int i = 0; i < 7; i++) begin
-        f = lane * 256 + first + i;
-        script_ack(edge_index + 4 + i, f, 20'(f * 3000), 1'b0, 1'b0, 2000000);
-      end
-    end
-    wait_script();
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int i = 0; i < 7; i++) begin
-        wait_flow(lane * 256 + first + i, 2000);
-      end
-    end
-
-    // the calendar is empty, so D follows the time base into slot d
-    drain = slot_of(tb_at(edge_index)) + 32'd3;
-    while (((drain + 32'd127) & 32'd7) != 32'(place)) begin
+    // the calendar is empty, so D jumps with the time base to three slots before d
+    cycles(45);
+    drain = slot_of(tb_at(edge_index)) + 32'd8;
+    while (((drain + 32'd127) & 32'd127) != 32'(group * 8 + place)) begin
       drain++;
     end
+    tb_jump = ((drain - 32'd3) << cfg_slot_shift) - timebase;
+    tb_jump_pending = 1'b1;
+    cycles(2);
+
     start = edge_index + int'(((drain << cfg_slot_shift) + 32'(tb_step) - tb_at(edge_index)) / 32'(tb_step)) + 2 - 10;
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < 7; i++) begin
-        f = lane * 256 + first + i;
-        script_ack(start + i, f, 20'(f * 3000), 1'b0, 1'b0, 2000000);
+        f = spill_flows_of[lane][i];
+        script_ack(start + i, f, released_end(f), 1'b0, 1'b0, 500000);
       end
     end
     wait_script();
-    cycles(20);
-    tb_step = 64;
+    cycles(12);
+    tb_step = 256;
     tb_step_max = 256;
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < 7; i++) begin
-        wait_flow(lane * 256 + first + i, 6000);
+        wait_flow(spill_flows_of[lane][i], 1000);
       end
     end
     tb_step = 16;
 
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < 7; i++) begin
-        f = lane * 256 + first + i;
+        f = spill_flows_of[lane][i];
         if (slot_of(last_slot_time[f]) != drain + ((i == 6) ? 32'd126 : 32'd127)) begin
-          fail($sformatf("backward spill, horizon at place %0d: grant %0d of lane %0d released from slot d + %0d, expected d + %0d",
-                         place, i + 1, lane, slot_diff(slot_of(last_slot_time[f]), drain), (i == 6) ? 126 : 127));
+          fail($sformatf("backward spill, horizon at place %0d of group %0d: grant %0d of lane %0d released from slot d + %0d, expected d + %0d",
+                         place, group, i + 1, lane, slot_diff(slot_of(last_slot_time[f]), drain), (i == 6) ? 126 : 127));
         end
       end
-      ring_read(8'(8'h14 + lane * 8), spills_after[lane]);
-      if (spills_after[lane] != spills_before[lane] + 32'd1) begin
-        fail($sformatf("backward spill, horizon at place %0d: lane %0d counted %0d backward spills, expected 1", place,
-                       lane, spills_after[lane] - spills_before[lane]));
-      end
-      for (int i = 0; i < 7; i++) begin
-        send_command(lane * 256 + first + i, 2);
-      end
     end
-    wait_commands();
-    cycles(20);
   endtask
 
   task automatic backward_spill_cases();
-    int places [3] = '{7, 1, 0};
+    int f;
+    int cases;
+    logic [31:0] spills_before [2];
+    logic [31:0] spills_after [2];
     watchdog_ns = watchdog_ns + 9000.0;
     calendar_case_setup();
-    foreach (places[i]) begin
-      backward_spill_case(180 + i * 8, places[i]);
+    for (int lane = 0; lane < 2; lane++) begin
+      ring_read(8'(8'h14 + lane * 8), spills_before[lane]);
+      for (int i = 0; i < 7; i++) begin
+        spill_flows_of[lane][i] = lane * 256 + 180 + i;
+        send_command(spill_flows_of[lane][i], 1);
+      end
     end
+    wait_commands();
+    cycles(30);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        f = spill_flows_of[lane][i];
+        script_ack(edge_index + 4 + i, f, 20'(f * 3000), 1'b0, 1'b0, 500000);
+      end
+    end
+    wait_script();
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        wait_flow(spill_flows_of[lane][i], 2000);
+      end
+    end
+
+    // every group, then the place below a group boundary
+    cases = 0;
+    for (int group = 0; group < 16; group++) begin
+      backward_spill_case(group, 1 + group % 7);
+      cases++;
+    end
+    backward_spill_case(5, 0);
+    cases++;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      ring_read(8'(8'h14 + lane * 8), spills_after[lane]);
+      if (spills_after[lane] != spills_before[lane] + 32'(cases)) begin
+        fail($sformatf("backward spill: lane %0d counted %0d backward spills in %0d cases", lane,
+                       spills_after[lane] - spills_before[lane], cases));
+      end
+      for (int i = 0; i < 7; i++) begin
+        send_command(spill_flows_of[lane][i], 2);
+      end
+    end
+    wait_commands();
+    drain(4000);
   endtask
 
   task automatic test_backward_spill();
@@ -4221,6 +4304,7 @@ module tre_tb;
       "reopen": test_reopen();
       "drain_insert": test_drain_insert();
       "backward_spill": test_backward_spill();
+      "open_size": test_open_size();
       "model": test_model();
       default: fail($sformatf("unknown test %s", name));
     endcase
