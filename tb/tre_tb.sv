@@ -4057,6 +4057,53 @@ module tre_tb;
     end
     drain(4000);
     check_counters(1'b1);
+    ring_reset_cases();
+  endtask
+
+  // A core reset cuts off an access, and the node remembers the drop.
+  task automatic drop_access();
+    ring_rx.delete();
+    @(posedge ring_clk);
+    ring_tx.push_back({2'd1, 6'd0, 8'h00, 32'h0});
+    @(posedge ring_clk);
+    #(1.0);
+    core_reset(60.0);
+    repeat (8) @(posedge ring_clk);
+    if (ring_rx.size() != 1 || ring_rx[0][47:46] != 2'd3 || ring_rx[0][45:44] != 2'd3) begin
+      fail($sformatf("access cut off by a core reset: %0d frames, first %012h", ring_rx.size(),
+                     (ring_rx.size() != 0) ? ring_rx[0] : 48'h0));
+    end
+  endtask
+
+  // A ring reset loses the frames that arrive during it, passes nothing on
+  // and forgets a dropped access, while the core keeps running.
+  task automatic ring_reset_cases();
+    ring_checks = 1'b0;
+    drop_access();
+    ring_checks = 1'b1;
+    expect_register(8'h06, 1, 1, "status after a dropped access");
+    ring_write(8'h06, 32'h1);
+
+    ring_checks = 1'b0;
+    drop_access();
+    ring_checks = 1'b1;
+    @(negedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    ring_rx.delete();
+    ring_tx.push_back({2'd1, 6'd1, 8'h00, 32'h0});
+    ring_tx.push_back({2'd3, 6'd0, 8'h07, 32'h5});
+    ring_tx.push_back({2'd1, 6'd0, 8'h00, 32'h0});
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b1;
+    repeat (12) @(posedge ring_clk);
+    foreach (ring_rx[i]) begin
+      fail($sformatf("frame %012h sent into a ring reset came out", ring_rx[i]));
+    end
+    expect_register(8'h06, 0, 0, "status after a dropped access and a ring reset");
   endtask
 
   // stretched acks and retransmit grants
