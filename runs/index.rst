@@ -174,3 +174,13 @@ compares later runs with it.
      - not run
      - not recorded
      - r14-insert-and-pick-trials
+   * - mutant survivors
+     - branch wt-bench (main 414bb0c with new bench cases)
+     - RTL checks only: design, bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL unchanged
+     - mutant-survivors
