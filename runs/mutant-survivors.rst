@@ -90,8 +90,9 @@ reset forgets a dropped access (``status`` reads 0 afterwards, where without
 the ring reset it reads 1). Tying the node's reset to 0 by hand fails these
 cases and also the existing resets run (``ring_out_valid`` high during the
 ring reset). The check's mutant 21 survived the resets run before these
-cases were added, so it changes less than our hand-made version, and we do
-not know what part of the node it leaves unreset.
+cases were added and survives them too, so it changes less than our
+hand-made version, and we do not know what part of the node it leaves
+unreset.
 
 Results
 -------
@@ -120,18 +121,20 @@ run check passed):
      - 805.67 M/s, 805.67 M/s, 16 cycles
    * - RTL simulation time of all runs
      - not recorded
-     - 18.7 s against 40 s
+     - 19.4 s against 40 s
 
 The survivor list of 414bb0c is the check's list for that RTL. Our own run of
 it was stopped by the kernel's out-of-memory killer before its verdict, so
 the left column was not reproduced here. Mutant 98 is new in this draw and
-belongs with 12. The check also noted that it could not look for survivors
-whose changes no output uses, because Yosys was killed (exit -9) on the
-shared machine.
+belongs with 12. The check also noted that it tried no survivor for
+equivalence, nor for changes that no output uses, because its Yosys runs
+were killed (exit -9) for lack of memory on the shared machine. A proof
+could therefore still replace some of the five survivors.
 
 The new cases run inside the existing runs, because the check allows at most
 twelve bench runs: the drain slot and backward spill cases in
-``test=calendar``, the open sizes in ``test=commands``. Each can also be
-run alone as ``+test=drain_insert``, ``+test=backward_spill`` or
-``+test=open_size``. The calendar run grew from 18 to 26 us of simulated
-time and the commands run from 17 to 35 us.
+``test=calendar``, the open sizes in ``test=commands`` and the ring reset
+cases at the end of ``test=ring``. The first three can also be run alone as
+``+test=drain_insert``, ``+test=backward_spill`` or ``+test=open_size``. The
+calendar run grew from 18 to 26 us of simulated time, the commands run from
+17 to 35 us and the ring run from 7 to 8 us.
