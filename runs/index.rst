@@ -184,3 +184,13 @@ compares later runs with it.
      - not run
      - 23,489 placed
      - spare-eco-global-route
+   * - mutant survivors
+     - branch wt-bench (main 414bb0c with new bench cases)
+     - RTL checks only: design, bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL unchanged
+     - mutant-survivors

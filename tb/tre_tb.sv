@@ -2552,6 +2552,7 @@ module tre_tb;
     end
     drain(4000);
     sweep_flows();
+    open_size_sweep();
     check_counters(1'b0);
   endtask
 
@@ -2616,6 +2617,70 @@ module tre_tb;
     end
     wait_commands();
     drain(4000);
+  endtask
+
+  // An open grants one segment whatever the last grant of the flow's previous
+  // connection was. Every flow is reopened once after a last grant of two
+  // segments and once after one of four, so that each bit of the grant size
+  // must be written by the open. The initial window sets the size: the first
+  // ack of a connection finds nothing in flight and one segment more than
+  // the initial window.
+  task automatic open_size_round(int segments);
+    int slot_index [2];
+    ring_write(8'h02, 32'((segments - 1) * cfg_mss));
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 1);
+    end
+    wait_commands();
+    drain(8000);
+    slot_index[0] = 0;
+    slot_index[1] = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      script_ack(edge_index + 4 + slot_index[f >> 8] * 2, f, released_end(f), 1'b0, 1'b0, 2000 + (f * 29) % 6000);
+      slot_index[f >> 8]++;
+    end
+    wait_script();
+    drain(20000);
+    for (int f = 0; f < FLOWS; f++) begin
+      if (flows[f].exp_segs != segments) begin
+        fail($sformatf("bench: flow %0d was granted %0d segments, not %0d", f, flows[f].exp_segs, segments));
+      end
+      send_command(f, 2);
+    end
+    wait_commands();
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 1);
+    end
+    wait_commands();
+    drain(8000);
+    for (int f = 0; f < FLOWS; f++) begin
+      send_command(f, 2);
+    end
+    wait_commands();
+    drain(4000);
+  endtask
+
+  task automatic open_size_sweep();
+    watchdog_ns = watchdog_ns + 40000.0;
+    for (int f = 0; f < FLOWS; f++) begin
+      if (flows[f].open) begin
+        send_command(f, 2);
+      end
+    end
+    wait_commands();
+    drain(4000);
+    open_size_round(2);
+    open_size_round(4);
+    ring_write(8'h02, 32'd14480);
+  endtask
+
+  task automatic test_open_size();
+    watchdog_ns = 2000.0;
+    late_slack = -1;
+    drain_lag_slots = 16;
+    start_up();
+    open_size_sweep();
+    check_counters(1'b0);
   endtask
 
   task automatic cycles_to(int e);
@@ -2865,6 +2930,253 @@ module tre_tb;
     drain(4000);
     slot_boundary_sweep();
     horizon_fill();
+    drain_insert_cases();
+    backward_spill_cases();
+    check_counters(1'b1);
+  endtask
+
+  // An insert into the slot that D reaches at the same edge. Flows a and b
+  // wait in slot s, flow y in slot s - 1, and the grant of flow c is
+  // scheduled against D = s - 1 at the edge j at which D moves to s, so it is
+  // written into the drain slot while a and b are still there. With a due
+  // grant ready at edge j + 1 (the open of flow x) the due set wins the pop
+  // after y's, so the drain slot keeps its head for a cycle; without it the
+  // head a is popped in that cycle. Either way a, b and c leave in the order
+  // of insertion, all from slot s.
+  task automatic drain_insert_case(int lane, int first, bit with_due, int offset);
+    int y;
+    int a;
+    int b;
+    int c;
+    int x;
+    int start;
+    int j;
+    longint interval;
+    logic [31:0] target;
+    logic [31:0] s;
+    logic [63:0] w;
+    y = lane * 256 + first;
+    a = y + 1;
+    b = y + 2;
+    c = y + 3;
+    x = y + 4;
+    for (int f = y; f <= c; f++) begin
+      send_command(f, 1);
+    end
+    wait_commands();
+    for (int f = y; f <= c; f++) begin
+      wait_flow(f, 400);
+    end
+
+    // first acks: a, b and c get next sends in one slot, y one slot earlier
+    interval = pacing_interval(16'd4, 20'(cfg_init_cwnd + cfg_mss), 4);
+    target = ((slot_of(tb_at(edge_index)) + 32'd3) << cfg_slot_shift) + ((32'd264 - 32'(interval)) & 32'hFF);
+    start = edge_index + int'((target - tb_at(edge_index)) / 32'(tb_step)) + 2;
+    script_ack(start - 16, y, 20'(y * 3000), 1'b0, 1'b0, 5000);
+    for (int i = 0; i < 3; i++) begin
+      script_ack(start + i, a + i, 20'((a + i) * 3000), 1'b0, 1'b0, 5000);
+    end
+    wait_script();
+    for (int f = y; f <= c; f++) begin
+      wait_flow(f, 400);
+    end
+    s = slot_of(flows[a].ns);
+    if (slot_of(flows[b].ns) != s || slot_of(flows[c].ns) != s || slot_of(flows[y].ns) != s - 32'd1) begin
+      fail($sformatf("bench: next sends of flows %0d..%0d not in slots %0d and %0d", y, c, s - 32'd1, s));
+    end
+
+    // j is the edge at which the lane's time enters slot s
+    j = edge_index + int'(((s << cfg_slot_shift) - tb_at(edge_index)) / 32'(tb_step)) + 2;
+    if (j - 40 <= edge_index + 3) begin
+      fail("bench: drain slot inserts cannot be placed");
+    end
+    script_ack(j - 40, y, 20'(y * 3000), 1'b0, 1'b0, 5000);
+    script_ack(j - 39, a, 20'(a * 3000), 1'b0, 1'b0, 5000);
+    script_ack(j - 38, b, 20'(b * 3000), 1'b0, 1'b0, 5000);
+    script_ack(j - 11 + offset, c, 20'(c * 3000), 1'b0, 1'b0, 5000);
+    if (with_due) begin
+      w = '0;
+      w[8:0] = 9'(x);
+      w[13:12] = 2'd1;
+      cmd_timed_edge.push_back(j - 3);
+      cmd_timed_word.push_back(w);
+    end
+    wait_script();
+    cycles(20);
+    for (int f = y; f <= x; f++) begin
+      wait_flow(f, 400);
+    end
+
+    // c was scheduled against D = s - 1, so it went into slot s
+    if (last_slot_time[a] != s << cfg_slot_shift || last_slot_time[b] != s << cfg_slot_shift ||
+        last_slot_time[c] != s << cfg_slot_shift) begin
+      fail($sformatf("drain insert: flows %0d, %0d, %0d released from slot times %08h, %08h, %08h, expected %08h",
+                     a, b, c, last_slot_time[a], last_slot_time[b], last_slot_time[c], s << cfg_slot_shift));
+    end
+    if (!(rx_last_capture[a] < rx_last_capture[b] && rx_last_capture[b] < rx_last_capture[c])) begin
+      fail($sformatf("drain insert: slot %0d released flows %0d, %0d, %0d at edges %0d, %0d, %0d, out of insertion order",
+                     s, a, b, c, rx_last_capture[a], rx_last_capture[b], rx_last_capture[c]));
+    end
+    for (int f = y; f <= (with_due ? x : c); f++) begin
+      send_command(f, 2);
+    end
+    wait_commands();
+    cycles(20);
+  endtask
+
+  // The drain slot and backward spill cases time their grants from the
+  // initial window and threshold at their reset values, and keep both ports
+  // busy so that no regrant pass runs.
+  task automatic calendar_case_setup();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    if (cfg_init_cwnd != 14480) begin
+      ring_write(8'h02, 32'd14480);
+    end
+    if (cfg_init_ssthresh != 20'hFFFFF) begin
+      ring_write(8'h03, 32'h000F_FFFF);
+    end
+  endtask
+
+  task automatic drain_insert_cases();
+    int first;
+    watchdog_ns = watchdog_ns + 8000.0;
+    calendar_case_setup();
+    first = 140;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int with_due = 0; with_due < 2; with_due++) begin
+        for (int offset = -1; offset <= 0; offset++) begin
+          drain_insert_case(lane, first, with_due[0], offset);
+          first += 5;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_drain_insert();
+    watchdog_ns = 2000.0;
+    late_slack = 16;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    drain_insert_cases();
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // Seven clamped grants in each lane, all scheduled against one drain slot
+  // d: six fill the horizon slot h = d + 127 and the seventh spills back to
+  // d + 126. Each case puts h at a chosen place in a chosen group of eight
+  // slots, so that the free slot lies in the same group (place 1 to 7) or in
+  // the group below (place 0). The same seven flows serve every case, each
+  // acked up to its released data, and a round trip of 500,000 ticks keeps
+  // their next sends past the horizon.
+  int spill_flows_of [2][7];
+
+  task automatic backward_spill_case(int group, int place);
+    int f;
+    int start;
+    logic [31:0] drain;
+
+    // the calendar is empty, so D jumps with the time base to three slots before d
+    cycles(45);
+    drain = slot_of(tb_at(edge_index)) + 32'd8;
+    while (((drain + 32'd127) & 32'd127) != 32'(group * 8 + place)) begin
+      drain++;
+    end
+    tb_jump = ((drain - 32'd3) << cfg_slot_shift) - timebase;
+    tb_jump_pending = 1'b1;
+    cycles(2);
+
+    start = edge_index + int'(((drain << cfg_slot_shift) + 32'(tb_step) - tb_at(edge_index)) / 32'(tb_step)) + 2 - 10;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        f = spill_flows_of[lane][i];
+        script_ack(start + i, f, released_end(f), 1'b0, 1'b0, 500000);
+      end
+    end
+    wait_script();
+    cycles(12);
+    tb_step = 256;
+    tb_step_max = 256;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        wait_flow(spill_flows_of[lane][i], 1000);
+      end
+    end
+    tb_step = 16;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        f = spill_flows_of[lane][i];
+        if (slot_of(last_slot_time[f]) != drain + ((i == 6) ? 32'd126 : 32'd127)) begin
+          fail($sformatf("backward spill, horizon at place %0d of group %0d: grant %0d of lane %0d released from slot d + %0d, expected d + %0d",
+                         place, group, i + 1, lane, slot_diff(slot_of(last_slot_time[f]), drain), (i == 6) ? 126 : 127));
+        end
+      end
+    end
+  endtask
+
+  task automatic backward_spill_cases();
+    int f;
+    int cases;
+    logic [31:0] spills_before [2];
+    logic [31:0] spills_after [2];
+    watchdog_ns = watchdog_ns + 9000.0;
+    calendar_case_setup();
+    for (int lane = 0; lane < 2; lane++) begin
+      ring_read(8'(8'h14 + lane * 8), spills_before[lane]);
+      for (int i = 0; i < 7; i++) begin
+        spill_flows_of[lane][i] = lane * 256 + 180 + i;
+        send_command(spill_flows_of[lane][i], 1);
+      end
+    end
+    wait_commands();
+    cycles(30);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        f = spill_flows_of[lane][i];
+        script_ack(edge_index + 4 + i, f, 20'(f * 3000), 1'b0, 1'b0, 500000);
+      end
+    end
+    wait_script();
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 7; i++) begin
+        wait_flow(spill_flows_of[lane][i], 2000);
+      end
+    end
+
+    // every group, then the place below a group boundary
+    cases = 0;
+    for (int group = 0; group < 16; group++) begin
+      backward_spill_case(group, 1 + group % 7);
+      cases++;
+    end
+    backward_spill_case(5, 0);
+    cases++;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      ring_read(8'(8'h14 + lane * 8), spills_after[lane]);
+      if (spills_after[lane] != spills_before[lane] + 32'(cases)) begin
+        fail($sformatf("backward spill: lane %0d counted %0d backward spills in %0d cases", lane,
+                       spills_after[lane] - spills_before[lane], cases));
+      end
+      for (int i = 0; i < 7; i++) begin
+        send_command(spill_flows_of[lane][i], 2);
+      end
+    end
+    wait_commands();
+    drain(4000);
+  endtask
+
+  task automatic test_backward_spill();
+    watchdog_ns = 2000.0;
+    late_slack = 16;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    backward_spill_cases();
+    drain(4000);
     check_counters(1'b1);
   endtask
 
@@ -3745,6 +4057,53 @@ module tre_tb;
     end
     drain(4000);
     check_counters(1'b1);
+    ring_reset_cases();
+  endtask
+
+  // A core reset cuts off an access, and the node remembers the drop.
+  task automatic drop_access();
+    ring_rx.delete();
+    @(posedge ring_clk);
+    ring_tx.push_back({2'd1, 6'd0, 8'h00, 32'h0});
+    @(posedge ring_clk);
+    #(1.0);
+    core_reset(60.0);
+    repeat (8) @(posedge ring_clk);
+    if (ring_rx.size() != 1 || ring_rx[0][47:46] != 2'd3 || ring_rx[0][45:44] != 2'd3) begin
+      fail($sformatf("access cut off by a core reset: %0d frames, first %012h", ring_rx.size(),
+                     (ring_rx.size() != 0) ? ring_rx[0] : 48'h0));
+    end
+  endtask
+
+  // A ring reset loses the frames that arrive during it, passes nothing on
+  // and forgets a dropped access, while the core keeps running.
+  task automatic ring_reset_cases();
+    ring_checks = 1'b0;
+    drop_access();
+    ring_checks = 1'b1;
+    expect_register(8'h06, 1, 1, "status after a dropped access");
+    ring_write(8'h06, 32'h1);
+
+    ring_checks = 1'b0;
+    drop_access();
+    ring_checks = 1'b1;
+    @(negedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    ring_rx.delete();
+    ring_tx.push_back({2'd1, 6'd1, 8'h00, 32'h0});
+    ring_tx.push_back({2'd3, 6'd0, 8'h07, 32'h5});
+    ring_tx.push_back({2'd1, 6'd0, 8'h00, 32'h0});
+    repeat (4) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b1;
+    repeat (12) @(posedge ring_clk);
+    foreach (ring_rx[i]) begin
+      fail($sformatf("frame %012h sent into a ring reset came out", ring_rx[i]));
+    end
+    expect_register(8'h06, 0, 0, "status after a dropped access and a ring reset");
   endtask
 
   // stretched acks and retransmit grants
@@ -3990,6 +4349,9 @@ module tre_tb;
       "ring": test_ring();
       "regrant": test_regrant();
       "reopen": test_reopen();
+      "drain_insert": test_drain_insert();
+      "backward_spill": test_backward_spill();
+      "open_size": test_open_size();
       "model": test_model();
       default: fail($sformatf("unknown test %s", name));
     endcase
