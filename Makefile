@@ -90,11 +90,14 @@ eco: route
 eco-dry-run: grt
 	env TRE_ECO_SOURCE=6a_grt TRE_ECO_DRY_RUN=1 $(OPENROAD) -threads 4 flow/eco.tcl 2>&1 | tee $(BUILD)/eco_dry_run.log
 
-final: eco
+# The final stage starts from the ECO's database. FINAL_SOURCE=6b_route leaves the ECO out, as run
+# R15 did after the ECO's reroute stopped on a pin without an access point (DRT-1231).
+FINAL_SOURCE ?= 6c_eco
+final: $(if $(filter 6b_route,$(FINAL_SOURCE)),route,eco)
 	$(STAGE) final --log $(BUILD)/final.log \
-	  --inputs flow/final.tcl $(BACKEND) $(BUILD)/6c_eco.odb $(FLOW_SDC) \
+	  --inputs flow/final.tcl $(BACKEND) $(BUILD)/$(FINAL_SOURCE).odb $(FLOW_SDC) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
-	  -- env TRE_FINAL_SOURCE=6c_eco $(OPENROAD) -threads 8 flow/final.tcl
+	  -- env TRE_FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) -threads 8 flow/final.tcl
 	python3 flow/vt_report.py $(BUILD)/final.v | tee $(BUILD)/final_vt.txt
 
 gds: final
