@@ -174,6 +174,16 @@ compares later runs with it.
      - not run
      - not recorded
      - r14-insert-and-pick-trials
+   * - R15
+     - 6bef9cd (RTL of 80fb079, LVT with the area script, repair margins), make
+     - routed, filled and streamed to GDS without the ECO stage; whole sign-off run
+     - +70.1 (placement), +44.0 (tree), +7.4 (global route), -20.1 (extracted)
+     - 0 (placement), 0 (tree), 0 (global route), -0.351 (extracted)
+     - +3.2 (route extraction); met at every corner in sign-off
+     - 0
+     - 0 (router); drc passes
+     - 23,737 at global route (162,912 cells synthesized)
+     - r15-lvt-mapping-and-calendar-head
    * - spare ECO
      - 5f3bf18 (spare ECO on d32c533's clock tree database), four threads
      - global routing; spare ECO with the incremental global route, detailed routing off

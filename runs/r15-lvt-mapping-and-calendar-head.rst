@@ -221,3 +221,48 @@ survivors 3, 11, 12, 21, 99, 105 and 109. Survivors 99 and 105 are in the new
 head candidates (a write into a drain copy that still holds entries), and 11
 in the backward search's one-hot start group: the bench never drives those
 cases. They are not yet covered by a test.
+
+Sign-off
+--------
+
+``python3 flow/own_checks.py`` and ``signoff run signoff/tre_engine.toml -j 8
+--record`` on the final database of ``make gds FINAL_SOURCE=6b_route``
+(commit 6bef9cd). The own checks pass: Vt, the scan shift simulation through
+every chain, the reset simulation, the floorplan check and the clock tree at
+both corners. The clock tree figures (extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Port registers from the mean (ps)
+   * - clk, SS
+     - 313.5 to 384.7
+     - 71.2
+     - 20.7
+   * - clk, FF
+     - 176.1 to 221.9
+     - 45.8
+     - 13.6
+   * - ring_clk, SS
+     - 91.1 to 102.5
+     - 11.4
+     - 5.2
+   * - ring_clk, FF
+     - 48.8 to 59.2
+     - 10.5
+     - 5.2
+
+Of the sign-off checks, lock, size, placement, structure, design, bench,
+grid, macros, equiv, coverage, crossings, lvs, parasitics, corners, gatesim,
+drc and mutants pass. The electrical check passes every slew, capacitance
+and fanout limit, and fails only because its pending row, which R08's 12
+scan-enable pins needed, has nothing left under it; the row is removed.
+Slack passes 47 of 48 items: setup at func SS misses by 20.1 ps on 41 of
+36,163 endpoints (TNS -0.351 ns), from lane 0's ``stage_flow[11]`` into
+``due_set.due[133]``, and every hold item passes. The rtl check on the routed
+netlist leaves 1,938 RTL and 1,157 netlist registers unpaired and 7,504 of
+16,954 next states, 282 macro inputs and two outputs not shown equal; it was
+not studied.

@@ -11,39 +11,36 @@ with LVT and RVT cells only (no SLVT) at 805.66 MHz, with ten
 
 ![Layout of tre_engine](runs/img/layout.png)
 
-*Routed and filled layout of run R08 (frozen RTL): lane 0's state and
-calendar macros on the south edge, lane 1's on the north edge.*
+*Routed and filled layout of run R15: lane 0's state and calendar macros on
+the south edge, lane 1's on the north edge.*
 
 ## Targets and results
 
-The design is **not signed off**. Setup timing, clock slew, IR drop, the
-RTL comparison and a few slew limits fail, and `signoff/pending` lists each
-with its figure. Figures that include the register files rest on their
-typical-only timing view and are estimates. Unless a row says otherwise, a
-figure comes from the whole sign-off run on R08 (commit 9e34b44, frozen RTL
-23f24e0, `signoff run signoff/tre_engine.toml -j 8 --record`).
+The design is **not signed off**. In the whole sign-off run on R15 (commit
+6bef9cd, RTL of 80fb079, `signoff run signoff/tre_engine.toml -j 8
+--record`), setup at the slow corner misses by 20.1 ps on 41 endpoints and
+the RTL comparison is open; `signoff/pending` lists each with its figure.
+Figures that include the register files rest on their typical-only timing
+view and are estimates. Rows marked R08 are from the frozen RTL's run
+(commit 9e34b44) where R15 has no figure of its own.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | -320.0 ps at func SS, 4,470 of 35,691 endpoints, TNS -410.7 ns; met at TT (+145.3 ps), FF and in shift | R08, 9e34b44 |
-| Hold, every mode and corner, 8 ps | >= 0 | +2.7 ps worst, met at every corner in both modes, after 3,198 hold buffers | R08, 9e34b44 |
-| Power, bench workload | reported | 112.96 mW (estimate) | R08, 9e34b44 |
-| Clock slew at TT | <= 60 ps | 169.6 ps worst, 122 of 17,453 clock pins over | R08, 9e34b44 |
-| Clock tree (own check, extracted) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk at SS: skew 66.5 ps, insertion 337.3 to 403.8 ps, port registers within 11.7 ps; at FF: skew 53.3 ps | R08, 9e34b44 |
-| Slew and capacitance | Liberty limits | 12 scan-enable pins at 0.3236 ns against 0.32 ns at FF | R08, 9e34b44 |
-| Vt | no SLVT at any stage | 0 SLVT at every stage | R08, 9e34b44 |
-| Utilization | 54% at the floorplan, 1.5:1 outline | 53.9%, core 235.818 x 157.410 um (aspect 1.498); 60.8% routed, without 37.0% of fill and decap (own floorplan check) | R08, 9e34b44 |
-| Layers | M1-M7 signal, M8-M9 power | signal routing on M2-M7 (M1 for pin access), mesh on M5 to M9; no overflow, 0 router violations, 933 mm | R08, 9e34b44 |
-| Static IR drop | 3% per rail, 3 mW a macro | VDD 3.66%, VSS 5.21%, worst at lane 1's register files (estimate) | R08, 9e34b44 |
-| DRC, LVS, equivalence, gate-level simulation | clean | pass | R08, 9e34b44 |
-| RTL against the final netlist | proved equal | not shown: 3,733 RTL registers and 2,954 netlist registers unpaired | R08, 9e34b44 |
-| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | R08 bench |
-| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | R08 bench |
-| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | R08 bench |
+| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | -20.1 ps at func SS, 41 of 36,163 endpoints, TNS -0.351 ns; met in every other mode and corner | R15, 6bef9cd |
+| Hold, every mode and corner, 8 ps | >= 0 | met at every corner in both modes (+3.2 ps at the route's own extraction) | R15, 6bef9cd |
+| Clock tree (own check, extracted) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk at SS: skew 71.2 ps, insertion 313.5 to 384.7 ps, port registers within 20.7 ps; at FF: skew 45.8 ps, 176.1 to 221.9 ps | R15, 6bef9cd |
+| Slew, capacitance, fanout | Liberty limits | met (electrical check) | R15, 6bef9cd |
+| Vt | no SLVT at any stage | 0 SLVT; 94.6% LVT at placement | R15, 6bef9cd |
+| Layers | M1-M7 signal, M8-M9 power | no global-route overflow, 0 router violations, 1,030.2 mm | R15, 6bef9cd |
+| DRC, LVS, equivalence, gate-level simulation, crossings, placement, grid | clean | pass | R15, 6bef9cd |
+| RTL against the final netlist | proved equal | not shown: 7,504 of 16,954 next states, 282 macro inputs and 2 outputs | R15, 6bef9cd |
+| Size | first estimate 45,000 to 55,000 cells; planned size corrected at RTL freeze to 150,000 | 162,912 cells synthesized (frozen RTL: 145,176) | R15 |
+| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | R15 bench |
+| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | R15 bench |
+| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | R15 bench |
 | Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R08 |
-| Size | first estimate 45,000 to 55,000 cells; planned size corrected at RTL freeze to 150,000 | 145,176 cells in the synthesis report with the ten macros (145,166 by the sign-off count) | R08 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.4% of branches | R08 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | passes | R08 |
+| Coverage | 90% of lines and branches | passes | R15 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | passes | R15 |
 
 ## RTL freeze
 
@@ -65,6 +62,7 @@ R08's or R11's reports:
 | Calendar slot counts raised from the registered slot choice, with the written slot forwarded | R11 counts and write position, -117 and -164 ps | bench assertions every cycle; bounded miter from reset to depth 3 |
 | Due-set pick and the calendar's drain head and dead flag as registers loaded from next-state values | R08 head -320 ps, flags -200 ps, due set -214 ps | bench assertions every cycle; Yosys proofs of the due set and the calendar's pop side against the frozen units |
 | Window-loop increment folded into its sum, AND-OR selects in pacing and the cycle-4 flight pick, grant events from the stage-6 registers | R11 window loop -153 ps, flight -88 ps | Yosys proofs of the pacing, increment and lane units |
+| Calendar head candidates without the write-place compare; the insert search on its own copy of the choice; one-hot choice registers from the searches | R13 calendar write choice into the head's dead flag -154.5 ps, choice registers -86.0 ps | bench assertions every cycle, each seen failing on a broken copy (R15) |
 
 On these changes (run R12, `runs/r12-registered-picks.rst`) synthesis gives
 148,860 cells and 20,388.3 um2, 2.5% more cells than the frozen RTL, and
@@ -100,51 +98,36 @@ inputs (`tests/test_flow_checks.py`).
 
 Since R08 the flow has gained a power grid designed from the chip's bump
 array, a buffer tree for `scan_en`, 1,860 tied-off spare cells for
-metal-only ECOs (167.1 um2, about 1% of the standard-cell area), buffered
-enables for cloned clock gates, hold repair to 15 ps, a synthesis script that
-keeps register-array element names, an ECO stage between routing and
-fill, and a metal-only ECO on the spare cells (`make eco-spare`). R12 took all of these through global routing; none has been through
-detailed routing and sign-off yet.
+metal-only ECOs, buffered enables for cloned clock gates, hold repair to
+15 ps, a synthesis script that keeps register-array element names, LVT-only
+mapping with ABC's area script, setup repair with margins at placement, after
+the tree and after global routing, an ECO stage between routing and fill, a
+metal-only ECO on the spare cells (`make eco-spare`) and the hand-off views
+(`make views`). R15 (`runs/r15-lvt-mapping-and-calendar-head.rst`) took the
+main line to GDS and through the whole sign-off: placement +70.1 ps, global
+route +7.4 ps, extracted -20.1 ps.
 
-Open, each listed in `signoff/pending` with its figure:
-- Setup at the slow corner. R08 signed off at -320 ps and -411 ns. On R12's
-  RTL, placement reads -212 ps and -5.6 ns on 211 endpoints (R11: -223 ps,
-  -90.5 ns, 2,555), and global routing -267 ps and -43.2 ns. With the loop
-  register copies that followed (R13), `make` places at -154.5 ps and -4.7 ns
-  on 226 endpoints. The remaining
-  groups are the calendar's dead-flag register behind the write-position
-  compare, the slot choice and the command's flow decode ahead of the due
-  set's search. Detailed routing
-  waits for +60 ps at placement.
-- Clock slew at TT (R08: 169.6 ps against 60). The tree stage now clones
-  spread clock gates and buffers their enables; on R11's placement the worst
-  clock pin reads 22.8 ps at TT before routing. Not yet read after routing.
-- Static IR drop (R08: VDD 3.66%, VSS 5.21%). OpenROAD's solver on R11's tree
-  database with the new grid reads VDD 2.13% and VSS 1.93% (estimates);
-  sign-off's ir check needs a routed database.
-- Scan-enable slew (R08: 12 pins at 0.3236 ns against 0.32 ns at FF). The
-  scan-enable tree gives 71.0, 52.1 and 44.9 ps at SS, TT and FF on a
-  placement of the current netlist, before routing.
-- The RTL comparison. With element names kept, the synthesized netlist pairs
-  every register and proves every output and macro input, but 2,443 of 18,154
-  next states differ (the calendar's counts and insert registers and the due
-  set's flags) and 338 are undecided. They have not been studied.
-- The ECO stage has not run on a routed database. The spare ECO has run
-  only on a global route, with detailed routing left out
-  (`runs/spare-eco-global-route.rst`).
-- Mutant survivors on R12's RTL: 3, 11, 13, 21, 99 and 106, within the bar.
-  Mutant 2 of the earlier draw (the partial-ack window's saturation bit, now
-  3) is proved unobservable by `yosys tests/prove_mutant2_window_max.ys` on
-  `tre_lane`. 11 and 21 change the ring handshake only while the other side
-  is held clear by the 60 ns minimum reset; the extended `test=resets`
-  (each reset alone in every ring cycle of a write, then a write at the
-  first ring edge after the release) does not catch them. 13, 99 and 106
-  (the last is the same `open_hit[251]` mutant that the check once proved
-  unobservable) have not been studied.
-- Case B7 of the design review does not reproduce. `test=reopen` sweeps it
-  and passes on the frozen RTL, because every grant of a flow whose old
-  entry is dead goes to the due set. It fails on a copy of the due set
-  without that rule.
+Open, each listed in `signoff/pending` with its figure where sign-off fails:
+- Setup at the slow corner: -20.1 ps on 41 endpoints, TNS -0.351 ns (R15),
+  worst from lane 0's stage-11 flow register into the due set. The ECO stage
+  repaired hold to 15 ps and added setup repairs, but its reroute of 22,429
+  nets stopped on a pin without an access point (DRT-1231), so R15's final
+  database was built without it (`make gds FINAL_SOURCE=6b_route`). Making
+  the ECO's reroute survive that error is the next step.
+- The RTL comparison on the routed netlist (R15): 1,938 RTL and 1,157 netlist
+  registers unpaired, 7,504 of 16,954 next states not shown equal. Not
+  studied. Equivalence of the routed netlist with the synthesized one and the
+  bench on the routed netlist both pass.
+- Hold is met at every corner, but the routed database keeps +3.2 ps at its
+  own extraction, below the 5 ps that the integration notes ask to leave in
+  the block; the ECO stage would have restored 15 ps.
+- The hand-off views have been built and checked only on a tree database,
+  and the spare ECO has run only on a global route; neither has run on R15's
+  routed database.
+- Mutant survivors 3, 12, 21, 98 and 109 on the bench of
+  `runs/mutant-survivors.rst` (3 is proved unobservable; 12 and 98 need a
+  reset shorter than the specification's minimum; 21 and 109 are not
+  explained).
 
 ## Building and testing
 
