@@ -260,6 +260,9 @@ grid, macros, equiv, coverage, crossings, lvs, parasitics, corners, gatesim,
 drc and mutants pass. The electrical check passes every slew, capacitance
 and fanout limit, and fails only because its pending row, which R08's 12
 scan-enable pins needed, has nothing left under it; the row is removed.
+Clock slew (worst 38.8 ps at TT against 60) and static IR drop (worst 1.84%,
+12.9 mV, an estimate with the register files at 3 mW) pass as well, and their
+pending rows are removed. Power at the bench workload is 117.2 mW (estimate).
 Slack passes 47 of 48 items: setup at func SS misses by 20.1 ps on 41 of
 36,163 endpoints (TNS -0.351 ns), from lane 0's ``stage_flow[11]`` into
 ``due_set.due[133]``, and every hold item passes. The rtl check on the routed

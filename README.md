@@ -19,7 +19,7 @@ the south edge, lane 1's on the north edge.*
 The design is **not signed off**. In the whole sign-off run on R15 (commit
 6bef9cd, RTL of 80fb079, `signoff run signoff/tre_engine.toml -j 8
 --record`), setup at the slow corner misses by 20.1 ps on 41 endpoints and
-the RTL comparison is open; `signoff/pending` lists each with its figure.
+the RTL comparison is open. Clock slew, IR drop and the electrical limits pass; `signoff/pending` lists each with its figure.
 Figures that include the register files rest on their typical-only timing
 view and are estimates. Rows marked R08 are from the frozen RTL's run
 (commit 9e34b44) where R15 has no figure of its own.
@@ -29,7 +29,10 @@ view and are estimates. Rows marked R08 are from the frozen RTL's run
 | Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | -20.1 ps at func SS, 41 of 36,163 endpoints, TNS -0.351 ns; met in every other mode and corner | R15, 6bef9cd |
 | Hold, every mode and corner, 8 ps | >= 0 | met at every corner in both modes (+3.2 ps at the route's own extraction) | R15, 6bef9cd |
 | Clock tree (own check, extracted) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk at SS: skew 71.2 ps, insertion 313.5 to 384.7 ps, port registers within 20.7 ps; at FF: skew 45.8 ps, 176.1 to 221.9 ps | R15, 6bef9cd |
-| Slew, capacitance, fanout | Liberty limits | met (electrical check) | R15, 6bef9cd |
+| Clock slew at TT | <= 60 ps | 38.8 ps worst | R15, 6bef9cd |
+| Slew, capacitance, fanout | Liberty limits | met, the scan enable included (electrical check) | R15, 6bef9cd |
+| Static IR drop | 3% per rail, 3 mW a macro | 1.84% worst (12.9 mV), bumps of a 50 um checkerboard as sources (estimate) | R15, 6bef9cd |
+| Power, bench workload | reported | 117.2 mW (estimate) | R15, 6bef9cd |
 | Vt | no SLVT at any stage | 0 SLVT; 94.6% LVT at placement | R15, 6bef9cd |
 | Layers | M1-M7 signal, M8-M9 power | no global-route overflow, 0 router violations, 1,030.2 mm | R15, 6bef9cd |
 | DRC, LVS, equivalence, gate-level simulation, crossings, placement, grid | clean | pass | R15, 6bef9cd |
