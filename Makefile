@@ -83,8 +83,9 @@ route: grt
 ECO_TIME_LIMIT := 3h
 eco: route
 	$(STAGE) eco --log $(BUILD)/eco.log \
-	  --inputs flow/eco.tcl flow/extract_spef.tcl flow/settings_route.tcl $(BACKEND) $(BUILD)/6b_route.odb $(FLOW_SDC) \
-	  --outputs $(BUILD)/6c_eco.odb $(BUILD)/6c_eco.v -- timeout $(ECO_TIME_LIMIT) $(OPENROAD) -threads 8 flow/eco.tcl
+	  --inputs flow/eco.sh flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/extract_spef.tcl flow/settings_route.tcl \
+	    $(BACKEND) $(BUILD)/6b_route.odb $(FLOW_SDC) \
+	  --outputs $(BUILD)/6c_eco.odb $(BUILD)/6c_eco.v -- timeout $(ECO_TIME_LIMIT) flow/eco.sh
 
 # The ECO's reading and analysis on the global route, without changes
 eco-dry-run: grt

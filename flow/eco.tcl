@@ -8,7 +8,8 @@ set_thread_count $route_threads
 # Another start database, and a dry run that stops after the analysis
 set source [expr {[info exists ::env(TRE_ECO_SOURCE)] ? $::env(TRE_ECO_SOURCE) : "6b_route"}]
 set dry_run [expr {[info exists ::env(TRE_ECO_DRY_RUN)] && $::env(TRE_ECO_DRY_RUN) eq "1"}]
-read_db build/tre_engine/$source.odb
+set folder [expr {[info exists ::env(TRE_ECO_DIR)] ? $::env(TRE_ECO_DIR) : "build/tre_engine"}]
+read_db $folder/$source.odb
 source flow/read_libs.tcl
 set ::clock_tree_built 1
 read_constraints constraints/tre_engine.flow.sdc
@@ -19,40 +20,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
 
-# Setup, hold and electrical misses, for the summary lines
-proc eco_figures {label} {
-  set setup [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-  set hold [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
-  set electrical [sta::redirect_string_end]
-  set misses {}
-  foreach check {"max slew" "max capacitance" "max fanout"} {
-    set start [string first $check $electrical]
-    set count 0
-    if {$start >= 0} {
-      set section [string range $electrical $start end]
-      set next [regexp -indices -start 1 -inline {\nmax } $section]
-      if {[llength $next]} { set section [string range $section 0 [lindex $next 0 0]] }
-      set count [regexp -all {\(VIOLATED\)} $section]
-    }
-    lappend misses $count
-  }
-  puts [format "eco %s: setup WNS %.1f ps, TNS %.1f ns, %d endpoints; hold WNS %.1f ps, %d endpoints; %d slew, %d capacitance, %d fanout misses" \
-    $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] [llength $setup] \
-    [expr {[sta::worst_slack_cmd min] * 1e12}] [llength $hold] {*}$misses]
-  return [llength $setup]
-}
+source flow/eco_common.tcl
 
 # Parasitics by extraction, each corner read back; a database without detailed routing (a dry run on
 # the global route) is judged on the placement estimate
 remove_fillers
 if {[design_is_routed]} {
   # Extraction drops the router's patches from the database in the session, so it runs in one of its own
-  puts [exec env TRE_EXTRACT_DB=build/tre_engine/$source.odb TRE_EXTRACT_SPEF=build/tre_engine/eco_start.spef \
+  puts [exec env TRE_EXTRACT_DB=$folder/$source.odb TRE_EXTRACT_SPEF=$folder/eco_start.spef \
     openroad -no_init -exit -threads 4 flow/extract_spef.tcl 2>@1]
   foreach corner {slow fast} {
-    read_spef -corner $corner build/tre_engine/eco_start.spef
+    read_spef -corner $corner $folder/eco_start.spef
   }
 } else {
   if {!$dry_run} { fail "$source has no detailed routing" }
@@ -84,10 +62,16 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # line in 40 minutes in R07, nor in 10 minutes on the current netlist's global-routed database.
 if {$setup_misses > $eco_setup_endpoint_limit} {
   puts "eco: $setup_misses setup endpoints miss, above the limit of $eco_setup_endpoint_limit, so setup repair is left out"
-} elseif {$setup_misses > 0} {
-  repair_timing -setup -repair_tns 100 -max_passes $eco_setup_passes -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+} else {
+  # The reroute of what changed moves the slack again, so repair aims above 0
+  set eco_setup_margin 10
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_setup_passes \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning -skip_pin_swap
+# The block keeps 10 ps of hold at every corner, for the 4 to 6 ps that chip-level flat timing reads
+# worse than the block alone. The earlier stages' 15 ps took 525 buffers here in R15.
+set eco_hold_margin 10
+repair_timing -hold -hold_margin $eco_hold_margin -skip_gate_cloning -skip_pin_swap
 
 # Hold repair can leave a few endpoints behind in every round (RSZ-0064). Each of those that has the
 # setup slack for it gets a delay cell of its own in front of its pin.
@@ -113,16 +97,26 @@ foreach name $ends {
 }
 puts "eco: $mended hold endpoints mended with $eco_hold_cell, $skipped left for lack of setup slack or at a port"
 
-# Legalization moves only new and resized cells: every other placed cell is locked meanwhile
+# Legalization moves only new and resized cells: every other placed cell is locked meanwhile. New
+# cells keep a site clear on each side, since a cell abutted by a new one can lose its pin access.
 set locked {}
+set padded {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $before $name]} {
+    lappend padded $inst
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
   lassign [dict get $before $name] location master
-  if {$master ne [[$inst getMaster] getName]} continue
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend padded $inst
+    continue
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+foreach inst $padded { dpl::set_padding_inst $inst 1 1 }
 detailed_placement -max_displacement {1500 300}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -154,25 +148,28 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 puts "eco: $added cells added, $resized resized, $moved moved, $removed removed"
 
-# Nets on changed cells lose their wires, and so do the nets of their neighbours in the same and the
-# adjacent rows: the router otherwise stopped on those pins with DRT-1231 (no access point).
+# Nets on changed cells lose their wires, and so do those of the cells within two sites of them in
+# their row
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set reach [ord::microns_to_dbu 2.0]
 set buckets {}
 foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict lappend buckets "[expr {$y / $row_height}],[expr {$x / $reach}]" $inst
+  set box [$inst getBBox]
+  dict lappend buckets "[expr {[$box yMin] / $row_height}],[expr {[$box xMin] / $reach}]" $inst
 }
 set touched {}
 foreach inst $changed_insts {
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $row_height}]
-  set column [expr {$x / $reach}]
-  foreach dr {-1 0 1} {
-    foreach dc {-1 0 1} {
-      set key "[expr {$row + $dr}],[expr {$column + $dc}]"
-      if {![dict exists $buckets $key]} continue
-      foreach neighbour [dict get $buckets $key] { dict set touched [$neighbour getName] $neighbour }
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set column [expr {[$box xMin] / $reach}]
+  foreach dc {-1 0 1} {
+    set key "$row,[expr {$column + $dc}]"
+    if {![dict exists $buckets $key]} continue
+    foreach neighbour [dict get $buckets $key] {
+      set other [$neighbour getBBox]
+      if {[$other xMin] > [$box xMax] + 2 * $site_width || [$other xMax] < [$box xMin] - 2 * $site_width} continue
+      dict set touched [$neighbour getName] $neighbour
     }
   }
 }
@@ -189,23 +186,8 @@ dict for {name net} $rerouted {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $rerouted] nets to route again, on [llength $changed_insts] changed cells and their neighbours"
-global_route -end_incremental -congestion_report_file build/tre_engine/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $folder/eco_congestion.rpt
 
-detailed_route -output_drc build/tre_engine/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-global_connect
-report_design_area
-
-# The database goes out ahead of the checks, so that a failed check can be read in it
-write_db build/tre_engine/6c_eco.odb
-write_verilog build/tre_engine/6c_eco.v
-if {![design_is_routed]} { fail "nets left unrouted after the ECO" }
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file build/tech/platform/asap7/rcx_patterns.rules
-write_spef build/tre_engine/eco_end.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner build/tre_engine/eco_end.spef
-}
-eco_figures after
-check_placement -verbose
-check_supplies 0
+# Detailed routing runs in sessions of its own (flow/eco_route.tcl), so that a stop on a pin without
+# access point can be retried
+write_db $folder/6c_eco_edit.odb
