@@ -753,8 +753,9 @@ installed tools, and a stage reruns only when its inputs change.
      - ``make gds`` from a clean checkout, the project's own checks and ``signoff run signoff/tre_engine.toml``
 
 ``make signoff`` takes several hours and is not part of CI. Detailed routing
-held up to 44 GB in R08 on 12 threads, so a machine that runs it needs that
-much memory free.
+runs at 8 threads and took 86 minutes with a peak of 46.4 GB in R15, so a
+machine that runs it needs that much memory free. At 12 threads it grew past
+47 GB and was stopped by the kernel.
 
 ECOs
 ----
@@ -787,34 +788,45 @@ buffering only:
    * - Setup
      - Up to 3 passes of ``repair_timing -setup``, only when at most 200 endpoints miss, without gate cloning, pin swaps or buffer removal
    * - Hold
-     - ``repair_timing -hold`` to 15 ps
+     - ``repair_timing -hold`` to 10 ps at every corner
    * - Hold left over
      - Up to 200 endpoints that hold repair leaves (RSZ-0064) each get an ``HB1xp67_ASAP7_75t_R`` in front of the pin, where at least 40 ps of setup slack remain
 
 Only new and resized cells are legalized. Every other cell is locked while
 ``detailed_placement`` runs. The nets of changed cells lose their wires, and
-so do the nets of their neighbours (within about 2 um, in the same and the
-adjacent rows), because the router otherwise stopped on those pins with
-DRT-1231. The ECO then reroutes incrementally, writes ``6c_eco.odb``, extracts
-it again and reports the same figures after. A time limit of 3 hours stops a
-setup repair that makes no progress.
+so do the nets of the cells beside them, because the router otherwise stopped
+on those pins with DRT-1231 (no access point). The ECO then reroutes
+incrementally, writes ``6c_eco.odb``, extracts it again and reports the same
+figures after. A time limit of 3 hours stops a setup repair that makes no
+progress.
 
 ``make eco-dry-run`` reads the global-routed ``6a_grt.odb`` and stops after
 the analysis, judged on the placement estimate because that database has no
-detailed routing. On the global route of the current netlist (``flow/grt.tcl``
-on the clock tree database at 4 threads, run record Spare ECO on the global
-route) it reads:
+detailed routing. It sets no clock wire layer, unlike the global route stage
+(``set_wire_rc -clock -layer M5``), so its hold figure does not compare with
+that stage's.
+
+In R15 the ECO read the detailed-routed database as follows:
 
 .. code-block:: text
 
-    eco before: setup WNS -184.3 ps, TNS -18.0 ns, 648 endpoints; hold WNS -14.8 ps, 18 endpoints;
+    eco before: setup WNS -20.1 ps, TNS -0.4 ns, 41 endpoints; hold WNS 3.2 ps, 0 endpoints;
       0 slew, 0 capacitance, 0 fanout misses
 
-With 648 endpoints missing setup, above the limit of 200, the ECO would
-repair hold only. Note that the dry run sets no clock wire layer, unlike the
-global route stage (``set_wire_rc -clock -layer M5``). The same estimate with
-that setting reads +13.8 ps of hold, so the dry run's hold figure does not
-compare with the global route stage's. The timing ECO has not yet run on a detailed-routed database.
+It then added 541 cells and resized 8: 14 buffers for slew within the 10%
+margin, 2 buffers for setup on the 40 endpoints that its repair found, and
+525 hold buffers for the 509 endpoints below its hold margin, which was then
+15 ps. The
+reroute of 22,429 nets, on the 549 changed cells and their neighbours,
+stopped after nine minutes on a pin without an access point:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin lane_slice\[0\].lane_unit.flags.gsize\[114\]\[1\]$_SDFFCE_PN0P_/SE does not have access point
+
+R15's final database was therefore built from ``6b_route.odb`` with
+``make gds FINAL_SOURCE=6b_route``, and no figure of these notes includes the
+ECO. The ECO has not yet completed on a routed database.
 
 Metal-only ECO on the spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -946,9 +958,10 @@ ECO's layout with the changed netlist.
 The change ``rel_valid_test_hold`` (``eco/rel_valid_test_hold.eco``) makes
 the release register load 0 while ``test_mode`` is 1. It inverts the
 register's next state and clears it with ``test_mode`` in a ``NOR2``, two
-gates in all. No routed database of the current netlist exists yet, so it
-was run on the global route of the current netlist with
-``ECO_SPARE_DETAILED=0``:
+gates in all. It has not yet run on R15's routed database. It was run with
+``ECO_SPARE_DETAILED=0`` on the global route of R13's netlist (main line at
+d32c533, an earlier RTL and flow), as the run record Spare ECO on the global
+route describes:
 
 .. list-table::
    :header-rows: 1
@@ -974,7 +987,8 @@ was run on the global route of the current netlist with
      - -183.9 ps, -16.2 ns / +13.8 ps
 
 The timing figures rest on the placement estimate at the slow and fast
-corners and on the register files' typical-only view, so they are estimates.
+corners and on the register files' typical-only view, so they are estimates,
+and they are those of R13's netlist.
 ``signoff run signoff/tre_engine_eco_spare.toml --only frozen`` with the
 global route as start passed all 13 items, with the three excepted names each
 matching a change. The RTL patch synthesized to 149,258 cells, and lock,
@@ -991,34 +1005,31 @@ Known weaknesses
 These are the open items of the sign-off's pending list and of the README,
 each with its figure.
 
-* Setup at the slow corner. R08 missed by 320.0 ps after extraction (TNS
-  -410.7 ns on 4,470 of 35,691 endpoints), and met TT (+145.3 ps), FF and
-  shift mode. On the current RTL the ``make`` build of main at f372fe5 places
-  at -154.5 ps and -4.7 ns on 226 endpoints (R13), in the calendar's insert
-  choice and the due set's dead flag, and has not been routed.
-* Clock slew at TT. R08 reached 169.6 ps against 60 ps on 122 of 17,453 clock
-  pins. The tree stage now clones spread clock gates and gives the register
-  files their own clock buffers, and R11's tree read 22.8 ps at TT before
-  routing. It has not been read after routing.
-* Static IR drop. R08 failed on both rails, and the new grid has only the
-  solver's estimates above.
-* Slew at the scan enable pins. In R08 12 pins reached 0.3236 ns against
-  0.32 ns at FF. The scan enable tree has been read only at placement.
-* Hold margin. R08 kept +2.7 ps, and the 15 ps repair has not been through
-  extraction.
-* The RTL comparison. The final netlist was not proved equal to the RTL in
-  R08, because the proof left 3,733 RTL and 2,954 netlist registers unpaired.
-  With array elements named in synthesis every register pairs, but 2,443 of
-  18,154 next states differ and 338 are undecided. In R08 the final netlist
-  was proved equal to the synthesized one, and the bench passed on both.
-* None of the flow changes made since R08 (the grid, the scan enable tree,
-  the spare cells, the clock-gate enable repair, the 15 ps hold repair) has
-  been through detailed routing and sign-off, and neither has the stage
-  between routing and fill.
-* Mutants 3, 11, 13, 21, 99 and 106 of the draw on R12's RTL survive the
-  testbench, within the bar. 11 and 21 change the ring handshake only while
-  the minimum reset holds the other side clear, and 13, 99 and 106 have not
-  been studied.
+* Setup at the slow corner. R15 misses by 20.1 ps after extraction, with a
+  TNS of -0.351 ns on 41 of 36,163 endpoints. In lane 0, 28 due flags and the
+  calendar's drain time are reached from the stage-11 flow register, and
+  nine flight and send-end registers of cycle 4 miss as well. The due set's
+  dead flag of lane 0 and one search register of lane 1's calendar make up
+  the rest. TT
+  (+214.2 ps), FF (+264.2 ps) and ``shift`` are met. The timing ECO would
+  repair it, but its reroute stopped in R15 (see Timing ECO).
+* Hold margin. R15 keeps +3.2 ps at FF after extraction, below the 10 ps that
+  the ECO stage holds.
+* The RTL comparison. On R15's routed netlist the proof leaves 1,938 RTL and
+  1,157 netlist registers unpaired, and 7,504 of 16,954 next states, 282 of
+  1,460 register file inputs and 2 outputs (``ack0_ready``,
+  ``rel_data[8]``) are not shown equal. This has not been studied. In R15 the
+  final netlist was proved equal to the synthesized one, and the bench passed
+  on both.
+* The hand-off views and the spare ECO have not run on R15's routed
+  database.
+* Mutant survivors. R15's sign-off left 3, 11, 12, 21, 99, 105 and 109 (26 of
+  30 caught, and 17 of 20 in control logic), within the bar. The bench has
+  since gained cases for 11, 99, 105 and 109, and the mutants check on that
+  bench leaves 3, 12, 21, 98 and 109 (27 of 30, 18 of 20, run record Mutant
+  survivors). Mutant 3 is proved unobservable, 12 and 98 need a reset
+  shorter than the specification's minimum, and 21 and 109 are not
+  explained.
 * The register files' typical-only view makes every figure that includes them
   an estimate.
 
