@@ -1008,11 +1008,11 @@ each with its figure.
 * Setup at the slow corner. R15 misses by 20.1 ps after extraction, with a
   TNS of -0.351 ns on 41 of 36,163 endpoints. In lane 0, 28 due flags and the
   calendar's drain time are reached from the stage-11 flow register, and
-  nine flight and send-end registers of cycle 4 miss as well. The due set's
-  dead flag of lane 0 and one search register of lane 1's calendar make up
-  the rest. TT
-  (+214.2 ps), FF (+264.2 ps) and ``shift`` are met. The timing ECO would
-  repair it, but its reroute stopped in R15 (see Timing ECO).
+  nine flight and send-end registers of cycle 4 miss as well. Lane 0's
+  ``cal_dead`` flag in the due set and one search register of lane 1's
+  calendar make up the rest. TT (+214.2 ps), FF (+264.2 ps) and ``shift``
+  are met. The timing ECO stage is meant to repair it, but its reroute
+  stopped in R15 (see Timing ECO).
 * Hold margin. R15 keeps +3.2 ps at FF after extraction, below the 10 ps that
   the ECO stage holds.
 * The RTL comparison. On R15's routed netlist the proof leaves 1,938 RTL and
