@@ -16,10 +16,13 @@ arithmetic, is in the tre_engine interface document. This document describes
 how the block is built to meet it, and derives the main sizes and margins.
 The figures below are derived from the limits and, where marked as estimates,
 from the kit's Liberty tables and the macro's typical-only view. Every measured
-figure names the run that made it. The current RTL is R13's (the frozen RTL of
-commit 23f24e0 with the changes listed under Changes since the freeze), so a
-figure from R07, R08 or R11 is on the frozen RTL or its first change, and one
-from R12 is on the RTL before the register copies.
+figure names the run that made it. Most are from R15, the latest run routed to
+GDS and taken through the whole sign-off, on the current RTL (commit 80fb079,
+the frozen RTL of commit 23f24e0 with the changes listed under Changes since
+the freeze). R15's final database was built without the timing ECO stage. A
+figure from R07, R08 or R11 is on the frozen RTL or its first change, one from
+R12 or R13 on an RTL before the calendar changes of R15, and every run before
+R15 used an earlier flow.
 
 Units and sizes
 ---------------
@@ -205,11 +208,14 @@ timing of the interface are the same.
    * - Copies of the most heavily loaded loop registers: three more slot-width copies for the pacing, a copy of the stage-5 window for the grant and the pacing, and a flow index copy each for the pending and grant-size reads
      - R12 slot width -46.8 ps, window loop -40.2 ps, flag read index -26.1 ps
      - An assertion on each copy in every cycle. No equivalence proof was run.
+   * - The calendar's head candidates without the write-place compare, the insert search on a copy of the choice registers of its own, and one-hot choice registers loaded straight from the searches
+     - R13 write choice into the head's dead flag -154.5 ps, choice registers -86.0 ps
+     - Assertions in every cycle, each seen failing on a broken copy of the RTL. No equivalence proof was run.
 
 Each copy differs from its original only where the value is unused (an empty
 stage, or a cycle without a publish), which keeps synthesis from merging the
-two. The first change is R11's RTL, the next three came with R12 and the
-copies with R13.
+two. The first change is R11's RTL, the next three came with R12, the copies
+with R13 and the calendar changes with R15.
 
 Per-flow state
 --------------
@@ -280,6 +286,11 @@ slot's head entry and the dead flag of that entry are loaded at each edge with
 what a search of the next state would give, so a pop's flag reads and decodes
 start at flip-flops. Assertions in the RTL check in every cycle of the
 testbench that each register equals the plain search of the current state.
+A write takes its slot's next free place, which lies above every live entry
+of that slot's copies, so a write becomes a copy's head only when the copy is
+empty, and the head candidates do not compare the write place with the head
+position. The insert search reads a copy of the slot choice registers of its
+own, and the choice registers are loaded one-hot from the searches.
 
 Clocks, resets and modes
 ------------------------
@@ -328,9 +339,9 @@ gate through its test enable, and every flip-flop without an asynchronous
 reset is a scan flip-flop. The flow stitches 8 chains after global placement:
 chains 0 to 6 take the ``clk`` flip-flops in seven strips of equal count from
 west to east, and chain 7 takes the ``ring_clk`` flip-flops, so no chain
-crosses a clock domain. In the build of main at commit f372fe5 (R13's RTL)
-chains 0 to 6 hold 2,499 or 2,500 flip-flops each and chain 7 holds 82, so a
-load takes 2,500 shift cycles, 25 us at 100 MHz. Each chain runs down the west
+crosses a clock domain. In R15 chains 0 to 6 hold 2,506 or 2,507 flip-flops
+each and chain 7 holds 82, so a load takes 2,507 shift cycles, about 25 us at
+100 MHz. Each chain runs down the west
 half of its strip and back up the east half, so it starts and ends at the
 north edge of its strip, and no chain ends on a synchronizer's first stage.
 The pin placer put ``scan_in`` at the north-east corner and ``scan_out`` near
@@ -340,7 +351,7 @@ stage inverts. The 59 flip-flops with an asynchronous reset (the reset
 synchronizers, the ready outputs and the ring output register) are not
 scanned.
 
-``scan_en`` reaches every scan enable pin (17,580 in the f372fe5 build)
+``scan_en`` reaches every scan enable pin (17,628 in R15)
 through a buffer tree that the placement stage builds after stitching and
 before timing repair. It follows the chains' strips. A root buffer at the
 centre of the strip buffers drives one buffer in each of the seven strips,
@@ -363,10 +374,11 @@ synthesized netlist has 19,957.7 um2, which include 10 x 8.36 x 33.6 =
 235.818 x 157.410 um and a die of 240.138 x 161.730 um, which leaves 2.16 um on
 each side between core and die edge. The plan's estimate of about
 152 x 101 um rested on 5,500 um2 of cells and no longer holds. The floorplan
-stage holds this outline for every later netlist. The netlist of main at
-commit f372fe5 (R13's RTL) has 17,776.7 um2 of cells by LEF area, so with the
-macros it fills 55.5% of the core, and its placement fills 60.9% with the taps
-and spare cells (floorplan check).
+stage holds this outline for every later netlist. R15's netlist has
+18,413.3 um2 of cells by LEF area, so with the macros it fills 57.2% of the
+core, and its final database fills 63.9% with the taps, the spare cells and
+the buffers of the later stages, against a ceiling of 70% (floorplan
+check).
 
 Data flows west to east. Lane 0 takes the south half and lane 1 the north
 half. Each lane's four state macros stand in a row along its die edge,
@@ -375,8 +387,8 @@ channel east of each bank, and the calendar macro stands further east in R0
 with its pins facing west, towards the lane. Neighbouring macros are
 16.21 um apart, which leaves 14 um of rows between their 1.08 um halos, so
 every channel row gets taps. The positions below are lower-left corners from
-the floorplan check of the f372fe5 build. They follow from the flow's settings
-alone, since the outline is fixed.
+the floorplan check of R15. They follow from the flow's settings alone, since
+the outline is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -416,14 +428,19 @@ The macros are 33.6 um tall and each half of the core is 78.7 um high, so each
 half keeps a band of about 45.1 um between its macro row and the centre line.
 The ack pins of each lane are constrained to that band on the west edge, and
 the plan puts ack capture and ``ready`` within 20 um of the west edge and the
-release register within 20 um of the east edge. In the f372fe5 placement the
-release register sits within 17 um of the east edge, and most of the capture
-registers (sequence, echo and flags) within 20 um of the west edge. The
-placer moved the others towards their loads: the flow index bits 7:0 of both
-lanes sit by the flag arrays (x = 71 to 107 um), and lane 0's capture valid
-and some of its echo bits, and the ready register that both lanes share after
-synthesis, at 33 to 53 um. None of their paths is among the failing
-endpoints of that placement.
+release register within 20 um of the east edge. In R15's final database the
+release register sits within 12 um of the east edge. The sequence, ECN and
+duplicate capture registers of both lanes, 54 of the 64 echo bits, lane 0's
+capture valid and the ready register that both lanes share after synthesis
+lie within 20 um of the west edge. The placer moved the others towards their
+loads: 8 of lane 0's 9 flow index bits lie at up to 128 um and all of lane
+1's at 80 to 104 um, lane 1's capture valid at 68 um, and the remaining echo
+bits at up to 45 um. The time stamp that an ack takes from the time base
+(one register for both lanes after synthesis) sits at 103 to 207 um, between
+the time base register on the east edge and the lanes. None of these
+registers starts or ends a failing path in R15 at SS. The ack inputs reach
+them with at least +116.7 ps, and the worst path that they start, from lane
+0's capture valid into its regrant flag, has +13.0 ps.
 
 .. list-table::
    :header-rows: 1
