@@ -475,9 +475,9 @@ serve as muxes because the kit has no mux cell. Every second group also holds
 an ``SDFHx1`` (LVT). One ``TIELOx1`` per group ties every input, the scan
 flip-flop's clock, data, scan input and scan enable included, and every output
 is left open, so no logic depends on them and the flip-flop is on no clock
-tree and no chain. The 120 groups make 1,860 cells and 167.1 um2, 0.94% of the
-standard-cell area of the f372fe5 netlist (17,776.7 um2 by LEF area without
-the ten macros) and 0.97% of the frozen RTL's 17,148.7 um2.
+tree and no chain. The 120 groups make 1,860 cells and 167.1 um2, 0.91% of the
+standard-cell area of R15's netlist (18,413.3 um2 by LEF area without the ten
+macros) and 0.97% of the frozen RTL's 17,148.7 um2.
 
 The placement stage places each group on legal sites at its grid point, or in
 the nearest row that has room for it outside the macro halos, before the logic
@@ -510,10 +510,10 @@ runs under it, and the feed points for the drop analysis sample those straps
 every 2 um under the pad (``flow/power_sources.py`` writes them from the
 layout).
 
-We size the mesh at the typical corner, where the drop is judged. The bench
-workload drew 113 mW in R08 (an estimate). Counting the ten register files at
-3 mW each on top of that, the block draws at most 143 mW, which is 204 mA a
-rail, or 13 mA for each bump's 50 x 50 um share of the die. That current
+We size the mesh at the typical corner, where the drop is judged, for
+143 mW. That takes R08's sign-off power on the bench workload (113 mW, an
+estimate on the frozen RTL) as logic alone and adds 3 mW for each of the ten
+register files. It is 204 mA a rail, or 13 mA for each bump's 50 x 50 um share of the die. That current
 spreads out over the mesh to the far corner of the share, about 28 um from
 the pad, and drops roughly I R / 2 pi x (ln(28 / 7) - 0.5) = 0.14 I R on the
 way. Here R is the mesh's sheet resistance a rail and 7 um is the radius over
@@ -529,37 +529,54 @@ every 16.2 um, and M5 and M6 a pair every 5.4 um. A register file draws
 4.3 mA a rail on 281 um2, so it gets M5 every 1.08 um, M6 every 2.16 um and M7
 every 4.32 um over it.
 
-Sign-off judges the drop only on the routed database. On R08's routed
-database (frozen RTL, R08's grid) it read VDD 3.66% and VSS 5.21%, worst at
-lane 1's register files on the north edge, whose M4 rails the 5.4 um M5
-straps crossed only once or twice. Before routing, ``make ir``
-runs OpenROAD's solver on the placed design with M8 and M9 at sign-off's
-0.4 ohm a square, one global activity fitted to 112.96 mW of logic at TT and
-each register file at 3 mW (143 mW in all, an estimate). On the main line's
-clock-tree database at commit f709b95 (R11's RTL, before the current one),
-with its grid replaced, it gives these estimates:
+R15's sign-off put 117.2 mW on the same workload, register files included
+(42.5 mW in the standard cells, 44.8 mW in the register files by their
+typical Liberty view and 30 mW for the limits' 3 mW each), so the mesh keeps
+about 26 mW in hand.
+
+Sign-off judges the drop on the routed database with the bench's activity.
+Before routing, ``make ir`` runs OpenROAD's solver on the placed design with
+M8 and M9 at sign-off's 0.4 ohm a square, one global activity fitted to
+112.96 mW of logic at TT and each register file at 3 mW (142.95 mW in all).
+The mesh above replaced one with M8 and M9 straps every 16.2 um, on which
+R08's routed database read VDD 3.66% and VSS 5.21%, worst at lane 1's
+register files on the north edge, whose M4 rails the 5.4 um M5 straps
+crossed only once or twice. Every figure below is an estimate, because the
+register files' power rests on their typical-only view and the 3 mW.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 12 12
+   :widths: 36 22 22 10 10
 
-   * - Grid and feed points
+   * - Grid, database and method
      - VDD worst drop
      - VSS worst drop
      - M6 tracks
      - M7 tracks
-   * - R08's (16.2 um mesh)
+   * - 16.2 um mesh, clock tree database of f709b95 (R11's RTL), ``make ir``
      - 4.11%, lane 1 north, (49.3, 149.3)
      - 5.99%, lane 1 ``g_bank[0].window_macro``
      - 14.2%
      - 8.1%
-   * - this one
+   * - this mesh, the same database, ``make ir``
      - 2.13%, lane 1 north, (49.3, 149.3)
      - 1.93%, lane 0 ``g_bank[0].window_macro``
      - 14.9%
      - 8.7%
+   * - this mesh, R15's placement, ``make ir``
+     - 1.84%
+     - 1.98%, lane 0 ``g_bank[0].window_macro``, (6.34, 18.72)
+     - 14.9%
+     - 8.7%
+   * - this mesh, R15's routed database, sign-off
+     - 1.54% (10.8 mV), lane 1 ``g_bank[1].window_macro`` write clock buffer, (36.77, 156.87)
+     - 1.84% (12.9 mV), lane 0 ``g_bank[0].window_macro``, (6.34, 18.72)
+     -
+     -
 
-M5 and the layers below lose no more tracks than before (M5 9.3%).
+M5 and the layers below lose no more tracks than with the earlier mesh
+(M5 9.3%). Both worst points of R15's sign-off lie between the die edge and
+the outermost bump row of their rail.
 
 The clock enters at the north edge centre (``clk`` at x = 120.012 um). One
 balanced tree a clock serves every flip-flop, port registers included, and no
@@ -583,33 +600,33 @@ steps:
    the leaves. Hung on a leaf net itself, it loaded that net to 106 ps in
    R08.
 
-Hold is then repaired to 15 ps at both corners (see Sizes and margins). The
-clock check reads these figures for ``clk`` at the slow corner, R08's after
-extraction on the frozen RTL and the f372fe5 build's at the tree stage with
-placement parasitics:
+Hold is then repaired to 15 ps at both corners, again after global routing,
+and held at 10 ps by the timing ECO on the extracted routed database (see
+Sizes and margins). The clock check reads these figures for ``clk`` on R15's
+final database with its extracted parasitics:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure (ps)
-     - R08, extracted
-     - f372fe5, tree stage
+     - R15, SS
+     - R15, FF
      - Bound
    * - insertion
-     - 337.3 to 403.8
-     - 319.9 to 393.9
+     - 313.5 to 384.7
+     - 176.1 to 221.9
      - at most 450
    * - skew
-     - 66.5
-     - 74.0
+     - 71.2
+     - 45.8
      - at most 124
-   * - port registers from the mean
-     - 11.7
-     - 13.4
+   * - port registers from their mean
+     - 20.7
+     - 13.6
      - at most 62
 
-The fast corner and ``ring_clk`` are in the tre_engine integration notes.
+``ring_clk`` and the means are in the tre_engine integration notes.
 
 Sizes and margins
 -----------------
@@ -656,8 +673,8 @@ input slew and 2.9 fF, setup 40 ps; 29 ps clock to Q at the FF corner).
      - 6 ``ring_clk`` cycles, 60 ns, 49 ``clk`` cycles (see Clocks, resets and modes).
    * - Register file derate
      - The macro has a typical view only, so its cell delays carry 0.90 early and 1.10 late in both mode SDCs, twice the cells' 5%. Every figure through a macro is an estimate.
-   * - Hold repair margin
-     - R08 repaired hold to 10 ps and kept +2.7 ps after extraction, so 7.3 ps went to routing and extraction. Repair to 15 ps then leaves about 7.7 ps, above the 5 ps kept inside the block for chip-level flat timing.
+   * - Hold margin
+     - 10 ps at every corner on the extracted routed database, held by the timing ECO, for the 4 to 6 ps by which chip-level flat timing reads hold inside a block worse than the block alone. The tree and global-route stages repair to 15 ps on the placement estimate, but in R15 that came to +5.2 ps after global routing's legalization and incremental route and to +3.2 ps after detailed routing and extraction, so only a repair on the extracted database keeps the margin.
 
 The plan put the block at about 34,000 logic cells, and the requirements
 estimate 45,000 to 55,000 cells. The trial synthesis (the flow's synthesis
@@ -690,15 +707,22 @@ the frozen RTL's netlist.
      - 148,860
      - 20,388.3
      - R12
-   * - register copies (current RTL)
+   * - register copies
      - 150,170
      - 20,528.6
      - R13, main at f372fe5
+   * - calendar changes, LVT only with ABC's area script (current RTL and flow)
+     - 162,912
+     - 21,165.2
+     - R15
 
-Cells are the synthesis report's, and areas are as each run recorded them.
-The synthesis report of the f372fe5 build counts the ten macros at 2,751.9 um2
-of Liberty area, and its floorplan stage at 2,809.0 um2 by LEF (20,585.7 um2
-in all), so areas taken from different reports differ by up to 57 um2.
+Cells are the synthesis report's, the ten macros included, and areas are as
+each run recorded them. Synthesis counts the macros at their Liberty area and
+the floorplan stage at their LEF area (2,809.0 um2), so areas taken from
+different reports differ by up to 57 um2 (R15: 21,165.2 um2 in synthesis,
+21,222.3 um2 in the floorplan). Sign-off's size check counts R15's netlist
+as 162,902 cells without the macros and 150,215 without buffers and tie
+cells, against its limit of 225,000.
 
 Throughput
 ----------
@@ -710,10 +734,10 @@ lane head waits, so the release rate is 805.66 M/s while due flows wait. A
 regrant pass needs a cycle in which the lane's port delivers no ack, so under
 an ack in every cycle the regrant passes wait. This is a known weakness.
 
-The bench measures 805.67 M acks/s for the slower lane, 805.67 M releases/s
-while due flows wait and a latency of 16 cycles, on the frozen RTL (R08) and
-on R12's RTL. On the current RTL (R13) the bench passes with its goals, and
-the record gives no separate figures.
+In R15's sign-off the bench measures 805.67 M acks/s for the slower lane,
+805.67 M releases/s while due flows wait and a latency of 16 cycles on the
+current RTL, the same as on the frozen RTL (R08), and every bench run also
+passes on the synthesized and the final netlist.
 
 Known weaknesses
 ----------------
