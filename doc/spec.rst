@@ -510,22 +510,22 @@ runs under it, and the feed points for the drop analysis sample those straps
 every 2 um under the pad (``flow/power_sources.py`` writes them from the
 layout).
 
-We size the mesh at the typical corner, where the drop is judged, for
-143 mW. That takes R08's sign-off power on the bench workload (113 mW, an
-estimate on the frozen RTL) as logic alone and adds 3 mW for each of the ten
-register files. It is 204 mA a rail, or 13 mA for each bump's 50 x 50 um share of the die. That current
-spreads out over the mesh to the far corner of the share, about 28 um from
-the pad, and drops roughly I R / 2 pi x (ln(28 / 7) - 0.5) = 0.14 I R on the
-way. Here R is the mesh's sheet resistance a rail and 7 um is the radius over
-which a pad's three straps feed it. With M8 and M9 at 0.4 ohm a square, seven
-2 um straps a rail per bump pitch (7.143 um apart, 2 um being the widest the
-layers allow) give R = 0.4 x 7.143 / 2 = 1.4 ohm and about 2.6 mV. Along the
-die's edges, up to 43 um lie beyond a rail's last bump row, and there the
-current runs one way down M9, J R h^2 / 2, about 7 mV. The count per bump
-pitch must be odd, so that each rail's straps pass under its own bump centres
-with VSS halfway between VDD. The rest of the 21 mV is left to the vias and
-straps down to the rails. For the logic, M7 keeps a pair of 0.544 um straps
-every 16.2 um, and M5 and M6 a pair every 5.4 um. A register file draws
+We size the mesh at the typical corner, where the drop is judged, for 143 mW.
+That takes R08's sign-off power on the bench workload (113 mW, an estimate on
+the frozen RTL) as logic alone and adds 3 mW for each of the ten register
+files. It is 204 mA a rail, or 13 mA for each bump's 50 x 50 um share of the
+die. That current spreads out over the mesh to the far corner of the share,
+about 28 um from the pad, and drops roughly I R / 2 pi x (ln(28 / 7) - 0.5) =
+0.14 I R on the way. Here R is the mesh's sheet resistance a rail and 7 um is
+the radius over which a pad's three straps feed it. With M8 and M9 at 0.4 ohm
+a square, seven 2 um straps a rail per bump pitch (7.143 um apart, 2 um being
+the widest the layers allow) give R = 0.4 x 7.143 / 2 = 1.4 ohm and about 2.6
+mV. Along the die's edges, up to 43 um lie beyond a rail's last bump row, and
+there the current runs one way down M9, J R h^2 / 2, about 7 mV. The count per
+bump pitch must be odd, so that each rail's straps pass under its own bump
+centres with VSS halfway between VDD. The rest of the 21 mV is left to the
+vias and straps down to the rails. For the logic, M7 keeps a pair of 0.544 um
+straps every 16.2 um, and M5 and M6 a pair every 5.4 um. A register file draws
 4.3 mA a rail on 281 um2, so it gets M5 every 1.08 um, M6 every 2.16 um and M7
 every 4.32 um over it.
 
