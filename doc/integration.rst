@@ -548,15 +548,14 @@ The port-register means are those that the budgets count from, and
 sign-off's clock check reads the same 335.1 and 191.5 ps for ``clk``. The
 worst clock slew at TT is 38.8 ps against the 60 ps limit (R15 sign-off).
 
-Hold inside the block is repaired to 15 ps at every corner after the tree
-and after global routing, on the placement estimate, and the timing ECO
-stage then holds it at 10 ps at every corner on the extracted routed
-database. The 10 ps covers chip-level flat timing, which reads hold inside a
-block 4 to 6 ps worse than the block alone. In R15 the tree kept +13.0 ps
-(6,813 hold buffers) and global routing +5.2 ps (380 more), and the extracted
-routed database +3.2 ps at FF (+13.1 ps at SS and +14.2 ps at TT in
-sign-off), which is below the 10 ps, because R15's final database was built
-without the ECO.
+Hold inside the block is repaired to 15 ps at every corner after the tree and
+after global routing, on those stages' parasitic estimates, and the timing ECO
+stage then holds it at 10 ps at every corner on the extracted routed database.
+The 10 ps covers chip-level flat timing, which reads hold inside a block 4 to
+6 ps worse than the block alone. In R15 the tree kept +13.0 ps (6,813 hold
+buffers) and global routing +5.2 ps (380 more), and the extracted routed
+database +3.2 ps at FF (+13.1 ps at SS and +14.2 ps at TT in sign-off), which
+is below the 10 ps, because R15's final database was built without the ECO.
 
 Resets
 ------

@@ -674,7 +674,7 @@ input slew and 2.9 fF, setup 40 ps; 29 ps clock to Q at the FF corner).
    * - Register file derate
      - The macro has a typical view only, so its cell delays carry 0.90 early and 1.10 late in both mode SDCs, twice the cells' 5%. Every figure through a macro is an estimate.
    * - Hold margin
-     - 10 ps at every corner on the extracted routed database, held by the timing ECO, for the 4 to 6 ps by which chip-level flat timing reads hold inside a block worse than the block alone. The tree and global-route stages repair to 15 ps on the placement estimate, but in R15 that came to +5.2 ps after global routing's legalization and incremental route and to +3.2 ps after detailed routing and extraction, so only a repair on the extracted database keeps the margin.
+     - 10 ps at every corner on the extracted routed database, held by the timing ECO, for the 4 to 6 ps by which chip-level flat timing reads hold inside a block worse than the block alone. The tree and global-route stages repair to 15 ps on their parasitic estimates, but in R15 that came to +5.2 ps after global routing's legalization and incremental route and to +3.2 ps after detailed routing and extraction, so only a repair on the extracted database keeps the margin.
 
 The plan put the block at about 34,000 logic cells, and the requirements
 estimate 45,000 to 55,000 cells. The trial synthesis (the flow's synthesis
