@@ -474,6 +474,40 @@ by case analysis. Both resets are bounded by a maximum delay of one core
 period (1.2412 ns) from their pins and have no hold check, as described under
 Resets.
 
+R15's sign-off, with extracted parasitics and the derates, reads this slack
+for the block as a whole, port paths included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - ``func`` SS
+     - -20.1, 41 of 36,163 endpoints, TNS -0.351 ns
+     - +13.1
+   * - ``func`` TT
+     - +214.2
+     - +14.2
+   * - ``func`` FF
+     - +264.2
+     - +3.2
+   * - ``shift`` SS
+     - +1,042.9
+     - +13.1
+   * - ``shift`` TT
+     - +1,107.6
+     - +14.2
+   * - ``shift`` FF
+     - +1,139.3
+     - +3.2
+
+No port path is among the failing endpoints. At SS the ack inputs reach
+their capture registers with at least +116.7 ps, and the tightest output is
+``ack*_ready`` with +213.8 ps. Every path through a register file is an
+estimate (see Register file timing view).
+
 Clocks
 ------
 
