@@ -664,8 +664,8 @@ so no chain crosses a clock domain. The lengths in R15:
      - 82
      - ``scan_in[7]`` to ``scan_out[7]``
 
-A full load therefore takes 2,507 shift cycles, about 25 us at 100 MHz. The scan
-flip-flop has only an inverted output, so every stage inverts the bit it
+A full load therefore takes 2,507 shift cycles, about 25 us at 100 MHz. The
+scan flip-flop has only an inverted output, so every stage inverts the bit it
 passes on, and a pattern must be built for that. The order of a chain is only
 known from the final netlist, since stitching follows placement. The 59
 flip-flops with an asynchronous reset (the reset synchronizers, the ready
@@ -724,10 +724,11 @@ power, as the specification's limits ask.
      - 1.98% (lane 0's first window register file)
 
 Both worst points lie in the west part of a macro row, between the die edge
-and the outermost bump row of their rail. Each figure is an estimate, because the register
-files' power comes from their typical-only view and the 3 mW. ``make ir``
-fits its global activity to 112.96 mW of logic, which is R08's sign-off
-power (frozen RTL), and adds 3 mW for each register file, 142.95 mW in all.
+and the outermost bump row of their rail. Each figure is an estimate, because
+the register files' power comes from their typical-only view and the 3 mW.
+``make ir`` fits its global activity to 112.96 mW of logic, which is R08's
+sign-off power (frozen RTL), and adds 3 mW for each register file, 142.95 mW
+in all.
 
 On the bench's sustained workload at 805.66 MHz, sign-off's power check gave
 117.2 mW at TT in R15, on the final netlist with its parasitics. Of this,
@@ -847,10 +848,9 @@ In R15 the ECO read the detailed-routed database as follows:
       0 slew, 0 capacitance, 0 fanout misses
 
 It then added 541 cells and resized 8: 14 buffers for slew within the 10%
-margin, 2 buffers for setup on the 40 endpoints that its repair found, and
-525 hold buffers for the 509 endpoints below its hold margin, which was then
-15 ps. The
-reroute of 22,429 nets, on the 549 changed cells and their neighbours,
+margin, 2 buffers for setup on the 40 endpoints that its repair found, and 525
+hold buffers for the 509 endpoints below its hold margin, which was then 15
+ps. The reroute of 22,429 nets, on the 549 changed cells and their neighbours,
 stopped after nine minutes on a pin without an access point:
 
 .. code-block:: text
