@@ -75,6 +75,11 @@ So far the views have been built and checked only from a clock tree
 database of an earlier netlist. They have not been built from R15's final
 database.
 
+In R15 the Vt report of the own checks found no SLVT cell in any stage
+netlist. Synthesis maps to LVT alone, and the later stages add RVT cells
+(4.9% of the instances after stitching, 9.1% of the final netlist with its
+fill and decap cells).
+
 Timing models
 ~~~~~~~~~~~~~
 
