@@ -75,8 +75,9 @@ So far the views have been built and checked only from a clock tree
 database of an earlier netlist. They have not been built from R15's final
 database.
 
-In R15 the Vt report of the own checks found no SLVT cell in any stage
-netlist. Synthesis maps to LVT alone, and the later stages add RVT cells
+In R15 the Vt report of the project's own checks found no SLVT cell in the
+netlists of synthesis, stitching, placement, the clock tree and the final
+database. Synthesis maps to LVT alone, and the later stages add RVT cells
 (4.9% of the instances after stitching, 9.1% of the final netlist with its
 fill and decap cells).
 
