@@ -712,8 +712,8 @@ otherwise needs its own grid and drop analysis.
 
 The static IR limit is 3% per rail (21 mV at 0.70 V), and it is the block's
 share only, so the chip's grid above the bumps needs a budget of its own.
-Every figure below counts each register file at 3 mW more than its Liberty
-power, as the specification's limits ask.
+Sign-off counts each register file at its Liberty power and 3 mW more, as
+the specification's limits ask, and ``make ir`` counts each at 3 mW.
 
 .. list-table::
    :header-rows: 1
@@ -729,12 +729,12 @@ power, as the specification's limits ask.
      - 1.84%
      - 1.98% (lane 0's first window register file)
 
-Both worst points lie in the west part of a macro row, between the die edge
-and the outermost bump row of their rail. Each figure is an estimate, because
-the register files' power comes from their typical-only view and the 3 mW.
-``make ir`` fits its global activity to 112.96 mW of logic, which is R08's
-sign-off power (frozen RTL), and adds 3 mW for each register file, 142.95 mW
-in all.
+Both worst points of the sign-off lie in the west part of a macro row,
+between the die edge and the outermost bump row of their rail. Each figure is
+an estimate, because the register files' power rests on their typical-only
+view and on the 3 mW. ``make ir`` has no switching activity from the bench,
+so it fits one global activity to 112.96 mW of logic, which is R08's
+sign-off power (frozen RTL), and adds the register files, 142.95 mW in all.
 
 On the bench's sustained workload at 805.66 MHz, sign-off's power check gave
 117.2 mW at TT in R15, on the final netlist with its parasitics. Of this,
