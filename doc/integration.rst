@@ -681,7 +681,8 @@ outputs and the ring output register) are not scanned, and neither are the
 ``scan_en`` reaches the 17,628 scan enable pins through a buffer tree that
 follows the chain strips (2 feed, 1 root, 7 strip, 42 region and 672 leaf
 buffers in R15). In R15's sign-off every pin meets the 320 ps slew limit at
-every corner, the scan enable pins included. The tree's own slew figures were
+every corner, the scan enable pins included. The worst pin, at 318.8 ps at
+SS, is the input of a buffer that placement repair added. The tree's own slew figures were
 last read on a placement of R11's netlist (commit ab3bd5a, an earlier RTL
 and flow), where its worst pin had 71.0, 52.1 and 44.9 ps at SS, TT and FF.
 
