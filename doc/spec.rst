@@ -16,10 +16,13 @@ arithmetic, is in the tre_engine interface document. This document describes
 how the block is built to meet it, and derives the main sizes and margins.
 The figures below are derived from the limits and, where marked as estimates,
 from the kit's Liberty tables and the macro's typical-only view. Every measured
-figure names the run that made it. The current RTL is R13's (the frozen RTL of
-commit 23f24e0 with the changes listed under Changes since the freeze), so a
-figure from R07, R08 or R11 is on the frozen RTL or its first change, and one
-from R12 is on the RTL before the register copies.
+figure names the run that made it. Most are from R15, the latest run routed to
+GDS and taken through the whole sign-off, on the current RTL (commit 80fb079,
+the frozen RTL of commit 23f24e0 with the changes listed under Changes since
+the freeze). R15's final database was built without the timing ECO stage. A
+figure from R07, R08 or R11 is on the frozen RTL or its first change, one from
+R12 or R13 on an RTL before the calendar changes of R15, and every run before
+R15 used an earlier flow.
 
 Units and sizes
 ---------------
@@ -205,11 +208,14 @@ timing of the interface are the same.
    * - Copies of the most heavily loaded loop registers: three more slot-width copies for the pacing, a copy of the stage-5 window for the grant and the pacing, and a flow index copy each for the pending and grant-size reads
      - R12 slot width -46.8 ps, window loop -40.2 ps, flag read index -26.1 ps
      - An assertion on each copy in every cycle. No equivalence proof was run.
+   * - The calendar's head candidates without the write-place compare, the insert search on a copy of the choice registers of its own, and one-hot choice registers loaded straight from the searches
+     - R13 write choice into the head's dead flag -154.5 ps, choice registers -86.0 ps
+     - Assertions in every cycle, each seen failing on a broken copy of the RTL. No equivalence proof was run.
 
 Each copy differs from its original only where the value is unused (an empty
 stage, or a cycle without a publish), which keeps synthesis from merging the
-two. The first change is R11's RTL, the next three came with R12 and the
-copies with R13.
+two. The first change is R11's RTL, the next three came with R12, the copies
+with R13 and the calendar changes with R15.
 
 Per-flow state
 --------------
@@ -280,6 +286,11 @@ slot's head entry and the dead flag of that entry are loaded at each edge with
 what a search of the next state would give, so a pop's flag reads and decodes
 start at flip-flops. Assertions in the RTL check in every cycle of the
 testbench that each register equals the plain search of the current state.
+A write takes its slot's next free place, which lies above every live entry
+of that slot's copies, so a write becomes a copy's head only when the copy is
+empty, and the head candidates do not compare the write place with the head
+position. The insert search reads a copy of the slot choice registers of its
+own, and the choice registers are loaded one-hot from the searches.
 
 Clocks, resets and modes
 ------------------------
@@ -328,9 +339,9 @@ gate through its test enable, and every flip-flop without an asynchronous
 reset is a scan flip-flop. The flow stitches 8 chains after global placement:
 chains 0 to 6 take the ``clk`` flip-flops in seven strips of equal count from
 west to east, and chain 7 takes the ``ring_clk`` flip-flops, so no chain
-crosses a clock domain. In the build of main at commit f372fe5 (R13's RTL)
-chains 0 to 6 hold 2,499 or 2,500 flip-flops each and chain 7 holds 82, so a
-load takes 2,500 shift cycles, 25 us at 100 MHz. Each chain runs down the west
+crosses a clock domain. In R15 chains 0 to 6 hold 2,506 or 2,507 flip-flops
+each and chain 7 holds 82, so a load takes 2,507 shift cycles, about 25 us at
+100 MHz. Each chain runs down the west
 half of its strip and back up the east half, so it starts and ends at the
 north edge of its strip, and no chain ends on a synchronizer's first stage.
 The pin placer put ``scan_in`` at the north-east corner and ``scan_out`` near
@@ -340,7 +351,7 @@ stage inverts. The 59 flip-flops with an asynchronous reset (the reset
 synchronizers, the ready outputs and the ring output register) are not
 scanned.
 
-``scan_en`` reaches every scan enable pin (17,580 in the f372fe5 build)
+``scan_en`` reaches every scan enable pin (17,628 in R15)
 through a buffer tree that the placement stage builds after stitching and
 before timing repair. It follows the chains' strips. A root buffer at the
 centre of the strip buffers drives one buffer in each of the seven strips,
@@ -363,10 +374,11 @@ synthesized netlist has 19,957.7 um2, which include 10 x 8.36 x 33.6 =
 235.818 x 157.410 um and a die of 240.138 x 161.730 um, which leaves 2.16 um on
 each side between core and die edge. The plan's estimate of about
 152 x 101 um rested on 5,500 um2 of cells and no longer holds. The floorplan
-stage holds this outline for every later netlist. The netlist of main at
-commit f372fe5 (R13's RTL) has 17,776.7 um2 of cells by LEF area, so with the
-macros it fills 55.5% of the core, and its placement fills 60.9% with the taps
-and spare cells (floorplan check).
+stage holds this outline for every later netlist. R15's netlist has
+18,413.3 um2 of cells by LEF area, so with the macros it fills 57.2% of the
+core, and its final database fills 63.9% with the taps, the spare cells and
+the buffers of the later stages, against a ceiling of 70% (floorplan
+check).
 
 Data flows west to east. Lane 0 takes the south half and lane 1 the north
 half. Each lane's four state macros stand in a row along its die edge,
@@ -375,8 +387,8 @@ channel east of each bank, and the calendar macro stands further east in R0
 with its pins facing west, towards the lane. Neighbouring macros are
 16.21 um apart, which leaves 14 um of rows between their 1.08 um halos, so
 every channel row gets taps. The positions below are lower-left corners from
-the floorplan check of the f372fe5 build. They follow from the flow's settings
-alone, since the outline is fixed.
+the floorplan check of R15. They follow from the flow's settings alone, since
+the outline is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -416,14 +428,19 @@ The macros are 33.6 um tall and each half of the core is 78.7 um high, so each
 half keeps a band of about 45.1 um between its macro row and the centre line.
 The ack pins of each lane are constrained to that band on the west edge, and
 the plan puts ack capture and ``ready`` within 20 um of the west edge and the
-release register within 20 um of the east edge. In the f372fe5 placement the
-release register sits within 17 um of the east edge, and most of the capture
-registers (sequence, echo and flags) within 20 um of the west edge. The
-placer moved the others towards their loads: the flow index bits 7:0 of both
-lanes sit by the flag arrays (x = 71 to 107 um), and lane 0's capture valid
-and some of its echo bits, and the ready register that both lanes share after
-synthesis, at 33 to 53 um. None of their paths is among the failing
-endpoints of that placement.
+release register within 20 um of the east edge. In R15's final database the
+release register sits within 12 um of the east edge. The sequence, ECN and
+duplicate capture registers of both lanes, 54 of the 64 echo bits, lane 0's
+capture valid and the ready register that both lanes share after synthesis
+lie within 20 um of the west edge. The placer moved the others towards their
+loads: 8 of lane 0's 9 flow index bits lie at up to 128 um and all of lane
+1's at 80 to 104 um, lane 1's capture valid at 68 um, and the remaining echo
+bits at up to 45 um. The time stamp that an ack takes from the time base
+(one register for both lanes after synthesis) sits at 103 to 207 um, between
+the time base register on the east edge and the lanes. None of these
+registers starts or ends a failing path in R15 at SS. The ack inputs reach
+them with at least +116.7 ps, and the worst path that they start, from lane
+0's capture valid into its regrant flag, has +13.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -458,9 +475,9 @@ serve as muxes because the kit has no mux cell. Every second group also holds
 an ``SDFHx1`` (LVT). One ``TIELOx1`` per group ties every input, the scan
 flip-flop's clock, data, scan input and scan enable included, and every output
 is left open, so no logic depends on them and the flip-flop is on no clock
-tree and no chain. The 120 groups make 1,860 cells and 167.1 um2, 0.94% of the
-standard-cell area of the f372fe5 netlist (17,776.7 um2 by LEF area without
-the ten macros) and 0.97% of the frozen RTL's 17,148.7 um2.
+tree and no chain. The 120 groups make 1,860 cells and 167.1 um2, 0.91% of the
+standard-cell area of R15's netlist (18,413.3 um2 by LEF area without the ten
+macros) and 0.97% of the frozen RTL's 17,148.7 um2.
 
 The placement stage places each group on legal sites at its grid point, or in
 the nearest row that has room for it outside the macro halos, before the logic
@@ -493,56 +510,73 @@ runs under it, and the feed points for the drop analysis sample those straps
 every 2 um under the pad (``flow/power_sources.py`` writes them from the
 layout).
 
-We size the mesh at the typical corner, where the drop is judged. The bench
-workload drew 113 mW in R08 (an estimate). Counting the ten register files at
-3 mW each on top of that, the block draws at most 143 mW, which is 204 mA a
-rail, or 13 mA for each bump's 50 x 50 um share of the die. That current
-spreads out over the mesh to the far corner of the share, about 28 um from
-the pad, and drops roughly I R / 2 pi x (ln(28 / 7) - 0.5) = 0.14 I R on the
-way. Here R is the mesh's sheet resistance a rail and 7 um is the radius over
-which a pad's three straps feed it. With M8 and M9 at 0.4 ohm a square, seven
-2 um straps a rail per bump pitch (7.143 um apart, 2 um being the widest the
-layers allow) give R = 0.4 x 7.143 / 2 = 1.4 ohm and about 2.6 mV. Along the
-die's edges, up to 43 um lie beyond a rail's last bump row, and there the
-current runs one way down M9, J R h^2 / 2, about 7 mV. The count per bump
-pitch must be odd, so that each rail's straps pass under its own bump centres
-with VSS halfway between VDD. The rest of the 21 mV is left to the vias and
-straps down to the rails. For the logic, M7 keeps a pair of 0.544 um straps
-every 16.2 um, and M5 and M6 a pair every 5.4 um. A register file draws
+We size the mesh at the typical corner, where the drop is judged, for 143 mW.
+That takes R08's sign-off power on the bench workload (113 mW, an estimate on
+the frozen RTL) as logic alone and adds 3 mW for each of the ten register
+files. It is 204 mA a rail, or 13 mA for each bump's 50 x 50 um share of the
+die. That current spreads out over the mesh to the far corner of the share,
+about 28 um from the pad, and drops roughly I R / 2 pi x (ln(28 / 7) - 0.5) =
+0.14 I R on the way. Here R is the mesh's sheet resistance a rail and 7 um is
+the radius over which a pad's three straps feed it. With M8 and M9 at 0.4 ohm
+a square, seven 2 um straps a rail per bump pitch (7.143 um apart, 2 um being
+the widest the layers allow) give R = 0.4 x 7.143 / 2 = 1.4 ohm and about 2.6
+mV. Along the die's edges, up to 43 um lie beyond a rail's last bump row, and
+there the current runs one way down M9, J R h^2 / 2, about 7 mV. The count per
+bump pitch must be odd, so that each rail's straps pass under its own bump
+centres with VSS halfway between VDD. The rest of the 21 mV is left to the
+vias and straps down to the rails. For the logic, M7 keeps a pair of 0.544 um
+straps every 16.2 um, and M5 and M6 a pair every 5.4 um. A register file draws
 4.3 mA a rail on 281 um2, so it gets M5 every 1.08 um, M6 every 2.16 um and M7
 every 4.32 um over it.
 
-Sign-off judges the drop only on the routed database. On R08's routed
-database (frozen RTL, R08's grid) it read VDD 3.66% and VSS 5.21%, worst at
-lane 1's register files on the north edge, whose M4 rails the 5.4 um M5
-straps crossed only once or twice. Before routing, ``make ir``
-runs OpenROAD's solver on the placed design with M8 and M9 at sign-off's
-0.4 ohm a square, one global activity fitted to 112.96 mW of logic at TT and
-each register file at 3 mW (143 mW in all, an estimate). On the main line's
-clock-tree database at commit f709b95 (R11's RTL, before the current one),
-with its grid replaced, it gives these estimates:
+R15's sign-off put 117.2 mW on the same workload, register files included
+(42.5 mW in the standard cells, 44.8 mW in the register files by their
+typical Liberty view and 30 mW for the limits' 3 mW each), so the mesh keeps
+about 26 mW in hand.
+
+Sign-off judges the drop on the routed database with the bench's activity.
+Before routing, ``make ir`` runs OpenROAD's solver on the placed design with
+M8 and M9 at sign-off's 0.4 ohm a square, one global activity fitted to
+112.96 mW of logic at TT and each register file at 3 mW (142.95 mW in all).
+The mesh above replaced one with M8 and M9 straps every 16.2 um, on which
+R08's routed database read VDD 3.66% and VSS 5.21%, worst at lane 1's
+register files on the north edge, whose M4 rails the 5.4 um M5 straps
+crossed only once or twice. Every figure below is an estimate, because the
+register files' power rests on their typical-only view and the 3 mW.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 12 12
+   :widths: 36 22 22 10 10
 
-   * - Grid and feed points
+   * - Grid, database and method
      - VDD worst drop
      - VSS worst drop
      - M6 tracks
      - M7 tracks
-   * - R08's (16.2 um mesh)
+   * - 16.2 um mesh, clock tree database of f709b95 (R11's RTL), ``make ir``
      - 4.11%, lane 1 north, (49.3, 149.3)
      - 5.99%, lane 1 ``g_bank[0].window_macro``
      - 14.2%
      - 8.1%
-   * - this one
+   * - this mesh, the same database, ``make ir``
      - 2.13%, lane 1 north, (49.3, 149.3)
      - 1.93%, lane 0 ``g_bank[0].window_macro``
      - 14.9%
      - 8.7%
+   * - this mesh, R15's placement, ``make ir``
+     - 1.84%
+     - 1.98%, lane 0 ``g_bank[0].window_macro``, (6.34, 18.72)
+     - 14.9%
+     - 8.7%
+   * - this mesh, R15's routed database, sign-off
+     - 1.54% (10.8 mV), lane 1 ``g_bank[1].window_macro`` write clock buffer, (36.77, 156.87)
+     - 1.84% (12.9 mV), lane 0 ``g_bank[0].window_macro``, (6.34, 18.72)
+     -
+     -
 
-M5 and the layers below lose no more tracks than before (M5 9.3%).
+M5 and the layers below lose no more tracks than with the earlier mesh
+(M5 9.3%). Both worst points of R15's sign-off lie between the die edge and
+the outermost bump row of their rail.
 
 The clock enters at the north edge centre (``clk`` at x = 120.012 um). One
 balanced tree a clock serves every flip-flop, port registers included, and no
@@ -566,33 +600,33 @@ steps:
    the leaves. Hung on a leaf net itself, it loaded that net to 106 ps in
    R08.
 
-Hold is then repaired to 15 ps at both corners (see Sizes and margins). The
-clock check reads these figures for ``clk`` at the slow corner, R08's after
-extraction on the frozen RTL and the f372fe5 build's at the tree stage with
-placement parasitics:
+Hold is then repaired to 15 ps at both corners, again after global routing,
+and held at 10 ps by the timing ECO on the extracted routed database (see
+Sizes and margins). The clock check reads these figures for ``clk`` on R15's
+final database with its extracted parasitics:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure (ps)
-     - R08, extracted
-     - f372fe5, tree stage
+     - R15, SS
+     - R15, FF
      - Bound
    * - insertion
-     - 337.3 to 403.8
-     - 319.9 to 393.9
+     - 313.5 to 384.7
+     - 176.1 to 221.9
      - at most 450
    * - skew
-     - 66.5
-     - 74.0
+     - 71.2
+     - 45.8
      - at most 124
-   * - port registers from the mean
-     - 11.7
-     - 13.4
+   * - port registers from their mean
+     - 20.7
+     - 13.6
      - at most 62
 
-The fast corner and ``ring_clk`` are in the tre_engine integration notes.
+``ring_clk`` and the means are in the tre_engine integration notes.
 
 Sizes and margins
 -----------------
@@ -639,8 +673,8 @@ input slew and 2.9 fF, setup 40 ps; 29 ps clock to Q at the FF corner).
      - 6 ``ring_clk`` cycles, 60 ns, 49 ``clk`` cycles (see Clocks, resets and modes).
    * - Register file derate
      - The macro has a typical view only, so its cell delays carry 0.90 early and 1.10 late in both mode SDCs, twice the cells' 5%. Every figure through a macro is an estimate.
-   * - Hold repair margin
-     - R08 repaired hold to 10 ps and kept +2.7 ps after extraction, so 7.3 ps went to routing and extraction. Repair to 15 ps then leaves about 7.7 ps, above the 5 ps kept inside the block for chip-level flat timing.
+   * - Hold margin
+     - 10 ps at every corner on the extracted routed database, held by the timing ECO, for the 4 to 6 ps by which chip-level flat timing reads hold inside a block worse than the block alone. The tree and global-route stages repair to 15 ps on their parasitic estimates, but in R15 that came to +5.2 ps after global routing's legalization and incremental route and to +3.2 ps after detailed routing and extraction, so only a repair on the extracted database keeps the margin.
 
 The plan put the block at about 34,000 logic cells, and the requirements
 estimate 45,000 to 55,000 cells. The trial synthesis (the flow's synthesis
@@ -673,15 +707,22 @@ the frozen RTL's netlist.
      - 148,860
      - 20,388.3
      - R12
-   * - register copies (current RTL)
+   * - register copies
      - 150,170
      - 20,528.6
      - R13, main at f372fe5
+   * - calendar changes, LVT only with ABC's area script (current RTL and flow)
+     - 162,912
+     - 21,165.2
+     - R15
 
-Cells are the synthesis report's, and areas are as each run recorded them.
-The synthesis report of the f372fe5 build counts the ten macros at 2,751.9 um2
-of Liberty area, and its floorplan stage at 2,809.0 um2 by LEF (20,585.7 um2
-in all), so areas taken from different reports differ by up to 57 um2.
+Cells are the synthesis report's, the ten macros included, and areas are as
+each run recorded them. Synthesis counts the macros at their Liberty area and
+the floorplan stage at their LEF area (2,809.0 um2), so areas taken from
+different reports differ by up to 57 um2 (R15: 21,165.2 um2 in synthesis,
+21,222.3 um2 in the floorplan). Sign-off's size check counts R15's netlist
+as 162,902 cells without the macros and 150,215 without buffers and tie
+cells, against its limit of 225,000.
 
 Throughput
 ----------
@@ -693,10 +734,10 @@ lane head waits, so the release rate is 805.66 M/s while due flows wait. A
 regrant pass needs a cycle in which the lane's port delivers no ack, so under
 an ack in every cycle the regrant passes wait. This is a known weakness.
 
-The bench measures 805.67 M acks/s for the slower lane, 805.67 M releases/s
-while due flows wait and a latency of 16 cycles, on the frozen RTL (R08) and
-on R12's RTL. On the current RTL (R13) the bench passes with its goals, and
-the record gives no separate figures.
+In R15's sign-off the bench measures 805.67 M acks/s for the slower lane,
+805.67 M releases/s while due flows wait and a latency of 16 cycles on the
+current RTL, the same as on the frozen RTL (R08), and every bench run also
+passes on the synthesized and the final netlist.
 
 Known weaknesses
 ----------------
