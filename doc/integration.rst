@@ -396,10 +396,6 @@ pin in use, other than the two clocks, has a ``BUFx4_ASAP7_75t_L`` inside
 the block, and every data port is registered, so no combinational path
 crosses the block.
 
-Signals route on M1 to M7 only, and the block's supply mesh covers the whole
-outline on M8 and M9. The chip may route over the block on M8 and M9 only
-where it leaves that mesh intact.
-
 Port budgets
 ------------
 

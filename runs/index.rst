@@ -7,7 +7,7 @@ hold at the fast corner with 8 ps. Figures at synthesis are with zero wire and
 ideal clocks. Every figure that includes the register-file macros rests on
 their typical-only timing view and is an estimate.
 
-``signoff.csv`` holds the main figures of the whole sign-off run on R08, as
+``signoff.csv`` holds the main figures of the whole sign-off run on R15, as
 ``signoff run signoff/tre_engine.toml --record`` wrote them; the record check
 compares later runs with it.
 

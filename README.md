@@ -43,7 +43,7 @@ view and are estimates. Rows marked R08 are from the frozen RTL's run
 | Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | R15 bench |
 | Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R08 |
 | Coverage | 90% of lines and branches | passes | R15 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | passes | R15 |
+| Mutants | 26 of 30, and 17 of 20 in control logic | passes | R15 |
 
 ## RTL freeze
 
