@@ -54,13 +54,18 @@ run now reopens every flow of both lanes after a last grant of two segments
 and again after one of four, and expects one segment from each open. Every
 bit held by hand fails it.
 
-The check's own mutant 109 still survives. Its run of the new cases shows
-every open of flow 251 releasing one segment, so the change that it makes
-is not the one we applied by hand. The same process writes the flow's spare
-room, and a spare value left from the previous connection cannot be seen:
-a regrant pass needs the flow open and not new, and the first ack after the
-open rewrites spare in its grant step before any pass can read it. We have
-not confirmed that this is where the mutation acts, so 109 stays listed.
+The check's own mutant 109 is a different change. Its mutated netlist
+(``mutants/mutated.v`` of the run below) keeps the open's write of 1 and
+drops ``!open_hit[251]`` from the enable of the grant's write, which comes
+after it and so wins. The two writes can only meet when an open and a grant
+name flow 251 in the same cycle. The command unit opens a flow only when its
+registered open flag is clear, and a grant write needs the flag set, so they
+never meet. ``tests/prove_mutant109_open_grant.ys`` shows this on the command
+unit joined to lane 0's flags as in the design
+(``tests/cases/flags_commands.sv``), with every other flag input free. ABC's
+``pdr`` proves the miter from a start of zeros in 0.1 s after ``scorr``. The
+same script fails on a hand-made mutant that holds flow 251's size at an
+open (counterexample in frame 11).
 
 Survivors left as unobservable
 ------------------------------
@@ -74,25 +79,57 @@ now skip assertions, because the named assertions inside loops that the RTL
 gained since the proof was written stop ``read_slang``. The proof has not
 been shown failing on an observable mutant.
 
-Mutants 12 and 98 remove the reset of the core side's request synchronizer
-in the ring bridge. While either domain is in reset, the ring node clears its
-request toggle at its next ``ring_clk`` edge, and the two synchronizer flops
-copy the cleared toggle within two more ``clk`` edges. That is at most about
-10 ``clk`` cycles after the reset starts, against the specification's minimum
-of 49 ``clk`` cycles (60 ns), so every legal reset leaves the synchronizer
-clear whether or not it is reset. The same change made by hand passes the
-resets and ring runs. No proof was attempted, because it would have to model
-both clocks and the reset length.
+Mutants 12 and 98 act on the core side of the ring crossing. In the check's
+netlist, 98 removes the reset of the second stage of the bridge's request
+synchronizer, and 12 ties the bridge's whole ``handshake_clear`` to 0, so
+that none of its five flops (both synchronizer stages, ``request_taken``,
+``access_valid``, ``response_toggle``) is cleared by either reset. A short
+reset shows both, so they need the specification's minimum reset length.
+``tests/prove_mutants12_98_request_sync.ys`` takes the crossing out of
+``tre_engine`` (ring node, bridge, the four reset synchronizers and the
+registers; the lanes, merge, command unit and time base are cut out and
+their signals into the registers are free inputs) and compares it with each
+mutant in ``tests/cases/ring_crossing_miter.sv``. That file runs both clocks
+on the formal global clock, with ``clk`` regular and ``ring_clk`` free, and
+holds the inputs to two rules weaker than the interface's:
 
-Mutant 21 ties off the ring reset of the ring node. The ring run now sends
-frames into a ring reset and checks that nothing comes out, and that a ring
-reset forgets a dropped access (``status`` reads 0 afterwards, where without
-the ring reset it reads 1). Tying the node's reset to 0 by hand fails these
-cases and also the existing resets run (``ring_out_valid`` high during the
-ring reset). The check's mutant 21 survived the resets run before these
-cases were added and survives them too, so it changes less than our
-hand-made version, and we do not know what part of the node it leaves
-unreset.
+* at least 2 rising edges of ``clk`` between two of ``ring_clk`` (8 in
+  the design), and
+* each reset low across at least one rising edge of ``ring_clk`` (6
+  cycles in the specification).
+
+From the first step that breaks a rule nothing is compared. Every output of
+the cut is compared in every step: ``ring_out``, the core reset and every
+configuration copy. ABC's ``pdr`` proved mutant 98 in 743.9 s, and the
+script peaked at 316 MB. For
+mutant 12 we first proved a narrower change, the first synchronizer stage
+without its reset, in 433.7 s; the check's mutant 12 is being proved by the
+same script at the time of writing (see the table). The script fails on a
+bridge whose response toggle keeps its value through a reset
+(counterexample in frame 46), and on our first-stage mutant with the reset
+rule set to zero edges (frame 23). Without the clock rule, a ring clock
+faster than ``clk`` gives a counterexample in frame 17. Note that the proof
+takes zero-delay sampling, so two edges in one step see each other's old
+values and metastability is not modelled.
+
+Mutant 21 ties off ``ring_rst`` in the ring node's ``handshake_clear`` only
+(``ring_rst || core_in_reset``). Its other resets, the output register's
+among them, still act, which is why it passes the ring reset cases that fail
+a full tie-off. It is observable: the crossing miter above gives a
+counterexample in frame 27, in which the core reset ends before the ring
+reset, the node flips its request toggle at a ring edge where ``ring_rst``
+is still asserted, and a later request is answered early with another
+access's data. We tried bench cases for a request at the second and third
+ring edge after a ring reset and for a response pending at a ring reset.
+They pass on the design and on this mutant applied by hand, so they were not
+kept, and 21 stays a survivor. A case for it must release the core reset
+before the ring reset and send a request for this node into the last ring
+edges of the ring reset.
+
+We also checked by the same miter which other single uses of ``ring_rst``
+in the node can be seen: the request register reset cannot (proved in
+330.6 s), and the ``dropped``, ``waiting``, ``reply_pending`` and output
+register resets can.
 
 Results
 -------

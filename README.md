@@ -127,10 +127,10 @@ Open, each listed in `signoff/pending` with its figure where sign-off fails:
 - The hand-off views have been built and checked only on a tree database,
   and the spare ECO has run only on a global route; neither has run on R15's
   routed database.
-- Mutant survivors 3, 12, 21, 98 and 109 on the bench of
-  `runs/mutant-survivors.rst` (3 is proved unobservable; 12 and 98 need a
-  reset shorter than the specification's minimum; 21 and 109 are not
-  explained).
+- Mutant survivors 3, 12, 21, 98 and 109 of the mutants check
+  (`runs/mutant-survivors.rst`). 3, 98 and 109 are proved unobservable by
+  the proofs in `tests/`, and 12 by the same crossing proof once it
+  completes; 21 is observable and still has no bench case.
 
 ## Building and testing
 
