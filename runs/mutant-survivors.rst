@@ -83,15 +83,16 @@ Mutants 12 and 98 act on the core side of the ring crossing. In the check's
 netlist, 98 removes the reset of the second stage of the bridge's request
 synchronizer, and 12 ties the bridge's whole ``handshake_clear`` to 0, so
 that none of its five flops (both synchronizer stages, ``request_taken``,
-``access_valid``, ``response_toggle``) is cleared by either reset. A short
-reset shows both, so they need the specification's minimum reset length.
-``tests/prove_mutants12_98_request_sync.ys`` takes the crossing out of
-``tre_engine`` (ring node, bridge, the four reset synchronizers and the
-registers; the lanes, merge, command unit and time base are cut out and
-their signals into the registers are free inputs) and compares it with each
-mutant in ``tests/cases/ring_crossing_miter.sv``. That file runs both clocks
-on the formal global clock, with ``clk`` regular and ``ring_clk`` free, and
-holds the inputs to two rules weaker than the interface's:
+``access_valid``, ``response_toggle``) is cleared by either reset. A reset
+shorter than the specification's minimum shows 98, so a proof must hold the
+resets to a minimum length. ``tests/prove_mutant98_request_sync.ys``
+takes the crossing out of ``tre_engine`` (ring node, bridge, the four reset
+synchronizers and the registers; the lanes, merge, command unit and time
+base are cut out and their signals into the registers are free inputs) and
+compares it with each mutant in ``tests/cases/ring_crossing_miter.sv``. That
+file runs both clocks on the formal global clock, with ``clk`` regular and
+``ring_clk`` free, and holds the inputs to two rules weaker than the
+interface's:
 
 * at least 2 rising edges of ``clk`` between two of ``ring_clk`` (8 in
   the design), and
@@ -100,17 +101,26 @@ holds the inputs to two rules weaker than the interface's:
 
 From the first step that breaks a rule nothing is compared. Every output of
 the cut is compared in every step: ``ring_out``, the core reset and every
-configuration copy. ABC's ``pdr`` proved mutant 98 in 743.9 s, and the
-script peaked at 316 MB. For
-mutant 12 we first proved a narrower change, the first synchronizer stage
-without its reset, in 433.7 s; the check's mutant 12 is being proved by the
-same script at the time of writing (see the table). The script fails on a
-bridge whose response toggle keeps its value through a reset
-(counterexample in frame 46), and on our first-stage mutant with the reset
-rule set to zero edges (frame 23). Without the clock rule, a ring clock
-faster than ``clk`` gives a counterexample in frame 17. Note that the proof
-takes zero-delay sampling, so two edges in one step see each other's old
-values and metastability is not modelled.
+configuration copy. Both designs start from zeros. Note that the proof takes
+zero-delay sampling, so two edges in one step see each other's old values,
+and metastability is not modelled.
+
+ABC's ``pdr`` proved mutant 98 in 743.9 s, and the script peaked at 316 MB.
+It also proved a narrower form of 12 that we had guessed from its
+description (the first synchronizer stage without its reset, 433.7 s). The
+check's own mutant 12 is not unobservable: with the same miter and rules
+ABC finds a counterexample in frame 25, so 12 stays a survivor. In that
+trace a ring reset begins while the core side is taking a request. The
+mutant still makes the access, which changes a configuration copy, and
+after the reset its stale ``request_taken`` starts one more access with
+the cleared request fields (a read of ``id``). The interface allows the cut
+access to be made or not, so a bench case written from it may not be able to
+catch 12; whether the extra read can be seen at the ports was not settled.
+The script also
+fails on a bridge whose response toggle keeps its value through a reset
+(frame 46), and on the first-stage mutant with the reset rule set to zero
+edges (frame 23). Without the clock rule, a ring clock faster than ``clk``
+gives a counterexample in frame 17.
 
 Mutant 21 ties off ``ring_rst`` in the ring node's ``handshake_clear`` only
 (``ring_rst || core_in_reset``). Its other resets, the output register's
@@ -133,6 +143,15 @@ register resets can.
 
 Results
 -------
+
+The run of this record (``--out build/signoff/m1``, on this branch's RTL
+and on the bench with the two ring reset cases that were later dropped)
+passed lock, design, coverage (499 s) and bench (514 s) with ack rate
+805.67 M/s, release rate 805.67 M/s and latency 16 cycles. Its mutants
+verdict had not come in when this record was written, and the function
+checks were not run a second time. The mutation of each survivor was read
+from its ``mutants/mutated.v``, where mutant N is switched on by bit N of
+``signoff_select``.
 
 From ``signoff run signoff/tre_engine.toml --only
 lock,design,bench,coverage,mutants -j 2`` on the new bench (PARTIAL, every

@@ -40,12 +40,6 @@ MUTANTS = {
         "assign partial_window = partial_sum[20] ? WINDOW_MAX : partial_sum[19:0];",
         "assign partial_window = partial_sum[20] ? 20'h7_FFFF : partial_sum[19:0];",
     )),
-    # mutant 12: the bridge's handshake clear tied to 0, so no flop of the bridge is reset
-    "mutant12_tre_ring_bridge.sv": ("rtl/tre_ring_bridge.sv", replaced(
-        "rtl/tre_ring_bridge.sv",
-        "assign handshake_clear = rst || ring_in_reset;",
-        "assign handshake_clear = 1'b0;",
-    )),
     # mutant 98: the second stage of the bridge's request synchronizer without its reset
     "mutant98_tre_ring_bridge.sv": ("rtl/tre_ring_bridge.sv and rtl/tre_sync.sv", request_sync_mutant(
         "tre_sync_mutant98",

@@ -129,8 +129,8 @@ Open, each listed in `signoff/pending` with its figure where sign-off fails:
   routed database.
 - Mutant survivors 3, 12, 21, 98 and 109 of the mutants check
   (`runs/mutant-survivors.rst`). 3, 98 and 109 are proved unobservable by
-  the proofs in `tests/`, and 12 by the same crossing proof once it
-  completes; 21 is observable and still has no bench case.
+  the proofs in `tests/`; 12 and 21 are observable (formal counterexamples)
+  and still have no bench case.
 
 ## Building and testing
 
