@@ -67,8 +67,8 @@ unit joined to lane 0's flags as in the design
 same script fails on a hand-made mutant that holds flow 251's size at an
 open (counterexample in frame 11).
 
-Survivors left as unobservable
-------------------------------
+Window saturation and the ring crossing
+---------------------------------------
 
 Mutant 3 inverts bit 19 of the saturation value of the partial-ack window.
 The window is flight + M, where flight is cleared to 0 from 2^19 up and M is
