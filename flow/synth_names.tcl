@@ -71,7 +71,13 @@ proc hilomap {args} {
     if {![dict exists $::word_factor $array]} continue
     lassign [dict get $::word_factor $array] element factor
     set index [expr {$word * $factor + $bit / $element}]
-    lappend moves $name "$array\[$index\]\[[expr {$bit % $element}]\]$suffix"
+
+    # An element of one bit is named by its index alone, as the RTL names it (stage_valid[3])
+    if {$element == 1} {
+      lappend moves $name "$array\[$index\]$suffix"
+    } else {
+      lappend moves $name "$array\[$index\]\[[expr {$bit % $element}]\]$suffix"
+    }
   }
 
   # Through temporary names, since a new name can be the old name of another bit
