@@ -204,3 +204,13 @@ compares later runs with it.
      - not run
      - RTL unchanged
      - mutant-survivors
+   * - RTL pairing
+     - branch rtlpair (main 8ccdb5c with the one-bit element names)
+     - small cases of the rtl check only; no full-design synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - netlist names only
+     - rtl-pairing

@@ -31,7 +31,7 @@ scan enable, and a spare flop tied low. The netlist, database and logs go to
 | `pair_macro` | registers loaded from a register file's read data | 83 | pass |
 | `due_set` | `tre_due_set` whole | 10,502 | pass (no swap) |
 | `flags` | `tre_flow_flags` whole | 28,762 | pass (swap) |
-| `calendar` | `tre_calendar` whole | 11,280 | not run to the end |
+| `calendar` | `tre_calendar` whole | 11,280 | no result (stopped at 1 GB) |
 
 Every case pairs every register and proves every next state, output and
 macro input, so none of these constructs alone stops the pairing. The figures
