@@ -33,6 +33,9 @@ scan enable, and a spare flop tied low. The netlist, database and logs go to
 | `flags` | `tre_flow_flags` whole | 28,762 | pass (swap) |
 | `calendar` | `tre_calendar` whole | 11,280 | no result (stopped at 1 GB) |
 
-Every case pairs every register and proves every next state, output and
-macro input, so none of these constructs alone stops the pairing. The figures
-are from signoff 1.6d on the commit that added this table.
+Every case that ran pairs every register and proves every next state, output
+and macro input, so none of these constructs alone stops the pairing. The
+results are from signoff 1.6d. The small cases ran in layout mode with these
+files, the due set and the flow flags with an earlier `link_case.tcl` that
+added no scan ports. The calendar case needs more than the 1 GB that it was
+held to and has no result.
