@@ -85,6 +85,12 @@ reader of a merged copy ends on both lists (lane 0's ``horizon_index`` reads
 ``slot_now`` too and is paired, with its next state differing), so the
 traces above show where the pairing is lost, not the check's rule.
 
+The merges also take away copies that the RTL keeps per lane. Lane 0's
+pacing and calendar read lane 1's time pipeline, and lane 0's
+``stage_flow[11]``, where R15's worst setup path starts, stands for
+``sch_flow`` and ``banks.rtt_held_flow`` as well. Whether this adds to that
+path was not checked.
+
 The small cases hold such merges (``pair_merge``, ``pair_time``,
 ``pair_chain``, ``pair_ready``, ``pair_slice``), with the reader of the
 merged copy in the other lane, and the check pairs and proves them all. We
