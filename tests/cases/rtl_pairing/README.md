@@ -26,6 +26,7 @@ scan enable, and a spare flop tied low. The netlist, database and logs go to
 | `pair_chain` | as `pair_time`, with a ten-stage time pipeline per lane feeding the drain index | 553 | pass |
 | `pair_sync` | `pair_time` behind the core reset synchronizer | 347 | pass |
 | `pair_ready` | the two ack ports, whose ready flops synthesis merges | 78 | pass |
+| `pair_flow` | the flow pipeline with `sch_flow`, the held write flow and the calendar's write flow, which synthesis merges bit by bit with the stage flows, read by the forwarding compares and a dead lookup | 1,600 | pass |
 | `pair_slice` | stage-7 fields that equal slices of the held write word | 148 | pass |
 | `pair_stage` | stage arrays of one-bit and two-bit elements | 49 | pass |
 | `pair_macro` | registers loaded from a register file's read data | 83 | pass |
