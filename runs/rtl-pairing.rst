@@ -93,9 +93,9 @@ path was not checked.
 
 The small cases hold such merges (``pair_merge``, ``pair_time``,
 ``pair_chain``, ``pair_ready``, ``pair_slice``, ``pair_flow``), each with
-registers that read the copy that lost its name. In ``pair_flow`` synthesis keeps
-``sch_flow`` for seven bits of lane 0 and ``stage_flow[11]`` for the eighth,
-as in R15, and the check pairs and proves every register of every case. We
+registers that read the copy that lost its name. In ``pair_flow`` synthesis
+keeps ``sch_flow`` for seven bits of lane 0 and ``stage_flow[11]`` for the
+eighth, as R15 does in lane 1, and the check pairs and proves every register of every case. We
 could not make a small case fail, so whether the full design's merges defeat
 the check by their number, their depth or something not yet held in a case
 is open.
