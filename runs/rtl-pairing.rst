@@ -24,12 +24,14 @@ reset to 1, the drain slot with its index and low-half aliases, registers
 that synthesis merges with a copy of another name (the lanes' time copies, the
 two ready flops, stage fields that equal slices of the held write word), a
 ten-stage time pipeline, the core reset synchronizer, stage arrays of one-bit
-elements and registers loaded from a register file. Each ran on the
-synthesized netlist and again after the scan swap with a stitched chain,
-buffers and a spare flop tied low. The due set and the flow flags ran whole.
+elements, the lane's flow pipeline and registers loaded from a register
+file. Each small case ran after the scan swap with a stitched chain, buffers
+and a spare flop tied low, and most also on the synthesized netlist as it is.
+The due set ran whole on its synthesized netlist and the flow flags with the
+scan swap.
 
 Every case paired every register and proved every next state, output and
-macro input, in every mode. The flops are all QN-only with an inverted D, many
+macro input, in every run. The flops are all QN-only with an inverted D, many
 have a synchronous reset or an enable, and several are merged with a copy, so
 none of these properties alone keeps a register apart.
 
