@@ -48,7 +48,7 @@ module pair_flow_lane (
       stage_flow[stage] <= stage_flow[stage - 1];
     end
     sch_flow <= stage_flow[10];
-    rtt_held_flow <= stage_flow[11 - 1];
+    rtt_held_flow <= stage_flow[10];
     write_flow <= sch_flow;
   end
 
