@@ -9,12 +9,13 @@ tre_engine interface, and the plan with its floorplan and clocking is in the
 tre_engine specification.
 
 The block is not signed off yet. Every figure below names the run that made
-it. Most come from R15, the latest run that was routed to GDS and taken
-through the whole sign-off (RTL of commit 80fb079, flow of 6bef9cd). Its
-final database was built from the detailed route without the timing ECO
-stage, so its figures are from before the ECO. A figure that R15 did not
-measure keeps its own run, and the text says where that run had an earlier
-RTL or flow. Any figure that includes the register files rests on their
+it. The latest run routed to GDS and taken through the whole sign-off is
+R16 (RTL of commit 80fb079, flow of 05c03c4), which is R15 with the timing
+ECO stage on its routed database. Timing, hold, clock and wire figures come
+from R16. Figures that the ECO does not change (the grid, the drop, the scan
+chains, the placement) keep R15's, since both runs share every stage up to
+detailed routing. A figure that neither measured keeps its own run, and the
+text says where that run had an earlier RTL or flow. Any figure that includes the register files rests on their
 typical-only timing view and is an estimate (see Register file timing view).
 
 Hand-off views
@@ -476,7 +477,7 @@ by case analysis. Both resets are bounded by a maximum delay of one core
 period (1.2412 ns) from their pins and have no hold check, as described under
 Resets.
 
-R15's sign-off, with extracted parasitics and the derates, reads this slack
+R16's sign-off, with extracted parasitics and the derates, reads this slack
 for the block as a whole, port paths included:
 
 .. list-table::
@@ -487,25 +488,26 @@ for the block as a whole, port paths included:
      - Setup (ps)
      - Hold (ps)
    * - ``func`` SS
-     - -20.1, 41 of 36,163 endpoints, TNS -0.351 ns
-     - +13.1
+     - +12.0
+     - +12.8
    * - ``func`` TT
-     - +214.2
-     - +14.2
+     - +214.3
+     - +17.5
    * - ``func`` FF
-     - +264.2
-     - +3.2
+     - +264.4
+     - +6.3
    * - ``shift`` SS
      - +1,042.9
-     - +13.1
+     - +12.8
    * - ``shift`` TT
      - +1,107.6
-     - +14.2
+     - +17.5
    * - ``shift`` FF
      - +1,139.3
-     - +3.2
+     - +6.3
 
-No port path is among the failing endpoints. At SS the ack inputs reach
+Before the ECO, R15 missed setup at ``func`` SS by 20.1 ps on 41 endpoints.
+In R15, at SS the ack inputs reach
 their capture registers with at least +116.7 ps, and the tightest output is
 ``ack*_ready`` with +213.8 ps. Every path through a register file is an
 estimate (see Register file timing view).
@@ -582,16 +584,19 @@ to both clocks at both corners.
 
 The port-register means are those that the budgets count from, and
 sign-off's clock check reads the same 335.1 and 191.5 ps for ``clk``. The
-worst clock slew at TT is 38.8 ps against the 60 ps limit (R15 sign-off).
+worst clock slew at TT is 38.6 ps against the 60 ps limit (R16 sign-off).
 
 Hold inside the block is repaired to 15 ps at every corner after the tree and
 after global routing, on those stages' parasitic estimates, and the timing ECO
 stage then holds it at 10 ps at every corner on the extracted routed database.
 The 10 ps covers chip-level flat timing, which reads hold inside a block 4 to
-6 ps worse than the block alone. In R15 the tree kept +13.0 ps (6,813 hold
-buffers) and global routing +5.2 ps (380 more), and the extracted routed
-database +3.2 ps at FF (+13.1 ps at SS and +14.2 ps at TT in sign-off), which
-is below the 10 ps, because R15's final database was built without the ECO.
+6 ps worse than the block alone. In R15 and R16 the tree kept +13.0 ps (6,813
+hold buffers) and global routing +5.2 ps (380 more), and the extracted routed
+database +3.2 ps at FF. The R16 ECO repaired it to 10 ps with 27 buffers, and
+its reroute took back 3.7 ps, so the block keeps +6.3 ps at FF (+12.8 ps at
+SS and +17.5 ps at TT in sign-off). The chip must allow for at least 5 ps of
+hold margin inside the block, not 10 ps. The worst hold path ends at a
+register file, so it is an estimate.
 
 Resets
 ------
@@ -861,8 +866,19 @@ stopped after nine minutes on a pin without an access point:
     [ERROR DRT-1231] Pin lane_slice\[0\].lane_unit.flags.gsize\[114\]\[1\]$_SDFFCE_PN0P_/SE does not have access point
 
 R15's final database was therefore built from ``6b_route.odb`` with
-``make gds FINAL_SOURCE=6b_route``, and no figure of these notes includes the
-ECO. The ECO has not yet completed on a routed database.
+``make gds FINAL_SOURCE=6b_route``.
+
+In R16 the stage aims at +10 ps of setup and hold, pads new and resized cells
+by a site on each side while they are legalized, and reroutes only the nets
+of the changed cells and of their neighbours within two sites in their row.
+It added 43 cells (14 slew, 2 setup and 27 hold buffers) and resized 25, and
+rerouted 334 nets. The first routing attempt stopped on DRT-1231 on the same
+flop as in R15 and on one in lane 1, neither of them changed or next to a
+changed cell. The stage then destroys the wires of those cells' nets too and
+routes again from the edited database; the second attempt ended with no
+violation after 37 minutes (peak 46.4 GB), at setup +12.0 ps and hold
++6.3 ps. A stopped attempt's log is kept in ``eco_route_N.log`` beside the
+database.
 
 Metal-only ECO on the spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1041,24 +1057,25 @@ Known weaknesses
 These are the open items of the sign-off's pending list and of the README,
 each with its figure.
 
-* Setup at the slow corner. R15 misses by 20.1 ps after extraction, with a
-  TNS of -0.351 ns on 41 of 36,163 endpoints. In lane 0, 28 due flags and the
-  calendar's drain time are reached from the stage-11 flow register, and
-  nine flight and send-end registers of cycle 4 miss as well. Lane 0's
-  ``cal_dead`` flag in the due set and one search register of lane 1's
-  calendar make up the rest. TT (+214.2 ps), FF (+264.2 ps) and ``shift``
-  are met. The timing ECO stage is meant to repair it, but its reroute
-  stopped in R15 (see Timing ECO).
-* Hold margin. R15 keeps +3.2 ps at FF after extraction, below the 10 ps that
-  the ECO stage holds.
-* The RTL comparison. On R15's routed netlist the proof leaves 1,938 RTL and
-  1,157 netlist registers unpaired, and 7,504 of 16,954 next states, 282 of
-  1,460 register file inputs and 2 outputs (``ack0_ready``,
-  ``rel_data[8]``) are not shown equal. This has not been studied. In R15 the
-  final netlist was proved equal to the synthesized one, and the bench passed
+* Setup is met only after the timing ECO (+12.0 ps at ``func`` SS in R16);
+  the routed database before it misses by 20.1 ps on 41 endpoints.
+* Hold margin. R16 keeps +6.3 ps at FF, above the 5 ps asked for but below
+  the 10 ps that the ECO stage aims at.
+* The RTL comparison. On R16's routed netlist, as on R15's, the proof leaves
+  1,938 RTL and 1,157 netlist registers unpaired, and 7,504 of 16,954 next
+  states, 282 of 1,460 register file inputs and 2 outputs (``ack0_ready``,
+  ``rel_data[8]``) are not shown equal. Most unpaired registers read a
+  register that synthesis merged into an equal copy under another name (run
+  record RTL pairing); small cases of each construct pass the check. The
+  final netlist is proved equal to the synthesized one, and the bench passes
   on both.
-* The hand-off views and the spare ECO have not run on R15's routed
-  database.
+* Synthesis merges registers with equal next states across the lanes, so
+  lane 0's calendar and pacing read lane 1's time pipeline, and undoes some
+  of the RTL's register copies for timing.
+* The views check on R16's final database finds 37 mismatches: ring data
+  inputs 35 and 39 to 47 differ from the block's own timing by 5.1 to 6.1 ps
+  against a 5 ps tolerance, and ``scan_in[3]`` by about 70 ps in the ``func``
+  models. The spare ECO has not run on a routed database.
 * Mutant survivors. R15's sign-off left 3, 11, 12, 21, 99, 105 and 109 (26 of
   30 caught, and 17 of 20 in control logic), within the bar. The bench has
   since gained cases for 11, 99, 105 and 109, and the mutants check on that

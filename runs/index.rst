@@ -184,6 +184,16 @@ compares later runs with it.
      - 0 (router); drc passes
      - 23,737 at global route (162,912 cells synthesized)
      - r15-lvt-mapping-and-calendar-head
+   * - R16
+     - 538d94f and 05c03c4 (R15's design and stages through global routing, new ECO stage), make
+     - routed, ECO, filled and streamed to GDS; whole sign-off run, failed only on slack's stale pending row
+     - -20.1 (routed, extracted), +12.0 (after the ECO)
+     - -0.351 (routed), 0 (after the ECO)
+     - +3.2 (routed), +6.3 (after the ECO); met at every corner in sign-off
+     - 0
+     - 0 (router); drc passes
+     - 20,776 (sign-off)
+     - r16-eco-stage
    * - spare ECO
      - 5f3bf18 (spare ECO on d32c533's clock tree database), four threads
      - global routing; spare ECO with the incremental global route, detailed routing off
