@@ -45,7 +45,21 @@ proc synth {args} {
     }
   }
 
-  yosys synth {*}$args
+  # Every register of the RTL keeps a flop of its own. Yosys merges flops of equal next state
+  # (opt_merge), across the hierarchy too: flat synthesis gave lane 0's calendar and pacing lane
+  # 1's time pipeline, undid the RTL's timing copies of the flow pipeline, and left 1,938 RTL
+  # registers without a partner in the rtl check. The flops are marked keep after unread ones are
+  # removed, here and again after the register arrays are mapped; opt_dff still removes
+  # constant flops, and hilomap clears the mark.
+  set at [lsearch -exact $args -run]
+  if {$at < 0 || [lindex $args [expr {$at + 1}]] ne ":fine"} { error "synth_names: expected synth -run :fine, got $args" }
+  set base [lreplace $args $at [expr {$at + 1}]]
+  yosys synth {*}$base -run :coarse
+  yosys proc
+  if {"-flatten" in $base} { yosys flatten }
+  yosys opt_clean
+  yosys setattr -set keep 1 t:\$*dff*
+  yosys synth {*}$base -run coarse:fine
 
   set ::word_factor [dict create]
   foreach memory [objects t:\$mem_v2] {
@@ -60,6 +74,12 @@ proc synth {args} {
     if {$width != $element} { dict set ::word_factor $array [list $element [expr {$width / $element}]] }
   }
   puts "synth_names: [dict size $element_width] register arrays, [dict size $::word_factor] widened"
+
+  # Register arrays to flops now, so that their words are kept as well
+  yosys memory_map
+  yosys opt_clean
+  yosys setattr -set keep 1 t:\$*dff*
+  puts "synth_names: [llength [objects t:\$*dff*]] flops kept"
 }
 
 # Widened words back to elements, nets and flops alike. This runs after ABC and ORFS's own
@@ -86,6 +106,12 @@ proc hilomap {args} {
   foreach {old new} $moves { yosys rename "$new\$element" $new }
   yosys cd ..
   puts "synth_names: [expr {[llength $moves] / 2}] nets and flops renamed"
+
+  # The keep mark has done its work; flops that later steps left unread go
+  set flops [llength [objects t:*DFF*]]
+  yosys setattr -unset keep t:*
+  yosys opt_clean
+  puts "synth_names: [expr {$flops - [llength [objects t:*DFF*]]}] unread flops removed after mapping"
 
   yosys hilomap {*}$args
 }
