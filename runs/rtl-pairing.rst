@@ -116,12 +116,40 @@ one-bit arrays carry ``[i][0]`` (``stage_valid`` 22, ``stage_closed`` 20,
 R15, and the others were paired by their function. We expect the full check after the fix to pair those 19 by name and
 to leave the 1,122 same-named registers and the merged copies as they were.
 
-Not run
--------
+Keeping every register
+----------------------
 
-The synthesis of the full design with the fix (``TRE_SYNTH_OUT=build/synth_try
-flow/synth.sh``) was not run, because the main line's detailed route and then
-its ECO route held the machine for the whole of this work, and each job had to
-stay under 1 GB beside them. The counts above are read from R15's netlist, not from a new synthesis. The
-rtl check on the full design was not run. The calendar case stopped at 1 GB
-under the same limit and has no result.
+Both syntheses below ran with ``flow/synth.sh`` into scratch folders and were
+linked into a database without placement. Each was compared with the RTL by
+``signoff run`` with the project's common settings and ``--only rtl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Flops
+     - Cells, area (um2)
+     - rtl check
+   * - With the names fix (``build/synth_try``)
+     - 17,687
+     - 162,912, 21,165.2
+     - FAIL in 1,877 s: 1,919 RTL and 1,138 netlist registers unpaired,
+       4,401 of 17,107 next states, 282 macro inputs and 2 outputs
+       (``ack0_ready``, ``rel_data[8]``) not shown equal
+   * - Every register kept (6d2c7b9)
+     - 18,532
+     - 164,952, 21,378.4
+     - PASS in 1,995 s, 7 of 7 items; 154 of 59,811 compare points rest on
+       20,000 random cycles (lane 1's ``stage_window[2]`` among them)
+
+The second synthesis marks every flop ``keep`` after unread flops are
+removed, once after the processes are flattened and once after the register
+arrays are mapped to flops, so ``opt_merge`` can no longer fold one register
+into an equal copy. ``opt_dff`` still removes constant flops, and the mark is
+cleared after mapping, when 642 flops that later steps had left unread are
+removed. The same names that stayed apart before now pair, so the merges were
+what kept them apart at full size, although no small case reproduced it.
+
+Keeping the registers also gives each lane its own time pipeline again and
+restores the RTL's timing copies. It costs 845 flops and 213 um2 (1.0%). The
+main line took it from 6d2c7b9 on (run R17).
