@@ -4104,6 +4104,62 @@ module tre_tb;
       fail($sformatf("frame %012h sent into a ring reset came out", ring_rx[i]));
     end
     expect_register(8'h06, 0, 0, "status after a dropped access and a ring reset");
+
+    request_at_ring_release(1'b0);
+    request_at_ring_release(1'b1);
+  endtask
+
+  // A request for this node at the second ring edge after a ring reset, the
+  // last edge that loses its frame, and a read of mss at the third. With
+  // with_core a core reset starts with the ring reset and ends four ring
+  // cycles before it, so the node no longer sees the core in reset.
+  task automatic request_at_ring_release(bit with_core);
+    logic [31:0] mss_value;
+    logic [31:0] cwnd_value;
+    int got;
+    ring_write(8'h01, 32'd1200);
+    ring_write(8'h02, 32'd9000);
+    mss_value = with_core ? 32'd1448 : 32'd1200;
+    cwnd_value = with_core ? 32'd14480 : 32'd9000;
+
+    @(negedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b0;
+    if (with_core) begin
+      rst_n = 1'b0;
+    end
+    #(60.0);
+    if (with_core) begin
+      rst_n = 1'b1;
+      repeat (3) @(posedge ring_clk);
+    end
+
+    @(posedge ring_clk);
+    ring_rx.delete();
+    ring_rx_cycle.delete();
+    ring_tx.push_back({2'd1, 6'd1, 8'h00, 32'h0});
+    ring_tx.push_back({2'd2, 6'd0, 8'h02, 32'h7777});
+    ring_tx.push_back({2'd1, 6'd0, 8'h01, 32'h0});
+    @(negedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b1;
+    repeat (14) @(posedge ring_clk);
+
+    // one response, with the read data of mss
+    got = 0;
+    foreach (ring_rx[i]) begin
+      if (ring_rx[i] == {2'd3, 2'd0, 4'd0, 8'h01, mss_value}) begin
+        got++;
+      end else begin
+        fail($sformatf("%s reset: frame %012h after a request at the last lost edge, expected a read of mss %0d",
+                       with_core ? "core and ring" : "ring", ring_rx[i], mss_value));
+      end
+    end
+    if (got != 1) begin
+      fail($sformatf("%s reset: %0d responses to a read of mss at the third ring edge after the release",
+                     with_core ? "core and ring" : "ring", got));
+    end
+    expect_register(8'h02, cwnd_value, cwnd_value, "init_cwnd after a write at the last lost edge");
   endtask
 
   // stretched acks and retransmit grants
