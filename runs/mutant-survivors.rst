@@ -113,10 +113,8 @@ ABC finds a counterexample in frame 25, so 12 stays a survivor. In that
 trace a ring reset begins while the core side is taking a request. The
 mutant still makes the access, which changes a configuration copy, and
 after the reset its stale ``request_taken`` starts one more access with
-the cleared request fields (a read of ``id``). The interface allows the cut
-access to be made or not, so a bench case written from it may not be able to
-catch 12; whether the extra read can be seen at the ports was not settled.
-The script also
+the cleared request fields (a read of ``id``). Whether that can be seen at
+the ports is settled below, under the specification's clocks. The script also
 fails on a bridge whose response toggle keeps its value through a reset
 (frame 46), and on the first-stage mutant with the reset rule set to zero
 edges (frame 23). Without the clock rule, a ring clock faster than ``clk``
@@ -132,14 +130,111 @@ is still asserted, and a later request is answered early with another
 access's data. We tried bench cases for a request at the second and third
 ring edge after a ring reset and for a response pending at a ring reset.
 They pass on the design and on this mutant applied by hand, so they were not
-kept, and 21 stays a survivor. A case for it must release the core reset
-before the ring reset and send a request for this node into the last ring
-edges of the ring reset.
+kept.
 
 We also checked by the same miter which other single uses of ``ring_rst``
 in the node can be seen: the request register reset cannot (proved in
 330.6 s), and the ``dropped``, ``waiting``, ``reply_pending`` and output
 register resets can.
+
+Mutants 12 and 21 at the specification's clocks
+-----------------------------------------------
+
+We applied both mutations by hand to copies of the repository: 12 sets the
+bridge's ``handshake_clear`` to 0, which clears none of its five flops, and
+21 leaves the node's ``handshake_clear`` as ``core_in_reset`` alone. The
+crossing miter was built for each as in
+``tests/prove_mutant98_request_sync.ys``, and once more with ``test_mode``
+tied to 0. The miter leaves ``test_mode`` free, and the shortest trace for
+12 sets it to 1, which opens the configuration copies' clock gate in every
+cycle. ABC's ``bmc3`` fails each mutant in frame 21 either way, and ``pdr``
+fails 12 in frame 25 (19.1 s), as before. We replayed the traces with
+``test_mode`` at 0 in Yosys ``sim``. A step is half a ``clk`` period, and a
+ring edge takes the frame of the step before it.
+
+.. list-table:: Mutant 12, shortest trace
+   :header-rows: 1
+
+   * - Step
+     - Event
+   * - 0 to 3
+     - Both resets low across the ring edge of step 0, ``ring_rst_n`` released in step 2 and ``rst_n`` in step 3
+   * - 12
+     - The node takes a write of 0 to ``rtt_shift`` and flips its request toggle
+   * - 16
+     - ``ring_rst_n`` falls. The design's core side, which has had only the ``clk`` edges of steps 13 and 15, is cleared before it takes the request
+   * - 17
+     - The mutant's core side makes the write
+   * - 21
+     - ``cfg_rtt_shift`` is 0 in the mutant and 10 in the design
+
+.. list-table:: Mutant 21, shortest trace
+   :header-rows: 1
+
+   * - Step
+     - Event
+   * - 0 to 4
+     - Both resets low across the ring edge of step 0, ``rst_n`` released in step 3 and ``ring_rst_n`` in step 4
+   * - 12
+     - The node's ``ring_rst`` is still asserted and ``core_in_reset`` is clear. A write of ``rtt_shift`` for this node is lost in the design, and the mutant flips its request toggle
+   * - 16
+     - A write of ``slot_shift`` for this node. The design flips its toggle to 1, the mutant flips it back to 0 and starts waiting
+   * - 17
+     - The mutant's core side, which has seen the toggle of step 12 only now, takes the fields of step 16 and writes ``slot_shift``
+   * - 21
+     - ``cfg_slot_shift`` differs, because the design makes its write two ``clk`` cycles later. The mutant's node finds its response toggle equal to its request toggle and completes the access early
+
+Both traces need the miter's weak rules, resets that are low across a single
+ring edge and only two ``clk`` edges between two ring edges. At the
+specification's clocks at least 8 ``clk`` edges fall between two ring
+edges. The core side makes an access and toggles its response within 4
+``clk`` edges (5 ns) of a toggle, so it has always finished before the next
+ring edge.
+
+For 21 the new case at the end of ``test=ring`` sends a read with hop count
+1 at the first ring edge after ``ring_rst_n`` rises, a write of
+``init_cwnd`` for this node at the second, which is the last edge that loses
+its frame, and a read of ``mss`` at the third. It expects exactly one frame
+back, the read of ``mss`` with its own value, and then reads ``init_cwnd``
+to check that the write was lost. It runs with the ring reset alone and
+with a core reset that starts with the ring reset and ends four ring cycles
+before it. On the mutant the lost write flips the toggle, the core side
+makes a read of ``id`` with the cleared request fields, and the read of
+``mss`` completes one ring edge after it starts. By then the core side has
+already made that read, so the response carries the right data. It left at
+ring cycle 781 on the mutant (from a debug copy of the bench, with some
+columns left out):
+
+.. code-block:: text
+
+   7788713 e rst=0 in=1 400100000000 tog=1 seen=0 wait=0 rp=0 out=0
+   7798713 e rst=0 in=0 000000000000 tog=0 seen=0 wait=1 rp=0 out=0
+   7808713 e rst=0 in=0 000000000000 tog=0 seen=1 wait=0 rp=1 out=0
+   7818713 e rst=0 in=0 000000000000 tog=0 seen=0 wait=0 rp=0 out=1 c001000004b0
+
+An ordinary read in the same run leaves four ring edges after it is
+taken, so the mutant answers two ring cycles early. We did not measure this
+case's cycle on the design. The interface sets
+only an upper bound of 8 ring cycles on the response, so the bench cannot
+fail this without testing the implementation. The case passes on the design
+and on mutant 21. It fails on a node whose ``waiting`` flag ignores the
+ring reset, where the read of ``mss`` is answered with status 2 and a
+response with a cleared index and old data comes out. We kept it because no other case sends a request
+for this node into the last lost edge.
+
+For 12 the node clears its request toggle and its request fields at the same
+ring edge, so the extra access that the stale ``request_taken`` starts is
+always a read of ``id``, which changes nothing. After a core reset alone the
+node keeps its request fields, but it clears its toggle at the first ring
+edge of the reset. The core side follows within 4 ``clk`` edges, and the
+registers ignore every access while ``rst`` is asserted, so the repeated
+access is lost inside the 60 ns reset. After either reset both toggles are
+0, as in the design. What remains is the access that a ring reset cuts: the
+design can drop it and the mutant makes it, and the interface allows both
+("The access may or may not have been made"). The updated ``test=ring`` and
+``test=resets`` pass on mutant 12 with the check's options (assertions off,
+flops started at all ones). Mutant 12 therefore stays a survivor that the
+ports cannot show.
 
 Results
 -------
@@ -163,21 +258,27 @@ run check passed):
    * - Item
      - 414bb0c
      - new bench
+     - ring release case
    * - Survivors
      - 3, 11, 12, 21, 99, 105, 109
      - 3, 12, 21, 98, 109
+     - not run
    * - Mutants caught (all, control)
      - passes the bars
      - 27 of 30, 18 of 20
+     - not run
    * - Lines, branches covered
      - 100%, 99.4% (R08)
      - 99.8%, 99.2%
+     - passed, figures not recorded
    * - Bench figures (ack rate, release rate, latency)
+     - 805.67 M/s, 805.67 M/s, 16 cycles
      - 805.67 M/s, 805.67 M/s, 16 cycles
      - 805.67 M/s, 805.67 M/s, 16 cycles
    * - RTL simulation time of all runs
      - not recorded
      - 19.4 s against 40 s
+     - 21.5 s against 40 s
 
 The survivor list of 414bb0c is the check's list for that RTL. Our own run of
 it was stopped by the kernel's out-of-memory killer before its verdict, so
@@ -194,3 +295,11 @@ cases at the end of ``test=ring``. The first three can also be run alone as
 ``+test=drain_insert``, ``+test=backward_spill`` or ``+test=open_size``. The
 calendar run grew from 18 to 26 us of simulated time, the commands run from
 17 to 35 us and the ring run from 7 to 8 us.
+
+The ring release case ran in ``signoff run signoff/tre_engine.toml --only
+lock,design,bench,coverage,mutants -j 2 --out build/signoff/mut2`` on
+0f0a1d8. Lock, design, bench (505 s) and coverage (511 s) passed. We stopped
+the run in its mutants check, because a routing job on the same machine
+needed nearly all of its memory, so that column has no survivors and no
+report with the coverage figures. The case adds about 0.8 us to the ring
+run, which still ends at 8 us.
