@@ -32,72 +32,57 @@ foreach line $derates {
   eval $nominal
 }
 
-# Worst path of one kind from or to a port, as JSON
-proc worst_path {side direction port} {
+# Worst path end of one kind from or to a port, over every path group
+proc worst_end {side direction port} {
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
-  sta::redirect_string_begin
-  report_checks $option $port -path_delay $side -format json -digits 6
-  set text [sta::redirect_string_end]
-  if {![regexp {"slack":} $text]} { return {} }
-  return $text
+  set worst ""
+  foreach end [find_timing_paths $option $port -path_delay $side] {
+    if {$worst eq "" || [$end slack] < [$worst slack]} { set worst $end }
+  }
+  return $worst
 }
 
-proc json_number {text key} {
-  if {![regexp "\"$key\": (\[-0-9.e+\]+)" $text -> value]} { fail "no $key in a path report" }
-  return [expr {$value * 1e12}]
-}
-
-# Arrival of the first point of the data path and of the last point of the clock path
-proc path_ends {text} {
-  regexp {"source_path": \[\s*\{[^\}]*?"arrival": ([-0-9.e+]+)} $text -> start
-  set clock_path [lindex [regexp -inline {"target_clock_path": \[.*?\]} $text] 0]
-  set capture 0.0
-  foreach {match value} [regexp -all -inline {"arrival": ([-0-9.e+]+)} $clock_path] { set capture $value }
-  return [list [expr {$start * 1e12}] [expr {$capture * 1e12}]]
-}
-
-proc clock_of {text key} {
-  if {[regexp "\"$key\": \"(\[^\"\]+)\"" $text -> clock]} { return $clock }
-  return "-"
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
 }
 
 # Figures in the model's terms (ps from the clock pin's edge): an input's setup and hold against the
-# block's clock pin, an output's clock to output
+# block's clock pin, an output's clock to output. They are taken from the path ends themselves, as
+# write_timing_model takes its own. Reading them from the JSON report went wrong twice: a regular
+# expression for the capture clock path stopped at the first "]" of a register's name, which dropped
+# the last clock wire (5 to 6 ps on the ring data inputs) or everything after a clock gate (70 ps on
+# scan_in[3]), and the report rounds every time to four digits. The model launches from an ideal
+# edge at the block pin, so neither side takes reconvergence credit.
 set figures {}
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
   if {[llength [get_clocks -quiet $name]]} continue
   set direction [get_property $port direction]
   set row [list $name $direction]
-  if {$direction eq "input"} {
-    set clock "-"
-    foreach side {max min} {
-      set text [worst_path $side $direction $port]
-      if {$text eq ""} {
-        lappend row "-"
-        continue
-      }
-      set clock [clock_of $text target_clock]
-      lassign [path_ends $text] start capture
-      set data [expr {[json_number $text data_arrival_time] - $start}]
-      set margin [json_number $text margin]
-      set crpr [json_number $text crpr]
-      if {$side eq "max"} {
-        lappend row [format %.3f [expr {$data + $margin - $capture - $crpr}]]
-      } else {
-        lappend row [format %.3f [expr {$capture + $margin - $data + $crpr}]]
-      }
+  set clock "-"
+  foreach side {max min} {
+    set end [worst_end $side $direction $port]
+    if {$end eq ""} {
+      lappend row "-"
+      continue
     }
-  } else {
-    set clock "-"
-    foreach side {max min} {
-      set text [worst_path $side $direction $port]
-      if {$text eq ""} {
-        lappend row "-"
-        continue
+    set start [[$end path] start_path]
+    if {$direction eq "input"} {
+      set clock [get_name [$end target_clk]]
+      set data [ps [expr {[$end data_arrival_time] - [$start arrival]}]]
+      set margin [ps [$end margin]]
+      set capture [ps [$end target_clk_delay]]
+      if {$side eq "max"} {
+        lappend row [format %.3f [expr {$data + $margin - $capture}]]
+      } else {
+        lappend row [format %.3f [expr {$capture + $margin - $data}]]
       }
-      set clock [clock_of $text source_clock]
-      lappend row [format %.3f [json_number $text data_arrival_time]]
+    } else {
+      # The launch clock stands in the start point's tag, after its corner and transition
+      if {![regexp {^\S+ \S+ \S+ (\S+) [v^] } [$start tag] -> clock] || ![llength [get_clocks -quiet $clock]]} {
+        fail "no launch clock in the tag of the $side path to $name: [$start tag]"
+      }
+      lappend row [format %.3f [ps [$end data_arrival_time]]]
     }
   }
   dict set figures $name [linsert $row 2 $clock]
