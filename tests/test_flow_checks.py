@@ -298,6 +298,8 @@ with tempfile.TemporaryDirectory() as folder:
         failed += run("views check passes a consistent set", views_check(f"{views}/good"), 0, "VIEWS PASS")
         failed += run("views check rejects a model arc changed by 100 ps", views_check(f"{views}/bad_liberty"), 1,
                       "ack0_data[5] setup")
+        failed += run("views check rejects a model hold changed by 10 ps", views_check(f"{views}/bad_hold"), 1,
+                      "timebase[3] hold 192.0 ps in the model, 183.5 ps in the block")
         failed += run("views check rejects the wrapper's slack on a changed model arc",
                       views_check(f"{views}/bad_liberty"), 1, "ack0_data[5] max slack")
         failed += run("views check rejects a pin moved to another edge", views_check(f"{views}/bad_edge"), 1,

@@ -40,7 +40,9 @@ UNTIMED = {"rst_n", "ring_rst_n", "scan_en", "test_mode"}
 RING = ("ring_in_", "ring_out_", "ring_rst_n")
 OFFSET = 1.5
 DERATE_COST = 10.0
-CASES = ("good", "bad_liberty", "bad_edge", "bad_shift", "bad_missing", "bad_supply", "bad_report")
+CASES = ("good", "bad_liberty", "bad_hold", "bad_edge", "bad_shift", "bad_missing", "bad_supply", "bad_report")
+# Model arcs moved in the faulty models: port, arc and change (ps)
+CHANGES = {"bad_liberty": ("ack0_data[5]", "setup_rising", -100.0), "bad_hold": ("timebase[3]", "hold_rising", 10.0)}
 CLOCKS = "clock clk 1241.200 274.500 254.600 294.300\nclock ring_clk 10000.000 56.500 52.000 61.000\n"
 
 
@@ -152,9 +154,9 @@ def pin_group(bit, name, direction, changed):
     clock = "ring_clk" if name.startswith(RING) or bit in ("scan_in[7]", "scan_out[7]") else "clk"
     if name not in UNTIMED and direction == "input":
         setup, hold = FIGURES[name]
-        if changed == bit:
-            setup -= 100.0
         for kind, value in (("hold_rising", hold), ("setup_rising", setup)):
+            if changed and changed[:2] == (bit, kind):
+                value += changed[2]
             lines += ["      timing() {", f'        related_pin : "{clock}";', f"        timing_type : {kind};",
                       f'        rise_constraint(scalar) {{ values("{value:.3f}"); }}',
                       f'        fall_constraint(scalar) {{ values("{value - 10:.3f}"); }}', "      }"]
@@ -246,9 +248,10 @@ def main():
             views = Path(folder, name, "views")
             write_netlist(views / "tre_engine.v")
             write_def(Path(folder, name, "tre_engine.def"), rects)
-            write_liberty(views / "tre_engine_func_ss.lib", changed="ack0_data[5]" if name == "bad_liberty" else None)
+            write_liberty(views / "tre_engine_func_ss.lib", changed=CHANGES.get(name))
         write_lef(Path(folder, "good", "views", "tre_engine.lef"), rects)
         write_lef(Path(folder, "bad_liberty", "views", "tre_engine.lef"), rects)
+        write_lef(Path(folder, "bad_hold", "views", "tre_engine.lef"), rects)
         write_lef(Path(folder, "bad_report", "views", "tre_engine.lef"), rects)
         # rel_valid moved to the north edge, ack1_data[3] moved along its edge, and cmd_ready left out
         x = 200.0
