@@ -47,12 +47,10 @@ proc ps {seconds} {
 }
 
 # Figures in the model's terms (ps from the clock pin's edge): an input's setup and hold against the
-# block's clock pin, an output's clock to output. They are taken from the path ends themselves, as
-# write_timing_model takes its own. Reading them from the JSON report went wrong twice: a regular
-# expression for the capture clock path stopped at the first "]" of a register's name, which dropped
-# the last clock wire (5 to 6 ps on the ring data inputs) or everything after a clock gate (70 ps on
-# scan_in[3]), and the report rounds every time to four digits. The model launches from an ideal
-# edge at the block pin, so neither side takes reconvergence credit.
+# block's clock pin, an output's clock to output. They are read from the path ends, as
+# write_timing_model reads its own, and not from a report: register names contain brackets, which
+# broke a pattern over the JSON report's clock path, and that report rounds times to four digits.
+# The model launches from an ideal edge at the block pin, so no reconvergence credit is taken.
 set figures {}
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
