@@ -8,7 +8,12 @@ set work $::env(TRE_VIEWS_WORK)
 set mode $::env(TRE_VIEWS_MODE)
 set corner $::env(TRE_VIEWS_CORNER)
 set report $::env(TRE_VIEWS_REPORT)
-read_db build/tre_engine/$source.odb
+# TRE_VIEWS_DB names another database, for the views check's tests
+if {[info exists ::env(TRE_VIEWS_DB)]} {
+  read_db $::env(TRE_VIEWS_DB)
+} else {
+  read_db build/tre_engine/$source.odb
+}
 
 define_corners $corner
 foreach lib [lsort [glob build/tech/lib/asap7sc7p5t_*VT_${corner}_nldm_*.lib]] {

@@ -7,7 +7,12 @@ set views $::env(TRE_VIEWS)
 set work $::env(TRE_VIEWS_WORK)
 set mode $::env(TRE_VIEWS_MODE)
 set corner $::env(TRE_VIEWS_CORNER)
-read_db build/tre_engine/$source.odb
+# TRE_VIEWS_DB names another database, for the views check's tests
+if {[info exists ::env(TRE_VIEWS_DB)]} {
+  read_db $::env(TRE_VIEWS_DB)
+} else {
+  read_db build/tre_engine/$source.odb
+}
 
 # With a second corner loaded, the fast model took the slow clock to output, so each model has a
 # session of its own

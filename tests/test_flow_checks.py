@@ -180,6 +180,40 @@ def constrained_check(folder, netlist):
     return ["openroad", "-no_init", "-exit", str(script)]
 
 
+# Views case: port registers with bracketed names, one behind a clock gate and one 170 um from its clock buffer
+VIEWS_LAYOUT = """
+read_lef build/tech/lef/asap7_tech_1x_201209.lef
+read_lef build/tech/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach lib [lsort [glob build/tech/lib/asap7sc7p5t_*RVT_SS_nldm_*.lib]] { read_liberty $lib }
+read_verilog tests/cases/views_paths.v
+link_design tre_engine
+initialize_floorplan -die_area {0 0 200 20} -core_area {2.16 2.16 197.84 17.82} -site asap7sc7p5t
+source build/tech/platform/asap7/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+
+set x 10.0
+foreach name [lsort [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  place_pin -pin_name $name -layer M5 -location [list $x 20] -pin_size {0.048 0.5} -force_to_die_boundary
+  set x [expr {$x + 1.0}]
+}
+
+set places {tie_low 12 core_clock_buffer 14 ring_clock_buffer 16 enable_reg 18 counter_clock_buffer 22 scan_out_buffer 26
+  ring_out_buffer 28}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set x [expr {[dict exists $places $name] ? [dict get $places $name] : ([string match *ring_node* $name] ? 186 : 20)}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu 6.48]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement
+
+source build/tech/platform/asap7/setRC.tcl
+estimate_parasitics -placement -spef_file $::env(TRE_VIEWS)/tre_engine.estimate.spef
+write_db $::env(TRE_VIEWS_DB)
+"""
+
+
 def build_layouts(folder):
     sparse = LAYOUT.format(die="0 0 600 20", core="2.16 2.16 597.84 17.82", pin_x=10.0, pin_y=20, pin_step=1.0,
                            cell_x=12.0, cell_y=6.0, variants=VARIANTS.format(folder=folder))
@@ -213,6 +247,45 @@ def views_chip(case, report):
 def views_check(case, models="func:SS"):
     return [sys.executable, "flow/check_views.py", "--views", f"{case}/views", "--work", f"{case}/work",
             "--def", f"{case}/tre_engine.def", "--models", models]
+
+
+def views_paths(folder):
+    """The views check's block figures against write_timing_model's own on the views case; the misses."""
+    case = Path(folder, "paths")
+    Path(case, "views").mkdir(parents=True)
+    Path(case, "work").mkdir()
+    Path(case, "layout.tcl").write_text(VIEWS_LAYOUT)
+    environment = dict(os.environ, TRE_VIEWS_SOURCE="final", TRE_VIEWS_DB=f"{case}/final.odb", TRE_VIEWS=f"{case}/views",
+                       TRE_VIEWS_WORK=f"{case}/work", TRE_VIEWS_MODE="func", TRE_VIEWS_CORNER="SS",
+                       TRE_VIEWS_REPORT=f"{case}/work/block.func.SS.txt")
+    steps = [["openroad", "-no_init", "-exit", f"{case}/layout.tcl"],
+             [sys.executable, "flow/model_sdc.py", "tests/cases/views_paths.sdc", "--out", f"{case}/work/model.func.sdc",
+              "--drivers", f"{case}/work/model.func.drivers.sdc"],
+             ["openroad", "-no_init", "-exit", "flow/timing_model.tcl"],
+             ["openroad", "-no_init", "-exit", "flow/check_views.tcl"]]
+    for step in steps:
+        try:
+            result = subprocess.run(step, capture_output=True, text=True, timeout=120, env=environment)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            return [f"{' '.join(step)} could not run: {error}"]
+        if result.returncode:
+            return [f"{' '.join(step)} failed\n{result.stdout[-2000:]}{result.stderr[-2000:]}"]
+    sys.path.insert(0, "flow")
+    import check_views
+    try:
+        model = check_views.model_figures(check_views.liberty_cell(Path(case, "views", "tre_engine_func_ss.lib"),
+                                                                   "tre_engine"))
+        _, block = check_views.read_block(Path(case, "work", "block.func.SS.txt"))
+    except SystemExit as error:
+        return [str(error)]
+    misses = []
+    for port in ("scan_in[3]", "ring_in_data[35]"):
+        for model_key, block_key in (("setup", "figure_max"), ("hold", "figure_min")):
+            theirs = model.get(port, {}).get(model_key)
+            ours = block.get(port, {}).get(block_key)
+            if theirs is None or ours is None or abs(theirs - ours) > 0.1:
+                misses.append(f"{port} {model_key} {theirs} ps in the model, {ours} ps in the block")
+    return misses
 
 
 def power_sources(def_file, out, check=False):
@@ -316,6 +389,13 @@ with tempfile.TemporaryDirectory() as folder:
                       "unparsed line")
         failed += run("views check fails on a missing timing model", views_check(f"{views}/good", "func:TT"), 1,
                       "tre_engine_func_tt.lib not found")
+    # Both sides read the same path ends, so they agree to the report's last digit
+    misses = views_paths(folder)
+    print(f"{'FAIL' if misses else 'PASS'}: views check times a port register behind a clock gate and a long clock wire "
+          "as the model does")
+    for line in misses:
+        print(f"  {line}")
+    failed += bool(misses)
     # GDS cell list, in the Python that carries the klayout module
     python = os.environ.get("PYTHON_EXE", "/opt/eda/bin/python3")
     result = subprocess.run([python, "tests/cases/make_views_cases.py", "gds", f"{folder}/gds"], capture_output=True,
