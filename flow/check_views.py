@@ -10,12 +10,10 @@ from pathlib import Path
 MODELS = [("func", "SS"), ("func", "TT"), ("func", "FF"), ("shift", "SS")]
 
 # write_timing_model takes nominal delays, without the SDC's derates, so its figures are compared with
-# the block's own at nominal delay. The kit's Liberty gives each pin a range of capacitance, so even at
-# nominal delay the block's late arrivals lie after its early ones (by about 12 ps on the clock tree at
-# SS on the clock-tree database, and by a few ps along a long data path), while the model keeps one
-# value inside that spread. Setup and hold came out within 3.2 ps of the block's own there, and 5 ps is
-# allowed. The clock to output came out up to 8 ps above the block's own at SS, more than the spread
-# explains, and we have not found why, so it is allowed 10 ps.
+# the block's own at nominal delay. Both sides read the same worst path ends, and on R16's final
+# database setup and hold agreed to 0.002 ps in all four models. 5 ps is allowed, which still catches a
+# capture clock that has lost its last wire (5 to 6 ps on R16's ring inputs). The clock to output came
+# out up to 7.7 ps above the block's own at SS, and we have not found why, so it is allowed 10 ps.
 MODEL_TOLERANCE = {"setup": 5.0, "hold": 5.0, "delay": 10.0}
 
 # The wrapper's slack is compared with the block's own at nominal delay with the signed-off drivers.
