@@ -283,6 +283,7 @@ def views_paths(folder):
         for model_key, block_key in (("setup", "figure_max"), ("hold", "figure_min")):
             theirs = model.get(port, {}).get(model_key)
             ours = block.get(port, {}).get(block_key)
+            # Both sides read the same path ends, so they must agree to the report's rounding
             if theirs is None or ours is None or abs(theirs - ours) > 0.1:
                 misses.append(f"{port} {model_key} {theirs} ps in the model, {ours} ps in the block")
     return misses
@@ -389,7 +390,8 @@ with tempfile.TemporaryDirectory() as folder:
                       "unparsed line")
         failed += run("views check fails on a missing timing model", views_check(f"{views}/good", "func:TT"), 1,
                       "tre_engine_func_tt.lib not found")
-    # Both sides read the same path ends, so they agree to the report's last digit
+
+    # Block session against the model on a placed case
     misses = views_paths(folder)
     print(f"{'FAIL' if misses else 'PASS'}: views check times a port register behind a clock gate and a long clock wire "
           "as the model does")
