@@ -224,3 +224,13 @@ compares later runs with it.
      - not run
      - netlist names only
      - rtl-pairing
+   * - views check
+     - 440171e (views of R16's final database)
+     - hand-off views and their check; VIEWS PASS in all four models
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - R16's database
+     - views-check
