@@ -72,9 +72,9 @@ placement estimate, written as ``tre_engine.estimate.spef`` so that they are
 never taken for an extraction. ``VIEWS_STAGES`` names the netlists that the Vt
 report covers, and a stage netlist that is missing fails it.
 
-So far the views have been built and checked only from a clock tree
-database of an earlier netlist. They have not been built from R15's final
-database.
+The views have been built from R16's final database, and ``make
+check-views`` passes on them in all four models (run record Views check on
+R16). The models agree with the block's own setup and hold to 0.002 ps.
 
 In R15 the Vt report of the project's own checks found no SLVT cell in the
 netlists of synthesis, stitching, placement, the clock tree and the final
@@ -117,6 +117,11 @@ The models have these limits, and the chip must allow for them:
   only in the clock insertion. The kit's scan flip-flop checks its D and SI
   inputs without a condition, so case analysis on ``scan_en`` removes
   neither check in either mode.
+* The shift model has no arcs for ``scan_in[3]`` and ``scan_out[3]``. Chain 3
+  starts and ends on counter registers behind a clock gate, and with
+  ``test_mode`` at 1 the gate's test enable is held at 1, which OpenSTA passes
+  no clock edge through. The chip must take these two ports' shift timing
+  from the shift SDC's 4 ns budgets.
 * The resets, ``scan_en`` and ``test_mode`` have arcs in the models, but they
   are bounded in the SDC by ``set_max_delay`` without clock latency or held by
   case analysis, which a Liberty model cannot state. Their constraints are
@@ -136,7 +141,9 @@ that holds the block by its LEF and model only, and then
 * a model setup or hold time more than 5 ps, or a clock to output more than
   10 ps, from the block's own figure at nominal delay with the same
   constraints, a port timed on one side only, or a port related to the wrong
-  clock;
+  clock. The block's figure is read from the port's worst path end, its data
+  arrival, check margin and capture clock latency, as ``write_timing_model``
+  reads its own;
 * a port that misses its budget in the block's own timing with the signed-off
   drivers and derates;
 * a port that misses its budget in the wrapper, timed with the signed-off
@@ -149,10 +156,14 @@ that holds the block by its LEF and model only, and then
 It also prints, for each corner, the largest cost of the derates at each kind
 of port and how far the model's clock to output lies above the block's
 shortest one, which are the margins that the limits above leave to the chip.
-``tests/test_flow_checks.py`` shows the check failing on a model arc changed
-by 100 ps, a pin moved to another edge or along its edge, a port left out of
-the abstract, supply pins on M8 and a cut-off timing report
-(``tests/cases/make_views_cases.py`` writes these views).
+``tests/test_flow_checks.py`` shows the check failing on a model setup changed
+by 100 ps and a model hold changed by 10 ps, a pin moved to another edge or
+along its edge, a port left out of the abstract, supply pins on M8 and a
+cut-off timing report (``tests/cases/make_views_cases.py`` writes these
+views). It also builds a small placed case (``tests/cases/views_paths.v``)
+with a port register behind a clock gate and another far from its clock
+buffer, and requires the block session's setup and hold there to equal the
+model's within 0.1 ps.
 
 Outline and pins
 ----------------
@@ -1072,10 +1083,11 @@ each with its figure.
 * Synthesis merges registers with equal next states across the lanes, so
   lane 0's calendar and pacing read lane 1's time pipeline, and undoes some
   of the RTL's register copies for timing.
-* The views check on R16's final database finds 37 mismatches: ring data
-  inputs 35 and 39 to 47 differ from the block's own timing by 5.1 to 6.1 ps
-  against a 5 ps tolerance, and ``scan_in[3]`` by about 70 ps in the ``func``
-  models. The spare ECO has not run on a routed database.
+* The views. The shift model has no arcs for ``scan_in[3]`` and
+  ``scan_out[3]``, which the views check does not flag because the block's
+  own session does not time them either, and the models' clock to output lies
+  up to 7.7 ps above the block's own at SS for a reason not found. The spare
+  ECO has not run on a routed database.
 * Mutant survivors. R15's sign-off left 3, 11, 12, 21, 99, 105 and 109 (26 of
   30 caught, and 17 of 20 in control logic), within the bar. The bench has
   since gained cases for 11, 99, 105 and 109, and the mutants check on that

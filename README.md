@@ -134,10 +134,12 @@ Open, each listed in `signoff/pending` with its figure where sign-off fails:
   attempt's error lines into its output, so the stage tool marked it failed
   although its database was complete; final and GDS were run on that
   database with `make -o eco gds`. The corrected stage (05c03c4) has not run.
-- The views check on R16's final database finds 37 mismatches: the ring data
-  inputs 35 and 39 to 47 are off by 5.1 to 6.1 ps against a 5 ps tolerance
-  in every model, and `scan_in[3]` by about 70 ps in the func models. The
-  spare ECO has run only on a global route.
+- The views check passes on R16's final database (run record Views check
+  on R16). Its 37 mismatches came from the check's own misreading of the
+  capture clock, and the models were right. The shift model has no arcs for
+  `scan_in[3]` and `scan_out[3]`, whose registers sit behind a clock gate
+  that OpenSTA does not pass in shift mode. The spare ECO has run only on a
+  global route.
 - Release 1.0 has not started: it needs every check to pass, the RTL
   comparison included, and a `make signoff` from a clean checkout.
 - Mutant survivors 3, 12, 21 and 109 in R16's sign-off run, and 98 in an
