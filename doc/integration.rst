@@ -118,9 +118,9 @@ The models have these limits, and the chip must allow for them:
   inputs without a condition, so case analysis on ``scan_en`` removes
   neither check in either mode.
 * The shift model has no arcs for ``scan_in[3]`` and ``scan_out[3]``. Chain 3
-  starts and ends on counter registers behind a clock gate, and with
-  ``test_mode`` at 1 the gate's test enable is held at 1, which OpenSTA passes
-  no clock edge through. The chip must take these two ports' shift timing
+  starts and ends on counter registers behind clock gates, and with
+  ``test_mode`` at 1 each gate's test enable is held at 1, which OpenSTA
+  passes no clock edge through. The chip must take these two ports' shift timing
   from the shift SDC's 4 ns budgets.
 * The resets, ``scan_en`` and ``test_mode`` have arcs in the models, but they
   are bounded in the SDC by ``set_max_delay`` without clock latency or held by

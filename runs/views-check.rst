@@ -143,8 +143,9 @@ Not run and open
 ----------------
 
 * The shift model has no arcs for ``scan_in[3]`` and ``scan_out[3]``, because
-  chain 3 starts and ends on registers behind a clock gate that OpenSTA does
-  not pass in shift mode. The check lets this through, since both sides are
+  chain 3 starts and ends on counter registers behind clock gates
+  (``registers.count[5]`` and ``registers.count[6]``) that OpenSTA does not
+  pass in shift mode. The check lets this through, since both sides are
   untimed. Sign-off times these registers with its own method.
 * The clock to output is still up to 7.7 ps above the block's own, for a
   reason not found. The model gives each output pin the capacitance of its

@@ -137,7 +137,7 @@ Open, each listed in `signoff/pending` with its figure where sign-off fails:
 - The views check passes on R16's final database (run record Views check
   on R16). Its 37 mismatches came from the check's own misreading of the
   capture clock, and the models were right. The shift model has no arcs for
-  `scan_in[3]` and `scan_out[3]`, whose registers sit behind a clock gate
+  `scan_in[3]` and `scan_out[3]`, whose registers sit behind clock gates
   that OpenSTA does not pass in shift mode. The spare ECO has run only on a
   global route.
 - Release 1.0 has not started: it needs every check to pass, the RTL
