@@ -8,7 +8,12 @@ set work $::env(TRE_VIEWS_WORK)
 set mode $::env(TRE_VIEWS_MODE)
 set corner $::env(TRE_VIEWS_CORNER)
 set report $::env(TRE_VIEWS_REPORT)
-read_db build/tre_engine/$source.odb
+# TRE_VIEWS_DB names another database, for the views check's tests
+if {[info exists ::env(TRE_VIEWS_DB)]} {
+  read_db $::env(TRE_VIEWS_DB)
+} else {
+  read_db build/tre_engine/$source.odb
+}
 
 define_corners $corner
 foreach lib [lsort [glob build/tech/lib/asap7sc7p5t_*VT_${corner}_nldm_*.lib]] {
@@ -32,72 +37,55 @@ foreach line $derates {
   eval $nominal
 }
 
-# Worst path of one kind from or to a port, as JSON
-proc worst_path {side direction port} {
+# Worst path end of one kind from or to a port, over every path group
+proc worst_end {side direction port} {
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
-  sta::redirect_string_begin
-  report_checks $option $port -path_delay $side -format json -digits 6
-  set text [sta::redirect_string_end]
-  if {![regexp {"slack":} $text]} { return {} }
-  return $text
+  set worst ""
+  foreach end [find_timing_paths $option $port -path_delay $side] {
+    if {$worst eq "" || [$end slack] < [$worst slack]} { set worst $end }
+  }
+  return $worst
 }
 
-proc json_number {text key} {
-  if {![regexp "\"$key\": (\[-0-9.e+\]+)" $text -> value]} { fail "no $key in a path report" }
-  return [expr {$value * 1e12}]
-}
-
-# Arrival of the first point of the data path and of the last point of the clock path
-proc path_ends {text} {
-  regexp {"source_path": \[\s*\{[^\}]*?"arrival": ([-0-9.e+]+)} $text -> start
-  set clock_path [lindex [regexp -inline {"target_clock_path": \[.*?\]} $text] 0]
-  set capture 0.0
-  foreach {match value} [regexp -all -inline {"arrival": ([-0-9.e+]+)} $clock_path] { set capture $value }
-  return [list [expr {$start * 1e12}] [expr {$capture * 1e12}]]
-}
-
-proc clock_of {text key} {
-  if {[regexp "\"$key\": \"(\[^\"\]+)\"" $text -> clock]} { return $clock }
-  return "-"
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
 }
 
 # Figures in the model's terms (ps from the clock pin's edge): an input's setup and hold against the
-# block's clock pin, an output's clock to output
+# block's clock pin, an output's clock to output. They are read from the path ends, as
+# write_timing_model reads its own, and not from a report: register names contain brackets, which
+# broke a pattern over the JSON report's clock path, and that report rounds times to four digits.
+# The model launches from an ideal edge at the block pin, so no reconvergence credit is taken.
 set figures {}
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
   if {[llength [get_clocks -quiet $name]]} continue
   set direction [get_property $port direction]
   set row [list $name $direction]
-  if {$direction eq "input"} {
-    set clock "-"
-    foreach side {max min} {
-      set text [worst_path $side $direction $port]
-      if {$text eq ""} {
-        lappend row "-"
-        continue
-      }
-      set clock [clock_of $text target_clock]
-      lassign [path_ends $text] start capture
-      set data [expr {[json_number $text data_arrival_time] - $start}]
-      set margin [json_number $text margin]
-      set crpr [json_number $text crpr]
-      if {$side eq "max"} {
-        lappend row [format %.3f [expr {$data + $margin - $capture - $crpr}]]
-      } else {
-        lappend row [format %.3f [expr {$capture + $margin - $data + $crpr}]]
-      }
+  set clock "-"
+  foreach side {max min} {
+    set end [worst_end $side $direction $port]
+    if {$end eq ""} {
+      lappend row "-"
+      continue
     }
-  } else {
-    set clock "-"
-    foreach side {max min} {
-      set text [worst_path $side $direction $port]
-      if {$text eq ""} {
-        lappend row "-"
-        continue
+    set start [[$end path] start_path]
+    if {$direction eq "input"} {
+      set clock [get_name [$end target_clk]]
+      set data [ps [expr {[$end data_arrival_time] - [$start arrival]}]]
+      set margin [ps [$end margin]]
+      set capture [ps [$end target_clk_delay]]
+      if {$side eq "max"} {
+        lappend row [format %.3f [expr {$data + $margin - $capture}]]
+      } else {
+        lappend row [format %.3f [expr {$capture + $margin - $data}]]
       }
-      set clock [clock_of $text source_clock]
-      lappend row [format %.3f [json_number $text data_arrival_time]]
+    } else {
+      # The launch clock stands in the start point's tag, after its corner and transition
+      if {![regexp {^\S+ \S+ \S+ (\S+) [v^] } [$start tag] -> clock] || ![llength [get_clocks -quiet $clock]]} {
+        fail "no launch clock in the tag of the $side path to $name: [$start tag]"
+      }
+      lappend row [format %.3f [ps [$end data_arrival_time]]]
     }
   }
   dict set figures $name [linsert $row 2 $clock]
