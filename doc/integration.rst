@@ -1092,9 +1092,11 @@ each with its figure.
   30 caught, and 17 of 20 in control logic), within the bar. The bench has
   since gained cases for 11, 99, 105 and 109, and the mutants check on that
   bench leaves 3, 12, 21, 98 and 109 (27 of 30, 18 of 20, run record Mutant
-  survivors). Mutant 3 is proved unobservable, 12 and 98 need a reset
-  shorter than the specification's minimum, and 21 and 109 are not
-  explained.
+  survivors). Mutants 3, 98 and 109 are proved unobservable at the ports.
+  12 and 21 can be seen only in what the interface leaves open: 12 makes an
+  access that a ring reset cut, and 21 sends a response two ring cycles
+  early, within the eight that the interface allows, so no legal bench case
+  catches them.
 * The register files' typical-only view makes every figure that includes them
   an estimate.
 

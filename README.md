@@ -144,8 +144,9 @@ Open, each listed in `signoff/pending` with its figure where sign-off fails:
   comparison included, and a `make signoff` from a clean checkout.
 - Mutant survivors 3, 12, 21 and 109 in R16's sign-off run, and 98 in an
   earlier draw of the mutants check (`runs/mutant-survivors.rst`). 3, 98 and 109 are proved unobservable by
-  the proofs in `tests/`; 12 and 21 are observable (formal counterexamples)
-  and still have no bench case.
+  the proofs in `tests/`. 12 and 21 differ at the ports only in what the
+  interface leaves open (an access cut by a ring reset is made, a response
+  leaves two ring cycles early), so no legal bench case catches them.
 
 ## Building and testing
 
