@@ -9,7 +9,8 @@ BUILD := build/tre_engine
 STAGE := python3 flow/run_stage.py
 OPENROAD := openroad -no_init -exit
 RTL := rtl/tre_pkg.sv $(filter-out rtl/tre_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC := constraints/tre_engine.func.sdc constraints/tre_engine.shift.sdc
+FUNC_SDC := constraints/tre_engine.func.sdc
+SDC := $(FUNC_SDC) constraints/tre_engine.shift.sdc
 FLOW_SDC := constraints/tre_engine.flow.sdc constraints/tre_engine.func.sdc
 TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
@@ -25,12 +26,12 @@ tech:
 
 synth: tech
 	$(STAGE) synth --log $(BUILD)/synth.log --env TRE_RTL \
-	  --inputs $(if $(TRE_RTL),$(TRE_RTL),$(RTL)) $(SDC) flow/synth.mk flow/synth.sh flow/synth_names.tcl flow/vt_report.py $(TECH) \
+	  --inputs $(if $(TRE_RTL),$(TRE_RTL),$(RTL)) $(FUNC_SDC) flow/synth.mk flow/synth.sh flow/synth_names.tcl flow/vt_report.py $(TECH) \
 	  --outputs $(BUILD)/synth.v -- flow/synth.sh
 
 floorplan: synth
 	$(STAGE) floorplan --log $(BUILD)/floorplan.log \
-	  --inputs flow/floorplan.tcl $(COMMON) $(BUILD)/synth.v $(SDC) \
+	  --inputs flow/floorplan.tcl $(COMMON) $(BUILD)/synth.v $(FUNC_SDC) \
 	  --outputs $(BUILD)/1_floorplan.odb -- $(OPENROAD) -threads 4 flow/floorplan.tcl
 	python3 flow/check_floorplan.py $(BUILD)/1_floorplan.def --floorplan --netlist $(BUILD)/synth.v
 
@@ -46,7 +47,7 @@ scan: pdn
 
 gplace: scan
 	$(STAGE) gplace --log $(BUILD)/gplace.log \
-	  --inputs flow/global_place.tcl $(COMMON) $(BUILD)/3_scan.odb $(SDC) \
+	  --inputs flow/global_place.tcl $(COMMON) $(BUILD)/3_scan.odb $(FUNC_SDC) \
 	  --outputs $(BUILD)/4a_gplace.odb -- $(OPENROAD) -threads 8 flow/global_place.tcl
 	python3 flow/check_floorplan.py $(BUILD)/4a_gplace.def --netlist $(BUILD)/synth.v --report $(BUILD)/gplace_floorplan.txt
 

@@ -10,9 +10,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 37 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# Shift: every scan flop takes its scan input, and every clock gate is held open.
+# Shift: every scan flop takes its scan input. The clock gates are held open by test_mode, which is
+# timed as an input and not set by case analysis: with the gate's SE held at 1, OpenSTA disables the
+# rising CLK to GCLK arc of the kit's ICGx1, and every register behind a clock gate loses its clock.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads outside the block
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -46,7 +47,7 @@ set_output_delay {*}$ring_arrival -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_arrival -min 0 [get_ports {scan_out[7]}]
 
 # Core-clock data ports
-set core_inputs [get_ports {ack0_valid ack0_data[*] ack1_valid ack1_data[*] timebase[*] cmd_valid cmd_data[*]}]
+set core_inputs [get_ports {ack0_valid ack0_data[*] ack1_valid ack1_data[*] timebase[*] cmd_valid cmd_data[*] test_mode}]
 set core_outputs [get_ports {ack0_ready ack1_ready rel_valid rel_data[*] cmd_ready}]
 set_input_delay {*}$core_arrival -max 4000 $core_inputs
 set_input_delay {*}$core_arrival -min 0 $core_inputs
