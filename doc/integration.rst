@@ -117,11 +117,11 @@ The models have these limits, and the chip must allow for them:
   only in the clock insertion. The kit's scan flip-flop checks its D and SI
   inputs without a condition, so case analysis on ``scan_en`` removes
   neither check in either mode.
-* The shift model has no arcs for ``scan_in[3]`` and ``scan_out[3]``. Chain 3
-  starts and ends on counter registers behind clock gates, and with
-  ``test_mode`` at 1 each gate's test enable is held at 1, which OpenSTA
-  passes no clock edge through. The chip must take these two ports' shift timing
-  from the shift SDC's 4 ns budgets.
+* Chain 3 starts and ends on counter registers behind clock gates. Shift
+  models built with ``test_mode`` held at 1 by case analysis (R16's) have no
+  arcs for ``scan_in[3]`` and ``scan_out[3]``, since OpenSTA then passes no
+  rising clock edge through the gates. The shift SDC now times ``test_mode``
+  as an input, so that the gated registers keep their clock.
 * The resets, ``scan_en`` and ``test_mode`` have arcs in the models, but they
   are bounded in the SDC by ``set_max_delay`` without clock latency or held by
   case analysis, which a Liberty model cannot state. Their constraints are
@@ -476,15 +476,25 @@ loads 5 fF.
      - 0.500
      - 4.0
      - 4.0
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - ``clk``
      - held at 0
      -
      - held at 1
      -
+   * - ``test_mode``
+     - ``clk``
+     - held at 0
+     -
+     - 4.0
+     -
 
-``scan_en`` and ``test_mode`` are static in each mode, so sign-off times them
-by case analysis. Both resets are bounded by a maximum delay of one core
+``scan_en`` and ``test_mode`` are static in each mode. Sign-off holds
+``scan_en`` by case analysis in both modes and ``test_mode`` in ``func``
+only. In ``shift`` the chip holds ``test_mode`` at 1, but the SDC times it as
+an input: with the clock gates' test enable held at 1 by case analysis,
+OpenSTA disables the rising clock arc of the kit's clock gate, and every
+register behind a gate would go untimed in shift. Both resets are bounded by a maximum delay of one core
 period (1.2412 ns) from their pins and have no hold check, as described under
 Resets.
 
