@@ -8,14 +8,12 @@ that instantiates it. What the block does at its ports and registers is in the
 tre_engine interface, and the plan with its floorplan and clocking is in the
 tre_engine specification.
 
-The block is not signed off yet. Every figure below names the run that made
-it. The latest run routed to GDS and taken through the whole sign-off is
-R16 (RTL of commit 80fb079, flow of 05c03c4), which is R15 with the timing
-ECO stage on its routed database. Timing, hold, clock and wire figures come
-from R16. Figures that the ECO does not change (the grid, the drop, the scan
-chains, the placement) keep R15's, since both runs share every stage up to
-detailed routing. A figure that neither measured keeps its own run, and the
-text says where that run had an earlier RTL or flow. Any figure that includes the register files rests on their
+Every figure below names the run that made it. The latest run routed to GDS
+and taken through the whole sign-off is R17 (RTL of commit 80fb079, flow of
+6d2c7b9, sign-off constraints of ea69e6c), whose synthesis keeps a flop for
+every RTL register. Timing, hold, clock, drop, power and wire figures come
+from R17. A figure that R17 did not measure keeps its own run, and the text
+says where that run had an earlier RTL or flow. Any figure that includes the register files rests on their
 typical-only timing view and is an estimate (see Register file timing view).
 
 Hand-off views
@@ -498,7 +496,7 @@ register behind a gate would go untimed in shift. Both resets are bounded by a m
 period (1.2412 ns) from their pins and have no hold check, as described under
 Resets.
 
-R16's sign-off, with extracted parasitics and the derates, reads this slack
+R17's sign-off, with extracted parasitics and the derates, reads this slack
 for the block as a whole, port paths included:
 
 .. list-table::
@@ -509,25 +507,25 @@ for the block as a whole, port paths included:
      - Setup (ps)
      - Hold (ps)
    * - ``func`` SS
-     - +12.0
-     - +12.8
+     - +13.2
+     - +8.2
    * - ``func`` TT
-     - +214.3
-     - +17.5
+     - +202.9
+     - +11.8
    * - ``func`` FF
-     - +264.4
-     - +6.3
+     - +256.6
+     - +9.9
    * - ``shift`` SS
-     - +1,042.9
-     - +12.8
+     - +982.1
+     - +8.2
    * - ``shift`` TT
-     - +1,107.6
-     - +17.5
+     - +1,062.9
+     - +11.8
    * - ``shift`` FF
-     - +1,139.3
-     - +6.3
+     - +1,108.0
+     - +9.9
 
-Before the ECO, R15 missed setup at ``func`` SS by 20.1 ps on 41 endpoints.
+Before the ECO, R17 missed setup at ``func`` SS by 11.8 ps on 39 endpoints.
 In R15, at SS the ack inputs reach
 their capture registers with at least +116.7 ps, and the tightest output is
 ``ack*_ready`` with +213.8 ps. Every path through a register file is an
@@ -565,7 +563,7 @@ it after the tree is built. No useful skew is applied.
 
 The chip must deliver ``clk`` so that the block's insertion delay is part of
 its own balancing, since the port budgets count from the mean arrival at the
-port registers. The figures of R15 come from ``flow/clock_check.tcl`` on the
+port registers. The figures of R17 come from ``flow/clock_check.tcl`` on the
 final database with its extracted parasitics. It reads one corner a session
 and takes the late arrival at every register clock pin, and its bounds apply
 to both clocks at both corners.
@@ -574,50 +572,50 @@ to both clocks at both corners.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure (ps), R15
+   * - Figure (ps), R17
      - SS
      - FF
      - Bound of the clock check
    * - ``clk`` insertion
-     - 313.5 to 384.7
-     - 176.1 to 221.9
+     - 305.4 to 387.8
+     - 169.0 to 229.8
      - at most 450
    * - ``clk`` skew
-     - 71.2
-     - 45.8
+     - 82.3
+     - 60.8
      - at most 124
    * - ``clk`` port registers, largest offset from their mean
-     - 20.7 from 335.1
-     - 13.6 from 191.5
+     - 17.8 from 340.7
+     - 10.4 from 193.0
      - at most 62 (5% of the period)
    * - ``ring_clk`` insertion
-     - 91.1 to 102.5
-     - 48.8 to 59.2
+     - 105.1 to 109.7
+     - 57.8 to 61.7
      - at most 450
    * - ``ring_clk`` skew
-     - 11.4
-     - 10.5
+     - 4.6
+     - 3.9
      - at most 124
    * - ``ring_clk`` port registers, largest offset from their mean
-     - 5.2 from 89.4
-     - 5.2 from 50.5
+     - 2.1 from 99.5
+     - 1.8 from 55.7
      - at most 62
 
 The port-register means are those that the budgets count from, and
-sign-off's clock check reads the same 335.1 and 191.5 ps for ``clk``. The
-worst clock slew at TT is 38.6 ps against the 60 ps limit (R16 sign-off).
+sign-off's clock check reads the same 340.7 and 193.0 ps for ``clk``. The
+worst clock slew at TT is 38.7 ps against the 60 ps limit (R17 sign-off).
 
 Hold inside the block is repaired to 15 ps at every corner after the tree and
 after global routing, on those stages' parasitic estimates, and the timing ECO
 stage then holds it at 10 ps at every corner on the extracted routed database.
 The 10 ps covers chip-level flat timing, which reads hold inside a block 4 to
-6 ps worse than the block alone. In R15 and R16 the tree kept +13.0 ps (6,813
-hold buffers) and global routing +5.2 ps (380 more), and the extracted routed
-database +3.2 ps at FF. The R16 ECO repaired it to 10 ps with 27 buffers, and
-its reroute took back 3.7 ps, so the block keeps +6.3 ps at FF (+12.8 ps at
-SS and +17.5 ps at TT in sign-off). The chip must allow for at least 5 ps of
-hold margin inside the block, not 10 ps. The worst hold path ends at a
-register file, so it is an estimate.
+6 ps worse than the block alone. In R17 the tree kept +12.7 ps (7,695 hold
+buffers) and global routing +7.9 ps (488 more), and the extracted routed
+database +0.6 ps. The R17 ECO repaired it to 10 ps with 9 buffers, and in
+sign-off the block keeps +8.2 ps at SS, +11.8 ps at TT and +9.9 ps at FF, the
+worst on ack and command inputs. R16's reroute took 3.7 ps back from the
+same margin, so the chip must allow for at least 5 ps of hold margin inside
+the block, not 10 ps.
 
 Resets
 ------
@@ -748,6 +746,9 @@ the specification's limits ask, and ``make ir`` counts each at 3 mW.
    * - R15, sign-off's ir check on the routed database, bench activity
      - 1.54% (10.8 mV, at the write clock buffer of lane 1's second window register file)
      - 1.84% (12.9 mV, at lane 0's first window register file)
+   * - R17, sign-off's ir check on the routed database, bench activity
+     - 1.59% (11.1 mV, at a clock buffer of the register files on the north edge)
+     - 1.82% (12.7 mV, at lane 0's first window register file)
    * - R15, ``make ir`` on the placed design (OpenROAD's solver, one global activity)
      - 1.84%
      - 1.98% (lane 0's first window register file)
@@ -760,9 +761,10 @@ so it fits one global activity to 112.96 mW of logic, which is R08's
 sign-off power (frozen RTL), and adds the register files, 142.95 mW in all.
 
 On the bench's sustained workload at 805.66 MHz, sign-off's power check gave
-117.2 mW at TT in R15, on the final netlist with its parasitics. Of this,
-42.5 mW are in the standard cells, 44.8 mW in the register files by their
-Liberty view and 30 mW are the 3 mW a register file that the limits add.
+118.5 mW at TT in R17, on the final netlist with its parasitics (117.2 mW in
+R15). Of R17's figure, 43.8 mW are in the standard cells and 74.8 mW in the
+register files, by their Liberty view with the 3 mW a register file that the
+limits add.
 Glitch power is left out, since the activity comes from a simulation
 without cell delays. The grid is sized for 143 mW (see the tre_engine
 specification), which covers this figure.
@@ -900,6 +902,11 @@ routes again from the edited database; the second attempt ended with no
 violation after 37 minutes (peak 46.4 GB), at setup +12.0 ps and hold
 +6.3 ps. A stopped attempt's log is kept in ``eco_route_N.log`` beside the
 database.
+
+In R17 the stage started from -11.8 ps of setup on 39 endpoints and +0.6 ps
+of hold. It added 16 cells (7 slew and 9 hold buffers), swapped the Vt of 2
+for setup, and rerouted 79 nets in one attempt (34 minutes, peak 47.1 GB),
+ending at setup +13.2 ps and hold +10.2 ps.
 
 Metal-only ECO on the spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1078,24 +1085,17 @@ Known weaknesses
 These are the open items of the sign-off's pending list and of the README,
 each with its figure.
 
-* Setup is met only after the timing ECO (+12.0 ps at ``func`` SS in R16);
-  the routed database before it misses by 20.1 ps on 41 endpoints.
-* Hold margin. R16 keeps +6.3 ps at FF, above the 5 ps asked for but below
+* Setup is met only after the timing ECO (+13.2 ps at ``func`` SS in R17);
+  the routed database before it misses by 11.8 ps on 39 endpoints.
+* Hold margin. R17 keeps +8.2 ps at SS, above the 5 ps asked for but below
   the 10 ps that the ECO stage aims at.
-* The RTL comparison. On R16's routed netlist, as on R15's, the proof leaves
-  1,938 RTL and 1,157 netlist registers unpaired, and 7,504 of 16,954 next
-  states, 282 of 1,460 register file inputs and 2 outputs (``ack0_ready``,
-  ``rel_data[8]``) are not shown equal. Most unpaired registers read a
-  register that synthesis merged into an equal copy under another name (run
-  record RTL pairing); small cases of each construct pass the check. The
-  final netlist is proved equal to the synthesized one, and the bench passes
-  on both.
-* Synthesis merges registers with equal next states across the lanes, so
-  lane 0's calendar and pacing read lane 1's time pipeline, and undoes some
-  of the RTL's register copies for timing.
-* The views. The shift model has no arcs for ``scan_in[3]`` and
-  ``scan_out[3]``, which the views check does not flag because the block's
-  own session does not time them either, and the models' clock to output lies
+* The RTL comparison passes on R17 only in a run of its own: in the whole
+  sign-off run its RTL reader was stopped by the kernel for lack of memory.
+  157 of its 59,811 compare points rest on random simulation, not proof.
+* The router's memory. The detailed route peaked at 46.9 GB and the ECO's
+  reroute at 47.1 GB on a 47 GB machine.
+* The views. R16's shift model has no arcs for ``scan_in[3]`` and
+  ``scan_out[3]`` (see Timing models), and the models' clock to output lies
   up to 7.7 ps above the block's own at SS for a reason not found. The spare
   ECO has not run on a routed database.
 * Mutant survivors. R15's sign-off left 3, 11, 12, 21, 99, 105 and 109 (26 of

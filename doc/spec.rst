@@ -21,8 +21,11 @@ GDS and taken through the whole sign-off, on the current RTL (commit 80fb079,
 the frozen RTL of commit 23f24e0 with the changes listed under Changes since
 the freeze). R15's final database was built without the timing ECO stage.
 R16 is R15 with that stage on the same routed database; it gives the block
-setup +12.0 ps at SS and hold +6.3 ps at FF, and changes no other figure
-here by more than the rounding. A
+setup +12.0 ps at SS and hold +6.3 ps at FF. R17 is the same RTL with a
+synthesis that keeps a flop for every RTL register (18,532 against 17,687),
+routed and taken through the ECO and the whole sign-off: setup +13.2 ps at
+SS, hold +8.2 ps at SS and +9.9 ps at FF, 21,105 um2 of cells and 118.5 mW
+at the bench workload. A
 figure from R07, R08 or R11 is on the frozen RTL or its first change, one from
 R12 or R13 on an RTL before the calendar changes of R15, and every run before
 R15 used an earlier flow.
@@ -605,7 +608,7 @@ steps:
 
 Hold is then repaired to 15 ps at both corners, again after global routing,
 and the timing ECO on the extracted routed database repairs it to 10 ps, of
-which R16 kept +6.3 ps after its reroute (see
+which R16 kept +6.3 ps after its reroute and R17 all but 0.2 ps at FF (see
 Sizes and margins). The clock check reads these figures for ``clk`` on R15's
 final database with its extracted parasitics:
 
@@ -678,7 +681,7 @@ input slew and 2.9 fF, setup 40 ps; 29 ps clock to Q at the FF corner).
    * - Register file derate
      - The macro has a typical view only, so its cell delays carry 0.90 early and 1.10 late in both mode SDCs, twice the cells' 5%. Every figure through a macro is an estimate.
    * - Hold margin
-     - 10 ps at every corner on the extracted routed database, held by the timing ECO, for the 4 to 6 ps by which chip-level flat timing reads hold inside a block worse than the block alone. The tree and global-route stages repair to 15 ps on their parasitic estimates, but in R15 that came to +5.2 ps after global routing's legalization and incremental route and to +3.2 ps after detailed routing and extraction, so only a repair on the extracted database keeps the margin. In R16 the ECO repaired to 10 ps and kept +6.3 ps at FF after its reroute, so the chip can count on 5 ps.
+     - 10 ps at every corner on the extracted routed database, held by the timing ECO, for the 4 to 6 ps by which chip-level flat timing reads hold inside a block worse than the block alone. The tree and global-route stages repair to 15 ps on their parasitic estimates, but in R15 that came to +5.2 ps after global routing's legalization and incremental route and to +3.2 ps after detailed routing and extraction, so only a repair on the extracted database keeps the margin. In R16 the ECO repaired to 10 ps and kept +6.3 ps at FF after its reroute, and in R17 +8.2 ps at SS and +9.9 ps at FF, so the chip can count on 5 ps.
 
 The plan put the block at about 34,000 logic cells, and the requirements
 estimate 45,000 to 55,000 cells. The trial synthesis (the flow's synthesis

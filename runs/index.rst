@@ -7,7 +7,7 @@ hold at the fast corner with 8 ps. Figures at synthesis are with zero wire and
 ideal clocks. Every figure that includes the register-file macros rests on
 their typical-only timing view and is an estimate.
 
-``signoff.csv`` holds the main figures of the whole sign-off run on R15, as
+``signoff.csv`` holds the main figures of the whole sign-off run on R17, as
 ``signoff run signoff/tre_engine.toml --record`` wrote them; the record check
 compares later runs with it.
 
@@ -194,6 +194,16 @@ compares later runs with it.
      - 0 (router); drc passes
      - 20,776 (sign-off)
      - r16-eco-stage
+   * - R17
+     - 6d2c7b9 (every RTL register kept in synthesis), make gds from synthesis; sign-off at ea69e6c
+     - routed, ECO, filled and streamed to GDS; whole sign-off passes every check but rtl, which passes in a run of its own
+     - -22.5 (global placement), +71.7 (placement), +16.2 (global route), -11.8 (extracted), +13.2 (after the ECO)
+     - -0.10 (global placement), 0 (placement), -0.232 (extracted), 0 (after the ECO)
+     - +0.6 (routed), +10.2 (after the ECO); +8.2 worst in sign-off
+     - 0
+     - 0 (router); drc passes
+     - 21,105 (sign-off; 164,942 cells synthesized)
+     - r17-kept-registers
    * - spare ECO
      - 5f3bf18 (spare ECO on d32c533's clock tree database), four threads
      - global routing; spare ECO with the incremental global route, detailed routing off
