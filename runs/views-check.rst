@@ -139,17 +139,26 @@ its clock buffer. There the block session and ``write_timing_model`` agree
 to 0.001 ps. With 703d703's JSON reading the same case was off by 48 to 68
 ps, and the test failed.
 
+The views on R17
+----------------
+
+``make -o gds views`` and ``make check-views`` at d26cf71 rebuilt every view
+from R17's final database and checked it: VIEWS PASS in all four models,
+with the largest model setup and hold offsets below 0.05 ps. The shift SDC of
+fe8e3f6 times ``test_mode`` as an input instead of holding it at 1, so the
+registers behind the clock gates keep their clock in shift. The shift model
+now times 387 ports against R16's 384, ``scan_in[3]``, ``scan_out[3]`` and
+``test_mode`` among them.
+
 Not run and open
 ----------------
 
-* The shift model has no arcs for ``scan_in[3]`` and ``scan_out[3]``, because
-  chain 3 starts and ends on counter registers behind clock gates
-  (``registers.count[5]`` and ``registers.count[6]``) that OpenSTA does not
-  pass in shift mode. The check lets this through, since both sides are
-  untimed. Sign-off times these registers with its own method.
+* R16's shift model had no arcs for ``scan_in[3]`` and ``scan_out[3]``,
+  because chain 3 starts and ends on counter registers behind clock gates
+  (``registers.count[5]`` and ``registers.count[6]``), and with the gates'
+  test enable held at 1 OpenSTA disables their rising clock arc. The check
+  let this through, since both sides were untimed. R17's views have the arcs.
 * The clock to output is still up to 7.7 ps above the block's own, for a
   reason not found. The model gives each output pin the capacitance of its
   port net inside the block (4.0 fF on the small case), which a chip timer
   may add to its own load. This was not followed up.
-* The views were built from R16's final database, which the ECO stage of
-  05c03c4 has not yet replaced. The sign-off command was not run.
