@@ -11,41 +11,41 @@ with LVT and RVT cells only (no SLVT) at 805.66 MHz, with ten
 
 ![Layout of tre_engine](runs/img/layout.png)
 
-*Routed and filled layout of run R16: lane 0's state and calendar macros on
+*Routed and filled layout of run R17: lane 0's state and calendar macros on
 the south edge, lane 1's on the north edge.*
 
 ## Targets and results
 
-The design is **not signed off**. In the whole sign-off run on R16 (make at
-538d94f with the ECO stage's log fix of 05c03c4, RTL of 80fb079, `signoff
-run signoff/tre_engine.toml -j 8 --record`), every check passes except the
-RTL comparison, which is open in `signoff/pending`. The run's verdict was
-SIGNOFF FAIL, because the slack row of R15 still stood in `signoff/pending`
-with nothing failing under it; that row is now removed, so the same results
-give SIGNOFF OPEN. Figures that include the register files rest on their
-typical-only timing view and are estimates. Rows marked R08 are from the
-frozen RTL's run (commit 9e34b44) where R16 has no figure of its own.
+Every sign-off check passes on R17's final database (make gds at 6d2c7b9,
+RTL of 80fb079, sign-off constraints of ea69e6c), but not yet in one run. The
+first whole run (`signoff run signoff/tre_engine.toml -j 8 --record`) passed
+27 checks and stopped on rtl, whose RTL reader the kernel killed for lack of
+memory while a CI run shared the machine; rtl then passed alone (`--only
+rtl`). A second whole run, alone, had passed every check but routing when
+this was written, and routing passed in the first. `signoff/pending` is
+empty. Figures that include the register files rest on their typical-only
+timing view and are estimates. The macro area is R08's.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | +12.0 ps at func SS (TNS 0), after the ECO stage; -20.1 ps on 41 endpoints before it | R16, 05c03c4 |
-| Hold, every mode and corner, 8 ps | >= 0, and 5 ps kept in the block | +6.3 ps worst (FF, into a register file, estimate) | R16, 05c03c4 |
-| Clock tree (own check, extracted) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk at SS: skew 71.3 ps, insertion 313.4 to 384.7 ps, port registers within 20.8 ps; at FF: skew 45.9 ps, 176.0 to 221.9 ps | R16, 05c03c4 |
-| Clock slew at TT | <= 60 ps | 38.6 ps worst | R16, 05c03c4 |
-| Slew, capacitance, fanout | Liberty limits | met, the scan enable included (electrical check) | R16, 05c03c4 |
-| Static IR drop | 3% per rail, 3 mW a macro | 1.84% worst (12.9 mV), bumps of a 50 um checkerboard as sources (estimate) | R16, 05c03c4 |
-| Power, bench workload | reported | 117.2 mW (estimate) | R16, 05c03c4 |
-| Vt | no SLVT at any stage | 0 SLVT in every stage's netlist; 90.9% of final instances LVT | R16, 05c03c4 |
-| Layers | M1-M7 signal, M8-M9 power | no global-route overflow, 0 router violations, 1,030.4 mm | R16, 05c03c4 |
-| DRC, LVS, equivalence, gate-level simulation, crossings, placement, grid | clean | pass | R16, 05c03c4 |
-| RTL against the final netlist | proved equal | not shown: 7,504 of 16,954 next states, 282 macro inputs and 2 outputs | R16, 05c03c4 |
-| Size | first estimate 45,000 to 55,000 cells; planned size corrected at RTL freeze to 150,000 | 162,912 cells synthesized (frozen RTL: 145,176) | R16 |
-| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | R16 bench |
-| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | R16 bench |
-| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | R16 bench |
-| Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R08 |
-| Coverage | 90% of lines and branches | passes | R16 |
-| Mutants | 27 of 30, and 19 of 20 in control logic | passes | R16 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | +13.2 ps at func SS (TNS 0), after the ECO stage; -11.8 ps on 39 endpoints before it | R17, ea69e6c |
+| Hold, every mode and corner, 8 ps | >= 0, and 5 ps kept in the block | +8.2 ps worst (SS, on an ack input); +9.9 ps at FF | R17, ea69e6c |
+| Clock tree (own check, extracted) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk at SS: skew 82.3 ps, insertion 305.4 to 387.8 ps, port registers within 17.8 ps; at FF: skew 60.8 ps, 169.0 to 229.8 ps | R17, ea69e6c |
+| Clock slew at TT | <= 60 ps | 38.7 ps worst | R17, ea69e6c |
+| Slew, capacitance, fanout | Liberty limits | met, the scan enable included (electrical check) | R17, ea69e6c |
+| Static IR drop | 3% per rail, 3 mW a macro | 1.82% worst (VSS, 12.7 mV), bumps of a 50 um checkerboard as sources (estimate) | R17, ea69e6c |
+| Power, bench workload | reported | 118.5 mW (estimate) | R17, ea69e6c |
+| Vt | no SLVT at any stage | 0 SLVT in every stage's netlist; 90.7% of final instances LVT | R17, ea69e6c |
+| Layers | M1-M7 signal, M8-M9 power | no global-route overflow, 0 router violations, 1,035.9 mm | R17, ea69e6c |
+| DRC, LVS, equivalence, gate-level simulation, crossings, placement, grid | clean | pass | R17, ea69e6c |
+| RTL against the final netlist | proved equal | pass; 157 of 59,811 compare points rest on random simulation | R17, ea69e6c (rtl run alone) |
+| Size | first estimate 45,000 to 55,000 cells; planned size corrected at RTL freeze to 150,000 | 164,942 cells synthesized, 18,532 registers (frozen RTL: 145,176 cells) | R17 |
+| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | R17 bench |
+| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | R17 bench |
+| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | R17 bench |
+| Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R17 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | R17 |
+| Mutants | 27 of 30, and 19 of 20 in control logic | 27 of 30, 19 of 20 | R17 |
 
 ## RTL freeze
 
@@ -113,40 +113,31 @@ main line to GDS and through the whole sign-off: placement +70.1 ps, global
 route +7.4 ps, extracted -20.1 ps. R16 (`runs/r16-eco-stage.rst`) added the
 ECO stage on the routed database: 43 cells added and 25 resized, 344 nets
 rerouted, setup +12.0 ps and hold +6.3 ps extracted, and every sign-off check
-but the RTL comparison passes.
+but the RTL comparison passes. R17 (`runs/r17-kept-registers.rst`) keeps a
+flop for every RTL register in synthesis, so that no register is merged into
+an equal copy: the RTL comparison passes, each lane has its own time
+pipeline again, global placement improves from -127.1 to -22.5 ps, and after
+the ECO the design closes at +13.2 ps of setup and +8.2 ps of hold.
 
-Open, each listed in `signoff/pending` with its figure where sign-off fails:
-- The RTL comparison on the routed netlist (R16, as R15): 1,938 RTL and
-  1,157 netlist registers unpaired, 7,504 of 16,954 next states not shown
-  equal. Most unpaired registers read one that synthesis merged into an
-  equal copy under another name (`runs/rtl-pairing.rst`); small cases of
-  each construct pass the check, so the cause at full size is open. 19 flops
-  of one-bit arrays were misnamed, which the synthesis script now fixes; that
-  netlist has been synthesized (same 162,912 cells) but not yet taken
-  through the flow. Equivalence of the routed netlist with the synthesized
-  one and the bench on the routed netlist both pass.
-- Synthesis merges registers with equal next states across the two lanes and
-  undoes some of the RTL's register copies for timing: lane 0's calendar and
-  pacing read lane 1's time pipeline, and lane 0's `stage_flow[11]` also
-  stands for `sch_flow` and `banks.rtt_held_flow`. Its effect on timing has
-  not been measured.
-- The ECO stage ran in R16 with a script that copied a stopped routing
-  attempt's error lines into its output, so the stage tool marked it failed
-  although its database was complete; final and GDS were run on that
-  database with `make -o eco gds`. The corrected stage (05c03c4) has not run.
-- The views check passes on R16's final database (run record Views check
-  on R16). Its 37 mismatches came from the check's own misreading of the
-  capture clock, and the models were right. The shift model has no arcs for
-  `scan_in[3]` and `scan_out[3]`, whose registers sit behind clock gates
-  that OpenSTA does not pass in shift mode. The spare ECO has run only on a
-  global route.
-- Release 1.0 has not started: it needs every check to pass, the RTL
-  comparison included, and a `make signoff` from a clean checkout.
-- Mutant survivors 3, 12, 21 and 109 in R16's sign-off run, and 98 in an
-  earlier draw of the mutants check (`runs/mutant-survivors.rst`). 3, 98 and 109 are proved unobservable by
-  the proofs in `tests/`. 12 and 21 differ at the ports only in what the
-  interface leaves open (an access cut by a ring reset is made, a response
-  leaves two ring cycles early), so no legal bench case catches them.
+Open:
+- Release 1.0 has not started. It needs a `make signoff` from a clean
+  checkout and an empty build folder, the comparison of its figures with
+  this README and `runs/signoff.csv`, and `signoff run --release`.
+- The models' clock to output lies up to 7.7 ps above the block's own at SS
+  (run record Views check), within the check's 10 ps, for a reason not found.
+  The views themselves are built from R17's final database, and the views
+  check passes on them in all four models.
+- The spare ECO has run only on a global route; its detailed route needs the
+  router's 46 GB, the whole of this machine.
+- Mutant survivors 3, 12, 21 and 109 in R17's sign-off run, and 98 in an
+  earlier draw of the mutants check (`runs/mutant-survivors.rst`). 3, 98 and
+  109 are proved unobservable by the proofs in `tests/`. 12 and 21 differ at
+  the ports only in what the interface leaves open (an access cut by a ring
+  reset is made, a response leaves two ring cycles early), so no legal bench
+  case catches them.
+- The router peaked at 46.9 GB in the detailed route and 47.1 GB in the ECO's
+  reroute, on a 47 GB machine. Nothing else can run beside either, and a
+  larger netlist will need more memory or fewer threads.
 
 ## Building and testing
 
