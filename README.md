@@ -21,10 +21,10 @@ RTL of 80fb079, sign-off constraints of ea69e6c), but not yet in one run. The
 first whole run (`signoff run signoff/tre_engine.toml -j 8 --record`) passed
 27 checks and stopped on rtl, whose RTL reader the kernel killed for lack of
 memory while a CI run shared the machine; rtl then passed alone (`--only
-rtl`). A second whole run, alone, had passed every check but routing when
+rtl`). A second whole run had passed every check but routing when
 this was written, and routing passed in the first. `signoff/pending` is
 empty. Figures that include the register files rest on their typical-only
-timing view and are estimates. The macro area is R08's.
+timing view and are estimates.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
