@@ -196,7 +196,7 @@ compares later runs with it.
      - r16-eco-stage
    * - R17
      - 6d2c7b9 (every RTL register kept in synthesis), make gds from synthesis; sign-off at ea69e6c
-     - routed, ECO, filled and streamed to GDS; whole sign-off passes every check but rtl, which passes in a run of its own
+     - routed, ECO, filled and streamed to GDS; SIGNOFF PASS in the second whole run (the first stopped on rtl for lack of memory)
      - -22.5 (global placement), +71.7 (placement), +16.2 (global route), -11.8 (extracted), +13.2 (after the ECO)
      - -0.10 (global placement), 0 (placement), -0.232 (extracted), 0 (after the ECO)
      - +0.6 (routed), +10.2 (after the ECO); +8.2 worst in sign-off

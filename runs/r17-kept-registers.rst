@@ -183,11 +183,10 @@ the gates had no timed path in shift (no path reached chain 3's first flop
 on R16's database).
 
 The second whole run (``signoff run signoff/tre_engine.toml -j 8 --out
-build/signoff/r17_whole``, without ``--record``) ran with nothing but a CI run
-beside it, whose processes were marked to be killed first. Its rtl check
-passed in 2,368 s, and every other check passed with the same figures as the
-first run, except routing, which was still running when this record was
-written. Routing passed in the first run on the same database.
+build/signoff/r17_whole``, 68 minutes, without ``--record``) ran with only a
+CI run beside it, whose processes were marked to be killed first. It ended in
+SIGNOFF PASS with 29 checks passed: rtl in 2,368 s, and the record check
+found all 18 recorded figures within 2% of the first run's.
 
 The own checks (``flow/own_checks.py``) pass: the Vt report, the scan shift
 through every chain (923 s), the reset simulation, the floorplan check and

@@ -16,15 +16,14 @@ the south edge, lane 1's on the north edge.*
 
 ## Targets and results
 
-Every sign-off check passes on R17's final database (make gds at 6d2c7b9,
-RTL of 80fb079, sign-off constraints of ea69e6c), but not yet in one run. The
-first whole run (`signoff run signoff/tre_engine.toml -j 8 --record`) passed
-27 checks and stopped on rtl, whose RTL reader the kernel killed for lack of
-memory while a CI run shared the machine; rtl then passed alone (`--only
-rtl`). A second whole run had passed every check but routing when
-this was written, and routing passed in the first. `signoff/pending` is
-empty. Figures that include the register files rest on their typical-only
-timing view and are estimates.
+The design is **signed off** on R17 (make gds at 6d2c7b9, RTL of 80fb079,
+sign-off constraints of ea69e6c): `signoff run signoff/tre_engine.toml -j 8
+--out build/signoff/r17_whole` gave SIGNOFF PASS, 29 checks passed, with the
+record check holding every figure within 2% of `runs/signoff.csv`. An
+earlier whole run, which wrote that file, stopped on rtl when the kernel
+killed its RTL reader for lack of memory while a CI run shared the machine.
+`signoff/pending` is empty. Figures that include the register files rest on
+their typical-only timing view and are estimates.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
@@ -38,7 +37,7 @@ timing view and are estimates.
 | Vt | no SLVT at any stage | 0 SLVT in every stage's netlist; 90.7% of final instances LVT | R17, ea69e6c |
 | Layers | M1-M7 signal, M8-M9 power | no global-route overflow, 0 router violations, 1,035.9 mm | R17, ea69e6c |
 | DRC, LVS, equivalence, gate-level simulation, crossings, placement, grid | clean | pass | R17, ea69e6c |
-| RTL against the final netlist | proved equal | pass; 157 of 59,811 compare points rest on random simulation | R17, ea69e6c (rtl run alone) |
+| RTL against the final netlist | proved equal | pass; 157 of 59,811 compare points rest on random simulation | R17, ea69e6c |
 | Size | first estimate 45,000 to 55,000 cells; planned size corrected at RTL freeze to 150,000 | 164,942 cells synthesized, 18,532 registers (frozen RTL: 145,176 cells) | R17 |
 | Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | R17 bench |
 | Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | R17 bench |
