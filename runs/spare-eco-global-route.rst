@@ -78,3 +78,37 @@ Not run: detailed routing of the touched nets, extraction, the timing ECO on
 the result, and the ECO's sign-off beyond the checks named above (gatesim,
 rtl, timing, routing, drc and lvs among them). The patch's
 net names come from this database and must be checked against the final one.
+
+On the release database
+-----------------------
+
+The patch's net names came from R13's global route, and R17's synthesis
+names its nets differently. ``eco/rel_valid_test_hold.eco`` now names the
+nets of R18's final database (the release build at fe93a65): the register's
+``D`` is ``_025636_``, and the test enable branch closest to it is
+``net24506``, whose nearest pin is 22.4 um away. It was run on that database
+with detailed routing switched off, in a scratch folder:
+
+.. code-block:: text
+
+    make eco-spare ECO_SPARE_DETAILED=0 ECO_SPARE_OUT=build/eco_spare_r18_grt
+
+    eco_spare: next_inverse  INV   spare_11_04_inv_l_4   INVx2_ASAP7_75t_L   226.530  73.305  8.696   8.696
+    eco_spare: test_hold     NOR2  spare_11_04_nor2_r_9  NOR2x1_ASAP7_75t_R  228.096  73.305  28.305  19.197
+    eco_spare: 2 spares used, 1 pins moved, 5 nets touched, 3 wires removed
+    eco_spare: every touched net has a global route
+    eco_spare: all 440961 cells in their start places with their start masters
+
+Both gates went to group ``spare_11_04`` beside the register, and the three
+touched nets that had detailed wires lost them for the router. On the
+script's placement estimate (``estimate_parasitics -placement``, not the
+extraction), the register's ``D`` went from 213.6 to 154.0 ps of setup slack
+and from 111.3 to 108.0 ps of hold slack, and the design's WNS stayed at
++52.0 ps of setup and +13.4 ps of hold. The run took about four minutes.
+
+Not run: the detailed route of the five touched nets on this database, and
+everything after it. The router's incremental run on this design holds about
+46 GB for about half an hour (the ECO stage's reroute of 79 nets in R18 ran
+its pin access for 7 minutes and two passes over the whole die of 15 and 14
+minutes, at up to 46.6 GB), so it can only run with nothing else on the
+machine.
