@@ -9,10 +9,13 @@ tre_engine interface, and the plan with its floorplan and clocking is in the
 tre_engine specification.
 
 Every figure below names the run that made it. The latest run routed to GDS
-and taken through the whole sign-off is R17 (RTL of commit 80fb079, flow of
-6d2c7b9, sign-off constraints of ea69e6c), whose synthesis keeps a flop for
-every RTL register. Timing, hold, clock, drop, power and wire figures come
-from R17. A figure that R17 did not measure keeps its own run, and the text
+and taken through the whole sign-off is R18, the release build of 1.0: a
+clean checkout of commit fe93a65 built by one ``make signoff`` (tre_engine
+release 1.0, and the run record of R18). Its design and flow are R17's (RTL
+of commit 80fb079, flow of 6d2c7b9, sign-off constraints of ea69e6c), whose
+synthesis keeps a flop for every RTL register, and every stage and sign-off
+figure of R18 equals R17's. Timing, hold, clock, drop, power and wire figures
+come from R17 and hold for R18. A figure that R17 did not measure keeps its own run, and the text
 says where that run had an earlier RTL or flow. Any figure that includes the register files rests on their
 typical-only timing view and is an estimate (see Register file timing view).
 
@@ -822,10 +825,14 @@ installed tools, and a stage reruns only when its inputs change.
    * - ``make signoff``
      - ``make gds`` from a clean checkout, the project's own checks and ``signoff run signoff/tre_engine.toml``
 
-``make signoff`` takes several hours and is not part of CI. Detailed routing
-runs at 8 threads and took 86 minutes with a peak of 46.4 GB in R15, so a
-machine that runs it needs that much memory free. At 12 threads it grew past
-47 GB and was stopped by the kernel.
+``make signoff`` takes several hours and is not part of CI. In R18, the
+release build from a clean checkout on 15 cores and 47 GB, the stages took
+2 h 59 min, the own checks 21 minutes and the sign-off run 61 minutes.
+Detailed routing runs at 8 threads and took 92 minutes with a peak of
+46.7 GB in R18, and the ECO stage's reroute 29 minutes with a peak of
+46.6 GB, so a machine that runs them needs that much memory free and nothing
+else running. At 12 threads the detailed route grew past 47 GB in an earlier
+run and was stopped by the kernel.
 
 ECOs
 ----

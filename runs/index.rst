@@ -204,6 +204,16 @@ compares later runs with it.
      - 0 (router); drc passes
      - 21,105 (sign-off; 164,942 cells synthesized)
      - r17-kept-registers
+   * - R18
+     - fe93a65, a clean checkout with an empty build folder, one make signoff (the release build of 1.0)
+     - routed, ECO, filled and streamed to GDS; own checks pass; SIGNOFF PASS, 29 checks, and the release run (--release) SIGNOFF PASS, 29 checks
+     - the same as R17 at every stage; +13.2 in sign-off
+     - the same as R17; 0 in sign-off
+     - the same as R17; +8.2 worst in sign-off
+     - 0
+     - 0 (router); drc passes
+     - 21,105 (sign-off; 164,942 cells synthesized)
+     - r18-release-build
    * - spare ECO
      - 5f3bf18 (spare ECO on d32c533's clock tree database), four threads
      - global routing; spare ECO with the incremental global route, detailed routing off

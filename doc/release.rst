@@ -1,0 +1,178 @@
+Release 1.0
+===========
+
+Release 1.0 of ``tre_engine`` is the block that these documents describe: the
+congestion-reactive flow scheduler with two ack lanes, NewReno and RTT state
+for 512 flows, pacing, a calendar per lane and the release formatter, built
+flat on ASAP7 with LVT and RVT cells only at 805.66 MHz, with ten
+``fakeregfile_128x64`` register files.
+
+The commit
+----------
+
+The tag ``v1.0`` is on the commit that adds this document. Its RTL, bench,
+reference model, constraints, flow scripts, sign-off configuration and
+Makefile are those of commit fe93a65, on which the release build R18 ran;
+the commits between fe93a65 and the tag change only the documents under
+``doc/``, the run records under ``runs/``, the README and the spare ECO's
+patch in ``eco/``, none of which any stage of ``make signoff`` reads.
+
+What 1.0 contains
+-----------------
+
+The repository holds what builds the block from the kit and the installed
+tools:
+
+* ``rtl/``: the SystemVerilog of the block, at the RTL of commit 80fb079;
+* ``tb/``, ``model/`` and ``tests/``: the testbench, the Python reference
+  model that generates its vectors, and the tests of the project's own checks;
+* ``constraints/``: the SDC of the ``func`` and ``shift`` modes and the flow's
+  own SDC;
+* ``flow/`` and the ``Makefile``: every stage from synthesis to GDS, the
+  timing ECO stage, the metal-only spare ECO, the hand-off views and the
+  project's own checks;
+* ``signoff/``: the sign-off configuration, the specification's locked
+  limits, the bump feed points and the (empty) list of open items;
+* ``doc/``: the specification, the interface, the design review, the
+  integration notes and this document; ``runs/``: the run records.
+
+The hand-off views are not committed. ``make views`` builds them from the
+final database into ``build/tre_engine/views``: the merged GDS, the LEF
+abstract, Liberty models at SS, TT and FF for ``func`` and at SS for
+``shift``, the netlist with and without physical cells, SPEF at each
+extraction corner, the mode SDCs and the Vt report (tre_engine integration
+notes, section Hand-off views).
+
+How it was built and signed off
+-------------------------------
+
+The release build is run R18 (run record R18: the release build of 1.0). A
+clean checkout of commit fe93a65, with ``build/`` an empty folder, ran one
+``make signoff``. A CI run shared the machine during synthesis and placement,
+and a four-minute spare ECO trial and two layout pictures during the own
+checks; nothing ran beside the routing, the ECO stage or the sign-off run:
+
+#. every stage from synthesis to GDS (``make gds``): synthesis, floorplan,
+   power grid, scan swap, global placement, chain stitching, placement with
+   the scan enable tree and the spare cells, the clock trees, global and
+   detailed routing, the timing ECO stage, fill and the GDS, in 10,748 s;
+#. the check that ``signoff/power_sources.toml`` matches the final DEF;
+#. the project's own checks (``flow/own_checks.py``): the Vt report over
+   every stage's netlist, the scan shift simulation through all eight chains,
+   the four-state reset simulation, the floorplan check and the clock tree at
+   SS and FF, all PASS;
+#. ``signoff run signoff/tre_engine.toml -j 8``: SIGNOFF PASS, 29 checks
+   passed, with frozen, antenna, rebuilt, levels and faults not applicable,
+   in 61 minutes.
+
+Every figure of that run equals R17's, on which ``runs/signoff.csv`` was
+recorded, and the record check holds all 18 within 2%. Each stage printed
+R17's slack to the last digit, and the layout picture drawn from R18's final
+DEF is the same file as R17's.
+
+With every check passed, ``signoff run signoff/tre_engine.toml --release
+-j 8 --out build/signoff/release`` ran on the same database: SIGNOFF PASS,
+29 checks passed, with the release bars applied and nothing open, in 54
+minutes, and the same figures.
+
+Figures
+-------
+
+From R18's sign-off run (``build/signoff/tre_engine/report.json``), at
+commit fe93a65. Figures that include the register files rest on their
+typical-only timing view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Target
+     - R18
+   * - Clock ``clk``
+     - 805.66 MHz (1.2412 ns)
+     - met
+   * - Setup WNS, ``func`` at SS, TT, FF
+     - >= 0
+     - +13.2, +202.9, +256.6 ps (TNS 0)
+   * - Setup WNS, ``shift`` at SS
+     - >= 0
+     - +982.1 ps
+   * - Hold WNS at SS, TT, FF (both modes)
+     - >= 0, 5 ps kept in the block
+     - +8.2, +11.8, +9.9 ps
+   * - Clock tree ``clk`` at SS (own check)
+     - skew <= 124 ps, insertion <= 450 ps
+     - skew 82.3 ps, 305.4 to 387.8 ps; port registers within 17.8 ps
+   * - Clock slew at TT
+     - <= 60 ps
+     - 38.7 ps
+   * - Static IR drop, VSS and VDD
+     - <= 3%
+     - 1.82% (12.7 mV) and 1.59% (11.1 mV), estimate
+   * - Power, bench workload
+     - reported
+     - 118.5 mW, 74.8 mW of it in the register files, estimate
+   * - Vt
+     - no SLVT
+     - 0 SLVT in every stage's netlist; final netlist 90.7% LVT
+   * - Cells
+     - 
+     - 164,942 synthesized, 18,532 registers, 173,263 placed, 21,104.9 um2
+   * - Core, die
+     - 
+     - 235.818 x 157.410 um, 240.138 x 161.730 um; utilization 64.8%
+   * - Routing
+     - M1 to M7 signal, M8 and M9 supply
+     - 1,035.9 mm of wire, 1.90 M vias, 0 router violations
+   * - DRC, LVS, equivalence, RTL against netlist, gate-level simulation
+     - clean
+     - pass; 157 of 59,811 RTL compare points rest on random cycles
+   * - Ack and release rate, latency
+     - >= 805.66 M/s, <= 16 cycles
+     - 805.67 M/s, 805.67 M/s, 16 cycles
+   * - Coverage
+     - 90% of lines and branches
+     - 99.8% and 99.2%
+   * - Mutants
+     - 85% (26 of 30), and 70% (14 of 20) in control logic
+     - 27 of 30, 19 of 20
+
+Known weaknesses and open items
+-------------------------------
+
+``signoff/pending`` is empty: no sign-off check is open. These are the known
+weaknesses and the work not done, each with its figure and its run.
+
+* The spare ECO has not run to a routed database. It maps its patch onto
+  spares and global-routes it on R18's final database (run record Spare ECO
+  on the global route, section On the release database), but its detailed
+  route needs the router's 46 GB for about half an hour, the whole of this
+  machine, and was not run. The patch in ``eco/`` is ready for the first
+  ECO after release.
+* The hand-off views were built and checked on R17's final database
+  (``make -o gds views`` and ``make check-views`` at d26cf71, VIEWS PASS in
+  all four models), not rebuilt from R18's. R18's stages print R17's figures
+  to the last digit and its layout picture is the same file, but the views
+  themselves were not compared.
+* Setup is met only after the timing ECO stage: +13.2 ps at ``func`` SS, and
+  -11.8 ps on 39 endpoints on the routed database before it (R18, as R17).
+* Hold keeps +8.2 ps at SS and +9.9 ps at FF inside the block (R18 sign-off),
+  above the 5 ps asked for. Chip-level flat timing reads hold inside a block
+  4 to 6 ps worse, so the chip must allow for it.
+* The timing models' clock to output lies up to 7.7 ps above the block's own
+  at SS, within the views check's 10 ps, for a reason not found (run record
+  Views check).
+* The RTL comparison passes, but 157 of its 59,811 compare points rest on
+  random simulation, not proof (R18's rtl check, as in R17). Its RTL reader needs about
+  29 GB.
+* The router peaked at 46.7 GB in R18's detailed route and 46.6 GB in its ECO
+  reroute, on a 47 GB machine. A larger netlist needs more memory.
+* Mutant survivors 3, 12, 21 and 109 (27 of 30 and 19 of 20 caught, within
+  the bars). 3 and 109 are proved unobservable at the ports; 12 and 21 differ
+  only in what the interface leaves open (run record Mutant survivors).
+* Every figure that includes the register files rests on their typical-only
+  timing view and is an estimate: timing at SS and FF, power and drop.
+* The functional limits of the design, such as the missing retransmit timer
+  and the eight-segment limit per ack, are listed in the tre_engine
+  specification.

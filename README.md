@@ -11,40 +11,43 @@ with LVT and RVT cells only (no SLVT) at 805.66 MHz, with ten
 
 ![Layout of tre_engine](runs/img/layout.png)
 
-*Routed and filled layout of run R17: lane 0's state and calendar macros on
-the south edge, lane 1's on the north edge.*
+*Routed and filled layout of R18, the release build (the same picture as
+R17's): lane 0's state and calendar macros on the south edge, lane 1's on the
+north edge.*
 
 ## Targets and results
 
-The design is **signed off** on R17 (make gds at 6d2c7b9, RTL of 80fb079,
-sign-off constraints of ea69e6c): `signoff run signoff/tre_engine.toml -j 8
---out build/signoff/r17_whole` gave SIGNOFF PASS, 29 checks passed, with the
-record check holding every figure within 2% of `runs/signoff.csv`. An
-earlier whole run, which wrote that file, stopped on rtl when the kernel
-killed its RTL reader for lack of memory while a CI run shared the machine.
+**Release 1.0** (tag `v1.0`, release notes Release 1.0) rests on R18, the release
+build: a clean checkout of commit fe93a65 built into an empty build folder by
+one `make signoff` (flow 2 h 59 min, own checks, then `signoff run
+signoff/tre_engine.toml -j 8`, 61 min). It gave SIGNOFF PASS with 29 checks
+passed, the record check holding all 18 figures of `runs/signoff.csv`, and
+every figure came out equal to R17's, the run that wrote that file. `signoff
+run signoff/tre_engine.toml --release` then gave SIGNOFF PASS as well, 29 checks, with the release bars applied and nothing
+open (54 minutes).
 `signoff/pending` is empty. Figures that include the register files rest on
 their typical-only timing view and are estimates.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | +13.2 ps at func SS (TNS 0), after the ECO stage; -11.8 ps on 39 endpoints before it | R17, ea69e6c |
-| Hold, every mode and corner, 8 ps | >= 0, and 5 ps kept in the block | +8.2 ps worst (SS, on an ack input); +9.9 ps at FF | R17, ea69e6c |
-| Clock tree (own check, extracted) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk at SS: skew 82.3 ps, insertion 305.4 to 387.8 ps, port registers within 17.8 ps; at FF: skew 60.8 ps, 169.0 to 229.8 ps | R17, ea69e6c |
-| Clock slew at TT | <= 60 ps | 38.7 ps worst | R17, ea69e6c |
-| Slew, capacitance, fanout | Liberty limits | met, the scan enable included (electrical check) | R17, ea69e6c |
-| Static IR drop | 3% per rail, 3 mW a macro | 1.82% worst (VSS, 12.7 mV), bumps of a 50 um checkerboard as sources (estimate) | R17, ea69e6c |
-| Power, bench workload | reported | 118.5 mW (estimate) | R17, ea69e6c |
-| Vt | no SLVT at any stage | 0 SLVT in every stage's netlist; 90.7% of final instances LVT | R17, ea69e6c |
-| Layers | M1-M7 signal, M8-M9 power | no global-route overflow, 0 router violations, 1,035.9 mm | R17, ea69e6c |
-| DRC, LVS, equivalence, gate-level simulation, crossings, placement, grid | clean | pass | R17, ea69e6c |
-| RTL against the final netlist | proved equal | pass; 157 of 59,811 compare points rest on random simulation | R17, ea69e6c |
-| Size | first estimate 45,000 to 55,000 cells; planned size corrected at RTL freeze to 150,000 | 164,942 cells synthesized, 18,532 registers (frozen RTL: 145,176 cells) | R17 |
-| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | R17 bench |
-| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | R17 bench |
-| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | R17 bench |
-| Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R17 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | R17 |
-| Mutants | 27 of 30, and 19 of 20 in control logic | 27 of 30, 19 of 20 | R17 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 37 ps | WNS >= 0 | +13.2 ps at func SS (TNS 0), after the ECO stage; -11.8 ps on 39 endpoints before it | R18, fe93a65 |
+| Hold, every mode and corner, 8 ps | >= 0, and 5 ps kept in the block | +8.2 ps worst (SS, on an ack input); +9.9 ps at FF | R18, fe93a65 |
+| Clock tree (own check, extracted) | skew <= 124 ps, insertion <= 450 ps, port registers within 62 ps of the mean | clk at SS: skew 82.3 ps, insertion 305.4 to 387.8 ps, port registers within 17.8 ps; at FF: skew 60.8 ps, 169.0 to 229.8 ps | R18, fe93a65 |
+| Clock slew at TT | <= 60 ps | 38.7 ps worst | R18, fe93a65 |
+| Slew, capacitance, fanout | Liberty limits | met, the scan enable included (electrical check) | R18, fe93a65 |
+| Static IR drop | 3% per rail, 3 mW a macro | 1.82% worst (VSS, 12.7 mV), bumps of a 50 um checkerboard as sources (estimate) | R18, fe93a65 |
+| Power, bench workload | reported | 118.5 mW (estimate) | R18, fe93a65 |
+| Vt | no SLVT at any stage | 0 SLVT in every stage's netlist; 90.7% of final instances LVT | R18, fe93a65 |
+| Layers | M1-M7 signal, M8-M9 power | no global-route overflow, 0 router violations, 1,035.9 mm | R18, fe93a65 |
+| DRC, LVS, equivalence, gate-level simulation, crossings, placement, grid | clean | pass | R18, fe93a65 |
+| RTL against the final netlist | proved equal | pass; 157 of 59,811 compare points rest on random simulation | R18, fe93a65 |
+| Size | first estimate 45,000 to 55,000 cells; planned size corrected at RTL freeze to 150,000 | 164,942 cells synthesized, 18,532 registers (frozen RTL: 145,176 cells) | R18 |
+| Ack rate of the slower lane | >= 805.66 M/s | 805.67 M/s | R18 bench |
+| Release rate while due flows wait | >= 805.66 M/s | 805.67 M/s | R18 bench |
+| Ack-to-release latency, due flow | <= 16 cycles | 16 cycles | R18 bench |
+| Macro area | >= 2,808 um2 | 2,809 um2 (ten macros) | R18 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.2% of branches | R18 |
+| Mutants | 85% (26 of 30), and 70% (14 of 20) in control logic | 27 of 30, 19 of 20 | R18 |
 
 ## RTL freeze
 
@@ -68,7 +71,7 @@ R08's or R11's reports:
 | Window-loop increment folded into its sum, AND-OR selects in pacing and the cycle-4 flight pick, grant events from the stage-6 registers | R11 window loop -153 ps, flight -88 ps | Yosys proofs of the pacing, increment and lane units |
 | Calendar head candidates without the write-place compare; the insert search on its own copy of the choice; one-hot choice registers from the searches | R13 calendar write choice into the head's dead flag -154.5 ps, choice registers -86.0 ps | bench assertions every cycle, each seen failing on a broken copy (R15) |
 
-On these changes (run R12, `runs/r12-registered-picks.rst`) synthesis gives
+On these changes (run R12, run record R12: registered search results, to global routing) synthesis gives
 148,860 cells and 20,388.3 um2, 2.5% more cells than the frozen RTL, and
 design, bench, coverage and mutants pass.
 
@@ -107,36 +110,38 @@ metal-only ECOs, buffered enables for cloned clock gates, hold repair to
 mapping with ABC's area script, setup repair with margins at placement, after
 the tree and after global routing, an ECO stage between routing and fill, a
 metal-only ECO on the spare cells (`make eco-spare`) and the hand-off views
-(`make views`). R15 (`runs/r15-lvt-mapping-and-calendar-head.rst`) took the
+(`make views`). R15 (run record R15) took the
 main line to GDS and through the whole sign-off: placement +70.1 ps, global
-route +7.4 ps, extracted -20.1 ps. R16 (`runs/r16-eco-stage.rst`) added the
+route +7.4 ps, extracted -20.1 ps. R16 (run record R16) added the
 ECO stage on the routed database: 43 cells added and 25 resized, 344 nets
 rerouted, setup +12.0 ps and hold +6.3 ps extracted, and every sign-off check
-but the RTL comparison passes. R17 (`runs/r17-kept-registers.rst`) keeps a
+but the RTL comparison passes. R17 (run record R17) keeps a
 flop for every RTL register in synthesis, so that no register is merged into
 an equal copy: the RTL comparison passes, each lane has its own time
 pipeline again, global placement improves from -127.1 to -22.5 ps, and after
 the ECO the design closes at +13.2 ps of setup and +8.2 ps of hold.
 
+Release 1.0 was built from a clean checkout as R18
+(run record R18), and the release notes (Release 1.0) list what it contains.
+
 Open:
-- Release 1.0 has not started. It needs a `make signoff` from a clean
-  checkout and an empty build folder, the comparison of its figures with
-  this README and `runs/signoff.csv`, and `signoff run --release`.
+- The hand-off views were built and checked on R17's final database
+  (`make -o gds views` and `make check-views` at d26cf71, VIEWS PASS in all
+  four models), and not rebuilt from R18's, which prints the same figures.
 - The models' clock to output lies up to 7.7 ps above the block's own at SS
   (run record Views check), within the check's 10 ps, for a reason not found.
-  The views themselves are built from R17's final database, and the views
-  check passes on them in all four models.
-- The spare ECO has run only on a global route; its detailed route needs the
-  router's 46 GB, the whole of this machine.
-- Mutant survivors 3, 12, 21 and 109 in R17's sign-off run, and 98 in an
-  earlier draw of the mutants check (`runs/mutant-survivors.rst`). 3, 98 and
+- The spare ECO has run only to a global route, on R18's final database as
+  well (run record Spare ECO on the global route); its detailed route needs
+  the router's 46 GB, the whole of this machine.
+- Mutant survivors 3, 12, 21 and 109 in R18's sign-off run, and 98 in an
+  earlier draw of the mutants check (run record Mutant survivors). 3, 98 and
   109 are proved unobservable by the proofs in `tests/`. 12 and 21 differ at
   the ports only in what the interface leaves open (an access cut by a ring
   reset is made, a response leaves two ring cycles early), so no legal bench
   case catches them.
-- The router peaked at 46.9 GB in the detailed route and 47.1 GB in the ECO's
-  reroute, on a 47 GB machine. Nothing else can run beside either, and a
-  larger netlist will need more memory or fewer threads.
+- The router peaked at 46.7 GB in R18's detailed route and 46.6 GB in the
+  ECO's reroute, on a 47 GB machine. Nothing else can run beside either, and
+  a larger netlist will need more memory or fewer threads.
 
 ## Building and testing
 
@@ -183,7 +188,7 @@ Python 3. No other package is used.
 | `constraints/` | SDC for the functional and scan-shift modes, and the flow's own SDC |
 | `flow/` | Technology set-up, synthesis settings, the Tcl stages and the project's own checks |
 | `signoff/` | Sign-off configuration, the specification's locked limits, the bump feed points and the open items |
-| `doc/` | Specification, interface, design review and integration notes |
+| `doc/` | Specification, interface, design review, integration notes and the release notes |
 | `runs/` | The run table and the records of the runs that decided something |
 | `tests/` | Tests of the project's own checks, and their inputs |
 | `eco/` | Changes after release: gates for the spare ECO and the same change as an RTL patch |
