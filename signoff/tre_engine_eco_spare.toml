@@ -22,7 +22,7 @@ gds = "$eco.gds"
 start = "$start.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_11_05_inv_l_4", "spare_11_05_nor2_r_9", "merge.rel_valid$_SDFF_PN0_"]
+except = ["spare_11_04_inv_l_4", "spare_11_04_nor2_r_9", "merge.rel_valid$_SDFF_PN0_"]
 reason = "the patch's two gates take these spares in place, and the release register's D is reconnected to them; signals route on M2 to M7, so the supply mesh above them stays as it is"
 
 # No cell added, removed, resized or moved
