@@ -112,3 +112,17 @@ everything after it. The router's incremental run on this design holds about
 its pin access for 7 minutes and two passes over the whole die of 15 and 14
 minutes, at up to 46.6 GB), so it can only run with nothing else on the
 machine.
+
+A detailed route was started after the release run, with ``make eco-spare
+ECO_SPARE_OUT=build/eco_spare_r18`` on the same database at the script's
+four threads. It mapped the same two spares, finished the router's pin
+access in 13 min 49 s at 5.6 GB, and was stopped by hand at the start of the
+router's first pass, before any net was routed, because the session had no
+time left for the passes over the whole die. It gives no result. At four
+threads the passes can be expected to take about twice the ECO stage's 15
+and 14 minutes at eight.
+
+``make test-eco-spare`` on R18's placement still refuses both of its bad
+patches, with the far-nets case now naming the release register's ``D`` of
+this netlist (``_025636_``): its nearest free ``NAND2`` has a net 126.0 um
+away.
