@@ -116,7 +116,7 @@ machine.
 A detailed route was started after the release run, with ``make eco-spare
 ECO_SPARE_OUT=build/eco_spare_r18`` on the same database at the script's
 four threads. It mapped the same two spares, finished the router's pin
-access in 13 min 49 s at 5.6 GB, and was stopped by hand at the start of the
+access in 13 min 49 s at 5.6 GB, and was stopped at the start of the
 router's first pass, before any net was routed, because the session had no
 time left for the passes over the whole die. It gives no result. At four
 threads the passes can be expected to take about twice the ECO stage's 15
