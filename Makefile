@@ -103,6 +103,18 @@ eco-spare:
 	env TRE_SPARE_PATCH=$(ECO_SPARE_PATCH) TRE_SPARE_START=$(ECO_SPARE_START) TRE_SPARE_OUT=$(ECO_SPARE_OUT) \
 	  TRE_SPARE_DETAILED=$(ECO_SPARE_DETAILED) $(OPENROAD) -threads 4 flow/eco_spare.tcl 2>&1 | tee $(ECO_SPARE_OUT)/eco_spare.log
 	if [ "$(ECO_SPARE_DETAILED)" != 0 ]; then \
+	  set -e -o pipefail; \
+	  env TRE_SPARE_TIMING=start TRE_SPARE_PATCH=$(ECO_SPARE_PATCH) TRE_SPARE_START=$(ECO_SPARE_START) TRE_SPARE_OUT=$(ECO_SPARE_OUT) \
+	    $(OPENROAD) -threads 4 flow/eco_spare_finish.tcl 2>&1 | tee $(ECO_SPARE_OUT)/eco_spare_start.log; \
+	  $(PYTHON_EXE) flow/eco_spare_splice.py rects --patched $(ECO_SPARE_OUT)/eco_spare_patched.def \
+	    --touched $(ECO_SPARE_OUT)/eco_spare_touched.txt --out $(ECO_SPARE_OUT)/eco_spare_rects.txt; \
+	  env TRE_SPARE_OUT=$(ECO_SPARE_OUT) $(OPENROAD) -threads 4 flow/eco_spare_route.tcl 2>&1 | tee $(ECO_SPARE_OUT)/eco_spare_route.log; \
+	  $(PYTHON_EXE) flow/eco_spare_splice.py splice --patched $(ECO_SPARE_OUT)/eco_spare_patched.def \
+	    --scratch $(ECO_SPARE_OUT)/eco_spare_scratch.def --touched $(ECO_SPARE_OUT)/eco_spare_touched.txt \
+	    --out $(ECO_SPARE_OUT)/eco_spare.def; \
+	  env TRE_SPARE_PATCH=$(ECO_SPARE_PATCH) TRE_SPARE_START=$(ECO_SPARE_START) TRE_SPARE_OUT=$(ECO_SPARE_OUT) \
+	    $(OPENROAD) -threads 4 flow/eco_spare_finish.tcl 2>&1 \
+	    | tee $(ECO_SPARE_OUT)/eco_spare_finish.log; \
 	  env TRE_GDS_DEF=$(ECO_SPARE_OUT)/eco_spare.def TRE_GDS_OUT=$(ECO_SPARE_OUT)/eco_spare.gds flow/gds.sh; \
 	fi
 

@@ -9,6 +9,8 @@ source flow/checks.tcl
 set spare_reach 40
 set spare_threads 4
 set_thread_count $spare_threads
+# Wires of other nets this close (um) to a used spare are routed again with the ECO's nets
+set spare_release_margin 0.1
 
 foreach name {TRE_SPARE_PATCH TRE_SPARE_START TRE_SPARE_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
@@ -293,6 +295,7 @@ proc spare_timing {label} {
 }
 spare_timing before
 
+
 # Every cell as it stands, for the check that nothing moved
 set before {}
 foreach inst [$block getInsts] {
@@ -358,8 +361,80 @@ dict for {name net} $touched {
 }
 puts "eco_spare: every touched net has a global route"
 
+# The detailed route runs in a session of its own (flow/eco_spare_route.tcl), on this session's DEF,
+# with every untouched net held as fixed special wiring. The router on the whole routed database
+# rerouted the die: R18's ECO stage held 46.6 GB at eight threads, and this script's first attempt at
+# four threads grew to 40 GB at a fifth of its first pass and was stopped by the kernel.
 if {$detailed} {
-  detailed_route -output_drc $out/eco_spare_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  # Neighbours: a wire of another net on M1 or M2 over a used spare can cover the access to its pins,
+  # and held fixed it left a short on M2 at a spare's output in the first such run. Nets with a
+  # segment on M1 or M2, or a via from either, within the margin of a used spare lose their wires and
+  # are routed again with the touched nets, on their own guides.
+  set margin [ord::microns_to_dbu $spare_release_margin]
+  set boxes {}
+  foreach entry $mapping {
+    set box [[lindex $entry 2] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+      [expr {[$box yMax] + $margin}]]
+  }
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  set released {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set over 0
+    $itr begin $wire
+    while {!$over && [$itr getNextPath $path]} {
+      while {!$over && [$itr getNextShape $shape]} {
+        set object [$shape cget -shape]
+        if {[$object isVia]} {
+          set via [$object getTechVia]
+          if {$via eq "NULL"} { set via [$object getVia] }
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$object getTechLayer] getRoutingLevel]
+        }
+        if {$level < 1 || $level > 2} continue
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {[$object xMax] > $x1 && [$object xMin] < $x2 && [$object yMax] > $y1 && [$object yMin] < $y2} { set over 1 }
+        }
+      }
+    }
+    if {$over} { lappend released $net }
+  }
+  foreach net $released {
+    if {![llength [$net getGuides]]} { fail "net [$net getName] over a used spare has no guide to be routed again" }
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+  }
+  puts "eco_spare: [llength $released] neighbour nets over the used spares routed again: [join [lmap net $released {$net getName}] {, }]"
+
+  set channel [open $out/eco_spare_touched.txt w]
+  puts $channel [join [lsort [dict keys $touched]] "\n"]
+  close $channel
+  set channel [open $out/eco_spare_touched.guide w]
+  dict for {name net} $touched {
+    set guides [$net getGuides]
+    if {![llength $guides]} continue
+    puts $channel $name
+    puts $channel "("
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $channel "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $channel ")"
+  }
+  close $channel
+  set channel [open $out/eco_spare_cells.txt w]
+  dict for {name entry} $before {
+    lassign $entry location orient master status
+    puts $channel [list $name [lindex $location 0] [lindex $location 1] $orient $master $status]
+  }
+  close $channel
 } else {
   puts "eco_spare: detailed routing switched off, the touched nets keep only their global route"
 }
@@ -381,7 +456,11 @@ puts "eco_spare: all [dict size $before] cells in their start places with their 
 check_placement -verbose
 spare_timing after
 
-write_db $out/eco_spare.odb
-write_def $out/eco_spare.def
-write_verilog $out/eco_spare.v
-if {$detailed && ![design_is_routed]} { fail "nets left unrouted after the spare ECO" }
+if {$detailed} {
+  write_def $out/eco_spare_patched.def
+  puts "eco_spare: the patched DEF goes to the detailed route, with the guides of [dict size $touched] touched nets"
+} else {
+  write_db $out/eco_spare.odb
+  write_def $out/eco_spare.def
+  write_verilog $out/eco_spare.v
+}

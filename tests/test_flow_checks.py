@@ -8,6 +8,8 @@ import tempfile
 from pathlib import Path
 
 SCAN = ["flow/scan_shift_check.py", "--chains", "2"]
+SPLICE = ["flow/eco_spare_splice.py", "splice", "--patched", "tests/cases/eco_splice_patched.def", "--touched",
+          "tests/cases/eco_splice_touched.txt", "--scratch"]
 RESET = ["--top", "reset_case", "--controls", "cmd_ready", "ring_out_valid", "--data", "ring_out_data", "--count"]
 
 # Title, command, expected exit code and verdict
@@ -58,6 +60,22 @@ CASES = [
     ("reset check rejects an unreset control register",
      ["flow/reset_x_check.py", "tests/cases/reset_x_unreset.sv", "rtl/tre_reset_sync.sv"] + RESET
      + ["--work", "build/tests/reset_unreset"], 1, "ring_out_valid is unknown"),
+    ("spare ECO splice puts the touched nets' wiring and the router's new via into the patched DEF",
+     SPLICE + ["tests/cases/eco_splice_scratch_good.def", "--out", "build/tests/eco_splice_good.def"], 0,
+     "2 touched nets spliced, 1 via definitions added"),
+    ("spare ECO splice rejects a scratch DEF that routed a held net",
+     SPLICE + ["tests/cases/eco_splice_scratch_extra.def", "--out", "build/tests/eco_splice_extra.def"], 1,
+     "routed net held, which the ECO did not touch"),
+    ("spare ECO splice rejects a touched net joined to other pins",
+     SPLICE + ["tests/cases/eco_splice_scratch_rewired.def", "--out", "build/tests/eco_splice_rewired.def"], 1,
+     "net touched_a connects other pins"),
+    ("spare ECO patch list takes the RECT patch of a held net",
+     ["flow/eco_spare_splice.py", "rects", "--patched", "tests/cases/eco_splice_patched.def", "--touched",
+      "tests/cases/eco_splice_touched.txt", "--out", "build/tests/eco_splice_rects.txt"], 0, "1 patches of 1 untouched nets"),
+    ("spare ECO patch list fails on a wiring statement it does not know",
+     ["flow/eco_spare_splice.py", "rects", "--patched", "tests/cases/eco_splice_patched_shape.def", "--touched",
+      "tests/cases/eco_splice_touched.txt", "--out", "build/tests/eco_splice_rects_shape.txt"], 1,
+     "unknown statement + SHAPE"),
 ]
 
 
