@@ -991,20 +991,55 @@ spares' inputs from their tie nets to the patch's nets and moves the named
 pins. The spares and their tie nets are dont_touch, which odb enforces on
 every connection (ODB-0370), so each is released for its own edit and marked
 again after it. Every touched net (the patch's nets, the old nets of moved
-pins and the tie nets) loses its wires, the global route ends incrementally
-and ``detailed_route`` lays the new wires at 4 threads. The script then fails
-if any cell was added, removed, moved or resized, or if a net is left
-unrouted. It writes ``eco_spare.odb``, ``eco_spare.def`` and ``eco_spare.v``
-into its output folder, which must not be the folder of the start database,
-and ``make`` streams ``eco_spare.gds`` from the DEF:
+pins and the tie nets) loses its wires, and the global route ends
+incrementally. The script fails if any cell was added, removed, moved or
+resized.
+
+The detailed route does not run on the whole database. On R18's final
+database the router, given the five touched nets, passed over the whole die
+again: at four threads it held 40 GB a fifth of the way through its first
+pass and was stopped by the kernel. ``make eco-spare`` therefore routes the
+touched nets alone, in steps that each stop with a non-zero exit on a
+failure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What it does
+   * - ``flow/eco_spare.tcl``
+     - Maps, reconnects and global-routes as above. Nets of other signals with a segment on M1 or M2, or a via from either, within 0.1 um of a used spare (``spare_release_margin``) also lose their wires, because a held wire there can cover a spare's pin: the first run so left a short on M2 at a spare's output. Writes the patched DEF, the touched nets' guides, their names and every cell's place and master
+   * - ``TRE_SPARE_TIMING=start flow/eco_spare_finish.tcl``
+     - The start's timing on extracted parasitics, in a session of its own, since extraction re-encodes the wires of the database that it reads
+   * - ``flow/eco_spare_splice.py rects``
+     - Lists the ``RECT`` patches of every other net from the patched DEF, which odb's wire path iterator does not return
+   * - ``flow/eco_spare_route.tcl``
+     - A scratch session from the patched DEF on the kit's LEFs. Every other signal net becomes special, with each segment, via and patch as a fixed special box, so that ``detailed_route`` (4 threads, ``route_end_iteration`` passes) lays only the touched nets on their guides. Fails if a touched net is left unrouted or the router reports a violation
+   * - ``flow/eco_spare_splice.py splice``
+     - Puts the touched nets' wiring from the scratch DEF, and any via definition that the router added, into the patched DEF. Fails if the scratch session routed any other net or if a touched net joins other pins there
+   * - ``flow/eco_spare_finish.tcl``
+     - Reads the spliced DEF into the start database's technology, which carries the flow's layer resistances (a DEF read on the kit's LEFs alone extracted R18's final DEF at +21.9 ps of setup WNS, against the database's +13.2), checks every cell's place and master against the start, fails on any unrouted net, writes ``eco_spare.odb`` and ``eco_spare.v``, then reports timing on extracted parasitics
+   * - ``flow/gds.sh``
+     - Streams ``eco_spare.gds`` from the spliced DEF
+
+Every wire of the nets that are not routed again is the start's, copied
+through the patched DEF; only the wiring of the touched nets and their
+neighbours over the spares comes from the scratch session.
+``make test-flow`` runs the splice and the patch list on small DEFs in
+``tests/cases/`` and sees each refuse a bad input (a scratch DEF that routed
+a held net, a touched net joined to other pins, a wiring statement that the
+patch list does not know). The output folder must not be the folder of the
+start database:
 
 .. code-block:: text
 
     make eco-spare ECO_SPARE_PATCH=eco/rel_valid_test_hold.eco \
       ECO_SPARE_START=build/tre_engine/final.odb ECO_SPARE_OUT=build/eco_spare
 
-``ECO_SPARE_DETAILED=0`` stops after the incremental global route, for a start
-database that has no detailed routing.
+``ECO_SPARE_DETAILED=0`` stops after the incremental global route and writes
+``eco_spare.odb``, ``eco_spare.def`` and ``eco_spare.v`` with the touched nets
+on their guides only, for a start database that has no detailed routing.
 
 Sign-off of a spare ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1050,46 +1085,48 @@ ECO's layout with the changed netlist.
 The change ``rel_valid_test_hold`` (``eco/rel_valid_test_hold.eco``) makes
 the release register load 0 while ``test_mode`` is 1. It inverts the
 register's next state and clears it with ``test_mode`` in a ``NOR2``, two
-gates in all. It has not yet run on R15's routed database. It was run with
-``ECO_SPARE_DETAILED=0`` on the global route of R13's netlist (main line at
-d32c533, an earlier RTL and flow), as the run record Spare ECO on the global
-route describes:
+gates in all. Its net names are those of R18's final database. ``make
+eco-spare`` ran it on that database into ``build/eco_spare`` in 17 minutes,
+as the run record Spare ECO to a routed database describes:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Before
-     - After
+     - Start (R18 final)
+     - After the ECO
    * - Spares used
      -
-     - ``spare_11_05_inv_l_4`` (1.9 um from its net), ``spare_11_05_nor2_r_9`` (35.0 um from the nearest ``test_mode`` pin)
-   * - Nets touched, global routes
+     - ``spare_11_04_inv_l_4`` and ``spare_11_04_nor2_r_9``, each net's nearest pin within 8.7 and 19.2 um
+   * - Nets routed again
      -
-     - 5, each with a global route
-   * - Cells in their start places
-     - 167,056
-     - 167,056
-   * - ``merge.rel_valid`` ``D``, setup / hold slack
-     - 518.5 / 116.7 ps
-     - 475.1 / 80.3 ps
-   * - Design setup WNS, TNS / hold WNS
-     - -183.9 ps, -16.2 ns / +13.8 ps
-     - -183.9 ps, -16.2 ns / +13.8 ps
+     - 12: the 5 touched and 7 neighbours over the spares; 319 um of wire, 414 vias, 0 violations
+   * - Router time and peak memory
+     -
+     - 2 min 58 s, 7.8 GB (the scratch session 5 min 13 s)
+   * - Cells in their start places and masters
+     - 440,961
+     - 440,961
+   * - ``merge.rel_valid`` ``D``, setup / hold slack (extracted)
+     - 192.4 / 117.7 ps
+     - 134.5 / 130.1 ps
+   * - Design setup WNS, TNS / hold WNS (extracted)
+     - +13.2 ps, 0.0 ns / +10.2 ps
+     - +13.2 ps, 0.0 ns / +10.2 ps
 
-The timing figures rest on the placement estimate at the slow and fast
-corners and on the register files' typical-only view, so they are estimates,
-and they are those of R13's netlist.
-``signoff run signoff/tre_engine_eco_spare.toml --only frozen`` with the
-global route as start passed all 13 items, with the three excepted names each
-matching a change. The RTL patch synthesized to 149,258 cells, and lock,
-design and bench pass on it. ``--only equiv`` proved the ECO's netlist equal
-to that synthesis (every output, all 17,639 registers' next states and 1,460
-macro inputs, with ``scan_en`` at 0), so the two gates implement the RTL
-patch. The ECO's DEF was streamed to GDS through ``flow/gds.sh``, without
-signal wires. Detailed routing, extraction and the rest of the ECO's sign-off
-have not run.
+The timing figures are the flow's own extraction at the slow and fast
+corners, not the sign-off's, and rest on the register files' typical-only
+view, so they are estimates. ``signoff run signoff/tre_engine_eco_spare.toml
+--only frozen,equiv`` passed both: frozen 13 of 13 items, each with 0
+changes beyond the three excepted names, all of which matched a change (0
+cells added, removed, resized or moved, 11 nets rerouted), and equiv proved
+the ECO's netlist equal to the patched RTL's synthesis (6 of 6 items, with
+``scan_en`` at 0). A whole sign-off run of the ECO's configuration at eight
+cores was stopped by the kernel for lack of memory after 6.5 minutes, having
+passed the 11 checks that had ended, and gives no verdict. The other layout
+checks (routing, drc, lvs, timing and the rest) have not run on the ECO's
+database.
 
 Known weaknesses
 ----------------
@@ -1110,9 +1147,10 @@ each with its figure.
   block's own at SS, within the views check's 10 ps, for a reason not found
   (run record Views check). R16's shift model had no arcs for
   ``scan_in[3]`` and ``scan_out[3]`` (see Timing models); R17's has them.
-* The spare ECO has run only to a global route. Its detailed route on the
-  full design needs about as much memory as the main route, the whole of
-  this machine, and has not run.
+* The spare ECO has run to a routed database (run record Spare ECO to a
+  routed database), and its frozen and equiv checks pass, but a whole
+  sign-off run of its configuration was stopped by the kernel for lack of
+  memory and the layout checks have not run on its result.
 * Mutant survivors. R15's sign-off left 3, 11, 12, 21, 99, 105 and 109 (26 of
   30 caught, and 17 of 20 in control logic), within the bar. The bench has
   since gained cases for 11, 99, 105 and 109, and the mutants check on that

@@ -144,12 +144,15 @@ Known weaknesses and open items
 ``signoff/pending`` is empty: no sign-off check is open. These are the known
 weaknesses and the work not done, each with its figure and its run.
 
-* The spare ECO has not run to a routed database. It maps its patch onto
-  spares and global-routes it on R18's final database (run record Spare ECO
-  on the global route, section On the release database), but its detailed
-  route needs the router's 46 GB for about half an hour, the whole of this
-  machine, and was not run. The patch in ``eco/`` is ready for the first
-  ECO after release.
+* The spare ECO had not run to a routed database at release. It mapped its
+  patch onto spares and global-routed it on R18's final database (run record
+  Spare ECO on the global route, section On the release database); its
+  detailed route on the whole database needed the router's 46 GB. After
+  release, on main at bc31981, the ECO routes its nets alone in a scratch
+  session and ran to a routed, extracted and streamed database on R18's
+  final database (run record Spare ECO to a routed database), with its
+  frozen and equiv checks passing. The released design and its views are
+  unchanged by this.
 * The hand-off views were built and checked on R17's final database
   (``make -o gds views`` and ``make check-views`` at d26cf71, VIEWS PASS in
   all four models), not rebuilt from R18's. R18's stages print R17's figures

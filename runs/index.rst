@@ -224,6 +224,16 @@ compares later runs with it.
      - not run
      - 23,489 placed
      - spare-eco-global-route
+   * - spare ECO, routed
+     - bc31981 (spare ECO on R18's final database, the release build at fe93a65), four threads
+     - routed, extracted and streamed to GDS; frozen 13 of 13 and equiv 6 of 6 pass; a whole sign-off run of the ECO was stopped for lack of memory
+     - +13.2 (flow's extraction, before and after)
+     - 0.0 (before and after)
+     - +10.2 (before and after)
+     - not run
+     - 0 (router, 12 nets)
+     - 21,105 (R18, no cell changed)
+     - spare-eco-routed
    * - mutant survivors
      - branch wt-bench (main 414bb0c with new bench cases)
      - RTL checks only: design, bench, coverage and mutants

@@ -130,9 +130,12 @@ Open:
   four models), and not rebuilt from R18's, which prints the same figures.
 - The models' clock to output lies up to 7.7 ps above the block's own at SS
   (run record Views check), within the check's 10 ps, for a reason not found.
-- The spare ECO has run only to a global route, on R18's final database as
-  well (run record Spare ECO on the global route); its detailed route needs
-  the router's 46 GB, the whole of this machine.
+- The spare ECO runs to a routed database: on R18's final database it routed
+  its 12 nets alone in a scratch session (2 min 58 s, 7.8 GB), and its frozen
+  (13 of 13 items) and equiv checks pass (run record Spare ECO to a routed
+  database). A whole sign-off run of the ECO's configuration was stopped by
+  the kernel for lack of memory, and the layout checks have not run on its
+  result.
 - Mutant survivors 3, 12, 21 and 109 in R18's sign-off run, and 98 in an
   earlier draw of the mutants check (run record Mutant survivors). 3, 98 and
   109 are proved unobservable by the proofs in `tests/`. 12 and 21 differ at
