@@ -1019,7 +1019,7 @@ failure:
    * - ``flow/eco_spare_splice.py splice``
      - Puts the touched nets' wiring from the scratch DEF, and any via definition that the router added, into the patched DEF. Fails if the scratch session routed any other net or if a touched net joins other pins there
    * - ``flow/eco_spare_finish.tcl``
-     - Reads the spliced DEF into the start database's technology, which carries the flow's layer resistances (a DEF read on the kit's LEFs alone extracted R18's final DEF at +21.9 ps of setup WNS, against the database's +13.2), checks every cell's place and master against the start, fails on any unrouted net, writes ``eco_spare.odb`` and ``eco_spare.v``, then reports timing on extracted parasitics
+     - Reads the kit's LEFs and the spliced DEF, checks every cell's place and master against the start and fails on any unrouted net. It sets the platform's layer resistances again, as every stage does, since the database carries them and the LEFs do not (R18's final DEF read on the LEFs alone extracted at +21.9 ps of setup WNS against the database's +13.2; with them, at +13.2). It writes ``eco_spare.odb`` and ``eco_spare.v``, then reports timing on extracted parasitics. The start database is not reused for its technology: its masters keep the pin access of its own block, and the sign-off's routing check crashed on such a result (SIGSEGV in ``dbMPin::getPinAccess``)
    * - ``flow/gds.sh``
      - Streams ``eco_spare.gds`` from the spliced DEF
 

@@ -42,6 +42,7 @@ proc spare_extracted {label} {
 }
 proc spare_constraints {} {
   source flow/read_libs.tcl
+  source build/tech/platform/asap7/setRC.tcl
   set ::clock_tree_built 1
   read_constraints constraints/tre_engine.flow.sdc
   set_propagated_clock [all_clocks]
@@ -53,11 +54,16 @@ if {$start_only} {
   exit 0
 }
 
-# The start database's technology and libraries, with the flow's layer resistances in them (a DEF
-# read on the kit's LEFs alone extracts other resistances: R18's final DEF read so gave +21.9 ps of
-# setup WNS at SS against the database's +13.2), and the spliced DEF as its block
-read_db $::env(TRE_SPARE_START)
-odb::dbChip_destroy [[ord::get_db] getChip]
+# The kit's LEFs and the spliced DEF. The flow's layer resistances are set again below, before the
+# database is written: without them R18's final DEF read so extracted at +21.9 ps of setup WNS at
+# SS against the database's +13.2, and with them at the database's +13.2 and +10.2 ps of hold, with
+# the same count of RC segments. The start database is not reused for its technology: its masters
+# keep the pin access of its own block, on which the router's DRC check stops (SIGSEGV in
+# dbMPin::getPinAccess) once that block is replaced.
+read_lef build/tech/lef/asap7_tech_1x_201209.lef
+read_lef build/tech/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef build/tech/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef build/tech/lef/fakeregfile_128x64.lef
 read_def $out/eco_spare.def
 set block [ord::get_db_block]
 
@@ -87,10 +93,11 @@ check_placement -verbose
 if {![design_is_routed]} { fail "nets left unrouted after the spare ECO" }
 puts "eco_spare: every net routed"
 
-# The database goes out ahead of the extraction, as the final stage writes its own
+# The flow's libraries, layer resistances and constraints; the database goes out with those
+# resistances and ahead of the extraction, as the final stage writes its own
+spare_constraints
 write_db $out/eco_spare.odb
 write_verilog $out/eco_spare.v
 
 # Timing on extracted parasitics, the same way as the final stage
-spare_constraints
 spare_extracted routed
