@@ -1020,6 +1020,10 @@ failure:
      - Puts the touched nets' wiring from the scratch DEF, and any via definition that the router added, into the patched DEF. Fails if the scratch session routed any other net or if a touched net joins other pins there
    * - ``flow/eco_spare_finish.tcl``
      - Reads the kit's LEFs and the spliced DEF, checks every cell's place and master against the start and fails on any unrouted net. It sets the platform's layer resistances again, as every stage does, since the database carries them and the LEFs do not (R18's final DEF read on the LEFs alone extracted at +21.9 ps of setup WNS against the database's +13.2; with them, at +13.2). It writes ``eco_spare.odb`` and ``eco_spare.v``, then reports timing on extracted parasitics. The start database is not reused for its technology: its masters keep the pin access of its own block, and the sign-off's routing check crashed on such a result (SIGSEGV in ``dbMPin::getPinAccess``)
+   * - ``flow/eco_spare_drc.tcl``
+     - The router's DRC check (``drt::check_drc``) on the result, with every net regular again, over the box of the rerouted nets' wiring and 2 um around it. It fails on any violation that involves a rerouted net, and names the other net of each. Violations between nets that were not routed again are counted apart: the check lists 526 of them in nearly the same box on R18's final database itself, which passes the sign-off's routing check. The check holds about 36 GB for about two minutes
+   * - Rounds
+     - The scratch router sees the held nets only as fixed special wiring and missed corner spacing against them. When the DRC check fails, the nets that it names are routed again with the others in the next round, from the start database, up to ``ECO_SPARE_ROUNDS`` (3) rounds; the target fails if a violation remains
    * - ``flow/gds.sh``
      - Streams ``eco_spare.gds`` from the spliced DEF
 
@@ -1074,6 +1078,12 @@ names the spares of one patch, so it is written again from
 
     signoff run signoff/tre_engine_eco_spare.toml --out build/signoff/eco_spare
 
+On this machine (47 GB) a whole run at eight cores was stopped by the kernel
+for lack of memory 6.5 minutes in. Every check but rtl and mutants then ran
+in one ``--only`` run at eight cores at a peak of 31.1 GB; the rtl check's RTL
+reader alone needs about 29 GB, so it has to run by itself. Such split runs
+are no sign-off.
+
 Every spare ECO carries the same change in the RTL as a patch for
 ``patch -p1`` (``eco/rel_valid_test_hold.rtl.patch``), because ``rtl/`` stays
 frozen. ``make eco-spare-rtl`` applies it to a copy in ``build/eco_spare/rtl``,
@@ -1085,9 +1095,10 @@ ECO's layout with the changed netlist.
 The change ``rel_valid_test_hold`` (``eco/rel_valid_test_hold.eco``) makes
 the release register load 0 while ``test_mode`` is 1. It inverts the
 register's next state and clears it with ``test_mode`` in a ``NOR2``, two
-gates in all. Its net names are those of R18's final database. ``make
-eco-spare`` ran it on that database into ``build/eco_spare`` in 17 minutes,
-as the run record Spare ECO to a routed database describes:
+gates in all. Its net names are those of R18's final database. One round
+of ``make eco-spare`` (commit 7f12934) ran it on that database into
+``build/eco_spare`` in 15 minutes, as the run record Spare ECO to a routed
+database describes:
 
 .. list-table::
    :header-rows: 1
@@ -1101,10 +1112,10 @@ as the run record Spare ECO to a routed database describes:
      - ``spare_11_04_inv_l_4`` and ``spare_11_04_nor2_r_9``, each net's nearest pin within 8.7 and 19.2 um
    * - Nets routed again
      -
-     - 12: the 5 touched and 7 neighbours over the spares; 319 um of wire, 414 vias, 0 violations
+     - 12: the 5 touched and 7 neighbours over the spares; 319 um of wire, 414 vias, 0 violations in the router's report
    * - Router time and peak memory
      -
-     - 2 min 58 s, 7.8 GB (the scratch session 5 min 13 s)
+     - 2 min 36 s, 7.8 GB (the scratch session 4 min 41 s)
    * - Cells in their start places and masters
      - 440,961
      - 440,961
@@ -1116,17 +1127,16 @@ as the run record Spare ECO to a routed database describes:
      - +13.2 ps, 0.0 ns / +10.2 ps
 
 The timing figures are the flow's own extraction at the slow and fast
-corners, not the sign-off's, and rest on the register files' typical-only
-view, so they are estimates. ``signoff run signoff/tre_engine_eco_spare.toml
---only frozen,equiv`` passed both: frozen 13 of 13 items, each with 0
-changes beyond the three excepted names, all of which matched a change (0
-cells added, removed, resized or moved, 11 nets rerouted), and equiv proved
-the ECO's netlist equal to the patched RTL's synthesis (6 of 6 items, with
-``scan_en`` at 0). A whole sign-off run of the ECO's configuration at eight
-cores was stopped by the kernel for lack of memory after 6.5 minutes, having
-passed the 11 checks that had ended, and gives no verdict. The other layout
-checks (routing, drc, lvs, timing and the rest) have not run on the ECO's
-database.
+corners and rest on the register files' typical-only view, so they are
+estimates. On this result every sign-off check of the ECO's configuration
+but rtl and mutants ran in one ``--only`` run: 26 passed, frozen among them
+(13 of 13 items, 0 cells added, removed, resized or moved, 11 nets
+rerouted) and equiv (the ECO's netlist equals the patched RTL's synthesis),
+and the routing check failed on five corner spacing violations between
+rerouted neighbours and held nets, which the scratch router had not seen.
+Routing the named nets again in further rounds (2a804ef) moved the
+violations to the next held nets instead of removing them. The spare ECO
+therefore reaches a routed database but not yet a clean one.
 
 Known weaknesses
 ----------------
@@ -1147,10 +1157,11 @@ each with its figure.
   block's own at SS, within the views check's 10 ps, for a reason not found
   (run record Views check). R16's shift model had no arcs for
   ``scan_in[3]`` and ``scan_out[3]`` (see Timing models); R17's has them.
-* The spare ECO has run to a routed database (run record Spare ECO to a
-  routed database), and its frozen and equiv checks pass, but a whole
-  sign-off run of its configuration was stopped by the kernel for lack of
-  memory and the layout checks have not run on its result.
+* The spare ECO reaches a routed database but not a clean one: on R18's
+  final database 26 sign-off checks pass on its result, frozen and equiv
+  among them, and the routing check finds five corner spacing violations
+  between rerouted and held nets, which further rounds of routing moved
+  rather than removed (run record Spare ECO to a routed database).
 * Mutant survivors. R15's sign-off left 3, 11, 12, 21, 99, 105 and 109 (26 of
   30 caught, and 17 of 20 in control logic), within the bar. The bench has
   since gained cases for 11, 99, 105 and 109, and the mutants check on that

@@ -225,14 +225,14 @@ compares later runs with it.
      - 23,489 placed
      - spare-eco-global-route
    * - spare ECO, routed
-     - bc31981 (spare ECO on R18's final database, the release build at fe93a65), four threads
-     - routed, extracted and streamed to GDS; frozen 13 of 13 and equiv 6 of 6 pass; a whole sign-off run of the ECO was stopped for lack of memory
-     - +13.2 (flow's extraction, before and after)
+     - 7f12934 and 2a804ef (spare ECO on R18's final database, the release build at fe93a65), four threads
+     - routed, extracted and streamed to GDS; 26 sign-off checks pass (frozen 13 of 13, equiv); routing fails on 5 corner spacing violations, and rounds of rerouting moved them
+     - +13.2 (flow's extraction, before and after); +13.2 in sign-off
      - 0.0 (before and after)
-     - +10.2 (before and after)
+     - +10.2 (before and after); +8.2 in sign-off
      - not run
-     - 0 (router, 12 nets)
-     - 21,105 (R18, no cell changed)
+     - 0 in the router's report; 5 in the sign-off's routing check
+     - 21,105 (sign-off; no cell changed)
      - spare-eco-routed
    * - mutant survivors
      - branch wt-bench (main 414bb0c with new bench cases)

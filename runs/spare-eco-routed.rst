@@ -1,18 +1,22 @@
 Spare ECO to a routed database
 ==============================
 
-This run takes the metal-only spare ECO ``rel_valid_test_hold`` to a routed,
-extracted and streamed database, on R18's final database (the release build
-at fe93a65), in the scratch folder ``build/eco_spare``. The script is that of
-commit bc31981 with the picture script of 1f8b072; main's design is
-unchanged. The machine had 15 cores and 47 GB, and every OpenROAD session ran
-at four threads:
+These runs take the metal-only spare ECO ``rel_valid_test_hold`` to a
+routed, extracted and streamed database, on R18's final database (the
+release build at fe93a65), in the scratch folder ``build/eco_spare``; main's
+design is unchanged. The result of one round of routing (commit 7f12934)
+passes 26 sign-off checks and fails the routing check on five corner spacing
+violations; rounds that route the offending nets again (2a804ef) have not
+removed them. The machine had 15 cores and 47 GB, and every OpenROAD session
+ran at four threads:
 
 .. code-block:: text
 
     make eco-spare        # ECO_SPARE_START=build/tre_engine/final.odb, ECO_SPARE_OUT=build/eco_spare
     make eco-spare-rtl    # the same change in a copy of the RTL, synthesized
-    signoff run signoff/tre_engine_eco_spare.toml --only frozen,equiv -j 8 --out build/signoff/eco_frozen
+    signoff run signoff/tre_engine_eco_spare.toml --only lock,design,bench,coverage,gatesim,size,equiv,\
+      structure,crossings,frozen,placement,macros,grid,routing,power,ir,drc,lvs,corners,parasitics,\
+      slack,clocks,electrical,sdc,constrained,exceptions,goals -j 8 --out build/signoff/eco_a
 
 Why the detailed route changed
 ------------------------------
@@ -35,14 +39,23 @@ are therefore routed again with the touched nets; in this run there were
 seven. A DEF read on the kit's LEFs alone also extracted other resistances
 than the database, whose technology carries the flow's layer resistances:
 R18's ``final.def`` so read gave +21.91 ps of setup WNS at SS and +10.48 ps
-of hold, against +13.16 and +10.15 from ``final.odb`` in the same script.
-The result is therefore read into the start database's technology.
+of hold, against +13.16 and +10.15 from ``final.odb`` in the same script,
+with 1,143,594 RC segments against 1,686,829. The first result was therefore
+read into the start database's own technology, with its block replaced. Its
+frozen and equiv checks passed, and so did 13 of the layout checks, but the
+sign-off's routing check stopped with a crash (SIGSEGV in
+``dbMPin::getPinAccess``, reading the design for its DRC): the start's
+masters keep the pin access of the block that was replaced. The result is
+now read on the kit's LEFs, and the platform's layer resistances are set
+again before it is written, as every stage of the flow does; R18's
+``final.def`` so read extracts to the same 1,686,829 RC segments and the
+same +13.16 and +10.15 ps as ``final.odb``.
 
-The run
--------
+One round
+---------
 
-``make eco-spare`` ran from 15:41 to 15:58, 17 minutes in all. It mapped the
-same two spares as the global-route trial on this database:
+The ``make eco-spare`` of 7f12934 ran from 17:30 to 17:45, 15 min 22 s in all. It
+mapped the same two spares as the global-route trial on this database:
 
 .. code-block:: text
 
@@ -60,8 +73,10 @@ same two spares as the global-route trial on this database:
     eco_spare: all 440961 cells in their start places with their start masters
     eco_spare: every net routed
 
-The scratch session took 5 min 13 s. Its router took 2 min 58 s, at a peak
-of 7.8 GB; its pin access took 1 min 9 s. The violations went from 35 after
+The scratch session took 4 min 41 s. Its router took 2 min 36 s, at a peak
+of 7.8 GB; its pin access took 1 min 1 s. Its DEF is byte for byte that of
+the run before the reading of the result was changed, whose router took
+2 min 58 s. The violations went from 35 after
 the first pass to 5, 1 and 0, and the 12 nets hold 319 um of wire and 414
 vias. ``eco_spare_drc.rpt`` is empty. The GDS stream reported no orphan cell,
 and the register files stay empty abstracts, as in the main flow.
@@ -104,39 +119,106 @@ Sign-off
 --------
 
 ``make eco-spare-rtl`` applied ``eco/rel_valid_test_hold.rtl.patch`` to a copy
-of the RTL and synthesized it (no SLVT). ``signoff run
-signoff/tre_engine_eco_spare.toml --only frozen,equiv -j 8`` then gave:
+of the RTL and synthesized it (no SLVT).
+
+On the first result (read into the start's technology), ``signoff run
+signoff/tre_engine_eco_spare.toml --only frozen,equiv -j 8 --out
+build/signoff/eco_frozen`` passed both, at a peak of 8.9 GB. A whole
+sign-off run of the ECO's configuration at eight cores, started before it,
+passed lock, size, placement, structure, grid, bench, design, equiv,
+coverage, crossings and macros and was then stopped by the kernel for lack
+of memory (exit 137, 6 min 34 s in; the process stopped was the sign-off's
+own, holding about 17 GB). It gives no verdict. A run of the layout checks
+on that result ended with the routing check's crash described above.
+
+On the result of 17:45 (7f12934, one round of routing), every check but rtl
+and mutants ran in one ``--only`` run at eight cores, in 34 minutes at a
+peak of 31.1 GB (``--out build/signoff/eco_a``):
 
 .. code-block:: text
 
-    PASS  equiv        6 of 6 items passed, 118 s
-            note: compared only with scan_en = 0
-    PASS  frozen       13 of 13 items passed, 224 s
+    PASS  frozen       13 of 13 items passed, 400 s
             note: netlist: frozen.except allows 3 changes
-    SIGNOFF PARTIAL tre_engine-eco_spare (not signed off): 2 passed
+    PASS  equiv        6 of 6 items passed, 220 s
+    PASS  slack        48 of 48 items passed, 578 s
+    PASS  lvs          7 of 7 items passed, 585 s
+    PASS  drc          3 of 3 items passed, 1355 s
+    FAIL  routing      6 of 8 items passed, 2043 s
+            fail rules/Corner_Spacing/M2: 4 in .../routing/violations.txt: _050427_ and _157312_ at
+              221.862 72.423 um, _050487_ and _157312_ at 221.784 72.495 um, _050697_ and _157326_ at
+              233.376 67.401 um and 1 more
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: _050436_ and _157344_ at
+              223.479 72.565 um
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF FAIL tre_engine-eco_spare (not signed off): 26 passed; failed: routing;
+      not run: mutants, rtl, antenna, rebuilt, levels, faults, record
 
-Every frozen item reported 0 changes: ports, netlist (beyond the three
-excepted names), clock tree, placement, base layers, pins, pin order,
-outline, and layers V7, M8, V8 and M9. All three excepted names matched a
-change. Its figures: 0 cells added, removed, resized or moved, and 11 nets
-rerouted. equiv proved the ECO's netlist equal to the patched RTL's
-synthesis. The run peaked at 8.9 GB of the machine's memory.
+The other 20 checks passed as well: lock, size, placement, structure, grid,
+bench, design, crossings, coverage, electrical, parasitics, macros, corners,
+power, gatesim, exceptions, constrained, clocks, sdc and ir. Every frozen
+item reported 0 changes: ports, netlist (beyond the three excepted names,
+each of which matched a change), clock tree, placement, base layers, pins,
+pin order, outline, and layers V7, M8, V8 and M9; its figures are 0 cells
+added, removed, resized or moved and 11 nets rerouted. equiv proved the ECO's
+netlist equal to the patched RTL's synthesis. The sign-off's figures equal
+R18's: setup +13.2 ps and hold +8.2 ps, 118.5 mW, 1.036 m of wire.
 
-A whole sign-off run of the ECO's configuration (``signoff run
-signoff/tre_engine_eco_spare.toml -j 8 --out build/signoff/eco_spare``) was
-started first. It passed lock, size, placement, structure, grid, bench,
-design, equiv, coverage, crossings and macros, and was then stopped by the
-kernel for lack of memory (exit 137, 6 min 34 s in). The process that the
-kernel stopped was the sign-off's own, holding about 17 GB; which checks ran
-beside it then is not recorded. Two picture runs of about 1 GB each ran
-beside it in its first minutes. It gives no verdict.
+The five routing violations are corner spacing between three of the seven
+rerouted neighbours (``_157312_``, ``_157326_``, ``_157344_``) and nets that
+were held (``_050427_``, ``_050487_``, ``_050697_``, ``_050874_``,
+``_050436_``). The scratch router reported none of them: it sees the held
+nets only as fixed special wiring. ``flow/eco_spare_drc.tcl`` now runs the
+router's DRC check on the result with every net regular again, over the box
+of the rerouted wiring. On this result it found exactly these five among the
+violations that involve a rerouted net and failed (2 min 16 s, 36 GB); it
+also listed 526 violations between other nets in the box. Run on R18's final
+database over nearly the same box (from the start's wiring of the ten of
+these nets that exist there), the check lists 526 as well, and none on those
+nets.
+
+Rounds of routing
+-----------------
+
+``make eco-spare`` at 2a804ef routes again, in a next round and from the
+start database, the nets that the DRC check names, up to three rounds. It
+ran from 18:33 to 19:19 and failed after the third round (``eco-spare:
+violations on the rerouted nets after 3 rounds``), without streaming a GDS.
+Round 1 gave the same result as the run of 7f12934:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Scratch router's violations at its end
+     - Violations on rerouted nets in the DRC check
+   * - 1
+     - 12 (5 touched, 7 over the spares)
+     - 0
+     - 5 corner spacing, as the sign-off's routing check
+   * - 2
+     - 17 (and the 5 named in round 1)
+     - 0
+     - 4 corner spacing on M2 and M3: ``_050872_`` with ``_157344_``, and ``_050436_``, now rerouted, with ``net19986``, ``_050658_`` and ``_050271_``
+   * - 3
+     - 21 (and the 9 named in rounds 1 and 2)
+     - 0
+     - 3 corner spacing on M3: ``_157326_`` with ``net19266``, and ``_157312_`` with ``_050357_`` and ``_050475_``
+
+Each round the router ends clean against the held wiring and the DRC check
+finds new corner spacing against it beside the nets just rerouted, so the
+rounds move the violations outward rather than remove them. The cause is
+the held wiring itself: as fixed special wiring it does not take part in the
+router's corner spacing check. The next step is to hold the wiring of the
+nets near the change as regular, fixed wiring that the router checks, and to
+keep only the far nets special.
 
 Not run
 -------
 
-- A whole sign-off run of the ECO's configuration to a verdict.
-- Any other sign-off check on the ECO's database beyond those named above.
-  The router's report and the flow's extraction are the only evidence of
-  its routing and timing here.
-- The timing ECO stage on the result; the figures above leave it nothing to
-  repair.
+- A result of the spare ECO that is clean in the routing check; the
+  sign-off's routing check has not run again after round 1.
+- A whole sign-off run of the ECO's configuration to a verdict. rtl and
+  mutants have not run on the ECO.
+- The timing ECO stage on the result; the extracted figures above leave it
+  nothing to repair.

@@ -130,12 +130,12 @@ Open:
   four models), and not rebuilt from R18's, which prints the same figures.
 - The models' clock to output lies up to 7.7 ps above the block's own at SS
   (run record Views check), within the check's 10 ps, for a reason not found.
-- The spare ECO runs to a routed database: on R18's final database it routed
-  its 12 nets alone in a scratch session (2 min 58 s, 7.8 GB), and its frozen
-  (13 of 13 items) and equiv checks pass (run record Spare ECO to a routed
-  database). A whole sign-off run of the ECO's configuration was stopped by
-  the kernel for lack of memory, and the layout checks have not run on its
-  result.
+- The spare ECO reaches a routed database but not a clean one. On R18's final
+  database it routes its nets alone in a scratch session (2 min 36 s,
+  7.8 GB), and 26 sign-off checks pass on the result, frozen (13 of 13) and
+  equiv among them; the routing check finds five corner spacing violations
+  between rerouted and held nets, which further rounds of routing moved
+  rather than removed (run record Spare ECO to a routed database).
 - Mutant survivors 3, 12, 21 and 109 in R18's sign-off run, and 98 in an
   earlier draw of the mutants check (run record Mutant survivors). 3, 98 and
   109 are proved unobservable by the proofs in `tests/`. 12 and 21 differ at
