@@ -98,10 +98,6 @@ ECO_SPARE_PATCH ?= eco/rel_valid_test_hold.eco
 ECO_SPARE_START ?= $(BUILD)/final.odb
 ECO_SPARE_OUT ?= build/eco_spare
 ECO_SPARE_DETAILED ?= 1
-# Rounds of routing: after each, the nets that the DRC check finds against the rerouted ones are
-# routed again with them in the next
-ECO_SPARE_ROUNDS ?= 3
-ECO_SPARE_ROUNDS_LIST = $(shell seq 1 $(ECO_SPARE_ROUNDS))
 eco-spare:
 	mkdir -p $(ECO_SPARE_OUT)
 	set -e -o pipefail; out=$(ECO_SPARE_OUT); spare="TRE_SPARE_PATCH=$(ECO_SPARE_PATCH) TRE_SPARE_START=$(ECO_SPARE_START) TRE_SPARE_OUT=$$out"; \
@@ -110,23 +106,13 @@ eco-spare:
 	  exit 0; \
 	fi; \
 	env $$spare TRE_SPARE_TIMING=start $(OPENROAD) -threads 4 flow/eco_spare_finish.tcl 2>&1 | tee $$out/eco_spare_start.log; \
-	: > $$out/eco_spare_release.txt; clean=0; \
-	for round in $(ECO_SPARE_ROUNDS_LIST); do \
-	  echo "eco-spare: round $$round, $$(grep -c . $$out/eco_spare_release.txt || true) nets named by the DRC check"; \
-	  env $$spare TRE_SPARE_RELEASE=$$out/eco_spare_release.txt $(OPENROAD) -threads 4 flow/eco_spare.tcl 2>&1 \
-	    | tee $$out/eco_spare.log; \
-	  $(PYTHON_EXE) flow/eco_spare_splice.py rects --patched $$out/eco_spare_patched.def \
-	    --touched $$out/eco_spare_touched.txt --out $$out/eco_spare_rects.txt; \
-	  env TRE_SPARE_OUT=$$out $(OPENROAD) -threads 4 flow/eco_spare_route.tcl 2>&1 | tee $$out/eco_spare_route.log; \
-	  $(PYTHON_EXE) flow/eco_spare_splice.py splice --patched $$out/eco_spare_patched.def \
-	    --scratch $$out/eco_spare_scratch.def --touched $$out/eco_spare_touched.txt --out $$out/eco_spare.def; \
-	  env $$spare $(OPENROAD) -threads 4 flow/eco_spare_finish.tcl 2>&1 | tee $$out/eco_spare_finish.log; \
-	  if env TRE_SPARE_OUT=$$out $(OPENROAD) -threads 4 flow/eco_spare_drc.tcl 2>&1 | tee $$out/eco_spare_drc.log; then \
-	    clean=1; break; \
-	  fi; \
-	  sort -u $$out/eco_spare_release.txt $$out/eco_spare_drc_nets.txt -o $$out/eco_spare_release.txt; \
-	done; \
-	if [ $$clean != 1 ]; then echo "eco-spare: violations on the rerouted nets after $(ECO_SPARE_ROUNDS) rounds" >&2; exit 1; fi; \
+	env $$spare $(OPENROAD) -threads 4 flow/eco_spare.tcl 2>&1 | tee $$out/eco_spare.log; \
+	env TRE_SPARE_OUT=$$out $(OPENROAD) -threads 4 flow/eco_spare_route.tcl 2>&1 | tee $$out/eco_spare_route.log; \
+	$(PYTHON_EXE) flow/eco_spare_splice.py splice --patched $$out/eco_spare_patched.def \
+	  --scratch $$out/eco_spare_scratch.def --touched $$out/eco_spare_touched.txt --held $$out/eco_spare_near.txt \
+	  --rerouted $$out/eco_spare_rerouted.txt --out $$out/eco_spare.def; \
+	env $$spare $(OPENROAD) -threads 4 flow/eco_spare_finish.tcl 2>&1 | tee $$out/eco_spare_finish.log; \
+	env TRE_SPARE_OUT=$$out $(OPENROAD) -threads 4 flow/eco_spare_drc.tcl 2>&1 | tee $$out/eco_spare_drc.log; \
 	env TRE_GDS_DEF=$$out/eco_spare.def TRE_GDS_OUT=$$out/eco_spare.gds flow/gds.sh
 
 # The same change in the RTL, applied to a copy of the frozen RTL, with a design file and a synthesis of

@@ -406,17 +406,6 @@ if {$detailed} {
     }
     if {$over} { lappend released $net }
   }
-  # Nets that the DRC check of an earlier round found against the rerouted nets (TRE_SPARE_RELEASE)
-  if {[info exists ::env(TRE_SPARE_RELEASE)] && $::env(TRE_SPARE_RELEASE) ne ""} {
-    set channel [open $::env(TRE_SPARE_RELEASE)]
-    foreach name [split [string trim [read $channel]] "\n"] {
-      if {$name eq ""} continue
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { fail "net $name to route again is not in the start" }
-      if {[$net getWire] ne "NULL" && $net ni $released && ![dict exists $touched $name]} { lappend released $net }
-    }
-    close $channel
-  }
   foreach net $released {
     if {![llength [$net getGuides]]} { fail "net [$net getName] over a used spare has no guide to be routed again" }
     odb::dbWire_destroy [$net getWire]

@@ -1,17 +1,17 @@
-# The router's own DRC check of the spare ECO's result, with every net regular again, over the box of
-# the rerouted nets' wiring, judging the violations that involve a rerouted net. The scratch
-# session's router sees the held nets only as fixed special wiring, and its report missed five
-# corner spacing violations against them that the sign-off's routing check found. In the same box
-# the check also lists violations between nets that the ECO did not route again; the start passes
-# the sign-off's routing check with those, so they are counted apart and not judged here.
-# The nets of the other side of each judged violation go to eco_spare_drc_nets.txt.
+# The router's own DRC check of the spare ECO's result, with every net regular, over the box of the
+# rerouted nets' wiring and 2 um round it, judging the violations that involve a rerouted net (the
+# touched nets and any held net that the scratch router changed, eco_spare_rerouted.txt). The scratch
+# session holds only the nets with wiring near the touched nets' guides, and the router may leave its
+# guides, so this check reads the whole result. In the same box it also lists violations between nets
+# that the ECO did not route again; the start passes the sign-off's routing check with those, so
+# they are counted apart and not judged here.
 source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count 4
 
 if {![info exists ::env(TRE_SPARE_OUT)] || $::env(TRE_SPARE_OUT) eq ""} { fail "TRE_SPARE_OUT is not set" }
 set out $::env(TRE_SPARE_OUT)
-foreach file {eco_spare.odb eco_spare_touched.txt} {
+foreach file {eco_spare.odb eco_spare_rerouted.txt} {
   if {![file isfile $out/$file]} { fail "$out/$file not found" }
 }
 read_db $out/eco_spare.odb
@@ -22,7 +22,7 @@ set itr [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set shape [odb::new_dbWirePathShape]
 set box {}
-set channel [open $out/eco_spare_touched.txt]
+set channel [open $out/eco_spare_rerouted.txt]
 set names [split [string trim [read $channel]] "\n"]
 close $channel
 foreach name $names {
@@ -61,7 +61,6 @@ set text [read $channel]
 close $channel
 set judged 0
 set others 0
-set partners {}
 foreach entry [lrange [regexp -all -inline -indices {violation type: } $text] 0 end] {
   lappend starts [lindex $entry 0]
 }
@@ -75,9 +74,6 @@ for {set index 0} {$index < [llength $starts] - 1} {incr index} {
     incr judged
     regexp {bbox = ([^\n]+)} $block_text -> where
     puts "eco_spare_drc: $type between [join $nets { and }] at $where"
-    foreach net $nets {
-      if {![dict exists $rerouted $net]} { dict set partners $net 1 }
-    }
   } else {
     incr others
   }
@@ -85,9 +81,6 @@ for {set index 0} {$index < [llength $starts] - 1} {incr index} {
 if {$judged + $others != [$category getMarkerCount]} {
   fail "the report lists [expr {$judged + $others}] violations and the check counted [$category getMarkerCount]"
 }
-set channel [open $out/eco_spare_drc_nets.txt w]
-puts -nonewline $channel [join [dict keys $partners] "\n"]
-close $channel
 puts [format "eco_spare_drc: %d violations on rerouted nets and %d between other nets, in the box %.3f %.3f %.3f %.3f um" \
   $judged $others {*}[lmap value $box {ord::dbu_to_microns $value}]]
 if {$judged} { fail "$judged violations on the rerouted nets, listed in $out/eco_spare_check_drc.rpt" }

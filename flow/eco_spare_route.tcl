@@ -1,7 +1,10 @@
-# Detailed route of the spare ECO's touched nets alone, in a scratch session read from the patched DEF.
-# Every other signal net becomes special, its wires and vias fixed special wiring, so that the
-# router keeps them as they are and lays only the touched nets on their guides. Only the touched
-# nets' wiring leaves this session (flow/eco_spare_splice.py); the patched DEF keeps every other wire.
+# Detailed route of the spare ECO's touched nets, in a scratch session read from the patched DEF and
+# cut down to a window round their guides. The nets with wiring in the window stay regular nets with
+# their wiring and no guide, which the router keeps and checks the new wires against; every other
+# signal net is left out. Held as fixed special wiring instead, the neighbours escaped the router's
+# corner spacing check: with every other net special, its checker found none of the corner spacing
+# violations that it found on the same result with every net regular. Only the wiring of the touched
+# nets, and of any held net that the router changed, leaves this session (flow/eco_spare_splice.py).
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/checks.tcl
@@ -10,7 +13,7 @@ set_thread_count $spare_threads
 
 if {![info exists ::env(TRE_SPARE_OUT)] || $::env(TRE_SPARE_OUT) eq ""} { fail "TRE_SPARE_OUT is not set" }
 set out $::env(TRE_SPARE_OUT)
-foreach file {eco_spare_patched.def eco_spare_touched.txt eco_spare_touched.guide eco_spare_rects.txt} {
+foreach file {eco_spare_patched.def eco_spare_touched.txt eco_spare_touched.guide} {
   if {![file isfile $out/$file]} { fail "$out/$file not found" }
 }
 
@@ -33,66 +36,71 @@ foreach name [split [string trim [read $channel]] "\n"] {
 close $channel
 if {![dict size $touched]} { fail "no touched nets" }
 
-# The DEF's RECT patches, which the wire path iterator does not return: net, layer and box (DBU), by
-# the net's name without escapes
-set rects {}
-set channel [open $out/eco_spare_rects.txt]
+# The window: the gcells of the touched nets' guides (spare_near_cell, the gcell grid's step), widened
+# by spare_near_margin on every side
+set spare_near_margin 1.0
+set spare_near_cell 570
+set dbu [$tech getDbUnitsPerMicron]
+set margin [expr {round($spare_near_margin * $dbu)}]
+set near_cells {}
+set channel [open $out/eco_spare_touched.guide]
 while {[gets $channel line] >= 0} {
-  if {[llength $line] != 6} { fail "unparsed line in eco_spare_rects.txt: $line" }
-  lassign $line name layer x1 y1 x2 y2
-  dict lappend rects [string map {\\ ""} $name] [list $layer $x1 $y1 $x2 $y2]
+  if {[llength $line] != 5} continue
+  lassign $line x1 y1 x2 y2
+  for {set i [expr {($x1 - $margin) / $spare_near_cell}]} {$i <= ($x2 + $margin) / $spare_near_cell} {incr i} {
+    for {set j [expr {($y1 - $margin) / $spare_near_cell}]} {$j <= ($y2 + $margin) / $spare_near_cell} {incr j} {
+      dict set near_cells $i,$j 1
+    }
+  }
 }
 close $channel
+if {![dict size $near_cells]} { fail "no guide boxes in eco_spare_touched.guide" }
+proc near_box {x1 y1 x2 y2} {
+  upvar near_cells near_cells spare_near_cell cell
+  for {set i [expr {$x1 / $cell}]} {$i <= $x2 / $cell} {incr i} {
+    for {set j [expr {$y1 / $cell}]} {$j <= $y2 / $cell} {incr j} {
+      if {[dict exists $near_cells $i,$j]} { return 1 }
+    }
+  }
+  return 0
+}
 
-# Held nets: each wire segment and via of the net as a special box of its own
+# Nets with a wire shape in the window stay regular nets with their wiring and no guide: the router
+# keeps such wiring as it is and checks every new wire against it. Every other signal net loses its
+# wiring here and becomes special, so that the router neither routes it nor checks against it; none
+# of its shapes is within the margin of a guide.
 set itr [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set shape [odb::new_dbWirePathShape]
-set held 0
-set segments 0
-set vias 0
-set patches 0
+set near_nets {}
+set far 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $touched $name]} continue
-  set key [string map {\\ ""} $name]
   set wire [$net getWire]
+  set is_near 0
   if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
     $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $shape]} {
+    while {!$is_near && [$itr getNextPath $path]} {
+      while {!$is_near && [$itr getNextShape $shape]} {
         set box [$shape cget -shape]
-        if {[$box isVia]} {
-          set point [$shape cget -point]
-          set via [$box getTechVia]
-          if {$via eq "NULL"} { set via [$box getVia] }
-          odb::dbSBox_create $swire $via [$point x] [$point y] NONE
-          incr vias
-        } else {
-          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-          incr segments
-        }
+        set is_near [near_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    if {[dict exists $rects $key]} {
-      foreach rect [dict get $rects $key] {
-        lassign $rect layer x1 y1 x2 y2
-        set object [$tech findLayer $layer]
-        if {$object eq "NULL"} { fail "net $name has a patch on unknown layer $layer" }
-        odb::dbSBox_create $swire $object $x1 $y1 $x2 $y2 NONE
-        incr patches
-      }
-      dict unset rects $key
-    }
-    odb::dbWire_destroy $wire
   }
+  if {$is_near} {
+    lappend near_nets $name
+    continue
+  }
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   $net setSpecial
-  incr held
+  incr far
 }
-if {[dict size $rects]} { fail "patches of [dict size $rects] nets that hold no wires, such as [lindex [dict keys $rects] 0]" }
-puts "eco_spare_route: $held nets held as special wiring, $segments segments, $vias vias, $patches patches"
+set channel [open $out/eco_spare_near.txt w]
+puts $channel [join $near_nets "\n"]
+close $channel
+puts "eco_spare_route: [llength $near_nets] nets with wiring in the window held as routed, $far other nets left out"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides $out/eco_spare_touched.guide
