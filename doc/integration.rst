@@ -999,8 +999,8 @@ The detailed route does not run on the whole database. On R18's final
 database the router, given the five touched nets, passed over the whole die
 again: at four threads it held 40 GB a fifth of the way through its first
 pass and was stopped by the kernel. ``make eco-spare`` therefore routes the
-touched nets alone, in steps that each stop with a non-zero exit on a
-failure:
+touched nets in a scratch session cut down to a window round them, in steps
+that each stop with a non-zero exit on a failure:
 
 .. list-table::
    :header-rows: 1
@@ -1012,28 +1012,37 @@ failure:
      - Maps, reconnects and global-routes as above. Nets of other signals with a segment on M1 or M2, or a via from either, within 0.1 um of a used spare (``spare_release_margin``) also lose their wires, because a held wire there can cover a spare's pin: the first run so left a short on M2 at a spare's output. Writes the patched DEF, the touched nets' guides, their names and every cell's place and master
    * - ``TRE_SPARE_TIMING=start flow/eco_spare_finish.tcl``
      - The start's timing on extracted parasitics, in a session of its own, since extraction re-encodes the wires of the database that it reads
-   * - ``flow/eco_spare_splice.py rects``
-     - Lists the ``RECT`` patches of every other net from the patched DEF, which odb's wire path iterator does not return
    * - ``flow/eco_spare_route.tcl``
-     - A scratch session from the patched DEF on the kit's LEFs. Every other signal net becomes special, with each segment, via and patch as a fixed special box, so that ``detailed_route`` (4 threads, ``route_end_iteration`` passes) lays only the touched nets on their guides. Fails if a touched net is left unrouted or the router reports a violation
+     - A scratch session from the patched DEF on the kit's LEFs, cut down to a window: the gcells of the touched nets' guides, widened by 1 um on every side (``spare_near_margin``). Every net with a wire shape in the window stays a regular net with its wiring and no guide; the router keeps such wiring as it is and checks each new wire against it. Every other signal net loses its wiring in this session only and becomes special, so that the router neither routes it nor checks against it. ``detailed_route`` (4 threads, ``route_end_iteration`` passes) lays the touched nets on their guides. Fails if a touched net is left unrouted or the router reports a violation. Writes the scratch DEF and the names of the nets held in the window
    * - ``flow/eco_spare_splice.py splice``
-     - Puts the touched nets' wiring from the scratch DEF, and any via definition that the router added, into the patched DEF. Fails if the scratch session routed any other net or if a touched net joins other pins there
+     - Puts the touched nets' wiring from the scratch DEF, any via definition that the router added, and the wiring of any held net that the router changed, into the patched DEF, and lists the touched and changed nets. Fails if the scratch session routed any other net, if a held net lost its wiring there, or if a net joins other pins there
    * - ``flow/eco_spare_finish.tcl``
      - Reads the kit's LEFs and the spliced DEF, checks every cell's place and master against the start and fails on any unrouted net. It sets the platform's layer resistances again, as every stage does, since the database carries them and the LEFs do not (R18's final DEF read on the LEFs alone extracted at +21.9 ps of setup WNS against the database's +13.2; with them, at +13.2). It writes ``eco_spare.odb`` and ``eco_spare.v``, then reports timing on extracted parasitics. The start database is not reused for its technology: its masters keep the pin access of its own block, and the sign-off's routing check crashed on such a result (SIGSEGV in ``dbMPin::getPinAccess``)
    * - ``flow/eco_spare_drc.tcl``
-     - The router's DRC check (``drt::check_drc``) on the result, with every net regular again, over the box of the rerouted nets' wiring and 2 um around it. It fails on any violation that involves a rerouted net, and names the other net of each. Violations between nets that were not routed again are counted apart: the check lists 526 of them in nearly the same box on R18's final database itself, which passes the sign-off's routing check. The check holds about 36 GB for about two minutes
-   * - Rounds
-     - The scratch router sees the held nets only as fixed special wiring and missed corner spacing against them. When the DRC check fails, the nets that it names are routed again with the others in the next round, from the start database, up to ``ECO_SPARE_ROUNDS`` (3) rounds; the target fails if a violation remains
+     - The router's DRC check (``drt::check_drc``) on the whole result, every net regular, over the box of the rerouted nets' wiring and 2 um around it. It fails on any violation that involves a rerouted net, so a wire that left the window and met a net left out of the scratch session would fail here. Violations between nets that were not routed again are counted apart: the check lists 526 of them in nearly the same box on R18's final database itself, which passes the sign-off's routing check. The check holds about 36 GB for about two minutes
    * - ``flow/gds.sh``
      - Streams ``eco_spare.gds`` from the spliced DEF
 
 Every wire of the nets that are not routed again is the start's, copied
 through the patched DEF; only the wiring of the touched nets and their
-neighbours over the spares comes from the scratch session.
-``make test-flow`` runs the splice and the patch list on small DEFs in
-``tests/cases/`` and sees each refuse a bad input (a scratch DEF that routed
-a held net, a touched net joined to other pins, a wiring statement that the
-patch list does not know). The output folder must not be the folder of the
+neighbours over the spares, and of any held net that the router changed,
+comes from the scratch session.
+
+The window replaced an earlier scratch session that held every other net as
+fixed special wiring. The router does not apply its corner spacing rule
+against special wiring: on that form's result, ``drt::check_drc`` over an
+11 x 6 um box found three corner spacing violations with every net regular
+and none with every net but the rerouted ones special, and the sign-off's
+routing check failed on five such violations. Rerouting the named nets in
+further rounds moved the violations outward, and router blockages over them
+left violations that the router could not remove (run record Spare ECO to a
+routed database). Held as regular nets, the router keeps the neighbours'
+wiring, since they have no guides, and sees every rule against it.
+
+``make test-flow`` runs the splice on small DEFs in ``tests/cases/`` and sees
+it take a changed held net and refuse each bad input (a scratch DEF that
+routed a net it did not hold, a held net that lost its wiring, a touched net
+joined to other pins). The output folder must not be the folder of the
 start database:
 
 .. code-block:: text
@@ -1079,10 +1088,14 @@ names the spares of one patch, so it is written again from
     signoff run signoff/tre_engine_eco_spare.toml --out build/signoff/eco_spare
 
 On this machine (47 GB) a whole run at eight cores was stopped by the kernel
-for lack of memory 6.5 minutes in. Every check but rtl and mutants then ran
-in one ``--only`` run at eight cores at a peak of 31.1 GB; the rtl check's RTL
-reader alone needs about 29 GB, so it has to run by itself. Such split runs
-are no sign-off.
+for lack of memory 6.5 minutes in. The checks then ran in split ``--only``
+runs at eight cores: every check but rtl, mutants and the project checks in
+25 minutes, and rtl and mutants in 31 minutes, in which the sign-off's own
+process grew to 22.8 GB while the rtl check's RTL reader needs about 29 GB,
+so rtl has to run without the layout checks beside it. The record check
+needs a row of the configuration in ``runs/signoff.csv``, written by a whole
+run with ``--record``, so it fails in split runs. Such split runs are no
+sign-off.
 
 Every spare ECO carries the same change in the RTL as a patch for
 ``patch -p1`` (``eco/rel_valid_test_hold.rtl.patch``), because ``rtl/`` stays
@@ -1095,9 +1108,9 @@ ECO's layout with the changed netlist.
 The change ``rel_valid_test_hold`` (``eco/rel_valid_test_hold.eco``) makes
 the release register load 0 while ``test_mode`` is 1. It inverts the
 register's next state and clears it with ``test_mode`` in a ``NOR2``, two
-gates in all. Its net names are those of R18's final database. One round
-of ``make eco-spare`` (commit 7f12934) ran it on that database into
-``build/eco_spare`` in 15 minutes, as the run record Spare ECO to a routed
+gates in all. Its net names are those of R18's final database. ``make
+eco-spare`` at commit a18da8a ran it on that database into
+``build/eco_spare`` in 39 minutes, as the run record Spare ECO to a routed
 database describes:
 
 .. list-table::
@@ -1112,16 +1125,19 @@ database describes:
      - ``spare_11_04_inv_l_4`` and ``spare_11_04_nor2_r_9``, each net's nearest pin within 8.7 and 19.2 um
    * - Nets routed again
      -
-     - 12: the 5 touched and 7 neighbours over the spares; 319 um of wire, 414 vias, 0 violations in the router's report
+     - 12: the 5 touched and 7 neighbours over the spares; 314 um of wire and 382 vias; 0 violations in the router's report and 0 on them in the DRC check
+   * - Scratch window
+     -
+     - 4,825 nets held with their wiring, none changed; 167,682 left out
    * - Router time and peak memory
      -
-     - 2 min 36 s, 7.8 GB (the scratch session 4 min 41 s)
+     - 15 min 37 s, 21.4 GB, after 10 min 26 s of pin access
    * - Cells in their start places and masters
      - 440,961
      - 440,961
    * - ``merge.rel_valid`` ``D``, setup / hold slack (extracted)
      - 192.4 / 117.7 ps
-     - 134.5 / 130.1 ps
+     - 135.0 / 123.9 ps
    * - Design setup WNS, TNS / hold WNS (extracted)
      - +13.2 ps, 0.0 ns / +10.2 ps
      - +13.2 ps, 0.0 ns / +10.2 ps
@@ -1129,14 +1145,17 @@ database describes:
 The timing figures are the flow's own extraction at the slow and fast
 corners and rest on the register files' typical-only view, so they are
 estimates. On this result every sign-off check of the ECO's configuration
-but rtl and mutants ran in one ``--only`` run: 26 passed, frozen among them
-(13 of 13 items, 0 cells added, removed, resized or moved, 11 nets
-rerouted) and equiv (the ECO's netlist equals the patched RTL's synthesis),
-and the routing check failed on five corner spacing violations between
-rerouted neighbours and held nets, which the scratch router had not seen.
-Routing the named nets again in further rounds (2a804ef) moved the
-violations to the next held nets instead of removing them. The spare ECO
-therefore reaches a routed database but not yet a clean one.
+but rtl, mutants, antenna, rebuilt, levels, faults and record ran in one
+``--only`` run, and all 27 passed: routing (0 violations, 0 shorts, 0 opens),
+frozen (13 of 13 items, 0 cells added, removed, resized or moved, 12 nets
+rerouted), equiv (the ECO's netlist equals the patched RTL's synthesis),
+slack (+13.2 ps setup, +8.2 ps hold), drc and lvs among them. A second
+``--only`` run passed rtl (154 of 59,811 compare points rest on random
+cycles) and mutants (survivors 3, 12, 21 and 109, as R18), and found
+antenna, rebuilt, levels and faults with nothing to judge. record fails in
+such runs: ``runs/signoff.csv`` has no row for the ECO's configuration,
+which only a whole run with ``--record`` writes, and a whole run at eight
+cores ran out of memory (see Sign-off of a spare ECO).
 
 Known weaknesses
 ----------------
@@ -1157,11 +1176,12 @@ each with its figure.
   block's own at SS, within the views check's 10 ps, for a reason not found
   (run record Views check). R16's shift model had no arcs for
   ``scan_in[3]`` and ``scan_out[3]`` (see Timing models); R17's has them.
-* The spare ECO reaches a routed database but not a clean one: on R18's
-  final database 26 sign-off checks pass on its result, frozen and equiv
-  among them, and the routing check finds five corner spacing violations
-  between rerouted and held nets, which further rounds of routing moved
-  rather than removed (run record Spare ECO to a routed database).
+* The spare ECO has no whole sign-off run. On R18's final database its
+  result passes every check but record in ``--only`` runs (run record Spare ECO to a
+  routed database), but a whole run of its configuration at eight cores ran
+  out of memory. Its scratch route takes 39 minutes, against 15 when the
+  neighbours were special wiring, most of it in pin access and the first
+  pass over the window's 4,825 regular nets.
 * Mutant survivors. R15's sign-off left 3, 11, 12, 21, 99, 105 and 109 (26 of
   30 caught, and 17 of 20 in control logic), within the bar. The bench has
   since gained cases for 11, 99, 105 and 109, and the mutants check on that

@@ -148,11 +148,12 @@ weaknesses and the work not done, each with its figure and its run.
   patch onto spares and global-routed it on R18's final database (run record
   Spare ECO on the global route, section On the release database); its
   detailed route on the whole database needed the router's 46 GB. After
-  release, on main, the ECO routes its nets alone in a scratch session and
-  reaches a routed, extracted and streamed database on R18's final
-  database, on which 26 sign-off checks pass, frozen and equiv among them;
-  the routing check finds five corner spacing violations between rerouted
-  and held nets (run record Spare ECO to a routed database). The released
+  release, on main (a18da8a), the ECO routes its nets in a scratch window
+  that holds the nets near them as regular, routed nets, and reaches a
+  routed, extracted and streamed database on R18's final database, on which
+  every sign-off check but record passes or has nothing to judge in split
+  runs, routing, frozen, equiv and rtl among them (run record Spare ECO to a routed database). It has no
+  whole sign-off run: one at eight cores ran out of memory. The released
   design and its views are unchanged by this.
 * The hand-off views were built and checked on R17's final database
   (``make -o gds views`` and ``make check-views`` at d26cf71, VIEWS PASS in

@@ -225,13 +225,13 @@ compares later runs with it.
      - 23,489 placed
      - spare-eco-global-route
    * - spare ECO, routed
-     - 7f12934 and 2a804ef (spare ECO on R18's final database, the release build at fe93a65), four threads
-     - routed, extracted and streamed to GDS; 26 sign-off checks pass (frozen 13 of 13, equiv); routing fails on 5 corner spacing violations, and rounds of rerouting moved them
+     - 7f12934 and 2a804ef, then a18da8a (spare ECO on R18's final database, the release build at fe93a65), four threads
+     - routed, extracted and streamed to GDS. 7f12934: routing fails on 5 corner spacing violations against held special wiring, and rounds of rerouting moved them. a18da8a: 12 nets routed in a window of 4,825 regular nets; every check but record passes or is N/A in split --only runs (routing 0 violations, frozen 13 of 13, equiv, rtl); record fails for want of a recorded row; no whole run
      - +13.2 (flow's extraction, before and after); +13.2 in sign-off
      - 0.0 (before and after)
      - +10.2 (before and after); +8.2 in sign-off
      - not run
-     - 0 in the router's report; 5 in the sign-off's routing check
+     - a18da8a: 0 in the router's report, the DRC check and the sign-off's routing check
      - 21,105 (sign-off; no cell changed)
      - spare-eco-routed
    * - mutant survivors

@@ -130,12 +130,17 @@ Open:
   four models), and not rebuilt from R18's, which prints the same figures.
 - The models' clock to output lies up to 7.7 ps above the block's own at SS
   (run record Views check), within the check's 10 ps, for a reason not found.
-- The spare ECO reaches a routed database but not a clean one. On R18's final
-  database it routes its nets alone in a scratch session (2 min 36 s,
-  7.8 GB), and 26 sign-off checks pass on the result, frozen (13 of 13) and
-  equiv among them; the routing check finds five corner spacing violations
-  between rerouted and held nets, which further rounds of routing moved
-  rather than removed (run record Spare ECO to a routed database).
+- The spare ECO has no whole sign-off run. On R18's final database
+  `make eco-spare` (a18da8a) routes its 12 nets in a scratch window that
+  holds the 4,825 nets near them as regular, routed nets (39 min; router
+  15 min 37 s at 21.4 GB). On the result every check of the ECO's
+  configuration but record passes or has nothing to judge in split
+  `--only` runs: routing (0 violations), frozen (13 of 13, 0 cells changed,
+  12 nets rerouted), equiv, rtl and slack among them. record fails, since
+  `runs/signoff.csv` has no row for the ECO's configuration; only a whole
+  run with `--record` writes one, and a whole run at eight cores was
+  stopped by the kernel for lack of memory. Split runs are no sign-off (run
+  record Spare ECO to a routed database).
 - Mutant survivors 3, 12, 21 and 109 in R18's sign-off run, and 98 in an
   earlier draw of the mutants check (run record Mutant survivors). 3, 98 and
   109 are proved unobservable by the proofs in `tests/`. 12 and 21 differ at
