@@ -73,10 +73,10 @@ placement estimate, written as ``tre_engine.estimate.spef`` so that they are
 never taken for an extraction. ``VIEWS_STAGES`` names the netlists that the Vt
 report covers, and a stage netlist that is missing fails it.
 
-The views have been built from R17's final database by ``make -o gds
-views`` at d26cf71, and ``make check-views`` passes on them in all four
-models, with the largest setup and hold offsets between model and block
-below 0.05 ps (run record Views check, section The views on R17).
+The views have been built from R18's final database (the release build) by
+``make -o gds views`` at e9f171c, and ``make check-views`` passes on them in
+all four models, with the largest setup and hold offsets between model and
+block below 0.05 ps (run record Views check, section The views on R18).
 
 In R18, the release build, the Vt report of the project's own checks found
 no SLVT cell in the netlists of synthesis, scan swap, stitching, placement,

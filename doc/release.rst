@@ -155,11 +155,13 @@ weaknesses and the work not done, each with its figure and its run.
   runs, routing, frozen, equiv and rtl among them (run record Spare ECO to a routed database). It has no
   whole sign-off run: one at eight cores ran out of memory. The released
   design and its views are unchanged by this.
-* The hand-off views were built and checked on R17's final database
-  (``make -o gds views`` and ``make check-views`` at d26cf71, VIEWS PASS in
-  all four models), not rebuilt from R18's. R18's stages print R17's figures
-  to the last digit and its layout picture is the same file, but the views
-  themselves were not compared.
+* At release the hand-off views had been built and checked on R17's final
+  database (``make -o gds views`` and ``make check-views`` at d26cf71,
+  VIEWS PASS in all four models), not rebuilt from R18's. After release, on
+  main at e9f171c, they were built from R18's final database and checked:
+  VIEWS PASS in all four models (run record Views check, section The views
+  on R18). The released views are what ``make views`` builds from the
+  release build.
 * Setup is met only after the timing ECO stage: +13.2 ps at ``func`` SS, and
   -11.8 ps on 39 endpoints on the routed database before it (R18, as R17).
 * Hold keeps +8.2 ps at SS and +9.9 ps at FF inside the block (R18 sign-off),

@@ -255,12 +255,12 @@ compares later runs with it.
      - netlist names only
      - rtl-pairing
    * - views check
-     - 440171e (views of R16's final database)
-     - hand-off views and their check; VIEWS PASS in all four models
+     - 440171e (views of R16's final database); d26cf71 (R17's); e9f171c (R18's, after release)
+     - hand-off views and their check; VIEWS PASS in all four models each time
      - not run
      - not run
      - not run
      - not run
      - not run
-     - R16's database
+     - R16's, R17's and R18's databases
      - views-check

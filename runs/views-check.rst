@@ -150,6 +150,44 @@ registers behind the clock gates keep their clock in shift. The shift model
 now times 387 ports against R16's 384, ``scan_in[3]``, ``scan_out[3]`` and
 ``test_mode`` among them.
 
+The views on R18
+----------------
+
+After release, ``make -o gds views`` at e9f171c built every view from R18's
+final database (the release build of fe93a65) in 7 min 50 s at a peak of
+2.6 GB, and ``make check-views`` read them back in 10 min 34 s at 2.7 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Timed ports
+     - Largest model setup and hold offset
+     - Largest clock to output above the block's
+   * - func SS
+     - 386
+     - under 0.05 ps
+     - 7.7 ps (``rel_data[41]``)
+   * - func TT
+     - 386
+     - under 0.05 ps
+     - 4.9 ps (``ring_out_data[32]``)
+   * - func FF
+     - 386
+     - under 0.05 ps
+     - 3.6 ps (``rel_data[41]``)
+   * - shift SS
+     - 387
+     - under 0.05 ps
+     - 7.7 ps (``rel_data[41]``)
+
+The abstract has 511 signal pins against the netlist's 511 ports (east 129,
+north 186, west 196), supply pins on M9 and M1 to M7 obstructed over the
+core; the check ends in ``VIEWS PASS``. The Vt report over the eight stage
+netlists ends in ``VT PASS: no SLVT instance in 8 netlists``, with the RVT
+shares given in the integration notes (9.6% of the instances after the ECO,
+9.3% of the final netlist's 440,961).
+
 Not run and open
 ----------------
 

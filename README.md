@@ -123,11 +123,12 @@ the ECO the design closes at +13.2 ps of setup and +8.2 ps of hold.
 
 Release 1.0 was built from a clean checkout as R18
 (run record R18), and the release notes (Release 1.0) list what it contains.
+After release, `make -o gds views` and `make check-views` at e9f171c built
+the hand-off views from R18's final database and read them back: VIEWS PASS
+in all four models, and no SLVT cell in the eight stage netlists (run record
+Views check, section The views on R18).
 
 Open:
-- The hand-off views were built and checked on R17's final database
-  (`make -o gds views` and `make check-views` at d26cf71, VIEWS PASS in all
-  four models), and not rebuilt from R18's, which prints the same figures.
 - The models' clock to output lies up to 7.7 ps above the block's own at SS
   (run record Views check), within the check's 10 ps, for a reason not found.
 - The spare ECO has no whole sign-off run. On R18's final database
