@@ -7,6 +7,9 @@ hold at the fast corner with 8 ps. Figures at synthesis are with zero wire and
 ideal clocks. Every figure that includes the register-file macros rests on
 their typical-only timing view and is an estimate.
 
+The record Design history from the RTL freeze to release 1.0 (``history``)
+tells how the runs below led to the release; it is not a run of its own.
+
 ``signoff.csv`` holds the main figures of the whole sign-off run on R17, as
 ``signoff run signoff/tre_engine.toml --record`` wrote them; the record check
 compares later runs with it.
