@@ -494,13 +494,16 @@ def check_model(mode, corner, model_path, block_path, chip_path, fail):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--views", default="build/tre_engine/views")
-    parser.add_argument("--work", default="build/tre_engine/views_work", help="the block and wrapper timing reports")
+    parser.add_argument("--build", default="build/tre_engine", help="build folder of the views")
+    parser.add_argument("--views", help="the views (default BUILD/views)")
+    parser.add_argument("--work", help="the block and wrapper timing reports (default BUILD/views_work)")
     parser.add_argument("--def", dest="def_file", required=True, help="layout of the database the views came from")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--top", default="tre_engine")
     parser.add_argument("--models", nargs="*", default=[f"{m}:{c}" for m, c in MODELS], help="MODE:CORNER to check")
     args = parser.parse_args()
+    args.views = args.views or f"{args.build}/views"
+    args.work = args.work or f"{args.build}/views_work"
     args.lef = Path(args.views, f"{args.top}.lef")
     args.netlist = Path(args.views, f"{args.top}.v")
 

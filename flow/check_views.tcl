@@ -2,6 +2,7 @@
 source flow/checks.tcl
 set_thread_count 4
 
+set build [expr {[info exists ::env(TRE_BUILD)] ? $::env(TRE_BUILD) : "build/tre_engine"}]
 set source $::env(TRE_VIEWS_SOURCE)
 set views $::env(TRE_VIEWS)
 set work $::env(TRE_VIEWS_WORK)
@@ -12,7 +13,7 @@ set report $::env(TRE_VIEWS_REPORT)
 if {[info exists ::env(TRE_VIEWS_DB)]} {
   read_db $::env(TRE_VIEWS_DB)
 } else {
-  read_db build/tre_engine/$source.odb
+  read_db $build/$source.odb
 }
 
 define_corners $corner

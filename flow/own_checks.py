@@ -7,21 +7,26 @@ import sys
 import time
 from pathlib import Path
 
-BUILD = "build/tre_engine"
 STAGE_NETLISTS = ["synth.v", "3_scan.v", "4b_stitch.v", "4_place.v", "5_cts.v", "6b_route.v", "6c_eco.v", "final.v"]
 
-# key: command
-CHECKS = {
-    "vt": None,
-    "scan_shift": ["python3", "flow/scan_shift_check.py", f"{BUILD}/final.v", "--chains", "8",
-                   "--report", f"{BUILD}/own/scan_shift.txt"],
-    "reset_x": ["python3", "flow/reset_x_check.py", "--report", f"{BUILD}/own/reset_x.txt"],
-    "floorplan": ["python3", "flow/check_floorplan.py", f"{BUILD}/final.def", "--netlist", f"{BUILD}/synth.v",
-                  "--report", f"{BUILD}/own/floorplan.txt"],
-}
-for corner in ("slow", "fast"):
-    CHECKS[f"clock_tree_{corner}"] = ["env", f"TRE_CLOCK_CORNER={corner}", f"TRE_CLOCK_REPORT={BUILD}/own/clock_tree_{corner}.txt",
-                                      "openroad", "-no_init", "-exit", "-threads", "4", "flow/clock_check.tcl"]
+
+# Checks by key, on the final database of a build folder
+def own_checks(build, final, spef, rtl):
+    own = f"{build}/own"
+    checks = {
+        "vt": None,
+        "scan_shift": ["python3", "flow/scan_shift_check.py", f"{build}/{final}.v", "--chains", "8",
+                       "--report", f"{own}/scan_shift.txt"],
+        "reset_x": ["python3", "flow/reset_x_check.py", "--work", f"build/reset_x/{Path(build).name}",
+                    "--report", f"{own}/reset_x.txt"] + (["--rtl", rtl] if rtl else []),
+        "floorplan": ["python3", "flow/check_floorplan.py", f"{build}/{final}.def", "--netlist", f"{build}/synth.v",
+                      "--report", f"{own}/floorplan.txt"],
+    }
+    for corner in ("slow", "fast"):
+        checks[f"clock_tree_{corner}"] = ["env", f"TRE_CLOCK_DB={build}/{final}.odb", f"TRE_CLOCK_SPEF={spef}",
+                                          f"TRE_CLOCK_CORNER={corner}", f"TRE_CLOCK_REPORT={own}/clock_tree_{corner}.txt",
+                                          "openroad", "-no_init", "-exit", "-threads", "4", "flow/clock_check.tcl"]
+    return checks
 
 
 def pending_keys(path):
@@ -50,20 +55,27 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", nargs="*", help="keys to run")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--build", default="build/tre_engine", help="build folder of the database; reports go to BUILD/own")
+    parser.add_argument("--final", default="final", help="name of the final database, DEF and netlist in BUILD")
+    parser.add_argument("--spef", help="extracted parasitics of the final database (default BUILD/FINAL.spef)")
+    parser.add_argument("--netlists", nargs="+", help="netlists of the Vt report (default the flow's stages in BUILD)")
+    parser.add_argument("--rtl", help="RTL folder of the reset check (default the checkout's)")
     args = parser.parse_args()
+    spef = args.spef or f"{args.build}/{args.final}.spef"
+    netlists = args.netlists or [f"{args.build}/{name}" for name in STAGE_NETLISTS]
 
-    Path(f"{BUILD}/own").mkdir(parents=True, exist_ok=True)
+    Path(f"{args.build}/own").mkdir(parents=True, exist_ok=True)
     open_items = pending_keys(args.pending)
     verdicts = {}
-    for key, command in CHECKS.items():
+    for key, command in own_checks(args.build, args.final, spef, args.rtl).items():
         if args.only and key not in args.only:
             continue
-        log = f"{BUILD}/own/{key}.log"
+        log = f"{args.build}/own/{key}.log"
         if key == "vt":
             code = 0
             with open(log, "w") as out:
-                for netlist in STAGE_NETLISTS:
-                    result = subprocess.run(["python3", "flow/vt_report.py", f"{BUILD}/{netlist}"],
+                for netlist in netlists:
+                    result = subprocess.run(["python3", "flow/vt_report.py", netlist],
                                             stdout=out, stderr=subprocess.STDOUT)
                     code |= result.returncode
             seconds = 0.0

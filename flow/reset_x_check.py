@@ -19,8 +19,8 @@ class CheckError(Exception):
     pass
 
 
-def default_sources():
-    rtl = sorted((ROOT / "rtl").glob("*.sv"))
+def default_sources(folder):
+    rtl = sorted(Path(folder).resolve().glob("*.sv"))
     package = [path for path in rtl if path.name.endswith("_pkg.sv")]
     models = sorted((ROOT / "tb/models").glob("*.sv"))
     return [str(path) for path in package + [path for path in rtl if path not in package] + models]
@@ -188,7 +188,8 @@ def run(command, log, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("sources", nargs="*", help="SystemVerilog sources (default: rtl/ and tb/models/)")
+    parser.add_argument("sources", nargs="*", help="SystemVerilog sources (default: the --rtl folder and tb/models/)")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="RTL folder of the default sources")
     parser.add_argument("--top", default="tre_engine")
     parser.add_argument("--controls", nargs="*",
                         default=["ack0_ready", "ack1_ready", "rel_valid", "cmd_ready", "ring_out_valid", "scan_out"])
@@ -206,7 +207,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
-    sources = [str(Path(source).resolve()) for source in args.sources] or default_sources()
+    sources = [str(Path(source).resolve()) for source in args.sources] or default_sources(args.rtl)
     if args.netlist:
         sources = [str(Path(args.netlist).resolve())]
 

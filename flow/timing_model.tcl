@@ -2,6 +2,7 @@
 source flow/checks.tcl
 set_thread_count 4
 
+set build [expr {[info exists ::env(TRE_BUILD)] ? $::env(TRE_BUILD) : "build/tre_engine"}]
 set source $::env(TRE_VIEWS_SOURCE)
 set views $::env(TRE_VIEWS)
 set work $::env(TRE_VIEWS_WORK)
@@ -11,7 +12,7 @@ set corner $::env(TRE_VIEWS_CORNER)
 if {[info exists ::env(TRE_VIEWS_DB)]} {
   read_db $::env(TRE_VIEWS_DB)
 } else {
-  read_db build/tre_engine/$source.odb
+  read_db $build/$source.odb
 }
 
 # With a second corner loaded, the fast model took the slow clock to output, so each model has a

@@ -4,15 +4,17 @@ source flow/settings_backend.tcl
 source flow/checks.tcl
 set_thread_count 4
 
+set build [expr {[info exists ::env(TRE_BUILD)] ? $::env(TRE_BUILD) : "build/tre_engine"}]
 set source $::env(TRE_VIEWS_SOURCE)
 set views $::env(TRE_VIEWS)
 file mkdir $views
-read_db build/tre_engine/$source.odb
+read_db $build/$source.odb
 set block [ord::get_db_block]
 
-# The GDS is streamed from a DEF beside the database, which the final stage writes itself
-if {$source ne "final"} {
-  write_def build/tre_engine/$source.def
+# The GDS is streamed from a DEF beside the database. The final stage and the spare ECO write their
+# own, and the ECO's is the one its database was read from, so it is never written over.
+if {$source ni {final eco_spare}} {
+  write_def $build/$source.def
 }
 
 # Abstract
@@ -74,7 +76,8 @@ write_verilog -include_pwr_gnd $views/tre_engine_physical.v
 
 # Netlist without them
 # Taps, fill and decaps are the kit's welltap and spacer classes. The spares are the placement
-# stage's named groups, and their tie nets go with them.
+# stage's named groups, and their tie nets go with them. An ECO database takes the main flow's list:
+# an ECO that adds new cells keeps every spare, and one that wires a spare in fails the net check below.
 set spare_file build/tre_engine/spare_cells.txt
 if {![file exists $spare_file]} { fail "$spare_file not found" }
 set spare_names [lmap line [lrange [split [string trim [read [set handle [open $spare_file]]]] "\n"] 1 end] {
