@@ -163,8 +163,8 @@ def room_segments(fs, flight, cfg):
 def grant_step(fs, flow, flight, retx_request, old_phase, now, cfg, counters, is_pass=False):
     """Step 5 to 6 for an ack or a regrant pass; returns the grant or None.
 
-    A retransmit mark on a waiting grant is left in fs.mark, because the lane
-    writes it at edge k + 6, after pops that the grant step does not see."""
+    A retransmit mark on a waiting grant is left in fs.mark, because where
+    it lands depends on the release (see Engine.grants and Engine.marks)."""
     if not fs.open:
         return None
     m = cfg.mss
@@ -312,6 +312,7 @@ class Timing:
 
 
 COMMAND_DELAY = 3
+RELEASES = ("1.0", "1.1")
 OPEN_BUSY_FIRST = 14
 OPEN_BUSY_LAST = 4
 
@@ -346,9 +347,12 @@ class Lane:
 class Engine:
     """Edge-by-edge model; step() computes the state after one clk edge."""
 
-    def __init__(self, cfg=None, timing=None, lanes=2):
+    def __init__(self, cfg=None, timing=None, lanes=2, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError("unknown release %r" % (release,))
         self.cfg = cfg or Config()
         self.timing = timing or Timing()
+        self.release = release
         self.lanes = [Lane(i) for i in range(lanes)]
         self.edge = 0
         self.sequence = 0
@@ -554,11 +558,18 @@ class Engine:
             else:
                 event["grant"] = grant_step(fs, event["flow"], 0, False, fs.phase,
                                             event["now"], self.cfg, lane.counters, is_pass=True)
+            # In release 1.1 the mark reaches every pop from this edge on,
+            # that is, every pop that the grant step did not see.
+            if self.release == "1.1" and fs.mark:
+                fs.retx = True
             event["mark"] = fs.mark
             fs.mark = False
 
     def marks(self, lane, j, closing, popped):
-        """Retransmit marks land at edge k + 6; a pop at that edge takes the mark along."""
+        """Release 1.0: retransmit marks land at edge k + 6, and a pop at that edge takes the
+        mark along, so a grant popped at k + 4 or k + 5 leaves without it."""
+        if self.release != "1.0":
+            return
         for event in lane.events:
             if event["accept"] + 6 == j and event.get("mark"):
                 key = (lane.index, event["index"])
@@ -775,8 +786,8 @@ def advance_receiver(action, receivers):
         rx.hole = None
 
 
-def generate(cfg):
-    engines = [Engine(copy.deepcopy(cfg), timing) for timing in VARIANTS]
+def generate(cfg, release="1.1"):
+    engines = [Engine(copy.deepcopy(cfg), timing, release=release) for timing in VARIANTS]
     receivers = {}
     first_edge = 0x10000 // TICKS_PER_CYCLE
     for engine in engines:
@@ -847,8 +858,8 @@ def consistent(engines, seen):
     return True
 
 
-def write_vectors(directory, cfg):
-    stimulus, engine = generate(cfg)
+def write_vectors(directory, cfg, release="1.1"):
+    stimulus, engine = generate(cfg, release)
     os.makedirs(directory, exist_ok=True)
     command = "python3 model/tre_model.py --vectors %s" % directory
     common = [
@@ -1033,6 +1044,40 @@ def hand_cases(cfg):
         engine.run_until_quiet(first + 1000)
         cases.append(("second ack %d edges after the first" % spacing,
                       [d["segments"] for d in engine.released], expected))
+
+    # Retransmit mark against the pop. With an initial window of 3 segments
+    # the first ack grants 4 (no spare), due at once and popped at k1 + 12.
+    # Duplicates at k1 + 2 and k1 + 4 and the third at k = k1 + 12 - d enter
+    # recovery with cwnd 5 segments and nothing in flight. For d >= 4 the
+    # grant is still waiting at the grant step, which marks it and leaves
+    # spare 1, so the pass after the release grants one segment. For d = 3
+    # the step sees the release (4 in flight, room 1) and grants 1 segment
+    # with the retransmit bit. Release 1.0 loses the mark for d = 4 and 5.
+    small = copy.deepcopy(cfg)
+    small.init_cwnd = 3 * cfg.mss
+    for release in RELEASES:
+        for d in (3, 4, 5, 6):
+            if d == 3:
+                expected = [(1, False), (4, False), (1, True)]
+            elif release == "1.0" and d in (4, 5):
+                expected = [(1, False), (4, False), (1, False)]
+            else:
+                expected = [(1, False), (4, True), (1, False)]
+            engine = Engine(copy.deepcopy(small), release=release)
+            flow = 0x155
+            engine.edge = 100
+            engine.add_command(100, command_word(flow, 1))
+            engine.run_until_quiet(1000)
+            first = engine.edge + 10
+            k = first + 12 - d
+            engine.add_ack(first, ack_word(flow, 0, Engine.timebase(first - 2)))
+            for edge in (first + 2, first + 4, k):
+                engine.add_ack(edge, ack_word(flow, 0, 0, dup=True))
+            engine.run_until_quiet(first + 1000)
+            cases.append(("release %s, pop at k + %d" % (release, d),
+                          ([(x["segments"], x["retx"]) for x in engine.released],
+                           engine.released[1]["pop"] - k, engine.lanes[1].counters["retx"]),
+                          (expected, d, 1)))
     return cases
 
 
@@ -1068,6 +1113,8 @@ def main():
                         help="run the cases with one expected value made wrong; passes only if the check fails")
     parser.add_argument("--vectors", metavar="DIR", help="write model_acks.hex and model_expected.hex")
     parser.add_argument("--trace", action="store_true", help="print the vectors' transfers and descriptors")
+    parser.add_argument("--release", choices=RELEASES, default="1.1",
+                        help="reach of a retransmit mark for --vectors and --trace (default 1.1)")
     args = parser.parse_args()
     cfg = Config()
     status = 0
@@ -1078,11 +1125,11 @@ def main():
         print("wrong expected value %s" % ("caught" if caught else "NOT caught"))
         status |= 0 if caught else 1
     if args.vectors:
-        stimulus, engine = write_vectors(args.vectors, cfg)
+        stimulus, engine = write_vectors(args.vectors, cfg, args.release)
         if args.trace:
             print_trace(stimulus, engine)
     elif args.trace:
-        stimulus, engine = generate(cfg)
+        stimulus, engine = generate(cfg, args.release)
         print_trace(stimulus, engine)
     if not (args.check or args.check_wrong or args.vectors or args.trace):
         parser.print_help()
