@@ -840,8 +840,9 @@ ECOs
 Once the block is released, a change is made as an ECO on the routed
 database. The frozen RTL and the stage scripts stay as they are, so that
 ``make`` still rebuilds the released database, and each ECO writes its result
-beside it. There are two kinds: the timing ECO, which is a stage of the flow,
-and the metal-only ECO on the spare cells, which is run on request.
+beside it. There are three kinds: the timing ECO, which is a stage of the flow,
+the metal-only ECO on the spare cells, and the all-layer ECO with new cells,
+which release 1.1's retransmit mark change uses (see Retransmit mark ECO).
 
 Timing ECO
 ~~~~~~~~~~
@@ -1013,13 +1014,13 @@ that each stop with a non-zero exit on a failure:
    * - ``TRE_SPARE_TIMING=start flow/eco_spare_finish.tcl``
      - The start's timing on extracted parasitics, in a session of its own, since extraction re-encodes the wires of the database that it reads
    * - ``flow/eco_spare_route.tcl``
-     - A scratch session from the patched DEF on the kit's LEFs, cut down to a window: the gcells of the touched nets' guides, widened by 1 um on every side (``spare_near_margin``). Every net with a wire shape in the window stays a regular net with its wiring and no guide; the router keeps such wiring as it is and checks each new wire against it. Every other signal net loses its wiring in this session only and becomes special, so that the router neither routes it nor checks against it. ``detailed_route`` (4 threads, ``route_end_iteration`` passes) lays the touched nets on their guides. Fails if a touched net is left unrouted or the router reports a violation. Writes the scratch DEF and the names of the nets held in the window
+     - A scratch session from the patched DEF on the kit's LEFs, cut down to a window: the gcells of the touched nets' guides, widened by 0.5 um, one gcell, on every side (``spare_near_margin``). Every net with a wire shape in the window stays a regular net with its wiring and no guide; the router keeps such wiring as it is and checks each new wire against it. Every other signal net loses its wiring in this session only and becomes special, so that the router neither routes it nor checks against it, and the cells outside the window with no pin on a held or touched net leave the session. ``detailed_route`` (4 threads, ``route_end_iteration`` passes) lays the touched nets on their guides. Writes the scratch DEF and the names of the nets held in the window, then fails if a touched net is left unrouted, if the router leaves a violation on a routed net (others, between held wiring and the pins of nets left out, are listed), or if a held net that the router changed reaches beyond the window
    * - ``flow/eco_spare_splice.py splice``
      - Puts the touched nets' wiring from the scratch DEF, any via definition that the router added, and the wiring of any held net that the router changed, into the patched DEF, and lists the touched and changed nets. Fails if the scratch session routed any other net, if a held net lost its wiring there, or if a net joins other pins there
    * - ``flow/eco_spare_finish.tcl``
      - Reads the kit's LEFs and the spliced DEF, checks every cell's place and master against the start and fails on any unrouted net. It sets the platform's layer resistances again, as every stage does, since the database carries them and the LEFs do not (R18's final DEF read on the LEFs alone extracted at +21.9 ps of setup WNS against the database's +13.2; with them, at +13.2). It writes ``eco_spare.odb`` and ``eco_spare.v``, then reports timing on extracted parasitics. The start database is not reused for its technology: its masters keep the pin access of its own block, and the sign-off's routing check crashed on such a result (SIGSEGV in ``dbMPin::getPinAccess``)
    * - ``flow/eco_spare_drc.tcl``
-     - The router's DRC check (``drt::check_drc``) on the whole result, every net regular, over the box of the rerouted nets' wiring and 2 um around it. It fails on any violation that involves a rerouted net, so a wire that left the window and met a net left out of the scratch session would fail here. Violations between nets that were not routed again are counted apart: the check lists 526 of them in nearly the same box on R18's final database itself, which passes the sign-off's routing check. The check holds about 36 GB for about two minutes
+     - The router's DRC check (``drt::check_drc``) on the whole result, every net regular, over each 25 um tile that holds wiring of a rerouted net or lies within 2 um of it. It fails on a short on a rerouted net and on any violation between a rerouted net and a net that no scratch session held, so a wire that left the window and met a net left out of the scratch session fails here; on the retransmit mark ECO's first result it failed on 8 such violations. Its other findings on rerouted nets lie between nets that the scratch router held and checked, or on one net alone, of kinds that it reports by the hundred on the nets that the ECO left alone, and are listed. Violations between nets that were not routed again are counted apart: the check lists 526 of them in one box of 81.5 x 85.2 um on R18's final database itself, which passes the sign-off's routing check. That one box held 35.9 GB; the check grows by about 6 MB per um2 of box, so tiles keep it near 6 GB
    * - ``flow/gds.sh``
      - Streams ``eco_spare.gds`` from the spliced DEF
 
@@ -1047,7 +1048,7 @@ start database:
 
 .. code-block:: text
 
-    make eco-spare ECO_SPARE_PATCH=eco/rel_valid_test_hold.eco \
+    make eco-spare ECO_SPARE_PATCH=PATCH \
       ECO_SPARE_START=build/tre_engine/final.odb ECO_SPARE_OUT=build/eco_spare
 
 ``ECO_SPARE_DETAILED=0`` stops after the incremental global route and writes
@@ -1057,105 +1058,381 @@ on their guides only, for a start database that has no detailed routing.
 Sign-off of a spare ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff/tre_engine_eco_spare.toml`` signs off the ECO's result with the
-block's limits and settings (both configurations include
-``signoff/tre_engine.common.toml``), against a ``[frozen]`` table that holds it
-to a metal-only change of the final database:
+A spare ECO is signed off like the retransmit mark ECO below: a configuration
+of its own with the block's limits and settings, its RTL change as a patch in
+``eco/``, and a ``[frozen]`` table that holds it to a metal-only change
+(``netlist`` except the spares used and the cells whose pins move,
+``placement``, ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order``, ``outline``, and the layers V7 to M9), with no cell added,
+removed, resized or moved as its goals. The flow was shown on a change made
+only to try it (``rel_valid_test_hold``, two gates on the release register's
+next state), which the runs Spare ECO on the global route and Spare ECO to a
+routed database record. That change was never to ship, so its patch and
+configuration are no longer in the repository. The two refusal cases of
+``make test-eco-spare`` stay in ``tests/cases/``.
+
+Retransmit mark ECO
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 fixes design review row B6 (see the tre_engine design review,
+section Review of the retransmit mark change): a retransmit mark now reaches
+a grant popped at edge k + 4 or k + 5 for an ack accepted at edge k (tre_engine
+interface, section Visibility of pops). It is made as an ECO on release 1.0's
+final database (R18), which ``make`` still builds unchanged:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 36 64
 
-   * - Kept
-     - Why
-   * - ``netlist``
-     - Every cell and connection, except the two spares used and the release register whose ``D`` moves
-   * - ``placement``, ``base_layers``
-     - No cell moves, is removed or changes master, fill included, so the masks below M1 stay as they are
-   * - ``clock_tree``
-     - The change touches no clock net
-   * - ``ports``, ``pins``, ``pin_order``, ``outline``
-     - The abstract and the chip's view of the block stay valid
-   * - layers V7, M8, V8 and M9
-     - Signals route on M2 to M7 only, so the supply mesh above them does not change
+   * - File
+     - Use
+   * - ``eco/retransmit_mark.rtl.patch``
+     - The RTL change, for ``patch -p1`` on a copy of ``rtl/``
+   * - ``eco/retransmit_mark.tb.patch``
+     - The bench's release check under the 1.1 rule and the directed cases, on a copy of ``tb/``
+   * - ``eco/retransmit_mark.eco``
+     - The gates, written against R18's final database
+   * - ``signoff/tre_engine_retransmit_mark.toml``
+     - The ECO's sign-off configuration
 
-Its own targets are no cell added, removed, resized or moved. The except list
-names the spares of one patch, so it is written again from
-``eco_spare_map.txt`` for each ECO. The ECO's sign-off runs as
+``make mark-sources`` copies ``rtl/`` and ``tb/`` into
+``build/retransmit_mark``, applies both patches and writes a design file for
+the copies. ``make mark-synth`` synthesizes the patched RTL as ``make synth``
+does the frozen one, for equivalence and gate-level simulation. ``make mark``
+runs the ECO in three stages kept by content (``mark-place``,
+``mark-route``, then ``mark`` itself), and ``make mark-views``,
+``make mark-check-views`` and ``make mark-own-checks`` build and check the
+hand-off views and run the project's own checks on its result.
 
-.. code-block:: text
+In each lane the change needs a flip-flop that marks a head loaded at the
+last edge, two 8-bit compares of the head's flow with the flows in grant
+stages 5 and 6, and the mark ORed into the head's retransmit bit on the way
+to the merge and in the head register's hold. We did not put it on the spare
+cells. The groups hold no XOR or XNOR, so each of the 16 bit compares of a
+lane takes an ``AO22`` and up to two inverters, and the lane comes to about
+16 ``AO22``, 45 inverters and 25 ``NAND2`` or ``NOR2`` gates. Within 40 um
+of a lane's heads or of its stage registers lie 18 to 24 ``AO22`` and 36 to
+41 inverter spares, so the change would take nearly every spare at both ends
+of both lanes and leave none for a later fix, with two more gate levels on
+each compare and a spare scan flip-flop that sits where its group is, off
+the clock tree's balanced leaves. It is an all-layer ECO instead: 76 new
+cells (74 gates of LVT and two scan flip-flops), placed in the fill beside
+the cells they serve, with no start cell moved or resized.
 
-    signoff run signoff/tre_engine_eco_spare.toml --out build/signoff/eco_spare
+``flow/eco_cells.tcl`` reads the patch, which has the spare patch's ``net``
+and ``connect`` statements and a statement ``cell NAME MASTER near INSTANCE
+PIN=NET ...`` for each new cell, where a net may also be given as
+``INSTANCE/PIN`` of the start database. It checks the whole patch first
+(masters, no SLVT, every signal pin named once, one driver a new net) and
+then removes the fill, creates the cells at their anchors' places,
+connects them, and runs ``detailed_placement`` with every start cell locked,
+so that only the new cells move, 1.9 um at most. The fill is then laid again
+with the final stage's masters; the fill cells keep their names, which give
+their row and site, except round the new cells. Nets of other signals with a shape
+on M1 or M2, or a via from either, inside a new cell lose their wires, since
+a held wire there can cover a new pin (131 nets), and so does every net that
+gained or lost a pin (140). The global route then ends incrementally.
 
-On this machine (47 GB) a whole run at eight cores was stopped by the kernel
-for lack of memory 6.5 minutes in. The checks then ran in split ``--only``
-runs at eight cores: every check but rtl, mutants and the project checks in
-25 minutes, and rtl and mutants in 31 minutes, in which the sign-off's own
-process grew to 22.8 GB while the rtl check's RTL reader needs about 29 GB,
-so rtl has to run without the layout checks beside it. The record check
-needs a row of the configuration in ``runs/signoff.csv``, written by a whole
-run with ``--record``, so it fails in split runs. Such split runs are no
-sign-off.
+The layout of the compares follows the data. Each lane's flow compares sit
+beside its stage registers, so the stage flows, which feed the lookup's
+same-flow compare, get one local load each, and the eight head flow bits go
+west through a buffer at each head register. The hit of either stage leaves
+the compares through a buffer as one wire east, where an ``OR2`` with the new
+flip-flop and an ``AND2`` with the head's retransmit bit make the marked bit.
+The head register's next state keeps its load branch as built, so the pop's
+paths, once among the worst of the block, gain no gate: the marked bit enters
+only the hold branch and the merge's input. The new flip-flop takes the head
+register's clock leaf and scan enable, and follows the retransmit bit in its
+scan chain.
 
-Every spare ECO carries the same change in the RTL as a patch for
-``patch -p1`` (``eco/rel_valid_test_hold.rtl.patch``), because ``rtl/`` stays
-frozen. ``make eco-spare-rtl`` applies it to a copy in ``build/eco_spare/rtl``,
-writes a design file for the copy and synthesizes it into
-``build/eco_spare/synth.v``. The ECO's configuration takes both, so the bench
-and gate-level simulation run on the changed design, and equiv compares the
-ECO's layout with the changed netlist.
+The touched nets are routed in the spare ECO's scratch windows, one for each
+half of the die (``flow/eco_scratch_route.sh`` with ``flow/eco_route_parts.py``),
+the south half first and the north half on its result. The window is the
+gcells of the touched nets' guides and one gcell round them, and the cells
+outside it with no pin on a net that it holds leave the session, which cut
+pin access from 12 minutes to under 2. A half is routed again only when its
+inputs change. Two failures are answered in a further attempt: a pin without
+access point (DRT-1231) leaves its net out of the window, as the timing ECO
+stage strips such cells, and a violation that the router leaves between a
+routed and a held net routes the held net again inside the gcells of its old
+wiring. What an attempt learned is kept for the next route of the same
+touched nets and guides. The router's violations between other nets, such
+as a held wire beside the pin of a net left out, are listed and not judged,
+since the DRC check of the whole result reads them with every net present. The DRC check of the result runs on 25 um tiles that hold wiring of a
+rerouted net, since its memory grows by about 6 MB per um2 of box. The
+figures are in the run record Retransmit mark ECO.
 
-The change ``rel_valid_test_hold`` (``eco/rel_valid_test_hold.eco``) makes
-the release register load 0 while ``test_mode`` is 1. It inverts the
-register's next state and clears it with ``test_mode`` in a ``NOR2``, two
-gates in all. Its net names are those of R18's final database. ``make
-eco-spare`` at commit a18da8a ran it on that database into
-``build/eco_spare`` in 39 minutes, as the run record Spare ECO to a routed
-database describes:
+Router memory
+-------------
+
+The detailed router (``detailed_route``) is the largest process of the flow.
+In R18 it peaked at 46,695 MB in the detailed route and at 46,606 MB in the
+ECO stage's reroute, on a machine whose memory is 48,328 MB in the same units
+(``MemTotal`` of 49,487,516 kB). Every figure here is in the router's own
+unit, the MB of its ``[INFO DRT-0267] ... memory = ... peak = ...`` lines
+(1,048,576 bytes), so the 46.7 GB of the run records is 46,695 MB. A second
+clean-checkout ``make signoff`` of the same commit reported a maximum
+resident set of 48.5 GB, and its router printed a peak of 47,392 MB in the
+ECO stage. These are one figure in two units (47,392 x 1,024 kB is 48.5
+million kB), and it is 98% of the machine. We have not read that run's log.
+
+Where it goes
+~~~~~~~~~~~~~
+
+The table gives the router's resident size after each step, with the peak
+where it differs. The R18 columns come from ``build/tre_engine/route.log``
+and ``build/tre_engine/eco_route_1.log`` (the ECO stage's only attempt), run
+at 8 threads. The last column is the spare ECO's scratch window route of
+2026-12-25 (``build/eco_spare/eco_spare_route.log``, 4 threads), which holds
+the 4,825 nets with wiring in its window as routed nets and leaves the other
+167,682 out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
-   * - Figure
-     - Start (R18 final)
-     - After the ECO
-   * - Spares used
-     -
-     - ``spare_11_04_inv_l_4`` and ``spare_11_04_nor2_r_9``, each net's nearest pin within 8.7 and 19.2 um
-   * - Nets routed again
-     -
-     - 12: the 5 touched and 7 neighbours over the spares; 314 um of wire and 382 vias; 0 violations in the router's report and 0 on them in the DRC check
-   * - Scratch window
-     -
-     - 4,825 nets held with their wiring, none changed; 167,682 left out
-   * - Router time and peak memory
-     -
-     - 15 min 37 s, 21.4 GB, after 10 min 26 s of pin access
-   * - Cells in their start places and masters
-     - 440,961
-     - 440,961
-   * - ``merge.rel_valid`` ``D``, setup / hold slack (extracted)
-     - 192.4 / 117.7 ps
-     - 135.0 / 123.9 ps
-   * - Design setup WNS, TNS / hold WNS (extracted)
-     - +13.2 ps, 0.0 ns / +10.2 ps
-     - +13.2 ps, 0.0 ns / +10.2 ps
+   * - Step (MB)
+     - R18 route
+     - R18 ECO stage reroute
+     - Spare ECO window route
+   * - Design read and pin access
+     - 955, peak 1,059 (5 min 44 s)
+     - 1,647 (7 min 20 s)
+     - 1,671, peak 1,756 (10 min 26 s)
+   * - Guides read (1,651,636, 1,651,736 and 301 guides)
+     - 1,573
+     - 2,249
+     - 1,671
+   * - Track assignment
+     - 3,762
+     - 4,400, peak 4,416
+     - 2,508, peak 3,155
+   * - Routing data preparation
+     - 3,909
+     - 4,566, peak 4,631
+     - 2,508
+   * - First pass at 10% and 20% of its regions
+     - 13,412 and 25,453
+     - 18,290 and 36,173
+     - 3,172 and 13,830
+   * - End of the first pass
+     - 43,028, peak 44,064
+     - 44,228, peak 46,390
+     - 19,638, peak 20,474
+   * - End of the second pass
+     - 41,509, peak 46,695
+     - 44,298, peak 46,606
+     - 19,963, peak 21,003
+   * - Later passes and the end
+     - 41,310, no new peak
+     - 44,298, no new peak
+     - 19,963, peak 21,415
+   * - Search and repair time
+     - 84 min 48 s
+     - 29 min 21 s
+     - 15 min 37 s
 
-The timing figures are the flow's own extraction at the slow and fast
-corners and rest on the register files' typical-only view, so they are
-estimates. On this result every sign-off check of the ECO's configuration
-but rtl, mutants, antenna, rebuilt, levels, faults and record ran in one
-``--only`` run, and all 27 passed: routing (0 violations, 0 shorts, 0 opens),
-frozen (13 of 13 items, 0 cells added, removed, resized or moved, 12 nets
-rerouted), equiv (the ECO's netlist equals the patched RTL's synthesis),
-slack (+13.2 ps setup, +8.2 ps hold), drc and lvs among them. A second
-``--only`` run passed rtl (154 of 59,811 compare points rest on random
-cycles) and mutants (survivors 3, 12, 21 and 109, as R18), and found
-antenna, rebuilt, levels and faults with nothing to judge. record fails in
-such runs: ``runs/signoff.csv`` has no row for the ECO's configuration,
-which only a whole run with ``--record`` writes, and a whole run at eight
-cores ran out of memory (see Sign-off of a spare ECO).
+Loading the design, pin access and the guides take less than 2.3 GB in every
+session, and track assignment adds about 2.2 GB for the whole block. The
+peak is made in the first two passes of search and repair. The router cuts
+the die into small worker regions and works through them in four batches per
+pass (its progress lines update the violation count four times a pass, at
+30%, 60%, 80% and 100% in R18). Memory rises steadily while the first batch
+runs, by 10 to 12 GB for each tenth of the pass in the R18 route and 14 to
+18 GB in the ECO reroute, and it is not given back when the batch ends. Later
+batches and passes reuse it, so the size stays near 41 GB (route) and 44 GB
+(ECO) to the end, and the second pass adds its workers in flight on top,
+which gives the peaks. Only the part in flight should follow the threads.
+The second pass's peak lies 5,186 MB above its end in the R18 route (about
+650 MB a thread), 2,308 MB in the ECO reroute and 1,040 MB in the window
+route at 4 threads (about 260 to 290 MB a thread). This split is inferred
+from the log lines.
+
+The memory follows the number of regions done in a batch and the routed
+nets inside them, not the thread count:
+
+* A whole-database route of the spare ECO's five nets at 4 threads held
+  21.6 GB at a tenth of its first pass and 40.1 GB at a fifth, and the kernel
+  then stopped it. That run read the final database with fill (run record
+  Spare ECO to a routed database, section Why the detailed route changed;
+  its log was not kept). The R18 ECO reroute at 8 threads held 18,290 and
+  36,173 MB at the same points. Half the threads did not slow the growth.
+* The spare ECO's earlier scratch route of 2026-12-25, with every other net
+  held as fixed special wiring and 12 regular nets, walked the same die in a
+  1 min first pass and peaked at 7,797 MB
+  (``build/eco_spare_r18/eco_spare_route.log``, 4 threads), although every
+  wire and via of the block was loaded as a fixed shape. The window route,
+  with 4,825 regular routed nets, grew to 19,638 MB in its first pass. Fixed
+  shapes, the power grid's 3.7 million V1 cuts among them, cost little. The
+  regular nets of each region cost much.
+* The router's DRC check behaves the same way in our measurements below:
+  the same resident size at 1 and 4 threads, growing steadily while the box
+  is checked.
+
+The ECO reroute is heavier than the main route for its size because every
+net but the 79 comes in with its wiring, so each region carries all its
+routed nets whatever the ECO changed. Its first batch reached 45,223 MB by
+30% of the pass, 94% of the machine. The difference of 786 MB between R18's
+ECO peak and the second build's comes from which workers happened to be in
+flight. Nothing else can run beside the router at that size, and a design a
+few percent larger would not fit (inferred).
+
+Our own measurements
+~~~~~~~~~~~~~~~~~~~~
+
+These ran on 2026-12-26 in ``build/router_memory`` (the scripts and each
+run's ``.log``, ``.time`` and ``.rss`` files are there), each one OpenROAD
+session under ``/usr/bin/time -v`` with its resident size sampled every
+second. The check boxes start at (160, 70) um in R18's ``final.odb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 20 22
+
+   * - Session
+     - Threads
+     - Largest resident size (MB)
+     - Time
+   * - ``read_db`` of ``6a_grt.odb`` (178,621 cells, guides)
+     - 1
+     - 496
+     - 2 s
+   * - ``read_db`` of ``6c_eco_edit.odb`` (routed, without fill)
+     - 1
+     - 638
+     - 3 s
+   * - ``read_db`` of ``final.odb`` (440,961 cells with fill)
+     - 1
+     - 872
+     - 4 s
+   * - ``pin_access`` on ``6a_grt.odb``
+     - 4
+     - 1,059 (router's line: 952, peak 1,059)
+     - 11 min 15 s
+   * - ``drt::check_drc``, 5 x 5 um box
+     - 4
+     - 2,384
+     - 12.4 s
+   * - ``drt::check_drc``, 10 x 10 um box
+     - 4
+     - 3,014
+     - 13.9 s
+   * - ``drt::check_drc``, 20 x 20 um box
+     - 4
+     - 4,805
+     - 20.8 s
+   * - ``drt::check_drc``, 40 x 10 um box
+     - 4
+     - 5,191
+     - 23.2 s
+   * - ``drt::check_drc``, 20 x 20 um box
+     - 1
+     - 4,783
+     - 49.7 s
+   * - ``drt::check_drc``, 20 x 20 um box, ``MALLOC_ARENA_MAX=1``
+     - 4
+     - 4,794
+     - 80.8 s
+
+The database itself is small, less than 0.9 GB for the final block with
+fill. Pin access for all unique instances took 1,059 MB at 4 threads, as at
+8 threads in R18's route, with the same access point counts and twice the
+time. The DRC check reads the design in about 2 GB and then grows by about
+6 MB per um2 of box in this part of the logic, whatever the threads or the
+allocator's arenas. A 40 x 10 um box held 8% more than the 20 x 20 um box of
+the same area, so the area sets the size. The spare ECO's check over
+81.5 x 85.2 um (6,944 um2) held 35.9 GB (run record Spare ECO to a routed
+database, since the check's log prints no memory figure), about 5 MB per um2
+with macros in the box. Between these two rates a box of 6,000 to 7,500 um2,
+under a fifth of the die's 38,837 um2, passes 40 GB, and a check of the
+whole die would need some 200 GB. That last figure is an extrapolation, not a
+measurement.
+
+We did not run a detailed route. What the router keeps per region, and why
+the batches hold it, is inferred from the curves of its own log lines and
+from the DRC check measured here, not read from the router's source, which is
+not installed.
+
+The fix after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's database must rebuild exactly as released, so
+``flow/route.tcl``, ``flow/eco.sh``, ``flow/eco_route.tcl`` and their
+settings stay as they are.
+For the next release we would make these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Change
+     - Expected saving
+     - Cost
+   * - The ECO stage routes its changed nets in a scratch window session, as the spare ECO does, and splices their wiring back, with the DRC check run per group of nearby changed cells
+     - From 46,606 MB (R18) to about 20 GB or less. The spare window with 4,825 held nets peaked at 21,415 MB, and the 18 changed cells of R18 make smaller windows (inferred)
+     - The ECO's database changes against 1.0, so the rebuild is a new baseline. Nets outside the windows keep their wiring exactly, where the whole-database reroute may change them. Pin access in the scratch session took 10 min 26 s at 4 threads, against 7 min 20 s at 8 in R18. The window session can keep 8 threads, since they do not add to the retained memory. The DRT-1231 retry moves into the scratch session
+   * - The ECO's extraction moves out of the routing session into one of its own, reading the written ``6c_eco.odb``
+     - The router holds 44,298 MB when it ends (R18), and extraction now adds to that. Its own share was not measured. In the second build the maximum resident set equals the router's peak, so extraction stayed below it there
+     - A database read (638 to 872 MB and a few seconds, measured). The SPEF should be the same and must be compared once
+   * - The route and ECO stages check the available memory when they start and fail at once below 47,000 MB
+     - Nothing in the peak. A stage that cannot fit fails in seconds, not after 30 to 90 minutes with exit 137
+     - None in results
+   * - The detailed route keeps 8 threads
+     - 
+     - At 4 threads the passes would take about twice their 85 minutes, for at most the workers in flight (the 5,186 MB between the second pass's peak and its end in R18, inferred)
+
+No option of this router version bounds what the first pass keeps, so the
+main detailed route stays near 46.7 GB until a larger machine or a newer
+router is taken. We looked at each option of ``detailed_route``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Option
+     - Effect on the peak
+   * - ``-droute_end_iter``
+     - None. The peak is made in the first two passes, and R18 needed six, the last two of them short
+   * - ``-no_pin_access``, ``-via_in_pin_bottom_layer``, ``-via_in_pin_top_layer``, ``-via_access_layer``, ``-min_access_points``
+     - Pin access only, which stays near 1 GB. ``-no_pin_access`` with the access points of an earlier ``pin_access`` would save 5 to 7 minutes
+   * - ``-or_seed``, ``-or_k``
+     - None expected. They change the net order and so the result
+   * - ``-bottom_routing_layer``, ``-top_routing_layer``
+     - Already M2 to M7 through ``set_routing_layers``. Fewer layers would change the result and are not a memory fix
+   * - ``-clean_patches``, ``-save_guide_updates``, ``drt::detailed_route_set_default_via``
+     - None. They act on the result after routing or on via choice
+   * - ``-distributed`` with ``-remote_host``, ``-cloud_size`` and ``-shared_volume``
+     - Moves the workers to other hosts, which this project does not have
+   * - ``set_thread_count``
+     - Little, as above
+   * - ``MALLOC_ARENA_MAX``
+     - None on the DRC check (measured), so not expected on the router
+
+This version has no guide coarsening option.
+
+An ECO's own routing
+~~~~~~~~~~~~~~~~~~~~
+
+An ECO stays under 40 GB because neither its scratch route nor its DRC check
+sees the whole block. The scratch session holds as regular nets only those
+with wiring in the window, leaves every other net out and drops the cells
+outside the window that no held or touched net reaches, so only the regions
+that these nets cross carry anything. The retransmit mark ECO routes each
+half of the die in a window of its own: the south window held 14,889 nets
+and peaked at 19,849 MB, the north window 17,469 nets and NORTH_PEAK (run record
+Retransmit mark ECO). One window round both halves held 45,416 nets and had
+grown to 27 GB a tenth into its first pass when we stopped it. The router's
+memory follows the held nets, about 1.3 MB each at the end of the first pass
+in these windows, so a window of more than about 25,000 held nets would
+pass 40 GB. The DRC check runs on 25 um tiles, each near 6 GB, since it
+grows by about 6 MB per um2 of box: the spare ECO's one box of 6,944 um2
+held 35.9 GB, and one box round both lanes of the retransmit mark ECO would
+have been some 10,000 um2.
+
+A whole-database ``detailed_route`` is what does not fit: at 4 threads it held
+40.1 GB a fifth of the way through its first pass (run record Spare ECO to a
+routed database). Nothing else may run beside the scratch route's first pass
+or the DRC check on a machine of this size.
 
 Known weaknesses
 ----------------
@@ -1170,8 +1447,11 @@ each with its figure.
 * The RTL comparison passes on R17, but 157 of its 59,811 compare points
   rest on random simulation, not proof. Its RTL reader needs about 29 GB, so
   nothing large can run beside a whole sign-off run.
-* The router's memory. The detailed route peaked at 46.9 GB and the ECO's
-  reroute at 47.1 GB on a 47 GB machine.
+* The router's memory. R18's detailed route peaked at 46,695 MB and its ECO
+  stage's reroute at 46,606 MB on a machine of 48,328 MB (see Router
+  memory). The main flow keeps these settings, since release 1.0's database
+  must rebuild as released; the fix we would make is to route the ECO stage's
+  nets in scratch windows as the ECOs after release do.
 * The views. The models' clock to output lies up to 7.7 ps above the
   block's own at SS, within the views check's 10 ps, for a reason not found
   (run record Views check). R16's shift model had no arcs for

@@ -34,7 +34,7 @@ proc spare_extracted {label} {
   foreach line [split [read $channel] "\n"] {
     set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
     if {[lindex $words 0] ne "connect"} continue
-    set pin [get_pins [lindex $words 1]]
+    set pin [get_pins [string map {[ \\[ ] \\]} [lindex $words 1]]]
     puts [format "eco_spare %s, extracted: %s setup slack %.1f ps, hold slack %.1f ps" $label [get_full_name $pin] \
       [get_property $pin slack_max] [get_property $pin slack_min]]
   }
@@ -67,7 +67,8 @@ read_lef build/tech/lef/fakeregfile_128x64.lef
 read_def $out/eco_spare.def
 set block [ord::get_db_block]
 
-# Metal only: the same cells, masters, places and orientations as at the start
+# The same cells, masters, places and orientations as the ECO's first stage left them: the start's for a
+# metal-only ECO, with the new cells and the fill around them for an all-layer one
 set before {}
 set channel [open $out/eco_spare_cells.txt]
 while {[gets $channel line] >= 0} {
@@ -86,9 +87,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {$changed || [llength [$block getInsts]] != [dict size $before]} {
-  fail "$changed cells added or changed and [expr {[dict size $before] - [llength [$block getInsts]]}] removed by a metal-only ECO"
+  fail "$changed cells added or changed and [expr {[dict size $before] - [llength [$block getInsts]]}] removed since the ECO's placement"
 }
-puts "eco_spare: all [dict size $before] cells in their start places with their start masters"
+puts "eco_spare: all [dict size $before] cells in their places with their masters from the ECO's placement"
 check_placement -verbose
 if {![design_is_routed]} { fail "nets left unrouted after the spare ECO" }
 puts "eco_spare: every net routed"

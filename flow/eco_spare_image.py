@@ -1,7 +1,8 @@
-# Picture of a spare ECO: the placement with only the touched nets' wiring, in a window of 28 x 19 um
-# centred on the spares used.
+# Picture of an ECO: the placement with only the touched nets' wiring, in a window of 28 x 19 um
+# centred on the cells of the map (the spares used, or the new cells), or round all of them with
+# -rd extent=cells.
 # klayout -zz -r flow/eco_spare_image.py -rd def_file=DEF -rd touched=LIST -rd spare_map=MAP -rd png_file=PNG
-#   [-rd width=PIXELS]
+#   [-rd width=PIXELS] [-rd extent=cells]
 import os
 import sys
 
@@ -85,6 +86,10 @@ xs = [float(row[header.index("x_um")]) for row in rows[1:]]
 ys = [float(row[header.index("y_um")]) for row in rows[1:]]
 x, y = sum(xs) / len(xs), sum(ys) / len(ys)
 box = (x - 14, y - 9.45, x + 14, y + 9.45)
+if globals().get("extent") == "cells":
+    half_width = max((max(xs) - min(xs)) / 2 + 5, (max(ys) - min(ys)) / 2 / 0.675 + 5)
+    x, y = (max(xs) + min(xs)) / 2, (max(ys) + min(ys)) / 2
+    box = (x - half_width, y - half_width * 0.675, x + half_width, y + half_width * 0.675)
 view.zoom_box(pya.DBox(*box))
 width = int(globals().get("width", 1600))
 view.save_image(png_file, width, round(width * 0.675))
