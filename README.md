@@ -50,20 +50,23 @@ project's own checks (run record R18), and the hand-off views of R18 with VIEWS
 PASS in all four models (run record Views check, section The views on R18).
 
 Open:
-- Release 1.1 is in work. It is a functional ECO on R18's final database that
-  fixes the lost retransmit mark of row B6 of the design review. Its run
-  records and release notes will follow.
+- Release 1.1 is in work: design review row B6 (a retransmit mark lost when
+  its grant is popped four or five cycles after the ack, rated high) fixed as
+  an all-layer ECO of 76 new cells on R18's final database (`make mark`,
+  `signoff/tre_engine_retransmit_mark.toml`). The patched RTL and bench pass
+  the bench, coverage and mutants, and the bench's new cases fail on 1.0.
+  The ECO's whole sign-off run with `--record`, its views and the
+  clean-checkout `make signoff` that would release it have not run yet (run
+  record Retransmit mark ECO).
 - The models' clock to output lies up to 7.7 ps above the block's own at SS,
   within the check's 10 ps, for a reason not found (run record Views check).
-- The spare ECO (`make eco-spare`, a18da8a) routes its 12 nets on R18's final
-  database with 0 violations, and every check but record passes or has nothing
-  to judge in split `--only` runs. A whole run at eight cores ran out of
-  memory, so it has no sign-off (run record Spare ECO to a routed database).
 - Mutants 3, 12, 21 and 109 survive R18's sign-off, and 98 an earlier draw.
   3, 98 and 109 are proved unobservable, and 12 and 21 differ at the ports only
   where the interface leaves the outcome open (run record Mutant survivors).
-- Nothing else can run beside the router on the 47 GB machine. It peaked at
-  46.7 GB in R18's detailed route and 46.6 GB in its ECO stage (run record R18).
+- The router peaked at 46.7 GB in R18's detailed route and 46.6 GB in its ECO
+  stage, on a 47 GB machine; release 1.0's stages keep their settings
+  (integration notes, Router memory). The ECOs after release route in scratch
+  windows of about 20 GB.
 
 ## Building and testing
 
@@ -75,16 +78,23 @@ Python 3. No other package is used. The test command, which CI runs:
     make ci
 
 It runs the reference model's self-test, `signoff run signoff/tre_engine.toml
---only lock,design,bench,coverage,mutants`, the flow through global placement
+--only lock,design,bench,coverage,mutants`, the bench on release 1.1's patched
+sources (`--only lock,design,bench` of the ECO's configuration), the flow through global placement
 and scan stitching, a trace of every scan chain, the early sign-off on the
 placed database, and the tests that show the own checks failing on bad inputs.
 
 `make gds` runs every stage from synthesis to GDS into `build/`. `make signoff`
 builds the same from a clean checkout, then runs the own checks
-(`flow/own_checks.py`) and `signoff run signoff/tre_engine.toml`, which takes
-hours, so it runs outside CI. `make views` writes the hand-off views into
+(`flow/own_checks.py`) and `signoff run signoff/tre_engine.toml`, then release
+1.1's ECO, its own checks and `signoff run
+signoff/tre_engine_retransmit_mark.toml`. It takes hours, so it runs outside
+CI. `make views` writes the hand-off views into
 `build/tre_engine/views`, and `make check-views` reads them back (Integration
-notes, section Hand-off views).
+notes, section Hand-off views). `make mark` runs release 1.1's ECO on the
+final database into `build/retransmit_mark`, and `make mark-synth`,
+`make mark-views`, `make mark-check-views` and `make mark-own-checks` give
+its patched RTL's netlist, its views and its own checks (Integration notes,
+section Retransmit mark ECO).
 
 Folders: `rtl/`, `tb/` (testbench), `model/` (reference model), `constraints/`,
 `flow/`, `signoff/`, `doc/`, `runs/` (run records), `tests/` (tests of the own
