@@ -1162,6 +1162,16 @@ since the DRC check of the whole result reads them with every net present. The D
 rerouted net, since its memory grows by about 6 MB per um2 of box. The
 figures are in the run record Retransmit mark ECO.
 
+The north half does not yet reach a routed result of the final patch. Its
+router ends with no violation, but it changes held nets beyond the window,
+18 of them, which the route script refuses: outside the window it did not see
+the nets left out, and on an earlier result such changes gave shorts with
+them beside lane 1's register files. We take the cause to be the window's
+edge at the register file pins, where a net left out has its pin in the
+window and its wiring outside it. The fix that we would make next keeps a net
+in the window when one of its pins lies there. Until then the ECO has no
+routed database and no sign-off run of its configuration.
+
 Router memory
 -------------
 
@@ -1418,9 +1428,9 @@ sees the whole block. The scratch session holds as regular nets only those
 with wiring in the window, leaves every other net out and drops the cells
 outside the window that no held or touched net reaches, so only the regions
 that these nets cross carry anything. The retransmit mark ECO routes each
-half of the die in a window of its own: the south window held 14,889 nets
-and peaked at 19,849 MB, the north window 17,469 nets and NORTH_PEAK (run record
-Retransmit mark ECO). One window round both halves held 45,416 nets and had
+half of the die in a window of its own: the south window held 15,234 nets
+and peaked at 20,233 MB, the north window 21,740 nets and 22,701 MB (run
+record Retransmit mark ECO). One window round both halves held 45,416 nets and had
 grown to 27 GB a tenth into its first pass when we stopped it. The router's
 memory follows the held nets, about 1.3 MB each at the end of the first pass
 in these windows, so a window of more than about 25,000 held nets would

@@ -1,5 +1,104 @@
+Release notes
+=============
+
+``tre_engine`` is released as a block with its hand-off views. Each release
+below names the commit that builds it, how it was built and signed off, its
+figures and what is still open.
+
+Release 1.1
+-----------
+
+Release 1.1 fixes the lost retransmit mark of design review row B6 as an
+ECO on release 1.0's final database (R18). It is not released yet: the whole
+sign-off run of the ECO's configuration with ``--record``, the hand-off views
+from the ECO's database and the clean-checkout ``make signoff`` that builds
+1.0, the ECO and both sign-offs have not run, so no commit carries the tag
+``v1.1``. This section records what 1.1 holds so far.
+
+What changes and why
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 a retransmit mark made by the grant step of an ack accepted at
+edge k reaches the flow's waiting grant only if the grant is popped at edge
+k + 6 or later. A grant popped at k + 4 or k + 5 leaves without bit 12, and a
+flow that has lost a segment then stalls until it is closed, since later
+duplicates make no further request and the engine has no retransmit timer.
+In 1.1 the mark reaches every pop at k + 4 or later, on either lane and pop
+source, and a head that the merge holds (tre_engine interface, section
+Visibility of pops). The interface keeps 1.0's rule beside it, and the
+reference model takes either release.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make gds`` still builds R18's database, since ``rtl/``, ``tb/`` and every
+stage of 1.0 are unchanged; the RTL and bench changes are patches in ``eco/``
+that ``make mark-sources`` applies to copies. The ECO is all-layer: 76 new
+cells (74 LVT gates and two scan flip-flops) placed in the fill beside the
+cells they serve, with no start cell moved or resized, and 271 nets routed
+again in two scratch windows (tre_engine integration notes, section
+Retransmit mark ECO; run record Retransmit mark ECO). The spare cells could
+not hold it: they have no XOR gate, and the change would have taken nearly
+every ``AO22`` and inverter spare within reach of both lanes.
+
+Figures so far
+~~~~~~~~~~~~~~
+
+From the runs of the run record Retransmit mark ECO, on the patched sources
+and on the ECO's placement in ``build/retransmit_mark``. Timing rests on the
+register files' typical-only view and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Target
+     - 1.1 so far
+   * - Bench on the patched RTL (``signoff run ... --only lock,design,bench``)
+     - every run passes
+     - 16 of 16 items; the new cases fail on 1.0's RTL
+   * - Ack and release rate, latency
+     - >= 805.66 M/s, <= 16 cycles
+     - 805.67 M/s, 805.67 M/s, 16 cycles
+   * - Coverage
+     - 90% of lines and branches
+     - 99.802% and 99.245%
+   * - Mutants
+     - 85% (26 of 30), and 70% (14 of 20) in control logic
+     - 27 of 30, 20 of 20
+   * - Cells of the ECO
+     - 
+     - 76 added (74 LVT gates, 2 scan flip-flops), no start cell moved or resized
+   * - Routing of the ECO
+     - 0 violations on routed nets
+     - south half clean (20,233 MB); north half 0 in the router's report, refused for 18 held nets changed beyond its window
+   * - Setup WNS / hold WNS at ``func``, extracted, result before the gates' renaming
+     - >= 0 / >= 0 with 5 ps in the block
+     - +13.1 ps / +9.6 ps (R18: +13.2 / +10.2); new paths 556 ps or more of setup slack
+
+Still open
+~~~~~~~~~~
+
+* The north half's scratch route (see Figures so far), so the ECO has no
+  routed database of its final patch yet.
+* The whole sign-off run of ``signoff/tre_engine_retransmit_mark.toml`` with
+  ``--record``, at a job count chosen from the heavy checks' measured peaks
+  so that it fits the machine's 47 GB; the last whole run of an ECO's
+  configuration at eight jobs was stopped by the kernel.
+* The hand-off views from the ECO's database and their check, with the Vt
+  report over the ECO's netlist (``make mark-views``, ``make
+  mark-check-views``), and the own checks on it (``make mark-own-checks``).
+* The clean-checkout ``make signoff`` of the 1.1 commit, ``signoff run ...
+  --release`` of the ECO's configuration, and the tag.
+* The goals of the ECO's configuration (its expected cell and net counts) are
+  not set yet; they wait for the frozen check's figures on the routed result.
+* With the bench's inputs, an entry that is not valid never carries a mark
+  into grant stage 5 or 6, so a copy of the 1.1 RTL without the stage valid
+  bits on the marks passes every run.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``tre_engine`` is the block that these documents describe: the
 congestion-reactive flow scheduler with two ack lanes, NewReno and RTT state
@@ -8,7 +107,7 @@ flat on ASAP7 with LVT and RVT cells only at 805.66 MHz, with ten
 ``fakeregfile_128x64`` register files.
 
 The commit
-----------
+~~~~~~~~~~
 
 The tag ``v1.0`` is on the commit that adds this document. Its RTL, bench,
 reference model, constraints, flow scripts, sign-off configuration and
@@ -18,7 +117,7 @@ the commits between fe93a65 and the tag change only the documents under
 patch in ``eco/``, none of which any stage of ``make signoff`` reads.
 
 What 1.0 contains
------------------
+~~~~~~~~~~~~~~~~~
 
 The repository holds what builds the block from the kit and the installed
 tools:
@@ -44,7 +143,7 @@ extraction corner, the mode SDCs and the Vt report (tre_engine integration
 notes, section Hand-off views).
 
 How it was built and signed off
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release build is run R18 (run record R18: the release build of 1.0). A
 clean checkout of commit fe93a65, with ``build/`` an empty folder, ran one
@@ -76,7 +175,7 @@ With every check passed, ``signoff run signoff/tre_engine.toml --release
 minutes, and the same figures.
 
 Figures
--------
+~~~~~~~
 
 From R18's sign-off run (``build/signoff/tre_engine/report.json``), at
 commit fe93a65. Figures that include the register files rest on their
@@ -139,7 +238,7 @@ typical-only timing view and are estimates.
      - 27 of 30, 19 of 20
 
 Known weaknesses and open items
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/pending`` is empty: no sign-off check is open. These are the known
 weaknesses and the work not done, each with its figure and its run.
@@ -180,6 +279,10 @@ weaknesses and the work not done, each with its figure and its run.
   only in what the interface leaves open (run record Mutant survivors).
 * Every figure that includes the register files rests on their typical-only
   timing view and is an estimate: timing at SS and FF, power and drop.
+* Found after release (design review row B6, rated high): a retransmit mark
+  made by the ack accepted at edge k is lost when its waiting grant is popped
+  at edge k + 4 or k + 5, and the flow then stalls until it is closed.
+  Release 1.1 fixes it as an ECO on this release's final database.
 * The functional limits of the design, such as the missing retransmit timer
   and the eight-segment limit per ack, are listed in the tre_engine
   specification.

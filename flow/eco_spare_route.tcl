@@ -249,8 +249,9 @@ dict for {name net} $routed {
 }
 if {[llength $unrouted]} { fail "touched nets left unrouted: [join $unrouted {, }]" }
 
-# A held net that the router changed must stay inside the window, where every net beside it is held;
-# outside it the router did not see the nets left out
+# A held net that the router changed keeps the wiring that it had outside the window, and every new
+# shape of it must lie inside the window, where every net beside it is held; outside it the router did
+# not see the nets left out
 set changed 0
 set leaked {}
 foreach name $near_nets {
@@ -259,7 +260,10 @@ foreach name $near_nets {
   set now [wire_shapes $net]
   if {$now eq [dict get $signature $name]} continue
   incr changed
+  set before {}
+  foreach box [dict get $signature $name] { dict set before $box 1 }
   foreach box $now {
+    if {[dict exists $before $box]} continue
     lassign $box x1 y1 x2 y2
     set inside 1
     for {set i [expr {$x1 / $spare_near_cell}]} {$i <= $x2 / $spare_near_cell} {incr i} {

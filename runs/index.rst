@@ -267,3 +267,13 @@ compares later runs with it.
      - not run
      - R16's, R17's and R18's databases
      - views-check
+   * - retransmit mark ECO
+     - 6511049 to this record's commit (release 1.1's B6 ECO on R18's final database)
+     - 76 cells placed; south half routed clean; north half refused for held nets changed beyond its window; bench of the patched sources passes
+     - +13.1 (extracted, result before the gates' renaming)
+     - 0.0
+     - +9.6
+     - not run (incremental global route only)
+     - 0 in the router's reports; DRC check failed on 8 shorts with unseen nets in the earlier result
+     - 76 cells added to R18's
+     - retransmit-mark-eco
