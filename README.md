@@ -55,9 +55,12 @@ Open:
   an all-layer ECO of 76 new cells on R18's final database (`make mark`,
   `signoff/tre_engine_retransmit_mark.toml`). The patched RTL and bench pass
   the bench, coverage and mutants, and the bench's new cases fail on 1.0.
-  The ECO's whole sign-off run with `--record`, its views and the
-  clean-checkout `make signoff` that would release it have not run yet (run
-  record Retransmit mark ECO).
+  The ECO has no routed result of its final patch yet: the south half of
+  the die routes clean, but the north half's scratch route changes 18 held
+  nets beyond its window, which the route script refuses. Its whole sign-off
+  run with `--record`, its views and the clean-checkout `make signoff` that
+  would release it have not run (run record Retransmit mark ECO,
+  `signoff/pending`).
 - The models' clock to output lies up to 7.7 ps above the block's own at SS,
   within the check's 10 ps, for a reason not found (run record Views check).
 - Mutants 3, 12, 21 and 109 survive R18's sign-off, and 98 an earlier draw.
