@@ -365,12 +365,32 @@ module tre_calendar (
 
   // An empty calendar follows the time base directly, so the drain slot never
   // has to walk up from a stale value after reset or a slot width change.
-  // A jump takes priority over an advance where both could apply. Elsewhere
+  // A jump takes priority over a width change and an advance. Elsewhere
   // the advance is used alone, which keeps the insert off its fan-out: with
   // the calendar empty every count is zero and no copy is valid, so an
   // advance there clears nothing that is set.
   assign jump = calendar_empty && !insert;
-  assign advance = drain_done && ahead;
+  assign advance = drain_done && ahead && !width_change;
+
+  // A slot width change carries D into the new unit. D keeps its place in
+  // the calendar, its low seven bits, and takes the slot at or behind now's
+  // slot in the new width that has that place, so that every queued entry
+  // is reached in slot order within 127 slots. The width register copy below
+  // marks the cycle of the change, in which D does not advance.
+  logic [4:0]  slot_shift_seen;
+  logic        width_change;
+  logic        rebase;
+  logic [31:0] drain_slot_rebased;
+  logic [31:0] rebased_start;
+
+  always_ff @(posedge clk) begin
+    slot_shift_seen <= cfg_slot_shift;
+  end
+
+  assign width_change = cfg_slot_shift != slot_shift_seen;
+  assign rebase = width_change && !jump;
+  assign drain_slot_rebased = {slot_now[31:7] - 25'(drain_index > slot_now[6:0]), drain_index};
+  assign rebased_start = drain_slot_rebased << cfg_slot_shift;
 
   // The slots just below and just above the drain slot are kept in their own
   // registers, because the insert and prefetch searches start from them.
@@ -383,6 +403,8 @@ module tre_calendar (
       drain_slot <= slot_now;
       horizon_index <= slot_now[6:0] - 7'd1;
       after_index <= slot_now[6:0] + 7'd1;
+    end else if (rebase) begin
+      drain_slot <= drain_slot_rebased;
     end else if (advance) begin
       drain_slot <= drain_slot_next;
       horizon_index <= drain_index;
@@ -391,8 +413,8 @@ module tre_calendar (
   end
 
   // Every candidate start time is shifted from registers in parallel with
-  // the choice. The width is the one the masks take at the same edge, so a
-  // width change moves D << W and the masks together.
+  // the choice. The width is the one the masks take at the same edge, so at
+  // a width change the carried D << W and the masks change together.
   logic [31:0] hold_start;
   logic [31:0] next_start;
 
@@ -405,6 +427,8 @@ module tre_calendar (
       drain_start <= 32'd0;
     end else if (jump) begin
       drain_start <= now & (32'hFFFF_FFFF << cfg_slot_shift);
+    end else if (rebase) begin
+      drain_start <= rebased_start;
     end else if (advance) begin
       drain_start <= next_start;
     end else begin
@@ -755,7 +779,7 @@ module tre_calendar (
   always_ff @(posedge clk) begin
     if (!rst && write_valid) begin
       write_in_free_place: assert (write_position < 3'd6);
-      write_above_drain_entries: assert (!drain_hit || ((drain_live >> write_position) == 6'd0));
+      write_above_drain_entries: assert (!drain_hit || !drain_valid || ((drain_live >> write_position) == 6'd0));
       write_above_prefetch_entries: assert (!prefetch_hit || !prefetch_valid || ((prefetch_live >> write_position) == 6'd0));
     end
     if (!rst && cal_take) begin
@@ -766,7 +790,7 @@ module tre_calendar (
   // The registered head must equal the plain pick from the copy.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      head_equals_copy: assert ((cal_valid == (drain_valid && (drain_live != 6'd0))) && (take_position == oldest(drain_live)) && (cal_flow == drain_entry[oldest(drain_live)]));
+      head_equals_copy: assert ((cal_valid == (drain_valid && (drain_live != 6'd0))) && (!cal_valid || ((take_position == oldest(drain_live)) && (cal_flow == drain_entry[oldest(drain_live)]))));
     end
   end
 

@@ -62,7 +62,12 @@ module tre_engine
     .sync_rst_n  (ring_side_rst_n)
   );
 
-  tre_reset_sync core_reset_in_ring (
+  // The ring node samples its view of the core reset as data in flip-flops
+  // that the core reset does not clear, so that view asserts and releases at
+  // ring_clk edges only.
+  tre_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) core_reset_in_ring (
     .clk         (ring_clk),
     .async_rst_n (rst_n),
     .sync_rst_n  (core_seen_in_ring_n)

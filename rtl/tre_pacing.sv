@@ -234,6 +234,7 @@ module tre_pacing
     logic [12:0] slot_ahead;
     logic [11:0] base_slot_next;
     logic        from_now;
+    logic        entry_from_now;
     logic        slot_from_now;
     logic [31:0] open_next;
     logic [15:0] open_slot;
@@ -246,7 +247,10 @@ module tre_pacing
     from_now = too_old || time_ahead[31];
     base_slot = pick12(base_phase == PHASE_OPEN, base_shifted[11:0], base_time[11:0]);
     slot_ahead = {1'b0, base_slot} - {1'b0, now_slot[11:0]};
-    slot_from_now = too_old || slot_ahead[11];
+    // On entry from OPEN the stored next send is a time, so the OPEN rule's
+    // test applies to it as well: one behind now starts from now's slot.
+    entry_from_now = (base_phase == PHASE_OPEN) && time_ahead[31];
+    slot_from_now = too_old || slot_ahead[11] || entry_from_now;
     base_slot_next = add_with_carry(base_slot, interval_shifted, interval_rest);
 
     // open: times in ticks
@@ -258,7 +262,7 @@ module tre_pacing
     // The slot is now_slot plus slot_ahead: its low bits are base_slot,
     // and its high bits take one more when the subtract borrowed.
     held_slot_next = pick12(slot_from_now, now_slot_next, base_slot_next);
-    held_slot_next = pick12(paced, held_slot_next, base_slot);
+    held_slot_next = pick12(paced, held_slot_next, pick12(entry_from_now || too_old && (base_phase == PHASE_OPEN), now_slot[11:0], base_slot));
     held_slot_ahead = {slot_ahead[12] ? now_slot_high_next : now_slot[15:12], base_slot};
     held_slot = pick16(slot_from_now, now_slot, held_slot_ahead);
 

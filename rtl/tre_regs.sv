@@ -71,7 +71,6 @@ module tre_regs
   assign counter_lane = access_index[3];
   assign counter_offset = access_index[2:0];
   assign lane_counter_index = (access_index[7:4] == REG_LANE_COUNTERS[7:4])
-                           && (32'(counter_lane) < LANES)
                            && (counter_offset < 3'(LANE_COUNTER_COUNT));
 
   always_comb begin
