@@ -16,7 +16,7 @@ TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: signoff-mark-function mark-sources mark-synth mark-place mark-route mark mark-views mark-check-views mark-own-checks all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run eco-spare test-eco-spare test-eco-cells final gds views check-views power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run eco-spare test-eco-spare test-eco-cells final gds views check-views power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
 
 all: gds
 
@@ -134,98 +134,6 @@ test-eco-spare:
 	done; \
 	exit $$status
 
-# Release 1.1: the retransmit mark ECO (design review B6) on the final database. The RTL and bench
-# changes are patches applied to copies, so rtl/ and tb/ stay those of release 1.0.
-MARK := build/retransmit_mark
-MARK_RTL := $(patsubst rtl/%,$(MARK)/rtl/%,$(RTL))
-mark-sources:
-	rm -rf $(MARK)/rtl $(MARK)/tb
-	mkdir -p $(MARK)
-	cp -r rtl tb $(MARK)/
-	patch -p1 -d $(MARK) < eco/retransmit_mark.rtl.patch
-	patch -p1 -d $(MARK) < eco/retransmit_mark.tb.patch
-	sed 's#"rtl/#"$(MARK)/rtl/#; s#"tb/#"$(MARK)/tb/#' design.json > $(MARK)/design.json
-
-# The patched RTL synthesized as the frozen RTL is, for equiv and the gate-level bench
-mark-synth: mark-sources tech
-	$(STAGE) mark_synth --log $(MARK)/synth.log --env TRE_RTL --env TRE_SYNTH_OUT \
-	  --inputs $(MARK_RTL) $(FUNC_SDC) flow/synth.mk flow/synth.sh flow/synth_names.tcl flow/vt_report.py $(TECH) \
-	  --outputs $(MARK)/synth.v -- env TRE_RTL="$(MARK_RTL)" TRE_SYNTH_OUT=$(MARK) flow/synth.sh
-
-# The ECO itself, in three stages kept by content: new cells placed and globally routed on the final
-# database, the touched nets' detailed route in a scratch window and its splice, then the result read
-# back, timed on extracted parasitics, checked by the router's DRC check and streamed
-MARK_START := $(BUILD)/final.odb
-MARK_ENV := TRE_SPARE_PATCH=eco/retransmit_mark.eco TRE_SPARE_START=$(MARK_START) TRE_SPARE_OUT=$(MARK)
-mark-place: gds
-	mkdir -p $(MARK)
-	$(STAGE) mark_place --log $(MARK)/eco_cells.log \
-	  --inputs flow/eco_cells.tcl eco/retransmit_mark.eco $(BACKEND) $(MARK_START) $(FLOW_SDC) \
-	  --outputs $(MARK)/eco_spare_patched.def $(MARK)/eco_spare_touched.txt $(MARK)/eco_spare_touched.guide \
-	  -- env $(MARK_ENV) $(OPENROAD) -threads 4 flow/eco_cells.tcl
-
-# The touched nets of the two lanes route in two scratch windows, the south half first and the north half
-# on its result: one window round both held about 45,000 nets and grew past 27 GB a tenth into its
-# first pass (run record Retransmit mark ECO)
-mark-route: mark-place
-	$(STAGE) mark_route --log $(MARK)/eco_spare_route.log \
-	  --inputs flow/eco_scratch_route.sh flow/eco_spare_route.tcl flow/eco_spare_splice.py flow/eco_route_parts.py \
-	    $(BACKEND) $(MARK)/eco_spare_patched.def $(MARK)/eco_spare_touched.txt $(MARK)/eco_spare_touched.guide \
-	  --outputs $(MARK)/eco_spare.def $(MARK)/eco_spare_rerouted.txt \
-	  -- env PYTHON_EXE=$(PYTHON_EXE) flow/eco_scratch_route.sh $(MARK)
-
-mark: mark-route
-	$(STAGE) mark_finish --log $(MARK)/eco_spare_finish.log \
-	  --inputs flow/eco_spare_finish.tcl flow/eco_spare_drc.tcl flow/gds.sh $(BACKEND) $(MARK)/eco_spare.def $(FLOW_SDC) \
-	  --outputs $(MARK)/eco_spare.odb $(MARK)/eco_spare.v $(MARK)/eco_spare.gds \
-	  -- bash -c 'set -e; env $(MARK_ENV) TRE_SPARE_TIMING=start $(OPENROAD) -threads 4 flow/eco_spare_finish.tcl; \
-	    env $(MARK_ENV) $(OPENROAD) -threads 4 flow/eco_spare_finish.tcl; \
-	    env $(MARK_ENV) $(OPENROAD) -threads 4 flow/eco_spare_drc.tcl; \
-	    env TRE_GDS_DEF=$(MARK)/eco_spare.def TRE_GDS_OUT=$(MARK)/eco_spare.gds flow/gds.sh'
-
-# Hand-off views and own checks of the retransmit mark ECO, from its database in $(MARK). The spare
-# list stays the main flow's, and the Vt report takes the main flow's stages with the ECO's netlists.
-MARK_VIEWS = $(MARK)/views
-MARK_VIEWS_WORK = $(MARK)/views_work
-MARK_VIEWS_ENV = TRE_BUILD=$(MARK) TRE_VIEWS_SOURCE=eco_spare TRE_VIEWS=$(MARK_VIEWS) TRE_VIEWS_WORK=$(MARK_VIEWS_WORK)
-MARK_NETLISTS = $(patsubst %,$(BUILD)/%.v,$(VIEWS_STAGES)) $(MARK)/synth.v $(MARK)/eco_spare.v
-
-mark-views: mark mark-synth
-	rm -rf $(MARK_VIEWS) $(MARK_VIEWS_WORK)
-	mkdir -p $(MARK_VIEWS) $(MARK_VIEWS_WORK)
-	env $(MARK_VIEWS_ENV) $(OPENROAD) -threads 4 flow/views.tcl 2>&1 | tee $(MARK_VIEWS_WORK)/views.log
-	python3 flow/check_views.py --build $(MARK) --def $(MARK)/eco_spare.def --models
-	cp $(MARK)/eco_spare.gds $(MARK_VIEWS)/tre_engine.gds
-	$(PYTHON_EXE) flow/gds_cells.py $(MARK_VIEWS)/tre_engine.gds --report $(MARK_VIEWS)/tre_engine_gds_cells.txt
-	for mode in func shift; do \
-	  python3 flow/model_sdc.py constraints/tre_engine.$$mode.sdc --out $(MARK_VIEWS_WORK)/model.$$mode.sdc \
-	    --drivers $(MARK_VIEWS_WORK)/model.$$mode.drivers.sdc || exit 1; \
-	done
-	for model in $(VIEWS_MODELS); do \
-	  env $(MARK_VIEWS_ENV) TRE_VIEWS_MODE=$${model%:*} TRE_VIEWS_CORNER=$${model#*:} \
-	    $(OPENROAD) -threads 4 flow/timing_model.tcl 2>&1 | tee $(MARK_VIEWS_WORK)/model.$${model/:/.}.log || exit 1; \
-	done
-	cp $(SDC) $(MARK_VIEWS)/
-	python3 flow/vt_report.py $(MARK_NETLISTS) $(addprefix --lef ,$(CELL_LEFS)) | tee $(MARK_VIEWS)/tre_engine_vt.txt
-	ls -l $(MARK_VIEWS)
-
-mark-check-views:
-	for model in $(VIEWS_MODELS); do \
-	  mode=$${model%:*}; corner=$${model#*:}; \
-	  env $(MARK_VIEWS_ENV) TRE_VIEWS_MODE=$$mode TRE_VIEWS_CORNER=$$corner \
-	    TRE_VIEWS_REPORT=$(MARK_VIEWS_WORK)/block.$$mode.$$corner.txt \
-	    $(OPENROAD) -threads 4 flow/check_views.tcl 2>&1 | tee $(MARK_VIEWS_WORK)/block.$$mode.$$corner.log || exit 1; \
-	  env $(MARK_VIEWS_ENV) TRE_VIEWS_MODE=$$mode TRE_VIEWS_CORNER=$$corner \
-	    TRE_VIEWS_REPORT=$(MARK_VIEWS_WORK)/chip.$$mode.$$corner.txt \
-	    $(OPENROAD) -threads 4 flow/check_views_chip.tcl 2>&1 | tee $(MARK_VIEWS_WORK)/chip.$$mode.$$corner.log || exit 1; \
-	done
-	python3 flow/check_views.py --build $(MARK) --def $(MARK)/eco_spare.def | tee $(MARK_VIEWS_WORK)/check_views.txt
-
-# The reset check simulates the ECO's patched RTL, and the clock check reads its extracted parasitics
-mark-own-checks: mark mark-synth
-	python3 flow/own_checks.py --build $(MARK) --final eco_spare --spef $(MARK)/eco_spare_routed.spef \
-	  --rtl $(MARK)/rtl --netlists $(MARK_NETLISTS)
-
 # Patches that the all-layer ECO must refuse before it changes anything, each with the line it must print
 test-eco-cells:
 	status=0; \
@@ -319,17 +227,11 @@ ir: place
 	    --png $(BUILD)/ir/$$net.png || exit 1; \
 	done
 
-# Whole sign-off from a clean checkout: release 1.0's stages to GDS, the project's own checks and the
-# command on its final database, then release 1.1's ECO on that database, the own checks on the ECO's
-# result and the command on it. MARK_JOBS keeps the ECO's run within the machine's memory (run record
-# Retransmit mark ECO).
-MARK_JOBS ?= 4
+# Whole sign-off from a clean checkout: every stage to GDS, the project's own checks and the command
 signoff: gds power-sources
 	status=0; \
 	python3 flow/own_checks.py || status=1; \
 	signoff run signoff/tre_engine.toml -j 8 --out build/signoff/tre_engine || status=1; \
-	$(MAKE) mark mark-synth mark-own-checks || status=1; \
-	signoff run signoff/tre_engine_retransmit_mark.toml -j $(MARK_JOBS) --out build/signoff/retransmit_mark || status=1; \
 	exit $$status
 
 place-report: place
@@ -364,9 +266,5 @@ model-check:
 signoff-function:
 	signoff run signoff/tre_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
-# Release 1.1's sources: the patched RTL and bench, its design file and the bench's runs on it
-signoff-mark-function: mark-sources
-	signoff run signoff/tre_engine_retransmit_mark.toml --only lock,design,bench -j 8 --out build/signoff/mark_function
-
 # Continuous integration, the README's test command
-ci: model-check signoff-function signoff-mark-function flow-ci
+ci: model-check signoff-function flow-ci

@@ -71,8 +71,10 @@ set_input_delay {*}$ring_arrival -min 0 [get_ports {ring_in_valid ring_in_data[*
 set_output_delay {*}$ring_arrival -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# Both resets are asserted asynchronously and released through two-flop synchronizers, so their inputs
-# are bounded to one core period and have no hold check.
+# Both resets reach two-flop synchronizers, so their inputs are bounded to one core period and have
+# no hold check. The ring node's view of the core reset samples rst_n at a D pin, which the input
+# delay gives a clock for the unconstrained-endpoint check; the maximum delay sets its bound.
+set_input_delay 0 -clock ring_clk [get_ports rst_n]
 set_max_delay 1241.2 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

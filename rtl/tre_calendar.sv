@@ -363,15 +363,6 @@ module tre_calendar (
     end
   end
 
-  // An empty calendar follows the time base directly, so the drain slot never
-  // has to walk up from a stale value after reset or a slot width change.
-  // A jump takes priority over a width change and an advance. Elsewhere
-  // the advance is used alone, which keeps the insert off its fan-out: with
-  // the calendar empty every count is zero and no copy is valid, so an
-  // advance there clears nothing that is set.
-  assign jump = calendar_empty && !insert;
-  assign advance = drain_done && ahead && !width_change;
-
   // A slot width change carries D into the new unit. D keeps its place in
   // the calendar, its low seven bits, and takes the slot at or behind now's
   // slot in the new width that has that place, so that every queued entry
@@ -391,6 +382,15 @@ module tre_calendar (
   assign rebase = width_change && !jump;
   assign drain_slot_rebased = {slot_now[31:7] - 25'(drain_index > slot_now[6:0]), drain_index};
   assign rebased_start = drain_slot_rebased << cfg_slot_shift;
+
+  // An empty calendar follows the time base directly, so the drain slot never
+  // has to walk up from a stale value after reset or a slot width change.
+  // A jump takes priority over a width change and an advance. Elsewhere
+  // the advance is used alone, which keeps the insert off its fan-out: with
+  // the calendar empty every count is zero and no copy is valid, so an
+  // advance there clears nothing that is set.
+  assign jump = calendar_empty && !insert;
+  assign advance = drain_done && ahead && !width_change;
 
   // The slots just below and just above the drain slot are kept in their own
   // registers, because the insert and prefetch searches start from them.

@@ -242,6 +242,9 @@ module tre_tb;
     int ns_edge;
     bit regrant;
     int regrant_edge;
+    // the design's regrant flag, set since flag_since and not yet taken or cleared
+    bit flag_held;
+    int flag_since;
     int spare;
     logic [19:0] una;
     logic [19:0] cwnd;
@@ -752,7 +755,11 @@ module tre_tb;
       flows[f].fresh = 1'b0;
     end
     flows[f].una = a;
-    flows[f].regrant = 1'b0;
+    // The lookup clears the flag at edge k + 1, and a pop at that edge wins.
+    if (!(flows[f].flag_held && flows[f].regrant_edge == k + 1)) begin
+      flows[f].regrant = 1'b0;
+      flows[f].flag_held = 1'b0;
+    end
 
     pend = flows[f].pending ? flows[f].gsize * cfg_mss : 0;
     rel = flows[f].send_end - 20'(pend);
@@ -874,6 +881,7 @@ module tre_tb;
 
   function automatic void regrant_pass(int f, int q_lo, int q_hi);
     flows[f].regrant = 1'b0;
+    flows[f].flag_held = 1'b0;
     if (!pass_would_grant(f)) begin
       return;
     end
@@ -1009,6 +1017,10 @@ module tre_tb;
     flows[f].pending = 1'b0;
     flows[f].gsize = 0;
     flows[f].retx = 1'b0;
+    if (!flows[f].flag_held) begin
+      flows[f].flag_since = obs.pop;
+    end
+    flows[f].flag_held = 1'b1;
     flows[f].regrant = 1'b1;
     flows[f].regrant_edge = obs.pop;
   endfunction
@@ -1038,6 +1050,7 @@ module tre_tb;
     flows[f].retx = 1'b0;
     flows[f].stale = 1'b0;
     flows[f].regrant = 1'b0;
+    flows[f].flag_held = 1'b0;
     flows[f].spare = 0;
     flows[f].open_edge = o;
     flows[f].exp_valid = 1'b1;
@@ -1079,6 +1092,7 @@ module tre_tb;
     flows[f].pending = 1'b0;
     flows[f].fresh = 1'b0;
     flows[f].regrant = 1'b0;
+    flows[f].flag_held = 1'b0;
     flows[f].retx = 1'b0;
     flows[f].close_edge = c;
   endfunction
@@ -1168,6 +1182,12 @@ module tre_tb;
         if (flows[f].regrant && pass_would_grant(f)) begin
           q_lo = first_idle_edge(lane, flows[f].regrant_edge + 1, obs.pop - 12);
           q_hi = obs.pop - 12;
+          // A flag already set when this release was popped lets an earlier
+          // pass grant, since a pass sees the pops up to its edge + 3.
+          if (q_lo < 0 && flows[f].flag_since < flows[f].regrant_edge) begin
+            q_lo = first_idle_edge(lane, (flows[f].flag_since + 1 > flows[f].regrant_edge - 3) ?
+                                   flows[f].flag_since + 1 : flows[f].regrant_edge - 3, obs.pop - 12);
+          end
           if (q_lo < 0) begin
             fail($sformatf("flow %0d: release at edge %0d has no idle edge for its regrant pass", f, obs.capture));
             q_lo = q_hi;
@@ -4184,13 +4204,14 @@ module tre_tb;
     repeat (12) @(posedge ring_clk);
     // what came back for the access
     answered = 1'b0;
-    // A response already passing the ring domain's reset synchronizer
-    // (up to 3 ring cycles) may still carry status 0.
+    // The ring node sees the core reset two ring edges late, so a response
+    // that it builds before then still carries status 0 and leaves within
+    // five ring cycles.
     foreach (ring_rx[i]) begin
       if (ring_rx[i][47:46] == 2'd3) begin
         answered = 1'b1;
         status = ring_rx[i][45:44];
-        if (core && outstanding && status != 2'd3 && !(status == 2'd0 && ring_rx_cycle[i] <= reset_cycle + 3)) begin
+        if (core && outstanding && status != 2'd3 && !(status == 2'd0 && ring_rx_cycle[i] <= reset_cycle + 5)) begin
           fail($sformatf("core reset %0d ring cycles into an access: response status %0d in ring cycle %0d, reset at %0d",
                          delay, status, ring_rx_cycle[i], reset_cycle));
         end
