@@ -2434,6 +2434,7 @@ module tre_tb;
     avoidance_sweep();
     check_counters(1'b1);
     mark_cases();
+    entry_cases();
   endtask
 
   // Retransmit mark against the pop of the waiting grant. A mark made by the
@@ -2886,6 +2887,149 @@ module tre_tb;
       held_mark_case(lane, 3, 1'b1, 3, backlog[1 - lane]);
     end
     close_mark_flows();
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // Entry to CWR or RECOVERY from OPEN with a stored next send far behind
+  // now. A due first ack sets ns to its own now, and 3000 idle cycles at one
+  // slot per cycle leave ns 2049 to 4095 slots behind, where its low 12 slot
+  // bits would read as a slot ahead of now. The entering grant starts from
+  // now's slot, so it is due at once, popped at k + 12 and captured at
+  // k + 16 with the slot time of D_(k+11), and no horizon clamp is counted.
+  // The third kind enters with a retransmit-only grant, and the duplicate
+  // at k + 20 makes the phase's first paced grant from the entry slot.
+  localparam int ENTRY_ECN = 0;
+  localparam int ENTRY_DUPLICATES = 1;
+  localparam int ENTRY_NO_GRANT = 2;
+
+  function automatic void check_entry_release(string name, int f, int grant_edge, int segments, bit retx);
+    release_t r;
+    logic [31:0] slot_time;
+    if (!find_release(f, grant_edge, r)) begin
+      fail($sformatf("%s: flow %03h has no release of its grant of edge %0d", name, f, grant_edge));
+      return;
+    end
+    slot_time = tb_at(grant_edge + 9) & (32'hFFFF_FFFF << cfg_slot_shift);
+    if (r.capture != grant_edge + 16 || r.segments != segments || r.retx != retx || r.slot_time != slot_time) begin
+      fail($sformatf("%s: flow %03h grant of edge k = %0d captured at k + %0d, %0d segments, retransmit %0d, slot time %08h; expected k + 16, %0d, %0d, %08h",
+                     name, f, grant_edge, r.capture - grant_edge, r.segments, r.retx, r.slot_time, segments, retx,
+                     slot_time));
+    end
+  endfunction
+
+  task automatic entry_case(int f, int kind, int k0);
+    int k;
+    int last_paced;
+    int lag;
+    bit near;
+    logic [31:0] now_k;
+    release_t r;
+    string name;
+    logic [19:0] seq;
+    name = (kind == ENTRY_ECN) ? "entry to CWR" : (kind == ENTRY_DUPLICATES) ? "entry to RECOVERY" :
+           "entry to RECOVERY without a paced grant";
+    seq = 20'h01000;
+    k = k0 + 3000;
+    last_paced = k0;
+    script_ack(k0, f, seq, 1'b0, 1'b0, 3000);
+    if (kind == ENTRY_NO_GRANT) begin
+      // two more acks at the same sequence take cwnd to five segments, all sent
+      script_ack(k0 + 30, f, seq, 1'b0, 1'b0, 3000);
+      script_ack(k0 + 60, f, seq, 1'b0, 1'b0, 3000);
+      last_paced = k0 + 60;
+    end
+    cycles_to(k - 8);
+
+    // setup: first grants released, window full where needed, ns behind now
+    if (!find_release(f, k0, r) || r.segments != 3) begin
+      fail($sformatf("bench: %s: flow %03h first grant of three segments not released", name, f));
+    end
+    if (kind == ENTRY_NO_GRANT && (!find_release(f, k0 + 60, r) || r.segments != 1)) begin
+      fail($sformatf("bench: %s: flow %03h third grant of one segment not released", name, f));
+    end
+    now_k = tb_at(edge_index) + 32'((k - 2 - edge_index) * tb_step);
+    lag = int'((slot_of(now_k) - slot_of(flows[f].ns)) & 32'hFFF);
+    if (flows[f].phase != PH_OPEN || flows[f].stale || !flow_settled(f) || flows[f].ns_edge != last_paced ||
+        age_of(flows[f].ns_edge, edge_index, near) != 0 || !time_behind(flows[f].ns, now_k) || lag <= 2048) begin
+      fail($sformatf("bench: %s: flow %03h next send %08h is not a valid one %0d slots behind now %08h", name, f,
+                     flows[f].ns, lag, now_k));
+    end
+    if (kind != ENTRY_ECN && 20'(released_end(f) - flows[f].una) != flows[f].cwnd) begin
+      fail($sformatf("bench: %s: flow %03h window not full", name, f));
+    end
+
+    if (kind == ENTRY_ECN) begin
+      script_ack(k, f, seq + 20'(3 * cfg_mss), 1'b0, 1'b1, 3000);
+    end else begin
+      for (int i = 2; i >= 0; i--) begin
+        script_ack(k - i, f, seq, 1'b1, 1'b0, 0);
+      end
+      if (kind == ENTRY_NO_GRANT) begin
+        script_ack(k + 20, f, seq, 1'b1, 1'b0, 0);
+      end
+    end
+    cycles_to(k + 60);
+    wait_flow(f, 400);
+
+    if (kind == ENTRY_ECN) begin
+      if (flows[f].phase != PH_CWR || flows[f].cwnd != 20'(2 * cfg_mss)) begin
+        fail($sformatf("bench: %s: flow %03h phase %0d cwnd %0d", name, f, flows[f].phase, flows[f].cwnd));
+      end
+      check_entry_release(name, f, k, 2, 1'b0);
+    end else if (kind == ENTRY_DUPLICATES) begin
+      if (flows[f].phase != PH_RECOVERY || flows[f].cwnd != 20'(5 * cfg_mss)) begin
+        fail($sformatf("bench: %s: flow %03h phase %0d cwnd %0d", name, f, flows[f].phase, flows[f].cwnd));
+      end
+      check_entry_release(name, f, k, 2, 1'b1);
+    end else begin
+      if (flows[f].phase != PH_RECOVERY) begin
+        fail($sformatf("bench: %s: flow %03h phase %0d", name, f, flows[f].phase));
+      end
+      check_entry_release(name, f, k, 0, 1'b1);
+      check_entry_release({name, ", next grant"}, f, k + 20, 1, 1'b0);
+    end
+  endtask
+
+  task automatic entry_cases();
+    int kinds [3] = '{ENTRY_ECN, ENTRY_DUPLICATES, ENTRY_NO_GRANT};
+    int start;
+    watchdog_ns = watchdog_ns + 10000.0;
+    start_up();
+    drain_lag_slots = 0;
+    tb_step = 256;
+    tb_step_max = 256;
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    ring_write(8'h02, 32'(2 * cfg_mss));
+    for (int i = 0; i < 3; i++) begin
+      send_command(8'h21 + i, 1);
+      send_command(9'h121 + i, 1);
+    end
+    wait_commands();
+    for (int i = 0; i < 3; i++) begin
+      wait_flow(8'h21 + i, 500);
+      wait_flow(9'h121 + i, 500);
+    end
+
+    // one case every 100 edges, the lanes taking turns
+    start = edge_index + 8;
+    fork
+      entry_case(9'h021, ENTRY_ECN, start);
+      entry_case(9'h121, ENTRY_ECN, start + 100);
+      entry_case(9'h022, ENTRY_DUPLICATES, start + 200);
+      entry_case(9'h122, ENTRY_DUPLICATES, start + 300);
+      entry_case(9'h023, ENTRY_NO_GRANT, start + 400);
+      entry_case(9'h123, ENTRY_NO_GRANT, start + 500);
+    join
+    tb_step = 16;
+    expect_register(8'h13, 0, 0, "lane 0 horizon clamps after the entry cases");
+    expect_register(8'h1B, 0, 0, "lane 1 horizon clamps after the entry cases");
+    for (int i = 0; i < 3; i++) begin
+      send_command(8'h21 + i, 2);
+      send_command(9'h121 + i, 2);
+    end
+    wait_commands();
     drain(4000);
     check_counters(1'b1);
   endtask
