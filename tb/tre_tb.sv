@@ -3624,6 +3624,182 @@ module tre_tb;
     drain_insert_cases();
     backward_spill_cases();
     check_counters(1'b1);
+    width_change_case(32'h0FF0_0000, 10);
+  endtask
+
+  // A slot width change with grants queued. Each of six flows gets a first
+  // ack whose due grant leaves four segments of spare room, so its regrant
+  // pass puts a 4-segment grant in the calendar a few tens of slots ahead.
+  // slot_shift is then written over the ring, and the time base moves one
+  // new slot per cycle. D keeps its place in the calendar and takes the slot
+  // at or behind slot(now) in the new width with that place, so the entries
+  // leave in slot order within 127 slots, each with slot_time (D + d) << W
+  // for its distance d from D. The write's edge w is not seen at the ports,
+  // so one w within the ring access must explain every slot time. Opens
+  // after the drain show that D follows the lane's time again.
+  task automatic width_change_case(logic [31:0] start_time, int new_shift);
+    int width_flows [6] = '{9'h040, 9'h141, 9'h042, 9'h143, 9'h044, 9'h145};
+    int probe_flows [2] = '{9'h046, 9'h147};
+    int old_shift;
+    int start;
+    int grant_edge [6];
+    logic [31:0] old_slot [6];
+    release_t found [6];
+    bit released [6];
+    int write_from;
+    int write_to;
+    int limit;
+    int match_edge;
+    bit match;
+    logic [31:0] old_drain;
+    logic [31:0] slot_now;
+    logic [31:0] new_drain;
+    logic [31:0] expected;
+    int c;
+    release_t r;
+    string name;
+    name = $sformatf("slot width 8 to %0d", new_shift);
+    watchdog_ns = watchdog_ns + 8000.0;
+    timebase = start_time;
+    start_up();
+    old_shift = cfg_slot_shift;
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    drain_lag_slots = 0;
+    tb_step = 16;
+    tb_step_max = 16;
+    foreach (width_flows[i]) begin
+      send_command(width_flows[i], 1);
+    end
+    wait_commands();
+    foreach (width_flows[i]) begin
+      wait_flow(width_flows[i], 500);
+    end
+    start = edge_index + 4;
+    // 40 edges apart, so that the pass grants take different slots
+    foreach (width_flows[i]) begin
+      script_ack(start + i * 40, width_flows[i], 20'(width_flows[i] * 4000), 1'b0, 1'b0, 30000);
+    end
+    cycles_to(start + 320);
+
+    // setup: first grants out, the passes' grants waiting in the calendars
+    foreach (width_flows[i]) begin
+      if (!find_release(width_flows[i], start + i * 40, r) || r.segments != 4 || !flows[width_flows[i]].exp_valid ||
+          !flows[width_flows[i]].exp_calendar || !flows[width_flows[i]].exp_exact ||
+          flows[width_flows[i]].exp_segs != 4) begin
+        fail($sformatf("bench: %s: flow %03h has no pass grant of 4 segments waiting in the calendar", name,
+                       width_flows[i]));
+      end
+      grant_edge[i] = flows[width_flows[i]].exp_k_lo;
+      old_slot[i] = slot_of(flows[width_flows[i]].exp_t_lo);
+      if (slot_diff(old_slot[i], slot_of(now_at(edge_index))) < 8) begin
+        fail($sformatf("bench: %s: flow %03h grant only %0d slots ahead", name, width_flows[i],
+                       slot_diff(old_slot[i], slot_of(now_at(edge_index)))));
+      end
+      // the entry's release time no longer follows t
+      flows[width_flows[i]].exp_loose = 1'b1;
+    end
+    foreach (width_flows[i]) begin
+      for (int j = i + 2; j < 6; j += 2) begin
+        if (old_slot[i] == old_slot[j]) begin
+          fail($sformatf("bench: %s: flows %03h and %03h wait in one slot", name, width_flows[i], width_flows[j]));
+        end
+      end
+    end
+
+    write_from = edge_index;
+    ring_write(8'h05, 32'(new_shift));
+    write_to = edge_index;
+    tb_step = 1 << new_shift;
+    if (tb_step > tb_step_max) tb_step_max = tb_step;
+    limit = write_to + 127 + 24;
+    while (edge_index < limit) begin
+      @(posedge clk);
+      match = 1'b1;
+      foreach (width_flows[i]) begin
+        match = match && flow_settled(width_flows[i]);
+      end
+      if (match) break;
+    end
+    cycles(2);
+
+    // released within the new horizon
+    foreach (width_flows[i]) begin
+      released[i] = find_release(width_flows[i], grant_edge[i], found[i]);
+      if (!released[i] || found[i].capture > limit) begin
+        fail($sformatf("%s: flow %03h queued grant not released within %0d edges of the register write", name,
+                       width_flows[i], limit - write_to));
+        released[i] = 1'b0;
+      end
+    end
+
+    // slot order within each lane
+    foreach (width_flows[i]) begin
+      foreach (width_flows[j]) begin
+        if (released[i] && released[j] && (width_flows[i] >> 8) == (width_flows[j] >> 8) &&
+            old_slot[i] < old_slot[j] && found[i].capture >= found[j].capture) begin
+          fail($sformatf("%s: flow %03h (slot %0d) released at edge %0d, not before flow %03h (slot %0d) at edge %0d",
+                         name, width_flows[i], old_slot[i], found[i].capture, width_flows[j], old_slot[j],
+                         found[j].capture));
+        end
+      end
+    end
+
+    // slot times of one change edge w: D_w = slot(tb(w - 2)) in the old width,
+    // now's slot in the new width is slot(tb(w - 1))
+    match_edge = -1;
+    for (int w = write_from; w <= write_to && match_edge < 0; w++) begin
+      match = 1'b1;
+      old_drain = tb_at(w - 2) >> old_shift;
+      slot_now = tb_at(w - 1) >> new_shift;
+      new_drain = slot_now - ((slot_now - old_drain) & 32'h7F);
+      foreach (width_flows[i]) begin
+        expected = (new_drain + (old_slot[i] - old_drain)) << new_shift;
+        match = match && released[i] && found[i].slot_time == expected;
+      end
+      if (match) begin
+        match_edge = w;
+      end
+    end
+    if (verbose) begin
+      $display("%s: slot times match a write at edge %0d of %0d..%0d", name, match_edge, write_from, write_to);
+    end
+    if (match_edge < 0) begin
+      old_drain = tb_at(write_to - 2) >> old_shift;
+      slot_now = tb_at(write_to - 1) >> new_shift;
+      new_drain = slot_now - ((slot_now - old_drain) & 32'h7F);
+      foreach (width_flows[i]) begin
+        if (released[i]) begin
+          fail($sformatf("%s: flow %03h released with slot time %08h, expected %08h for a write at edge %0d (D %0d, old slot %0d)",
+                         name, width_flows[i], found[i].slot_time, (new_drain + (old_slot[i] - old_drain)) << new_shift,
+                         write_to, old_drain, old_slot[i]));
+        end
+      end
+    end
+
+    // D follows the lane's time again: an open's grant carries slot(tb(c + 1))
+    foreach (probe_flows[i]) begin
+      send_command(probe_flows[i], 1);
+      wait_commands();
+      c = cmd_accept_edge[$];
+      wait_flow(probe_flows[i], 500);
+      expected = tb_at(c + 1) & (32'hFFFF_FFFF << new_shift);
+      if (!find_release(probe_flows[i], c, r) || r.capture != c + 8 || r.slot_time != expected) begin
+        fail($sformatf("%s: open of flow %03h at edge c = %0d captured at c + %0d with slot time %08h, expected c + 8, %08h",
+                       name, probe_flows[i], c, r.capture - c, r.slot_time, expected));
+      end
+    end
+    expect_register(8'h13, 0, 0, "lane 0 horizon clamps after the width change");
+    expect_register(8'h1B, 0, 0, "lane 1 horizon clamps after the width change");
+    tb_step = 16;
+    foreach (width_flows[i]) begin
+      send_command(width_flows[i], 2);
+    end
+    foreach (probe_flows[i]) begin
+      send_command(probe_flows[i], 2);
+    end
+    wait_commands();
+    check_counters(1'b1);
   endtask
 
   // An insert into the slot that D reaches at the same edge. Flows a and b
@@ -4056,6 +4232,7 @@ module tre_tb;
     age_sweep(f, g);
     stale_sweep(f, g);
     check_counters(1'b1);
+    width_change_case(32'hC000_0000, 6);
   endtask
 
   // Every flow whose index is a multiple of eight is left closed with
