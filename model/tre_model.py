@@ -324,6 +324,7 @@ class Lane:
         self.slots = [[] for _ in range(128)]
         self.counts = [0] * 128
         self.drain = 0
+        self.drain_start = 0
         self.drain_edge = 0
         self.due_pointer = 0
         self.prefer_calendar = False
@@ -362,6 +363,8 @@ class Engine:
         self.command_errors = 0
         self.releases = 0
         self.stimulus = {}
+        self.slot_shift_writes = {}
+        self.slot_shift_seen = self.cfg.slot_shift
 
     @staticmethod
     def timebase(edge):
@@ -381,6 +384,10 @@ class Engine:
 
     def add_command(self, edge, word):
         self.stimulus.setdefault(edge, []).append(("command", word))
+
+    def add_slot_shift_write(self, edge, value):
+        """A ring write of slot_shift; the register has its new value after `edge`."""
+        self.slot_shift_writes[edge] = min(value & 31, 20)
 
     # one clock edge
 
@@ -427,6 +434,7 @@ class Engine:
             if drain != lane.drain:
                 lane.drain_edge = j
             lane.drain = drain
+            lane.drain_start = (drain << self.cfg.slot_shift) & MASK32
             if (self.lane_time(j) >> 30) & 1 != (self.lane_time(j - 1) >> 30) & 1:
                 for fs in lane.flows:
                     fs.age = min(fs.age + 1, 3)
@@ -434,6 +442,9 @@ class Engine:
             if lane.index not in accepted:
                 self.offer_regrant(lane, j)
             lane.events = [e for e in lane.events if e["accept"] + OPEN_BUSY_FIRST >= j]
+        self.slot_shift_seen = self.cfg.slot_shift
+        if j in self.slot_shift_writes:
+            self.cfg.slot_shift = self.slot_shift_writes.pop(j)
         self.edge += 1
 
     def next_drain(self, lane, j):
@@ -441,6 +452,10 @@ class Engine:
         inserting = any(e["accept"] + 11 == j and e.get("inserted") for e in lane.events)
         if not any(lane.counts) and not inserting:
             return target
+        # In the cycle after a width change D keeps its place in the calendar
+        # and takes the slot at or behind now's slot with that place.
+        if self.cfg.slot_shift != self.slot_shift_seen:
+            return (target - ((target - lane.drain) % 128)) & ((1 << slot_width_bits(self.cfg)) - 1)
         if not lane.slots[lane.drain % 128] and slot_diff(target, lane.drain, self.cfg) > 0:
             lane.counts[lane.drain % 128] = 0
             return (lane.drain + 1) & ((1 << slot_width_bits(self.cfg)) - 1)
@@ -479,7 +494,7 @@ class Engine:
         flow = (lane.index << 8) | index
         lane.head = {"flow": flow, "segments": fs.gsize, "retx": fs.retx,
                      "lane": lane.index,
-                     "slot_time": (lane.drain << self.cfg.slot_shift) & MASK32,
+                     "slot_time": lane.drain_start,
                      "stamp": self.lane_time(j), "pop": j}
         fs.pending = False
         fs.retx = False
@@ -652,6 +667,8 @@ class Engine:
 
     def quiet(self):
         if self.commands or any(edge >= self.edge for edge in self.stimulus):
+            return False
+        if any(edge >= self.edge for edge in self.slot_shift_writes):
             return False
         for lane in self.lanes:
             if lane.events or lane.head is not None or lane.calendar_entries():
@@ -1078,6 +1095,50 @@ def hand_cases(cfg):
                           ([(x["segments"], x["retx"]) for x in engine.released],
                            engine.released[1]["pop"] - k, engine.lanes[1].counters["retx"]),
                           (expected, d, 1)))
+
+    # Slot width change with grants queued. The write takes effect at edge w,
+    # with D_w = slot(tb(w - 2)) in 8 bits and now = tb(w - 1) in the cycle
+    # that ends at w + 1. Lane 0 holds flow 0x008 at D_w + 12 and flow 0x007
+    # at D_w + 30, lane 1 flow 0x105 at D_w + 20. D keeps its place p = D_w
+    # mod 128 and takes n - ((n - p) mod 128) for n = now >> W.
+    #   8 to 10: tb(w - 2) = 0x0FF01000, D_w = 0xFF010 (p = 0x10),
+    #   n = 0x0FF01010 >> 10 = 0x3FC04, D = 0x3FC04 - 116 = 0x3FB90, and the
+    #   entries leave from 0x3FB9C, 0x3FBA4 and 0x3FBAE (<< 10).
+    #   8 to 6: tb(w - 2) = 0xC0001000, D_w = 0xC00010 (p = 0x10),
+    #   n = 0xC0001010 >> 6 = 0x3000040, D = 0x3000040 - 48 = 0x3000010, and
+    #   the entries leave from 0x300001C, 0x3000024 and 0x300002E (<< 6).
+    # 300 edges after w the calendar is empty and D = slot(tb(w + 298)):
+    # 0x0FF022C0 >> 10 = 0x3FC08 and 0xC00022C0 >> 6 = 0x300008B. With no
+    # entry the calendar follows now at once, 0x3FC04 at edge w + 1.
+    for start, shift, drain, released, later in (
+            (0x0FF01000, 10, 0x3FB90,
+             [(0x008, 0x0FEE7000), (0x105, 0x0FEE9000), (0x007, 0x0FEEB800)], 0x3FC08),
+            (0xC0001000, 6, 0x3000010,
+             [(0x008, 0xC0000700), (0x105, 0xC0000900), (0x007, 0xC0000B80)], 0x300008B),
+            (0x0FF01000, 10, 0x3FC04, [], 0x3FC08)):
+        engine = Engine(copy.deepcopy(cfg))
+        w = start // TICKS_PER_CYCLE + 2
+        engine.edge = w - 40
+        while engine.edge < w - 1:
+            engine.step()
+        if released:
+            base = start >> 8
+            for flow, distance in ((0x008, 12), (0x007, 30), (0x105, 20)):
+                lane = engine.lanes[flow >> 8]
+                fs = lane.flows[flow & 0xFF]
+                fs.open = fs.pending = True
+                fs.gsize = 4
+                engine.schedule(lane, Grant(flow, 4, False, base + distance, False))
+        engine.add_slot_shift_write(w, shift)
+        while engine.edge <= w + 1:
+            engine.step()
+        drains = [lane.drain for lane in engine.lanes]
+        while engine.edge <= w + 300:
+            engine.step()
+        cases.append(("slot width 8 to %d, %d queued" % (shift, len(released)),
+                      (drains, [(d["flow"], d["slot_time"]) for d in engine.released],
+                       [lane.drain for lane in engine.lanes]),
+                      ([drain, drain], released, [later, later])))
     return cases
 
 
