@@ -684,6 +684,12 @@ it. In the cycle that ends at edge j, with the lane's time tb(j - 2):
 After core reset every count is 0, so D follows the time base at once. While
 the calendar is empty, D_j = slot(tb(j - 2)) in every cycle.
 
+When a write of ``slot_shift`` takes effect at edge w and the first rule does
+not apply in the cycle that ends at edge w + 1, D is carried into the new unit
+instead of advancing: D_(w+1) = n - ((n - D_w) mod 128), where
+n = slot(tb(w - 1)) in the new width. D thus keeps its place in the calendar
+(D mod 128), and every queued entry is reached in slot order within 127 slots.
+
 Due or calendar
 ~~~~~~~~~~~~~~~
 
