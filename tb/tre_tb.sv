@@ -2992,7 +2992,6 @@ module tre_tb;
   endtask
 
   task automatic entry_cases();
-    int kinds [3] = '{ENTRY_ECN, ENTRY_DUPLICATES, ENTRY_NO_GRANT};
     int start;
     watchdog_ns = watchdog_ns + 10000.0;
     start_up();
