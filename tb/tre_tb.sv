@@ -2454,6 +2454,7 @@ module tre_tb;
     avoidance_sweep();
     check_counters(1'b1);
     mark_cases();
+    entry_cases();
   endtask
 
   // Retransmit mark against the pop of the waiting grant. A mark made by the
@@ -2906,6 +2907,148 @@ module tre_tb;
       held_mark_case(lane, 3, 1'b1, 3, backlog[1 - lane]);
     end
     close_mark_flows();
+    drain(4000);
+    check_counters(1'b1);
+  endtask
+
+  // Entry to CWR or RECOVERY from OPEN with a stored next send far behind
+  // now. A due first ack sets ns to its own now, and 3000 idle cycles at one
+  // slot per cycle leave ns 2049 to 4095 slots behind, where its low 12 slot
+  // bits would read as a slot ahead of now. The entering grant starts from
+  // now's slot, so it is due at once, popped at k + 12 and captured at
+  // k + 16 with the slot time of D_(k+11), and no horizon clamp is counted.
+  // The third kind enters with a retransmit-only grant, and the duplicate
+  // at k + 20 makes the phase's first paced grant from the entry slot.
+  localparam int ENTRY_ECN = 0;
+  localparam int ENTRY_DUPLICATES = 1;
+  localparam int ENTRY_NO_GRANT = 2;
+
+  function automatic void check_entry_release(string name, int f, int grant_edge, int segments, bit retx);
+    release_t r;
+    logic [31:0] slot_time;
+    if (!find_release(f, grant_edge, r)) begin
+      fail($sformatf("%s: flow %03h has no release of its grant of edge %0d", name, f, grant_edge));
+      return;
+    end
+    slot_time = tb_at(grant_edge + 9) & (32'hFFFF_FFFF << cfg_slot_shift);
+    if (r.capture != grant_edge + 16 || r.segments != segments || r.retx != retx || r.slot_time != slot_time) begin
+      fail($sformatf("%s: flow %03h grant of edge k = %0d captured at k + %0d, %0d segments, retransmit %0d, slot time %08h; expected k + 16, %0d, %0d, %08h",
+                     name, f, grant_edge, r.capture - grant_edge, r.segments, r.retx, r.slot_time, segments, retx,
+                     slot_time));
+    end
+  endfunction
+
+  task automatic entry_case(int f, int kind, int k0);
+    int k;
+    int last_paced;
+    int lag;
+    bit near;
+    logic [31:0] now_k;
+    release_t r;
+    string name;
+    logic [19:0] seq;
+    name = (kind == ENTRY_ECN) ? "entry to CWR" : (kind == ENTRY_DUPLICATES) ? "entry to RECOVERY" :
+           "entry to RECOVERY without a paced grant";
+    seq = 20'h01000;
+    k = k0 + 3000;
+    last_paced = k0;
+    script_ack(k0, f, seq, 1'b0, 1'b0, 3000);
+    if (kind == ENTRY_NO_GRANT) begin
+      // two more acks at the same sequence take cwnd to five segments, all sent
+      script_ack(k0 + 30, f, seq, 1'b0, 1'b0, 3000);
+      script_ack(k0 + 60, f, seq, 1'b0, 1'b0, 3000);
+      last_paced = k0 + 60;
+    end
+    cycles_to(k - 8);
+
+    // setup: first grants released, window full where needed, ns behind now
+    if (!find_release(f, k0, r) || r.segments != 3) begin
+      fail($sformatf("bench: %s: flow %03h first grant of three segments not released", name, f));
+    end
+    if (kind == ENTRY_NO_GRANT && (!find_release(f, k0 + 60, r) || r.segments != 1)) begin
+      fail($sformatf("bench: %s: flow %03h third grant of one segment not released", name, f));
+    end
+    now_k = tb_at(edge_index) + 32'((k - 2 - edge_index) * tb_step);
+    lag = int'((slot_of(now_k) - slot_of(flows[f].ns)) & 32'hFFF);
+    if (flows[f].phase != PH_OPEN || flows[f].stale || !flow_settled(f) || flows[f].ns_edge != last_paced ||
+        age_of(flows[f].ns_edge, edge_index, near) != 0 || !time_behind(flows[f].ns, now_k) || lag <= 2048) begin
+      fail($sformatf("bench: %s: flow %03h next send %08h is not a valid one %0d slots behind now %08h", name, f,
+                     flows[f].ns, lag, now_k));
+    end
+    if (kind != ENTRY_ECN && 20'(released_end(f) - flows[f].una) != flows[f].cwnd) begin
+      fail($sformatf("bench: %s: flow %03h window not full", name, f));
+    end
+
+    if (kind == ENTRY_ECN) begin
+      script_ack(k, f, seq + 20'(3 * cfg_mss), 1'b0, 1'b1, 3000);
+    end else begin
+      for (int i = 2; i >= 0; i--) begin
+        script_ack(k - i, f, seq, 1'b1, 1'b0, 0);
+      end
+      if (kind == ENTRY_NO_GRANT) begin
+        script_ack(k + 20, f, seq, 1'b1, 1'b0, 0);
+      end
+    end
+    cycles_to(k + 60);
+    wait_flow(f, 400);
+
+    if (kind == ENTRY_ECN) begin
+      if (flows[f].phase != PH_CWR || flows[f].cwnd != 20'(2 * cfg_mss)) begin
+        fail($sformatf("bench: %s: flow %03h phase %0d cwnd %0d", name, f, flows[f].phase, flows[f].cwnd));
+      end
+      check_entry_release(name, f, k, 2, 1'b0);
+    end else if (kind == ENTRY_DUPLICATES) begin
+      if (flows[f].phase != PH_RECOVERY || flows[f].cwnd != 20'(5 * cfg_mss)) begin
+        fail($sformatf("bench: %s: flow %03h phase %0d cwnd %0d", name, f, flows[f].phase, flows[f].cwnd));
+      end
+      check_entry_release(name, f, k, 2, 1'b1);
+    end else begin
+      if (flows[f].phase != PH_RECOVERY) begin
+        fail($sformatf("bench: %s: flow %03h phase %0d", name, f, flows[f].phase));
+      end
+      check_entry_release(name, f, k, 0, 1'b1);
+      check_entry_release({name, ", next grant"}, f, k + 20, 1, 1'b0);
+    end
+  endtask
+
+  task automatic entry_cases();
+    int start;
+    watchdog_ns = watchdog_ns + 10000.0;
+    start_up();
+    drain_lag_slots = 0;
+    tb_step = 256;
+    tb_step_max = 256;
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    ring_write(8'h02, 32'(2 * cfg_mss));
+    for (int i = 0; i < 3; i++) begin
+      send_command(8'h21 + i, 1);
+      send_command(9'h121 + i, 1);
+    end
+    wait_commands();
+    for (int i = 0; i < 3; i++) begin
+      wait_flow(8'h21 + i, 500);
+      wait_flow(9'h121 + i, 500);
+    end
+
+    // one case every 100 edges, the lanes taking turns
+    start = edge_index + 8;
+    fork
+      entry_case(9'h021, ENTRY_ECN, start);
+      entry_case(9'h121, ENTRY_ECN, start + 100);
+      entry_case(9'h022, ENTRY_DUPLICATES, start + 200);
+      entry_case(9'h122, ENTRY_DUPLICATES, start + 300);
+      entry_case(9'h023, ENTRY_NO_GRANT, start + 400);
+      entry_case(9'h123, ENTRY_NO_GRANT, start + 500);
+    join
+    tb_step = 16;
+    expect_register(8'h13, 0, 0, "lane 0 horizon clamps after the entry cases");
+    expect_register(8'h1B, 0, 0, "lane 1 horizon clamps after the entry cases");
+    for (int i = 0; i < 3; i++) begin
+      send_command(8'h21 + i, 2);
+      send_command(9'h121 + i, 2);
+    end
+    wait_commands();
     drain(4000);
     check_counters(1'b1);
   endtask
@@ -3500,6 +3643,182 @@ module tre_tb;
     drain_insert_cases();
     backward_spill_cases();
     check_counters(1'b1);
+    width_change_case(32'h0FF0_0000, 10);
+  endtask
+
+  // A slot width change with grants queued. Each of six flows gets a first
+  // ack whose due grant leaves four segments of spare room, so its regrant
+  // pass puts a 4-segment grant in the calendar a few tens of slots ahead.
+  // slot_shift is then written over the ring, and the time base moves one
+  // new slot per cycle. D keeps its place in the calendar and takes the slot
+  // at or behind slot(now) in the new width with that place, so the entries
+  // leave in slot order within 127 slots, each with slot_time (D + d) << W
+  // for its distance d from D. The write's edge w is not seen at the ports,
+  // so one w within the ring access must explain every slot time. Opens
+  // after the drain show that D follows the lane's time again.
+  task automatic width_change_case(logic [31:0] start_time, int new_shift);
+    int width_flows [6] = '{9'h040, 9'h141, 9'h042, 9'h143, 9'h044, 9'h145};
+    int probe_flows [2] = '{9'h046, 9'h147};
+    int old_shift;
+    int start;
+    int grant_edge [6];
+    logic [31:0] old_slot [6];
+    release_t found [6];
+    bit released [6];
+    int write_from;
+    int write_to;
+    int limit;
+    int match_edge;
+    bit match;
+    logic [31:0] old_drain;
+    logic [31:0] slot_now;
+    logic [31:0] new_drain;
+    logic [31:0] expected;
+    int c;
+    release_t r;
+    string name;
+    name = $sformatf("slot width 8 to %0d", new_shift);
+    watchdog_ns = watchdog_ns + 8000.0;
+    timebase = start_time;
+    start_up();
+    old_shift = cfg_slot_shift;
+    filler_on[0] = 1'b0;
+    filler_on[1] = 1'b0;
+    drain_lag_slots = 0;
+    tb_step = 16;
+    tb_step_max = 16;
+    foreach (width_flows[i]) begin
+      send_command(width_flows[i], 1);
+    end
+    wait_commands();
+    foreach (width_flows[i]) begin
+      wait_flow(width_flows[i], 500);
+    end
+    start = edge_index + 4;
+    // 40 edges apart, so that the pass grants take different slots
+    foreach (width_flows[i]) begin
+      script_ack(start + i * 40, width_flows[i], 20'(width_flows[i] * 4000), 1'b0, 1'b0, 30000);
+    end
+    cycles_to(start + 320);
+
+    // setup: first grants out, the passes' grants waiting in the calendars
+    foreach (width_flows[i]) begin
+      if (!find_release(width_flows[i], start + i * 40, r) || r.segments != 4 || !flows[width_flows[i]].exp_valid ||
+          !flows[width_flows[i]].exp_calendar || !flows[width_flows[i]].exp_exact ||
+          flows[width_flows[i]].exp_segs != 4) begin
+        fail($sformatf("bench: %s: flow %03h has no pass grant of 4 segments waiting in the calendar", name,
+                       width_flows[i]));
+      end
+      grant_edge[i] = flows[width_flows[i]].exp_k_lo;
+      old_slot[i] = slot_of(flows[width_flows[i]].exp_t_lo);
+      if (slot_diff(old_slot[i], slot_of(now_at(edge_index))) < 8) begin
+        fail($sformatf("bench: %s: flow %03h grant only %0d slots ahead", name, width_flows[i],
+                       slot_diff(old_slot[i], slot_of(now_at(edge_index)))));
+      end
+      // the entry's release time no longer follows t
+      flows[width_flows[i]].exp_loose = 1'b1;
+    end
+    foreach (width_flows[i]) begin
+      for (int j = i + 2; j < 6; j += 2) begin
+        if (old_slot[i] == old_slot[j]) begin
+          fail($sformatf("bench: %s: flows %03h and %03h wait in one slot", name, width_flows[i], width_flows[j]));
+        end
+      end
+    end
+
+    write_from = edge_index;
+    ring_write(8'h05, 32'(new_shift));
+    write_to = edge_index;
+    tb_step = 1 << new_shift;
+    if (tb_step > tb_step_max) tb_step_max = tb_step;
+    limit = write_to + 127 + 24;
+    while (edge_index < limit) begin
+      @(posedge clk);
+      match = 1'b1;
+      foreach (width_flows[i]) begin
+        match = match && flow_settled(width_flows[i]);
+      end
+      if (match) break;
+    end
+    cycles(2);
+
+    // released within the new horizon
+    foreach (width_flows[i]) begin
+      released[i] = find_release(width_flows[i], grant_edge[i], found[i]);
+      if (!released[i] || found[i].capture > limit) begin
+        fail($sformatf("%s: flow %03h queued grant not released within %0d edges of the register write", name,
+                       width_flows[i], limit - write_to));
+        released[i] = 1'b0;
+      end
+    end
+
+    // slot order within each lane
+    foreach (width_flows[i]) begin
+      foreach (width_flows[j]) begin
+        if (released[i] && released[j] && (width_flows[i] >> 8) == (width_flows[j] >> 8) &&
+            old_slot[i] < old_slot[j] && found[i].capture >= found[j].capture) begin
+          fail($sformatf("%s: flow %03h (slot %0d) released at edge %0d, not before flow %03h (slot %0d) at edge %0d",
+                         name, width_flows[i], old_slot[i], found[i].capture, width_flows[j], old_slot[j],
+                         found[j].capture));
+        end
+      end
+    end
+
+    // slot times of one change edge w: D_w = slot(tb(w - 2)) in the old width,
+    // now's slot in the new width is slot(tb(w - 1))
+    match_edge = -1;
+    for (int w = write_from; w <= write_to && match_edge < 0; w++) begin
+      match = 1'b1;
+      old_drain = tb_at(w - 2) >> old_shift;
+      slot_now = tb_at(w - 1) >> new_shift;
+      new_drain = slot_now - ((slot_now - old_drain) & 32'h7F);
+      foreach (width_flows[i]) begin
+        expected = (new_drain + (old_slot[i] - old_drain)) << new_shift;
+        match = match && released[i] && found[i].slot_time == expected;
+      end
+      if (match) begin
+        match_edge = w;
+      end
+    end
+    if (verbose) begin
+      $display("%s: slot times match a write at edge %0d of %0d..%0d", name, match_edge, write_from, write_to);
+    end
+    if (match_edge < 0) begin
+      old_drain = tb_at(write_to - 2) >> old_shift;
+      slot_now = tb_at(write_to - 1) >> new_shift;
+      new_drain = slot_now - ((slot_now - old_drain) & 32'h7F);
+      foreach (width_flows[i]) begin
+        if (released[i]) begin
+          fail($sformatf("%s: flow %03h released with slot time %08h, expected %08h for a write at edge %0d (D %0d, old slot %0d)",
+                         name, width_flows[i], found[i].slot_time, (new_drain + (old_slot[i] - old_drain)) << new_shift,
+                         write_to, old_drain, old_slot[i]));
+        end
+      end
+    end
+
+    // D follows the lane's time again: an open's grant carries slot(tb(c + 1))
+    foreach (probe_flows[i]) begin
+      send_command(probe_flows[i], 1);
+      wait_commands();
+      c = cmd_accept_edge[$];
+      wait_flow(probe_flows[i], 500);
+      expected = tb_at(c + 1) & (32'hFFFF_FFFF << new_shift);
+      if (!find_release(probe_flows[i], c, r) || r.capture != c + 8 || r.slot_time != expected) begin
+        fail($sformatf("%s: open of flow %03h at edge c = %0d captured at c + %0d with slot time %08h, expected c + 8, %08h",
+                       name, probe_flows[i], c, r.capture - c, r.slot_time, expected));
+      end
+    end
+    expect_register(8'h13, 0, 0, "lane 0 horizon clamps after the width change");
+    expect_register(8'h1B, 0, 0, "lane 1 horizon clamps after the width change");
+    tb_step = 16;
+    foreach (width_flows[i]) begin
+      send_command(width_flows[i], 2);
+    end
+    foreach (probe_flows[i]) begin
+      send_command(probe_flows[i], 2);
+    end
+    wait_commands();
+    check_counters(1'b1);
   endtask
 
   // An insert into the slot that D reaches at the same edge. Flows a and b
@@ -3932,6 +4251,7 @@ module tre_tb;
     age_sweep(f, g);
     stale_sweep(f, g);
     check_counters(1'b1);
+    width_change_case(32'hC000_0000, 6);
   endtask
 
   // Every flow whose index is a multiple of eight is left closed with
