@@ -348,6 +348,10 @@ early: gplace
 test-flow:
 	python3 tests/test_flow_checks.py
 
+# RTL benches of their own beside the sign-off bench: ring node reset split, one-lane counters, calendar power-up
+test-rtl:
+	python3 tests/run_rtl_benches.py
+
 # Chains traced from each scan input to its scan output, without simulation
 scan-structure: stitch
 	python3 flow/scan_shift_check.py $(BUILD)/4b_stitch.v --chains 8 --structure-only --report $(BUILD)/stitch_scan.txt
@@ -369,4 +373,4 @@ signoff-mark-function: mark-sources
 	signoff run signoff/tre_engine_retransmit_mark.toml --only lock,design,bench -j 8 --out build/signoff/mark_function
 
 # Continuous integration, the README's test command
-ci: model-check signoff-function signoff-mark-function flow-ci
+ci: model-check signoff-function signoff-mark-function flow-ci test-rtl
