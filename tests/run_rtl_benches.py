@@ -19,6 +19,7 @@ RANDOM_STATE = ["+verilator+rand+reset+2"]
 # Name, bench file, top module, extra Verilator options, and the runs. A run is its plusargs and, for a
 # run that must fail, the line it must print.
 BENCHES = [
+    ("ring_reset_split", "tests/ring_reset_split_tb.sv", "ring_reset_split_tb", [], [([], None)]),
     ("lane_counters_one_lane", "tests/lane_counters_one_lane_tb.sv", "lane_counters_one_lane_tb", [], [([], None)]),
 ]
 
