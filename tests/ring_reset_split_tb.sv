@@ -1,11 +1,4 @@
-// Core reset falling inside the ring node's setup window, with traffic on the ring.
-// A zero-delay simulation resolves every flip-flop of the node alike, so the
-// bench runs a shadow copy of tre_ring_node with the same inputs and with its
-// view of the core reset delayed by 100 ps. Right after the edge E that the
-// reset falls before, a chosen set of the node's registers is copied from the
-// shadow into the design, which is what a setup-window split at E gives. The
-// checks are made at the ring ports, and the node's state is read only to
-// time the cases.
+// Core reset falling inside the ring node's setup window, with traffic on the ring
 
 `timescale 1ns / 1ps
 
@@ -89,6 +82,12 @@ module ring_reset_split_tb;
   );
 
   // shadow node
+  // A zero-delay simulation resolves every flip-flop of the node alike, so the
+  // shadow takes the same inputs with its view of the core reset delayed by
+  // 100 ps. Right after the edge E that the reset falls before, a chosen set
+  // of the node's registers is copied from the shadow into the design, which
+  // is what a setup-window split at E gives. The checks are made at the ring
+  // ports, and the node's state is read only to time the cases.
   logic        core_in_reset;
   logic        shadow_core_in_reset;
   logic        shadow_ring_rst;

@@ -21,6 +21,10 @@ RANDOM_STATE = ["+verilator+rand+reset+2"]
 BENCHES = [
     ("ring_reset_split", "tests/ring_reset_split_tb.sv", "ring_reset_split_tb", [], [([], None)]),
     ("lane_counters_one_lane", "tests/lane_counters_one_lane_tb.sv", "lane_counters_one_lane_tb", [], [([], None)]),
+    ("calendar_power_up", "tests/calendar_power_up_tb.sv", "calendar_power_up_tb", ["--x-initial", "unique"],
+     [(["+probe_assertion"], "Assertion failed in calendar_power_up_tb.probe")]
+     + [(["+verilator+rand+reset+0"], None)]
+     + [(RANDOM_STATE + [f"+verilator+seed+{seed}"], None) for seed in (1, 2, 3, 4, 5, 6, 7, 8)]),
 ]
 
 
