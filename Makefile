@@ -16,7 +16,7 @@ TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run eco-spare test-eco-spare test-eco-cells final gds views check-views power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: test-rtl all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run eco-spare test-eco-spare test-eco-cells final gds views check-views power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
 
 all: gds
 
@@ -250,6 +250,10 @@ early: gplace
 test-flow:
 	python3 tests/test_flow_checks.py
 
+# RTL benches of their own beside the sign-off bench: ring node reset split, one-lane counters, calendar power-up
+test-rtl:
+	python3 tests/run_rtl_benches.py
+
 # Chains traced from each scan input to its scan output, without simulation
 scan-structure: stitch
 	python3 flow/scan_shift_check.py $(BUILD)/4b_stitch.v --chains 8 --structure-only --report $(BUILD)/stitch_scan.txt
@@ -267,4 +271,4 @@ signoff-function:
 	signoff run signoff/tre_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # Continuous integration, the README's test command
-ci: model-check signoff-function flow-ci
+ci: model-check signoff-function flow-ci test-rtl
