@@ -8,9 +8,7 @@ trace transmitter. Flows are opened and closed on a command port, and
 configuration and counters are reached over a register ring on a separate
 100 MHz clock. This document gives everything that can be seen at the ports
 and registers. The testbench and the reference model are written from it, so
-every rule below is exact unless it says that an order is free. The rules are
-those of release 1.1. Release 1.0 differs in one rule, the reach of a
-retransmit mark (see Visibility of pops), and the text says so there.
+every rule below is exact unless it says that an order is free.
 
 Flow IDs are 9 bits. Bit 8 is the lane, so lane 0 owns flows 0 to 255 and
 lane 1 owns flows 256 to 511. Sequence arithmetic is modulo 2^20 and time
@@ -538,9 +536,9 @@ waited in the merge can have been popped by edge k + 3. A pop that the step
 does not see comes after it in the sequential order: the step finds the grant
 still waiting, and the pop's release is seen by the next ack or regrant pass.
 
-The retransmit mark follows the same order. In release 1.1, a mark made by the
-grant step of an ack accepted at edge k reaches the flow's waiting grant
-whenever that grant is popped at edge k + 4 or later. This holds on either
+The retransmit mark follows the same order. A mark made by the grant step of
+an ack accepted at edge k reaches the flow's waiting grant whenever that grant
+is popped at edge k + 4 or later. This holds on either
 lane, for a pop from the due set or from the drain slot, and for a head that
 the merge holds while the other lane's head wins or ties. A grant popped at or
 before edge k + 3 is seen by the step as released, so the step makes a new
@@ -550,13 +548,6 @@ A close that takes effect at edge k + 4 or earlier stops the ack's grant step,
 so no mark is made. A close at edge k + 5 or later leaves the mark on a grant
 popped at or before the close's edge, whose descriptor is released. Two marks
 of one grant give one retransmit bit, and each is counted.
-
-Release 1.0 differs only here. Its mark reaches the waiting grant only if the
-grant is popped at edge k + 6 or later, so a grant popped at edge k + 4 or
-k + 5 leaves without the retransmit bit, and that request is lost, although
-it is counted. A flow that loses its mark this way stops until it is closed,
-because later duplicates make no further request and the engine has no
-retransmit timer.
 
 Pacing interval
 ~~~~~~~~~~~~~~~
@@ -812,7 +803,7 @@ When requests meet
    * - Close, open, close, open with an old entry still queued
      - As above, ``dead`` stays 1 until the old entry is popped and dropped. No old entry is released as the new connection's grant.
    * - Retransmit request with a grant waiting
-     - The waiting grant carries the retransmit bit when it is released. If it is in the calendar, the retransmission waits for its slot. In release 1.1 this holds for every pop at edge k + 4 or later for an ack accepted at edge k. In release 1.0 a grant popped at edge k + 4 or k + 5 leaves without the bit (see Visibility of pops).
+     - The waiting grant carries the retransmit bit when it is released. If it is in the calendar, the retransmission waits for its slot. This holds for every pop at edge k + 4 or later for an ack accepted at edge k (see Visibility of pops).
    * - Regrant pass and an ack of the same flow in the pipeline
      - Processed in pipeline order like two acks. The ack clears at its lookup a regrant flag that is still set.
    * - Two grants for one calendar slot, or an insert into the slot being read, prefetched or popped

@@ -758,10 +758,5 @@ Known weaknesses
 * One ack releases at most eight segments, four by its own grant and four by
   the regrant pass that follows. A flow whose acks are stretched over more than
   eight segments sends fewer segments than its window allows.
-* In release 1.0, a retransmit mark on a waiting grant that is popped four or
-  five cycles after the marking ack was accepted does not reach the
-  descriptor, and that retransmit request is lost; the flow then stalls until
-  it is closed. Release 1.1 carries the mark to every later pop (tre_engine
-  interface, Visibility of pops), as an ECO on release 1.0's database.
 * A change of ``mss``, the initial values or ``rtt_shift`` while flows are
   open can mix old and new values within one ack.
