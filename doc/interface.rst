@@ -194,10 +194,10 @@ Release port
 A descriptor is present in a cycle when ``rel_valid`` is 1. While
 ``rel_valid`` is 0, ``rel_data`` holds the last descriptor. It is undefined
 before the first descriptor after power-up, and a core reset does not clear it.
-The one exception to the hold is the first edge of a core reset, at which a
-descriptor still in the merge can be loaded into ``rel_data`` with
-``rel_valid`` at 0. That descriptor is lost. A descriptor never carries zero
-segments without the retransmit bit.
+The one exception to the hold is the first edge of a core reset, at which the
+descriptor that would have been sent at that edge can be loaded into
+``rel_data`` with ``rel_valid`` at 0. That descriptor is lost. A descriptor
+never carries zero segments without the retransmit bit.
 
 Each lane pops at most one grant per cycle into its head register (see Pop and
 release). For a grant popped at edge p, ``stamp`` is the ``timebase`` value
@@ -269,7 +269,7 @@ A ring frame is present in a ``ring_clk`` cycle when its valid bit is 1.
    * - [39:32]
      - Register index
    * - [31:0]
-     - Requests: write data (0 for a read). Responses: read data, or the written data for a write.
+     - Requests: write data (0 for a read). Responses: read data, or the written data for a write. A status 2 or 3 response returns the request's data field.
 
 Every frame leaves ``ring_out`` one ``ring_clk`` cycle after it enters
 ``ring_in``. A request with a nonzero hop count is passed on with the count
@@ -453,7 +453,8 @@ Visibility of pops and under Commands. The steps are these.
    the flow starts from cwnd = init_cwnd, ssthresh = init_ssthresh,
    send_end = a + pend, phase OPEN, dupcnt 0, srtt 0, rttvar 0, ns = now and
    stale = 1. Here a is the ack's 20-bit sequence and pend = gsize x M when
-   ``pending`` = 1, else 0. An ack accepted at edge k looks up the flags as
+   ``pending`` = 1, else 0, with pending as it is after the pops up to edge
+   k + 3, here and in step 2. An ack accepted at edge k looks up the flags as
    they are after edge k and clears ``regrant`` at edge k + 1, unless a pop of
    the flow sets it at that same edge.
 2. Flight. rel = send_end - pend is the end of released data (a grant adds the
@@ -582,8 +583,8 @@ In RECOVERY and CWR the next send is held in slots. With n = now >> W and
 s = ns[11:0], the slot of the grant is n + ((s - n) mod 4096) when stale = 0,
 age < 2 and (s - n) mod 4096 < 2048, else n. The interval in slots is
 ceil(interval / 2^W), saturated at 2047. ns[11:0] becomes the low 12 bits of
-the grant's slot plus the interval in slots, and age = 0. The grant's t is the
-start of its slot.
+the grant's slot plus the interval in slots, and age = 0 and stale = 0. The
+grant's t is the start of its slot.
 
 On entry to RECOVERY or CWR from OPEN, ns[31:12] takes recover and ns[11:0]
 takes the low 12 bits of slot(t0), where t0 is the OPEN rule's t (ns if valid,
@@ -667,9 +668,9 @@ it. In the cycle that ends at edge j, with the lane's time tb(j - 2):
 
 * If every count is 0 and no grant is inserted in that cycle,
   D_j = slot(tb(j - 2)).
-* Else, if every entry of slot D_(j-1) has been popped (or it has none) and
-  slot(tb(j - 2)) is ahead of D_(j-1), then D_j = D_(j-1) + 1, and the count of
-  the slot left behind is cleared.
+* Else, if every entry of slot D_(j-1) has been popped at or before edge
+  j - 1 (or it has none) and slot(tb(j - 2)) is ahead of D_(j-1), then
+  D_j = D_(j-1) + 1, and the count of the slot left behind is cleared.
 * Else D_j = D_(j-1).
 
 After core reset every count is 0, so D follows the time base at once. While
@@ -789,7 +790,7 @@ When requests meet
    * - Ack and a pop of the same flow
      - The grant step of an ack accepted at edge k sees every pop made at or before edge k + 3, which includes every descriptor captured at or before edge k + 7, and no later pop (see Visibility of pops).
    * - Ack and close of one flow (close taking effect at edge f, f = c + 3 for a close accepted at edge c)
-     - Acks accepted at edges up to f - 1 are processed, and acks from edge f on are dropped and counted. An ack accepted at edge k <= f - 1 grants only if f >= k + 5, and such a grant is never released if f <= k + 11. A grant scheduled before f is handled as in the next row. Window and RTT writes of these acks may still land, which is harmless because the next open sets ``new``.
+     - Acks accepted at edges up to f - 1 are processed, and acks from edge f on are dropped and counted. An ack accepted at edge k <= f - 1 grants only if f >= k + 5, and such a grant is never released if f <= k + 11. A grant scheduled at or before f is handled as in the next row. Window and RTT writes of these acks may still land, which is harmless because the next open sets ``new``.
    * - Close with a grant waiting
      - A grant in the due set is removed. A grant in the calendar stays as a dead entry, is dropped at its pop, and releases nothing. No descriptor of the flow is captured after edge f + 4, plus any wait in the merge.
    * - Close taking effect at the edge of the flow's pop
@@ -825,7 +826,7 @@ When requests meet
    * - Ring request while another is outstanding
      - Answered at once with status 2.
    * - Ring access during a core reset
-     - Answered with status 3. An access outstanding when the core reset begins is dropped with a status 3 response, and the ring node remembers the drop.
+     - Answered with status 3. An access outstanding when the core reset begins is dropped with a status 3 response, and the ring node remembers the drop. An access is outstanding until the ring node has built its response; a response built before the core reset began is sent as built.
    * - First access after a dropped one
      - The ring node carries the remembered drop into the core with its next request, which sets ``status[0]`` before it is made. A read of ``status`` as that access returns 1. A ring reset forgets the drop.
    * - Ring access during a ring reset
