@@ -705,11 +705,16 @@ in a cycle in which the head register is empty or is being taken by the merge.
 A grant whose due bit is set at edge j can be popped at edge j + 1 at the
 earliest. A calendar entry can be popped once D has reached its slot and the
 slot has been read from the macro. The cycle of that pop depends on the
-prefetch and is left free, but its ``slot_time`` is not, because D stays on the
-slot until every entry in it has been popped. When both the due set and the drain slot have work, the source that
-did not serve the previous pop goes first, and after core reset the due set
-goes first. The due set is served round robin, from the flow after the last one
-popped from it, and the drain slot's entries in order of insertion.
+prefetch and is left free within a bound. If D reaches the slot at edge a and
+the head register stays free, the slot's first entry is popped, or dropped if
+it is dead, at an edge from a + 1 to a + 6, or one edge later when a pop from
+the due set takes its turn first. The ``slot_time`` of the pop is not free,
+because D stays on the slot until every entry in it has been popped.
+
+When both the due set and the drain slot have work, the source that did not
+serve the previous pop goes first, and after core reset the due set goes first.
+The due set is served round robin, from the flow after the last one popped from
+it, and the drain slot's entries in order of insertion.
 
 A calendar entry whose flow has ``dead`` = 1 is dropped, ``dead`` is cleared
 and nothing is released. A released grant clears pending, retx, due and queued
@@ -911,9 +916,10 @@ descriptors are due within four cycles of each other. The model follows the
 edge timing given above for commands, pop visibility, the drain slot, pops and
 the merge. It runs the vectors with every latency that this document leaves
 open set to its ends and to values in between, namely the ack slot of a regrant
-pass (edges p + 1 to p + 32) and the delay of a calendar pop after D reaches
-its slot (0 to 3 cycles), and it keeps an event only where every setting gives
-the same descriptors.
+pass (edges p + 1 to p + 32) and the edge of a calendar pop after D reaches
+its slot at edge a (a + 1 to a + 6), and it keeps an event only where every
+setting gives the same descriptors. The model's calendar settings stop at
+a + 4, so pops at a + 5 and a + 6 are not covered by its runs.
 
 The other bench runs cover these rules as follows: ``test=workload`` the
 sustained ack and release rates, ``test=latency`` the 16-cycle latency,
