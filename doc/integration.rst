@@ -627,9 +627,16 @@ the block, not 10 ps.
 Resets
 ------
 
-Both resets are active low and asserted asynchronously. Each is released
-through a two-flop synchronizer in its own domain and through a second one in
-the other domain, so the two may be driven from separate sources or from one.
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain, and it reaches the other
+domain through a second one, so the two may be driven from separate sources or
+from one. The ring reset also asserts asynchronously on the core side of the
+ring handshake. The core reset reaches the ring node through
+``core_reset_in_ring``, which has no asynchronous clear, because the node
+samples it as data in flip-flops that the core reset does not clear. The node
+therefore sees the core reset at the second ``ring_clk`` edge after ``rst_n``
+falls, or the third if the first stage resolves late, and its release at the
+second edge after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +653,7 @@ the other domain, so the two may be driven from separate sources or from one.
    * - ``core_reset_in_ring``
      - ``rst_n``
      - ``ring_clk``
-     - The ring node's view of the core reset, which answers with status 3
+     - The ring node's view of the core reset, which answers with status 3. It asserts and releases at ``ring_clk`` edges.
    * - ``ring_reset``
      - ``ring_rst_n``
      - ``ring_clk``
@@ -658,17 +665,21 @@ the other domain, so the two may be driven from separate sources or from one.
 
 Each reset must stay low for at least 6 ``ring_clk`` cycles (60 ns, which is
 49 ``clk`` cycles) with both clocks running, because the logic behind the
-synchronizers clears synchronously and the handshake needs the other domain's
-synchronizer and three ring cycles to clear. Either reset may be applied
-alone. ``ack*_ready`` and ``cmd_ready`` fall as soon as ``rst_n`` falls, so no
-transfer is accepted while the core is in reset, and they rise after the third
-``clk`` edge after release. The interface gives the edge counts, which assume
-that a reset rises at least 100 ps away from a clock edge.
+synchronizers clears synchronously, and the core side of the handshake must
+still be in reset when the ring node drops an outstanding access and clears its
+request toggle, about 3 ``ring_clk`` cycles after ``rst_n`` falls. Either reset
+may be applied alone. ``ack*_ready`` and ``cmd_ready`` fall as soon as
+``rst_n`` falls, so no transfer is accepted while the core is in reset, and
+they rise after the third ``clk`` edge after release. The interface gives the
+edge counts, which assume that a reset falls or rises at least 100 ps away from
+a clock edge.
 
 The reset pins are timed with a maximum delay of 1.2412 ns to the
-synchronizers and no hold check. The synchronizers are not scanned, and both
-resets must be held high in scan shift, which is the only condition the shift
-simulation has run.
+synchronizers and no hold check. The synchronizers with an asynchronous clear
+are not scanned. ``core_reset_in_ring`` has none, so the scan swap makes its two
+flip-flops scan flip-flops, and they join chain 7 with the other ``ring_clk``
+flip-flops. Both resets must be held high in scan shift, which is the only
+condition the shift simulation has run.
 
 Scan
 ----

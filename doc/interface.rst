@@ -278,8 +278,9 @@ with hop count 0 is for this node. The node takes it off the ring (that slot
 leaves empty), makes the access in the core domain and sends the response in
 the first empty slot after the access completes. A request for this node that
 arrives while an earlier one has not yet been answered is answered at once, in
-its own slot, with status 2 (busy). While the core is in reset, as seen through
-the ring domain's synchronizer, a request for this node is answered at once in
+its own slot, with status 2 (busy). While the ring node sees the core in reset,
+from the third ``ring_clk`` edge after ``rst_n`` falls to the second after it
+rises (see Clocks and resets), a request for this node is answered at once in
 its own slot with status 3.
 
 An access crosses into the core domain through a toggle handshake. The ring
@@ -386,12 +387,22 @@ Clocks and resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, and is also synchronized into the other
-domain. Both ``rst_n`` and ``ring_rst_n`` must stay low for at least
-6 ``ring_clk`` cycles (60 ns, which is 49 ``clk`` cycles). The figure covers
-the other domain's synchronizer (up to 3 cycles of that clock, counting the
-phase) and three ``ring_clk`` cycles for the ring node to clear the handshake
-and drop an outstanding access, and it is the same for both resets so that
-they can be driven from one source.
+domain. The core side of the ring crossing sees the ring reset at once. The
+ring node sees the core reset through a synchronizer that asserts as well as
+releases at ``ring_clk`` edges, so it acts on the core reset at every
+``ring_clk`` edge from the third after ``rst_n`` falls to the second after
+``rst_n`` rises. For the ring node the core reset begins at the first of these
+edges.
+
+Both ``rst_n`` and ``ring_rst_n`` must stay low for at least 6 ``ring_clk``
+cycles (60 ns, which is 49 ``clk`` cycles). The core reset sets the figure. At
+the third ``ring_clk`` edge after ``rst_n`` falls, at most about 3 cycles later
+counting the phase, the ring node drops an outstanding access and clears its
+request toggle. The core side of the crossing must still be in reset then,
+because it would take a toggle left set as a new request, and the rest of the
+figure is margin. The ring reset needs less, because the ring node clears its
+toggle at the first ``ring_clk`` edge after ``ring_rst_n`` falls. The figure is
+the same for both resets so that they can be driven from one source.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +413,7 @@ they can be driven from one source.
      - What keeps running
    * - core alone
      - Every flow flag (every flow is closed), the lane pipelines, calendars, due sets and drain slots, the merge and release sequence, configuration registers (to their reset values), counters, the command unit and the core side of the crossing. Ack and command ready go to 0 as soon as ``rst_n`` falls, and ``rel_valid`` at the next ``clk`` edge. Grants in the pop and merge stages are lost. ``rel_data`` keeps its value (see Release port). Macro contents are kept, and each flow's first ack after an open ignores them.
-     - The ring node. It passes frames as usual, answers requests for itself with status 3, and drops an outstanding access with a status 3 response.
+     - The ring node. It passes frames as usual and, from the third ``ring_clk`` edge after ``rst_n`` falls, answers requests for itself with status 3 and drops an outstanding access with a status 3 response.
    * - ring alone
      - The ring node and the ring side of the crossing. ``ring_out_valid`` is 0 and incoming frames are lost. An outstanding access is dropped without a response, and the core side clears its toggles. The access may or may not have been made.
      - The whole core: acks, commands, scheduling, releases, registers and counters.
@@ -411,11 +422,20 @@ they can be driven from one source.
      -
 
 Frames that reach ``ring_in`` at the first two ``ring_clk`` edges after
-``ring_rst_n`` rises are lost, and a frame at the third edge is handled. A
-request for this node that arrives within 3 ``ring_clk`` cycles after
-``rst_n`` rises may still be answered with status 3, and one arriving later is
-executed. These edge counts assume that the reset rises at least 100 ps away
-from a clock edge; closer to the edge a synchronizer may add one cycle.
+``ring_rst_n`` rises are lost, and a frame at the third edge is handled.
+
+A request for this node that reaches ``ring_in`` at the first or second
+``ring_clk`` edge after ``rst_n`` falls is handled as usual. It is answered at
+once with status 2 if an earlier request has not been answered, and otherwise
+it is started and then dropped at the third edge with a status 3 response,
+which the ring node remembers as a drop. Either way it gets exactly one
+response. A response that the ring node has built by the second edge is sent
+as built. A request that reaches ``ring_in`` at the first or second
+``ring_clk`` edge after ``rst_n`` rises is still answered with status 3, and
+one at the third edge is handled as usual.
+
+These edge counts assume that a reset falls or rises at least 100 ps away from
+a clock edge. Closer to the edge a synchronizer may add one cycle.
 
 Flow state
 ----------
@@ -831,7 +851,7 @@ When requests meet
    * - Ring request while another is outstanding
      - Answered at once with status 2.
    * - Ring access during a core reset
-     - Answered with status 3. An access outstanding when the core reset begins is dropped with a status 3 response, and the ring node remembers the drop. An access is outstanding until the ring node has built its response; a response built before the core reset began is sent as built.
+     - Answered with status 3. For the ring node the core reset begins at the third ``ring_clk`` edge after ``rst_n`` falls (see Clocks and resets). An access outstanding when the core reset begins is dropped with a status 3 response, and the ring node remembers the drop. An access is outstanding until the ring node has built its response; a response built before the core reset began is sent as built. A request that arrives at the first or second edge after the fall is started and dropped in this way, or answered with status 2 while an earlier one is unanswered, so it gets exactly one response.
    * - First access after a dropped one
      - The ring node carries the remembered drop into the core with its next request, which sets ``status[0]`` before it is made. A read of ``status`` as that access returns 1. A ring reset forgets the drop.
    * - Ring access during a ring reset

@@ -330,15 +330,20 @@ Clocks, resets and modes
 The only crossing carries ring accesses into the core domain: a request toggle
 with held index and data, synchronized by ``tre_sync`` and qualified, and an
 acknowledge toggle back with held read data. Each reset is synchronized into
-the other domain, and while either domain is in reset both ends of the
-handshake are held clear. The minimum reset length is 6 ``ring_clk`` cycles
-for both resets. The core reset must reach the ring side through a two-flop
-synchronizer, which takes up to 3 ``ring_clk`` cycles counting the phase, and
-the ring node then needs 3 cycles to answer the outstanding access and clear
-its toggle, so 3 + 3 = 6. The ring reset needs the core side's synchronizer
-(3 ``clk`` cycles, 3.7 ns) and the ring node's own release, well inside the
-same 60 ns. The 49 ``clk`` cycles of that length also clear every pipeline
-stage, since the core resets synchronously in one edge.
+the other domain, and both ends of the handshake are held clear while either
+domain is in reset, the ring end from the third ``ring_clk`` edge after
+``rst_n`` falls. The ring node samples its view of the core reset as data, so
+that view comes through a two-flop synchronizer without an asynchronous clear.
+At that third edge, up to about 3 ``ring_clk`` cycles after the fall counting
+the phase, the node drops an outstanding access and clears its toggle. The
+core side must still be in reset then, or it would take the toggle as a new
+request, so the core reset needs about 3 ``ring_clk`` cycles. The minimum reset
+length is 6 ``ring_clk`` cycles for both resets, which leaves 3 cycles of
+margin. The ring reset needs less, because the ring node clears its toggle at
+the first ``ring_clk`` edge and the core side's synchronizer holds its end
+clear until 2 ``clk`` edges after the release. The 49 ``clk`` cycles of that
+length also clear every pipeline stage, since the core resets synchronously in
+one edge.
 
 In ``shift`` mode both clocks run at 10 ns, ``test_mode`` opens every clock
 gate through its test enable, and every flip-flop without an asynchronous
