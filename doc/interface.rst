@@ -8,9 +8,7 @@ trace transmitter. Flows are opened and closed on a command port, and
 configuration and counters are reached over a register ring on a separate
 100 MHz clock. This document gives everything that can be seen at the ports
 and registers. The testbench and the reference model are written from it, so
-every rule below is exact unless it says that an order is free. The rules are
-those of release 1.1. Release 1.0 differs in one rule, the reach of a
-retransmit mark (see Visibility of pops), and the text says so there.
+every rule below is exact unless it says that an order is free.
 
 Flow IDs are 9 bits. Bit 8 is the lane, so lane 0 owns flows 0 to 255 and
 lane 1 owns flows 256 to 511. Sequence arithmetic is modulo 2^20 and time
@@ -196,10 +194,10 @@ Release port
 A descriptor is present in a cycle when ``rel_valid`` is 1. While
 ``rel_valid`` is 0, ``rel_data`` holds the last descriptor. It is undefined
 before the first descriptor after power-up, and a core reset does not clear it.
-The one exception to the hold is the first edge of a core reset, at which a
-descriptor still in the merge can be loaded into ``rel_data`` with
-``rel_valid`` at 0. That descriptor is lost. A descriptor never carries zero
-segments without the retransmit bit.
+The one exception to the hold is the first edge of a core reset, at which the
+descriptor that would have been sent at that edge can be loaded into
+``rel_data`` with ``rel_valid`` at 0. That descriptor is lost. A descriptor
+never carries zero segments without the retransmit bit.
 
 Each lane pops at most one grant per cycle into its head register (see Pop and
 release). For a grant popped at edge p, ``stamp`` is the ``timebase`` value
@@ -271,7 +269,7 @@ A ring frame is present in a ``ring_clk`` cycle when its valid bit is 1.
    * - [39:32]
      - Register index
    * - [31:0]
-     - Requests: write data (0 for a read). Responses: read data, or the written data for a write.
+     - Requests: write data (0 for a read). Responses: read data, or the written data for a write. A status 2 or 3 response returns the request's data field.
 
 Every frame leaves ``ring_out`` one ``ring_clk`` cycle after it enters
 ``ring_in``. A request with a nonzero hop count is passed on with the count
@@ -280,8 +278,9 @@ with hop count 0 is for this node. The node takes it off the ring (that slot
 leaves empty), makes the access in the core domain and sends the response in
 the first empty slot after the access completes. A request for this node that
 arrives while an earlier one has not yet been answered is answered at once, in
-its own slot, with status 2 (busy). While the core is in reset, as seen through
-the ring domain's synchronizer, a request for this node is answered at once in
+its own slot, with status 2 (busy). While the ring node sees the core in reset,
+from the third ``ring_clk`` edge after ``rst_n`` falls to the second after it
+rises (see Clocks and resets), a request for this node is answered at once in
 its own slot with status 3.
 
 An access crosses into the core domain through a toggle handshake. The ring
@@ -388,12 +387,22 @@ Clocks and resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, and is also synchronized into the other
-domain. Both ``rst_n`` and ``ring_rst_n`` must stay low for at least
-6 ``ring_clk`` cycles (60 ns, which is 49 ``clk`` cycles). The figure covers
-the other domain's synchronizer (up to 3 cycles of that clock, counting the
-phase) and three ``ring_clk`` cycles for the ring node to clear the handshake
-and drop an outstanding access, and it is the same for both resets so that
-they can be driven from one source.
+domain. The core side of the ring crossing sees the ring reset at once. The
+ring node sees the core reset through a synchronizer that asserts as well as
+releases at ``ring_clk`` edges, so it acts on the core reset at every
+``ring_clk`` edge from the third after ``rst_n`` falls to the second after
+``rst_n`` rises. For the ring node the core reset begins at the first of these
+edges.
+
+Both ``rst_n`` and ``ring_rst_n`` must stay low for at least 6 ``ring_clk``
+cycles (60 ns, which is 49 ``clk`` cycles). The core reset sets the figure. At
+the third ``ring_clk`` edge after ``rst_n`` falls, at most about 3 cycles later
+counting the phase, the ring node drops an outstanding access and clears its
+request toggle. The core side of the crossing must still be in reset then,
+because it would take a toggle left set as a new request, and the rest of the
+figure is margin. The ring reset needs less, because the ring node clears its
+toggle at the first ``ring_clk`` edge after ``ring_rst_n`` falls. The figure is
+the same for both resets so that they can be driven from one source.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +413,7 @@ they can be driven from one source.
      - What keeps running
    * - core alone
      - Every flow flag (every flow is closed), the lane pipelines, calendars, due sets and drain slots, the merge and release sequence, configuration registers (to their reset values), counters, the command unit and the core side of the crossing. Ack and command ready go to 0 as soon as ``rst_n`` falls, and ``rel_valid`` at the next ``clk`` edge. Grants in the pop and merge stages are lost. ``rel_data`` keeps its value (see Release port). Macro contents are kept, and each flow's first ack after an open ignores them.
-     - The ring node. It passes frames as usual, answers requests for itself with status 3, and drops an outstanding access with a status 3 response.
+     - The ring node. It passes frames as usual and, from the third ``ring_clk`` edge after ``rst_n`` falls, answers requests for itself with status 3 and drops an outstanding access with a status 3 response.
    * - ring alone
      - The ring node and the ring side of the crossing. ``ring_out_valid`` is 0 and incoming frames are lost. An outstanding access is dropped without a response, and the core side clears its toggles. The access may or may not have been made.
      - The whole core: acks, commands, scheduling, releases, registers and counters.
@@ -413,11 +422,20 @@ they can be driven from one source.
      -
 
 Frames that reach ``ring_in`` at the first two ``ring_clk`` edges after
-``ring_rst_n`` rises are lost, and a frame at the third edge is handled. A
-request for this node that arrives within 3 ``ring_clk`` cycles after
-``rst_n`` rises may still be answered with status 3, and one arriving later is
-executed. These edge counts assume that the reset rises at least 100 ps away
-from a clock edge; closer to the edge a synchronizer may add one cycle.
+``ring_rst_n`` rises are lost, and a frame at the third edge is handled.
+
+A request for this node that reaches ``ring_in`` at the first or second
+``ring_clk`` edge after ``rst_n`` falls is handled as usual. It is answered at
+once with status 2 if an earlier request has not been answered, and otherwise
+it is started and then dropped at the third edge with a status 3 response,
+which the ring node remembers as a drop. Either way it gets exactly one
+response. A response that the ring node has built by the second edge is sent
+as built. A request that reaches ``ring_in`` at the first or second
+``ring_clk`` edge after ``rst_n`` rises is still answered with status 3, and
+one at the third edge is handled as usual.
+
+These edge counts assume that a reset falls or rises at least 100 ps away from
+a clock edge. Closer to the edge a synchronizer may add one cycle.
 
 Flow state
 ----------
@@ -455,7 +473,8 @@ Visibility of pops and under Commands. The steps are these.
    the flow starts from cwnd = init_cwnd, ssthresh = init_ssthresh,
    send_end = a + pend, phase OPEN, dupcnt 0, srtt 0, rttvar 0, ns = now and
    stale = 1. Here a is the ack's 20-bit sequence and pend = gsize x M when
-   ``pending`` = 1, else 0. An ack accepted at edge k looks up the flags as
+   ``pending`` = 1, else 0, with pending as it is after the pops up to edge
+   k + 3, here and in step 2. An ack accepted at edge k looks up the flags as
    they are after edge k and clears ``regrant`` at edge k + 1, unless a pop of
    the flow sets it at that same edge.
 2. Flight. rel = send_end - pend is the end of released data (a grant adds the
@@ -538,9 +557,9 @@ waited in the merge can have been popped by edge k + 3. A pop that the step
 does not see comes after it in the sequential order: the step finds the grant
 still waiting, and the pop's release is seen by the next ack or regrant pass.
 
-The retransmit mark follows the same order. In release 1.1, a mark made by the
-grant step of an ack accepted at edge k reaches the flow's waiting grant
-whenever that grant is popped at edge k + 4 or later. This holds on either
+The retransmit mark follows the same order. A mark made by the grant step of
+an ack accepted at edge k reaches the flow's waiting grant whenever that grant
+is popped at edge k + 4 or later. This holds on either
 lane, for a pop from the due set or from the drain slot, and for a head that
 the merge holds while the other lane's head wins or ties. A grant popped at or
 before edge k + 3 is seen by the step as released, so the step makes a new
@@ -550,13 +569,6 @@ A close that takes effect at edge k + 4 or earlier stops the ack's grant step,
 so no mark is made. A close at edge k + 5 or later leaves the mark on a grant
 popped at or before the close's edge, whose descriptor is released. Two marks
 of one grant give one retransmit bit, and each is counted.
-
-Release 1.0 differs only here. Its mark reaches the waiting grant only if the
-grant is popped at edge k + 6 or later, so a grant popped at edge k + 4 or
-k + 5 leaves without the retransmit bit, and that request is lost, although
-it is counted. A flow that loses its mark this way stops until it is closed,
-because later duplicates make no further request and the engine has no
-retransmit timer.
 
 Pacing interval
 ~~~~~~~~~~~~~~~
@@ -591,8 +603,8 @@ In RECOVERY and CWR the next send is held in slots. With n = now >> W and
 s = ns[11:0], the slot of the grant is n + ((s - n) mod 4096) when stale = 0,
 age < 2 and (s - n) mod 4096 < 2048, else n. The interval in slots is
 ceil(interval / 2^W), saturated at 2047. ns[11:0] becomes the low 12 bits of
-the grant's slot plus the interval in slots, and age = 0. The grant's t is the
-start of its slot.
+the grant's slot plus the interval in slots, and age = 0 and stale = 0. The
+grant's t is the start of its slot.
 
 On entry to RECOVERY or CWR from OPEN, ns[31:12] takes recover and ns[11:0]
 takes the low 12 bits of slot(t0), where t0 is the OPEN rule's t (ns if valid,
@@ -676,9 +688,9 @@ it. In the cycle that ends at edge j, with the lane's time tb(j - 2):
 
 * If every count is 0 and no grant is inserted in that cycle,
   D_j = slot(tb(j - 2)).
-* Else, if every entry of slot D_(j-1) has been popped (or it has none) and
-  slot(tb(j - 2)) is ahead of D_(j-1), then D_j = D_(j-1) + 1, and the count of
-  the slot left behind is cleared.
+* Else, if every entry of slot D_(j-1) has been popped at or before edge
+  j - 1 (or it has none) and slot(tb(j - 2)) is ahead of D_(j-1), then
+  D_j = D_(j-1) + 1, and the count of the slot left behind is cleared.
 * Else D_j = D_(j-1).
 
 After core reset every count is 0, so D follows the time base at once. While
@@ -719,11 +731,16 @@ in a cycle in which the head register is empty or is being taken by the merge.
 A grant whose due bit is set at edge j can be popped at edge j + 1 at the
 earliest. A calendar entry can be popped once D has reached its slot and the
 slot has been read from the macro. The cycle of that pop depends on the
-prefetch and is left free, but its ``slot_time`` is not, because D stays on the
-slot until every entry in it has been popped. When both the due set and the drain slot have work, the source that
-did not serve the previous pop goes first, and after core reset the due set
-goes first. The due set is served round robin, from the flow after the last one
-popped from it, and the drain slot's entries in order of insertion.
+prefetch and is left free within a bound. If D reaches the slot at edge a and
+the head register stays free, the slot's first entry is popped, or dropped if
+it is dead, at an edge from a + 1 to a + 6, or one edge later when a pop from
+the due set takes its turn first. The ``slot_time`` of the pop is not free,
+because D stays on the slot until every entry in it has been popped.
+
+When both the due set and the drain slot have work, the source that did not
+serve the previous pop goes first, and after core reset the due set goes first.
+The due set is served round robin, from the flow after the last one popped from
+it, and the drain slot's entries in order of insertion.
 
 A calendar entry whose flow has ``dead`` = 1 is dropped, ``dead`` is cleared
 and nothing is released. A released grant clears pending, retx, due and queued
@@ -804,7 +821,7 @@ When requests meet
    * - Ack and a pop of the same flow
      - The grant step of an ack accepted at edge k sees every pop made at or before edge k + 3, which includes every descriptor captured at or before edge k + 7, and no later pop (see Visibility of pops).
    * - Ack and close of one flow (close taking effect at edge f, f = c + 3 for a close accepted at edge c)
-     - Acks accepted at edges up to f - 1 are processed, and acks from edge f on are dropped and counted. An ack accepted at edge k <= f - 1 grants only if f >= k + 5, and such a grant is never released if f <= k + 11. A grant scheduled before f is handled as in the next row. Window and RTT writes of these acks may still land, which is harmless because the next open sets ``new``.
+     - Acks accepted at edges up to f - 1 are processed, and acks from edge f on are dropped and counted. An ack accepted at edge k <= f - 1 grants only if f >= k + 5, and such a grant is never released if f <= k + 11. A grant scheduled at or before f is handled as in the next row. Window and RTT writes of these acks may still land, which is harmless because the next open sets ``new``.
    * - Close with a grant waiting
      - A grant in the due set is removed. A grant in the calendar stays as a dead entry, is dropped at its pop, and releases nothing. No descriptor of the flow is captured after edge f + 4, plus any wait in the merge.
    * - Close taking effect at the edge of the flow's pop
@@ -818,7 +835,7 @@ When requests meet
    * - Close, open, close, open with an old entry still queued
      - As above, ``dead`` stays 1 until the old entry is popped and dropped. No old entry is released as the new connection's grant.
    * - Retransmit request with a grant waiting
-     - The waiting grant carries the retransmit bit when it is released. If it is in the calendar, the retransmission waits for its slot. In release 1.1 this holds for every pop at edge k + 4 or later for an ack accepted at edge k. In release 1.0 a grant popped at edge k + 4 or k + 5 leaves without the bit (see Visibility of pops).
+     - The waiting grant carries the retransmit bit when it is released. If it is in the calendar, the retransmission waits for its slot. This holds for every pop at edge k + 4 or later for an ack accepted at edge k (see Visibility of pops).
    * - Regrant pass and an ack of the same flow in the pipeline
      - Processed in pipeline order like two acks. The ack clears at its lookup a regrant flag that is still set.
    * - Two grants for one calendar slot, or an insert into the slot being read, prefetched or popped
@@ -840,7 +857,7 @@ When requests meet
    * - Ring request while another is outstanding
      - Answered at once with status 2.
    * - Ring access during a core reset
-     - Answered with status 3. An access outstanding when the core reset begins is dropped with a status 3 response, and the ring node remembers the drop.
+     - Answered with status 3. For the ring node the core reset begins at the third ``ring_clk`` edge after ``rst_n`` falls (see Clocks and resets). An access outstanding when the core reset begins is dropped with a status 3 response, and the ring node remembers the drop. An access is outstanding until the ring node has built its response; a response built before the core reset began is sent as built. A request that arrives at the first or second edge after the fall is started and dropped in this way, or answered with status 2 while an earlier one is unanswered, so it gets exactly one response.
    * - First access after a dropped one
      - The ring node carries the remembered drop into the core with its next request, which sets ``status[0]`` before it is made. A read of ``status`` as that access returns 1. A ring reset forgets the drop.
    * - Ring access during a ring reset
@@ -925,9 +942,10 @@ descriptors are due within four cycles of each other. The model follows the
 edge timing given above for commands, pop visibility, the drain slot, pops and
 the merge. It runs the vectors with every latency that this document leaves
 open set to its ends and to values in between, namely the ack slot of a regrant
-pass (edges p + 1 to p + 32) and the delay of a calendar pop after D reaches
-its slot (0 to 3 cycles), and it keeps an event only where every setting gives
-the same descriptors.
+pass (edges p + 1 to p + 32) and the edge of a calendar pop after D reaches
+its slot at edge a (a + 1 to a + 6), and it keeps an event only where every
+setting gives the same descriptors. The model's calendar settings stop at
+a + 4, so pops at a + 5 and a + 6 are not covered by its runs.
 
 The other bench runs cover these rules as follows: ``test=workload`` the
 sustained ack and release rates, ``test=latency`` the 16-cycle latency,
