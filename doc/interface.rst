@@ -837,7 +837,7 @@ When requests meet
    * - Retransmit request with a grant waiting
      - The waiting grant carries the retransmit bit when it is released. If it is in the calendar, the retransmission waits for its slot. This holds for every pop at edge k + 4 or later for an ack accepted at edge k (see Visibility of pops).
    * - Regrant pass and an ack of the same flow in the pipeline
-     - Processed in pipeline order like two acks. The ack clears at its lookup a regrant flag that is still set.
+     - Processed in pipeline order like two acks. The lookup of an ack accepted at edge k clears a regrant flag that is still set at edge k + 1, unless a pop sets it at that edge.
    * - Two grants for one calendar slot, or an insert into the slot being read, prefetched or popped
      - Both are kept, in insertion order. No entry is lost or released twice.
    * - Due set and drain slot both ready
@@ -944,8 +944,7 @@ the merge. It runs the vectors with every latency that this document leaves
 open set to its ends and to values in between, namely the ack slot of a regrant
 pass (edges p + 1 to p + 32) and the edge of a calendar pop after D reaches
 its slot at edge a (a + 1 to a + 6), and it keeps an event only where every
-setting gives the same descriptors. The model's calendar settings stop at
-a + 4, so pops at a + 5 and a + 6 are not covered by its runs.
+setting gives the same descriptors.
 
 The other bench runs cover these rules as follows: ``test=workload`` the
 sustained ack and release rates, ``test=latency`` the 16-cycle latency,

@@ -712,7 +712,7 @@ def descriptor_key(descriptor):
 
 # vector generation
 
-VARIANTS = [Timing(1, 0), Timing(32, 3), Timing(8, 1), Timing(17, 2),
+VARIANTS = [Timing(1, 0), Timing(32, 3), Timing(8, 1), Timing(17, 2), Timing(12, 5), Timing(29, 4),
             Timing(25, 0), Timing(4, 3)]
 
 GAP = 64
