@@ -1069,8 +1069,8 @@ on their guides only, for a start database that has no detailed routing.
 Sign-off of a spare ECO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A spare ECO is signed off like the retransmit mark ECO below: a configuration
-of its own with the block's limits and settings, its RTL change as a patch in
+A spare ECO is signed off as the retransmit mark ECO was meant to be (section
+All-layer ECO scripts): a configuration of its own with the block's limits and settings, its RTL change as a patch in
 ``eco/``, and a ``[frozen]`` table that holds it to a metal-only change
 (``netlist`` except the spares used and the cells whose pins move,
 ``placement``, ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
@@ -1082,14 +1082,15 @@ routed database record. That change was never to ship, so its patch and
 configuration are no longer in the repository. The two refusal cases of
 ``make test-eco-spare`` stay in ``tests/cases/``.
 
-Retransmit mark ECO
-~~~~~~~~~~~~~~~~~~~
+All-layer ECO scripts
+~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 fixes design review row B6 (see the tre_engine design review,
-section Review of the retransmit mark change): a retransmit mark now reaches
-a grant popped at edge k + 4 or k + 5 for an ack accepted at edge k (tre_engine
-interface, section Visibility of pops). It is made as an ECO on release 1.0's
-final database (R18), which ``make`` still builds unchanged:
+Release 1.1's retransmit mark change (design review row B6) was first made
+as an all-layer ECO of 76 new cells on release 1.0's final database (R18).
+Its north half did not reach a routed result (run record Retransmit mark
+ECO). The RTL now carries the change, and release 1.1 is the new layout R19,
+so the ECO's files below are outside the build and CI. They run at commit
+4bb94b8, where ``make mark`` and its targets drive them.
 
 .. list-table::
    :header-rows: 1
@@ -1097,38 +1098,16 @@ final database (R18), which ``make`` still builds unchanged:
 
    * - File
      - Use
-   * - ``eco/retransmit_mark.rtl.patch``
-     - The RTL change, for ``patch -p1`` on a copy of ``rtl/``
-   * - ``eco/retransmit_mark.tb.patch``
-     - The bench's release check under the 1.1 rule and the directed cases, on a copy of ``tb/``
+   * - ``eco/retransmit_mark.rtl.patch``, ``eco/retransmit_mark.tb.patch``
+     - The RTL and bench change, as patches on release 1.0's ``rtl/`` and ``tb/``
    * - ``eco/retransmit_mark.eco``
      - The gates, written against R18's final database
    * - ``signoff/tre_engine_retransmit_mark.toml``
      - The ECO's sign-off configuration
-
-``make mark-sources`` copies ``rtl/`` and ``tb/`` into
-``build/retransmit_mark``, applies both patches and writes a design file for
-the copies. ``make mark-synth`` synthesizes the patched RTL as ``make synth``
-does the frozen one, for equivalence and gate-level simulation. ``make mark``
-runs the ECO in three stages kept by content (``mark-place``,
-``mark-route``, then ``mark`` itself), and ``make mark-views``,
-``make mark-check-views`` and ``make mark-own-checks`` build and check the
-hand-off views and run the project's own checks on its result.
-
-In each lane the change needs a flip-flop that marks a head loaded at the
-last edge, two 8-bit compares of the head's flow with the flows in grant
-stages 5 and 6, and the mark ORed into the head's retransmit bit on the way
-to the merge and in the head register's hold. We did not put it on the spare
-cells. The groups hold no XOR or XNOR, so each of the 16 bit compares of a
-lane takes an ``AO22`` and up to two inverters, and the lane comes to about
-16 ``AO22``, 45 inverters and 25 ``NAND2`` or ``NOR2`` gates. Within 40 um
-of a lane's heads or of its stage registers lie 18 to 24 ``AO22`` and 36 to
-41 inverter spares, so the change would take nearly every spare at both ends
-of both lanes and leave none for a later fix, with two more gate levels on
-each compare and a spare scan flip-flop that sits where its group is, off
-the clock tree's balanced leaves. It is an all-layer ECO instead: 76 new
-cells (74 gates of LVT and two scan flip-flops), placed in the fill beside
-the cells they serve, with no start cell moved or resized.
+   * - ``flow/eco_cells.tcl``
+     - New cells placed beside their anchors, with every start cell locked
+   * - ``flow/eco_scratch_route.sh``, ``flow/eco_route_parts.py``
+     - The touched nets routed in scratch windows, one for each half of the die
 
 ``flow/eco_cells.tcl`` reads the patch, which has the spare patch's ``net``
 and ``connect`` statements and a statement ``cell NAME MASTER near INSTANCE
@@ -1143,18 +1122,6 @@ their row and site, except round the new cells. Nets of other signals with a sha
 on M1 or M2, or a via from either, inside a new cell lose their wires, since
 a held wire there can cover a new pin (131 nets), and so does every net that
 gained or lost a pin (140). The global route then ends incrementally.
-
-The layout of the compares follows the data. Each lane's flow compares sit
-beside its stage registers, so the stage flows, which feed the lookup's
-same-flow compare, get one local load each, and the eight head flow bits go
-west through a buffer at each head register. The hit of either stage leaves
-the compares through a buffer as one wire east, where an ``OR2`` with the new
-flip-flop and an ``AND2`` with the head's retransmit bit make the marked bit.
-The head register's next state keeps its load branch as built, so the pop's
-paths, once among the worst of the block, gain no gate: the marked bit enters
-only the hold branch and the merge's input. The new flip-flop takes the head
-register's clock leaf and scan enable, and follows the retransmit bit in its
-scan chain.
 
 The touched nets are routed in the spare ECO's scratch windows, one for each
 half of the die (``flow/eco_scratch_route.sh`` with ``flow/eco_route_parts.py``),
@@ -1172,16 +1139,6 @@ as a held wire beside the pin of a net left out, are listed and not judged,
 since the DRC check of the whole result reads them with every net present. The DRC check of the result runs on 25 um tiles that hold wiring of a
 rerouted net, since its memory grows by about 6 MB per um2 of box. The
 figures are in the run record Retransmit mark ECO.
-
-The north half does not yet reach a routed result of the final patch. Its
-router ends with no violation, but it changes held nets beyond the window,
-18 of them, which the route script refuses: outside the window it did not see
-the nets left out, and on an earlier result such changes gave shorts with
-them beside lane 1's register files. We take the cause to be the window's
-edge at the register file pins, where a net left out has its pin in the
-window and its wiring outside it. The fix that we would make next keeps a net
-in the window when one of its pins lies there. Until then the ECO has no
-routed database and no sign-off run of its configuration.
 
 Router memory
 -------------
