@@ -1298,6 +1298,7 @@ module tre_tb;
 
   ack_item_t ack_script [2][$];
   bit filler_on [2];
+  int filler_flow [2] = '{255, 511};
   logic [63:0] cmd_queue [$];
   int cmd_block_until [FLOWS];
   bit cmd_block_active [FLOWS];
@@ -1618,7 +1619,7 @@ module tre_tb;
       end
       if (!next_valid[lane] && filler_on[lane]) begin
         next_valid[lane] = 1'b1;
-        next_word[lane] = ack_word(lane * 256 + 255, 20'h0, 1'b0, 1'b0, now_at(edge_index));
+        next_word[lane] = ack_word(filler_flow[lane], 20'h0, 1'b0, 1'b0, now_at(edge_index));
       end
     end
     ack0_valid = next_valid[0];
@@ -2721,6 +2722,87 @@ module tre_tb;
     end
   endtask
 
+  // A dropped ack still runs down the pipeline as an empty entry, and its
+  // grant step looks up the waiting grant of flow 255 of the lane whatever
+  // its own flow. So flow 255 holds a paced grant in the calendar, with its
+  // duplicate count at two, and a duplicate for the other lane's flow 255
+  // comes offset edges before the pop. The grant must leave without the
+  // retransmit bit, and the flow's own third duplicate afterwards must
+  // still enter recovery. The filler moves to the other lane's flow 255
+  // while this one is open.
+  task automatic wrong_lane_calendar_case(int lane, int offset);
+    int f;
+    int s;
+    int k2;
+    int k;
+    int e;
+    logic [19:0] seq;
+    logic [31:0] target;
+    logic [31:0] t;
+    release_t r;
+    string name;
+    f = lane * 256 + 255;
+    filler_flow[lane] = f ^ 256;
+    open_mark_flow(f);
+    seq = 20'(f * 3000);
+    s = edge_index + 4;
+    script_ack(s, f, seq, 1'b0, 1'b0, 4500);
+    wait_script();
+    cycles(2);
+    wait_flow(f, 400);
+    k2 = edge_index + 4;
+    script_ack(k2, f, released_end(f), 1'b0, 1'b0, 4500);
+    wait_script();
+    cycles(3);
+    target = slot_of(flows[f].exp_t_lo);
+    if (!flows[f].exp_valid || slot_of(flows[f].exp_t_hi) != target ||
+        slot_diff(target, slot_of(now_at(edge_index))) < 4) begin
+      fail($sformatf("bench: wrong lane calendar case: flow %0d has no grant a few slots ahead", f));
+    end
+
+    // first edge whose lane time lies in the target slot
+    e = edge_index;
+    t = now_at(e);
+    while (slot_diff(slot_of(t), target) < 0) begin
+      e++;
+      t = t + 32'(tb_step);
+    end
+    k = e + calendar_pop_delay[lane] - offset;
+    if (k - 12 <= edge_index + 2) begin
+      fail($sformatf("bench: wrong lane calendar case: flow %0d slot too close", f));
+    end
+
+    // the second duplicate is written back well before the dropped one looks up
+    script_ack(k - 12, f, flows[f].una, 1'b1, 1'b0, 0);
+    script_ack(k - 10, f, flows[f].una, 1'b1, 1'b0, 0);
+    script_raw(k, lane, ack_word(f ^ 256, flows[f].una, 1'b1, 1'b0, 32'h0));
+    wait_script();
+    cycles(4);
+    wait_flow(f, 4000);
+    name = $sformatf("calendar, lane %0d, dropped duplicate of flow %0d at k + %0d of the pop of flow %0d", lane,
+                     f ^ 256, offset, f);
+    void'(check_mark_case(name, f, k2, k, offset, 0, 1'b0));
+    if (find_release(f, k2, r) && r.slot_time != (target << cfg_slot_shift)) begin
+      fail($sformatf("bench: %s: flow %0d released with slot time %08h, not from slot %0d", name, f, r.slot_time,
+                     target));
+    end
+    if (flows[f].phase != PH_OPEN || flows[f].dupcnt != 2'd2) begin
+      fail($sformatf("bench: %s: flow %0d not left in open with two duplicates", name, f));
+    end
+
+    k = edge_index + 4;
+    script_ack(k, f, flows[f].una, 1'b1, 1'b0, 0);
+    wait_script();
+    cycles(4);
+    wait_flow(f, 4000);
+    if (flows[f].phase != PH_RECOVERY || !find_release(f, k, r) || !r.retx) begin
+      fail($sformatf("%s: flow %0d made no retransmit grant at its own third duplicate", name, f));
+    end
+    send_command(f, 2);
+    wait_commands();
+    filler_flow[lane] = f;
+  endtask
+
   // A grant clamped to the horizon, so that it waits in the calendar for
   // the rest of the mark cases
   task automatic far_grant(int f);
@@ -2866,6 +2948,10 @@ module tre_tb;
         end
       end
     join
+    for (int lane = 0; lane < 2; lane++) begin
+      wrong_lane_calendar_case(lane, 4);
+      wrong_lane_calendar_case(lane, 5);
+    end
 
     // marks of another flow of the lane against the pop
     for (int i = 0; i < 4; i++) begin
