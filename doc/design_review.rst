@@ -209,7 +209,7 @@ that followed and the run that covers it.
    * - B6
      - Found while writing the timing rules, and rated again for release 1.1. A flow has a segment lost and its grant waits in the due set or the calendar. The third duplicate is accepted at edge k and its grant step marks the waiting grant, but the mark reaches the flags at edge k + 6, and the pop side forwards only the stage-6 mark. A grant popped at edge k + 4 or k + 5 leaves without bit 12, so the request is counted and lost. Later duplicates make no further request, no partial ack comes while the hole stays, and the engine has no retransmit timer, so the flow stalls until it is closed.
      - high
-     - Release 1.0: none, listed as a weakness. Release 1.1: a head loaded at the last edge takes the mark of stage 5 (pop at k + 4) or stage 6 (pop at k + 5) when the flows match, on the lane's head output to the merge and in the head register. Built as an ECO on release 1.0's final database (retransmit mark ECO, tre_engine integration notes).
+     - Release 1.0: none, listed as a weakness. Release 1.1: a head loaded at the last edge takes the mark of stage 5 (pop at k + 4) or stage 6 (pop at k + 5) when the flows match, on the lane's head output to the merge and in the head register. Laid out in R19.
      - Release 1.1's bench: the release check in every run compares bit 12 with the 1.1 rule, and test=newreno and test=reopen hold directed cases for pops at k + 3 to k + 6 on both lanes and both sources, merge holds, two marking acks, and closes and reopens round the pop. Each fails on the 1.0 RTL.
    * - B7
      - Found by reading the calendar and flag logic. A flow is closed while it has a grant in the calendar, reopened, given a new calendar entry, and closed again before the first entry drains. The first entry pops as dead and clears both the dead and the queued flag, so the second close does not mark the second entry dead, and it is later released for a closed flow. The statement that a flow has at most one calendar entry does not hold in this case.
@@ -221,7 +221,7 @@ Review of the retransmit mark change
 ------------------------------------
 
 The change of release 1.1 for row B6 was read against the requirements, the
-interface with its 1.1 rule and the patched RTL before the ECO was written.
+interface with its 1.1 rule and the changed RTL before it was laid out.
 The cases of the bench list below were worked cycle by cycle through the patched
 RTL, and a short directed simulation of the whole engine was run on the frozen
 and the patched RTL. It showed bit 12 lost for pops at k + 4 and k + 5 on the
@@ -245,13 +245,13 @@ the CWR case and ``LANES`` = 1 were worked on paper only.
    * - M1
      - Risk, not shown as a fault. The pop into the head register was among the worst setup groups of earlier runs (head_retx, -320 ps in R08). An RTL that gives head_retx a second enable term can let synthesis put one more gate on the pop_retx and head_load paths.
      - medium
-     - The ECO keeps the pop_retx and load branches of head_retx's next state as built and feeds the mark only into its hold branch and into the merge's input, so no gate is added on the pop's paths.
-     - Retransmit mark ECO run record: extracted setup at the head registers before and after
+     - The RTL feeds the mark only into the hold branch of head_retx's next state and into the merge's input, and leaves its pop_retx and load branches as they were.
+     - R19's timing at the head registers (run record R19)
    * - M2
      - Risk, not shown as a fault. stage_flow[5] feeds the lookup's same-flow compare inside the lane pipeline. A 90 um branch to the pop side on that net slows its local loads.
      - medium
-     - The flow compares sit beside the stage registers, so the stage flows get one local load each, and the head flow goes west through a buffer at each head register.
-     - Retransmit mark ECO run record: extracted setup before and after
+     - Left to placement and repair in the new layout.
+     - R19's timing on the stage flow nets (run record R19)
    * - M3
      - The 1.1 rule's sentence on closes could be read as giving the mark to a grant popped at k + 4 when the close takes effect at k + 4. No mark is made then, because the ack's grant step sees the flow closed.
      - low
@@ -260,6 +260,6 @@ the CWR case and ``LANES`` = 1 were worked on paper only.
    * - M4
      - A different form was proposed: leave head_retx as frozen and add a second flip-flop that holds a late mark while the head waits. It costs one more flip-flop per lane and has not been simulated.
      - low
-     - Not taken. The ECO's gate form of the change (M1) already leaves the pop's paths as built.
+     - Not taken. The change as built (M1) already leaves the pop's paths as they were.
      - none
 

@@ -1429,7 +1429,9 @@ each with its figure.
   stage's reroute at 46,606 MB on a machine of 48,328 MB (see Router
   memory). The main flow keeps these settings, since release 1.0's database
   must rebuild as released; the fix we would make is to route the ECO stage's
-  nets in scratch windows as the ECOs after release do.
+  nets in scratch windows as the ECOs after release do. R19's detailed route,
+  on a netlist 0.8% larger, ran with a 24 GB swap file on the machine and
+  peaked at 45,865 MB in its first three passes (run record R19).
 * The views. The models' clock to output lies up to 7.7 ps above the
   block's own at SS, within the views check's 10 ps, for a reason not found
   (run record Views check). R16's shift model had no arcs for

@@ -8,45 +8,50 @@ figures and what is still open.
 Release 1.1
 -----------
 
-Release 1.1 fixes the lost retransmit mark of design review row B6 as an
-ECO on release 1.0's final database (R18). It is not released yet: the whole
-sign-off run of the ECO's configuration with ``--record``, the hand-off views
-from the ECO's database and the clean-checkout ``make signoff`` that builds
-1.0, the ECO and both sign-offs have not run, so no commit carries the tag
-``v1.1``. This section records what 1.1 holds so far.
+Release 1.1 is a new layout of the whole block, R19, from RTL that fixes the
+lost retransmit mark of design review row B6 and five faults at the ports and
+registers. It is not released yet: R19 has no final database, no own checks and no
+sign-off run, so no commit carries the tag ``v1.1``.
 
-What changes and why
-~~~~~~~~~~~~~~~~~~~~
+What changes
+~~~~~~~~~~~~
 
-In release 1.0 a retransmit mark made by the grant step of an ack accepted at
-edge k reaches the flow's waiting grant only if the grant is popped at edge
-k + 6 or later. A grant popped at k + 4 or k + 5 leaves without bit 12, and a
-flow that has lost a segment then stalls until it is closed, since later
-duplicates make no further request and the engine has no retransmit timer.
-In 1.1 the mark reaches every pop at k + 4 or later, on either lane and pop
-source, and a head that the merge holds (tre_engine interface, section
-Visibility of pops). The interface keeps 1.0's rule beside it, and the
-reference model takes either release.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - What a user sees
+   * - Retransmit mark (B6, high)
+     - A mark from the ack accepted at edge k reaches every pop at k + 4 or later. In 1.0 a grant popped at k + 4 or k + 5 left without bit 12, and the flow stalled until closed.
+   * - Entry to RECOVERY or CWR after idle time (medium)
+     - A stored next send behind now is not valid, so the grant starts from now's slot. In 1.0 a next send 2048 to 4095 slots behind now put the grant at the horizon, about 127 cycles late.
+   * - Slot width change with grants queued (high)
+     - The drain slot is carried into the new unit, so queued grants leave in slot order within the horizon. In 1.0 they could wait up to 2^31 ticks.
+   * - Ring node's view of the core reset (high)
+     - Every request for the node gets exactly one response whatever the phase of ``rst_n``. In 1.0 a reset inside a flip-flop's setup window could lose a request, answer it twice, or put a malformed frame on the ring.
+   * - Lane 1 counters with ``LANES`` = 1 (low)
+     - They read 0 with status 0, where 1.0 answered status 1.
+   * - Calendar assertions (low)
+     - They hold after every legal reset. Nothing changed at the ports.
+
+The interface states the rules of 1.1 alone. The release build of 1.0 is at
+commit fe93a65 (Release 1.0 below).
 
 How it is built
 ~~~~~~~~~~~~~~~
 
-``make gds`` still builds R18's database, since ``rtl/``, ``tb/`` and every
-stage of 1.0 are unchanged; the RTL and bench changes are patches in ``eco/``
-that ``make mark-sources`` applies to copies. The ECO is all-layer: 76 new
-cells (74 LVT gates and two scan flip-flops) placed in the fill beside the
-cells they serve, with no start cell moved or resized, and 271 nets routed
-again in two scratch windows (tre_engine integration notes, section
-Retransmit mark ECO; run record Retransmit mark ECO). The spare cells could
-not hold it: they have no XOR gate, and the change would have taken nearly
-every ``AO22`` and inverter spare within reach of both lanes.
+The same flow as 1.0 builds R19 from the new RTL (``make gds``,
+``make signoff``), with one change to the SDC: ``rst_n`` has an input delay
+on ``ring_clk``, because the ring node's synchronizer now samples it at a D
+pin. The retransmit mark ECO on R18's database (run record Retransmit mark
+ECO) is not used, and its files run at commit 4bb94b8 (integration notes,
+section All-layer ECO scripts).
 
 Figures so far
 ~~~~~~~~~~~~~~
 
-From the runs of the run record Retransmit mark ECO, on the patched sources
-and on the ECO's placement in ``build/retransmit_mark``. Timing rests on the
-register files' typical-only view and is an estimate.
+From the runs of run record R19.
 
 .. list-table::
    :header-rows: 1
@@ -55,47 +60,41 @@ register files' typical-only view and is an estimate.
    * - Item
      - Target
      - 1.1 so far
-   * - Bench on the patched RTL (``signoff run ... --only lock,design,bench``)
+   * - Bench (``signoff run ... --only lock,design,bench,coverage,mutants``)
      - every run passes
-     - 16 of 16 items; the new cases fail on 1.0's RTL
+     - 16 of 16 items
    * - Ack and release rate, latency
      - >= 805.66 M/s, <= 16 cycles
      - 805.67 M/s, 805.67 M/s, 16 cycles
    * - Coverage
      - 90% of lines and branches
-     - 99.802% and 99.245%
+     - 99.804% and 99.248%
    * - Mutants
      - 85% (26 of 30), and 70% (14 of 20) in control logic
      - 27 of 30, 20 of 20
-   * - Cells of the ECO
+   * - Own RTL benches (``make test-rtl``)
+     - pass, and fail on the RTL before the mends
+     - pass; each fails on commit 794a7db
+   * - Cells, flip-flops at synthesis
      - 
-     - 76 added (74 LVT gates, 2 scan flip-flops), no start cell moved or resized
-   * - Routing of the ECO
-     - 0 violations on routed nets
-     - south half clean (20,233 MB); north half 0 in the router's report, refused for 18 held nets changed beyond its window
-   * - Setup WNS / hold WNS at ``func``, extracted, result before the gates' renaming
-     - >= 0 / >= 0 with 5 ps in the block
-     - +13.1 ps / +9.6 ps (R18: +13.2 / +10.2); new paths 556 ps or more of setup slack
+     - 166,202, 18,544
+   * - Global route
+     - no overflow
+     - none; setup +9.4 ps and hold +3.3 ps after repair (R18: +16.2, +7.9)
 
 Still open
 ~~~~~~~~~~
 
-* The north half's scratch route (see Figures so far), so the ECO has no
-  routed database of its final patch yet.
-* The whole sign-off run of ``signoff/tre_engine_retransmit_mark.toml`` with
-  ``--record``, at a job count chosen from the heavy checks' measured peaks
-  so that it fits the machine's 47 GB; the last whole run of an ECO's
-  configuration at eight jobs was stopped by the kernel.
-* The hand-off views from the ECO's database and their check, with the Vt
-  report over the ECO's netlist (``make mark-views``, ``make
-  mark-check-views``), and the own checks on it (``make mark-own-checks``).
-* The clean-checkout ``make signoff`` of the 1.1 commit, ``signoff run ...
-  --release`` of the ECO's configuration, and the tag.
-* The goals of the ECO's configuration (its expected cell and net counts) are
-  not set yet; they wait for the frozen check's figures on the routed result.
-* With the bench's inputs, an entry that is not valid never carries a mark
-  into grant stage 5 or 6, so a copy of the 1.1 RTL without the stage valid
-  bits on the marks passes every run.
+* R19's detailed route, the timing ECO stage, fill and GDS.
+* The project's own checks and the whole sign-off run
+  ``signoff run signoff/tre_engine.toml --record``, which renews
+  ``runs/signoff.csv`` because the figures move with the new netlist.
+* The hand-off views and their check, the clean-checkout ``make signoff``,
+  ``--release`` and the tag.
+* When the entering ack makes no paced grant, the RTL keeps the stored age
+  and stale bits, where the interface sets age to 0. The next grant of the
+  phase could differ only if its stored next send were ahead of now and two
+  toggles of bit 30 of the time base came first. No test reaches this.
 
 Release 1.0
 -----------

@@ -350,19 +350,19 @@ gate through its test enable, and every flip-flop without an asynchronous
 reset is a scan flip-flop. The flow stitches 8 chains after global placement:
 chains 0 to 6 take the ``clk`` flip-flops in seven strips of equal count from
 west to east, and chain 7 takes the ``ring_clk`` flip-flops, so no chain
-crosses a clock domain. In R18, the release build, chains 0 to 6 hold 2,627
-flip-flops each (2,628 in chain 6) and chain 7 holds 82, so a load takes
-2,628 shift cycles, about 26.3 us at 100 MHz (R15: 2,507 cycles). Each chain runs down the west
+crosses a clock domain. In R19, chains 0 to 6 hold 2,629 flip-flops each
+(2,628 in chain 0) and chain 7 holds 84, so a load takes 2,629 shift cycles,
+about 26.3 us at 100 MHz. Each chain runs down the west
 half of its strip and back up the east half, so it starts and ends at the
 north edge of its strip, and no chain ends on a synchronizer's first stage.
 The pin placer put ``scan_in`` at the north-east corner and ``scan_out`` near
 the centre of the north edge, so the chains of the outer strips run a long
 wire from their ports. The scan flip-flop has only an inverted output, so each
-stage inverts. The 60 flip-flops with an asynchronous reset in R18 (the
-reset synchronizers, the ready outputs and the ring output register; 59 in
-R15) are not scanned.
+stage inverts. The 58 flip-flops with an asynchronous reset in R19 (the
+reset synchronizers that assert asynchronously, the ready outputs and the ring
+output register) are not scanned.
 
-``scan_en`` reaches every scan enable pin (18,472 in R18, 17,628 in R15)
+``scan_en`` reaches every scan enable pin (18,486 in R19)
 through a buffer tree that the placement stage builds after stitching and
 before timing repair. It follows the chains' strips. A root buffer at the
 centre of the strip buffers drives one buffer in each of the seven strips,

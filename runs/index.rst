@@ -277,3 +277,13 @@ compares later runs with it.
      - 0 in the router's reports; DRC check failed on 8 shorts with unseen nets in the earlier result
      - 76 cells added to R18's
      - retransmit-mark-eco
+   * - R19
+     - d11a9a2 (the layout of release 1.1: B6 and five mends in the RTL; RTL and SDC unchanged to b4ba1f2), an empty build folder
+     - global routing done; detailed route in its fourth pass when recorded; no ECO stage, GDS, own checks or sign-off yet
+     - -27.2 (global route, before repair), +9.4 after
+     - 0.0 (global route, after repair)
+     - +3.3 (global route)
+     - 0
+     - 7,527 after the router's third pass
+     - 166,202 cells synthesized
+     - r19-release-1-1

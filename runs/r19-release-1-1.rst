@@ -1,0 +1,181 @@
+R19: the layout of release 1.1
+==============================
+
+R19 is a new layout of the whole block for release 1.1. Its RTL carries the
+retransmit mark change of design review row B6, which the ECO on R18 did not
+finish (run record Retransmit mark ECO), and five mends at the ports and
+registers. Every stage ran from synthesis, on the RTL and SDC of commit d11a9a2, which
+are unchanged to b4ba1f2, into an empty build folder on a new
+machine with 15 cores and 47 GB, at the thread counts that the Makefile pins.
+The machine was given a 24 GB swap file before the detailed route, because
+R18's router had peaked at 46.7 GB on 47 GB and this netlist is 0.8% larger.
+A CI run of commit b4ba1f2 (``.ci/run`` with an empty HOME, exit 0 in
+2,978 s) shared the machine during the detailed route's first three passes
+and pushed up to 14 GB of the router's memory into swap.
+
+The RTL
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Change
+     - Cause
+     - Mend
+   * - Retransmit mark (B6)
+     - A mark from the ack accepted at edge k missed a grant popped at k + 4 or k + 5.
+     - A head loaded at the last edge takes the marks of grant stages 5 and 6 for its flow (``tre_lane``, ``tre_lane_pop``).
+   * - Entry to RECOVERY or CWR after idle time
+     - On entry from OPEN the slot choice used only the 12-bit slot compare, so a next send 2048 to 4095 slots behind now counted as ahead and the grant went to the horizon.
+     - The OPEN rule's behind-now and age tests decide both the grant's slot and the slot kept when the entering ack makes no paced grant (``tre_pacing``).
+   * - Slot width change with grants queued
+     - D kept its number across a change of ``slot_shift``, so D << W jumped by the ratio of the widths and the queue froze.
+     - In the cycle of the change D keeps its place in the calendar and takes the slot at or behind now's slot in the new width, and does not advance (``tre_calendar``).
+   * - Core reset seen by the ring node
+     - The node's view of the core reset asserted asynchronously and was sampled as data by flip-flops that the reset does not clear.
+     - The view is a two-flop synchronizer on ``rst_n`` without an asynchronous clear (``tre_reset_sync`` with ``ASYNC_ASSERT`` = 0).
+   * - Lane 1 counters with ``LANES`` = 1
+     - The decode required the lane number to be below ``LANES``.
+     - The term is gone, so the counters read 0 with status 0 (``tre_regs``).
+   * - Calendar assertions after a legal reset
+     - ``head_equals_copy`` and ``write_above_drain_entries`` compared unreset copies while no copy was valid.
+     - The head compare holds while ``cal_valid`` is 1 and the write check while ``drain_valid`` is 1.
+
+The node's later view of the core reset moved the outcome of an access that
+a core reset meets two ring cycles in: the response that the core had
+already built now leaves with status 0 up to five ring cycles after the
+reset, where the bench allowed three. The bench now allows five, as the
+interface's Clocks and resets gives it. That shifted everything after it in
+``test=resets`` by 290 edges, and a case at edge 11650 then failed: a
+regrant pass took flow 293's spare before the release that the bench
+expected it to follow. The design was right. The pop at edge k + 1 of an ack
+accepted at edge k sets the flow's regrant flag at the edge where the ack's
+lookup clears it, the pop wins, and the pass offered on that flag saw the
+later pop at its edge + 3. R18's RTL failed the same way under the same
+shift, so the bench's model of the flag was wrong and now follows the design.
+
+The SDC gives ``rst_n`` an input delay on ``ring_clk``. The synchronizer's
+first stage samples ``rst_n`` at its D pin, which the stage check of
+unconstrained endpoints reported until the port had a clock. The maximum
+delay of one core period still bounds the path.
+
+Tests
+-----
+
+Each mend has a test that fails on the RTL before it (commit 794a7db) and
+passes after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Change
+     - Test
+     - Before the mend
+   * - Retransmit mark
+     - ``test=newreno``, ``test=reopen``
+     - ``due set, lane 0, pop at k + 4: flow 169 popped at k + 4 and held 1 cycles has retransmit 0, expected 1`` (on release 1.0's RTL)
+   * - Entry after idle time
+     - ``test=newreno``
+     - ``entry to CWR: flow 021 grant of edge k = 38699 captured at k + 142, 2 segments, retransmit 0, slot time 00200c00; expected k + 16, 2, 0, 001f8e00``
+   * - Slot width change
+     - ``test=calendar`` (8 to 10 bits), ``test=timebase`` (8 to 6)
+     - ``slot width 8 to 10: flow 040 queued grant not released within 151 edges of the register write``
+   * - Ring node's view of the core reset
+     - ``make test-rtl``, ``ring_reset_split``
+     - ``request, taken but answered at once: response f00000000000 with no request outstanding``, and a request never answered, a status 0 read with the request's data and kind-0 frames, in 13 of 26 cases
+   * - ``LANES`` = 1 counters
+     - ``make test-rtl``, ``lane_counters_one_lane``
+     - ``read of 18: status 1 data 00000000, expected status 0 data 00000000``
+   * - Calendar assertions
+     - ``make test-rtl``, ``calendar_power_up``
+     - ``head_equals_copy`` failed from seven of nine start states and ``write_above_drain_entries`` after the mid-traffic core reset
+
+The ring node bench imposes the split that a reset edge inside a flip-flop's
+setup window gives: a shadow node sees the reset 100 ps late, and right after
+the edge a chosen set of the node's registers takes the shadow's values. On
+the new RTL the node's view changes only at ``ring_clk`` edges, so the shadow
+agrees and each of the 26 cases gets one well-formed answer.
+
+A bench case added with these runs also catches a copy of the RTL that drops
+the stage valid bits from the marks: a duplicate on the wrong lane for flow
+511 reads flow 255's grant flags in lane 0 and, on that copy, sets bit 12 on
+flow 255's grant (``test=newreno``).
+
+On the bench of commit b4ba1f2, in the CI run below and in the same run at
+commit de6c629 (``build/signoff/function_r19``): bench 16 of 16 items at 805.67 M acks/s, 805.67 M releases/s and 16 cycles, coverage
+99.804% of lines and 99.248% of branches, and mutants 27 of 30 and 20 of 20
+in control logic, with survivors 3, 12 and 21 as before. The model's 47 hand
+cases pass, and it now also runs the calendar pop at a + 5 and a + 6, with
+vectors that regenerate byte for byte.
+
+The flow
+--------
+
+Synthesis gave 166,202 cells and 18,544 flip-flops, against R18's 164,952 and
+18,532: the two ``head_fresh`` flip-flops and the ten of the calendars' width
+copies are new. The scan swap took 18,486 flip-flops and kept 58 with an
+asynchronous reset, two fewer than R18, since the ring node's view of the
+core reset now has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Setup WNS (ps)
+     - Hold (ps)
+     - R18 setup / hold (ps)
+   * - Synthesis
+     - 474
+     -
+     -
+     -
+   * - Floorplan, grid, scan swap
+     - 146
+     -
+     -
+     -
+   * - Global placement, stitching
+     - 656
+     - -38.6
+     -
+     - -22.5 /
+   * - Placement
+     - 280
+     - +68.1
+     - -11.9
+     - +71.7 / -12.5
+   * - Tree
+     - 617
+     - +40.4
+     - +13.0
+     - +46.9 / +12.7
+   * - Global route
+     - 855
+     - -27.2 before repair, +9.4 after, no overflow
+     - +3.3
+     - -85.0, +16.2 / +7.9
+   * - Detailed route
+     - running
+     -
+     -
+     - 5,508 s in all, 0 violations
+
+Chains 0 to 6 hold 2,628 or 2,629 flip-flops and chain 7 holds 84, and the
+scan enable tree has 672 leaf buffers over 18,486 pins.
+
+The detailed route passed R18's router peak only by its own figure: 45,865 MB
+in the second pass, against 46,695 MB in R18. Its passes ran slower than
+R18's while the CI run shared the machine: the first three took 34, 43 and
+33 minutes and left 55,976, 9,805 and 7,527 violations (R18's search and
+repair took 85 minutes in all). The route had not ended when this record was
+written, so the timing ECO stage, fill, GDS, the own checks and the sign-off
+run have not run on R19, and no layout picture of it exists yet.
+
+What was not checked
+--------------------
+
+Nothing of R19 after global routing has run. The figures above are the
+stages' own reports, not sign-off's.

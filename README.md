@@ -43,33 +43,45 @@ tells how the design got there.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and reference model, the RTL at full size,
-the testbench with its coverage and mutant bars met, every flow stage from
-synthesis through the timing ECO to GDS, sign-off of release 1.0 with the
-project's own checks (run record R18), and the hand-off views of R18 with VIEWS
-PASS in all four models (run record Views check, section The views on R18).
+Release 1.0 (R18) is closed: the specification, interface and reference
+model, the RTL, the testbench with its coverage and mutant bars, every flow
+stage from synthesis to GDS, sign-off with the project's own checks, and the
+hand-off views with VIEWS PASS in all four models (run records R18 and Views
+check).
+
+Release 1.1 is in work as a new layout, R19 (run record R19: the layout of
+release 1.1). Its RTL carries the retransmit mark change of design review row
+B6 and five mends at the ports and registers: the entry to RECOVERY or CWR
+after idle time, a slot width change with grants queued, the ring node's view
+of the core reset, the lane 1 counters with `LANES` = 1, and two calendar
+assertions after a legal reset. Each has a test that fails before its mend.
+The bench, coverage and mutants pass on it, and so does CI. R19 has run from
+synthesis through global routing with no overflow and +9.4 ps of setup and
++3.3 ps of hold after repair; its detailed route was in its fourth pass when
+this commit was made. The figures in the table above are release 1.0's.
 
 Open:
-- Release 1.1 is in work: design review row B6 (a retransmit mark lost when
-  its grant is popped four or five cycles after the ack, rated high) fixed as
-  an all-layer ECO of 76 new cells on R18's final database (`make mark`,
-  `signoff/tre_engine_retransmit_mark.toml`). The patched RTL and bench pass
-  the bench, coverage and mutants, and the bench's new cases fail on 1.0.
-  The ECO has no routed result of its final patch yet: the south half of
-  the die routes clean, but the north half's scratch route changes 18 held
-  nets beyond its window, which the route script refuses. Its whole sign-off
-  run with `--record`, its views and the clean-checkout `make signoff` that
-  would release it have not run (run record Retransmit mark ECO,
-  `signoff/pending`).
+- R19's detailed route, timing ECO stage, fill and GDS, its own checks, the
+  whole `signoff run signoff/tre_engine.toml --record` (the figures move, so
+  `runs/signoff.csv` is to be recorded again), the hand-off views, the
+  clean-checkout `make signoff`, `--release` and the tag `v1.1` (release
+  notes, Release 1.1).
+- With no paced grant on entry to RECOVERY or CWR the RTL keeps the stored
+  age and stale bits, where the interface sets age to 0. No test reaches the
+  difference (release notes, Release 1.1).
 - The models' clock to output lies up to 7.7 ps above the block's own at SS,
   within the check's 10 ps, for a reason not found (run record Views check).
-- Mutants 3, 12, 21 and 109 survive R18's sign-off, and 98 an earlier draw.
-  3, 98 and 109 are proved unobservable, and 12 and 21 differ at the ports only
-  where the interface leaves the outcome open (run record Mutant survivors).
-- The router peaked at 46.7 GB in R18's detailed route and 46.6 GB in its ECO
-  stage, on a 47 GB machine; release 1.0's stages keep their settings
-  (integration notes, Router memory). The ECOs after release route in scratch
-  windows of about 20 GB.
+- Mutants 3, 12 and 21 survive, as in R18. Mutant 3 is proved unobservable,
+  and 12 and 21 differ at the ports only where the interface leaves the
+  outcome open (run record Mutant survivors).
+- The detailed router needs about 47 GB for this block, at the size of the
+  machine (integration notes, Router memory).
+
+The retransmit mark ECO on R18 (`eco/retransmit_mark.*`,
+`signoff/tre_engine_retransmit_mark.toml`, `flow/eco_cells.tcl`,
+`flow/eco_scratch_route.sh`, `flow/eco_route_parts.py`) is no longer built:
+R19 carries the change in its RTL. Those files run at commit 4bb94b8, where
+`make mark` and its targets drive them on R18's database.
 
 ## Building and testing
 
@@ -81,24 +93,18 @@ Python 3. No other package is used. The test command, which CI runs:
     make ci
 
 It runs the reference model's self-test, `signoff run signoff/tre_engine.toml
---only lock,design,bench,coverage,mutants`, the bench on release 1.1's patched
-sources (`--only lock,design,bench` of the ECO's configuration), the flow through global placement
-and scan stitching, a trace of every scan chain, the early sign-off on the
-placed database, and the tests that show the own checks failing on bad inputs.
+--only lock,design,bench,coverage,mutants`, the project's own RTL benches
+(`make test-rtl`), the flow through global placement and scan stitching, a
+trace of every scan chain, the early sign-off on the placed database, and the
+tests that show the own checks failing on bad inputs.
 
 `make gds` runs every stage from synthesis to GDS into `build/`. `make signoff`
 builds the same from a clean checkout, then runs the own checks
-(`flow/own_checks.py`) and `signoff run signoff/tre_engine.toml`, then release
-1.1's ECO, its own checks and `signoff run
-signoff/tre_engine_retransmit_mark.toml`. It takes hours, so it runs outside
-CI. `make views` writes the hand-off views into
+(`flow/own_checks.py`) and `signoff run signoff/tre_engine.toml`. It takes
+hours, so it runs outside CI. `make views` writes the hand-off views into
 `build/tre_engine/views`, and `make check-views` reads them back (Integration
-notes, section Hand-off views). `make mark` runs release 1.1's ECO on the
-final database into `build/retransmit_mark`, and `make mark-synth`,
-`make mark-views`, `make mark-check-views` and `make mark-own-checks` give
-its patched RTL's netlist, its views and its own checks (Integration notes,
-section Retransmit mark ECO).
+notes, section Hand-off views).
 
 Folders: `rtl/`, `tb/` (testbench), `model/` (reference model), `constraints/`,
-`flow/`, `signoff/`, `doc/`, `runs/` (run records), `tests/` (tests of the own
-checks) and `eco/` (ECO patches).
+`flow/`, `signoff/`, `doc/`, `runs/` (run records), `tests/` (the own RTL
+benches and the tests of the own checks) and `eco/` (ECO patches).
