@@ -1431,7 +1431,7 @@ each with its figure.
   must rebuild as released; the fix we would make is to route the ECO stage's
   nets in scratch windows as the ECOs after release do. R19's detailed route,
   on a netlist 0.8% larger, ran with a 24 GB swap file on the machine and
-  peaked at 45,865 MB in its first three passes (run record R19).
+  peaked at 45,865 MB and ended with no violation (run record R19).
 * The views. The models' clock to output lies up to 7.7 ps above the
   block's own at SS, within the views check's 10 ps, for a reason not found
   (run record Views check). R16's shift model had no arcs for

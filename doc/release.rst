@@ -10,8 +10,8 @@ Release 1.1
 
 Release 1.1 is a new layout of the whole block, R19, from RTL that fixes the
 lost retransmit mark of design review row B6 and five faults at the ports and
-registers. It is not released yet: R19 has no final database, no own checks and no
-sign-off run, so no commit carries the tag ``v1.1``.
+registers. It is not released yet: R19 is routed, but it has no final database, no own
+checks and no sign-off run, so no commit carries the tag ``v1.1``.
 
 What changes
 ~~~~~~~~~~~~
@@ -81,11 +81,15 @@ From the runs of run record R19.
    * - Global route
      - no overflow
      - none; setup +9.4 ps and hold +3.3 ps after repair (R18: +16.2, +7.9)
+   * - Detailed route
+     - 0 violations
+     - 0 (8,293 s, peak 45,865 MB); extracted setup -37.7 ps on 162 endpoints, hold +3.9 ps, before the timing ECO (R18: -11.8, +0.6)
 
 Still open
 ~~~~~~~~~~
 
-* R19's detailed route, the timing ECO stage, fill and GDS.
+* The end of R19's timing ECO stage (its reroute of 196 nets and the
+  extracted result), fill and GDS.
 * The project's own checks and the whole sign-off run
   ``signoff run signoff/tre_engine.toml --record``, which renews
   ``runs/signoff.csv`` because the figures move with the new netlist.

@@ -279,11 +279,11 @@ compares later runs with it.
      - retransmit-mark-eco
    * - R19
      - d11a9a2 (the layout of release 1.1: B6 and five mends in the RTL; RTL and SDC unchanged to b4ba1f2), an empty build folder
-     - global routing done; detailed route in its fourth pass when recorded; no ECO stage, GDS, own checks or sign-off yet
-     - -27.2 (global route, before repair), +9.4 after
-     - 0.0 (global route, after repair)
-     - +3.3 (global route)
+     - routed with 0 violations; ECO stage repaired, its reroute running when recorded; no GDS, own checks or sign-off yet
+     - +9.4 (global route, after repair); -37.7 (routed, extracted); +10.2 (ECO repair estimate)
+     - -2.4 (routed, extracted)
+     - +3.3 (global route); +3.9 (routed, extracted)
      - 0
-     - 7,527 after the router's third pass
+     - 0 (router)
      - 166,202 cells synthesized
      - r19-release-1-1

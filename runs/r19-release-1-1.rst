@@ -158,24 +158,38 @@ core reset now has none.
      - +3.3
      - -85.0, +16.2 / +7.9
    * - Detailed route
+     - 8,293
+     - -37.7 extracted (TNS -2.4 ns, 162 endpoints)
+     - +3.9 extracted
+     - 5,508 s, 0 violations; -11.8 / +0.6
+   * - ECO stage
      - running
-     -
-     -
-     - 5,508 s in all, 0 violations
+     - +10.2 estimated after repair, before the reroute
+     - +10.2 estimated
+     - 2,842 s; +13.2 / +10.2 after
 
 Chains 0 to 6 hold 2,628 or 2,629 flip-flops and chain 7 holds 84, and the
 scan enable tree has 672 leaf buffers over 18,486 pins.
 
-The detailed route passed R18's router peak only by its own figure: 45,865 MB
-in the second pass, against 46,695 MB in R18. Its passes ran slower than
-R18's while the CI run shared the machine: the first three took 34, 43 and
-33 minutes and left 55,976, 9,805 and 7,527 violations (R18's search and
-repair took 85 minutes in all). The route had not ended when this record was
-written, so the timing ECO stage, fill, GDS, the own checks and the sign-off
-run have not run on R19, and no layout picture of it exists yet.
+The detailed route ended with no violation after 8,293 s: its passes left
+55,976, 9,805, 7,527, 219, 13, 2, 1 and 1 violations, and a stubborn-tile
+pass the last one. Its peak was 45,865 MB, against R18's 46,695. The first
+three passes took 34, 43 and 33 minutes while the CI run shared the machine;
+R18's whole search and repair took 85 minutes. The routed block has
+1,045,085 um of wire and 1,920,537 vias.
+
+The ECO stage read the routed database at -37.7 ps of setup on 162
+endpoints and +3.9 ps of hold, on the flow's extraction, against R18's
+-11.8 ps and +0.6 ps. Its repair resized 13 cells and added 27, among them
+11 hold buffers, which the repair's estimate puts at +10.2 ps of setup and
++10.2 ps of hold, and it started to route 196 nets again. That reroute had
+not ended when this record was written, so the ECO stage's extracted result,
+fill, GDS, the own checks and the sign-off run have not run on R19, and no
+layout picture of it exists yet.
 
 What was not checked
 --------------------
 
-Nothing of R19 after global routing has run. The figures above are the
-stages' own reports, not sign-off's.
+Nothing of R19 after the ECO stage's repair has run. The figures above are
+the stages' own reports on the flow's extraction, not sign-off's, and timing
+with the register files rests on their typical-only view (estimates).

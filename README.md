@@ -55,13 +55,15 @@ B6 and five mends at the ports and registers: the entry to RECOVERY or CWR
 after idle time, a slot width change with grants queued, the ring node's view
 of the core reset, the lane 1 counters with `LANES` = 1, and two calendar
 assertions after a legal reset. Each has a test that fails before its mend.
-The bench, coverage and mutants pass on it, and so does CI. R19 has run from
-synthesis through global routing with no overflow and +9.4 ps of setup and
-+3.3 ps of hold after repair; its detailed route was in its fourth pass when
-this commit was made. The figures in the table above are release 1.0's.
+The bench, coverage and mutants pass on it, and so does CI. R19 is routed with no
+violation (8,293 s, peak 45,865 MB). The routed database read -37.7 ps of
+setup on 162 endpoints and +3.9 ps of hold on the flow's extraction, and the
+timing ECO stage's repair estimates +10.2 ps and +10.2 ps; its reroute was
+running when this commit was made. The figures in the table above are release 1.0's.
 
 Open:
-- R19's detailed route, timing ECO stage, fill and GDS, its own checks, the
+- R19's timing ECO stage (its reroute and extracted result), fill and GDS,
+  its own checks, the
   whole `signoff run signoff/tre_engine.toml --record` (the figures move, so
   `runs/signoff.csv` is to be recorded again), the hand-off views, the
   clean-checkout `make signoff`, `--release` and the tag `v1.1` (release
