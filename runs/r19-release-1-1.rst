@@ -187,6 +187,16 @@ not ended when this record was written, so the ECO stage's extracted result,
 fill, GDS, the own checks and the sign-off run have not run on R19, and no
 layout picture of it exists yet.
 
+Placement
+---------
+
+The placed database, drawn from ``4_place.def`` by ``flow/place_image.py``
+(``runs/img/r19-place.png``). Lane 1's five register files sit in the
+north-west and lane 0's in the south-west, as in R18. The routed picture
+waits for the final DEF.
+
+.. image:: img/r19-place.png
+
 What was not checked
 --------------------
 
