@@ -16,7 +16,7 @@ TECH := build/tech/manifest.sha256
 COMMON := flow/settings.tcl flow/read_libs.tcl flow/checks.tcl $(TECH)
 BACKEND := $(COMMON) flow/settings_backend.tcl
 
-.PHONY: test-rtl all tech synth floorplan pdn scan gplace stitch place cts grt route eco eco-dry-run eco-spare test-eco-spare test-eco-cells final gds views check-views power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
+.PHONY: test-rtl all tech synth floorplan pdn scan gplace stitch place cts grt route eco vt eco-dry-run eco-spare test-eco-spare test-eco-cells final gds views check-views power-sources ir signoff scan-structure place-report early test-flow flow-ci ci signoff-function model-check
 
 all: gds
 
@@ -150,10 +150,18 @@ test-eco-cells:
 	done; \
 	exit $$status
 
-# The final stage starts from the ECO's database. FINAL_SOURCE=6b_route leaves the ECO out, as run
-# R15 did after the ECO's reroute stopped on a pin without an access point (DRT-1231).
-FINAL_SOURCE ?= 6c_eco
-final: $(if $(filter 6b_route,$(FINAL_SOURCE)),route,eco)
+# Vt ECO on the ECO's database: RVT cells on the last setup misses take the LVT cell of the same
+# outline, so the routing and the ECO's extraction stand. A swap that would cut hold is not made.
+vt: eco
+	$(STAGE) vt --log $(BUILD)/vt.log \
+	  --inputs flow/eco_vt.tcl flow/eco_common.tcl $(BACKEND) $(BUILD)/6c_eco.odb $(BUILD)/eco_end.spef $(FLOW_SDC) \
+	  --outputs $(BUILD)/6d_vt.odb $(BUILD)/6d_vt.v -- $(OPENROAD) -threads 4 flow/eco_vt.tcl
+
+# The final stage starts from the Vt ECO's database. FINAL_SOURCE=6c_eco leaves the Vt ECO out, and
+# FINAL_SOURCE=6b_route both ECOs, as run R15 did after the ECO's reroute stopped on a pin without an
+# access point (DRT-1231).
+FINAL_SOURCE ?= 6d_vt
+final: $(if $(filter 6b_route,$(FINAL_SOURCE)),route,$(if $(filter 6c_eco,$(FINAL_SOURCE)),eco,vt))
 	$(STAGE) final --log $(BUILD)/final.log \
 	  --inputs flow/final.tcl $(BACKEND) $(BUILD)/$(FINAL_SOURCE).odb $(FLOW_SDC) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v \
@@ -168,7 +176,7 @@ gds: final
 # Hand-off views from one database of the flow, the final one unless VIEWS_SOURCE names another stage
 # (5_cts, say, before the final database exists). VIEWS_STAGES are the netlists of the Vt report.
 VIEWS_SOURCE ?= final
-VIEWS_STAGES ?= synth 3_scan 4b_stitch 4_place 5_cts 6b_route 6c_eco final
+VIEWS_STAGES ?= synth 3_scan 4b_stitch 4_place 5_cts 6b_route 6c_eco 6d_vt final
 VIEWS_MODELS := func:SS func:TT func:FF shift:SS
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work

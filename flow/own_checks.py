@@ -7,7 +7,7 @@ import sys
 import time
 from pathlib import Path
 
-STAGE_NETLISTS = ["synth.v", "3_scan.v", "4b_stitch.v", "4_place.v", "5_cts.v", "6b_route.v", "6c_eco.v", "final.v"]
+STAGE_NETLISTS = ["synth.v", "3_scan.v", "4b_stitch.v", "4_place.v", "5_cts.v", "6b_route.v", "6c_eco.v", "6d_vt.v", "final.v"]
 
 
 # Checks by key, on the final database of a build folder

@@ -5,13 +5,18 @@ R19 is a new layout of the whole block for release 1.1. Its RTL carries the
 retransmit mark change of design review row B6, which the ECO on R18 did not
 finish (run record Retransmit mark ECO), and five mends at the ports and
 registers. Every stage ran from synthesis, on the RTL and SDC of commit d11a9a2, which
-are unchanged to b4ba1f2, into an empty build folder on a new
-machine with 15 cores and 47 GB, at the thread counts that the Makefile pins.
-The machine was given a 24 GB swap file before the detailed route, because
-R18's router had peaked at 46.7 GB on 47 GB and this netlist is 0.8% larger.
-A CI run of commit b4ba1f2 (``.ci/run`` with an empty HOME, exit 0 in
-2,978 s) shared the machine during the detailed route's first three passes
-and pushed up to 14 GB of the router's memory into swap.
+are unchanged to 888506e, into an empty build folder, at the thread counts that the
+Makefile pins, on a machine with 15 cores, 47 GB and a 24 GB swap file.
+
+R19 ran twice. The first run, on commit b4ba1f2, reached the timing ECO
+stage's reroute, and its machine was then replaced with an empty cache. The
+second ran every stage again from synthesis on commit 888506e, alone on a new
+machine of the same kind. Each stage of the second run that the first run
+finished reported the same figures, cell counts and router passes to the
+digit; only the times differ. The first run's detailed route shared the
+machine with a CI run of commit b4ba1f2 (``.ci/run`` with an empty HOME,
+exit 0 in 2,978 s), which pushed up to 14 GB of the router's memory into
+swap. The times in the tables are the second run's unless marked.
 
 The RTL
 -------
