@@ -20,7 +20,9 @@ set libs [lsort [glob -nocomplain build/tech/lib/asap7sc7p5t_*VT_${kit_corner}_n
 if {[llength $libs] == 0} { fail "path_report: no cell Liberty for corner $kit_corner" }
 foreach lib $libs { read_liberty $lib }
 read_liberty build/tech/lib/fakeregfile_128x64.lib
-read_sdc constraints/tre_engine.func.sdc
+# The SDC places the port delays at the tree's mean arrival once the tree is built
+set ::clock_tree_built 1
+read_constraints constraints/tre_engine.func.sdc
 set_propagated_clock [all_clocks]
 # The extracted SPEF, or placement estimates for a database that has no routing yet
 if {$parasitics eq "estimate"} {
@@ -66,5 +68,7 @@ foreach lane {0 1} {
 }
 set worst [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
 if {[llength $worst] == 0} { fail "path_report: no setup path at all" }
-puts $out "worst setup slack of the mode at this corner [format %.1f [expr {[get_property [lindex $worst 0] slack]}]] ps"
+set worst [lindex $worst 0]
+puts $out "worst setup slack of the mode at this corner [format %.1f [expr {[get_property $worst slack]}]] ps,\
+ [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
 close $out
