@@ -49,9 +49,9 @@ reason = "the response is held from the acknowledge toggle until the next reques
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["core_reset.first_stage", "core_reset.sync_rst_n", "core_reset_in_ring.first_stage", "core_reset_in_ring.sync_rst_n"]
+to = ["core_reset.first_stage", "core_reset.sync_rst_n", "core_reset_in_ring.first_stage"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released by tre_reset_sync in the core and the ring domain"
+reason = "core reset, asserted asynchronously and released by tre_reset_sync in the core domain; the ring domain's view is a two-flop synchronizer without an asynchronous clear, so rst_n reaches only its first stage's D pin there"
 
 [[crossing]]
 scheme = "reset"
