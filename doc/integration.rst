@@ -832,7 +832,7 @@ installed tools, and a stage reruns only when its inputs change.
    * - ``make ir``
      - OpenROAD's static drop on the placed design (estimate)
    * - ``make gds``
-     - Every stage on from ``make place``: the clock tree, global and detailed routing, the ECO stage, fill and the GDS
+     - Every stage on from ``make place``: the clock tree, global and detailed routing, the ECO stage, the Vt ECO stage, fill and the GDS
    * - ``make signoff``
      - ``make gds`` from a clean checkout, the project's own checks and ``signoff run signoff/tre_engine.toml``
 
@@ -888,6 +888,20 @@ on those pins with DRT-1231 (no access point). The ECO then reroutes
 incrementally, writes ``6c_eco.odb``, extracts it again and reports the same
 figures after. A time limit of 3 hours stops a setup repair that makes no
 progress.
+
+``make vt`` (``flow/eco_vt.tcl``) then reads ``6c_eco.odb`` with the SPEF
+that the ECO stage extracted after its reroute, and writes ``6d_vt.odb``,
+which the fill stage takes by default (``FINAL_SOURCE=6c_eco`` leaves it out).
+For every endpoint under 10 ps of setup, each RVT cell on its data path that
+is not a flip-flop, latch or clock gate takes the LVT cell of the same
+function and drive. In the kit's cell LEFs the two flavours share their
+outline, pins and obstructions and differ only in the implant layer, so the
+routing and the extraction stand and nothing is rerouted. A swap is undone
+when the hold slack through the cell falls under 10 ps (or under the start
+figure, if that is lower) at either corner, and the stage fails if the hold
+WNS ends lower. It runs up to six rounds, in minutes. In R19 the ECO stage's
+reroute left one endpoint at -7.4 ps, and five swapped buffers took it to
++10.5 ps with hold unchanged at +10.2 ps (run record R19).
 
 ``make eco-dry-run`` reads the global-routed ``6a_grt.odb`` and stops after
 the analysis, judged on the placement estimate because that database has no

@@ -10,8 +10,11 @@ Release 1.1
 
 Release 1.1 is a new layout of the whole block, R19, from RTL that fixes the
 lost retransmit mark of design review row B6 and five faults at the ports and
-registers. It is not released yet: R19 is routed, but it has no final database, no own
-checks and no sign-off run, so no commit carries the tag ``v1.1``.
+registers. It is not released yet. R19 has a final database and GDS, and the
+own checks pass on it. Its release run passed every check but one,
+crossings, which failed on a stale name in the sign-off configuration. The
+name is mended and crossings passes alone, but no whole run has passed
+since, so no commit carries the tag ``v1.1`` (run record R19).
 
 What changes
 ~~~~~~~~~~~~
@@ -42,9 +45,12 @@ How it is built
 ~~~~~~~~~~~~~~~
 
 The same flow as 1.0 builds R19 from the new RTL (``make gds``,
-``make signoff``), with one change to the SDC: ``rst_n`` has an input delay
-on ``ring_clk``, because the ring node's synchronizer now samples it at a D
-pin. The retransmit mark ECO on R18's database (run record Retransmit mark
+``make signoff``), with three changes. The SDC gives ``rst_n`` an input
+delay on ``ring_clk``, because the ring node's synchronizer now samples it at
+a D pin. A Vt ECO stage (``make vt``) after the timing ECO swaps RVT cells on
+the last setup misses to LVT cells of the same outline, without rerouting
+(integration notes, section Timing ECO). The reset crossing of ``rst_n``
+names the ring node's synchronizer by its first stage only. The retransmit mark ECO on R18's database (run record Retransmit mark
 ECO) is not used, and its files run at commit 4bb94b8 (integration notes,
 section All-layer ECO scripts).
 
@@ -60,41 +66,44 @@ From the runs of run record R19.
    * - Item
      - Target
      - 1.1 so far
-   * - Bench (``signoff run ... --only lock,design,bench,coverage,mutants``)
-     - every run passes
-     - 16 of 16 items
-   * - Ack and release rate, latency
-     - >= 805.66 M/s, <= 16 cycles
-     - 805.67 M/s, 805.67 M/s, 16 cycles
-   * - Coverage
-     - 90% of lines and branches
-     - 99.804% and 99.248%
-   * - Mutants
-     - 85% (26 of 30), and 70% (14 of 20) in control logic
-     - 27 of 30, 20 of 20
+   * - Bench, coverage, mutants (sign-off's release run)
+     - every run passes; 90%; 85% and 70%
+     - 16 of 16 items at 805.67 M acks/s, 805.67 M releases/s and 16 cycles; 99.804% and 99.248%; 27 of 30 and 20 of 20
    * - Own RTL benches (``make test-rtl``)
      - pass, and fail on the RTL before the mends
      - pass; each fails on commit 794a7db
    * - Cells, flip-flops at synthesis
-     - 
+     -
      - 166,202, 18,544
-   * - Global route
-     - no overflow
-     - none; setup +9.4 ps and hold +3.3 ps after repair (R18: +16.2, +7.9)
    * - Detailed route
      - 0 violations
-     - 0 (8,293 s, peak 45,865 MB); extracted setup -37.7 ps on 162 endpoints, hold +3.9 ps, before the timing ECO (R18: -11.8, +0.6)
+     - 0 (7,055 s, peak 47,070 MB with swap)
+   * - Setup and hold, final database, flow's extraction
+     - WNS >= 0; hold >= 0 with 5 ps kept in the block
+     - +10.46 ps and +10.18 ps, after the timing ECO and the Vt ECO
+   * - Sign-off slack and corners (release run)
+     - pass
+     - 48 of 48 and 11 of 11 items
+   * - DRC, LVS, equivalence, gate-level simulation, placement, grid (release run)
+     - clean
+     - pass
+   * - Crossings
+     - pass
+     - failed in the release run on a stale name in the configuration; passes alone once mended
+   * - Own checks
+     - pass
+     - ``OWN CHECKS PASS``: no SLVT in nine netlists, all eight chains shift, clock skew 70.3 ps at SS
+   * - Hand-off views
+     - ``VIEWS PASS``
+     - pass in all four models
 
 Still open
 ~~~~~~~~~~
 
-* The end of R19's timing ECO stage (its reroute of 196 nets and the
-  extracted result), fill and GDS.
-* The project's own checks and the whole sign-off run
-  ``signoff run signoff/tre_engine.toml --record``, which renews
-  ``runs/signoff.csv`` because the figures move with the new netlist.
-* The hand-off views and their check, the clean-checkout ``make signoff``,
-  ``--release`` and the tag.
+* A whole sign-off run on R19 with the mended crossings entry, with
+  ``--record`` (``runs/signoff.csv`` is to be recorded again), then
+  ``--release``, the clean-checkout ``make signoff`` and the tag.
+* The crossings check needs the routed database, so CI does not run it.
 * When the entering ack makes no paced grant, the RTL keeps the stored age
   and stale bits, where the interface sets age to 0. The next grant of the
   phase could differ only if its stored next send were ahead of now and two

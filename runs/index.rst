@@ -278,12 +278,12 @@ compares later runs with it.
      - 76 cells added to R18's
      - retransmit-mark-eco
    * - R19
-     - d11a9a2 (the layout of release 1.1: B6 and five mends in the RTL; RTL and SDC unchanged to b4ba1f2), an empty build folder
-     - routed with 0 violations; ECO stage repaired, its reroute running when recorded; no GDS, own checks or sign-off yet
-     - +9.4 (global route, after repair); -37.7 (routed, extracted); +10.2 (ECO repair estimate)
-     - -2.4 (routed, extracted)
-     - +3.3 (global route); +3.9 (routed, extracted)
+     - d11a9a2 flow and RTL, run again in full at 888506e into an empty build folder; Vt ECO stage from 9163ffb
+     - final database and GDS; own checks and views pass; release run passed every check it reached but crossings (a stale configuration name, mended in a1b93d3), and ended with the session
+     - +10.46 (final, extracted); -7.4 after the timing ECO, +10.5 after the Vt ECO
+     - 0.0
+     - +10.18 (final, extracted)
      - 0
-     - 0 (router)
-     - 166,202 cells synthesized
+     - 0 (router); drc check passed
+     - 166,202 cells synthesized; 442,771 final instances
      - r19-release-1-1

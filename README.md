@@ -9,7 +9,7 @@ with LVT and RVT cells only (no SLVT) at 805.66 MHz, with ten
 
 <img src="runs/img/layout.png" alt="Layout of tre_engine" width="480">
 
-*Routed layout of R18, lane 0's macros on the south and lane 1's on the north.*
+*Routed layout of R18, lane 0's macros on the south and lane 1's on the north. R19's is in its run record.*
 
 ## Targets and results
 
@@ -55,19 +55,34 @@ B6 and five mends at the ports and registers: the entry to RECOVERY or CWR
 after idle time, a slot width change with grants queued, the ring node's view
 of the core reset, the lane 1 counters with `LANES` = 1, and two calendar
 assertions after a legal reset. Each has a test that fails before its mend.
-The bench, coverage and mutants pass on it, and so does CI. R19 is routed with no
-violation (8,293 s, peak 45,865 MB). The routed database read -37.7 ps of
-setup on 162 endpoints and +3.9 ps of hold on the flow's extraction, and the
-timing ECO stage's repair estimates +10.2 ps and +10.2 ps; its reroute was
-running when this commit was made. The figures in the table above are release 1.0's.
+The bench, coverage and mutants pass on it, and so does CI.
+
+R19 ran every stage from synthesis to GDS with `make gds` into an empty build
+folder (the flow of commit 888506e, and the Vt ECO stage of 9163ffb). It is
+routed with no violation. The timing ECO stage left one setup miss
+(-7.4 ps), and the new Vt ECO stage (`make vt`) swapped five RVT buffers on
+its path to LVT, without rerouting. The final database reads +10.46 ps of
+setup and +10.18 ps of hold on the flow's extraction. The own checks pass on
+it (`OWN CHECKS PASS`), and so do the hand-off views (`VIEWS PASS`).
+
+R19's release run (`signoff run signoff/tre_engine.toml --release -j 7`) passed
+every check it reached except crossings. That check failed because the
+configuration's reset entry still named `core_reset_in_ring.sync_rst_n`,
+which release 1.1's synchronizer no longer feeds from `rst_n`. With the name
+mended, `signoff run ... --only crossings` passes 7 of 7. The release run
+ended with the session. A whole run with `--record` beside it was stopped
+for memory: the kernel killed its Yosys. So release 1.1 has no SIGNOFF PASS
+yet. The table above gives release 1.0's figures.
 
 Open:
-- R19's timing ECO stage (its reroute and extracted result), fill and GDS,
-  its own checks, the
-  whole `signoff run signoff/tre_engine.toml --record` (the figures move, so
-  `runs/signoff.csv` is to be recorded again), the hand-off views, the
-  clean-checkout `make signoff`, `--release` and the tag `v1.1` (release
-  notes, Release 1.1).
+- A whole `signoff run signoff/tre_engine.toml --record` on R19 with the
+  mended configuration (the figures move, so `runs/signoff.csv`, still R17's,
+  is to be recorded again), then `--release`, the clean-checkout
+  `make signoff`, `make check-views` and the tag `v1.1` (release notes,
+  Release 1.1).
+- The crossings check needs a routed database, so CI's early sign-off does
+  not run it. The stale name above was therefore found only at the release
+  run.
 - With no paced grant on entry to RECOVERY or CWR the RTL keeps the stored
   age and stale bits, where the interface sets age to 0. No test reaches the
   difference (release notes, Release 1.1).
