@@ -195,6 +195,7 @@ module tre_lane
   logic                 age_advance;
   logic                 stale_next;
   logic                 paced;
+  logic                 pace_age_clear;
   logic                 now_bit30;
 
   // RTT update
@@ -389,7 +390,7 @@ module tre_lane
     .pace_write            (stage_valid[10]),
     .pace_write_flow       (stage_flow[10]),
     .pace_write_stale      (stale_next),
-    .pace_write_age_clear  (paced),
+    .pace_write_age_clear  (pace_age_clear),
     .age_advance           (age_advance),
     .due_take              (due_take),
     .due_flow              (due_flow),
@@ -1145,6 +1146,7 @@ module tre_lane
     .slot_shift_own  (cfg_slot_shift_pacing[1]),
     .slot_shift_ahead (cfg_slot_shift_pacing[2]),
     .stale_next      (stale_next),
+    .age_clear       (pace_age_clear),
     .next_send       (pacing_next_send),
     .next_send_stale (pacing_stale),
     .slot            (pacing_slot)

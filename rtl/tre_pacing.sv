@@ -41,6 +41,7 @@ module tre_pacing
   input  logic [4:0]  slot_shift_own,
   input  logic [4:0]  slot_shift_ahead,
   output logic        stale_next,
+  output logic        age_clear,
   output logic [31:0] next_send,
   output logic        next_send_stale,
   output logic [15:0] slot
@@ -177,7 +178,9 @@ module tre_pacing
   // of it, which put the time compare in series with the interval add and
   // the follow select ahead of both.
   logic [1:0]  next_send_phase;
-  logic        next_send_paced;
+  logic        next_send_age_clear;
+  logic [1:0]  source_phase;
+  logic        entry;
   logic [15:0] now_slot;
   logic [3:0]  now_slot_high_next;
   logic [31:0] now_next;
@@ -269,8 +272,14 @@ module tre_pacing
     return pick48(phase == PHASE_OPEN, {open_slot, open_next}, {held_slot, recover, held_slot_next});
   endfunction
 
+  // A paced grant and an entry to RECOVERY or CWR from OPEN both write a
+  // fresh next send, so both clear the age, also for a following entry.
+  assign source_phase = follow ? next_send_phase : view_phase;
+  assign entry = (phase != PHASE_OPEN) && (source_phase == PHASE_OPEN);
+  assign age_clear = paced || entry;
+
   assign own_too_old = view_stale || leave || view_age[1];
-  assign ahead_too_old = next_send_stale || leave || (view_age[1] && !next_send_paced);
+  assign ahead_too_old = next_send_stale || leave || (view_age[1] && !next_send_age_clear);
   assign own_step = advance(view_next_send, slot_shift_own, view_phase, own_too_old);
   assign ahead_step = advance(next_send, slot_shift_ahead, next_send_phase, ahead_too_old);
   assign step = pick48(follow, ahead_step, own_step);
@@ -279,7 +288,7 @@ module tre_pacing
   always_ff @(posedge clk) begin
     next_send_phase <= phase;
     next_send_stale <= stale_next;
-    next_send_paced <= paced;
+    next_send_age_clear <= age_clear;
     next_send <= step[31:0];
     slot <= step[47:32];
   end

@@ -1,8 +1,10 @@
 // Core side of the register ring crossing.
 // A change of the synchronized request toggle means the ring node holds a
 // stable request, which is captured and performed on the registers in the
-// next cycle. The result is held and the response toggle is flipped to
-// match. Both toggles stay clear while either domain is in reset.
+// next cycle. The result is held and the response toggle is flipped once
+// for every access performed. A ring reset clears both toggles. A core
+// reset only absorbs request toggles as they arrive and holds the response
+// toggle, since the ring node would take any change of it as an answer.
 
 module tre_ring_bridge (
   input  logic        clk,
@@ -27,19 +29,16 @@ module tre_ring_bridge (
   input  logic        access_error
 );
 
-  logic handshake_clear;
   logic request_seen;
   logic request_taken;
   logic start;
-
-  assign handshake_clear = rst || ring_in_reset;
 
   // request toggle from the ring
   tre_sync #(
     .WIDTH (1)
   ) request_sync (
     .clk      (clk),
-    .rst      (handshake_clear),
+    .rst      (ring_in_reset),
     .async_in (request_toggle),
     .sync_out (request_seen)
   );
@@ -47,15 +46,18 @@ module tre_ring_bridge (
   assign start = request_seen != request_taken;
 
   always_ff @(posedge clk) begin
-    if (handshake_clear) begin
+    if (ring_in_reset) begin
       request_taken <= 1'b0;
       access_valid <= 1'b0;
       response_toggle <= 1'b0;
+    end else if (rst) begin
+      request_taken <= request_seen;
+      access_valid <= 1'b0;
     end else begin
       request_taken <= request_seen;
       access_valid <= start;
       if (access_valid) begin
-        response_toggle <= request_taken;
+        response_toggle <= !response_toggle;
       end
     end
   end

@@ -3,6 +3,12 @@
 // off the ring and handed to the core with a request toggle, and the answer
 // goes out in the next empty slot. While the core is in reset the node
 // answers with status 3 itself.
+//
+// An access completes when the core's response toggle changes after the
+// request started. Only the ring reset clears the two toggles. The core side
+// holds its response toggle through a core reset, because it sees that reset
+// before we do, and a cleared toggle would look like the answer to every
+// second access.
 
 module tre_ring_node
   import tre_pkg::*;
@@ -26,8 +32,8 @@ module tre_ring_node
   input  logic        response_error
 );
 
-  logic        handshake_clear;
   logic        response_seen;
+  logic        response_expected;
 
   logic [1:0]  in_kind;
   logic [5:0]  in_hop;
@@ -46,14 +52,12 @@ module tre_ring_node
   logic        complete;
   logic        cut_off;
 
-  assign handshake_clear = ring_rst || core_in_reset;
-
   // response toggle from the core
   tre_sync #(
     .WIDTH (1)
   ) response_sync (
     .clk      (ring_clk),
-    .rst      (handshake_clear),
+    .rst      (ring_rst),
     .async_in (response_toggle),
     .sync_out (response_seen)
   );
@@ -69,15 +73,21 @@ module tre_ring_node
   // access control
   assign busy = waiting || reply_pending;
   assign start = in_local && !core_in_reset && !busy;
-  assign complete = waiting && !handshake_clear && (response_seen == request_toggle);
+  assign complete = waiting && !ring_rst && !core_in_reset && (response_seen == response_expected);
   assign cut_off = waiting && core_in_reset;
 
   // held request
   always_ff @(posedge ring_clk) begin
-    if (handshake_clear) begin
+    if (ring_rst) begin
       request_toggle <= 1'b0;
     end else if (start) begin
       request_toggle <= !request_toggle;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (start) begin
+      response_expected <= !response_seen;
     end
   end
 

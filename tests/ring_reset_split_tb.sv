@@ -12,7 +12,7 @@ module ring_reset_split_tb;
   localparam int BUSY_AT_EDGE = 2;
 
   // node registers that a split can take from the shadow
-  localparam int REGISTERS = 11;
+  localparam int REGISTERS = 12;
   localparam int R_REQUEST_TOGGLE = 0;
   localparam int R_WAITING = 1;
   localparam int R_DROPPED = 2;
@@ -24,6 +24,7 @@ module ring_reset_split_tb;
   localparam int R_OUT_KIND = 8;
   localparam int R_HELD_REQUEST = 9;
   localparam int R_RESPONSE_SYNC = 10;
+  localparam int R_RESPONSE_EXPECTED = 11;
   localparam int ALL = (1 << REGISTERS) - 1 - (1 << R_OUT_KIND);
 
   // clocks
@@ -140,6 +141,7 @@ module ring_reset_split_tb;
     if (into_design) begin
       case (register)
         R_REQUEST_TOGGLE: dut.ring_node.request_toggle = shadow.request_toggle;
+        R_RESPONSE_EXPECTED: dut.ring_node.response_expected = shadow.response_expected;
         R_WAITING: dut.ring_node.waiting = shadow.waiting;
         R_DROPPED: dut.ring_node.dropped = shadow.dropped;
         R_REPLY_PENDING: dut.ring_node.reply_pending = shadow.reply_pending;
@@ -163,6 +165,7 @@ module ring_reset_split_tb;
     end else begin
       case (register)
         R_REQUEST_TOGGLE: shadow.request_toggle = dut.ring_node.request_toggle;
+        R_RESPONSE_EXPECTED: shadow.response_expected = dut.ring_node.response_expected;
         R_WAITING: shadow.waiting = dut.ring_node.waiting;
         R_DROPPED: shadow.dropped = dut.ring_node.dropped;
         R_REPLY_PENDING: shadow.reply_pending = dut.ring_node.reply_pending;
@@ -189,6 +192,7 @@ module ring_reset_split_tb;
     string names;
     names = "";
     if (dut.ring_node.request_toggle != shadow.request_toggle) names = {names, " request_toggle"};
+    if (dut.ring_node.response_expected != shadow.response_expected) names = {names, " response_expected"};
     if (dut.ring_node.waiting != shadow.waiting) names = {names, " waiting"};
     if (dut.ring_node.dropped != shadow.dropped) names = {names, " dropped"};
     if (dut.ring_node.reply_pending != shadow.reply_pending) names = {names, " reply_pending"};
