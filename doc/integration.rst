@@ -666,13 +666,14 @@ second edge after ``rst_n`` rises.
 Each reset must stay low for at least 6 ``ring_clk`` cycles (60 ns, which is
 49 ``clk`` cycles) with both clocks running, because the logic behind the
 synchronizers clears synchronously, and the core side of the handshake must
-still be in reset when the ring node drops an outstanding access and clears its
-request toggle, about 3 ``ring_clk`` cycles after ``rst_n`` falls. Either reset
-may be applied alone. ``ack*_ready`` and ``cmd_ready`` fall as soon as
-``rst_n`` falls, so no transfer is accepted while the core is in reset, and
-they rise after the third ``clk`` edge after release. The interface gives the
-edge counts, which assume that a reset falls or rises at least 100 ps away from
-a clock edge.
+still be in reset when the last request that the ring node starts before it
+sees the core reset has crossed, about 3 ``ring_clk`` cycles after ``rst_n``
+falls. Either reset may be applied alone. ``ack*_ready`` and ``cmd_ready`` fall
+as soon as the fall of ``rst_n`` reaches the core's synchronizer, so no
+transfer is accepted while the core is in reset, and they rise after the third
+``clk`` edge after release. The interface gives the edge counts, which assume
+that a reset reaches each synchronizer at least 100 ps away from a clock edge,
+and what that asks of the timing at the pins.
 
 The reset pins are timed with a maximum delay of 1.2412 ns to the
 synchronizers and no hold check. The synchronizers with an asynchronous clear

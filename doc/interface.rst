@@ -394,15 +394,25 @@ releases at ``ring_clk`` edges, so it acts on the core reset at every
 ``rst_n`` rises. For the ring node the core reset begins at the first of these
 edges.
 
+The core side of the crossing therefore sees a core reset first. A core reset
+changes neither toggle of the handshake. The core side makes no access while it
+is in reset and absorbs any request toggle that arrives meanwhile, and the ring
+node drops its outstanding access when its own view of the reset begins. Since
+the acknowledge toggle never changes in a core reset, no delay of the reset
+paths can make the ring node take the reset for an answer. A ring reset clears
+both toggles.
+
 Both ``rst_n`` and ``ring_rst_n`` must stay low for at least 6 ``ring_clk``
-cycles (60 ns, which is 49 ``clk`` cycles). The core reset sets the figure. At
-the third ``ring_clk`` edge after ``rst_n`` falls, at most about 3 cycles later
-counting the phase, the ring node drops an outstanding access and clears its
-request toggle. The core side of the crossing must still be in reset then,
-because it would take a toggle left set as a new request, and the rest of the
-figure is margin. The ring reset needs less, because the ring node clears its
-toggle at the first ``ring_clk`` edge after ``ring_rst_n`` falls. The figure is
-the same for both resets so that they can be driven from one source.
+cycles (60 ns, which is 49 ``clk`` cycles). The core reset sets the figure. The
+ring node can start a request until its view of the core reset begins, at most
+about 3 ``ring_clk`` cycles after ``rst_n`` falls counting the phase, the path
+delay and a synchronizer's extra cycle. The core side must stay in reset until
+that request toggle has passed its synchronizer, 3 ``clk`` cycles later, so
+that it absorbs the toggle rather than make an access that the ring node
+drops. The rest of the figure is margin. The ring
+reset needs less, because the ring node clears its toggle at the first
+``ring_clk`` edge after ``ring_rst_n`` reaches it. The figure is the same for
+both resets so that they can be driven from one source.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +422,7 @@ the same for both resets so that they can be driven from one source.
      - What it clears
      - What keeps running
    * - core alone
-     - Every flow flag (every flow is closed), the lane pipelines, calendars, due sets and drain slots, the merge and release sequence, configuration registers (to their reset values), counters, the command unit and the core side of the crossing. Ack and command ready go to 0 as soon as ``rst_n`` falls, and ``rel_valid`` at the next ``clk`` edge. Grants in the pop and merge stages are lost. ``rel_data`` keeps its value (see Release port). Macro contents are kept, and each flow's first ack after an open ignores them.
+     - Every flow flag (every flow is closed), the lane pipelines, calendars, due sets and drain slots, the merge and release sequence, configuration registers (to their reset values), counters, the command unit and the core side of the crossing except its toggles. Ack and command ready go to 0 as soon as the fall of ``rst_n`` reaches the core's synchronizer, and ``rel_valid`` at the next ``clk`` edge. Grants in the pop and merge stages are lost. ``rel_data`` keeps its value (see Release port). Macro contents are kept, and each flow's first ack after an open ignores them.
      - The ring node. It passes frames as usual and, from the third ``ring_clk`` edge after ``rst_n`` falls, answers requests for itself with status 3 and drops an outstanding access with a status 3 response.
    * - ring alone
      - The ring node and the ring side of the crossing. ``ring_out_valid`` is 0 and incoming frames are lost. An outstanding access is dropped without a response, and the core side clears its toggles. The access may or may not have been made.
@@ -434,8 +444,14 @@ as built. A request that reaches ``ring_in`` at the first or second
 ``ring_clk`` edge after ``rst_n`` rises is still answered with status 3, and
 one at the third edge is handled as usual.
 
-These edge counts assume that a reset falls or rises at least 100 ps away from
-a clock edge. Closer to the edge a synchronizer may add one cycle.
+These edge counts assume that a reset reaches each synchronizer at least 100 ps
+away from its clock edge. Closer to the edge a synchronizer may add one cycle.
+The constraints allow up to 1.2412 ns from the ``rst_n`` or ``ring_rst_n`` pin
+to a synchronizer, so a count in ``ring_clk`` edges holds for a reset that
+falls or rises at the pin at least 100 ps after a ``ring_clk`` edge and at
+least 1.3412 ns before the next one. A count in ``clk`` edges may be one edge
+later than given, whatever the timing at the pin, because the allowed delay is
+a whole ``clk`` cycle.
 
 Flow state
 ----------

@@ -330,18 +330,21 @@ Clocks, resets and modes
 The only crossing carries ring accesses into the core domain: a request toggle
 with held index and data, synchronized by ``tre_sync`` and qualified, and an
 acknowledge toggle back with held read data. Each reset is synchronized into
-the other domain, and both ends of the handshake are held clear while either
-domain is in reset, the ring end from the third ``ring_clk`` edge after
-``rst_n`` falls. The ring node samples its view of the core reset as data, so
-that view comes through a two-flop synchronizer without an asynchronous clear.
-At that third edge, up to about 3 ``ring_clk`` cycles after the fall counting
-the phase, the node drops an outstanding access and clears its toggle. The
-core side must still be in reset then, or it would take the toggle as a new
-request, so the core reset needs about 3 ``ring_clk`` cycles. The minimum reset
-length is 6 ``ring_clk`` cycles for both resets, which leaves 3 cycles of
-margin. The ring reset needs less, because the ring node clears its toggle at
-the first ``ring_clk`` edge and the core side's synchronizer holds its end
-clear until 2 ``clk`` edges after the release. The 49 ``clk`` cycles of that
+the other domain. The ring node samples its view of the core reset as data, so
+that view comes through a two-flop synchronizer without an asynchronous clear,
+and the core side sees a core reset up to about 3 ``ring_clk`` cycles earlier.
+A core reset therefore changes neither toggle. The core side absorbs request
+toggles while it is in reset and holds its acknowledge, and the ring node drops
+its outstanding access when its own view of the reset begins. Had the core side
+cleared its acknowledge, the ring node would have taken the clear for the
+answer to every second access. The core reset must outlast the last request
+that the ring node can start before it sees the reset, about 3 ``ring_clk``
+cycles after the fall, by the 3 ``clk`` cycles of the core side's
+synchronizer. The minimum reset length is 6 ``ring_clk`` cycles for both
+resets, which leaves about 2.5 cycles of margin. A ring reset clears both
+toggles. It needs less, because the ring node clears its toggle at the first
+``ring_clk`` edge and the core side's synchronizer holds its end clear until 2
+``clk`` edges after the release. The 49 ``clk`` cycles of that
 length also clear every pipeline stage, since the core resets synchronously in
 one edge.
 
