@@ -20,6 +20,7 @@ RANDOM_STATE = ["+verilator+rand+reset+2"]
 # run that must fail, the line it must print.
 BENCHES = [
     ("ring_reset_split", "tests/ring_reset_split_tb.sv", "ring_reset_split_tb", [], [([], None)]),
+    ("ring_reset_delay", "tests/ring_reset_delay_tb.sv", "ring_reset_delay_tb", [], [([], None)]),
     ("lane_counters_one_lane", "tests/lane_counters_one_lane_tb.sv", "lane_counters_one_lane_tb", [], [([], None)]),
     ("calendar_power_up", "tests/calendar_power_up_tb.sv", "calendar_power_up_tb", ["--x-initial", "unique"],
      [(["+probe_assertion"], "Assertion failed in calendar_power_up_tb.probe")]
