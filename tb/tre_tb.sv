@@ -2456,6 +2456,7 @@ module tre_tb;
     check_counters(1'b1);
     mark_cases();
     entry_cases();
+    aged_entry_cases();
   endtask
 
   // Retransmit mark against the pop of the waiting grant. A mark made by the
@@ -3137,6 +3138,136 @@ module tre_tb;
     wait_commands();
     drain(4000);
     check_counters(1'b1);
+  endtask
+
+  // Entry to CWR or RECOVERY from OPEN while a paced grant of the flow
+  // waits, so the entering ack grants nothing, and the entry alone must
+  // restart the age of the next send. With W = 20 and one slot per edge, bit
+  // 30 of now toggles every 1024 edges. Edges are counted from b, a toggle
+  // edge in lane 0 and two edges after one in lane 1. That toggle ages the
+  // next send written at b - 76 to 1 before the entry at b + 9, and the next
+  // one must take it only to 1 for the partial ack at kg = b + 1054. That ack
+  // grants one segment at the stored slot, about 541 slots ahead, so the
+  // grant is clamped to the horizon and counted, and its pop follows D into
+  // slot D_(kg+10) + 127 (capture at kg + 142 to kg + 147). A next send left
+  // at age 2 makes the grant due at once, captured at kg + 16.
+  localparam int AGED_ENTRY_RTT = 983040000;
+
+  // the lane's now at edge e, with the time base moving tb_step per edge from here on
+  function automatic logic [31:0] now_ahead(int e);
+    return tb_at(edge_index) + 32'(longint'(e - 2 - edge_index) * longint'(tb_step));
+  endfunction
+
+  task automatic aged_entry_case(int f, bit duplicates, int b);
+    int entry;
+    int kg;
+    bit near;
+    bit found;
+    logic [19:0] seq;
+    logic [31:0] slot_time;
+    release_t r;
+    string name;
+    name = duplicates ? "aged entry to RECOVERY" : "aged entry to CWR";
+    seq = 20'h01000;
+    entry = b + 9;
+    kg = b + 1054;
+
+    // a due grant of four segments, then four more paced from its next send
+    script_ack(b - 98, f, seq, 1'b0, 1'b0, AGED_ENTRY_RTT);
+    // The duplicates case leaves one segment unacked, so that no spare room
+    // is left for a regrant pass, whose paced grant would clear the age.
+    script_ack(b - 76, f, seq + 20'((duplicates ? 3 : 4) * cfg_mss), 1'b0, 1'b0, AGED_ENTRY_RTT);
+    cycles_to(entry - 6);
+    if (!find_release(f, b - 98, r) || r.segments != 4 || r.capture != b - 98 + 16) begin
+      fail($sformatf("bench: %s: flow %03h first grant not released as a due grant of four segments", name, f));
+    end
+    if (flows[f].phase != PH_OPEN || flows[f].stale || !flows[f].exp_valid || flows[f].exp_k_lo != b - 76 ||
+        !flows[f].exp_clamp || flows[f].ns_edge != b - 76 || age_of(flows[f].ns_edge, entry, near) != 1 ||
+        time_behind(flows[f].ns, now_ahead(entry))) begin
+      fail($sformatf("bench: %s: flow %03h has no clamped grant waiting with a next send of age 1", name, f));
+    end
+
+    // entry with the grant still waiting
+    if (duplicates) begin
+      for (int i = 2; i >= 0; i--) begin
+        script_ack(entry - 2 * i, f, flows[f].una, 1'b1, 1'b0, 0);
+      end
+    end else begin
+      script_ack(entry, f, flows[f].una, 1'b0, 1'b1, AGED_ENTRY_RTT);
+    end
+
+    // partial ack after the second toggle
+    cycles_to(kg - 8);
+    found = find_release(f, b - 76, r);
+    if (!found || r.segments != 4 || r.retx != duplicates || release_log[f].size() != 3) begin
+      fail($sformatf("bench: %s: flow %03h grant of edge %0d found %0d, %0d segments, retransmit %0d, %0d releases before edge kg = %0d",
+                     name, f, b - 76, found, r.segments, r.retx, release_log[f].size(), kg));
+    end
+    if (flows[f].phase != (duplicates ? PH_RECOVERY : PH_CWR) || flows[f].pending || flows[f].spare != 0 ||
+        flows[f].ns_edge != entry || age_of(flows[f].ns_edge, kg, near) != 1) begin
+      fail($sformatf("bench: %s: flow %03h phase %0d, spare %0d, next send written at edge %0d, entry at %0d", name,
+                     f, flows[f].phase, flows[f].spare, flows[f].ns_edge, entry));
+    end
+    script_ack(kg, f, seq + 20'(7 * cfg_mss), 1'b0, 1'b0, AGED_ENTRY_RTT);
+    cycles_to(kg + 4);
+    if (!flows[f].exp_valid || flows[f].exp_k_lo != kg || !flows[f].exp_clamp) begin
+      fail($sformatf("bench: %s: flow %03h grant of edge kg = %0d is not a clamped one", name, f, kg));
+    end
+    cycles_to(kg + 160);
+    wait_flow(f, 400);
+    slot_time = (slot_of(tb_at(kg + 8)) + 32'd127) << cfg_slot_shift;
+
+    if (!find_release(f, kg, r)) begin
+      fail($sformatf("%s: flow %03h has no release of its grant of edge kg = %0d", name, f, kg));
+    end else begin
+      $display("%s: flow %03h grant of edge kg = %0d captured at kg + %0d, slot time %08h", name, f, kg,
+               r.capture - kg, r.slot_time);
+      if (r.capture < kg + 142 || r.capture > kg + 147 || r.segments != 1 || r.retx != duplicates ||
+          r.slot_time != slot_time) begin
+        fail($sformatf("%s: flow %03h grant of edge kg = %0d captured at kg + %0d, %0d segments, retransmit %0d, slot time %08h; expected kg + 142 to kg + 147, 1, %0d, %08h",
+                       name, f, kg, r.capture - kg, r.segments, r.retx, r.slot_time, duplicates, slot_time));
+      end
+    end
+  endtask
+
+  task automatic aged_entry_cases();
+    int b;
+    watchdog_ns = watchdog_ns + 10000.0;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    ring_write(8'h01, 32'd1448);
+    ring_write(8'h02, 32'd4344);
+    ring_write(8'h03, 32'h000F_FFFF);
+    ring_write(8'h04, 32'd14);
+    ring_write(8'h05, 32'd20);
+    cycles(40);
+    drain_lag_slots = 0;
+    tb_step = 1 << 20;
+    tb_step_max = 1 << 20;
+    send_command(9'h031, 1);
+    send_command(9'h131, 1);
+    wait_commands();
+    wait_flow(9'h031, 500);
+    wait_flow(9'h131, 500);
+
+    // lane 1 two edges later, so that no grants tie in the merge
+    b = edge_index + 120;
+    while (((now_ahead(b) ^ now_ahead(b - 1)) & 32'h4000_0000) == 32'h0) begin
+      b++;
+    end
+    fork
+      aged_entry_case(9'h031, 1'b0, b);
+      aged_entry_case(9'h131, 1'b1, b + 2);
+    join
+    expect_register(8'h13, 2, 2, "lane 0 horizon clamps after the aged entry cases");
+    expect_register(8'h1B, 2, 2, "lane 1 horizon clamps after the aged entry cases");
+    send_command(9'h031, 2);
+    send_command(9'h131, 2);
+    wait_commands();
+    drain(4000);
+    check_counters(1'b1);
+    tb_step = 16;
   endtask
 
   task automatic filled_window_flow(int f, int acks);
