@@ -258,7 +258,8 @@ early: gplace
 test-flow:
 	python3 tests/test_flow_checks.py
 
-# RTL benches of their own beside the sign-off bench: ring node reset split, one-lane counters, calendar power-up
+# RTL benches of their own beside the sign-off bench: ring node reset split and reset path delay, one-lane counters,
+# calendar power-up
 test-rtl:
 	python3 tests/run_rtl_benches.py
 

@@ -8,13 +8,11 @@ figures and what is still open.
 Release 1.1
 -----------
 
-Release 1.1 is a new layout of the whole block, R19, from RTL that fixes the
-lost retransmit mark of design review row B6 and five faults at the ports and
-registers. It is not released yet. R19 has a final database and GDS, and the
-own checks pass on it. Its release run passed every check but one,
-crossings, which failed on a stale name in the sign-off configuration. The
-name is mended and crossings passes alone, but no whole run has passed
-since, so no commit carries the tag ``v1.1`` (run record R19).
+Release 1.1 is a new layout of the whole block, R20, from RTL that fixes the
+lost retransmit mark of design review row B6 and seven faults at the ports and
+registers. It is not released yet: R20 is in work, and no sign-off run has
+been made on it, so no commit carries the tag ``v1.1`` (run record R20).
+R19, the layout before it, lacks the last two mends below (run record R19).
 
 What changes
 ~~~~~~~~~~~~
@@ -37,6 +35,10 @@ What changes
      - They read 0 with status 0, where 1.0 answered status 1.
    * - Calendar assertions (low)
      - They hold after every legal reset. Nothing changed at the ports.
+   * - Core reset against a ring access (high)
+     - A request that the ring node starts just before it sees the core reset gets status 3 and is remembered as a drop, whatever the delays of the reset paths. In 1.0 and R19, after an odd number of answered accesses, a reset path delay longer than the time from the fall to the request's edge let the core side's cleared acknowledge complete the access with status 0 and the previous access's data.
+   * - Entry to RECOVERY or CWR with no paced grant (low)
+     - The entry restarts the age of the stored next send, as the interface gives. In 1.0 and R19 the age was kept, so a grant after the next toggle of bit 30 of the time base could be due at once instead of at its stored slot.
 
 The interface states the rules of 1.1 alone. The release build of 1.0 is at
 commit fe93a65 (Release 1.0 below).
@@ -44,20 +46,21 @@ commit fe93a65 (Release 1.0 below).
 How it is built
 ~~~~~~~~~~~~~~~
 
-The same flow as 1.0 builds R19 from the new RTL (``make gds``,
+The same flow as 1.0 builds R20 from the new RTL (``make gds``,
 ``make signoff``), with three changes. The SDC gives ``rst_n`` an input
 delay on ``ring_clk``, because the ring node's synchronizer now samples it at
 a D pin. A Vt ECO stage (``make vt``) after the timing ECO swaps RVT cells on
 the last setup misses to LVT cells of the same outline, without rerouting
 (integration notes, section Timing ECO). The reset crossing of ``rst_n``
-names the ring node's synchronizer by its first stage only. The retransmit mark ECO on R18's database (run record Retransmit mark
-ECO) is not used, and its files run at commit 4bb94b8 (integration notes,
-section All-layer ECO scripts).
+names the ring node's synchronizer by its first stage only. The retransmit
+mark ECO on R18's database (run record Retransmit mark ECO) is not used, and
+its files run at commit 4bb94b8 (integration notes, section All-layer ECO
+scripts).
 
 Figures so far
 ~~~~~~~~~~~~~~
 
-From the runs of run record R19.
+From the runs of run record R20, on the RTL and bench of this release.
 
 .. list-table::
    :header-rows: 1
@@ -66,48 +69,35 @@ From the runs of run record R19.
    * - Item
      - Target
      - 1.1 so far
-   * - Bench, coverage, mutants (sign-off's release run)
+   * - Bench, coverage, mutants
      - every run passes; 90%; 85% and 70%
-     - 16 of 16 items at 805.67 M acks/s, 805.67 M releases/s and 16 cycles; 99.804% and 99.248%; 27 of 30 and 20 of 20
+     - 16 of 16 items at 805.67 M acks/s, 805.67 M releases/s and 16 cycles; 99.805% and 99.255%; 29 of 30 and 19 of 20
    * - Own RTL benches (``make test-rtl``)
      - pass, and fail on the RTL before the mends
-     - pass; each fails on commit 794a7db
+     - pass; ``ring_reset_delay`` fails on commit 882f870, as the other three do on 794a7db
    * - Cells, flip-flops at synthesis
      -
-     - 166,202, 18,544
+     - 165,833, 18,545
+   * - Global route
+     - no overflow
+     - no overflow; +6.7 ps setup and +2.6 ps hold after repair
    * - Detailed route
      - 0 violations
-     - 0 (7,055 s, peak 47,070 MB with swap)
-   * - Setup and hold, final database, flow's extraction
-     - WNS >= 0; hold >= 0 with 5 ps kept in the block
-     - +10.46 ps and +10.18 ps, after the timing ECO and the Vt ECO
-   * - Sign-off slack and corners (release run)
+     - running; 55,453 and 9,563 violations after the first two passes (R19: 55,976 and 9,805)
+   * - ECO stages, final database, own checks, views, sign-off
      - pass
-     - 48 of 48 and 11 of 11 items
-   * - DRC, LVS, equivalence, gate-level simulation, placement, grid (release run)
-     - clean
-     - pass
-   * - Crossings
-     - pass
-     - failed in the release run on a stale name in the configuration; passes alone once mended
-   * - Own checks
-     - pass
-     - ``OWN CHECKS PASS``: no SLVT in nine netlists, all eight chains shift, clock skew 70.3 ps at SS
-   * - Hand-off views
-     - ``VIEWS PASS``
-     - pass in all four models
+     - not reached
 
 Still open
 ~~~~~~~~~~
 
-* A whole sign-off run on R19 with the mended crossings entry, with
-  ``--record`` (``runs/signoff.csv`` is to be recorded again), then
-  ``--release``, the clean-checkout ``make signoff`` and the tag.
+* R20's detailed route, timing ECO, Vt ECO and final stages, the own checks
+  and views on its final database, a whole sign-off run with ``--record``
+  (``runs/signoff.csv`` is to be recorded again), then ``--release``, the
+  clean-checkout ``make signoff`` and the tag.
 * The crossings check needs the routed database, so CI does not run it.
-* When the entering ack makes no paced grant, the RTL keeps the stored age
-  and stale bits, where the interface sets age to 0. The next grant of the
-  phase could differ only if its stored next send were ahead of now and two
-  toggles of bit 30 of the time base came first. No test reaches this.
+* Mutant 108 of the new draw, the open's write of ``gsize`` and ``spare``
+  stuck for flow 251 of lane 0, passes every bench run.
 
 Release 1.0
 -----------

@@ -287,3 +287,13 @@ compares later runs with it.
      - 0 (router); drc check passed
      - 166,202 cells synthesized; 442,771 final instances
      - r19-release-1-1
+   * - R20
+     - 1357c22 RTL with the flow of 888506e and 9163ffb, from synthesis into an empty build folder
+     - detailed route running at the stop (55,453 and 9,563 violations after the first two passes)
+     - +6.7 (global route, after repair)
+     - 0.0 (global route)
+     - +2.6 (global route)
+     - 0 (global route)
+     - not yet
+     - 165,833 cells synthesized
+     - r20-release-1-1-mends

@@ -1,0 +1,178 @@
+R20: the layout of release 1.1 with every mend
+==============================================
+
+R20 is a new layout of the whole block for release 1.1. It carries every RTL
+change of the release: the retransmit mark change of design review row B6,
+the five mends that R19 has, and two more, given below. Every stage runs
+from synthesis on the RTL of commit 1357c22 and the flow of 888506e and
+9163ffb, into an empty build folder, at the thread counts that the Makefile
+pins, on a machine with 15 cores, 47 GB and a 24 GB swap file.
+
+The RTL
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Change
+     - Cause
+     - Mend
+   * - Core reset against a ring access
+     - The core reset reaches the core side of the crossing at once and the ring node only through its two-flop view, up to 1.2412 ns of path delay later. The core side cleared its acknowledge toggle at the next ``clk`` edge, and the node took ``response_seen == request_toggle`` as the answer. After an odd number of answered accesses, a request started just before the node saw the reset read the cleared toggle as its answer and left with status 0 and the previous access's data.
+     - Only the ring reset clears the toggles. In a core reset the core side makes no access, takes each arriving request toggle as seen, and holds its acknowledge. The node keeps the acknowledge value that it expects from the start of each access (``response_expected``) and completes when it arrives (``tre_ring_bridge``, ``tre_ring_node``).
+   * - Entry to RECOVERY or CWR with no paced grant
+     - The flags cleared the age only for a paced grant (``pace_write_age_clear`` was ``paced``), and the pacing loop passed the same term to a following entry of the flow.
+     - An entry from OPEN writes a fresh next send slot and clears the age too, for the flags and for the following entry (``tre_pacing`` output ``age_clear``, used by ``tre_lane``).
+
+With the toggles kept through a core reset, the minimum reset length rests on
+a different event: the core side must still be in reset when the last request
+that the node can start before it sees the reset has crossed, at most about
+3 ``ring_clk`` cycles and 3 ``clk`` cycles after the fall, against the
+6 ``ring_clk`` cycles of the interface. The interface now states its edge
+counts at the synchronizers and what that asks of the pins under the
+constraint of 1.2412 ns on the reset paths (interface, Clocks and resets).
+
+Tests
+-----
+
+Each mend has a test that fails on the RTL before it (commit 882f870) and
+passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Change
+     - Test
+     - Before the mend
+   * - Core reset against a ring access
+     - ``make test-rtl``, ``ring_reset_delay``
+     - ``reference case, ring 800.0 ps, core 0.0 ps, fall 541.0 ps before edge 1 and 150 ps before clk, request at edge 1, 1 answered: request at the first or second edge 401200000000 answered with status 0 in a later slot, expected status 3 in a later slot``; 38 misses in 13 of 601 cases
+   * - Entry with no paced grant
+     - ``test=newreno``
+     - ``aged entry to CWR: flow 031 grant of edge kg = 44113 captured at kg + 16, 1 segments, retransmit 0, slot time 82900000; expected kg + 142 to kg + 147, 1, 0, 8a700000``, the same for the entry to RECOVERY on lane 1, and each lane's horizon clamp count at 1 for 2
+
+The bench ``ring_reset_delay`` drives the whole block and forces each
+synchronizer input of ``rst_n`` to its own delayed copy of the pin, since a
+simulation without the delay cannot reach the case. It runs the reported
+timing (a ring path of 800 ps, ``rst_n`` falling 150 ps before a ``clk`` edge
+that lies 391 ps before the request's ``ring_clk`` edge) and 600 cases over
+both path delays from 0 to 1241.2 ps, the phase of the fall, the request's
+edge, the toggles' parity and a busy node. Every request must get exactly one
+response with the status of the interface, no status 0 response may carry
+another register's data, a dropped access must be remembered, and the rules
+at the release must hold. In 72 cases an arrival lies within 100 ps of a
+clock edge, and those get only the checks that do not count edges.
+
+The new ``test=newreno`` case runs the reported sequence on lane 0 (flow 031,
+entry to CWR by an ece ack) and the same with three duplicates on lane 1
+(flow 131, entry to RECOVERY) two edges later. It checks the slot time of the
+grant exactly and its capture within kg + 142 to kg + 147, since the
+interface lets a calendar pop come 1 to 6 edges after the drain slot.
+
+On this RTL, with the new bench, ``signoff run signoff/tre_engine.toml --only
+lock,design,bench,coverage,mutants -j 4`` (beside the detailed route):
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 23 s
+    PASS  coverage     3 of 3 items passed, 383 s
+    PASS  bench        16 of 16 items passed, 395 s
+            note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 1760 s
+    figures: bench_ack_rate_mps=805.67 bench_release_rate_mps=805.67 bench_latency_cycles=16
+
+Coverage is 99.805% of lines and 99.255% of branches. The mutants check
+caught 29 of 30 and 19 of 20 in control logic. Survivor 3 is the one proved
+unobservable before (run record Mutant survivors). Survivor 108 is new to
+the draw: ``open_hit[251]`` of lane 0 stuck at 0 as the condition that sets
+``gsize`` and ``spare`` on an open, which every bench run passed.
+
+The split bench ``ring_reset_split`` shadows the node's new register as well,
+and passes its 26 cases.
+
+The flow
+--------
+
+Synthesis gave 165,833 cells and 18,545 flip-flops, against R19's 166,202 and
+18,544; the new flip-flop is ``response_expected``. The scan swap kept 58
+flip-flops with an asynchronous reset, as in R19. Chains 0 to 6 hold 2,628 or
+2,629 flip-flops and chain 7 holds 85.
+
+The stages took 1.7 to 2.1 times as long as R19's on a machine of the same
+kind, with test builds and simulations beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Setup WNS (ps)
+     - Hold (ps)
+     - R19 setup / hold (ps)
+   * - Synthesis
+     - 842
+     -
+     -
+     -
+   * - Floorplan, grid, scan swap
+     - 291
+     -
+     -
+     -
+   * - Global placement, stitching
+     - 1,404
+     - -61.9
+     -
+     - -38.6 /
+   * - Placement
+     - 474
+     - +72.1
+     - -10.1
+     - +68.1 / -11.9
+   * - Tree
+     - 1,312
+     - +40.5
+     - +8.0
+     - +40.4 / +13.0
+   * - Global route
+     - 1,330
+     - -28.4 before repair, +6.7 after, no overflow
+     - +2.6
+     - -27.2, +9.4 / +3.3
+   * - Detailed route
+     - running at the stop
+     -
+     -
+     - 7,055 s; -37.7 / +3.9 extracted
+
+Global route used 59.7% of M2, 46.8% of M3 and 42.1% of M4, with no
+overflow on any layer, and 1,307,909 um of estimated wire.
+
+The detailed route started at 11:59 and was still running when this record
+was written. Its first passes (the router's own lines):
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 55453.
+    [INFO DRT-0267] cpu time = 09:18:54, elapsed time = 01:17:44, memory = 42615.13 (MB), peak = 43232.05 (MB)
+    [INFO DRT-0199]   Number of violations = 9563.
+    [INFO DRT-0267] cpu time = 10:07:59, elapsed time = 01:23:22, memory = 40582.64 (MB), peak = 46192.34 (MB)
+
+R19's first two passes left 55,976 and 9,805 violations. The third pass was
+at 70% with 7,887 violations (R19's third left 7,527). The router held up
+to 46 GB, with the swap file in use, while the bench, coverage and mutant
+runs above shared the machine.
+
+What was not run
+----------------
+
+* R20's detailed route had not ended when this record was written, so the
+  timing ECO, Vt ECO and final stages, the own checks, the views and the
+  sign-off run on R20 have not run. The build folder keeps every finished
+  stage, and ``make gds`` takes up from the first stage whose inputs changed.
+* No whole sign-off run has been made on release 1.1's RTL. The checks above
+  are the sources' share, which CI also runs.
+* ``runs/signoff.csv`` still holds the figures recorded before release 1.1.

@@ -49,56 +49,54 @@ stage from synthesis to GDS, sign-off with the project's own checks, and the
 hand-off views with VIEWS PASS in all four models (run records R18 and Views
 check).
 
-Release 1.1 is in work as a new layout, R19 (run record R19: the layout of
-release 1.1). Its RTL carries the retransmit mark change of design review row
-B6 and five mends at the ports and registers: the entry to RECOVERY or CWR
-after idle time, a slot width change with grants queued, the ring node's view
-of the core reset, the lane 1 counters with `LANES` = 1, and two calendar
-assertions after a legal reset. Each has a test that fails before its mend.
-The bench, coverage and mutants pass on it, and so does CI.
-
-R19 ran every stage from synthesis to GDS with `make gds` into an empty build
-folder (the flow of commit 888506e, and the Vt ECO stage of 9163ffb). It is
-routed with no violation. The timing ECO stage left one setup miss
-(-7.4 ps), and the new Vt ECO stage (`make vt`) swapped five RVT buffers on
-its path to LVT, without rerouting. The final database reads +10.46 ps of
-setup and +10.18 ps of hold on the flow's extraction. The own checks pass on
-it (`OWN CHECKS PASS`), and so do the hand-off views (`VIEWS PASS`).
-
-R19's release run (`signoff run signoff/tre_engine.toml --release -j 7`) passed
-every check it reached except crossings. That check failed because the
-configuration's reset entry still named `core_reset_in_ring.sync_rst_n`,
-which release 1.1's synchronizer no longer feeds from `rst_n`. With the name
-mended, `signoff run ... --only crossings` passes 7 of 7. The release run
-ended with the session. A whole run with `--record` beside it was stopped
-for memory: the kernel killed its Yosys. So release 1.1 has no SIGNOFF PASS
-yet. The table above gives release 1.0's figures.
+Release 1.1 is in work as a new layout, R20 (run record R20: the layout of
+release 1.1 with every mend). Its RTL carries the retransmit mark change of
+design review row B6 and seven mends at the ports and registers: the entry to
+RECOVERY or CWR after idle time, a slot width change with grants queued, the
+ring node's view of the core reset, the lane 1 counters with `LANES` = 1, two
+calendar assertions after a legal reset, a core reset that could complete a
+ring access, and the age of the next send on an entry to RECOVERY or CWR with
+no paced grant. Each has a test that fails before its mend (release notes,
+Release 1.1). R20 runs `make gds` from synthesis into an empty build folder.
+It is globally routed with no overflow (+6.7 ps of setup and +2.6 ps of hold
+after repair), and its detailed route was running when this was written. No sign-off run has been made on it, so release
+1.1 has no SIGNOFF PASS, and the table above gives release 1.0's figures.
+R19, the layout before it, lacks the last two mends (run record R19).
 
 Open:
-- A whole `signoff run signoff/tre_engine.toml --record` on R19 with the
-  mended configuration (the figures move, so `runs/signoff.csv`, still R17's,
-  is to be recorded again), then `--release`, the clean-checkout
-  `make signoff`, `make check-views` and the tag `v1.1` (release notes,
-  Release 1.1).
+- R20's detailed route, timing ECO, Vt ECO and final stages, then the own
+  checks, `make views` and `make check-views` on its final database, a whole
+  `signoff run signoff/tre_engine.toml --record` (`runs/signoff.csv` is to be
+  recorded again), `--release`, the clean-checkout `make signoff` and the
+  tag `v1.1`.
 - The crossings check needs a routed database, so CI's early sign-off does
-  not run it. The stale name above was therefore found only at the release
-  run.
-- With no paced grant on entry to RECOVERY or CWR the RTL keeps the stored
-  age and stale bits, where the interface sets age to 0. No test reaches the
-  difference (release notes, Release 1.1).
-- The models' clock to output lies up to 7.7 ps above the block's own at SS,
-  within the check's 10 ps, for a reason not found (run record Views check).
-- Mutants 3, 12 and 21 survive, as in R18. Mutant 3 is proved unobservable,
-  and 12 and 21 differ at the ports only where the interface leaves the
-  outcome open (run record Mutant survivors).
+  not run it.
+- The models' clock to output lies up to 8.2 ps above the block's own at SS
+  on R19, within the check's 10 ps, for a reason not found (run records
+  Views check and R19).
+- On release 1.1's RTL the mutants check catches 29 of 30 and 19 of 20 in
+  control logic (run record R20). Mutant 3 is the one proved unobservable
+  (run record Mutant survivors). Mutant 108, new to the draw, sticks the
+  open's write of `gsize` and `spare` for flow 251 of lane 0, and every bench
+  run passes it, so the bench needs a case for it.
+- The reference model clears the stale bit on an entry to RECOVERY or CWR
+  from OPEN, where the RTL keeps it and the interface says nothing of it. The
+  next grant's slot can differ only if the flow was stale at the entry and
+  its slot then falls 2048 or more slots behind while the age stays below 2.
+  No test reaches this.
 - The detailed router needs about 47 GB for this block, at the size of the
   machine (integration notes, Router memory).
+- The bench `ring_reset_split` runs `clk` at 1.242 ns, since its time
+  precision of 1 ps rounds the half period. The bench `ring_reset_delay`
+  keeps 1.2412 ns with a precision of 100 fs.
 
 The retransmit mark ECO on R18 (`eco/retransmit_mark.*`,
 `signoff/tre_engine_retransmit_mark.toml`, `flow/eco_cells.tcl`,
 `flow/eco_scratch_route.sh`, `flow/eco_route_parts.py`) is no longer built:
-R19 carries the change in its RTL. Those files run at commit 4bb94b8, where
-`make mark` and its targets drive them on R18's database.
+R19 and R20 carry the change in their RTL. Those files run at commit 4bb94b8,
+where `make mark` and its targets drive them on R18's database. The spare-cell
+metal ECO (`make eco-spare`) stays in the build and CI as the means of a
+metal-only change on the released layout.
 
 ## Building and testing
 
