@@ -83,7 +83,7 @@ From the runs of run record R20, on the RTL and bench of this release.
      - no overflow; +6.7 ps setup and +2.6 ps hold after repair
    * - Detailed route
      - 0 violations
-     - running; 55,453 and 9,563 violations after the first two passes (R19: 55,976 and 9,805)
+     - running; 55,453, 9,563 and 7,199 violations after the first three passes (R19: 55,976, 9,805 and 7,527)
    * - ECO stages, final database, own checks, views, sign-off
      - pass
      - not reached

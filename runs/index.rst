@@ -289,7 +289,7 @@ compares later runs with it.
      - r19-release-1-1
    * - R20
      - 1357c22 RTL with the flow of 888506e and 9163ffb, from synthesis into an empty build folder
-     - detailed route running at the stop (55,453 and 9,563 violations after the first two passes)
+     - detailed route running at the stop (55,453, 9,563 and 7,199 violations after the first three passes)
      - +6.7 (global route, after repair)
      - 0.0 (global route)
      - +2.6 (global route)

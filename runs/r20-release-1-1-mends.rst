@@ -148,6 +148,13 @@ kind, with test builds and simulations beside them.
      -
      - 7,055 s; -37.7 / +3.9 extracted
 
+The placed database, drawn from ``4_place.def`` by ``flow/place_image.py``
+(``runs/img/r20-place.png``): the ten register files stand where R19 has
+them, lane 1's five in the north-west and lane 0's in the south-west, with the logic spread
+evenly between them.
+
+.. image:: img/r20-place.png
+
 Global route used 59.7% of M2, 46.8% of M3 and 42.1% of M4, with no
 overflow on any layer, and 1,307,909 um of estimated wire.
 
@@ -160,9 +167,11 @@ was written. Its first passes (the router's own lines):
     [INFO DRT-0267] cpu time = 09:18:54, elapsed time = 01:17:44, memory = 42615.13 (MB), peak = 43232.05 (MB)
     [INFO DRT-0199]   Number of violations = 9563.
     [INFO DRT-0267] cpu time = 10:07:59, elapsed time = 01:23:22, memory = 40582.64 (MB), peak = 46192.34 (MB)
+    [INFO DRT-0199]   Number of violations = 7199.
+    [INFO DRT-0267] cpu time = 05:23:33, elapsed time = 00:44:02, memory = 39186.97 (MB), peak = 46192.34 (MB)
 
-R19's first two passes left 55,976 and 9,805 violations. The third pass was
-at 70% with 7,887 violations (R19's third left 7,527). The router held up
+R19's first three passes left 55,976, 9,805 and 7,527 violations, and its
+later ones 219, 13, 2, 1, 1 and 0. The router held up
 to 46 GB, with the swap file in use, while the bench, coverage and mutant
 runs above shared the machine.
 

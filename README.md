@@ -59,8 +59,10 @@ ring access, and the age of the next send on an entry to RECOVERY or CWR with
 no paced grant. Each has a test that fails before its mend (release notes,
 Release 1.1). R20 runs `make gds` from synthesis into an empty build folder.
 It is globally routed with no overflow (+6.7 ps of setup and +2.6 ps of hold
-after repair), and its detailed route was running when this was written. No sign-off run has been made on it, so release
-1.1 has no SIGNOFF PASS, and the table above gives release 1.0's figures.
+after repair), and its detailed route was running when this was written
+(7,199 violations after three passes, against R19's 7,527). No sign-off run
+has been made on it, so release 1.1 has no SIGNOFF PASS, and the table above
+gives release 1.0's figures.
 R19, the layout before it, lacks the last two mends (run record R19).
 
 Open:
