@@ -96,8 +96,10 @@ Still open
   (``runs/signoff.csv`` is to be recorded again), then ``--release``, the
   clean-checkout ``make signoff`` and the tag.
 * The crossings check needs the routed database, so CI does not run it.
-* Mutant 108 of the new draw, the open's write of ``gsize`` and ``spare``
-  stuck for flow 251 of lane 0, passes every bench run.
+* Mutant 108 of the new draw survives. It changes the grant write of
+  ``gsize`` for flow 251 of lane 0 only in a cycle with an open of that flow,
+  which the command unit never makes, so no bench can catch it; the
+  sign-off's proof left it undecided.
 
 Release 1.0
 -----------

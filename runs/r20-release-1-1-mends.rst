@@ -87,8 +87,18 @@ lock,design,bench,coverage,mutants -j 4`` (beside the detailed route):
 Coverage is 99.805% of lines and 99.255% of branches. The mutants check
 caught 29 of 30 and 19 of 20 in control logic. Survivor 3 is the one proved
 unobservable before (run record Mutant survivors). Survivor 108 is new to
-the draw: ``open_hit[251]`` of lane 0 stuck at 0 as the condition that sets
-``gsize`` and ``spare`` on an open, which every bench run passed.
+the draw: ``open_hit[251]`` of lane 0 stuck at 0 as the condition of the
+open. In the mutated netlist the open still writes ``gsize``; the mutant only
+lets a grant write win in a cycle with an open of the same flow. A grant
+write needs the flow's open flag, and ``tre_cmd`` opens only a flow whose
+flag is clear, so the two never meet. A SymbiYosys proof (abc pdr) of
+``tre_cmd`` with the open flag of a symbolic flow showed this from reset and
+from all zeros, and failed as it must on a copy of ``tre_cmd`` without the
+check of an open of an open flow; it was run outside the repository and is
+not committed. The sign-off's own proof left the mutant undecided. A copy of
+the RTL whose open writes neither ``gsize`` nor ``spare`` for flows 0, 251
+and 255 of both lanes fails ``test=commands`` on all six flows, so the bench
+already covers the open's write.
 
 The split bench ``ring_reset_split`` shadows the node's new register as well,
 and passes its 26 cases.

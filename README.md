@@ -78,9 +78,12 @@ Open:
   Views check and R19).
 - On release 1.1's RTL the mutants check catches 29 of 30 and 19 of 20 in
   control logic (run record R20). Mutant 3 is the one proved unobservable
-  (run record Mutant survivors). Mutant 108, new to the draw, sticks the
-  open's write of `gsize` and `spare` for flow 251 of lane 0, and every bench
-  run passes it, so the bench needs a case for it.
+  (run record Mutant survivors). Mutant 108, new to the draw, blocks the
+  grant write of `gsize` for flow 251 of lane 0 in a cycle with an open of
+  that flow. The command unit never opens a flow whose open flag is set, and
+  a grant write needs that flag, so the two never meet. A SymbiYosys proof on
+  a small model outside the repository showed this, and the sign-off's own
+  proof did not decide it. No bench can catch it.
 - The reference model clears the stale bit on an entry to RECOVERY or CWR
   from OPEN, where the RTL keeps it and the interface says nothing of it. The
   next grant's slot can differ only if the flow was stale at the entry and
