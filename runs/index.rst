@@ -289,11 +289,11 @@ compares later runs with it.
      - r19-release-1-1
    * - R20
      - 1357c22 RTL with the flow of 888506e and 9163ffb, from synthesis into an empty build folder
-     - detailed route running at the stop (55,453, 9,563 and 7,199 violations after the first three passes)
-     - +6.7 (global route, after repair)
-     - 0.0 (global route)
-     - +2.6 (global route)
-     - 0 (global route)
-     - not yet
-     - 165,833 cells synthesized
+     - final database and GDS
+     - +3.15 (final, extracted); -16.1 before the timing ECO
+     - 0.0
+     - +10.21 (final, extracted)
+     - 0
+     - 0 (router)
+     - 165,833 cells synthesized; 441,715 final instances
      - r20-release-1-1-mends

@@ -153,10 +153,25 @@ kind, with test builds and simulations beside them.
      - +2.6
      - -27.2, +9.4 / +3.3
    * - Detailed route
-     - running at the stop
-     -
-     -
+     - 14,842
+     - -16.1 extracted (TNS -0.2 ns, 48 endpoints)
+     - +3.2 extracted
      - 7,055 s; -37.7 / +3.9 extracted
+   * - Timing ECO stage
+     - 5,611
+     - +3.1 extracted after the reroute
+     - +10.2 extracted
+     - 4,162 s; -7.4 / +10.2
+   * - Vt ECO stage
+     - 230
+     - +3.1
+     - +10.2
+     - about 240 s; +10.5 / +10.2
+   * - Fill, final netlist, GDS
+     - 657
+     - +3.15 extracted
+     - +10.21 extracted
+     - 638 s; +10.46 / +10.18
 
 The placed database, drawn from ``4_place.def`` by ``flow/place_image.py``
 (``runs/img/r20-place.png``): the ten register files stand where R19 has
@@ -168,30 +183,62 @@ evenly between them.
 Global route used 59.7% of M2, 46.8% of M3 and 42.1% of M4, with no
 overflow on any layer, and 1,307,909 um of estimated wire.
 
-The detailed route started at 11:59 and was still running when this record
-was written. Its first passes (the router's own lines):
+The detailed route ended with no violation after 14,842 s. Its passes left
+55,453, 9,563, 7,199, 217, 2, 1 and 1 violations and a stubborn-tile pass
+the last one (R19: 55,976, 9,805, 7,527, 219, 13, 2, 1, 1 and 0). The router
+peaked at 46,192 MB with the swap file in use, while the bench, coverage and
+mutant runs above shared the machine for its first hour. The routed block
+has 1,040,326 um of wire and 1,909,055 vias, and the router's antenna check
+found no violation.
 
 .. code-block:: text
 
-    [INFO DRT-0199]   Number of violations = 55453.
-    [INFO DRT-0267] cpu time = 09:18:54, elapsed time = 01:17:44, memory = 42615.13 (MB), peak = 43232.05 (MB)
-    [INFO DRT-0199]   Number of violations = 9563.
-    [INFO DRT-0267] cpu time = 10:07:59, elapsed time = 01:23:22, memory = 40582.64 (MB), peak = 46192.34 (MB)
-    [INFO DRT-0199]   Number of violations = 7199.
-    [INFO DRT-0267] cpu time = 05:23:33, elapsed time = 00:44:02, memory = 39186.97 (MB), peak = 46192.34 (MB)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 27:23:36, elapsed time = 03:48:32, memory = 38756.29 (MB), peak = 46192.34 (MB)
+    [INFO ANT-0002] Found 0 net violations.
 
-R19's first three passes left 55,976, 9,805 and 7,527 violations, and its
-later ones 219, 13, 2, 1, 1 and 0. The router held up
-to 46 GB, with the swap file in use, while the bench, coverage and mutant
-runs above shared the machine.
+The timing ECO stage read the routed database at -16.1 ps of setup on 48
+endpoints (TNS -0.2 ns) and +3.2 ps of hold, on the flow's extraction,
+against R19's -37.7 ps on 162 endpoints. The worst endpoint was
+``lane_slice[1].lane_unit.stage_flight[10]``. The repair resized 28 cells
+and added 37, 21 of them hold buffers and 15 slew buffers on 11 nets, and
+316 nets were routed again. The first routing attempt stopped on a pin
+without an access point, the scan enable of
+``lane_slice[1].lane_unit.flags.spare[176][2]``, a flip-flop that the ECO
+had not touched:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin lane_slice\[1\].lane_unit.flags.spare\[176\]\[2\]$_SDFFCE_PN0P_/SE does not have access point
+
+As the stage provides, the second attempt took the wires off that cell's
+five nets and routed them with the rest. The first attempt stopped after
+18 minutes, on the same pin as an earlier try of this stage that was cut
+short before its end. The second took 48 minutes of routing, with passes
+of 1,994, 95, 20, 3, 3 and 0 violations and a peak of 46,659 MB. The
+extraction afterwards read +3.1 ps of setup with no failing endpoint and
++10.2 ps of hold.
+
+The Vt ECO stage found no RVT cell on the data paths of the endpoints under
+its 10 ps aim, so it swapped nothing. The final stage's own extraction read
++3.15 ps of setup and +10.21 ps of hold. The final netlist has 441,715
+instances, 90.7% LVT, 9.3% RVT and none SLVT. The routed block has
+1,040,377 um of wire and 1,909,247 vias, and 65% of the core holds cells.
+
+Layout
+------
+
+The final DEF drawn by ``flow/place_image.py`` (``runs/img/r20-layout.png``).
+Lane 1's five register files sit in the north-west and lane 0's in the
+south-west, as in R19.
+
+.. image:: img/r20-layout.png
 
 What was not run
 ----------------
 
-* R20's detailed route had not ended when this record was written, so the
-  timing ECO, Vt ECO and final stages, the own checks, the views and the
-  sign-off run on R20 have not run. The build folder keeps every finished
-  stage, and ``make gds`` takes up from the first stage whose inputs changed.
-* No whole sign-off run has been made on release 1.1's RTL. The checks above
-  are the sources' share, which CI also runs.
+* The own checks, the views and a whole sign-off run with ``--record`` on
+  R20's final database had not ended when this was written.
 * ``runs/signoff.csv`` still holds the figures recorded before release 1.1.
+* The figures above are the flow's readings on its own extraction. Timing
+  with the register files rests on their typical-only view (estimates).
