@@ -234,6 +234,42 @@ south-west, as in R19.
 
 .. image:: img/r20-layout.png
 
+The own checks
+--------------
+
+``python3 flow/own_checks.py`` ran on the final database, beside the
+sign-off run below, and every check passed (``OWN CHECKS PASS``):
+
+.. code-block:: text
+
+    vt           PASS  [0 s, build/tre_engine/own/vt.log]
+    scan_shift   PASS  [1713 s, build/tre_engine/own/scan_shift.log]
+    reset_x      PASS  [6 s, build/tre_engine/own/reset_x.log]
+    floorplan    PASS  [8 s, build/tre_engine/own/floorplan.log]
+    clock_tree_slow PASS  [128 s, build/tre_engine/own/clock_tree_slow.log]
+    clock_tree_fast PASS  [110 s, build/tre_engine/own/clock_tree_fast.log]
+
+* Scan shift: all eight chains shift exactly in a full simulation of the
+  final netlist (441,715 cells, 5,418 cycles, 1,675 s in Icarus).
+* Clock tree at SS: ``clk`` 18,409 registers, late insertion 328.6 to
+  385.1 ps, skew 56.5 ps, the 272 port registers within 17.9 ps of their
+  mean of 337.2 ps; ``ring_clk`` 104.7 to 110.0 ps, skew 5.2 ps. At FF:
+  ``clk`` 183.8 to 222.9 ps, skew 39.2 ps, port registers within 12.5 ps.
+  Utilization 65.2% of the core.
+* ``make power-sources``: ``signoff/power_sources.toml`` matches the final
+  DEF.
+
+Hand-off views
+--------------
+
+``make views`` and ``make check-views`` ran on the final database beside the
+sign-off run, and both ended ``VIEWS PASS`` in all four models. The models'
+clock to output lies up to 7.8 ps above the block's own timing at SS
+(``scan_out[0]``; R19's views: 8.2 ps), 5.1 ps at TT and 3.6 ps at FF, within
+the check's 10 ps (``build/tre_engine/views_work/check_views.txt``). The Vt
+report of the views finds no SLVT cell in the nine netlists from synthesis
+to the final database.
+
 What was not run
 ----------------
 
