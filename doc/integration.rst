@@ -1103,7 +1103,7 @@ All-layer ECO scripts
 Release 1.1's retransmit mark change (design review row B6) was first made
 as an all-layer ECO of 76 new cells on release 1.0's final database (R18).
 Its north half did not reach a routed result (run record Retransmit mark
-ECO). The RTL now carries the change, and release 1.1 is the new layout R19,
+ECO). The RTL now carries the change, and release 1.1 is the new layout R20,
 so the ECO's files below are outside the build and CI. They run at commit
 4bb94b8, where ``make mark`` and its targets drive them.
 
@@ -1430,44 +1430,9 @@ or the DRC check on a machine of this size.
 Known weaknesses
 ----------------
 
-These are the open items of the sign-off's pending list and of the README,
-each with its figure.
-
-* Setup is met only after the timing ECO (+13.2 ps at ``func`` SS in R17);
-  the routed database before it misses by 11.8 ps on 39 endpoints.
-* Hold margin. R17 keeps +8.2 ps at SS, above the 5 ps asked for but below
-  the 10 ps that the ECO stage aims at.
-* The RTL comparison passes on R17, but 157 of its 59,811 compare points
-  rest on random simulation, not proof. Its RTL reader needs about 29 GB, so
-  nothing large can run beside a whole sign-off run.
-* The router's memory. R18's detailed route peaked at 46,695 MB and its ECO
-  stage's reroute at 46,606 MB on a machine of 48,328 MB (see Router
-  memory). The main flow keeps these settings, since release 1.0's database
-  must rebuild as released; the fix we would make is to route the ECO stage's
-  nets in scratch windows as the ECOs after release do. R19's detailed route,
-  on a netlist 0.8% larger, ran with a 24 GB swap file on the machine and
-  peaked at 45,865 MB and ended with no violation (run record R19).
-* The views. The models' clock to output lies up to 7.7 ps above the
-  block's own at SS, within the views check's 10 ps, for a reason not found
-  (run record Views check). R16's shift model had no arcs for
-  ``scan_in[3]`` and ``scan_out[3]`` (see Timing models); R17's has them.
-* The spare ECO has no whole sign-off run. On R18's final database its
-  result passes every check but record in ``--only`` runs (run record Spare ECO to a
-  routed database), but a whole run of its configuration at eight cores ran
-  out of memory. Its scratch route takes 39 minutes, against 15 when the
-  neighbours were special wiring, most of it in pin access and the first
-  pass over the window's 4,825 regular nets.
-* Mutant survivors. R15's sign-off left 3, 11, 12, 21, 99, 105 and 109 (26 of
-  30 caught, and 17 of 20 in control logic), within the bar. The bench has
-  since gained cases for 11, 99, 105 and 109, and the mutants check on that
-  bench leaves 3, 12, 21, 98 and 109 (27 of 30, 18 of 20, run record Mutant
-  survivors). Mutants 3, 98 and 109 are proved unobservable at the ports.
-  12 and 21 can be seen only in what the interface leaves open: 12 makes an
-  access that a ring reset cut, and 21 sends a response two ring cycles
-  early, within the eight that the interface allows, so no legal bench case
-  catches them.
-* The register files' typical-only view makes every figure that includes them
-  an estimate.
-
-The functional weaknesses, such as the missing retransmit timer and the
-eight-segment limit per ack, are listed in the tre_engine specification.
+The known weaknesses and open items of the current release are listed once,
+with their figures, in the release notes (Release 1.1, Known weaknesses and
+open items). Two bear on integration. Hold inside the block keeps +10.2 ps
+at FF on R20, and chip-level flat timing reads hold inside a block 4 to 6 ps
+worse, so the chip must allow for it. The detailed router and the ECO
+stage's reroute need about 47 GB for this block (see Router memory).

@@ -10,9 +10,8 @@ Release 1.1
 
 Release 1.1 is a new layout of the whole block, R20, from RTL that fixes the
 lost retransmit mark of design review row B6 and seven faults at the ports and
-registers. It is not released yet: R20 is in work, and no sign-off run has
-been made on it, so no commit carries the tag ``v1.1`` (run record R20).
-R19, the layout before it, lacks the last two mends below (run record R19).
+registers. R20's final database gave SIGNOFF PASS with 28 checks (run record
+R20: the layout of release 1.1 with every mend).
 
 What changes
 ~~~~~~~~~~~~
@@ -43,24 +42,41 @@ What changes
 The interface states the rules of 1.1 alone. The release build of 1.0 is at
 commit fe93a65 (Release 1.0 below).
 
-How it is built
-~~~~~~~~~~~~~~~
+How it is built and signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The same flow as 1.0 builds R20 from the new RTL (``make gds``,
 ``make signoff``), with three changes. The SDC gives ``rst_n`` an input
 delay on ``ring_clk``, because the ring node's synchronizer now samples it at
 a D pin. A Vt ECO stage (``make vt``) after the timing ECO swaps RVT cells on
 the last setup misses to LVT cells of the same outline, without rerouting
-(integration notes, section Timing ECO). The reset crossing of ``rst_n``
-names the ring node's synchronizer by its first stage only. The retransmit
-mark ECO on R18's database (run record Retransmit mark ECO) is not used, and
-its files run at commit 4bb94b8 (integration notes, section All-layer ECO
-scripts).
+(integration notes, section Timing ECO); in R20 it found nothing to swap. The
+reset crossing of ``rst_n`` names the ring node's synchronizer by its first
+stage only. The retransmit mark ECO on R18's database (run record Retransmit
+mark ECO) is not used, and its files run at commit 4bb94b8 (integration
+notes, section All-layer ECO scripts).
 
-Figures so far
-~~~~~~~~~~~~~~
+R20 ran ``make gds`` from synthesis into an empty build folder, on the RTL of
+commit 1357c22 and the flow of 888506e and 9163ffb, which later commits
+leave unchanged. The timing ECO stage was cut short once and ran again from
+its start, and every other stage ran once. On its final database:
 
-From the runs of run record R20, on the RTL and bench of this release.
+#. ``make power-sources``: ``signoff/power_sources.toml`` matches the final
+   DEF;
+#. the project's own checks (``flow/own_checks.py``): the Vt report, the scan
+   shift simulation through all eight chains, the four-state reset
+   simulation, the floorplan check and the clock tree at SS and FF, all PASS;
+#. ``make views`` and ``make check-views``: VIEWS PASS in all four models;
+#. ``signoff run signoff/tre_engine.toml --record -j 8``: SIGNOFF PASS, 28
+   checks passed, with frozen, antenna, rebuilt, levels, faults and record
+   not applicable, in 6,300 s. It wrote ``runs/signoff.csv`` afresh.
+
+Figures
+~~~~~~~
+
+From R20's sign-off run (``build/signoff/tre_engine/report.json``) and own
+checks. Figures that include the register files rest on their typical-only
+timing view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -68,38 +84,102 @@ From the runs of run record R20, on the RTL and bench of this release.
 
    * - Item
      - Target
-     - 1.1 so far
-   * - Bench, coverage, mutants
-     - every run passes; 90%; 85% and 70%
-     - 16 of 16 items at 805.67 M acks/s, 805.67 M releases/s and 16 cycles; 99.805% and 99.255%; 29 of 30 and 19 of 20
-   * - Own RTL benches (``make test-rtl``)
-     - pass, and fail on the RTL before the mends
-     - pass; ``ring_reset_delay`` fails on commit 882f870, as the other three do on 794a7db
-   * - Cells, flip-flops at synthesis
+     - R20
+   * - Clock ``clk``
+     - 805.66 MHz (1.2412 ns)
+     - met
+   * - Setup WNS, ``func`` at SS, TT, FF
+     - >= 0
+     - +3.1, +202.5, +255.9 ps (TNS 0)
+   * - Setup WNS, ``shift`` at SS
+     - >= 0
+     - +1,043.9 ps
+   * - Hold WNS at SS, TT, FF (both modes)
+     - >= 0, 5 ps kept in the block
+     - +13.9, +16.5, +10.2 ps
+   * - Clock tree ``clk`` at SS (own check)
+     - skew <= 124 ps, insertion <= 450 ps
+     - skew 56.5 ps, 328.6 to 385.1 ps; port registers within 17.9 ps
+   * - Clock slew at TT
+     - <= 60 ps
+     - 32.2 ps
+   * - Static IR drop, VSS and VDD
+     - <= 3%
+     - 1.82% (12.7 mV) and 1.43% (10.0 mV), estimate
+   * - Power, bench workload
+     - reported
+     - 118.8 mW, 74.8 mW of it in the register files, estimate
+   * - Vt
+     - no SLVT
+     - 0 SLVT in every stage's netlist; final netlist 90.7% LVT
+   * - Cells
      -
-     - 165,833, 18,545
-   * - Global route
-     - no overflow
-     - no overflow; +6.7 ps setup and +2.6 ps hold after repair
-   * - Detailed route
-     - 0 violations
-     - running; 55,453, 9,563 and 7,199 violations after the first three passes (R19: 55,976, 9,805 and 7,527)
-   * - ECO stages, final database, own checks, views, sign-off
-     - pass
-     - not reached
+     - 165,823 synthesized and 10 macros, 18,545 registers, 21,225.7 um2; 441,715 final instances, 262,307 of them fill and decap
+   * - Core, die
+     -
+     - 235.818 x 157.410 um, 240.138 x 161.730 um; utilization 65.2%
+   * - Routing
+     - M1 to M7 signal, M8 and M9 supply
+     - 1,040.4 mm of wire, 1.91 M vias, 0 router violations
+   * - DRC, LVS, equivalence, RTL against netlist, gate-level simulation, crossings
+     - clean
+     - pass; 153 of 59,868 RTL compare points rest on random cycles
+   * - Ack and release rate, latency
+     - >= 805.66 M/s, <= 16 cycles
+     - 805.67 M/s, 805.67 M/s, 16 cycles
+   * - Coverage
+     - 90% of lines and branches
+     - 99.805% and 99.255%
+   * - Mutants
+     - 85% (26 of 30), and 70% (14 of 20) in control logic
+     - 29 of 30, 20 of 20 with one more proved equivalent
 
-Still open
-~~~~~~~~~~
+Known weaknesses and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* R20's detailed route, timing ECO, Vt ECO and final stages, the own checks
-  and views on its final database, a whole sign-off run with ``--record``
-  (``runs/signoff.csv`` is to be recorded again), then ``--release``, the
-  clean-checkout ``make signoff`` and the tag.
-* The crossings check needs the routed database, so CI does not run it.
-* Mutant 108 of the new draw survives. It changes the grant write of
+``signoff/pending`` is empty: no sign-off check is open.
+
+* Setup is met only after the timing ECO stage, and by +3.1 ps at ``func``
+  SS. The routed database before it missed by 16.1 ps on 48 endpoints on the
+  flow's extraction. The worst path ends at
+  ``lane_slice[1].lane_unit.stage_flight[10]``, and has no RVT cell left to
+  swap.
+* Hold keeps +10.2 ps at FF and +13.9 ps at SS inside the block, above the
+  5 ps asked for. Chip-level flat timing reads hold inside a block 4 to 6 ps
+  worse, so the chip must allow for it.
+* The RTL comparison passes, but 153 of its 59,868 compare points rest on
+  random simulation, not proof. Its RTL reader needs about 29 GB.
+* The router peaked at 46.2 GB in R20's detailed route and 46.7 GB in its ECO
+  reroute, with a 24 GB swap file on a 47 GB machine. The ECO reroute's first
+  attempt stopped on a pin without an access point, and the stage's second
+  attempt routed that cell's nets afresh (run record R20).
+* The timing models' clock to output lies up to 7.8 ps above the block's own
+  at SS, within the views check's 10 ps, for a reason not found (run record
+  Views check).
+* Mutant 3 survives and is proved unobservable at the ports (run record
+  Mutant survivors). Mutant 108 of this draw changes the grant write of
   ``gsize`` for flow 251 of lane 0 only in a cycle with an open of that flow,
-  which the command unit never makes, so no bench can catch it; the
-  sign-off's proof left it undecided.
+  which the command unit never makes. The sign-off run on R20 proved it
+  equivalent; a run of the same check on the sources beside the router had
+  left it undecided (run record R20).
+* The reference model clears the stale bit on an entry to RECOVERY or CWR
+  from OPEN, where the RTL keeps it and the interface says nothing of it. The
+  next grant's slot can differ only if the flow was stale at the entry and
+  its slot then falls 2048 or more slots behind while the age stays below 2.
+  No test reaches this.
+* The bench ``ring_reset_split`` runs ``clk`` at 1.242 ns, since its time
+  precision of 1 ps rounds the half period. The bench ``ring_reset_delay``
+  keeps 1.2412 ns with a precision of 100 fs.
+* The crossings check needs the routed database, so CI's early sign-off does
+  not run it.
+* The clean-checkout ``make signoff`` was not run for this release. R20's
+  stages ran in two parts, the second from the build folder that the first
+  left, and on this machine they take about 7.5 hours before sign-off.
+* Every figure that includes the register files rests on their typical-only
+  timing view and is an estimate: timing at SS and FF, power and drop.
+* The functional limits of the design, such as the missing retransmit timer
+  and the eight-segment limit per ack, are listed in the tre_engine
+  specification.
 
 Release 1.0
 -----------
@@ -286,7 +366,7 @@ weaknesses and the work not done, each with its figure and its run.
 * Found after release (design review row B6, rated high): a retransmit mark
   made by the ack accepted at edge k is lost when its waiting grant is popped
   at edge k + 4 or k + 5, and the flow then stalls until it is closed.
-  Release 1.1 fixes it as an ECO on this release's final database.
+  Release 1.1 fixes it in the RTL (Release 1.1 above).
 * The functional limits of the design, such as the missing retransmit timer
   and the eight-segment limit per ack, are listed in the tre_engine
   specification.

@@ -10,7 +10,7 @@ their typical-only timing view and is an estimate.
 The record Design history from the RTL freeze to release 1.0 (``history``)
 tells how the runs below led to the release; it is not a run of its own.
 
-``signoff.csv`` holds the main figures of the whole sign-off run on R17, as
+``signoff.csv`` holds the main figures of the whole sign-off run on R20, as
 ``signoff run signoff/tre_engine.toml --record`` wrote them; the record check
 compares later runs with it.
 
@@ -289,11 +289,11 @@ compares later runs with it.
      - r19-release-1-1
    * - R20
      - 1357c22 RTL with the flow of 888506e and 9163ffb, from synthesis into an empty build folder
-     - final database and GDS
+     - final database and GDS; own checks and views pass; whole sign-off run with ``--record``: SIGNOFF PASS, 28 checks
      - +3.15 (final, extracted); -16.1 before the timing ECO
      - 0.0
      - +10.21 (final, extracted)
      - 0
-     - 0 (router)
+     - 0 (router); drc check passed
      - 165,833 cells synthesized; 441,715 final instances
      - r20-release-1-1-mends

@@ -95,7 +95,8 @@ flag is clear, so the two never meet. A SymbiYosys proof (abc pdr) of
 ``tre_cmd`` with the open flag of a symbolic flow showed this from reset and
 from all zeros, and failed as it must on a copy of ``tre_cmd`` without the
 check of an open of an open flow; it was run outside the repository and is
-not committed. The sign-off's own proof left the mutant undecided. A copy of
+not committed. The sign-off's own proof left the mutant undecided in that
+run, and proved it equivalent in the whole sign-off run below. A copy of
 the RTL whose open writes neither ``gsize`` nor ``spare`` for flows 0, 251
 and 255 of both lanes fails ``test=commands`` on all six flows, so the bench
 already covers the open's write.
@@ -270,11 +271,45 @@ the check's 10 ps (``build/tre_engine/views_work/check_views.txt``). The Vt
 report of the views finds no SLVT cell in the nine netlists from synthesis
 to the final database.
 
+Sign-off
+--------
+
+``signoff run signoff/tre_engine.toml --record -j 8 --out
+build/signoff/tre_engine`` ran on the final database, with the own checks
+and the views beside it for its first 40 minutes, and took 6,300 s:
+
+.. code-block:: text
+
+    PASS  lock, size, design, structure, bench, placement, coverage, equiv,
+          lvs, gatesim, crossings (7 of 7), drc, electrical, parasitics,
+          corners (11 of 11), slack (48 of 48), grid, mutants, macros, rtl,
+          power, exceptions, constrained, clocks, sdc, ir, routing, goals
+    N/A   rebuilt, frozen, antenna, levels, faults
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_ack_rate_mps=805.67 bench_release_rate_mps=805.67 bench_latency_cycles=16 synth_cells=1.6582e+05 die_area_um2=38838 core_area_um2=37120 cell_area_um2=21226 wire_length_um=1.0404e+06 power_mw=118.79 period_ns=1.2412 setup_slack_ns=0.003146 hold_slack_ns=0.010208 timed_endpoints=76198 exceptions=15 excepted_endpoints=344 max_delays_ns=1.2412
+    SIGNOFF PASS tre_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its slack check read the same worst setup path as the flow, +3.146 ps at
+``func`` SS from ``_308223_`` to ``lane_slice[1].lane_unit.stage_flight[10]``,
+and +255.9 ps at FF. Hold is +13.9 ps at SS (``ack1_data[7]`` into the ack
+capture) and +10.2 ps at FF, on the scan path from
+``lane_slice[1].lane_unit.flags.spare[193][1]`` to
+``stage_behind_third[2]``. The ``clk`` slew at TT is 32.2 ps, the port
+registers lie within 17.9 ps of their mean at SS, and the static drop is
+1.82% on VSS and 1.43% on VDD (estimates). The RTL comparison proved 19,364
+of 19,517 registers' next states and left 153 compare points to 64 random
+runs of 20,000 cycles, with no difference.
+
+The mutants check caught 29 of 30, and 20 of 20 in control logic. Mutant 3
+survives as before. This run's proof found mutant 108 equivalent, where the
+run of the same check on the sources beside the detailed route had left it
+undecided, so it no longer counts as a survivor.
+
 What was not run
 ----------------
 
-* The own checks, the views and a whole sign-off run with ``--record`` on
-  R20's final database had not ended when this was written.
-* ``runs/signoff.csv`` still holds the figures recorded before release 1.1.
-* The figures above are the flow's readings on its own extraction. Timing
-  with the register files rests on their typical-only view (estimates).
+* The clean-checkout ``make signoff``. R20's stages ran in two parts: the
+  timing ECO stage, cut short the first time, ran again from its start from
+  the build folder that the first part left.
+* Timing, power and drop that include the register files rest on their
+  typical-only view (estimates).
