@@ -246,12 +246,12 @@ the CWR case and ``LANES`` = 1 were worked on paper only.
      - Risk, not shown as a fault. The pop into the head register was among the worst setup groups of earlier runs (head_retx, -320 ps in R08). An RTL that gives head_retx a second enable term can let synthesis put one more gate on the pop_retx and head_load paths.
      - medium
      - The RTL feeds the mark only into the hold branch of head_retx's next state and into the merge's input, and leaves its pop_retx and load branches as they were.
-     - R19's final database at SS: worst setup into head_retx +67.9 ps (lane 0) and +99.5 ps (lane 1), on the flow's extraction (run record R19, section Paths of the design review's timing rows)
+     - R20's final database at SS: worst setup into head_retx +10.1 ps (lane 0) and +57.6 ps (lane 1), on the flow's extraction (run record R20, section Paths of the design review's timing rows)
    * - M2
      - Risk, not shown as a fault. stage_flow[5] feeds the lookup's same-flow compare inside the lane pipeline. A 90 um branch to the pop side on that net slows its local loads.
      - medium
      - Left to placement and repair in the new layout.
-     - R19's final database at SS: worst setup through the stage_flow[5] outputs +590.7 ps (lane 0) and +523.2 ps (lane 1), on the flow's extraction (run record R19, section Paths of the design review's timing rows)
+     - R20's final database at SS: worst setup through the stage_flow[5] outputs +583.9 ps (lane 0) and +526.5 ps (lane 1), on the flow's extraction (run record R20, section Paths of the design review's timing rows)
    * - M3
      - The 1.1 rule's sentence on closes could be read as giving the mark to a grant popped at k + 4 when the close takes effect at k + 4. No mark is made then, because the ack's grant step sees the flow closed.
      - low

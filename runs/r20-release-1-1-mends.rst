@@ -235,6 +235,33 @@ south-west, as in R19.
 
 .. image:: img/r20-layout.png
 
+Paths of the design review's timing rows
+----------------------------------------
+
+``flow/path_report.tcl`` read the final database with the final stage's
+extraction at SS in mode ``func`` (``build/tre_engine/own/path_report_SS.txt``).
+The mode's worst setup slack there is +3.1 ps, on
+``lane_slice[1].lane_unit.stage_flight[10]``, as the flow read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Lane 0 (ps)
+     - Lane 1 (ps)
+     - R19, lane 0 / lane 1 (ps)
+   * - Worst setup into ``head_retx`` (design review row M1)
+     - +10.1
+     - +57.6
+     - +67.9 / +99.5
+   * - Worst setup through the outputs of ``stage_flow[5]`` (row M2)
+     - +583.9
+     - +526.5
+     - +590.7 / +523.2
+
+Lane 0's ``head_retx`` lost 57.8 ps against R19 but still meets, so row M1
+holds. Its path was not traced further.
+
 The own checks
 --------------
 
