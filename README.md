@@ -53,7 +53,7 @@ view of the core reset, the lane 1 counters with `LANES` = 1, two calendar
 assertions after a legal reset, a core reset that could complete a ring
 access, and the age of the next send on an entry to RECOVERY or CWR with no
 paced grant. Each has a test that fails before its mend (release notes,
-Release 1.1). Release 1.0 (R18, commit fe93a65, tag `v1.0`) is closed.
+Release 1.1). Release 1.0 (R18, commit fe93a65) is closed.
 
 `signoff/pending` is empty. Open, with the known weaknesses (release notes,
 Release 1.1, Known weaknesses and open items):
