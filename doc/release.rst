@@ -71,6 +71,12 @@ its start, and every other stage ran once. On its final database:
    checks passed, with frozen, antenna, rebuilt, levels, faults and record
    not applicable, in 6,300 s. It wrote ``runs/signoff.csv`` afresh.
 
+With every check passed, ``signoff run signoff/tre_engine.toml --release
+-j 8 --out build/signoff/release`` ran on the same database: SIGNOFF PASS,
+29 checks passed, with the release bars applied, nothing open and the record
+check holding every figure within 2% of ``runs/signoff.csv``, in 104
+minutes.
+
 Figures
 ~~~~~~~
 

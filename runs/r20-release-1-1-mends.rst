@@ -332,6 +332,11 @@ survives as before. This run's proof found mutant 108 equivalent, where the
 run of the same check on the sources beside the detailed route had left it
 undecided, so it no longer counts as a survivor.
 
+With every check passed, ``signoff run signoff/tre_engine.toml --release -j 8
+--out build/signoff/release`` ran on the same database, alone, and took
+6,236 s. It ended ``SIGNOFF PASS tre_engine: 29 passed``, with the record
+check holding every figure within 2% of ``runs/signoff.csv``.
+
 What was not run
 ----------------
 

@@ -17,7 +17,8 @@ Release 1.1 rests on run R20, built by `make gds` from synthesis into an
 empty build folder on the RTL of commit 1357c22 and the flow of 888506e and
 9163ffb. On its final database the own checks and the hand-off views pass,
 and `signoff run signoff/tre_engine.toml --record` gave SIGNOFF PASS with 28
-checks (run record R20: the layout of release 1.1 with every mend). Figures
+checks, and the release run (`--release`) gave SIGNOFF PASS with nothing
+open (run record R20: the layout of release 1.1 with every mend). Figures
 that include the register files rest on their typical-only timing view and
 are estimates. The release notes give what changed from release 1.0, and the
 run record Design history from the RTL freeze to release 1.0 tells how the
