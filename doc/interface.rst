@@ -491,8 +491,9 @@ Visibility of pops and under Commands. The steps are these.
    stale = 1. Here a is the ack's 20-bit sequence and pend = gsize x M when
    ``pending`` = 1, else 0, with pending as it is after the pops up to edge
    k + 3, here and in step 2. An ack accepted at edge k looks up the flags as
-   they are after edge k and clears ``regrant`` at edge k + 1, unless a pop of
-   the flow sets it at that same edge.
+   they are after edge k (the age as given under Grant time and next send) and
+   clears ``regrant`` at edge k + 1, unless a pop of the flow sets it at that
+   same edge.
 2. Flight. rel = send_end - pend is the end of released data (a grant adds the
    same amount to send_end and pend, so rel moves only when a grant is
    released). flight = (rel - a) mod 2^20, taken as 0 when it is 2^19 or more
@@ -631,7 +632,9 @@ next grant starts from now.
 
 A retransmit-only grant (segs = 0) is due at once and leaves ns and age alone.
 The age of every flow in a lane advances by one, saturating at 3, in each cycle
-in which bit 30 of the lane's ``now`` changes. A paced interval must stay below
+in which bit 30 of the lane's ``now`` changes. An ack or pass of the ack slot of
+edge k sees the age as it is after edge k + 9, and an age = 0 that it sets
+counts only the advances after edge k + 10. A paced interval must stay below
 2^30 ticks, because a next send that far ahead is taken as stale once bit 30
 has toggled twice.
 
