@@ -2457,6 +2457,7 @@ module tre_tb;
     mark_cases();
     entry_cases();
     aged_entry_cases();
+    slot_cases();
   endtask
 
   // Retransmit mark against the pop of the waiting grant. A mark made by the
@@ -3264,6 +3265,164 @@ module tre_tb;
     expect_register(8'h1B, 2, 2, "lane 1 horizon clamps after the aged entry cases");
     send_command(9'h031, 2);
     send_command(9'h131, 2);
+    wait_commands();
+    drain(4000);
+    check_counters(1'b1);
+    tb_step = 16;
+  endtask
+
+  // Next send slots with mss = 1024, an initial window of two segments and
+  // the time base one slot (W = 8) per edge. In each case the grant under
+  // test is paced from a stored slot that lies in the calendar, so its
+  // release gives the slot exactly.
+  //
+  // Held slot. An ECN ack at k1 enters CWR with the window full, grants
+  // nothing and sets the slot s to slot(now). A duplicate at k1 + 1000
+  // finds the window still full and s about 1000 slots behind now; it grants
+  // nothing and leaves s as it is. The partial ack at k3 = k1 + 4056 then
+  // finds (s - n) mod 4096 = 40, under 2048, and its grant of one segment
+  // goes to slot n + 40. Had the duplicate written s, the grant would be
+  // about 1040 slots ahead and clamped to the horizon.
+  //
+  // Whole-slot interval. Three duplicates enter RECOVERY from a next send
+  // about 112 slots ahead and grant two segments with an interval of 15360
+  // ticks, exactly 60 slots. The duplicate that follows that grant's release
+  // grants one segment in the slot 60 slots after it.
+  localparam int SLOT_CASE_RTT = 40000;
+
+  task automatic held_slot_case(int f, int k1);
+    int k2;
+    int k3;
+    int ahead;
+    logic [19:0] seq;
+    logic [31:0] slot_time;
+    release_t r;
+    string name;
+    name = "slot held by an ack without a grant";
+    seq = 20'h01000;
+    k2 = k1 + 1000;
+    k3 = k1 + 4056;
+    script_ack(k1 - 40, f, seq, 1'b0, 1'b0, 3000);
+    cycles_to(k1 - 8);
+    if (!find_release(f, k1 - 40, r) || r.segments != 3) begin
+      fail($sformatf("bench: %s: flow %03h first grant of three segments not released", name, f));
+    end
+    script_ack(k1, f, seq + 20'(cfg_mss), 1'b0, 1'b1, 3000);
+    script_ack(k2, f, seq + 20'(cfg_mss), 1'b1, 1'b0, 0);
+    cycles_to(k3 - 8);
+    ahead = int'((slot_of(now_at(k1)) - slot_of(now_ahead(k3))) & 32'hFFF);
+    if (flows[f].phase != PH_CWR || flows[f].pending || flows[f].stale || flows[f].ns_edge != k1 ||
+        flows[f].dupcnt != 2'd1 || 20'(released_end(f) - flows[f].una) != flows[f].cwnd ||
+        ahead < 20 || ahead > 100) begin
+      fail($sformatf("bench: %s: flow %03h phase %0d, next send written at edge %0d (entry at %0d), slot %0d ahead of now at k3",
+                     name, f, flows[f].phase, flows[f].ns_edge, k1, ahead));
+    end
+    script_ack(k3, f, seq + 20'(2 * cfg_mss), 1'b0, 1'b0, 3000);
+    cycles_to(k3 + ahead + 40);
+    wait_flow(f, 400);
+    slot_time = (slot_of(now_at(k3)) + 32'(ahead)) << cfg_slot_shift;
+    if (!find_release(f, k3, r)) begin
+      fail($sformatf("%s: flow %03h has no release of its grant of edge k3 = %0d", name, f, k3));
+    end else begin
+      $display("%s: flow %03h grant of edge k3 = %0d captured at k3 + %0d, slot time %08h", name, f, k3,
+               r.capture - k3, r.slot_time);
+      if (r.segments != 1 || r.retx || r.slot_time != slot_time) begin
+        fail($sformatf("%s: flow %03h grant of edge k3 = %0d: %0d segments, retransmit %0d, slot time %08h; expected 1, 0, %08h",
+                       name, f, k3, r.segments, r.retx, r.slot_time, slot_time));
+      end
+    end
+  endtask
+
+  task automatic whole_slot_case(int f, int k0);
+    int k1;
+    int k3;
+    longint interval;
+    logic [19:0] seq;
+    logic [31:0] slot_time;
+    release_t r;
+    string name;
+    name = "interval of whole slots";
+    seq = 20'h01000;
+    k1 = k0 + 30;
+    script_ack(k0, f, seq, 1'b0, 1'b0, SLOT_CASE_RTT);
+    cycles_to(k1 - 4);
+    if (!find_release(f, k0, r) || r.segments != 3) begin
+      fail($sformatf("bench: %s: flow %03h first grant of three segments not released", name, f));
+    end
+    for (int i = 2; i >= 0; i--) begin
+      script_ack(k1 - i, f, seq, 1'b1, 1'b0, 0);
+    end
+    cycles_to(k1 + 4);
+    interval = pacing_interval(flows[f].srtt, flows[f].cwnd, 2);
+    if (flows[f].phase != PH_RECOVERY || !flows[f].exp_valid || flows[f].exp_k_lo != k1 || !flows[f].exp_exact ||
+        interval <= 0 || interval % (longint'(1) << cfg_slot_shift) != 0) begin
+      fail($sformatf("bench: %s: flow %03h phase %0d, grant of edge %0d in the calendar %0d, interval %0d ticks",
+                     name, f, flows[f].phase, k1, flows[f].exp_exact, interval));
+    end
+    while (!find_release(f, k1, r) && edge_index < k1 + 200) begin
+      @(posedge clk);
+    end
+    k3 = edge_index + 4;
+    slot_time = r.slot_time + 32'(interval);
+    if (r.segments != 2 || !r.retx ||
+        slot_diff(slot_of(slot_time), slot_of(now_ahead(k3))) < 20) begin
+      fail($sformatf("bench: %s: flow %03h grant of edge %0d released with %0d segments, retransmit %0d, slot time %08h, before edge %0d",
+                     name, f, k1, r.segments, r.retx, r.slot_time, k3));
+    end
+    script_ack(k3, f, seq, 1'b1, 1'b0, 0);
+    cycles_to(k3 + 120);
+    wait_flow(f, 400);
+    if (!find_release(f, k3, r)) begin
+      fail($sformatf("%s: flow %03h has no release of its grant of edge k3 = %0d", name, f, k3));
+    end else begin
+      $display("%s: flow %03h grant of edge k3 = %0d captured at k3 + %0d, slot time %08h", name, f, k3,
+               r.capture - k3, r.slot_time);
+      if (r.segments != 1 || r.retx || r.slot_time != slot_time) begin
+        fail($sformatf("%s: flow %03h grant of edge k3 = %0d: %0d segments, retransmit %0d, slot time %08h; expected 1, 0, %08h",
+                       name, f, k3, r.segments, r.retx, r.slot_time, slot_time));
+      end
+    end
+  endtask
+
+  task automatic slot_cases();
+    int start;
+    watchdog_ns = watchdog_ns + 10000.0;
+    start_up();
+    filler_on[0] = 1'b1;
+    filler_on[1] = 1'b1;
+    ring_write(8'h01, 32'd1024);
+    ring_write(8'h02, 32'd2048);
+    ring_write(8'h03, 32'h000F_FFFF);
+    ring_write(8'h04, 32'd10);
+    ring_write(8'h05, 32'd8);
+    cycles(40);
+    drain_lag_slots = 0;
+    tb_step = 256;
+    tb_step_max = 256;
+    for (int i = 0; i < 2; i++) begin
+      send_command(9'h041 + i, 1);
+      send_command(9'h141 + i, 1);
+    end
+    wait_commands();
+    for (int i = 0; i < 2; i++) begin
+      wait_flow(9'h041 + i, 500);
+      wait_flow(9'h141 + i, 500);
+    end
+
+    // lane 1 two edges later, so that no grants tie in the merge
+    start = edge_index + 60;
+    fork
+      whole_slot_case(9'h041, start);
+      whole_slot_case(9'h141, start + 2);
+      held_slot_case(9'h042, start + 300);
+      held_slot_case(9'h142, start + 302);
+    join
+    expect_register(8'h13, 0, 0, "lane 0 horizon clamps after the slot cases");
+    expect_register(8'h1B, 0, 0, "lane 1 horizon clamps after the slot cases");
+    for (int i = 0; i < 2; i++) begin
+      send_command(9'h041 + i, 2);
+      send_command(9'h141 + i, 2);
+    end
     wait_commands();
     drain(4000);
     check_counters(1'b1);
